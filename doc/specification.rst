@@ -1,0 +1,185 @@
+.. ============================================================================
+.. specification.rst: Bayard-BF units, clocking, floorplan and budgets
+.. ============================================================================
+
+===========================
+Bayard-BF specification
+===========================
+
+Bayard-BF is one hardened level, ``bayard_bf``, implemented flat in IHP SG13G2
+with ten SRAM macros. Data flows from west to east. The front-end stream
+enters at fe_clk, a parser writes sample frames into four element buffers and
+passes ping headers and geometry to the core through a control FIFO. In the
+core, a window of the last eight samples of every element feeds the beam
+lanes, and the lanes deliver beam sums to four accumulator banks, which
+read-modify-write the frame image. On the last ping of a frame the banks emit
+the finished pixels into an output FIFO, which is read at host_clk and drives
+the east stream. What is seen at the ports is given in the interface
+document (Bayard-BF interface).
+
+1 Units
+=======
+
+The units, their clock domains and their instance names are listed below.
+Instance names are fixed, since the floorplan and the constraints find cells
+through them.
+
+.. table:: Units
+
+   ====================== ================ ========== ==================================================
+   Instance               Module           Domain     Function
+   ====================== ================ ========== ==================================================
+   u_clock_reset          clock_reset      all        scan clock muxes, root clock gate, reset synchronizers
+   u_idle_control         idle_control     core (on)  clock-gate enable, wake synchronizer
+   u_fe_parser            fe_parser        fe         packet decode, element-buffer and control writes
+   u_control_fifo         control_fifo     fe, core   16 entries of 19 bits in flops, Gray pointers
+   u_element_buffer       element_buffer   fe, core   four 2P macros as a 64-frame ring
+   u_core                 beam_core        core       geometry, sequencer, window, lanes, banks
+   u_core.u_geometry      geometry         core       shadow and active tables
+   u_core.u_sequencer     sequencer        core       ping and frame state, rounds, credits, flags
+   u_core.u_window        window           core       8-tap window, staging frame, element select
+   u_core.u_element_terms element_terms    core       shared receive-distance terms of one element
+   u_core.u_tx_distance   tx_distance      core       transmit distance for each cell and beam
+   u_core.g_lane[i].u_lane beam_lane       core       one beam lane
+   u_core.u_bank_k        accum_bank       core       read-modify-write of one image bank (k = 0 to 3)
+   u_output_fifo          output_fifo      core, host two 2P macros as 512 x 64, descriptor FIFO
+   u_host_port            host_port        host       header, pixels, trailer, skid buffer
+   ====================== ================ ========== ==================================================
+
+The macros sit behind two wrappers, ``sram_1p_2048x64`` and
+``sram_2p_512x32``, each of which holds the kit's macro as ``u_macro``, ties
+the BIST inputs low and A_DLY and B_DLY high. The macro instances are
+``u_core.u_bank_k.u_mem.u_macro`` (RM_IHPSG13_1P_2048x64_c2_bm_bist),
+``u_element_buffer.u_mem_m.u_macro`` (m = 0 to 3) and
+``u_output_fifo.u_mem_lo.u_macro`` and ``u_output_fifo.u_mem_hi.u_macro``
+(RM_IHPSG13_2P_512x32_c2_bm_bist).
+
+2 Core pipeline
+===============
+
+2.1 Jobs and rounds
+-------------------
+
+A job is one beam of one range cell, the sum over 32 elements, one element a
+cycle in one lane. The ``LANES`` lanes run in lockstep in rounds of 32 cycles,
+all on the same element in the same cycle, so one shared select broadcasts
+that element's eight taps to every lane. Round j of a cell covers beams
+``j LANES`` to ``j LANES + LANES - 1`` (lane i takes beam ``j LANES + i``), and
+a cell takes ``32 / LANES`` rounds. Rounds follow each other with no gap while
+the window holds the cell's frames.
+
+2.2 Operand and tap timing
+--------------------------
+
+The delay stages run ahead of the sample stages. In the cycle in which the
+sequencer issues element e of a job, element_terms takes ``n = S + r`` and
+``rx_pos[e]``. ``ELEMENT_TERMS_DELAY`` cycles later its terms enter every lane
+with the lane's beam sine and transmit distance, the apodization weight
+``apod[t][e]``, ``phase_step`` and ``out_shift``. ``LANE_TAP_DELAY`` cycles after
+that, the eight taps of element e enter the lanes from the window's two-stage
+select. The beam sum leaves ``LANE_SUM_DELAY`` cycles after element 31's
+operands entered. The three delays are constants of the package
+``bayard_pkg``.
+
+The window shifts at the edge at which the select's first register captures
+element 31 of the cell's last round, so the next cycle selects element 0 of
+the next cell from the shifted window. The next cell's first round starts
+only when its newest frame is in the staging register.
+
+2.3 Lane interface
+------------------
+
+Each lane has the ports below. All are sampled at the rising edge of the
+gated core clock.
+
+.. table:: beam_lane ports
+
+   ============== ===== ========== ============================================================
+   Port           Dir   Width      Meaning
+   ============== ===== ========== ============================================================
+   job_valid      in    1          operands of one element of a job
+   job_first      in    1          element 0 of the job
+   job_last       in    1          element 31 of the job
+   a_term         in    33         ``rq*rq + x*x``, unsigned
+   b_term         in    32         ``rq*x``, signed
+   n_q            in    17         ``16 n``
+   beam_sin       in    16         ``beam_sin[b]`` of the lane's beam, signed
+   tx_dist        in    17         ``dist(tx_pos[t])`` of the cell and beam
+   phase_step     in    16         active table
+   apod           in    8          ``apod[t][e]``
+   out_shift      in    5          active table
+   taps           in    192        tap j at bits ``24 j + 23 : 24 j`` as {Q[11:0], I[11:0]}
+   sum_valid      out   1          beam sum of a finished job
+   sum_i, sum_q   out   16         saturated sums, signed
+   sum_clipped    out   1          a contribution of the job was clipped
+   ============== ===== ========== ============================================================
+
+element_terms takes a valid bit, n (13 bits), rx_pos (16 bits) and a sideband
+of ``SIDE_BITS`` and returns a_term, b_term and the sideband after
+``ELEMENT_TERMS_DELAY`` cycles. tx_distance takes a valid bit, n, a position,
+a beam sine and a sideband and returns the distance (17 bits) and the sideband
+after ``TX_DISTANCE_DELAY`` cycles. It computes the transmit distances of the
+next round's beams while the current round runs.
+
+2.4 Banks and emission
+----------------------
+
+Each bank holds the pixel pair of beams 2k' and 2k'+1 of one range cell in a
+64-bit word {Q1, I1, Q0, I0}. The bank is ``beam[2:1]`` and the address
+``{beam[4:3], cell[8:0]}``. The two sums of a pair leave the lanes in the same
+cycle and are merged into one update. On transmitter 0 the pair is written
+without a read. On transmitters 1 and 2 it is read, added with saturation and
+written back. On transmitter 3 it is read, added and emitted, with no write.
+The timeline from the cycle in which the sums are registered and paired
+(cycle 0) is: read issued at edge 1, read data captured at the macro pins at
+edge 2, the 16-bit add and select registered at edge 3, write or emission at
+edge 4. Bank k's emitted word enters the output FIFO at edge 4 + k from a
+small emission register, so the words of one round enter in beam order. Each
+word is touched once a ping and rounds are 32 cycles apart, so no two updates
+of one word are in flight.
+
+The sequencer starts a round of a transmitter-3 ping only when the output FIFO
+has room for every word in flight, counting the emission register, and starts
+a transmitter-3 ping only with two descriptor entries free.
+
+3 Crossings
+===========
+
+All crossings are Gray-coded pointers through two-flop synchronizers, the
+wake toggle, reset flags, and FIFO words qualified by those pointers. Each
+crossing FIFO is emptied when either of its domains is reset, as follows. A
+reset of domain A sets a flag in domain B asynchronously. The flag passes a
+two-flop synchronizer on B's clock, B then empties its side of the FIFO
+synchronously, holding its copies of A's pointer cleared for at least three
+cycles, and clears the flag. A's side stays closed after its reset until B's
+acknowledgement has passed a synchronizer on A's clock. A reset is thus never
+missed while the other clock is stopped, and no running domain sees a pointer
+change asynchronously.
+
+.. table:: Crossing FIFOs
+
+   ============== =========== =========== =============================================
+   FIFO           Write       Read        Entries
+   ============== =========== =========== =============================================
+   control        fe_clk      core_clk    16 of 19 bits, flops
+   element buffer fe_clk      core_clk    64 frames in four 512 x 32 macros
+   output         core_clk    host_clk    512 words of 64 bits in two macros
+   descriptor     core_clk    host_clk    4 of 33 bits, flops
+   ============== =========== =========== =============================================
+
+4 Clocks and resets
+===================
+
+Each functional clock passes a clock mux (``clock_mux``, one sg13g2_mux2_2)
+that selects scan_clk when scan_mode is high: ``u_clock_reset.u_core_mux``,
+``u_fe_mux`` and ``u_host_mux``. core_clk then passes one integrated clock
+gate with test enable (``clock_gate``, one sg13g2_slgcp_1,
+``u_clock_reset.u_core_gate``) whose test enable is scan_mode. The gate
+control, the core reset synchronizer and every synchronizer into core_clk sit
+ahead of the gate. The gate opens on a ping header (a toggle from the parser,
+synchronized) or on any pending control entry, frame or buffer emptying, and
+closes after eight cycles in which the core is idle and nothing is pending.
+
+Each domain has a two-flop reset synchronizer (``reset_sync``), asserted
+asynchronously and released on its own clock. In shift mode the
+synchronizers are bypassed, so each reset pin drives its flops directly.
