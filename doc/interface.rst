@@ -237,7 +237,9 @@ its transmitter-3 ping starts, and the trailer after its last pixel.
 
 The trailer's flags are listed below. Each is set by an event after the
 previous trailer was written (or after the last core reset) and before this
-trailer is written, so an event between frames is reported with the next frame.
+trailer is written, so an event between frames is reported with the next frame. A reset clears
+the flags gathered so far, and so does a ping that a reset cuts before the
+frame's trailer is written.
 
 .. table:: Trailer flags
 

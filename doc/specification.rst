@@ -183,3 +183,45 @@ closes after eight cycles in which the core is idle and nothing is pending.
 Each domain has a two-flop reset synchronizer (``reset_sync``), asserted
 asynchronously and released on its own clock. In shift mode the
 synchronizers are bypassed, so each reset pin drives its flops directly.
+
+5 Core boundary
+===============
+
+beam_core runs on the gated core clock and is reset by the synchronized core
+reset. Its ports towards the crossing FIFOs and the idle control are listed
+below. The FIFOs' pointer synchronizers sit ahead of the clock gate, and their
+outputs (valid, free counts, flush) are stable while the gate is closed.
+
+.. table:: beam_core ports
+
+   =============== ===== ======= ===================================================================
+   Port            Dir   Width   Meaning
+   =============== ===== ======= ===================================================================
+   clk             in    1       gated core clock
+   rst_n           in    1       core reset, asserted asynchronously, released on clk
+   ctl_valid       in    1       the control FIFO's head entry is valid
+   ctl_entry       in    19      head entry, ``control_entry_t``
+   ctl_pop         out   1       removes the head entry at this edge
+   eb_valid        in    1       the element buffer's head slot holds a complete frame
+   eb_head_slot    in    6       the head slot
+   eb_read         out   1       read of all four element-buffer macros at this edge
+   eb_read_addr    out   9       ``{element[2:0], slot[5:0]}``
+   eb_read_data    in    4 x 32  words of macros 0 to 3, registered at the edge after the read
+   eb_pop          out   1       frees the head slot at this edge
+   fe_flush        in    1       high while an fe reset empties the element buffer and control FIFO
+   of_free         in    10      free words of the output FIFO, never more than the truth
+   of_write        out   1       writes of_data into the output FIFO at this edge
+   of_data         out   64      {Q1, I1, Q0, I0}
+   desc_free       in    3       free descriptor entries, never more than the truth
+   desc_write      out   1       writes desc_data at this edge
+   desc_data       out   33      ``{is_trailer, beat[31:0]}``
+   host_flush      in    1       high while a host reset empties the output and descriptor FIFOs
+   busy            out   1       low only when nothing is in flight and the core waits for input
+   =============== ===== ======= ===================================================================
+
+While fe_flush or host_flush is high the corresponding valid and free inputs
+are low. An element word (``element_word_t``) holds the ping number of its
+frame in every word, and the core reads it from the first word of each frame.
+A control entry with is_header, first and last all set is a drop notice. The
+first entry of a header holds the ping number in bits 9:8 and the transmitter
+in bits 1:0, and the second entry the frame number.
