@@ -26,25 +26,25 @@ through them.
 
 .. table:: Units
 
-   ====================== ================ ========== ==================================================
-   Instance               Module           Domain     Function
-   ====================== ================ ========== ==================================================
-   u_clock_reset          clock_reset      all        scan clock muxes, root clock gate, reset synchronizers
-   u_idle_control         idle_control     core (on)  clock-gate enable, wake synchronizer
-   u_fe_parser            fe_parser        fe         packet decode, element-buffer and control writes
-   u_control_fifo         control_fifo     fe, core   16 entries of 19 bits in flops, Gray pointers
-   u_element_buffer       element_buffer   fe, core   four 2P macros as a 64-frame ring
-   u_core                 beam_core        core       geometry, sequencer, window, lanes, banks
-   u_core.u_geometry      geometry         core       shadow and active tables
-   u_core.u_sequencer     sequencer        core       ping and frame state, rounds, credits, flags
-   u_core.u_window        window           core       8-tap window, staging frame, element select
-   u_core.u_element_terms element_terms    core       shared receive-distance terms of one element
-   u_core.u_tx_distance   tx_distance      core       transmit distance for each cell and beam
-   u_core.g_lane[i].u_lane beam_lane       core       one beam lane
-   u_core.u_bank_k        accum_bank       core       read-modify-write of one image bank (k = 0 to 3)
-   u_output_fifo          output_fifo      core, host two 2P macros as 512 x 64, descriptor FIFO
-   u_host_port            host_port        host       header, pixels, trailer, skid buffer
-   ====================== ================ ========== ==================================================
+   ======================= ============== ========== ======================================================
+   Instance                Module         Domain     Function
+   ======================= ============== ========== ======================================================
+   u_clock_reset           clock_reset    all        scan clock muxes, root clock gate, reset synchronizers
+   u_idle_control          idle_control   core (on)  clock-gate enable, wake synchronizer
+   u_fe_parser             fe_parser      fe         packet decode, element-buffer and control writes
+   u_control_fifo          control_fifo   fe, core   16 entries of 19 bits in flops, Gray pointers
+   u_element_buffer        element_buffer fe, core   four 2P macros as a 64-frame ring
+   u_core                  beam_core      core       geometry, sequencer, window, lanes, banks
+   u_core.u_geometry       geometry       core       shadow and active tables
+   u_core.u_sequencer      sequencer      core       ping and frame state, rounds, credits, flags
+   u_core.u_window         window         core       8-tap window, staging frame, element select
+   u_core.u_element_terms  element_terms  core       shared receive-distance terms of one element
+   u_core.u_tx_distance    tx_distance    core       transmit distance for each cell and beam
+   u_core.g_lane[i].u_lane beam_lane      core       one beam lane
+   u_core.u_bank_k         accum_bank     core       read-modify-write of one image bank (k = 0 to 3)
+   u_output_fifo           output_fifo    core, host two 2P macros as 512 x 64, descriptor FIFO
+   u_host_port             host_port      host       header, pixels, trailer, skid buffer
+   ======================= ============== ========== ======================================================
 
 The macros sit behind two wrappers, ``sram_1p_2048x64`` and
 ``sram_2p_512x32``, each of which holds the kit's macro as ``u_macro``, ties

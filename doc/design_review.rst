@@ -1,0 +1,72 @@
+.. ============================================================================
+.. design_review.rst: review findings of the plan and their tests
+.. ============================================================================
+
+=========================
+Bayard-BF design review
+=========================
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it: budgets at the boundaries and corners,
+area against the floorplan, clocks, resets and the design's own hazards. Each
+finding below was fixed in the plan, and each has a test or run that closes
+it. A finding stays open until that test or run passes. A second reading of
+the plan added the cases R1 to R5.
+
+1 Findings
+==========
+
+The findings, with their failing case, fix and covering test, are listed
+below. Tests named ``test=...`` are runs of the top-level testbench; the
+others are the project's own scripts or sign-off checks.
+
+.. table:: Review findings
+
+   ==== ========== ================================================ ================================================ ======================================= ========
+   No.  Severity   Failing case                                     Fix                                              Test or run                             State
+   ==== ========== ================================================ ================================================ ======================================= ========
+   1    serious    window advanced while the next cell's first      next cell starts only with its newest frame in   test=edges (W = 1, 2), test=workload    open
+                   round was already selecting, so edge cells of    staging; window shifts when the first select     (W = 512); assertion that no lane
+                   every ping used the wrong window                 register takes element 31 of the last round      uses another cell's window
+   2    serious    four banks emitted into the one output FIFO      emission register, bank k writes at edge 4 + k   test=workload, test=stall; assertion
+                   port in one cycle, losing three words                                                             on output FIFO write collisions
+   3    serious    LANES not dividing 32 splits a pair over two     RTL accepts 4 and 8 only; elaboration stops on   elaboration at LANES = 6 fails; bench
+                   rounds and puts two rounds' words in one bank    other values                                     at LANES = 4 and 8; placed cell count
+   4    serious    host_tready into one flop repeats a beat or      host_tready drives the output register's load    test=stall, test=handshake with
+                   halves throughput                                enables and skid select in its own cycle         protocol assertions; east port timing
+   5    serious    one descriptor per frame sent the header late    two descriptors a frame, header at the           test=stall (several frames queued)
+                   or stale flags                                   transmitter-3 start, trailer after the last
+                                                                    word; 4-entry descriptor FIFO
+   6    serious    no end-of-ping marker, so short, long and        2-bit ping number in every element word and      test=errors (short, long, orphan),
+                   orphan frames shifted every later ping           header entry; pad, discard and flag              test=accept (core resets)
+   7    serious    incomplete geometry packet applied a mix of      first and last marks, exact length check,        test=errors (short, long, illegal
+                   old and new tables                               shadow-valid, copy only at transmitter 0         count geometry)
+   8    moderate   registered fe_tready let a beat overflow a full  fe_tready computed at the edge that takes the    test=fe_full; assertion that no write
+                   buffer                                           beat, with margin for the next beat              reaches a full buffer
+   9    moderate   a core reset alone withdrew host_tvalid          host port output stage reset by host_rst_n       test=core_reset_emit
+                                                                    alone; cut trailer after the beat on offer
+   10   serious    scan_clk reaches all three trees, which were     clock pins and muxes together at mid-north,      own skew and insertion script at both
+                   built apart and missed 0.6 ns skew in shift      all trees in one insertion window                corners; sign-off timing in shift
+   11   moderate   flops at 49 to 64 um2 put cell area near         outline sized from the synthesized area at       own floorplan script (utilization,
+                   2.1 mm2, so the first outline started above 62%  62%, recomputed at RTL freeze                    outline, aspect ratio)
+   12   serious    parser needed four fe_clk edges after the last   every beat committed at the edge that takes it   test=accept and test=zero_tail;
+                   beat, so a clock stop lost the last frame                                                         west port timing in sign-off
+   R1   serious    a foreign reset asserted asynchronously into a   reset latched in an asynchronously set flag,     periphery unit bench (other clock       open
+                   running FIFO side corrupts it; a synchronous     synchronized, surviving side emptied             stopped during reset); test=resets
+                   one is missed while that clock is stopped        synchronously, reset side closed until
+                                                                    acknowledged
+   R2   serious    after an fe reset cut a frame, the host port     trailer descriptor carries the pixel count; the  test=accept, test=core_reset_emit       open
+                   could not tell where its pixels ended            port sends the trailer after exactly that many
+   R3   serious    a host reset left a frame open that no unit      the port sends a trailer with the cut flag after test=accept (host resets)               open
+                   could close                                      every host reset; receivers ignore a trailer
+                                                                    with no frame open
+   R4   moderate   after an fe reset in mid-packet the parser took  discard through the first fe_tlast after an fe   test=accept (fe resets in mid-packet)   open
+                   a payload beat as a type code                    reset; front end sends a null packet first
+   R5   moderate   a backlog let a new table set be copied while    a ping starts, and copies tables, only once the  test=stall (geometry change behind a     open
+                   the previous frame's last round was in the lanes previous ping's last sum has been written        host stall)
+   ==== ========== ================================================ ================================================ ======================================= ========
+
+2 Weaknesses found later
+========================
+
+No weakness has been found after the review yet.
