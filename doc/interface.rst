@@ -204,7 +204,8 @@ dropped without a flag.
 
 After a reset, and after a ping that a reset cut, the block waits for a ping
 with transmitter 0 and drops the other pings, with their frames, without a
-flag. Frames of a dropped ping are discarded without a flag.
+flag. Frames of a dropped ping, and frames that arrive with no header before
+the first ping after a reset starts, are discarded without a flag.
 
 A ping starts, and a ping with transmitter 0 copies the shadow tables to the
 active set, only after the previous ping's last beam sum has left the lanes
