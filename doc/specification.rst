@@ -189,8 +189,9 @@ synchronizers are bypassed, so each reset pin drives its flops directly.
 
 beam_core runs on the gated core clock and is reset by the synchronized core
 reset. Its ports towards the crossing FIFOs and the idle control are listed
-below. The FIFOs' pointer synchronizers sit ahead of the clock gate, and their
-outputs (valid, free counts, flush) are stable while the gate is closed.
+below. The FIFOs' pointer synchronizers sit ahead of the clock gate, so their
+outputs (valid, free counts, flush) can change while the gate is closed, and
+the core sees them at its next gated edge.
 
 .. table:: beam_core ports
 
@@ -225,3 +226,61 @@ frame in every word, and the core reads it from the first word of each frame.
 A control entry with is_header, first and last all set is a drop notice. The
 first entry of a header holds the ping number in bits 9:8 and the transmitter
 in bits 1:0, and the second entry the frame number.
+
+Element-buffer read data is used two cycles after ``eb_read``, and a pop shows
+in ``eb_valid`` in the next cycle. The core takes the ping number from bits
+25:24 of macro 0's word. It takes a header only when no frame is waiting, or
+when the waiting frame has been read and belongs to a later ping, because the
+2-bit ping number would otherwise let a stale frame of a dropped ping pass as
+a frame of the next ping.
+
+6 Front end and host port
+=========================
+
+The parser numbers pings at the last beat of each legal header, and the
+header's first control entry carries the new number. It writes the two header
+entries on two consecutive fe_clk edges and holds fe_tready low for the edge
+between them, because a Gray pointer may move by one a cycle. A drop notice is
+written at the beat that carries fe_tlast of the dropped packet. The wake
+toggle flips at every header type beat.
+
+fe_tready is cleared asynchronously by either domain's synchronized reset and
+stays low until the fe side of both buffers has been emptied. For the next
+beat, the control FIFO must have two free entries when that beat can be a
+header's last beat and one otherwise, and the element buffer must have a free
+slot when it can be a sample beat. A beat at the edge at which a core reset
+asserts may or may not be taken, and its effect is emptied with the buffer
+either way.
+
+The host port reads the descriptor FIFO and the output FIFO through a
+two-stage read pipeline with two 64-bit word slots, and sends 197 beats in 200
+host cycles when the FIFO holds data. It passes a trailer with no open frame
+unchanged. On a core reset it sends the beat on offer and the one in its skid
+register, then a trailer with the cut flag whose pixel count includes them.
+
+7 Size
+======
+
+The first synthesis at ``LANES = 8`` gives the counts below, taken with every
+register kept and before any layout repair. The plan's estimate of 104,000
+cells at eight lanes was far low: a lane alone takes 12,700 cells, and the
+window and geometry tables, whose registers all need a hold multiplexer, take
+29,400 and 15,000. Eight lanes are needed for the throughput of interface
+section 6, so the planned size is corrected to about 170,000 synthesized
+cells, with 23,300 flops and 2.49 mm2 of standard-cell area.
+
+.. table:: Cells by unit at LANES = 8 (first synthesis)
+
+   ======================== ========= ======== =========
+   Unit                     Cells     Flops    Area um2
+   ======================== ========= ======== =========
+   u_core.g_lane[i], each   12,694    907      156,060
+   u_core.u_window          29,390    7,874    576,579
+   u_core.u_geometry        15,016    4,322    299,775
+   u_core.u_tx_distance     6,699     707      92,099
+   u_core.u_element_terms   3,290     199      40,216
+   u_core.u_bank_k, total   3,475     988      71,176
+   u_core (sequencer, glue) 4,636     701      71,758
+   periphery                5,132     1,224    93,900
+   total                    169,190   23,271   2,493,990
+   ======================== ========= ======== =========
