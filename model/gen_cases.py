@@ -75,8 +75,9 @@ def case_workload():
     sigma = 1.5
     noise = 12
 
+    # Two frames, so that a bench can time four whole pings between them
     packets = [null_packet(), geometry_packet(geometry)]
-    for tx in range(TRANSMITTERS):
+    for frame_number, tx in [(number, tx) for number in (7, 8) for tx in range(TRANSMITTERS)]:
         echoes = [[] for _ in range(ELEMENTS)]
         for cell, beam, amplitude in targets:
             range_q = 8 * (start + cell)
@@ -89,7 +90,7 @@ def case_workload():
                 phase = -2 * math.pi * two_way * phase_step / 65536
                 echoes[e].append((two_way, amplitude, phase))
 
-        packets.append(header_packet(tx, 7))
+        packets.append(header_packet(tx, frame_number))
         for f in range(count + 7):
             n = start - 3 + f
             samples = []
