@@ -1,0 +1,90 @@
+# ==============================================================================
+# checks.mk: floorplan, clock tree, scan and reset checks of bayard_bf
+# ==============================================================================
+
+include tools/checks.mk
+
+BUILD         ?= build
+RTL           ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECK_DIR     ?= /var/cache/bayard/checks
+CHECK_TIMEOUT ?= 3600
+
+SYNTH_NETLIST ?= $(BUILD)/synth/bayard_bf.v
+CHAIN_REPORT  ?= $(BUILD)/place/scan_chains.rpt
+CELL_LIBERTY  ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+# DEF= picks the layout of every check. Otherwise the floorplan and scan
+# checks take the placed layout and the clock check the latest of cts and place.
+FLOORPLAN_DEF  = $(or $(DEF),$(BUILD)/place/bayard_bf.def)
+SKEW_DEF       = $(or $(DEF),$(firstword $(wildcard $(BUILD)/cts/bayard_bf.def) $(BUILD)/place/bayard_bf.def))
+SCAN_DEF       = $(or $(DEF),$(BUILD)/place/bayard_bf.def)
+SCAN_NETLIST   = $(or $(STITCHED),$(CHECK_DIR)/scan/bayard_bf_stitched.v)
+
+SKEW_RUNS      = slow-func slow-shift fast-func fast-shift
+
+# The per-run clock targets are pattern rules, which make never applies to
+# phony targets, so they stay off the list.
+.PHONY: checks check-floorplan clock-skew scan-shift reset-x
+
+checks: check-floorplan clock-skew scan-shift reset-x
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+check-floorplan:
+	@mkdir -p $(CHECK_DIR)/floorplan
+	@DEF=$(FLOORPLAN_DEF) NETLIST=$(SYNTH_NETLIST) timeout $(CHECK_TIMEOUT) \
+	    $(CHECK_LAYOUT) scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan/check.log 2>&1; \
+	status=$$?; grep -v '^\[INFO' $(CHECK_DIR)/floorplan/check.log | sed -n '/^figure /,$$p'; \
+	if [ $$status -gt 1 ]; then tail -5 $(CHECK_DIR)/floorplan/check.log; fi; exit $$status
+
+# ------------------------------------------------------------------------------
+# Clock skew and insertion, one session a corner and mode
+# ------------------------------------------------------------------------------
+
+# Each run leaves its exit status, so that all four report before the verdict.
+clock-skew: $(addprefix clock-skew-,$(SKEW_RUNS))
+	@for run in $(SKEW_RUNS); do \
+	    status=$$(cat $(CHECK_DIR)/skew/$$run.status 2>/dev/null || echo 2); \
+	    [ "$$status" = 0 ] || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "clock-skew: FAIL in$$failed"; exit 1; fi; echo "clock-skew: PASS"
+
+clock-skew-%:
+	@mkdir -p $(CHECK_DIR)/skew
+	@rm -f $(CHECK_DIR)/skew/$*.status
+	@DEF=$(SKEW_DEF) CORNER=$(word 1,$(subst -, ,$*)) MODE=$(word 2,$(subst -, ,$*)) SPEF=$(SPEF) \
+	    timeout $(CHECK_TIMEOUT) $(CHECK_LAYOUT) scripts/clock_skew.tcl > $(CHECK_DIR)/skew/$*.log 2>&1; \
+	status=$$?; echo $$status > $(CHECK_DIR)/skew/$*.status; \
+	grep '^clock_skew: ' $(CHECK_DIR)/skew/$*.log | head -1; \
+	sed -n '/^clock /,$$p' $(CHECK_DIR)/skew/$*.log; \
+	if [ $$status -gt 1 ]; then tail -5 $(CHECK_DIR)/skew/$*.log; fi
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+
+# STITCHED= names a netlist written after scan stitching. Otherwise one is
+# written from the layout.
+scan-shift:
+	@mkdir -p $(CHECK_DIR)/scan
+	@if [ -z "$(STITCHED)" ]; then \
+	    DEF=$(SCAN_DEF) NETLIST=$(SCAN_NETLIST) timeout $(CHECK_TIMEOUT) $(CHECK_LAYOUT) scripts/scan_shift.tcl \
+	        > $(CHECK_DIR)/scan/netlist.log 2>&1 || { tail -5 $(CHECK_DIR)/scan/netlist.log; exit 2; }; \
+	fi
+	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --liberty $(CELL_LIBERTY) \
+	    --chain-report $(CHAIN_REPORT) --work $(CHECK_DIR)/scan --timeout $(CHECK_TIMEOUT) \
+	    --simulator "$(SIM_NETLIST)" --macro-models "$(SIM_SRAM_MODELS)"
+
+# ------------------------------------------------------------------------------
+# Four-state reset
+# ------------------------------------------------------------------------------
+
+reset-x:
+	@mkdir -p $(CHECK_DIR)/reset_x
+	@timeout $(CHECK_TIMEOUT) $(SIM_FOUR_STATE) $(SIM_CELL_MODELS) $(SIM_SRAM_MODELS) --top reset_x_tb \
+	    $(RTL) tests/reset_x/reset_x_tb.sv > $(CHECK_DIR)/reset_x/sim.log 2>&1; \
+	status=$$?; grep -i 'reset_x\|error' $(CHECK_DIR)/reset_x/sim.log | head -40; \
+	if [ $$status -ne 0 ] || ! grep -q 'RESET_X PASS' $(CHECK_DIR)/reset_x/sim.log; then \
+	    echo "reset-x: FAIL, log $(CHECK_DIR)/reset_x/sim.log"; exit 1; fi

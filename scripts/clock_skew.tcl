@@ -1,0 +1,140 @@
+# ==============================================================================
+# clock_skew.tcl: clock skew and insertion of bayard_bf per domain
+# ==============================================================================
+
+source flow/settings.tcl
+
+set skew_limit 0.6
+set insertion_limit {core_clk 3.0 fe_clk 2.7 host_clk 2.7 scan_clk 2.7}
+set mode_clocks {func {core_clk fe_clk host_clk} shift {scan_clk}}
+set mode_sdc [dict create func $sdc_func shift $sdc_shift]
+
+proc arrival {pin} {
+    set value [get_property $pin arrival_max_rise]
+    if {![string is double -strict $value] || abs($value) > 1e6} { return "" }
+    return $value
+}
+
+proc measure {} {
+    global env tech_lef cell_lef sram_lefs kit srams hold_corners rc_file \
+        signal_layers clock_layers skew_limit insertion_limit mode_clocks mode_sdc rows
+
+    # --------------------------------------------------------------------------
+    # Inputs
+    # --------------------------------------------------------------------------
+
+    foreach name {DEF CORNER MODE} {
+        if {![info exists env($name)]} { error "$name is not set" }
+    }
+    set corner $env(CORNER)
+    set mode   $env(MODE)
+    if {![dict exists $hold_corners $corner]} { error "no corner $corner in the flow settings" }
+    if {![dict exists $mode_clocks $mode]} { error "no mode $mode" }
+    if {![file readable $env(DEF)]} { error "cannot read $env(DEF)" }
+
+    lassign [dict get $hold_corners $corner] cell_views memory_views
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach view $sram_lefs {
+        read_lef $view
+    }
+    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_views.lib
+    foreach sram $srams {
+        read_liberty $kit/sg13g2_sram/lib/${sram}_$memory_views.lib
+    }
+    read_def $env(DEF)
+
+    # The constraints set propagated clocks once the tree is marked built.
+    set ::clock_tree_built 1
+    read_sdc [dict get $mode_sdc $mode]
+    set_propagated_clock [all_clocks]
+
+    if {[info exists env(SPEF)] && $env(SPEF) ne ""} {
+        read_spef $env(SPEF)
+        set parasitics "SPEF $env(SPEF)"
+    } else {
+        source $rc_file
+        set_routing_layers -signal $signal_layers -clock $clock_layers
+        estimate_parasitics -placement
+        set parasitics "placement estimate"
+    }
+    puts "clock_skew: $env(DEF), corner $corner ($cell_views, $memory_views), mode $mode, $parasitics"
+
+    # --------------------------------------------------------------------------
+    # Sinks and arrivals
+    # --------------------------------------------------------------------------
+
+    set macros [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+    foreach clock [dict get $mode_clocks $mode] {
+        # A register found on one clock lists every clock pin it has, so a
+        # two-port macro brings the other port's pin too: each pin is kept
+        # only where this clock arrives.
+        set candidates [all_registers -clock $clock -edge_triggered -clock_pins]
+        foreach macro $macros {
+            foreach pin [get_pins -of_objects $macro] {
+                if {[get_property $pin is_clock]} { lappend candidates $pin }
+            }
+        }
+        set sinks {}
+        foreach pin $candidates {
+            foreach seen [get_property $pin clocks] {
+                if {[get_name $seen] eq $clock} { dict set sinks [get_full_name $pin] $pin }
+            }
+        }
+        if {![dict size $sinks]} { error "no sinks of $clock in mode $mode" }
+
+        set times {}
+        set missing {}
+        dict for {name pin} $sinks {
+            set value [arrival $pin]
+            if {$value eq ""} {
+                lappend missing $name
+            } else {
+                lappend times [list $value $name]
+            }
+        }
+        if {![llength $times]} { error "no arrival at any sink of $clock" }
+        set times [lsort -real -index 0 $times]
+        set early [lindex $times 0]
+        set late  [lindex $times end]
+        set skew  [expr {[lindex $late 0] - [lindex $early 0]}]
+        set limit [dict get $insertion_limit $clock]
+        set pass  [expr {$skew <= $skew_limit && [lindex $late 0] <= $limit && ![llength $missing]}]
+        lappend rows [list $clock $mode $corner [dict size $sinks] [llength $missing] \
+            [lindex $early 0] [lindex $late 0] $skew $limit $pass [lindex $early 1] [lindex $late 1]]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Run and report
+# ------------------------------------------------------------------------------
+
+set rows {}
+if {[catch measure message]} {
+    puts stderr "clock_skew: cannot run: $message"
+    exit 2
+}
+
+set failed 0
+puts ""
+puts [format "%-9s %-6s %-6s %7s %8s %8s %8s %8s %10s %s" clock mode corner sinks no_time min_ns max_ns skew_ns insertion result]
+puts [string repeat - 90]
+foreach row $rows {
+    lassign $row clock mode corner sinks missing early late skew limit pass
+    set result [expr {$pass ? "ok" : "MISS"}]
+    puts [format "%-9s %-6s %-6s %7d %8d %8.3f %8.3f %8.3f %10s %s" $clock $mode $corner $sinks $missing \
+        $early $late $skew "<= $limit" $result]
+    if {!$pass} { incr failed }
+}
+puts [string repeat - 90]
+puts "skew limit $skew_limit ns, arrivals are late (max) rise arrivals at each sink"
+foreach row $rows {
+    lassign $row clock mode corner sinks missing early late skew limit pass first last
+    puts [format "  %-9s earliest %-60s latest %s" $clock $first $last]
+}
+if {$failed} {
+    puts "clock_skew: FAIL, $failed clocks out of bounds"
+    exit 1
+}
+puts "clock_skew: PASS"
+exit 0

@@ -1,0 +1,429 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# scan_shift.py: scan chain trace and shift simulation of bayard_bf
+# ==============================================================================
+
+import argparse
+import re
+import shlex
+import subprocess
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+CHAINS = 16
+OUTPUT_PINS_OF_MACROS = re.compile(r"_DOUT")
+
+
+class CannotRun(Exception):
+    pass
+
+
+# ------------------------------------------------------------------------------
+# Liberty
+# ------------------------------------------------------------------------------
+
+def group_body(text, start):
+    """Text between the brace that opens at or after start and its match."""
+    open_at = text.index("{", start)
+    depth = 0
+    for index in range(open_at, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return text[open_at + 1:index]
+    raise CannotRun("unbalanced Liberty group")
+
+
+def attribute(body, name):
+    match = re.search(r"\b%s\s*:\s*\"?([^\";]*)\"?\s*;" % name, body)
+    return match.group(1).strip() if match else None
+
+
+def read_liberty(path, wanted):
+    text = Path(path).read_text()
+    cells = {}
+    for match in re.finditer(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)", text):
+        name = match.group(1)
+        if name not in wanted:
+            continue
+        body = group_body(text, match.end())
+        cell = {"pins": {}, "ff": None, "gate": attribute(body, "clock_gating_integrated_cell")}
+        for pin in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)", body):
+            pin_body = group_body(body, pin.end())
+            cell["pins"][pin.group(1)] = (
+                attribute(pin_body, "direction"),
+                attribute(pin_body, "function") or attribute(pin_body, "state_function"),
+            )
+        ff = re.search(r"\bff\s*\(\s*\"?(\w+)\"?\s*,\s*\"?(\w+)\"?\s*\)", body)
+        if ff:
+            ff_body = group_body(body, ff.end())
+            cell["ff"] = {
+                "state": ff.group(1),
+                "inverse": ff.group(2),
+                "clock": attribute(ff_body, "clocked_on"),
+                "next": attribute(ff_body, "next_state"),
+                "clear": attribute(ff_body, "clear"),
+                "preset": attribute(ff_body, "preset"),
+            }
+        if re.search(r"\blatch\s*\(", body) and not cell["gate"]:
+            raise CannotRun("latch cell %s has no model here" % name)
+        cells[name] = cell
+    return cells
+
+
+def verilog_expression(expression):
+    """Liberty Boolean expression as a parenthesized Verilog expression."""
+    tokens = re.findall(r"\w+|[!'*&+|^()]", expression)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            return "(~%s)" % primary()
+        if token == "(":
+            inner = either()
+            if take() != ")":
+                raise CannotRun("unbalanced expression %r" % expression)
+            result = "(%s)" % inner
+        elif token in ("0", "1"):
+            result = "1'b" + token
+        elif re.fullmatch(r"\w+", token or ""):
+            result = token
+        else:
+            raise CannotRun("cannot read expression %r" % expression)
+        while peek() == "'":
+            take()
+            result = "(~%s)" % result
+        return result
+
+    def both():
+        result = primary()
+        while peek() is not None and peek() not in ("+", "|", "^", ")"):
+            if peek() in ("*", "&"):
+                take()
+            result = "(%s & %s)" % (result, primary())
+        return result
+
+    def exclusive():
+        result = both()
+        while peek() == "^":
+            take()
+            result = "(%s ^ %s)" % (result, both())
+        return result
+
+    def either():
+        result = exclusive()
+        while peek() in ("+", "|"):
+            take()
+            result = "(%s | %s)" % (result, exclusive())
+        return result
+
+    result = either()
+    if peek() is not None:
+        raise CannotRun("cannot read expression %r" % expression)
+    return result
+
+
+def cell_model(name, cell):
+    """Verilog model of one cell. Flops and the clock gate update by
+    nonblocking assignment, so a zero-delay clock tree of several depths
+    shifts without races."""
+    ports = []
+    lines = []
+    for pin, (direction, _) in cell["pins"].items():
+        if direction == "input":
+            ports.append("input wire %s" % pin)
+        elif direction == "output":
+            ports.append("output wire %s" % pin)
+    ff = cell["ff"]
+    if ff:
+        state, inverse = ff["state"], ff["inverse"]
+        clear = verilog_expression(ff["clear"]) if ff["clear"] else "1'b0"
+        preset = verilog_expression(ff["preset"]) if ff["preset"] else "1'b0"
+        lines += [
+            "  reg %s;" % state,
+            "  wire %s = ~%s;" % (inverse, state),
+            "  wire clear_on = %s;" % clear,
+            "  wire preset_on = %s;" % preset,
+            "  always @(posedge %s or posedge clear_on or posedge preset_on)" % verilog_expression(ff["clock"]),
+            "    if (clear_on) %s <= 1'b0;" % state,
+            "    else if (preset_on) %s <= 1'b1;" % state,
+            "    else %s <= %s;" % (state, verilog_expression(ff["next"])),
+        ]
+    if cell["gate"]:
+        if cell["gate"] != "latch_posedge_precontrol":
+            raise CannotRun("clock gate %s of kind %s has no model here" % (name, cell["gate"]))
+        enable = " | ".join(p for p in ("GATE", "SCE") if p in cell["pins"])
+        lines += [
+            "  reg int_GATE;",
+            "  always @(CLK or %s)" % enable.replace(" | ", " or "),
+            "    if (!CLK) int_GATE <= %s;" % enable,
+        ]
+    for pin, (direction, function) in cell["pins"].items():
+        if direction == "output":
+            if function is None:
+                raise CannotRun("output %s of %s has no function" % (pin, name))
+            lines.append("  assign %s = %s;" % (pin, verilog_expression(function)))
+    return "module %s (%s);\n%s\nendmodule\n" % (name, ", ".join(ports), "\n".join(lines))
+
+
+# ------------------------------------------------------------------------------
+# Netlist
+# ------------------------------------------------------------------------------
+
+def plain(name):
+    name = name.strip()
+    return name[1:].strip() if name.startswith("\\") else name
+
+
+def read_netlist(path):
+    text = Path(path).read_text()
+    module = re.search(r"\bmodule\s+bayard_bf\b(.*?)\bendmodule\b", text, re.S)
+    if not module:
+        raise CannotRun("no module bayard_bf in %s" % path)
+    instances = []
+    for statement in module.group(1).split(";"):
+        match = re.match(r"\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", statement, re.S)
+        if not match or match.group(1) in ("input", "output", "wire", "inout", "assign", "reg"):
+            continue
+        connections = {}
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*((?:\\\S+\s*)|[^()]*?)\s*\)", match.group(3)):
+            if net and not net.startswith("{"):
+                connections[pin] = plain(net)
+        instances.append((match.group(1), plain(match.group(2)), connections))
+    if not instances:
+        raise CannotRun("no instances read from %s" % path)
+    return instances
+
+
+def chain_trace(instances, cells):
+    drivers = {}
+    loads = defaultdict(list)
+    for index, (master, _, connections) in enumerate(instances):
+        pins = cells.get(master, {}).get("pins", {})
+        for pin, net in connections.items():
+            direction = pins.get(pin, ("output" if OUTPUT_PINS_OF_MACROS.search(pin) else "input",))[0]
+            if direction == "output":
+                drivers[net] = (index, pin)
+            else:
+                loads[net].append((index, pin))
+
+    clock_of_net = {}
+
+    def clock_port(net):
+        visited = []
+        port = None
+        for _ in range(64):
+            if net in clock_of_net:
+                port = clock_of_net[net]
+                break
+            visited.append(net)
+            if net not in drivers:
+                port = re.sub(r"\[\d+\]$", "", net)
+                break
+            index, _ = drivers[net]
+            master, _, connections = instances[index]
+            follow = None
+            if master.startswith("sg13g2_mux2_"):
+                follow = "A0"
+            elif re.match(r"sg13g2_s?lgcp_", master):
+                follow = "CLK"
+            elif re.match(r"sg13g2_(buf|inv)_\d+$", master):
+                follow = "A"
+            if follow is None or follow not in connections:
+                port = "(%s)" % master
+                break
+            net = connections[follow]
+        for seen in visited:
+            clock_of_net[seen] = port
+        return port
+
+    def scan_loads(net):
+        found, queue, seen = [], [net], set()
+        while queue:
+            net = queue.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if re.fullmatch(r"scan_out\[\d+\]", net):
+                found.append(("port", net))
+            for index, pin in loads.get(net, ()):
+                master, _, connections = instances[index]
+                if master.startswith("sg13g2_sdf") and pin == "SCD":
+                    found.append(("flop", index))
+                elif re.match(r"sg13g2_(buf|inv|dlygate\w+)_\d+$", master):
+                    for out in ("X", "Y"):
+                        if out in connections:
+                            queue.append(connections[out])
+        return found
+
+    chains = []
+    for bit in range(CHAINS):
+        net = "scan_in[%d]" % bit
+        length, clocks, end = 0, [], "open"
+        while True:
+            found = scan_loads(net)
+            if len(found) != 1:
+                end = "%d loads after %d" % (len(found), length)
+                break
+            kind, target = found[0]
+            if kind == "port":
+                end = target
+                break
+            length += 1
+            master, _, connections = instances[target]
+            clock = clock_port(connections.get("CLK", ""))
+            if clock not in clocks:
+                clocks.append(clock)
+            net = connections.get("Q")
+            if net is None or length > 100000:
+                end = "open after %d" % length
+                break
+        chains.append({"length": length, "clocks": clocks, "end": end})
+    scan_flops = sum(1 for master, _, _ in instances if master.startswith("sg13g2_sdf"))
+    return chains, scan_flops
+
+
+def planned_domains(settings):
+    text = Path(settings).read_text()
+    match = re.search(r"^set scan_chains\s+\{(.*)\}\s*$", text, re.M)
+    if not match:
+        raise CannotRun("no scan_chains in %s" % settings)
+    words = re.findall(r"\{[^}]*\}|\S+", match.group(1))
+    domains = {}
+    for clock, bits in zip(words[0::2], words[1::2]):
+        for bit in bits.strip("{}").split():
+            domains[int(bit)] = clock
+    return domains
+
+
+def report_lengths(path):
+    lengths = {}
+    if path and Path(path).is_file():
+        for line in Path(path).read_text().splitlines():
+            match = re.match(r"\s*(\d+)\s+(\w+)\s+(\d+)\s+\d+\s*$", line)
+            if match:
+                lengths[int(match.group(1))] = int(match.group(3))
+    return lengths
+
+
+# ------------------------------------------------------------------------------
+# Run
+# ------------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--chain-report")
+    parser.add_argument("--bench", default="scripts/scan_shift.sv")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--simulator", required=True, help="simulator command and its options")
+    parser.add_argument("--macro-models", default="", help="simulator words for the SRAM models")
+    parser.add_argument("--timeout", type=int, default=3600)
+    args = parser.parse_args()
+
+    for path in (args.netlist, args.liberty, args.settings, args.bench):
+        if not Path(path).is_file():
+            raise CannotRun("cannot read %s" % path)
+    work = Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
+
+    # Cell models from the Liberty functions
+    instances = read_netlist(args.netlist)
+    masters = {master for master, _, _ in instances}
+    cells = read_liberty(args.liberty, masters)
+    models = []
+    for master in sorted(masters):
+        if master.startswith("RM_IHPSG13_"):
+            continue
+        if master not in cells:
+            raise CannotRun("cell %s is in neither the Liberty file nor the macros" % master)
+        models.append(cell_model(master, cells[master]))
+    model_file = work / "cell_models.v"
+    model_file.write_text("`timescale 1ns/1ps\n" + "\n".join(models))
+
+    # Chains in the netlist
+    chains, scan_flops = chain_trace(instances, cells)
+    domains = planned_domains(args.settings)
+    reported = report_lengths(args.chain_report)
+    longest = max(chain["length"] for chain in chains)
+    flush = longest + 20
+    pattern = longest + 200
+
+    # Shift simulation
+    command = shlex.split(args.simulator) + shlex.split(args.macro_models) + [
+        "--top", "scan_shift_tb", str(model_file), args.netlist, args.bench,
+        "+flush=%d" % flush, "+pattern=%d" % pattern,
+    ]
+    log_path = work / "simulation.log"
+    try:
+        with open(log_path, "w") as log:
+            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout)
+    except subprocess.TimeoutExpired:
+        raise CannotRun("simulation timed out after %d s, log %s" % (args.timeout, log_path))
+    except FileNotFoundError as error:
+        raise CannotRun("simulator not found: %s" % error)
+    output = log_path.read_text()
+    if result.returncode != 0 or "scan_shift: done" not in output:
+        raise CannotRun("simulation failed (exit %d), log %s" % (result.returncode, log_path))
+    measured = {}
+    for match in re.finditer(r"scan_shift: chain (\d+) length (-?\d+) mismatches (\d+) unknown (\d+)", output):
+        measured[int(match.group(1))] = tuple(int(value) for value in match.group(2, 3, 4))
+    if sorted(measured) != list(range(CHAINS)):
+        raise CannotRun("simulation log lacks chain results, log %s" % log_path)
+
+    # Verdict
+    failed = 0
+    print("%-6s %-10s %8s %8s %8s %10s %8s  %-16s %s" % (
+        "chain", "domain", "netlist", "report", "shifted", "mismatches", "unknown", "end", "result"))
+    print("-" * 96)
+    for bit, chain in enumerate(chains):
+        length, mismatches, unknown = measured[bit]
+        planned = domains.get(bit, "?")
+        problems = []
+        if chain["end"] != "scan_out[%d]" % bit:
+            problems.append("end")
+        if chain["clocks"] != [planned]:
+            problems.append("domain")
+        if bit in reported and reported[bit] != chain["length"]:
+            problems.append("report")
+        if length != chain["length"]:
+            problems.append("length")
+        if mismatches or unknown:
+            problems.append("pattern")
+        failed += bool(problems)
+        print("%-6d %-10s %8d %8s %8d %10d %8d  %-16s %s" % (
+            bit, "+".join(chain["clocks"]) or "-", chain["length"], reported.get(bit, "-"), length,
+            mismatches, unknown, chain["end"], "MISS " + ",".join(problems) if problems else "ok"))
+    print("-" * 96)
+    chained = sum(chain["length"] for chain in chains)
+    print("scan flops %d, in chains %d, flush %d and pattern %d cycles" % (scan_flops, chained, flush, pattern))
+    if chained != scan_flops:
+        failed += 1
+        print("scan_shift: %d scan flops are in no chain" % (scan_flops - chained))
+    if failed:
+        print("scan_shift: FAIL, %s" % args.netlist)
+        return 1
+    print("scan_shift: PASS, %s" % args.netlist)
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (CannotRun, OSError, ValueError) as error:
+        print("scan_shift: cannot run: %s" % error, file=sys.stderr)
+        sys.exit(2)
