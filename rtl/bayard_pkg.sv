@@ -87,9 +87,9 @@ package bayard_pkg;
   // Pipeline depths of the arithmetic units. A job's taps enter a lane
   // LANE_TAP_DELAY cycles after its operands, and its sum leaves
   // LANE_SUM_DELAY cycles after the last element's operands.
-  localparam int ELEMENT_TERMS_DELAY = 3;
-  localparam int TX_DISTANCE_DELAY   = 24;
-  localparam int LANE_TAP_DELAY      = 24;
-  localparam int LANE_SUM_DELAY      = 36;
+  localparam int ELEMENT_TERMS_DELAY = 2;
+  localparam int TX_DISTANCE_DELAY   = 11;
+  localparam int LANE_TAP_DELAY      = 10;
+  localparam int LANE_SUM_DELAY      = 15;
 
 endpackage

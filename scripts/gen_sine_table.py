@@ -4,9 +4,9 @@
 # =============================================================================
 """Write rtl/sine_table.sv, the cosine and sine of the carrier phase.
 
-The table holds 2047 * sin(2 pi i / 1024) rounded to nearest for i = 0 to 256
-(a quarter wave). The module mirrors and negates it to give all 1024 phases.
-The script stops if the full table does not follow from the quarter wave.
+The module holds the sine and cosine of the first eighth wave (phases 0 to
+128), rounded to nearest, and swaps, mirrors and negates them to give all 1024
+phases. The script stops if the full table does not follow from that.
 """
 
 import math
@@ -15,6 +15,7 @@ import sys
 
 PHASES = 1024
 QUARTER = PHASES // 4
+OCTANT = PHASES // 8
 AMPLITUDE = 2047
 
 
@@ -34,9 +35,13 @@ def quarter_table(pairs):
 
 
 def module_pair(quarter, phase):
+    """Return the (cosine, sine) pair as the module folds the phase."""
     offset = phase % QUARTER
-    direct = quarter[offset]
-    reverse = quarter[QUARTER - offset]
+    upper = offset > OCTANT
+    index = (QUARTER - offset) if upper else offset
+    first = quarter[index]
+    second = quarter[QUARTER - index]
+    direct, reverse = (second, first) if upper else (first, second)
     quadrant = phase // QUARTER
     if quadrant == 0:
         return reverse, direct
@@ -75,26 +80,34 @@ def render(quarter):
         "  output logic signed [11:0] sine",
         ");",
         "",
-        "  // Quarter wave, 2047 sin(2 pi i / 1024) for i = 0 to 256",
-        "  function automatic logic [10:0] quarter_wave(input logic [8:0] index);",
-        "    logic [10:0] magnitude;",
+        "  // Eighth wave, {2047 sin, 2047 cos} of 2 pi i / 1024 for i = 0 to 128",
+        "  function automatic logic [21:0] eighth_wave(input logic [7:0] index);",
+        "    logic [21:0] pair;",
         "    case (index)",
     ]
-    for index, value in enumerate(quarter):
-        lines.append(f"      9'd{index:<3}: magnitude = 11'd{value};")
+    for index in range(OCTANT + 1):
+        sine = f"11'd{quarter[index]},"
+        cosine = f"11'd{quarter[QUARTER - index]}"
+        lines.append(f"      8'd{index:<3}: pair = {{{sine:<9} {cosine}}};")
     lines += [
-        "      default: magnitude = 11'd0;",
+        "      default: pair = '0;",
         "    endcase",
-        "    return magnitude;",
+        "    return pair;",
         "  endfunction",
         "",
-        "  logic [8:0]         offset;",
+        "  logic               upper;",
+        "  logic [7:0]         index;",
+        "  logic [21:0]        pair;",
         "  logic signed [11:0] direct;",
         "  logic signed [11:0] reverse;",
         "",
-        "  assign offset  = {1'b0, phase[7:0]};",
-        "  assign direct  = $signed({1'b0, quarter_wave(offset)});",
-        "  assign reverse = $signed({1'b0, quarter_wave(9'd256 - offset)});",
+        "  // Fold the quadrant offset into the first eighth",
+        "  assign upper = phase[7:0] > 8'd128;",
+        "  assign index = upper ? 8'd0 - phase[7:0] : phase[7:0];",
+        "  assign pair  = eighth_wave(index);",
+        "",
+        "  assign direct  = $signed({1'b0, upper ? pair[10:0] : pair[21:11]});",
+        "  assign reverse = $signed({1'b0, upper ? pair[21:11] : pair[10:0]});",
         "",
         "  // Mirror and negate by quadrant",
         "  always_comb begin",

@@ -1,0 +1,59 @@
+// =============================================================================
+// tx_distance.sv: transmit distance for each cell and beam
+// =============================================================================
+
+module tx_distance #(
+  parameter int SIDE_BITS = 1
+) (
+  input  logic                 clk,
+  input  logic                 valid_in,
+  input  logic [12:0]          n,
+  input  logic signed [15:0]   position,
+  input  logic signed [15:0]   beam_sin,
+  input  logic [SIDE_BITS-1:0] side_in,
+  output logic                 valid_out,
+  output logic [16:0]          distance,
+  output logic [SIDE_BITS-1:0] side_out
+);
+
+  // Range terms, with the beam sine alongside
+  localparam int TERMS_SIDE_BITS = SIDE_BITS + 16;
+
+  logic                       terms_valid;
+  logic [32:0]                a_term;
+  logic signed [31:0]         b_term;
+  logic [TERMS_SIDE_BITS-1:0] terms_side;
+
+  element_terms #(
+    .SIDE_BITS (TERMS_SIDE_BITS)
+  ) u_terms (
+    .clk       (clk),
+    .valid_in  (valid_in),
+    .n         (n),
+    .rx_pos    (position),
+    .side_in   ({side_in, beam_sin}),
+    .valid_out (terms_valid),
+    .a_term    (a_term),
+    .b_term    (b_term),
+    .side_out  (terms_side)
+  );
+
+  // Distance
+  logic [SIDE_BITS:0] distance_side;
+
+  distance_pipe #(
+    .SIDE_BITS (SIDE_BITS + 1)
+  ) u_distance (
+    .clk      (clk),
+    .a_term   (a_term),
+    .b_term   (b_term),
+    .beam_sin (terms_side[15:0]),
+    .side_in  ({terms_valid, terms_side[TERMS_SIDE_BITS-1:16]}),
+    .distance (distance),
+    .side_out (distance_side)
+  );
+
+  assign valid_out = distance_side[SIDE_BITS];
+  assign side_out  = distance_side[SIDE_BITS-1:0];
+
+endmodule

@@ -1,0 +1,32 @@
+# =============================================================================
+# Makefile: unit test of the lane arithmetic units
+# =============================================================================
+
+ROOT  := $(abspath ../../..)
+BUILD := /var/cache/bayard/lane
+DATA  := $(BUILD)/data
+SEED  ?= 1
+
+SOURCES := \
+	$(ROOT)/rtl/bayard_pkg.sv \
+	$(ROOT)/rtl/sine_table.sv \
+	$(ROOT)/rtl/isqrt_pipe.sv \
+	$(ROOT)/rtl/distance_pipe.sv \
+	$(ROOT)/rtl/element_terms.sv \
+	$(ROOT)/rtl/tx_distance.sv \
+	$(ROOT)/rtl/beam_lane.sv \
+	lane_tb.sv
+
+.PHONY: test clean
+
+test: $(BUILD)/obj/Vlane_tb lane_model.py
+	python3 lane_model.py $(DATA) $(SEED)
+	$(BUILD)/obj/Vlane_tb +data=$(DATA)
+
+$(BUILD)/obj/Vlane_tb: $(SOURCES)
+	mkdir -p $(BUILD)
+	verilator --binary --timing -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL \
+		--build-jobs 4 --top-module lane_tb --Mdir $(BUILD)/obj $(SOURCES)
+
+clean:
+	rm -rf $(BUILD)/obj $(DATA)
