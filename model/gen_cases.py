@@ -281,6 +281,10 @@ def case_stall():
     packets.append(geometry_packet(random_geometry(rng, 16, out_shift=11)))
     for index in range(4):
         packets += frame_pings(rng, 200 + index, 16)
+
+        # A new table set waits behind the stalled frame, so that a copy
+        # before the lanes drain would change its last pixels.
+        packets.append(geometry_packet(random_geometry(rng, 16, out_shift=10 + index % 3)))
     return packets
 
 
