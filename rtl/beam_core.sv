@@ -225,6 +225,7 @@ module beam_core
     .SIDE_BITS (SIDE_BITS)
   ) u_element_terms (
     .clk       (clk),
+    .rst_n     (rst_n),
     .valid_in  (issue_valid),
     .n         (issue_n),
     .rx_pos    (rx_pos[issue_element]),
@@ -248,6 +249,7 @@ module beam_core
     .SIDE_BITS (3)
   ) u_tx_distance (
     .clk       (clk),
+    .rst_n     (rst_n),
     .valid_in  (tx_request),
     .n         (tx_request_n),
     .position  (tx_pos[transmitter]),
@@ -283,6 +285,7 @@ module beam_core
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     beam_lane u_lane (
       .clk         (clk),
+      .rst_n       (rst_n),
       .job_valid   (job_valid),
       .job_first   (job_side.first),
       .job_last    (job_side.last),

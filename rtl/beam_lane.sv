@@ -6,6 +6,7 @@ module beam_lane
   import bayard_pkg::*;
 (
   input  logic                          clk,
+  input  logic                          rst_n,
   input  logic                          job_valid,
   input  logic                          job_first,
   input  logic                          job_last,
@@ -30,42 +31,49 @@ module beam_lane
 
   localparam int ACC_BITS = 32;
 
+  // Only the job marks are reset
   typedef struct packed {
-    logic       valid;
-    logic       first;
-    logic       last;
-    logic [7:0] apod;
-  } entry_side_t;
+    logic valid;
+    logic first;
+    logic last;
+  } entry_control_t;
 
   typedef struct packed {
-    logic       first;
-    logic       last;
+    logic first;
+    logic last;
+  } element_control_t;
+
+  typedef struct packed {
     logic       clipped;
     logic [7:0] weight;
-  } element_side_t;
+  } element_data_t;
 
   // ---------------------------------------------------------------------------
   // Receive distance
   // ---------------------------------------------------------------------------
-  entry_side_t entry_side;
-  entry_side_t distance_side;
-  logic [16:0] receive_dist;
+  entry_control_t entry_control;
+  entry_control_t distance_control;
+  logic [7:0]     distance_apod;
+  logic [16:0]    receive_dist;
 
-  assign entry_side.valid = job_valid;
-  assign entry_side.first = job_valid && job_first;
-  assign entry_side.last  = job_valid && job_last;
-  assign entry_side.apod  = apod;
+  assign entry_control.valid = job_valid;
+  assign entry_control.first = job_valid && job_first;
+  assign entry_control.last  = job_valid && job_last;
 
   distance_pipe #(
-    .SIDE_BITS ($bits(entry_side_t))
+    .CONTROL_BITS ($bits(entry_control_t)),
+    .SIDE_BITS    (8)
   ) u_distance (
-    .clk      (clk),
-    .a_term   (a_term),
-    .b_term   (b_term),
-    .beam_sin (beam_sin),
-    .side_in  (entry_side),
-    .distance (receive_dist),
-    .side_out (distance_side)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .a_term      (a_term),
+    .b_term      (b_term),
+    .beam_sin    (beam_sin),
+    .control_in  (entry_control),
+    .side_in     (apod),
+    .distance    (receive_dist),
+    .control_out (distance_control),
+    .side_out    (distance_apod)
   );
 
   // ---------------------------------------------------------------------------
@@ -86,20 +94,19 @@ module beam_lane
     end
   end
 
-  assign offset    = distance_side.first ? offset_entry_q : offset_hold_q;
+  assign offset    = distance_control.first ? offset_entry_q : offset_hold_q;
   assign position  = $signed({3'b000, receive_dist}) + offset;
   assign in_window = (position[19:7] == '0) && (position[6:4] != 3'd7);
 
-  logic [6:0]    position_q;
-  element_side_t position_side_q;
+  logic [6:0]       position_q;
+  element_control_t position_control_q;
+  element_data_t    position_data_q;
 
   always_ff @(posedge clk) begin
     offset_hold_q           <= offset;
     position_q              <= position[6:0];
-    position_side_q.first   <= distance_side.first;
-    position_side_q.last    <= distance_side.last;
-    position_side_q.clipped <= distance_side.valid && !in_window;
-    position_side_q.weight  <= (distance_side.valid && in_window) ? distance_side.apod : 8'd0;
+    position_data_q.clipped <= distance_control.valid && !in_window;
+    position_data_q.weight  <= (distance_control.valid && in_window) ? distance_apod : 8'd0;
   end
 
   // ---------------------------------------------------------------------------
@@ -135,13 +142,14 @@ module beam_lane
   logic signed [15:0] interpolated_i_q;
   logic signed [15:0] interpolated_q_q;
   logic [9:0]         phase_q;
-  element_side_t      phase_side_q;
+  element_control_t   phase_control_q;
+  element_data_t      phase_data_q;
 
   always_ff @(posedge clk) begin
     interpolated_i_q <= 16'(weight_early * i_early + weight_late * i_late);
     interpolated_q_q <= 16'(weight_early * q_early + weight_late * q_late);
     phase_q          <= phase_product[19:10];
-    phase_side_q     <= position_side_q;
+    phase_data_q     <= position_data_q;
   end
 
   // ---------------------------------------------------------------------------
@@ -160,14 +168,15 @@ module beam_lane
   logic signed [11:0] sine_q;
   logic signed [15:0] table_i_q;
   logic signed [15:0] table_q_q;
-  element_side_t      table_side_q;
+  element_control_t   table_control_q;
+  element_data_t      table_data_q;
 
   always_ff @(posedge clk) begin
     cosine_q     <= cosine;
     sine_q       <= sine;
     table_i_q    <= interpolated_i_q;
     table_q_q    <= interpolated_q_q;
-    table_side_q <= phase_side_q;
+    table_data_q <= phase_data_q;
   end
 
   // ---------------------------------------------------------------------------
@@ -181,12 +190,37 @@ module beam_lane
 
   logic signed [16:0] rotated_i_q;
   logic signed [16:0] rotated_q_q;
-  element_side_t      rotated_side_q;
+  element_control_t   rotated_control_q;
+  element_data_t      rotated_data_q;
 
   always_ff @(posedge clk) begin
     rotated_i_q    <= rotated_i[27:11];
     rotated_q_q    <= rotated_q[27:11];
-    rotated_side_q <= table_side_q;
+    rotated_data_q <= table_data_q;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Job marks
+  // ---------------------------------------------------------------------------
+  logic finished_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position_control_q <= '0;
+      phase_control_q    <= '0;
+      table_control_q    <= '0;
+      rotated_control_q  <= '0;
+      finished_q         <= 1'b0;
+      sum_valid          <= 1'b0;
+    end else begin
+      position_control_q.first <= distance_control.first;
+      position_control_q.last  <= distance_control.last;
+      phase_control_q          <= position_control_q;
+      table_control_q          <= phase_control_q;
+      rotated_control_q        <= table_control_q;
+      finished_q               <= rotated_control_q.last;
+      sum_valid                <= finished_q;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -199,23 +233,21 @@ module beam_lane
   logic signed [ACC_BITS-1:0] sum_i_q;
   logic signed [ACC_BITS-1:0] sum_q_q;
   logic                       clipped_q;
-  logic                       finished_q;
 
-  assign weight         = $signed({1'b0, rotated_side_q.weight});
+  assign weight         = $signed({1'b0, rotated_data_q.weight});
   assign contribution_i = rotated_i_q * weight;
   assign contribution_q = rotated_q_q * weight;
 
   always_ff @(posedge clk) begin
-    if (rotated_side_q.first) begin
+    if (rotated_control_q.first) begin
       sum_i_q   <= ACC_BITS'(contribution_i);
       sum_q_q   <= ACC_BITS'(contribution_q);
-      clipped_q <= rotated_side_q.clipped;
+      clipped_q <= rotated_data_q.clipped;
     end else begin
       sum_i_q   <= sum_i_q + ACC_BITS'(contribution_i);
       sum_q_q   <= sum_q_q + ACC_BITS'(contribution_q);
-      clipped_q <= clipped_q || rotated_side_q.clipped;
+      clipped_q <= clipped_q || rotated_data_q.clipped;
     end
-    finished_q <= rotated_side_q.last;
   end
 
   // ---------------------------------------------------------------------------
@@ -249,7 +281,6 @@ module beam_lane
       sum_q       <= saturate(rounded_q);
       sum_clipped <= clipped_q;
     end
-    sum_valid <= finished_q;
   end
 
 endmodule

@@ -6,6 +6,7 @@ module element_terms #(
   parameter int SIDE_BITS = 1
 ) (
   input  logic                 clk,
+  input  logic                 rst_n,
   input  logic                 valid_in,
   input  logic [12:0]          n,
   input  logic signed [15:0]   rx_pos,
@@ -27,16 +28,25 @@ module element_terms #(
     range_square_q    <= n * n;
     position_square_q <= 31'(rx_pos * rx_pos);
     cross_q           <= $signed({1'b0, n}) * rx_pos;
-    valid_q           <= valid_in;
     side_q            <= side_in;
   end
 
   // Terms at rq = 8 n
   always_ff @(posedge clk) begin
-    a_term    <= {1'b0, range_square_q, 6'b000000} + {2'b00, position_square_q};
-    b_term    <= {cross_q, 3'b000};
-    valid_out <= valid_q;
-    side_out  <= side_q;
+    a_term   <= {1'b0, range_square_q, 6'b000000} + {2'b00, position_square_q};
+    b_term   <= {cross_q, 3'b000};
+    side_out <= side_q;
+  end
+
+  // Valid
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_q   <= 1'b0;
+      valid_out <= 1'b0;
+    end else begin
+      valid_q   <= valid_in;
+      valid_out <= valid_q;
+    end
   end
 
 endmodule

@@ -737,7 +737,7 @@ module sequencer
       frame_number      <= '0;
       last_header       <= '0;
       last_header_valid <= 1'b0;
-      dropped_mask      <= '0;
+      dropped_mask      <= '1;
       trailer_cut       <= 1'b0;
       trailer_zero      <= 1'b0;
       trailer_flags     <= '0;
@@ -803,6 +803,8 @@ module sequencer
         header_frame <= entry.data;
       end
 
+      // A ping number with no header since the last reset counts as dropped,
+      // so frames that arrive ahead of the first header carry no flag.
       if (ping_start || ping_drop) begin
         last_header               <= header_ping;
         last_header_valid         <= 1'b1;
@@ -856,7 +858,7 @@ module sequencer
 
       if (fe_flush_start) begin
         last_header_valid <= 1'b0;
-        dropped_mask      <= '0;
+        dropped_mask      <= '1;
         if (state == S_HEADER || state == S_DECIDE) begin
           state <= S_IDLE;
         end

@@ -6,6 +6,7 @@ module tx_distance #(
   parameter int SIDE_BITS = 1
 ) (
   input  logic                 clk,
+  input  logic                 rst_n,
   input  logic                 valid_in,
   input  logic [12:0]          n,
   input  logic signed [15:0]   position,
@@ -28,6 +29,7 @@ module tx_distance #(
     .SIDE_BITS (TERMS_SIDE_BITS)
   ) u_terms (
     .clk       (clk),
+    .rst_n     (rst_n),
     .valid_in  (valid_in),
     .n         (n),
     .rx_pos    (position),
@@ -39,21 +41,20 @@ module tx_distance #(
   );
 
   // Distance
-  logic [SIDE_BITS:0] distance_side;
-
   distance_pipe #(
-    .SIDE_BITS (SIDE_BITS + 1)
+    .CONTROL_BITS (1),
+    .SIDE_BITS    (SIDE_BITS)
   ) u_distance (
-    .clk      (clk),
-    .a_term   (a_term),
-    .b_term   (b_term),
-    .beam_sin (terms_side[15:0]),
-    .side_in  ({terms_valid, terms_side[TERMS_SIDE_BITS-1:16]}),
-    .distance (distance),
-    .side_out (distance_side)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .a_term      (a_term),
+    .b_term      (b_term),
+    .beam_sin    (terms_side[15:0]),
+    .control_in  (terms_valid),
+    .side_in     (terms_side[TERMS_SIDE_BITS-1:16]),
+    .distance    (distance),
+    .control_out (valid_out),
+    .side_out    (side_out)
   );
-
-  assign valid_out = distance_side[SIDE_BITS];
-  assign side_out  = distance_side[SIDE_BITS-1:0];
 
 endmodule

@@ -11,6 +11,7 @@ module lane_tb;
   localparam int VECTORS    = 3000;
 
   logic clk;
+  logic rst_n = 1'b0;
 
   initial begin
     clk = 1'b0;
@@ -70,6 +71,7 @@ module lane_tb;
 
   beam_lane u_lane (
     .clk         (clk),
+    .rst_n       (rst_n),
     .job_valid   (job_valid),
     .job_first   (job_first),
     .job_last    (job_last),
@@ -101,6 +103,7 @@ module lane_tb;
     .SIDE_BITS (SIDE_BITS)
   ) u_terms (
     .clk       (clk),
+    .rst_n     (rst_n),
     .valid_in  (terms_valid_in),
     .n         (terms_n),
     .rx_pos    (terms_position),
@@ -124,6 +127,7 @@ module lane_tb;
     .SIDE_BITS (SIDE_BITS)
   ) u_tx_distance (
     .clk       (clk),
+    .rst_n     (rst_n),
     .valid_in  (tx_valid_in),
     .n         (tx_n),
     .position  (tx_position),
@@ -256,9 +260,13 @@ module lane_tb;
     #1;
     check_table();
 
-    // Flush the pipelines, which have no reset
+    // Reset, then let the data registers settle
     drive(counts[0]);
     job_valid = 1'b0;
+    repeat (4) begin
+      @(negedge clk);
+    end
+    rst_n = 1'b1;
     repeat (LANE_SUM_DELAY + TX_DISTANCE_DELAY + 2) begin
       @(negedge clk);
     end
