@@ -1,0 +1,132 @@
+# ==============================================================================
+# bayard_bf_func.sdc: functional mode constraints of bayard_bf
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+create_clock -name core_clk -period 11.111 [get_ports core_clk]
+create_clock -name fe_clk   -period 20.000 [get_ports fe_clk]
+create_clock -name host_clk -period 13.333 [get_ports host_clk]
+
+set_clock_uncertainty -setup 0.333 [get_clocks core_clk]
+set_clock_uncertainty -hold  0.050 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.600 [get_clocks fe_clk]
+set_clock_uncertainty -hold  0.050 [get_clocks fe_clk]
+set_clock_uncertainty -setup 0.400 [get_clocks host_clk]
+set_clock_uncertainty -hold  0.050 [get_clocks host_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Functional mode holds scan_mode low, so the clock muxes pass the functional
+# clocks, the root clock gate takes its enable and the reset synchronizers are
+# in use.
+set_case_analysis 0 [get_ports scan_mode]
+
+# Functional mode holds scan_en low, so every scan flop takes its functional
+# data input.
+set_case_analysis 0 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Derates, drivers and loads
+# ------------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -late  1.05 -net_delay
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.030 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ------------------------------------------------------------------------------
+# West stream, fe_clk
+# ------------------------------------------------------------------------------
+
+set fe_inputs  [get_ports {fe_tdata[*] fe_tvalid fe_tlast}]
+set fe_outputs [get_ports fe_tready]
+set outside    [at_mean_arrival fe_clk]
+
+set_input_delay  {*}$outside -max 9.000 $fe_inputs
+set_input_delay  {*}$outside -min 0.000 $fe_inputs
+set_output_delay {*}$outside -max 9.000 $fe_outputs
+set_output_delay {*}$outside -min 0.000 $fe_outputs
+
+# ------------------------------------------------------------------------------
+# East stream, host_clk
+# ------------------------------------------------------------------------------
+
+set host_inputs  [get_ports host_tready]
+set host_outputs [get_ports {host_tdata[*] host_tvalid host_tlast host_tuser}]
+set outside      [at_mean_arrival host_clk]
+
+set_input_delay  {*}$outside -max 8.700 $host_inputs
+set_input_delay  {*}$outside -min 0.000 $host_inputs
+set_output_delay {*}$outside -max 8.700 $host_outputs
+set_output_delay {*}$outside -min 0.000 $host_outputs
+
+# ------------------------------------------------------------------------------
+# Scan data ports
+# ------------------------------------------------------------------------------
+
+# The scan ports carry data only in shift mode, whose constraints budget them
+# against scan_clk. This mode has no budget for them, so their paths to and
+# from the chain ends are bounded by one core period, and hold is not checked.
+set scan_inputs  [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_max_delay 11.111 -from $scan_inputs
+set_max_delay 11.111 -to $scan_outputs
+set_false_path -hold -from $scan_inputs
+set_false_path -hold -to $scan_outputs
+
+# ------------------------------------------------------------------------------
+# Asynchronous resets
+# ------------------------------------------------------------------------------
+
+# The reset pins are asserted asynchronously and released through a two-flop
+# synchronizer on their own clock, so they have no clock of their own. Each
+# pin is bounded by one core period to the synchronizer flops it clears, and
+# hold is not checked.
+set reset_pins [get_ports {core_rst_n fe_rst_n host_rst_n}]
+set_max_delay 11.111 -ignore_clock_latency -from $reset_pins
+set_false_path -hold -from $reset_pins
+
+# ------------------------------------------------------------------------------
+# Crossings between fe_clk and core_clk
+# ------------------------------------------------------------------------------
+
+# The fe and core domains meet only through Gray-coded pointers, the reset
+# flags and the wake toggle, each into a two-flop synchronizer, and through
+# FIFO words that those pointers qualify. The paths are bounded by the core
+# period, the shorter of the two, and hold is not checked.
+set_max_delay 11.111 -ignore_clock_latency -from [get_clocks fe_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks fe_clk] -to [get_clocks core_clk]
+
+# The core returns pointers and reset acknowledgements to the fe domain
+# through two-flop synchronizers. Bounded by the core period, no hold check.
+set_max_delay 11.111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fe_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fe_clk]
+
+# ------------------------------------------------------------------------------
+# Crossings between core_clk and host_clk
+# ------------------------------------------------------------------------------
+
+# The output FIFO and descriptor FIFO pass Gray-coded pointers and reset flags
+# into two-flop synchronizers on host_clk, and FIFO words that the pointers
+# qualify. Bounded by the core period, the shorter of the two, no hold check.
+set_max_delay 11.111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks host_clk]
+
+# The host returns its read pointers and reset acknowledgements to the core
+# through two-flop synchronizers. Bounded by the core period, no hold check.
+set_max_delay 11.111 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks host_clk] -to [get_clocks core_clk]

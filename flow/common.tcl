@@ -1,0 +1,150 @@
+# ==============================================================================
+# common.tcl: loading, saving and timing reports of the layout stages
+# ==============================================================================
+
+source flow/settings.tcl
+
+# One corner, or several for hold repair. The SRAMs' fast view is named by
+# its own temperature.
+proc read_views {{corners {}}} {
+    global kit srams corner
+    if {![llength $corners]} {
+        read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+        foreach sram $srams {
+            read_liberty $kit/sg13g2_sram/lib/${sram}_$corner.lib
+        }
+        return
+    }
+    define_corners {*}[dict keys $corners]
+    dict for {name views} $corners {
+        lassign $views cells memories
+        read_liberty -corner $name $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+        foreach sram $srams {
+            read_liberty -corner $name $kit/sg13g2_sram/lib/${sram}_$memories.lib
+        }
+    }
+}
+
+proc read_layouts {} {
+    global tech_lef cell_lef sram_lefs
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach view $sram_lefs {
+        read_lef $view
+    }
+}
+
+proc set_wire_values {} {
+    global rc_file signal_layers clock_layers
+    source $rc_file
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+proc load_stage {stage {corners {}}} {
+    global build sdc_func dont_use
+    read_views $corners
+    read_db $build/$stage/bayard_bf.odb
+    read_sdc $sdc_func
+    set_wire_values
+    set_dont_use $dont_use
+}
+
+proc save_stage {stage} {
+    global build
+    file mkdir $build/$stage
+    write_db  $build/$stage/bayard_bf.odb
+    write_def $build/$stage/bayard_bf.def
+}
+
+# Instance names as written, without the escapes of the flat netlist.
+proc plain_name {inst} {
+    string map {\\ {}} [$inst getName]
+}
+
+proc find_insts {master_pattern name_pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $master_pattern [[$inst getMaster] getName]]} continue
+        if {![regexp $name_pattern [plain_name $inst]]} continue
+        lappend found $inst
+    }
+    return $found
+}
+
+# The unit of an instance or pin name: the first level, and the second
+# inside u_core.
+proc unit_of {name} {
+    regsub {/[^/]*$} [string map {\\ {}} $name] {} name
+    set parts [split $name .]
+    if {[llength $parts] < 2} { return (top) }
+    if {[lindex $parts 0] eq "u_core" && [llength $parts] > 2} {
+        return u_core.[regsub {\[\d+\]$} [lindex $parts 1] {[*]}]
+    }
+    return [lindex $parts 0]
+}
+
+# Worst slack and total negative slack of setup and hold for each clock, the
+# worst paths in full, and the units at both ends of the failing ones.
+proc report_stage_timing {stage} {
+    global build
+    set file $build/$stage/timing.rpt
+    set out [open $file w]
+    puts $out [format "%-10s %10s %12s %10s %8s" clock setup_wns setup_tns hold_wns failing]
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set wns 1e30
+        set tns 0.0
+        set failing 0
+        set paths [find_timing_paths -path_delay max -to $clock -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+        foreach path $paths {
+            set slack [$path slack]
+            set tns [expr {$tns + $slack}]
+            incr failing
+        }
+        foreach path [find_timing_paths -path_delay max -to $clock -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] {
+            set wns [expr {min($wns, [$path slack])}]
+        }
+        set hold 1e30
+        foreach path [find_timing_paths -path_delay min -to $clock -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] {
+            set hold [expr {min($hold, [$path slack])}]
+        }
+        puts $out [format "%-10s %10.3f %12.3f %10.3f %8d" $name [sta::time_sta_ui $wns] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold] $failing]
+        set counts {}
+        foreach path [lrange $paths 0 499] {
+            set key "[unit_of [get_full_name [$path startpoint]]] -> [unit_of [get_full_name [$path endpoint]]]"
+            dict incr counts $key
+        }
+        dict set units $name $counts
+    }
+    puts $out "\nFailing setup endpoints by unit (500 worst a clock)"
+    dict for {name counts} $units {
+        foreach {key count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $counts] 0 39] {
+            puts $out [format "  %-10s %-60s %6d" $name $key $count]
+        }
+    }
+    close $out
+    foreach clock [all_clocks] {
+        file delete $build/$stage/paths_[get_name $clock].rpt
+    }
+    foreach clock [all_clocks] {
+        report_checks -path_delay max -to $clock -group_path_count 5 -endpoint_path_count 1 \
+            -fields {slew cap fanout} -digits 3 >> $build/$stage/paths_[get_name $clock].rpt
+    }
+    report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -format end \
+        > $build/$stage/endpoints.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/$stage/electrical.rpt
+    report_design_area > $build/$stage/area.rpt
+}
+
+# Clock latency of each clock at each corner, with the derates: the earliest
+# and latest register or macro clock pin.
+proc report_clock_arrivals {stage} {
+    global build
+    set file $build/$stage/clock_latency.rpt
+    file delete $file
+    foreach corner [sta::corners] {
+        foreach clock [all_clocks] {
+            report_clock_latency -clock $clock -corner [$corner name] >> $file
+        }
+    }
+}

@@ -1,0 +1,112 @@
+# ==============================================================================
+# settings.tcl: paths and stage settings of the bayard_bf layout
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Paths and libraries
+# ------------------------------------------------------------------------------
+
+set design    bayard_bf
+set build     [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set kit       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform  $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set corner    slow_1p08V_125C
+set srams     {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+set sdc_func  constraints/bayard_bf_func.sdc
+set sdc_shift constraints/bayard_bf_shift.sdc
+
+set rc_file   $platform/setRC.tcl
+
+# Sign-off reads the flow platform's LEF views, whose via rules and bus
+# characters differ from the kit's: the layout is made with the same ones,
+# and with the kit's view only where the platform has none.
+set tech_lef  $platform/lef/sg13g2_tech.lef
+set cell_lef  $platform/lef/sg13g2_stdcell.lef
+set sram_lefs {}
+foreach sram $srams {
+    set view $platform/lef/$sram.lef
+    if {![file exists $view]} { set view $kit/sg13g2_sram/lef/$sram.lef }
+    lappend sram_lefs $view
+}
+
+set dont_use {
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1
+    sg13g2_ebufn* sg13g2_einvn* sg13g2_dlh* sg13g2_dll*
+}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Outline from the synthesized area: the macros with their halos, plus the
+# standard cells at the starting utilization, at the aspect ratio below. The
+# macro rows fix a least width and height.
+set aspect_ratio    1.4
+set utilization     0.62
+set scan_growth     1.12
+set core_margin     20.16
+set macro_halo      40.0
+set pin_channel     200.0
+set bank_gap        80.0
+
+set site            CoreSite
+set pin_layer_ns    Metal2
+set pin_layer_ew    Metal3
+set pin_width       0.5
+set pin_length      2.0
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set rail_width      0.44
+set m5_width        2.2
+set m5_macro_pitch  30.0
+set tm1_width       10.0
+set tm1_pitch       100.0
+set stack_columns   2
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_density   0.65
+set place_pad       1
+set max_fanout      8
+set signal_layers   Metal2-Metal5
+set clock_layers    Metal3-Metal5
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# One chain on fe_clk, one on host_clk, fourteen on core_clk, each starting at
+# its scan_in bit and ending at the same scan_out bit.
+set scan_chains     {fe_clk {0} host_clk {1} core_clk {2 3 4 5 6 7 8 9 10 11 12 13 14 15}}
+set scan_swap       {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_skip       {(meta_q|_reset[./]stage_q)(\[\d+\])*(\$\S*)?$}
+set scan_buffer     sg13g2_buf_2
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+set hold_corners    {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
+set tree_root       sg13g2_buf_16
+set tree_buffers    {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_leaves     8
+set tree_diameter   80
+set tree_skew       0.5
+set setup_margin    0.05
+set hold_margin     0.05
+
+# ------------------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------------------
+
+set layer_adjustment {Metal2 0.55 Metal3 0.4 Metal4 0.15 Metal5 0.15}

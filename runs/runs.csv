@@ -1,0 +1,9 @@
+run,design,stage,wns_core_ns,wns_fe_ns,wns_host_ns,tns_ns,hold_wns_ns,overflow_edges,drc,cell_area_um2,change
+01,scratch 88k,place,-1.574,5.887,0.016,-245.4,-0.633,,,1004310,flow bring-up on a stand-in netlist
+02,rtl 169k,place,0.831,5.876,2.798,0.000,-0.625,,,2829723,first placement of the real design
+03,rtl 169k,groute,1.044,6.635,2.700,0.000,-0.031,23,,2968779,first trees and global route
+04,rtl 165k,groute,0.619,6.569,2.717,0.000,-0.061,3,,2885894,tree cells and layer adjustments
+05,rtl 165k,groute,1.101,5.981,2.632,0.000,-0.088,1,,2887166,narrow via stacks under the straps
+06,rtl 165k,place,0.836,5.283,2.826,0.000,-0.626,,,2829889,wider core margin
+06,rtl 165k,cts,1.100,5.761,2.683,0.000,0.052,,,2886394,
+06,rtl 165k,groute,1.111,5.444,2.682,0.000,-0.045,0,,2886394,
