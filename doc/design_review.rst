@@ -25,48 +25,76 @@ others are the project's own scripts or sign-off checks.
    ==== ========== ================================================ ================================================ ======================================= ========
    No.  Severity   Failing case                                     Fix                                              Test or run                             State
    ==== ========== ================================================ ================================================ ======================================= ========
-   1    serious    window advanced while the next cell's first      next cell starts only with its newest frame in   test=edges (W = 1, 2), test=workload    open
+   1    serious    window advanced while the next cell's first      next cell starts only with its newest frame in   test=edges (W = 1, 2), test=workload    closed
                    round was already selecting, so edge cells of    staging; window shifts when the first select     (W = 512); assertion that no lane
                    every ping used the wrong window                 register takes element 31 of the last round      uses another cell's window
-   2    serious    four banks emitted into the one output FIFO      emission register, bank k writes at edge 4 + k   test=workload, test=stall; assertion
+   2    serious    four banks emitted into the one output FIFO      emission register, bank k writes at edge 4 + k   test=workload, test=stall; assertion    closed
                    port in one cycle, losing three words                                                             on output FIFO write collisions
-   3    serious    LANES not dividing 32 splits a pair over two     RTL accepts 4 and 8 only; elaboration stops on   elaboration at LANES = 6 fails; bench
+   3    serious    LANES not dividing 32 splits a pair over two     RTL accepts 4 and 8 only; elaboration stops on   elaboration at LANES = 6 fails; bench   closed
                    rounds and puts two rounds' words in one bank    other values                                     at LANES = 4 and 8; placed cell count
-   4    serious    host_tready into one flop repeats a beat or      host_tready drives the output register's load    test=stall, test=handshake with
+   4    serious    host_tready into one flop repeats a beat or      host_tready drives the output register's load    test=stall, test=handshake with         open
                    halves throughput                                enables and skid select in its own cycle         protocol assertions; east port timing
-   5    serious    one descriptor per frame sent the header late    two descriptors a frame, header at the           test=stall (several frames queued)
+   5    serious    one descriptor per frame sent the header late    two descriptors a frame, header at the           test=stall (several frames queued)      open
                    or stale flags                                   transmitter-3 start, trailer after the last
                                                                     word; 4-entry descriptor FIFO
-   6    serious    no end-of-ping marker, so short, long and        2-bit ping number in every element word and      test=errors (short, long, orphan),
+   6    serious    no end-of-ping marker, so short, long and        2-bit ping number in every element word and      test=errors (short, long, orphan),      closed
                    orphan frames shifted every later ping           header entry; pad, discard and flag              test=accept (core resets)
-   7    serious    incomplete geometry packet applied a mix of      first and last marks, exact length check,        test=errors (short, long, illegal
+   7    serious    incomplete geometry packet applied a mix of      first and last marks, exact length check,        test=errors (short, long, illegal       closed
                    old and new tables                               shadow-valid, copy only at transmitter 0         count geometry)
-   8    moderate   registered fe_tready let a beat overflow a full  fe_tready computed at the edge that takes the    test=fe_full; assertion that no write
+   8    moderate   registered fe_tready let a beat overflow a full  fe_tready computed at the edge that takes the    test=fe_full; assertion that no write   closed
                    buffer                                           beat, with margin for the next beat              reaches a full buffer
-   9    moderate   a core reset alone withdrew host_tvalid          host port output stage reset by host_rst_n       test=core_reset_emit
+   9    moderate   a core reset alone withdrew host_tvalid          host port output stage reset by host_rst_n       test=core_reset_emit                    closed
                                                                     alone; cut trailer after the beat on offer
-   10   serious    scan_clk reaches all three trees, which were     clock pins and muxes together at mid-north,      own skew and insertion script at both
+   10   serious    scan_clk reaches all three trees, which were     clock pins and muxes together at mid-north,      own skew and insertion script at both   open
                    built apart and missed 0.6 ns skew in shift      all trees in one insertion window                corners; sign-off timing in shift
-   11   moderate   flops at 49 to 64 um2 put cell area near         outline sized from the synthesized area at       own floorplan script (utilization,
+   11   moderate   flops at 49 to 64 um2 put cell area near         outline sized from the synthesized area at       own floorplan script (utilization,      open
                    2.1 mm2, so the first outline started above 62%  62%, recomputed at RTL freeze                    outline, aspect ratio)
-   12   serious    parser needed four fe_clk edges after the last   every beat committed at the edge that takes it   test=accept and test=zero_tail;
+   12   serious    parser needed four fe_clk edges after the last   every beat committed at the edge that takes it   test=accept and test=zero_tail;         open
                    beat, so a clock stop lost the last frame                                                         west port timing in sign-off
-   R1   serious    a foreign reset asserted asynchronously into a   reset latched in an asynchronously set flag,     periphery unit bench (other clock       open
+   R1   serious    a foreign reset asserted asynchronously into a   reset latched in an asynchronously set flag,     periphery unit bench (other clock       closed
                    running FIFO side corrupts it; a synchronous     synchronized, surviving side emptied             stopped during reset); test=resets
                    one is missed while that clock is stopped        synchronously, reset side closed until
                                                                     acknowledged
-   R2   serious    after an fe reset cut a frame, the host port     trailer descriptor carries the pixel count; the  test=accept, test=core_reset_emit       open
+   R2   serious    after an fe reset cut a frame, the host port     trailer descriptor carries the pixel count; the  test=accept, test=core_reset_emit       closed
                    could not tell where its pixels ended            port sends the trailer after exactly that many
-   R3   serious    a host reset left a frame open that no unit      the port sends a trailer with the cut flag after test=accept (host resets)               open
+   R3   serious    a host reset left a frame open that no unit      the port sends a trailer with the cut flag after test=accept (host resets)               closed
                    could close                                      every host reset; receivers ignore a trailer
                                                                     with no frame open
-   R4   moderate   after an fe reset in mid-packet the parser took  discard through the first fe_tlast after an fe   test=accept (fe resets in mid-packet)   open
+   R4   moderate   after an fe reset in mid-packet the parser took  discard through the first fe_tlast after an fe   test=accept (fe resets in mid-packet)   closed
                    a payload beat as a type code                    reset; front end sends a null packet first
-   R5   moderate   a backlog let a new table set be copied while    a ping starts, and copies tables, only once the  test=stall (geometry change behind a     open
+   R5   moderate   a backlog let a new table set be copied while    a ping starts, and copies tables, only once the  test=stall (geometry change behind a    closed
                    the previous frame's last round was in the lanes previous ping's last sum has been written        host stall)
    ==== ========== ================================================ ================================================ ======================================= ========
+
+A finding is closed when every test or run in its row passes. Findings 4
+and 12 wait for sign-off timing of the east and west ports at both corners.
+Finding 5 waits for a bench run that stalls the host across whole frames,
+because the present stalls of 1,000 cycles leave a descriptor-pointer mutant
+undetected. Finding 10 is open because the own skew script reads 1.78 ns of
+scan_clk skew at the slow corner after the first clock trees, and finding 11
+because the starting utilization is 55%, below the 57% to 67% band.
 
 2 Weaknesses found later
 ========================
 
-No weakness has been found after the review yet.
+The weaknesses below were found after the review, by runs, mutants and
+reading. Each stays listed until it is fixed or accepted with its reason.
+
+.. table:: Later weaknesses
+
+   ==== ======================================================= =================================================
+   No.  Weakness                                                Outcome
+   ==== ======================================================= =================================================
+   W1   the lanes and distance pipelines had no reset on their  control bits reset; core_reset_emit and random
+        control bits, so stale jobs crossed a core reset        starts pass
+   W2   the first synthesis gives 165,000 cells, 1.6 times the  size corrected in the specification, section 7;
+        plan, because lanes, window and tables are larger       eight lanes kept for the throughput goal
+   W3   core scan chains hold 1,550 flops, above the planned    limit taken as 1,650 in the floorplan check,
+        1,500, with one chain each for fe and host              since fourteen core chains are planned
+   W4   eight mutants survive: a descriptor pointer bit, a      open; tests for each are listed in the run
+        reset handshake term, the core clock inverted at its    records
+        mux, three clock-gate and busy terms, a lane table
+        control bit and a header-take term
+   W5   the grid has Metal5 straps only over the macros, since  open; IR drop not yet analysed
+        the cell-area straps stopped the grid generator
+   ==== ======================================================= =================================================
