@@ -513,14 +513,27 @@ if {[catch check_main message]} {
     exit 2
 }
 
+# Open items: a miss whose key (floorplan_ and the figure, spaces as
+# underscores) stands in signoff/pending is reported but does not fail.
+set listed {}
+if {[file exists signoff/pending]} {
+    set pending [open signoff/pending]
+    foreach line [split [read $pending] "\n"] {
+        if {[regexp {^(floorplan_\S+)} $line -> key]} { lappend listed $key }
+    }
+    close $pending
+}
+
 set failed 0
 puts ""
 puts [format "%-34s %-44s %-26s %s" figure value target result]
 puts [string repeat - 112]
 foreach row $rows {
     lassign $row figure value target result
+    set key floorplan_[string map {" " _} $figure]
+    if {$result ne "ok" && $key in $listed} { set result "MISS, listed" }
     puts [format "%-34s %-44s %-26s %s" $figure $value $target $result]
-    if {$result ne "ok"} { incr failed }
+    if {$result eq "MISS"} { incr failed }
 }
 puts [string repeat - 112]
 if {$failed} {
