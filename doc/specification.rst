@@ -284,3 +284,45 @@ cells, with 23,300 flops and 2.49 mm2 of standard-cell area.
    periphery                5,132     1,224    93,900
    total                    169,190   23,271   2,493,990
    ======================== ========= ======== =========
+
+8 Floorplan
+===========
+
+The macros sit at the edges with their pin edges facing logic channels, and
+the logic runs west to east between them, as listed below. The kit's macros
+have every pin on the bottom edge in R0, so R0 faces south and MX faces
+north.
+
+.. table:: Macro placement
+
+   ============================== =========== ============================================
+   Macro                          Orientation Place
+   ============================== =========== ============================================
+   u_element_buffer.u_mem_3       R0          north-west corner, facing u_mem_2
+   u_element_buffer.u_mem_2       MX          below u_mem_3, across a channel
+   u_element_buffer.u_mem_1       R0          above u_mem_0, across a channel
+   u_element_buffer.u_mem_0       MX          south-west corner
+   u_core.u_bank_2, u_bank_3      R0          north edge of the east half, facing south
+   u_core.u_bank_0, u_bank_1      MX          south edge of the east half, facing north
+   u_output_fifo.u_mem_hi         R0          east edge, above the host channel
+   u_output_fifo.u_mem_lo         MX          east edge, below the host channel
+   ============================== =========== ============================================
+
+The fe pins sit on the west edge between the element-buffer pairs, the host
+pins on the east edge at the mouth of the output-FIFO channel, and clocks,
+resets and test ports on the north edge with the four clock pins together.
+Macros keep a 40 um halo. The outline of run 06 is 3431.5 um by 2460.8 um
+(1.39:1). Signals route on Metal1 to Metal5, the block's supply pins are
+vertical TopMetal1 straps, and TopMetal2 stays empty.
+
+9 Verification
+==============
+
+The reference model defines every pixel and flag, and writes the cases that
+the testbench reads. The testbench, written from the interface document,
+has the ten runs listed in its own README, including the sustained workload
+that gives the throughput figure and the power activity, and the acceptance
+run. Unit benches check the lanes against an own arithmetic reference, the
+core against the model, and the crossings, parser and host port. Own checks
+cover the floorplan and scan targets, clock skew and insertion per domain, a
+scan shift through every chain and a four-state reset simulation.
