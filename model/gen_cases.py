@@ -10,9 +10,9 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from bayard_model import (BEAMS, ELEMENTS, TRANSMITTERS, TYPE_FRAME, TYPE_HEADER,
-                          Geometry, StreamModel, frame_packet, geometry_packet,
-                          header_packet, null_packet)
+from bayard_model import (BEAMS, ELEMENTS, TRANSMITTERS, TYPE_FRAME, TYPE_GEOMETRY,
+                          TYPE_HEADER, TYPE_NULL, Geometry, StreamModel, frame_packet,
+                          geometry_packet, header_packet, null_packet)
 
 ROOT      = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
@@ -262,6 +262,20 @@ def case_errors():
     packets += block
     packets += frame_pings(rng, 55, count)
     packets += frame_pings(rng, 56, count)
+
+    # Type codes on a single beat, and a null code with a payload
+    packets += ping(rng, 0, 57, frames)
+    packets += [[TYPE_HEADER], [TYPE_FRAME], [TYPE_NULL, 0x0001]]
+    packets += ping(rng, 1, 57, frames) + ping(rng, 2, 57, frames) + ping(rng, 3, 57, frames)
+
+    # Geometry of two and 300 beats, each after a complete set of another W,
+    # so that a set kept in error shows in the next header
+    for number, beats in ((58, 2), (60, 300)):
+        packets += ping(rng, 0, number, frames)
+        packets.append(geometry_packet(random_geometry(rng, count + 2)))
+        packets.append(([TYPE_GEOMETRY] + [rng.randint(0, 0xFFFF) for _ in range(299)])[:beats])
+        packets += ping(rng, 1, number, frames) + ping(rng, 2, number, frames) + ping(rng, 3, number, frames)
+        packets += frame_pings(rng, number + 1, count)
     return packets
 
 
@@ -285,6 +299,40 @@ def case_stall():
         # A new table set waits behind the stalled frame, so that a copy
         # before the lanes drain would change its last pixels.
         packets.append(geometry_packet(random_geometry(rng, 16, out_shift=10 + index % 3)))
+
+    # Frames of W = 2, so that a host stall queues several whole frames in the
+    # output and descriptor FIFOs before the element buffer fills
+    packets.append(geometry_packet(random_geometry(rng, 2, out_shift=11)))
+    for index in range(14):
+        packets += frame_pings(rng, 210 + index, 2)
+    return packets
+
+
+def case_degenerate():
+    rng = random.Random(7)
+    count = 4
+    frames = count + 7
+    tables = random_geometry(rng, count, out_shift=11)
+    packets = [null_packet(), geometry_packet(tables)]
+    packets += frame_pings(rng, 70, count)
+
+    # A short ping followed by a ping with no sample frame: both are padded
+    packets += ping(rng, 0, 71, 3) + ping(rng, 1, 71, 0)
+    packets += ping(rng, 2, 71, frames) + ping(rng, 3, 71, frames)
+
+    # Two pings with no sample frame in a row
+    packets += ping(rng, 0, 72, frames) + ping(rng, 1, 72, 0)
+    packets += ping(rng, 2, 72, 0) + ping(rng, 3, 72, frames)
+    packets += frame_pings(rng, 73, count)
+
+    # Geometry type code alone, after a complete set of another W. The tables
+    # are sent again first, so that a run can start at frame 74.
+    packets.append(geometry_packet(tables))
+    packets += ping(rng, 0, 74, frames)
+    packets.append(geometry_packet(random_geometry(rng, count + 2)))
+    packets.append([TYPE_GEOMETRY])
+    packets += ping(rng, 1, 74, frames) + ping(rng, 2, 74, frames) + ping(rng, 3, 74, frames)
+    packets += frame_pings(rng, 75, count)
     return packets
 
 
@@ -295,6 +343,7 @@ CASES = [
     ("errors",   case_errors),
     ("accept",   case_accept),
     ("stall",    case_stall),
+    ("degenerate", case_degenerate),
 ]
 
 
@@ -336,7 +385,7 @@ def main():
         if selected and name not in selected:
             continue
         model = write_case(name, build())
-        print("%-9s %3d frames, %6d east beats, uncertain %s"
+        print("%-10s %3d frames, %6d east beats, uncertain %s"
               % (name, len(model.frames()), len(model.east_beats()), model.uncertain_frames()))
 
 
