@@ -92,7 +92,8 @@
       "+test=fe_full +seed=7",
       "+test=core_reset_emit +seed=8",
       "+test=resets +seed=9",
-      "+test=zero_tail +seed=10"
+      "+test=zero_tail +seed=10",
+      "+test=degenerate +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -232,7 +232,17 @@ in ``eb_valid`` in the next cycle. The core takes the ping number from bits
 25:24 of macro 0's word. It takes a header only when no frame is waiting, or
 when the waiting frame has been read and belongs to a later ping, because the
 2-bit ping number would otherwise let a stale frame of a dropped ping pass as
-a frame of the next ping.
+a frame of the next ping. While a ping runs, the header of the next ping at
+the head of the control FIFO, with no frame in the element buffer for three
+cycles, ends the ping: its missing frames are padded with zeros and the short
+flag is set. The three cycles cover the element buffer's own synchronizer,
+which can show a frame one cycle after the header. Three empty pings in a row
+while the core is behind cannot be told from stale frames with a 2-bit
+number, and are not supported.
+
+A geometry packet of its type code alone is passed to the core as a geometry
+entry with both marks, so the core's length check discards the shadow set and
+sets the dropped flag once.
 
 6 Front end and host port
 =========================

@@ -61,6 +61,7 @@ module fe_parser
   logic        take;
   logic        notice;
   logic        header_entry;
+  logic        geometry_alone;
   logic        header_type;
   logic [4:0]  ctl_used_next;
   logic [6:0]  eb_used_next;
@@ -74,12 +75,13 @@ module fe_parser
   // Packet decode
   // ---------------------------------------------------------------------------
   always_comb begin
-    state_d      = state_q;
-    ping_d       = ping_q;
-    notice       = 1'b0;
-    header_entry = 1'b0;
-    eb_write     = 1'b0;
-    eb_commit    = 1'b0;
+    state_d        = state_q;
+    ping_d         = ping_q;
+    notice         = 1'b0;
+    header_entry   = 1'b0;
+    geometry_alone = 1'b0;
+    eb_write       = 1'b0;
+    eb_commit      = 1'b0;
 
     unique case (state_q)
       DISCARD: begin
@@ -101,8 +103,8 @@ module fe_parser
               state_d = fe_tlast ? TYPE : HEADER_TX;
             end
             TYPE_GEOMETRY: begin
-              notice  = fe_tlast;
-              state_d = fe_tlast ? TYPE : GEOMETRY;
+              geometry_alone = fe_tlast;
+              state_d        = fe_tlast ? TYPE : GEOMETRY;
             end
             TYPE_FRAME: begin
               notice  = fe_tlast;
@@ -189,6 +191,11 @@ module fe_parser
     end else if (state_q == GEOMETRY && take) begin
       ctl_write = 1'b1;
       ctl_data  = '{is_header: 1'b0, first: first_q, last: fe_tlast, data: fe_tdata};
+    end else if (geometry_alone) begin
+      // A type code alone still goes to the loader as a one-beat packet, so
+      // that its length check discards the shadow set and raises the flag.
+      ctl_write = 1'b1;
+      ctl_data  = '{is_header: 1'b0, first: 1'b1, last: 1'b1, data: fe_tdata};
     end else if (notice) begin
       ctl_write = 1'b1;
     end

@@ -158,6 +158,13 @@ module sequencer
 
   assign ctl_pop = take_geometry || take_notice || take_header_first || take_header_second || take_other;
 
+  // Next header at the control head
+  logic       header_waiting;
+  logic [1:0] waiting_ping;
+
+  assign header_waiting = ctl_valid && entry_header_first;
+  assign waiting_ping   = entry.data[9:8];
+
   assign geo_load  = take_geometry;
   assign geo_first = entry.first;
   assign geo_last  = entry.last;
@@ -255,6 +262,11 @@ module sequencer
   logic       dispose_start;
   logic       fetch_last_step;
   logic       cell_end;
+  logic       next_header;
+  logic       next_header_seen;
+  logic       frame_gap;
+  logic [1:0] gap_count;
+  logic       header_end;
 
   assign want_frame  = state == S_RUN && !abandon && fetch_count < frames_total;
   assign staging_ok  = fetch_count <= 10'(WINDOW_FRAMES) || (!staging_loading && !staging_full);
@@ -267,6 +279,14 @@ module sequencer
   assign fetch_last_step = fetch_busy && fetch_step == 3'd7;
   assign head_clear      = fetch_quiet && (!eb_valid || head_hold);
   assign fetch_quiet     = !fetch_busy && !dispose_pending && !tag_read.check && !tag_data.check;
+
+  // The parser numbers every header, so the header for ping p + 1 at the
+  // control head means that ping p has no frames left to arrive. The gap is
+  // confirmed over three more cycles, because the element-buffer pointer
+  // crosses on its own synchronizer and can show one cycle after the header.
+  assign next_header = header_waiting && waiting_ping == ping_number + 2'd1;
+  assign frame_gap   = want_frame && !pad_mode && fetch_quiet && !eb_valid && !fe_flush && next_header;
+  assign header_end  = frame_gap && gap_count == 2'd3;
 
   // Reads and pops
   assign eb_read      = !fe_flush && ((fetch_start && !pad_mode) || (fetch_busy && !fetch_pad) || dispose_start);
@@ -282,7 +302,9 @@ module sequencer
   logic       check_discard;
   logic       check_hold;
   logic       check_long;
+  logic       idle_waiting;
 
+  assign idle_waiting  = state == S_IDLE && header_waiting;
   assign run_distance  = eb_ping - ping_number;
   assign idle_distance = eb_ping - last_header;
   assign check_run     = tag_data.check && !tag_data.dispose;
@@ -295,16 +317,27 @@ module sequencer
     check_hold    = 1'b0;
     check_long    = 1'b0;
     if (check_run) begin
+      // Distance 3 is a stale frame of the ping before, unless the next
+      // header has arrived, after which it can only be a frame of ping p + 3.
       if (run_distance == 2'd0) begin
         check_accept = 1'b1;
-      end else if (run_distance == 2'd3) begin
+      end else if (run_distance == 2'd3 && !next_header_seen && !next_header) begin
         check_discard = 1'b1;
         check_long    = !dropped_mask[eb_ping];
       end else begin
         check_later = 1'b1;
       end
     end else if (check_dispose) begin
-      if (!last_header_valid) begin
+      // With a header waiting, only a frame of the ping just before it is
+      // stale. Frames of later pings are kept for them.
+      if (idle_waiting) begin
+        if (eb_ping == waiting_ping - 2'd1) begin
+          check_discard = 1'b1;
+          check_long    = !dropped_mask[eb_ping];
+        end else begin
+          check_hold = 1'b1;
+        end
+      end else if (!last_header_valid) begin
         check_discard = 1'b1;
       end else if (idle_distance == 2'd0 || idle_distance == 2'd3) begin
         check_discard = 1'b1;
@@ -319,17 +352,29 @@ module sequencer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_busy      <= 1'b0;
-      fetch_step      <= '0;
-      fetch_pad       <= 1'b0;
-      pad_mode        <= 1'b0;
-      dispose_pending <= 1'b0;
-      head_hold       <= 1'b0;
-      fetch_count     <= '0;
-      tag_read        <= '0;
-      tag_data        <= '0;
+      fetch_busy       <= 1'b0;
+      fetch_step       <= '0;
+      fetch_pad        <= 1'b0;
+      pad_mode         <= 1'b0;
+      dispose_pending  <= 1'b0;
+      head_hold        <= 1'b0;
+      fetch_count      <= '0;
+      tag_read         <= '0;
+      tag_data         <= '0;
+      gap_count        <= '0;
+      next_header_seen <= 1'b0;
     end else begin
       tag_data <= tag_read;
+
+      if (!frame_gap) begin
+        gap_count <= '0;
+      end else if (gap_count != 2'd3) begin
+        gap_count <= gap_count + 2'd1;
+      end
+
+      if (state == S_RUN && next_header) begin
+        next_header_seen <= 1'b1;
+      end
 
       if (fetch_start) begin
         tag_read <= '{valid: 1'b1, index: 3'd0, zero: pad_mode, check: !pad_mode, dispose: 1'b0};
@@ -367,6 +412,10 @@ module sequencer
         pad_mode   <= 1'b1;
       end
 
+      if (header_end) begin
+        pad_mode <= 1'b1;
+      end
+
       if (check_discard) begin
         fetch_busy <= 1'b0;
       end
@@ -388,8 +437,9 @@ module sequencer
       end
 
       if (ping_start) begin
-        fetch_count <= '0;
-        pad_mode    <= 1'b0;
+        fetch_count      <= '0;
+        pad_mode         <= 1'b0;
+        next_header_seen <= 1'b0;
       end
 
       if (fe_flush || abandon) begin
@@ -874,7 +924,7 @@ module sequencer
 
   always_comb begin
     flag_events                    = '0;
-    flag_events[FLAG_PING_SHORT]   = check_later;
+    flag_events[FLAG_PING_SHORT]   = check_later || header_end;
     flag_events[FLAG_PING_LONG]    = check_discard && check_long;
     flag_events[FLAG_OUT_OF_ORDER] = ping_drop && header_out_of_order || ping_start && header_out_of_order;
     flag_events[FLAG_CLIPPED]      = sum_event && sum_accept && sum_clipped;

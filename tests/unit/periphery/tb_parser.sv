@@ -243,7 +243,7 @@ module tb_parser;
       end
       TYPE_GEOMETRY: begin
         if (length == 1) begin
-          expected_entries.push_back(entry(1, 1, 1, 16'h0));
+          expected_entries.push_back(entry(0, 1, 1, TYPE_GEOMETRY));
         end
       end
       TYPE_FRAME: begin
