@@ -1,0 +1,98 @@
+# ==============================================================================
+# equiv.mk: equivalence check of the latest netlist against the RTL
+# ==============================================================================
+
+# The include may come before the first rule of the Makefile, so the default
+# goal is saved here and put back at the end.
+equiv_default_goal := $(.DEFAULT_GOAL)
+
+EQUIV_DIR     ?= /var/cache/bayard/equiv/run
+EQUIV_THREADS ?= 4
+EQUIV_WALL_S  ?= 1800
+EQUIV_TOP      = bayard_bf
+EQUIV_LAYOUTS  = floorplan pdn place cts groute route eco finish
+
+equiv_empty :=
+equiv_space := $(equiv_empty) $(equiv_empty)
+equiv_comma := ,
+equiv_quoted = $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(foreach word,$(1),'$(word)'))
+
+equiv_design_json = python3 -c 'import json; design = json.load(open("design.json")); print($(1))'
+EQUIV_RTL     = $(shell $(call equiv_design_json," ".join(design["files"])))
+EQUIV_CLOCKS  = $(call equiv_quoted,$(shell $(call equiv_design_json," ".join(clock["port"] for clock in design["clocks"]))))
+EQUIV_MACROS  = $(shell $(call equiv_design_json," ".join(design["macros"])))
+
+EQUIV_KIT     = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+EQUIV_CORNER  = slow_1p08V_125C
+EQUIV_LIBS    = $(EQUIV_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(EQUIV_CORNER).lib \
+                $(foreach macro,$(EQUIV_MACROS),$(EQUIV_KIT)/sg13g2_sram/lib/$(macro)_$(EQUIV_CORNER).lib)
+
+# The RTL ties scan_out low and the layout drives it from the chains, so the
+# port is taken off the reference and off the copy of the netlist.
+EQUIV_DROP_PORTS = scan_out
+
+# Tools
+EQUIV_REF_RUN     = gatesyn ref --top $(EQUIV_TOP) --threads $(EQUIV_THREADS) $(addprefix --lib ,$(EQUIV_LIBS)) \
+                    $(addprefix --remove-port ,$(EQUIV_DROP_PORTS))
+EQUIV_NETLIST_RUN = laypnr -exit -no_splash -threads $(EQUIV_THREADS) scripts/write_netlist.tcl
+EQUIV_RUN         = eqcheck --config job.yaml
+
+# The synthesis script writes no stages. It is run again here with -stages
+# added to synthesize and its threads pinned, which leaves the netlist the
+# same byte for byte, so the stages fit the flow's netlist.
+EQUIV_STAGES_RUN  = gatesyn -e \
+    'rename set_thread_count set_thread_count_flow; proc set_thread_count {count} { set_thread_count_flow $(EQUIV_THREADS) }' \
+    'rename synthesize synthesize_flow; proc synthesize {args} { synthesize_flow {*}$$args -stages $$::stages_dir }'
+
+.PHONY: equiv
+
+# ------------------------------------------------------------------------------
+# Netlist under check
+# ------------------------------------------------------------------------------
+
+# EQUIV_DESIGN= names a netlist, DEF or database. Otherwise the check takes
+# the finished netlist, or else the stage database written last.
+equiv_databases   = $(foreach stage,$(EQUIV_LAYOUTS),$(wildcard $(BUILD)/$(stage)/bayard_bf.odb))
+equiv_pick_design = $(or $(EQUIV_DESIGN),$(wildcard $(BUILD)/finish/bayard_bf.v), \
+    $(if $(equiv_databases),$(shell ls -t $(equiv_databases) | head -1)),$(BUILD)/synth/bayard_bf.v)
+
+# ------------------------------------------------------------------------------
+# Check
+# ------------------------------------------------------------------------------
+
+# eqcheck refuses links in its paths and inputs in its own folder: it runs in
+# the resolved folder, with every input copied one folder below.
+equiv:
+	@design=$(strip $(equiv_pick_design)); \
+	test -s "$$design" || { echo "equiv: FAIL, no netlist at $$design"; exit 1; }; \
+	mkdir -p $(EQUIV_DIR); run=$$(realpath $(EQUIV_DIR)); \
+	rm -rf $$run/in $$run/synth $$run/report.json $$run/eqcheck.log; mkdir -p $$run/in $$run/synth; \
+	echo "equiv: $$design against the RTL in $$run"; \
+	start=$$(date +%s); \
+	\
+	$(EQUIV_REF_RUN) -o $$run/in/reference.v --findings $$run/in/reference.findings $(EQUIV_RTL) \
+	    > $$run/reference.log 2>&1 || { tail -5 $$run/reference.log; echo "equiv: FAIL, no reference"; exit 1; }; \
+	\
+	$(EQUIV_STAGES_RUN) \
+	    "set stages_dir $$run/in/stages; set argv [list $$run/synth $(SDC_FUNC) $(EQUIV_RTL)]" \
+	    'source tools/synth.tcl' > $$run/synth.log 2>&1 || { tail -5 $$run/synth.log; echo "equiv: FAIL, no stages"; exit 1; }; \
+	cmp -s $$run/synth/bayard_bf.v $(BUILD)/synth/bayard_bf.v || \
+	    echo "equiv: note, $(BUILD)/synth/bayard_bf.v is not the netlist of the current RTL, so the stages may not fit"; \
+	if [ "$$design" -ot $(BUILD)/synth/bayard_bf.v ]; then \
+	    echo "equiv: note, $$design is older than $(BUILD)/synth/bayard_bf.v"; fi; \
+	\
+	DESIGN=$$design NETLIST=$$run/in/netlist.v DROP_PORTS="$(EQUIV_DROP_PORTS)" $(EQUIV_NETLIST_RUN) \
+	    > $$run/netlist.log 2>&1 || { tail -5 $$run/netlist.log; echo "equiv: FAIL, no netlist written"; exit 1; }; \
+	\
+	sed -e "s|@TOP@|$(EQUIV_TOP)|g" \
+	    -e "s|@LIBERTY@|$(call equiv_quoted,$(EQUIV_LIBS))|" \
+	    -e "s|@CLOCKS@|$(EQUIV_CLOCKS)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL_S@|$(EQUIV_WALL_S)|" \
+	    tools/equiv_job.yaml > $$run/job.yaml; \
+	\
+	cd $$run && timeout $$(( $(EQUIV_WALL_S) + 300 )) $(EQUIV_RUN) > eqcheck.out 2>&1; status=$$?; \
+	echo "equiv $$(( $$(date +%s) - start )) s, eqcheck exit $$status" > runtime.txt; cat runtime.txt; \
+	grep 'Verdict:' eqcheck.out || tail -5 eqcheck.out; \
+	if [ $$status -ne 0 ]; then echo "equiv: FAIL, log $$run/eqcheck.out"; exit 1; fi; \
+	echo "equiv: PASS"
+
+.DEFAULT_GOAL := $(equiv_default_goal)
