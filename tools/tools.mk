@@ -14,4 +14,7 @@ PNR_RUN    = laypnr -exit -no_splash -threads $(THREADS)
 # Pictures: OpenROAD itself, from DEF, since laypnr draws none.
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 2
 
+# GDS merge: KLayout's Python module, in the kit scripts' Python.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
 SIGNOFF    = signoff
