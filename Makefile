@@ -13,7 +13,7 @@ STAMP    = $(BUILD)/stamp
 export BUILD_DIR = $(BUILD)
 export PDK_ROOT
 
-.PHONY: all synth floorplan pdn place cts groute route finish signoff-early pictures clean FORCE
+.PHONY: all synth floorplan pdn place cts groute route eco finish signoff signoff-early handoff pictures layout-picture clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -37,6 +37,9 @@ $(eval $(call content_stamp,pdn,flow/pdn.tcl $(FLOW_COMMON),$(BUILD)/floorplan/b
 $(eval $(call content_stamp,place,flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(SDC_FUNC),$(BUILD)/pdn/bayard_bf.odb))
 $(eval $(call content_stamp,cts,flow/cts.tcl $(FLOW_COMMON) $(SDC_FUNC),$(BUILD)/place/bayard_bf.odb))
 $(eval $(call content_stamp,groute,flow/groute.tcl $(FLOW_COMMON) $(SDC_FUNC),$(BUILD)/cts/bayard_bf.odb))
+$(eval $(call content_stamp,route,flow/route.tcl $(FLOW_COMMON) $(SDC_FUNC),$(BUILD)/groute/bayard_bf.odb))
+$(eval $(call content_stamp,eco,flow/eco.tcl $(FLOW_COMMON) $(SDC_FUNC),$(BUILD)/route/bayard_bf.odb))
+$(eval $(call content_stamp,finish,flow/finish.tcl $(FLOW_COMMON) $(SDC_FUNC),$(BUILD)/eco/bayard_bf.odb))
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -55,6 +58,9 @@ pdn:       $(BUILD)/pdn/bayard_bf.odb
 place:     $(BUILD)/place/bayard_bf.odb
 cts:       $(BUILD)/cts/bayard_bf.odb
 groute:    $(BUILD)/groute/bayard_bf.odb
+route:     $(BUILD)/route/bayard_bf.odb
+eco:       $(BUILD)/eco/bayard_bf.odb
+finish:    $(BUILD)/finish/bayard_bf.gds
 
 $(BUILD)/%/bayard_bf.odb: $(STAMP)/%.sha256
 	@mkdir -p $(@D)
@@ -63,8 +69,11 @@ $(BUILD)/%/bayard_bf.odb: $(STAMP)/%.sha256
 	echo "$* $$(( $$(date +%s) - start )) s" > $(@D)/runtime.txt
 	@test -s $@
 
-route finish:
-	@echo "$@: not part of the flow yet" >&2; false
+# The GDS is merged by KLayout's Python module from the final DEF and the
+# cells' layouts.
+$(BUILD)/finish/bayard_bf.gds: $(BUILD)/finish/bayard_bf.odb flow/merge_gds.py
+	@$(KLAYOUT_PYTHON) flow/merge_gds.py > $(@D)/merge_gds.log 2>&1 || (tail -10 $(@D)/merge_gds.log; false)
+	@tail -1 $(@D)/merge_gds.log
 
 # ------------------------------------------------------------------------------
 # Checks and pictures
@@ -73,11 +82,47 @@ route finish:
 signoff-early: $(BUILD)/place/bayard_bf.odb
 	$(SIGNOFF) run signoff/bayard_bf.toml --early $(BUILD)/place/bayard_bf.def
 
+# Every stage to GDS, the whole sign-off run, then the own checks on the final
+# layout with its extracted wires.
+SIGNOFF_OUT ?= $(BUILD)/signoff-full
+
+signoff: $(BUILD)/finish/bayard_bf.gds
+	$(SIGNOFF) run signoff/bayard_bf.toml --out $(SIGNOFF_OUT); status=$$?; \
+	$(MAKE) checks DEF=$(BUILD)/finish/bayard_bf.def SPEF=$(BUILD)/eco/bayard_bf.spef || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+HANDOFF        = $(BUILD)/handoff
+HANDOFF_MODES  = func shift
+HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(mode)-slow $(mode)-typ $(mode)-fast)
+
+handoff: $(BUILD)/finish/bayard_bf.gds
+	@mkdir -p $(HANDOFF)/model_sdc $(HANDOFF)/logs
+	cp $(BUILD)/finish/bayard_bf.gds $(BUILD)/finish/bayard_bf.v $(HANDOFF)/
+	cp $(BUILD)/eco/bayard_bf.spef $(HANDOFF)/
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF)/
+	@for mode in $(HANDOFF_MODES); do \
+	    grep -v '^ *set_driving_cell' constraints/bayard_bf_$$mode.sdc > $(HANDOFF)/model_sdc/bayard_bf_$$mode.sdc; \
+	done
+	@for view in lef $(HANDOFF_MODELS); do \
+	    HANDOFF_VIEW=$$view $(PNR_RUN) -log $(HANDOFF)/logs/$$view.log flow/handoff.tcl > /dev/null 2>&1 \
+	        || { tail -20 $(HANDOFF)/logs/$$view.log; exit 1; }; \
+	    echo "handoff: $$view"; \
+	done
+
 pictures: $(BUILD)/place/bayard_bf.odb
 	$(VIEWER_RUN) flow/picture.tcl
 
+# The picture command once hung for half an hour, so it runs under a time-out.
+layout-picture: $(BUILD)/finish/bayard_bf.gds
+	PICTURE_STAGE=finish timeout 900 env $(VIEWER_RUN) flow/picture.tcl
+
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/groute $(STAMP)
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/groute \
+	    $(BUILD)/route $(BUILD)/eco $(BUILD)/finish $(BUILD)/handoff $(STAMP)
 
 # ------------------------------------------------------------------------------
 # Own checks, bench runs and the CI sequence
@@ -85,15 +130,19 @@ clean:
 
 include scripts/checks.mk
 include scripts/bench.mk
+include tools/equiv.mk
 
 .PHONY: ci cases
 cases:
 	python3 model/gen_cases.py
 
+# The finished netlist's proof ends undecided at present, so CI proves the
+# placed, scan-stitched netlist; sign-off's equiv check carries it to the end.
 ci:
-	$(SIGNOFF) run signoff/bayard_bf.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/bayard_bf.toml --only lock,design,bench,mutants,coverage
 	$(MAKE) bench-lanes
-	$(MAKE) groute
+	$(MAKE) route
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan DEF=$(BUILD)/place/bayard_bf.def
+	$(MAKE) equiv EQUIV_DESIGN=$(BUILD)/place/bayard_bf.odb
 

@@ -46,20 +46,19 @@ set_timing_derate -late  1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.030 [all_outputs]
 
-source /opt/signoff/sdc.tcl
-
 # ------------------------------------------------------------------------------
 # West stream, fe_clk
 # ------------------------------------------------------------------------------
 
+# The stream ports are timed against the edge at the clock pin, so the tree's
+# insertion comes out of the block's share of the period.
 set fe_inputs  [get_ports {fe_tdata[*] fe_tvalid fe_tlast}]
 set fe_outputs [get_ports fe_tready]
-set outside    [at_mean_arrival fe_clk]
 
-set_input_delay  {*}$outside -max 9.000 $fe_inputs
-set_input_delay  {*}$outside -min 0.000 $fe_inputs
-set_output_delay {*}$outside -max 9.000 $fe_outputs
-set_output_delay {*}$outside -min 0.000 $fe_outputs
+set_input_delay  -clock fe_clk -max 9.000 $fe_inputs
+set_input_delay  -clock fe_clk -min 0.000 $fe_inputs
+set_output_delay -clock fe_clk -max 9.000 $fe_outputs
+set_output_delay -clock fe_clk -min 0.000 $fe_outputs
 
 # ------------------------------------------------------------------------------
 # East stream, host_clk
@@ -67,12 +66,11 @@ set_output_delay {*}$outside -min 0.000 $fe_outputs
 
 set host_inputs  [get_ports host_tready]
 set host_outputs [get_ports {host_tdata[*] host_tvalid host_tlast host_tuser}]
-set outside      [at_mean_arrival host_clk]
 
-set_input_delay  {*}$outside -max 8.700 $host_inputs
-set_input_delay  {*}$outside -min 0.000 $host_inputs
-set_output_delay {*}$outside -max 8.700 $host_outputs
-set_output_delay {*}$outside -min 0.000 $host_outputs
+set_input_delay  -clock host_clk -max 8.700 $host_inputs
+set_input_delay  -clock host_clk -min 0.000 $host_inputs
+set_output_delay -clock host_clk -max 8.700 $host_outputs
+set_output_delay -clock host_clk -min 0.000 $host_outputs
 
 # ------------------------------------------------------------------------------
 # Scan data ports

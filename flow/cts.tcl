@@ -19,8 +19,49 @@ clock_tree_synthesis -root_buf $tree_root -buf_list $tree_buffers \
     -max_skew $tree_skew
 repair_clock_nets
 
-# Port budgets follow the tree: the constraints are read again with the tree
-# built, so the port delays count from the registers' mean clock arrival.
+# ------------------------------------------------------------------------------
+# Tree alignment
+# ------------------------------------------------------------------------------
+
+# scan_clk drives all three trees through the clock muxes, so the fe_clk and
+# host_clk trees are delayed at their mux outputs until their registers'
+# clock window is centred on that of core_clk. Buffers of the tree keep the
+# delay tracking the tree over the corners.
+proc clock_window {clock} {
+    set times {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        # A two-port SRAM brings the clock pins of both ports.
+        if {$clock ni [lmap seen [get_property $pin clocks] {get_name $seen}]} continue
+        set value [get_property $pin arrival_max_rise]
+        if {[string is double -strict $value] && abs($value) < 1e6} { lappend times $value }
+    }
+    set times [lsort -real $times]
+    return [list [lindex $times 0] [lindex $times end]]
+}
+
+proc window_centre {clock} {
+    lassign [clock_window $clock] early late
+    return [expr {($early + $late) / 2.0}]
+}
+
+estimate_parasitics -placement
+set target [window_centre core_clk]
+foreach {clock mux} $delayed_trees {
+    set driver [get_pins $mux/X]
+    for {set stage 1} {$stage <= $delay_stages} {incr stage} {
+        set lag [expr {$target - [window_centre $clock]}]
+        if {$lag < $delay_step / 2.0} break
+        set net [get_nets -of_objects $driver]
+        insert_buffer -net [get_full_name $net] -buffer_cell $delay_buffer \
+            -buffer_name ${clock}_delay -net_name ${clock}_delay
+        estimate_parasitics -placement
+    }
+    lassign [clock_window $clock] early late
+    puts [format "cts: %s registers from %.3f to %.3f ns, core_clk centre %.3f ns" $clock $early $late $target]
+}
+
+# The constraints are read again with the tree built, so that the clocks are
+# propagated and the shift-mode port delays count from the mean arrival.
 set ::clock_tree_built 1
 read_sdc $sdc_func
 

@@ -1,5 +1,5 @@
 # ==============================================================================
-# picture.tcl: pictures of the placed bayard_bf from its DEF
+# picture.tcl: pictures of bayard_bf from its DEF
 # ==============================================================================
 
 source flow/settings.tcl
@@ -13,13 +13,15 @@ foreach view $sram_lefs {
 }
 read_def $build/$stage/bayard_bf.def
 
-# Cells and macros only: nets and the upper metals are left out.
-set hidden {
-    "Nets/Power" "Nets/Ground" "Nets/Signal" "Nets/Clock"
-    "Layers/TopMetal1" "Layers/TopMetal2" "Layers/Metal5" "Layers/Metal4"
+# Cells and macros only before routing. The finished layout shows its signal
+# and clock wires as well, without the supply grid.
+set hidden {"Nets/Power" "Nets/Ground" "Layers/TopMetal1" "Layers/TopMetal2"}
+if {$stage ne "finish"} {
+    lappend hidden "Nets/Signal" "Nets/Clock" "Layers/Metal5" "Layers/Metal4"
 }
 set options {}
 foreach control $hidden {
     lappend options -display_option [list $control false]
 }
-save_image -width 1200 {*}$options $build/$stage/$stage.png
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
+save_image -width $width {*}$options $build/$stage/$stage.png

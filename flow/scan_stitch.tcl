@@ -106,7 +106,15 @@ dict for {clock bits} $scan_chains {
             }
         }
 
-        set previous [port_net $block "scan_in\[$bit\]"]
+        # Each scan input reaches its chain through a buffer of its own,
+        # placed beside the first flop, as every other input port has one.
+        set buffer [odb::dbInst_create $block [$db findMaster $scan_buffer] "scan_in_buffer_$bit"]
+        set previous [odb::dbNet_create $block "scan_in_buffered_$bit"]
+        [$buffer findITerm A] connect [port_net $block "scan_in\[$bit\]"]
+        [$buffer findITerm X] connect $previous
+        $buffer setLocation {*}[lrange [lindex $order 0] 0 1]
+        $buffer setPlacementStatus PLACED
+
         set length 0.0
         set last_xy {}
         foreach member $order {

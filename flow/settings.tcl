@@ -62,6 +62,15 @@ set pin_length      2.0
 set rail_width      0.44
 set m5_width        2.2
 set m5_macro_pitch  30.0
+
+# Cell-area Metal5 straps lie halfway between two rails, 5.67 um above the
+# core edge plus whole rows. Over a rail, a strap's vias to TopMetal1 overlap
+# the cuts of that rail's stack (cut shorts), or block the stack of a rail of
+# the other net.
+set m5_core_pitch   30.24
+set m5_core_offset  5.67
+set m5_core_spacing 12.92
+
 set tm1_width       10.0
 set tm1_pitch       100.0
 set stack_columns   2
@@ -105,8 +114,41 @@ set tree_skew       0.5
 set setup_margin    0.05
 set hold_margin     0.05
 
+# Trees delayed at their mux outputs to meet the core_clk tree, so that
+# scan_clk, which drives all three, stays within one insertion window.
+set delayed_trees   {fe_clk u_clock_reset.u_fe_mux.u_cell host_clk u_clock_reset.u_host_mux.u_cell}
+set delay_buffer    sg13g2_buf_4
+set delay_step      0.15
+set delay_stages    12
+
 # ------------------------------------------------------------------------------
 # Global routing
 # ------------------------------------------------------------------------------
 
 set layer_adjustment {Metal2 0.55 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+
+# ------------------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------------------
+
+set rcx_rules       $platform/rcx_patterns.rules
+set route_layers    {Metal1 Metal5}
+set antenna_cell    sg13g2_antennanp
+set antenna_margin  10
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+
+# Plain fill cells only: the decap cells break rule M1.b of the kit's deck.
+set fill_cells      {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ------------------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------------------
+
+set model_corners {
+    slow {slow_1p08V_125C slow_1p08V_125C}
+    typ  {typ_1p20V_25C   typ_1p20V_25C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}
+}

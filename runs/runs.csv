@@ -7,3 +7,7 @@ run,design,stage,wns_core_ns,wns_fe_ns,wns_host_ns,tns_ns,hold_wns_ns,overflow_e
 06,rtl 165k,place,0.836,5.283,2.826,0.000,-0.626,,,2829889,wider core margin
 06,rtl 165k,cts,1.100,5.761,2.683,0.000,0.052,,,2886394,
 06,rtl 165k,groute,1.111,5.444,2.682,0.000,-0.045,0,,2886394,
+07,rtl 165k,route,1.101,5.897,2.706,0.000,-0.056,2,0,2905698,first detailed route on Metal1 to Metal5
+07,rtl 165k,eco,1.101,5.897,2.706,0.000,0.082,,0,2906849,hold repair on extracted wires
+08,rtl 166k,route,1.096,0.721,0.836,0.000,0.008,4,0,2910472,aligned trees; cell-area Metal5 straps; pin-timed stream ports
+08,rtl 166k,eco,1.096,0.721,0.454,0.000,0.091,,0,2913489,shift-mode hold repair; scan input buffers

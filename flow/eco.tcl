@@ -1,0 +1,94 @@
+# ==============================================================================
+# eco.tcl: last setup and hold repair on the routed layout
+# ==============================================================================
+
+source flow/common.tcl
+
+set ::clock_tree_built 1
+load_stage route $hold_corners
+file mkdir $build/eco
+read_spef $build/route/bayard_bf.spef
+
+proc cell_places {} {
+    set places {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return $places
+}
+
+set places_before [cell_places]
+global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Functional mode
+# ------------------------------------------------------------------------------
+
+set setup_func [worst_slack -max]
+set hold_func  [worst_slack -min]
+puts [format "eco: func before repair, setup %.3f ns, hold %.3f ns" $setup_func $hold_func]
+if {$setup_func < 0.0} {
+    repair_timing -setup -setup_margin 0.0
+}
+if {$hold_func < 0.0} {
+    repair_timing -hold -hold_margin $hold_margin
+}
+
+# ------------------------------------------------------------------------------
+# Shift mode
+# ------------------------------------------------------------------------------
+
+# In shift mode scan_clk clocks all three trees, so paths that cross between
+# clocks in functional mode become hold checks between trees. The session
+# takes the shift constraints in place of the functional ones from here on.
+read_sdc -mode shift $sdc_shift
+set hold_shift [worst_slack -min]
+puts [format "eco: shift before repair, hold %.3f ns" $hold_shift]
+if {$hold_shift < 0.0} {
+    repair_timing -hold -hold_margin $hold_margin
+}
+
+# ------------------------------------------------------------------------------
+# Routing of the changed nets
+# ------------------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+
+# Wires of every net on a new, moved or resized cell are taken out, so the
+# router draws them again rather than leaving opens at the old pins.
+set touched {}
+dict for {name place} [cell_places] {
+    if {[dict exists $places_before $name] && [dict get $places_before $name] eq $place} continue
+    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+
+if {[dict size $touched]} {
+    lassign $route_layers bottom top
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+        -output_drc $build/eco/drc.rpt -verbose 1
+}
+check_antennas -report_file $build/eco/antenna.rpt
+
+save_stage eco
+
+# ------------------------------------------------------------------------------
+# Shift-mode timing on extracted wires
+# ------------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/eco/bayard_bf.spef
+read_spef $build/eco/bayard_bf.spef
+
+report_stage_timing eco

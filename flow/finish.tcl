@@ -1,0 +1,33 @@
+# ==============================================================================
+# finish.tcl: fill cells, final database, DEF and netlist
+# ==============================================================================
+
+source flow/common.tcl
+
+set ::clock_tree_built 1
+load_stage eco $hold_corners
+file mkdir $build/finish
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Views for sign-off
+# ------------------------------------------------------------------------------
+
+save_stage finish
+write_verilog -remove_cells $fill_cells $build/finish/bayard_bf.v
+write_sdc $build/finish/bayard_bf.sdc
+
+# ------------------------------------------------------------------------------
+# Functional timing of the final layout
+# ------------------------------------------------------------------------------
+
+read_spef $build/eco/bayard_bf.spef
+report_stage_timing finish
+report_clock_arrivals finish

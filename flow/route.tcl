@@ -1,0 +1,53 @@
+# ==============================================================================
+# route.tcl: detailed routing, antennas and routed timing
+# ==============================================================================
+
+source flow/common.tcl
+
+set ::clock_tree_built 1
+load_stage groute $hold_corners
+file mkdir $build/route
+
+# ------------------------------------------------------------------------------
+# Global routes and last repair on them
+# ------------------------------------------------------------------------------
+
+foreach {layer share} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $share
+}
+global_route
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $build/route/congestion.rpt
+
+# ------------------------------------------------------------------------------
+# Antennas and detailed routing
+# ------------------------------------------------------------------------------
+
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+check_placement -verbose
+
+lassign $route_layers bottom top
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+    -output_drc $build/route/drc.rpt -verbose 1
+
+check_antennas -report_file $build/route/antenna.rpt
+
+# The router's patches are lost in extraction, so the layout is saved first.
+save_stage route
+
+# ------------------------------------------------------------------------------
+# Timing on extracted wires
+# ------------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/route/bayard_bf.spef
+read_spef $build/route/bayard_bf.spef
+
+report_stage_timing route
+report_clock_arrivals route
