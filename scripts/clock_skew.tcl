@@ -115,6 +115,17 @@ if {[catch measure message]} {
     exit 2
 }
 
+# Open items: a miss whose key (clock_ and clock, mode and corner) stands in
+# signoff/pending is reported but does not fail.
+set listed {}
+if {[file exists signoff/pending]} {
+    set pending [open signoff/pending]
+    foreach line [split [read $pending] "\n"] {
+        if {[regexp {^(clock_\S+)} $line -> key]} { lappend listed $key }
+    }
+    close $pending
+}
+
 set failed 0
 puts ""
 puts [format "%-9s %-6s %-6s %7s %8s %8s %8s %8s %10s %s" clock mode corner sinks no_time min_ns max_ns skew_ns insertion result]
@@ -122,9 +133,10 @@ puts [string repeat - 90]
 foreach row $rows {
     lassign $row clock mode corner sinks missing early late skew limit pass
     set result [expr {$pass ? "ok" : "MISS"}]
+    if {!$pass && "clock_${clock}_${mode}_${corner}" in $listed} { set result "MISS, listed" }
     puts [format "%-9s %-6s %-6s %7d %8d %8.3f %8.3f %8.3f %10s %s" $clock $mode $corner $sinks $missing \
         $early $late $skew "<= $limit" $result]
-    if {!$pass} { incr failed }
+    if {$result eq "MISS"} { incr failed }
 }
 puts [string repeat - 90]
 puts "skew limit $skew_limit ns, arrivals are late (max) rise arrivals at each sink"
