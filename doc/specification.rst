@@ -321,8 +321,16 @@ north.
 The fe pins sit on the west edge between the element-buffer pairs, the host
 pins on the east edge at the mouth of the output-FIFO channel, and clocks,
 resets and test ports on the north edge with the four clock pins together.
-Macros keep a 40 um halo. The outline of run 06 is 3431.5 um by 2460.8 um
-(1.39:1). Signals route on Metal1 to Metal5, the block's supply pins are
+Macros keep a 40 um halo. The outline of runs 06 to 08 is 3431.5 um by
+2460.8 um (1.39:1), with a core of 3391.2 um by 2423.0 um, and starts at
+51.5% utilization. The outline fixed at RTL freeze is derived from the
+synthesized area instead. At 2,431,447 um2 of cells and 62% starting
+utilization the free core must be 3,921,700 um2. The macros and their halos
+take 3,498,800 um2 of the present core, so the core becomes 7,420,500 um2,
+or 3223 um by 2302 um at 1.40:1 (die 3263 um by 2342 um with the 20 um
+margin). The middle band between the banks is then 969 um high and the
+centre column 809 um wide, which still hold the output-FIFO pair and the
+lanes. Signals route on Metal1 to Metal5, the block's supply pins are
 vertical TopMetal1 straps, and TopMetal2 stays empty.
 
 9 Verification
