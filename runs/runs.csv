@@ -11,3 +11,4 @@ run,design,stage,wns_core_ns,wns_fe_ns,wns_host_ns,tns_ns,hold_wns_ns,overflow_e
 07,rtl 165k,eco,1.101,5.897,2.706,0.000,0.082,,0,2906849,hold repair on extracted wires
 08,rtl 166k,route,1.096,0.721,0.836,0.000,0.008,4,0,2910472,aligned trees; cell-area Metal5 straps; pin-timed stream ports
 08,rtl 166k,eco,1.096,0.721,0.454,0.000,0.091,,0,2913489,shift-mode hold repair; scan input buffers
+09,rtl 166k,signoff,1.096,0.721,0.836,0.000,0.091,3,0,2913489,whole sign-off run: SIGNOFF PASS; own checks pass with listed insertion and utilization misses
