@@ -6,7 +6,7 @@
 # goal is saved here and put back at the end.
 equiv_default_goal := $(.DEFAULT_GOAL)
 
-EQUIV_DIR     ?= /var/cache/bayard/equiv/run
+EQUIV_DIR     ?= $(abspath $(or $(realpath $(BUILD)),$(BUILD)))/equiv/run
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S  ?= 1800
 EQUIV_TOP      = bayard_bf
