@@ -6,7 +6,7 @@ include tools/checks.mk
 
 BUILD         ?= build
 RTL           ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-CHECK_DIR     ?= /var/cache/bayard/checks
+CHECK_DIR     ?= $(BUILD)/checks
 CHECK_TIMEOUT ?= 3600
 
 SYNTH_NETLIST ?= $(BUILD)/synth/bayard_bf.v
