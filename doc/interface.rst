@@ -33,6 +33,8 @@ combinational path runs from an input to an output.
    east       host_tlast     out   1     host_clk  trailer beat
    east       host_tuser     out   1     host_clk  header beat
    east       host_tready    in    1     host_clk  beat accepted when high with host_tvalid
+   north      core_clk_on    out   1     core_clk  root clock gate open
+   north      core_busy      out   1     core_clk  core holds work
    north      core_clk       in    1     (clock)   90 MHz core clock
    north      fe_clk         in    1     (clock)   50 MHz, forwarded with the front-end data
    north      host_clk       in    1     (clock)   75 MHz fabric clock
@@ -53,7 +55,7 @@ host_tready is low. fe_tready may fall at any edge, and the block accepts any
 pattern of fe_tvalid.
 
 The sizing parameter ``LANES`` sets the number of beam lanes. It takes the
-values 4 and 8 only (8 is built). Any other value stops elaboration.
+values 4 and 8 only (4 is built). Any other value stops elaboration.
 
 2 West stream
 =============
@@ -313,13 +315,31 @@ the restart of those clocks.
 ---------------
 
 fe_clk may stop at any edge after the last beat of a ping, and host_clk at any
-edge. core_clk is gated inside the block when the core is idle and ungated
-when a ping header arrives or a buffer holds work; the core resumes within 16
-cycles of ungating.
+edge. core_clk is gated at the root inside the block. The gate opens when a
+ping header arrives, when the control FIFO or the element buffer holds an
+entry or frame, or when a reset of another domain flushes a crossing, and it
+closes after eight core_clk cycles with none of these and no work in hand.
+
+Both status outputs change only just after a rising edge of core_clk, and
+they keep changing while the gate is closed. An edge of core_clk reaches the
+core exactly when core_clk_on, as sampled at that edge, is high. core_busy
+follows the core's work one cycle late: it rises in the cycle after the core
+takes a control entry or a sample frame, or a flush starts, and falls once
+the core waits for an entry or frame again with nothing in flight. core_busy
+is never high while core_clk_on is low.
+
+The core has resumed at the first edge after core_clk_on rises at which
+core_busy is sampled high. Counted in core_clk edges from the edge at which
+core_clk_on rises, the core resumes within 16 cycles. This holds when the
+three beats of a ping header arrive without a gap, since the gate opens at
+the header's first beat and the core can take the header only after its last.
+Whenever no port transfer, reset or pending work is left, core_clk_on falls
+within 16 cycles of core_busy falling, and stays low until the next header
+or entry.
 
 6 Throughput
 ============
 
-Each range cell takes ``1024 / LANES`` core cycles, 128 at eight lanes, or
-703,125 range cells per second at 90 MHz. A ping adds a fixed overhead for
-filling the window and draining the lanes.
+Each range cell takes ``1024 / LANES`` core cycles, 256 at four lanes, or
+351,562 range cells per second at 90 MHz (703,125 at eight lanes). A ping
+adds a fixed overhead for filling the window and draining the lanes.

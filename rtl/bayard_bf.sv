@@ -5,7 +5,7 @@
 module bayard_bf
   import bayard_pkg::*;
 #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 ) (
   // West stream
   input  logic [15:0] fe_tdata,
@@ -19,6 +19,10 @@ module bayard_bf
   output logic        host_tlast,
   output logic        host_tuser,
   input  logic        host_tready,
+
+  // Core status
+  output logic        core_clk_on,
+  output logic        core_busy,
 
   // Clocks and resets
   input  logic        core_clk,
@@ -136,8 +140,11 @@ module bayard_bf
     .busy        (busy),
     .ctl_pop     (ctl_pop),
     .eb_pop      (eb_pop),
-    .gate_enable (core_gate_enable)
+    .gate_enable (core_gate_enable),
+    .busy_status (core_busy)
   );
+
+  assign core_clk_on = core_gate_enable;
 
   // ---------------------------------------------------------------------------
   // West side

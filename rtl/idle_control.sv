@@ -16,7 +16,8 @@ module idle_control (
   input  logic ctl_pop,
   input  logic eb_pop,
 
-  output logic gate_enable
+  output logic gate_enable,
+  output logic busy_status
 );
 
   logic       wake_sync;
@@ -25,6 +26,7 @@ module idle_control (
   logic       pending;
   logic [2:0] idle_count_q;
   logic       enable_q;
+  logic       busy_q;
 
   // Ping header toggle from fe_clk
   bit_sync u_wake_sync (
@@ -61,6 +63,17 @@ module idle_control (
   end
 
   assign gate_enable = enable_q;
+
+  // Status for the ports, on the free clock so that it reads while gated
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_q <= 1'b0;
+    end else begin
+      busy_q <= busy;
+    end
+  end
+
+  assign busy_status = busy_q;
 
   // ---------------------------------------------------------------------------
   // Checks
