@@ -75,9 +75,9 @@ def case_workload():
     sigma = 1.5
     noise = 12
 
-    # Two frames, so that a bench can time four whole pings between them
+    # One frame of four whole pings
     packets = [null_packet(), geometry_packet(geometry)]
-    for frame_number, tx in [(number, tx) for number in (7, 8) for tx in range(TRANSMITTERS)]:
+    for frame_number, tx in [(7, tx) for tx in range(TRANSMITTERS)]:
         echoes = [[] for _ in range(ELEMENTS)]
         for cell, beam, amplitude in targets:
             range_q = 8 * (start + cell)
@@ -280,12 +280,15 @@ def case_errors():
 
 
 def case_accept():
+    # W = 4 keeps the acceptance run, with an idle gap after every ping,
+    # under 50,000 core cycles at four lanes.
     rng = random.Random(5)
+    count = 4
     packets = []
     for index in range(12):
         packets.append(null_packet())
-        packets.append(geometry_packet(random_geometry(rng, 8, out_shift=11)))
-        packets += frame_pings(rng, 100 + index, 8)
+        packets.append(geometry_packet(random_geometry(rng, count, out_shift=11)))
+        packets += frame_pings(rng, 100 + index, count)
     return packets
 
 
