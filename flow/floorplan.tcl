@@ -17,19 +17,13 @@ set dbu   [$block getDefUnits]
 # Outline
 # ------------------------------------------------------------------------------
 
-set cell_area  0.0
-set macro_area 0.0
+set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set w [expr {[$master getWidth] / double($dbu)}]
-    set h [expr {[$master getHeight] / double($dbu)}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + ($w + 2 * $macro_halo) * ($h + 2 * $macro_halo)}]
-    } else {
-        set cell_area [expr {$cell_area + $w * $h}]
+    if {![$master isBlock]} {
+        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
     }
 }
-set core_needed [expr {$macro_area + $cell_area * $scan_growth / $utilization}]
 
 set eb_master   [[ord::get_db] findMaster RM_IHPSG13_2P_512x32_c2_bm_bist]
 set bank_master [[ord::get_db] findMaster RM_IHPSG13_1P_2048x64_c2_bm_bist]
@@ -38,16 +32,82 @@ set eb_h   [expr {[$eb_master getHeight] / double($dbu)}]
 set bank_w [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_h [expr {[$bank_master getHeight] / double($dbu)}]
 
+set row_h  3.78
+set site_w 0.48
+
+# Macro origins on the site and row grid, so that every macro lies inside the
+# rows, from the core corners x0 y0 x1 y1. R0 has the pins to the south.
+proc snap {value step origin} {
+    expr {$origin + floor(($value - $origin) / $step + 1e-9) * $step}
+}
+
+proc macro_plan {x0 y0 x1 y1} {
+    global eb_w eb_h bank_w bank_h pin_channel bank_gap site_w row_h
+    set ym           [expr {($y0 + $y1) / 2}]
+    set bank_x_outer [snap [expr {$x1 - $bank_w}] $site_w $x0]
+    set bank_x_inner [snap [expr {$bank_x_outer - $bank_gap - $bank_w}] $site_w $x0]
+    set bank_y_north [snap [expr {$y1 - $bank_h}] $row_h $y0]
+    set eb_y_3       [snap [expr {$y1 - $eb_h}] $row_h $y0]
+    set eb_y_2       [snap [expr {$eb_y_3 - $pin_channel - $eb_h}] $row_h $y0]
+    set eb_y_1       [snap [expr {$y0 + $eb_h + $pin_channel}] $row_h $y0]
+    set fifo_x       [snap [expr {$x1 - $eb_w}] $site_w $x0]
+    set fifo_y_hi    [snap [expr {$ym + $pin_channel / 2}] $row_h $y0]
+    set fifo_y_lo    [snap [expr {$ym - $pin_channel / 2 - $eb_h}] $row_h $y0]
+    list \
+        {u_element_buffer[./]u_mem_3[./]u_macro$} $x0           $eb_y_3       R0 $eb_w   $eb_h \
+        {u_element_buffer[./]u_mem_2[./]u_macro$} $x0           $eb_y_2       MX $eb_w   $eb_h \
+        {u_element_buffer[./]u_mem_1[./]u_macro$} $x0           $eb_y_1       R0 $eb_w   $eb_h \
+        {u_element_buffer[./]u_mem_0[./]u_macro$} $x0           $y0           MX $eb_w   $eb_h \
+        {u_core[./]u_bank_2[./]u_mem[./]u_macro$} $bank_x_inner $bank_y_north R0 $bank_w $bank_h \
+        {u_core[./]u_bank_3[./]u_mem[./]u_macro$} $bank_x_outer $bank_y_north R0 $bank_w $bank_h \
+        {u_core[./]u_bank_0[./]u_mem[./]u_macro$} $bank_x_inner $y0           MX $bank_w $bank_h \
+        {u_core[./]u_bank_1[./]u_mem[./]u_macro$} $bank_x_outer $y0           MX $bank_w $bank_h \
+        {u_output_fifo[./]u_mem_hi[./]u_macro$}   $fifo_x       $fifo_y_hi    R0 $eb_w   $eb_h \
+        {u_output_fifo[./]u_mem_lo[./]u_macro$}   $fifo_x       $fifo_y_lo    MX $eb_w   $eb_h
+}
+
+# Area that the macros and their halos, clipped to the core, take from it.
+# Halos overlap in pairs at most.
+proc blocked_area {x0 y0 x1 y1} {
+    global macro_halo
+    set boxes {}
+    foreach {pattern x y orient w h} [macro_plan $x0 $y0 $x1 $y1] {
+        lappend boxes [list [expr {max($x - $macro_halo, $x0)}] [expr {max($y - $macro_halo, $y0)}] \
+            [expr {min($x + $w + $macro_halo, $x1)}] [expr {min($y + $h + $macro_halo, $y1)}]]
+    }
+    set area 0.0
+    for {set i 0} {$i < [llength $boxes]} {incr i} {
+        lassign [lindex $boxes $i] ax0 ay0 ax1 ay1
+        set area [expr {$area + ($ax1 - $ax0) * ($ay1 - $ay0)}]
+        for {set j [expr {$i + 1}]} {$j < [llength $boxes]} {incr j} {
+            lassign [lindex $boxes $j] bx0 by0 bx1 by1
+            set area [expr {$area - max(0.0, min($ax1, $bx1) - max($ax0, $bx0)) * max(0.0, min($ay1, $by1) - max($ay0, $by0))}]
+        }
+    }
+    return $area
+}
+
+# Outline: the synthesized cell area at the starting utilization in the core
+# left by the macros and their halos, at the aspect ratio. The blocked area
+# depends a little on the outline, so the size is found in a few rounds.
+set core_w 3000.0
+set core_h [expr {$core_w / $aspect_ratio}]
+for {set round 0} {$round < 6} {incr round} {
+    set blocked [blocked_area 0.0 0.0 $core_w $core_h]
+    set core_area [expr {$blocked + $cell_area / $utilization}]
+    set core_w [expr {sqrt($core_area * $aspect_ratio)}]
+    set core_h [expr {$core_w / $aspect_ratio}]
+}
+
 # Least core: a logic column of 400 um between the element buffers and the
 # banks, and the output FIFO pair with its halos between the bank rows.
 set pair_h     [expr {2 * $eb_h + $pin_channel}]
 set least_w    [expr {$eb_w + 400.0 + 2 * $bank_w + $bank_gap + 2 * $macro_halo}]
 set least_h    [expr {max(2 * $bank_h + $pair_h + 2 * $macro_halo, 2 * $pair_h + 300.0)}]
-set core_w     [expr {max(sqrt($core_needed * $aspect_ratio), $least_w)}]
-set core_h     [expr {max($core_w / $aspect_ratio, $least_h)}]
+if {$core_w < $least_w || $core_h < $least_h} {
+    error [format "floorplan: core %.0f x %.0f um is below the macro plan's %.0f x %.0f um" $core_w $core_h $least_w $least_h]
+}
 
-set row_h      3.78
-set site_w     0.48
 set core_w     [expr {ceil($core_w / $site_w) * $site_w}]
 set core_h     [expr {ceil($core_h / $row_h) * $row_h}]
 set margin_y   [expr {5 * $row_h}]
@@ -79,30 +139,32 @@ set ym [expr {($y0 + $y1) / 2}]
 # Element buffers: two facing pairs in the west corners, each pair around a
 # channel for its read and write logic. Banks: two rows in the east half,
 # facing the middle band. Output FIFO: a facing pair at the east edge, with
-# the host pins at the mouth of its channel. R0 has the pins to the south.
-set bank_x_inner [expr {$x1 - 2 * $bank_w - $bank_gap}]
-set bank_x_outer [expr {$x1 - $bank_w}]
-set macro_plan [list \
-    {u_element_buffer[./]u_mem_3[./]u_macro$} $x0 [expr {$y1 - $eb_h}]                         R0 \
-    {u_element_buffer[./]u_mem_2[./]u_macro$} $x0 [expr {$y1 - 2 * $eb_h - $pin_channel}]      MX \
-    {u_element_buffer[./]u_mem_1[./]u_macro$} $x0 [expr {$y0 + $eb_h + $pin_channel}]          R0 \
-    {u_element_buffer[./]u_mem_0[./]u_macro$} $x0 $y0                                          MX \
-    {u_core[./]u_bank_2[./]u_mem[./]u_macro$} $bank_x_inner [expr {$y1 - $bank_h}]             R0 \
-    {u_core[./]u_bank_3[./]u_mem[./]u_macro$} $bank_x_outer [expr {$y1 - $bank_h}]             R0 \
-    {u_core[./]u_bank_0[./]u_mem[./]u_macro$} $bank_x_inner $y0                                MX \
-    {u_core[./]u_bank_1[./]u_mem[./]u_macro$} $bank_x_outer $y0                                MX \
-    {u_output_fifo[./]u_mem_hi[./]u_macro$}   [expr {$x1 - $eb_w}] [expr {$ym + $pin_channel / 2}]          R0 \
-    {u_output_fifo[./]u_mem_lo[./]u_macro$}   [expr {$x1 - $eb_w}] [expr {$ym - $pin_channel / 2 - $eb_h}]  MX \
-]
-
+# the host pins at the mouth of its channel.
+set plan [macro_plan $x0 $y0 $x1 $y1]
 set placed {}
-foreach {pattern x y orient} $macro_plan {
+foreach {pattern x y orient w h} $plan {
     set found [find_insts RM_IHPSG13_* $pattern]
     if {[llength $found] != 1} {
         error "floorplan: [llength $found] macros match $pattern"
     }
     set inst [lindex $found 0]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+
+    # place_macro snaps the origin to the routing grid and can push an east
+    # or north macro a fraction of a site past the rows, so such a macro is
+    # stepped back by a site or a row until it lies inside.
+    for {set step 0} {$step < 4} {incr step} {
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+        set box [$inst getBBox]
+        set over_x [expr {[$box xMax] > round($x1 * $dbu)}]
+        set over_y [expr {[$box yMax] > round($y1 * $dbu)}]
+        if {!$over_x && !$over_y} break
+        if {$over_x} { set x [expr {$x - $site_w}] }
+        if {$over_y} { set y [expr {$y - $row_h}] }
+    }
+    if {$over_x || $over_y} {
+        error "floorplan: [plain_name $inst] does not fit inside the core at its planned place"
+    }
     $inst setPlacementStatus FIRM
     lappend placed $inst
 }
@@ -124,12 +186,15 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # The north pins stand in the free span between the west element buffers and
 # the inner banks, with the clocks at its middle.
 set span_x0 [expr {$x0 + $eb_w + $macro_halo + 20.0}]
+foreach {pattern x y orient w h} $plan {
+    if {[string match *u_bank_2* $pattern]} { set bank_x_inner $x }
+}
 set span_x1 [expr {$bank_x_inner - $macro_halo - 20.0}]
 set span_xm [expr {($span_x0 + $span_x1) / 2}]
 set reach   [expr {min(260.0, ($span_x1 - $span_x0) / 2)}]
 proc span {from to} { format "%.2f-%.2f" $from $to }
 
-set north_mid [list core_clk fe_clk host_clk scan_clk core_rst_n fe_rst_n host_rst_n scan_mode scan_en]
+set north_mid [list core_clk fe_clk host_clk scan_clk core_rst_n fe_rst_n host_rst_n core_clk_on core_busy scan_mode scan_en]
 set_io_pin_constraint -group -order -pin_names $north_mid \
     -region top:[span [expr {$span_xm - 45.0}] [expr {$span_xm + 45.0}]]
 set_io_pin_constraint -group -order -pin_names [lmap bit [lsort -integer -decreasing {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}] { set _ "scan_in\[$bit\]" }] \
@@ -183,6 +248,7 @@ set out [open $build/floorplan/floorplan.rpt w]
 puts $out [format "die_um          %.2f x %.2f" $die_w $die_h]
 puts $out [format "core_um         %.2f x %.2f" $core_w $core_h]
 puts $out [format "cell_area_um2   %.0f" $cell_area]
-puts $out [format "macro_halo_um2  %.0f" $macro_area]
-puts $out [format "utilization     %.3f of the core less macros and halos, before scan" [expr {$cell_area / ($core_w * $core_h - $macro_area)}]]
+set blocked [blocked_area $x0 $y0 $x1 $y1]
+puts $out [format "macro_halo_um2  %.0f" $blocked]
+puts $out [format "utilization     %.3f of the core less macros and halos, before scan" [expr {$cell_area / ($core_w * $core_h - $blocked)}]]
 close $out

@@ -43,7 +43,6 @@ set dont_use {
 # macro rows fix a least width and height.
 set aspect_ratio    1.4
 set utilization     0.62
-set scan_growth     1.12
 set core_margin     20.16
 set macro_halo      40.0
 set pin_channel     200.0

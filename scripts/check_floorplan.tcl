@@ -239,6 +239,7 @@ proc check_main {} {
         switch -regexp $name {
             {^(core|fe|host|scan)_clk$} -
             {_rst_n$} -
+            {^core_(clk_on|busy)$} -
             {^scan_}  { set wanted north }
             {^fe_}    { set wanted west }
             {^host_}  { set wanted east }
@@ -269,7 +270,7 @@ proc check_main {} {
     }
     record pins_west [dict get $edge_count west] "fe_*" 1
     record pins_east [dict get $edge_count east] "host_*" 1
-    record pins_north [dict get $edge_count north] "clocks, resets, scan" 1
+    record pins_north [dict get $edge_count north] "clocks, resets, status, scan" 1
     record pins_misplaced [llength $misplaced] 0 [expr {![llength $misplaced]}]
     foreach item [lrange $misplaced 0 9] {
         record "  pin" $item "" 0
