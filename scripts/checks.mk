@@ -88,3 +88,40 @@ reset-x:
 	status=$$?; grep -i 'reset_x\|error' $(CHECK_DIR)/reset_x/sim.log | head -40; \
 	if [ $$status -ne 0 ] || ! grep -q 'RESET_X PASS' $(CHECK_DIR)/reset_x/sim.log; then \
 	    echo "reset-x: FAIL, log $(CHECK_DIR)/reset_x/sim.log"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Supply feed points and IR-drop margin
+# ------------------------------------------------------------------------------
+
+POWER_SOURCES = signoff/bayard_bf.power.toml
+POWER_DEF    ?= $(BUILD)/pdn/bayard_bf.def
+IR_PITCHES    = 100 200
+
+.PHONY: power-sources check-power-sources ir-margin
+
+# The committed feed points follow the outline: this writes them again from
+# the power grid of the present layout.
+power-sources: $(POWER_DEF)
+	$(PYTHON) scripts/gen_power_sources.py --def $(POWER_DEF) --pitch 100 --out $(POWER_SOURCES)
+
+check-power-sources: $(POWER_DEF)
+	@mkdir -p $(CHECK_DIR)/power
+	@$(PYTHON) scripts/gen_power_sources.py --def $(POWER_DEF) --pitch 100 --out $(CHECK_DIR)/power/bayard_bf.power.toml > /dev/null
+	@sed 1,4d $(POWER_SOURCES) > $(CHECK_DIR)/power/committed.toml
+	@sed 1,4d $(CHECK_DIR)/power/bayard_bf.power.toml > $(CHECK_DIR)/power/fresh.toml
+	@if cmp -s $(CHECK_DIR)/power/committed.toml $(CHECK_DIR)/power/fresh.toml; then \
+	    echo "check-power-sources: PASS, $(POWER_SOURCES) matches $(POWER_DEF)"; \
+	else echo "check-power-sources: FAIL, $(POWER_SOURCES) differs from the grid of $(POWER_DEF); run make power-sources"; exit 1; fi
+
+# Static IR drop of the finished layout at each assumed SoC strap pitch, in a
+# sign-off configuration that differs from the project's only in its feed
+# points.
+ir-margin: $(POWER_DEF)
+	@for pitch in $(IR_PITCHES); do \
+	    dir=$(BUILD)/ir_$$pitch; mkdir -p $$dir; \
+	    $(PYTHON) scripts/gen_power_sources.py --def $(POWER_DEF) --pitch $$pitch --out $$dir/power.toml || exit 2; \
+	    sed "s|signoff/bayard_bf.power.toml|$$dir/power.toml|" signoff/bayard_bf.toml > $$dir/bayard_bf.toml; \
+	    grep -q "$$dir/power.toml" $$dir/bayard_bf.toml || { echo "ir-margin: no power include to replace"; exit 2; }; \
+	    $(SIGNOFF) run $$dir/bayard_bf.toml --only ir --out $$dir/signoff > $$dir/signoff.log 2>&1; \
+	    echo "pitch $$pitch um: $$(grep -i 'ir' $$dir/signoff.log | grep -i 'drop\|%' | head -3 | tr '\n' ' ')"; \
+	done
