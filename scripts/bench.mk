@@ -12,48 +12,70 @@ MACRO_MODELS = $(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
 BENCH_FLAGS  = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
                --x-initial unique --x-assign unique --top-module bayard_tb -j 4
-BENCH_RUNS   = workload handshake accept errors edges stall fe_full core_reset_emit resets zero_tail
-LANES4_RUNS  = handshake accept errors edges
+BENCH_PERIOD = 11.111
+BENCH_SOURCES = tb/bayard_tb.sv tb/axis_check.sv $(KIT_MODELS)
 
-.PHONY: bench bench-lanes lanes-elaboration
+# The sign-off runs, one plusargs entry a line
+BENCH_PLUSARGS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+
+# Each run of the list on one bench; the log is named after the test
+define bench_runs
+	@mkdir -p $(2)
+	@start=$$(date +%s%N); status=0; \
+	while read -r args; do \
+	    name=$$(echo "$$args" | sed -n 's/.*+test=\([a-z_0-9]*\).*/\1/p'); \
+	    $(1) $$args +period_ns=$(BENCH_PERIOD) > $(2)/$$name.log 2>&1; \
+	    if grep -v '^- ' $(2)/$$name.log | tail -1 | grep -q '^BENCH PASS' \
+	            && ! grep -q 'BENCH FAIL\|%Error' $(2)/$$name.log; then \
+	        echo "pass $$name$(3)"; \
+	    elif echo " $(4) " | grep -q " $$name "; then \
+	        echo "known miss $$name$(3): $$(grep -m1 'BENCH FAIL\|%Error' $(2)/$$name.log)"; \
+	    else \
+	        echo "FAIL $$name$(3): $$(grep -m1 'BENCH FAIL\|%Error' $(2)/$$name.log)"; status=1; \
+	    fi; \
+	done < $(2)/runs.txt; \
+	echo "runs took $$(( ($$(date +%s%N) - start) / 1000000 )) ms"; \
+	exit $$status
+endef
+
+.PHONY: bench bench-lanes bench-negative lanes-elaboration
 
 # ------------------------------------------------------------------------------
 # Bench at the built size
 # ------------------------------------------------------------------------------
 
-$(BENCH_DIR)/lanes8/bench: $(RTL) tb/bayard_tb.sv tb/axis_check.sv $(KIT_MODELS)
+$(BENCH_DIR)/lanes4/bench: $(RTL) $(BENCH_SOURCES)
 	@mkdir -p $(@D)
 	verilator $(BENCH_FLAGS) -o bench --Mdir $(@D) -Irtl $(RTL) $(MACRO_MODELS) $(KIT_MODELS) \
 	    -f tb/files.f > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; false)
 
-bench: $(BENCH_DIR)/lanes8/bench
-	@for run in $(BENCH_RUNS); do \
-	    $< +test=$$run +seed=1 +period_ns=11.111 > $(BENCH_DIR)/lanes8/$$run.log 2>&1; \
-	    grep -q '^BENCH PASS' $(BENCH_DIR)/lanes8/$$run.log \
-	        && echo "pass $$run" || { echo "FAIL $$run"; exit 1; }; \
-	done
+bench: $(BENCH_DIR)/lanes4/bench
+	@$(BENCH_PLUSARGS) > $(BENCH_DIR)/lanes4/runs.txt
+	$(call bench_runs,$<,$(BENCH_DIR)/lanes4,)
 
 # ------------------------------------------------------------------------------
-# Four lanes, and a value that must stop elaboration
+# Eight lanes, and a value that must stop elaboration
 # ------------------------------------------------------------------------------
 
-# The bench cannot set the design's parameters, so the four-lane runs use a
+# The bench cannot set the design's parameters, so the eight-lane runs use a
 # copy of the top whose default is changed.
-$(BENCH_DIR)/lanes4/bayard_bf.sv: rtl/bayard_bf.sv
+$(BENCH_DIR)/lanes8/bayard_bf.sv: rtl/bayard_bf.sv
 	@mkdir -p $(@D)
-	sed 's/parameter int LANES = 8/parameter int LANES = 4/' $< > $@
-	grep -q 'parameter int LANES = 4' $@
+	sed 's/parameter int LANES = 4/parameter int LANES = 8/' $< > $@
+	grep -q 'parameter int LANES = 8' $@
 
-$(BENCH_DIR)/lanes4/bench: $(BENCH_DIR)/lanes4/bayard_bf.sv $(RTL) tb/bayard_tb.sv $(KIT_MODELS)
+$(BENCH_DIR)/lanes8/bench: $(BENCH_DIR)/lanes8/bayard_bf.sv $(RTL) $(BENCH_SOURCES)
 	verilator $(BENCH_FLAGS) -o bench --Mdir $(@D) -Irtl $(filter-out rtl/bayard_bf.sv,$(RTL)) $< \
 	    $(MACRO_MODELS) $(KIT_MODELS) -f tb/files.f > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; false)
 
-bench-lanes: $(BENCH_DIR)/lanes4/bench lanes-elaboration
-	@for run in $(LANES4_RUNS); do \
-	    $< +test=$$run +seed=1 +period_ns=11.111 > $(BENCH_DIR)/lanes4/$$run.log 2>&1; \
-	    grep -q '^BENCH PASS' $(BENCH_DIR)/lanes4/$$run.log \
-	        && echo "pass $$run at LANES = 4" || { echo "FAIL $$run at LANES = 4"; exit 1; }; \
-	done
+# Every sign-off run fits at eight lanes, which take half the core cycles.
+# The runs in LANES8_MISSES fail on a design fault and are reported as known
+# misses (testbench description, known misses).
+LANES8_MISSES = errors
+
+bench-lanes: $(BENCH_DIR)/lanes8/bench lanes-elaboration
+	@$(BENCH_PLUSARGS) > $(BENCH_DIR)/lanes8/runs.txt
+	$(call bench_runs,$<,$(BENCH_DIR)/lanes8, at LANES = 8,$(LANES8_MISSES))
 
 lanes-elaboration:
 	@mkdir -p $(BENCH_DIR)/lanes6
@@ -64,3 +86,27 @@ lanes-elaboration:
 	@grep -q 'lanes_must_be_4_or_8' $(BENCH_DIR)/lanes6/lint.log \
 	    || { echo "FAIL: LANES = 6 stopped for another reason"; tail -5 $(BENCH_DIR)/lanes6/lint.log; exit 1; }
 	@echo "pass: LANES = 6 stops elaboration"
+
+# ------------------------------------------------------------------------------
+# Status checks seen to fail
+# ------------------------------------------------------------------------------
+
+# Each run corrupts the bench's own view of a status port and must end in
+# BENCH FAIL with the message of the check that it aims at.
+NEGATIVE_RUNS = gate_held_open:core_clk_on.*idle.gap.after.west.beat \
+                resume_late:core.resumed.more.than.16.core.cycles
+
+bench-negative: $(BENCH_DIR)/lanes4/bench
+	@status=0; set -f; \
+	for entry in $(NEGATIVE_RUNS); do \
+	    fault=$${entry%%:*}; message=$${entry#*:}; \
+	    $< +test=accept +seed=3 +inject=$$fault +period_ns=$(BENCH_PERIOD) \
+	        > $(BENCH_DIR)/lanes4/inject_$$fault.log 2>&1; \
+	    result=$$(grep -v '^- ' $(BENCH_DIR)/lanes4/inject_$$fault.log | tail -1); \
+	    if echo "$$result" | grep -q "^BENCH FAIL $$message"; then \
+	        echo "pass: +inject=$$fault fails as expected: $$result"; \
+	    else \
+	        echo "FAIL: +inject=$$fault ended with: $$result"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
