@@ -95,23 +95,38 @@ signoff: $(BUILD)/finish/bayard_bf.gds
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-HANDOFF        = $(BUILD)/handoff
-HANDOFF_MODES  = func shift
-HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(mode)-slow $(mode)-typ $(mode)-fast)
+HANDOFF         = $(BUILD)/handoff
+HANDOFF_MODES   = func shift
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODELS  = $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)-,$(HANDOFF_CORNERS)))
+HANDOFF_LAYOUT  = $(BUILD)/finish/bayard_bf.odb $(BUILD)/finish/bayard_bf.gds $(BUILD)/finish/bayard_bf.v
+
+.PHONY: handoff-views
 
 handoff: $(BUILD)/finish/bayard_bf.gds
-	@mkdir -p $(HANDOFF)/model_sdc $(HANDOFF)/logs
-	cp $(BUILD)/finish/bayard_bf.gds $(BUILD)/finish/bayard_bf.v $(HANDOFF)/
-	cp $(BUILD)/eco/bayard_bf.spef $(HANDOFF)/
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF)/
-	@for mode in $(HANDOFF_MODES); do \
-	    grep -v '^ *set_driving_cell' constraints/bayard_bf_$$mode.sdc > $(HANDOFF)/model_sdc/bayard_bf_$$mode.sdc; \
+	@$(MAKE) --no-print-directory handoff-views
+
+# Views of the finished layout as it stands: no stage is rebuilt here, so the
+# views can be written from a finish folder made elsewhere.
+handoff-views:
+	@for file in $(HANDOFF_LAYOUT) $(SDC_FUNC) $(SDC_SHIFT); do \
+	    test -s $$file || { echo "handoff: $$file is missing"; exit 2; }; \
 	done
-	@for view in lef $(HANDOFF_MODELS); do \
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/model_sdc $(HANDOFF)/logs
+	@cp $(BUILD)/finish/bayard_bf.gds $(BUILD)/finish/bayard_bf.v $(HANDOFF)/
+	@cp $(SDC_FUNC) $(HANDOFF)/bayard_bf_func.sdc
+	@cp $(SDC_SHIFT) $(HANDOFF)/bayard_bf_shift.sdc
+	@for mode in $(HANDOFF_MODES); do \
+	    grep -v '^ *set_driving_cell' $(HANDOFF)/bayard_bf_$$mode.sdc > $(HANDOFF)/model_sdc/bayard_bf_$$mode.sdc; \
+	done
+	@for view in lef spef $(HANDOFF_MODELS); do \
+	    start=$$(date +%s); \
 	    HANDOFF_VIEW=$$view $(PNR_RUN) -log $(HANDOFF)/logs/$$view.log flow/handoff.tcl > /dev/null 2>&1 \
 	        || { tail -20 $(HANDOFF)/logs/$$view.log; exit 1; }; \
-	    echo "handoff: $$view"; \
+	    echo "$$view $$(( $$(date +%s) - start )) s" | tee -a $(HANDOFF)/runtime.txt; \
 	done
+	@ls $(HANDOFF)
 
 pictures: $(BUILD)/place/bayard_bf.odb
 	$(VIEWER_RUN) flow/picture.tcl
