@@ -26,3 +26,6 @@ SIM_SRAM_MODELS = +notimingchecks \
 SIM_NETLIST    = $(SIM_FOUR_STATE) -nospecify
 
 PYTHON        ?= python3
+
+# Timing of the hand-off models: OpenSTA, on Liberty alone.
+CHECK_TIMING   = sta -no_splash -exit -threads $(CHECK_THREADS)
