@@ -128,6 +128,8 @@ handoff-views:
 	done
 	@ls $(HANDOFF)
 
+include scripts/handoff.mk
+
 pictures: $(BUILD)/place/bayard_bf.odb
 	$(VIEWER_RUN) flow/picture.tcl
 
