@@ -1,0 +1,409 @@
+.. ============================================================================
+.. integration.rst: Bayard-BF datasheet for chip integration
+.. ============================================================================
+
+===============================
+Bayard-BF integration notes
+===============================
+
+Bayard-BF is the receive beamformer of a diver-held imaging sonar, handed to
+chip integration as release 1.0. It is one hardened block, ``bayard_bf``, in
+IHP SG13G2 with ten SRAM macros and four beam lanes. Sample frames enter on a
+16-bit AXI4-Stream at fe_clk on the west edge, and image frames leave on a
+32-bit AXI4-Stream at host_clk on the east edge. Clocks, resets, status and
+test ports sit on the north edge. The block is routed on Metal1 to Metal5,
+its supply pins are TopMetal1 straps, and TopMetal2 is left to the SoC.
+
+Layout figures below come from the final four-lane layout, which is marked
+run NN until that run has been made and signed off. The port behaviour is
+defined in the interface document (Bayard-BF interface), and the clocking in
+the clock and reset note (Bayard-BF clocks and resets).
+
+1 Outline and pins
+==================
+
+The block is a rectangle with its origin at the lower left corner, and its
+abstract gives the size of the die. The outline of the final layout is given
+below.
+
+.. table:: Outline
+
+   ====================== ===================================== =========
+   Figure                 Value                                 Run
+   ====================== ===================================== =========
+   die                    to be filled, um by um                run NN
+   core                   to be filled, um by um                run NN
+   signal routing         Metal1 to Metal5
+   supply pins            TopMetal1, vertical straps
+   left to the SoC        TopMetal2, over the whole block
+   ====================== ===================================== =========
+
+Every signal pin is one rectangle on the die edge, on Metal2 at the north
+edge and on Metal3 at the west and east edges, and carries its antenna areas
+in the abstract. The south edge has no pins. Pins are placed in groups and in
+a fixed order within each group, as listed below from west to east on the
+north edge and from south to north on the west and east edges.
+
+.. table:: Signal pins by edge
+
+   ====== ====== ============================================================ ==================
+   Edge   Layer  Pins, in order along the edge                                Span (run NN)
+   ====== ====== ============================================================ ==================
+   north  Metal2 scan_in[15] to scan_in[0]                                    to be filled
+   north  Metal2 core_clk, fe_clk, host_clk, scan_clk, core_rst_n,            to be filled
+                 fe_rst_n, host_rst_n, core_clk_on, core_busy, scan_mode,
+                 scan_en
+   north  Metal2 scan_out[0] to scan_out[15]                                  to be filled
+   west   Metal3 fe_tdata[15] to fe_tdata[0], fe_tvalid, fe_tlast, fe_tready  to be filled
+   east   Metal3 host_tdata[31] to host_tdata[0], host_tvalid, host_tlast,    to be filled
+                 host_tuser, host_tready
+   ====== ====== ============================================================ ==================
+
+The north groups lie in the free span between the west element buffers and
+the inner accumulator banks, with the clocks and resets within 45 um of its
+middle and the scan groups from 50 um to at most 260 um on either side. The
+fe group lies within 60 um and the host group within 50 um of the core's
+middle height. The check of the views prints the span of each group.
+
+2 Supply
+========
+
+The block has one supply, VDD at 1.2 V nominal, and ground, VSS. Both are
+pins on TopMetal1 straps 10 um wide, which run upright over the whole core,
+macros included. Each net has one strap every 100 um, and the two nets
+alternate 50 um apart, as listed below.
+
+.. table:: Supply pins
+
+   ===== ========= ======================= ==================== ===============
+   Pin   Layer     Strap centres (x)       Extent (y)           Straps
+   ===== ========= ======================= ==================== ===============
+   VDD   TopMetal1 95.16 um + 100 um k     core height (run NN) run NN
+   VSS   TopMetal1 45.16 um + 100 um k     core height (run NN) run NN
+   ===== ========= ======================= ==================== ===============
+
+The strap positions follow from the flow's grid settings and were read from
+the run 09 layout, and the check of the views holds the abstract's straps to
+the final DEF.
+
+The SoC feeds the block from horizontal TopMetal2 straps that cross the
+TopMetal1 straps, with a TopVia2 array at each crossing of the same net. The
+IR-drop figure of sign-off assumes a TopMetal2 strap pitch P for each net,
+with VDD straps at y = P/2 + P k and VSS straps P/2 above them, and feeds the
+block at every such crossing. The limit is 3% of the supply on each rail.
+The static drop at the two pitches is listed below.
+
+.. table:: Static IR drop by SoC strap pitch
+
+   =========== =================== =================== ========================
+   Pitch P     VDD drop            VSS drop            Run
+   =========== =================== =================== ========================
+   100 um      to be filled, %     to be filled, %     run NN sign-off
+   200 um      to be filled, %     to be filled, %     run NN, make ir-margin
+   =========== =================== =================== ========================
+
+A pitch above 100 um is usable only where its figure stays below 3%.
+
+3 Clocks
+========
+
+3.1 Clocks and modes
+--------------------
+
+The block has three functional clocks, asynchronous to each other, and one
+scan clock. They are listed below with the uncertainties that were signed off.
+
+.. table:: Clocks
+
+   ========= ========= ======== ===================== ==================== =============
+   Clock     Period    Mode     Setup uncertainty     Hold uncertainty     Insertion max
+   ========= ========= ======== ===================== ==================== =============
+   core_clk  11.111 ns func     0.333 ns              0.050 ns             3.0 ns
+   fe_clk    20.000 ns func     0.600 ns              0.050 ns             2.7 ns
+   host_clk  13.333 ns func     0.400 ns              0.050 ns             2.7 ns
+   scan_clk  40.000 ns shift    1.200 ns              0.050 ns             2.7 ns
+   ========= ========= ======== ===================== ==================== =============
+
+Each functional clock passes a clock mux that selects scan_clk when scan_mode
+is high, so the three trees carry scan_clk in shift mode. core_clk then
+passes the root clock gate. Functional mode holds scan_mode and scan_en low,
+and shift mode holds both high.
+
+3.2 Insertion and skew
+----------------------
+
+The SoC balances its clock roots against the block's insertion, which is the
+delay from the clock pin to the register and macro clock pins. The latest and
+earliest arrivals and the skew over the sinks of each clock are listed below,
+with sign-off's mean arrival over the registers. Skew must stay within 0.6 ns
+at every corner.
+
+.. table:: Clock insertion and skew (run NN)
+
+   ========= ===== ====== ======= =========== ========= ======= =================
+   Clock     Mode  Corner Sinks   Earliest ns Latest ns Skew ns Mean ns, sign-off
+   ========= ===== ====== ======= =========== ========= ======= =================
+   core_clk  func  slow   run NN  run NN      run NN    run NN  run NN
+   core_clk  func  typ    run NN  run NN      run NN    run NN  run NN
+   core_clk  func  fast   run NN  run NN      run NN    run NN  run NN
+   fe_clk    func  slow   run NN  run NN      run NN    run NN  run NN
+   fe_clk    func  typ    run NN  run NN      run NN    run NN  run NN
+   fe_clk    func  fast   run NN  run NN      run NN    run NN  run NN
+   host_clk  func  slow   run NN  run NN      run NN    run NN  run NN
+   host_clk  func  typ    run NN  run NN      run NN    run NN  run NN
+   host_clk  func  fast   run NN  run NN      run NN    run NN  run NN
+   scan_clk  shift slow   run NN  run NN      run NN    run NN  run NN
+   scan_clk  shift typ    run NN  run NN      run NN    run NN  run NN
+   scan_clk  shift fast   run NN  run NN      run NN    run NN  run NN
+   ========= ===== ====== ======= =========== ========= ======= =================
+
+The entries marked run NN are to be filled from the final run: the slow and
+fast rows from the clock skew check on the final layout and its extracted
+wires, the typical rows and the mean from the sign-off report. The timing
+models carry the same insertion as their clock tree arcs, at nominal delay.
+
+3.3 Clock stops
+---------------
+
+fe_clk may stop at any edge after the edge that takes the last beat of a
+ping, and host_clk may stop at any edge. A reset is latched asynchronously in
+the other domains, so it is not missed while their clocks are stopped. The
+block gates core_clk at its root itself: the gate opens when a ping header
+arrives, when the control FIFO or the element buffer holds an entry or frame,
+or when a reset of another domain flushes a crossing, and it closes after
+eight idle core_clk cycles. The gate control, the core reset synchronizer,
+every synchronizer into the core and the status outputs run on core_clk ahead
+of the gate.
+
+4 Status outputs
+================
+
+Two outputs show the state of the root clock gate and of the core to the
+SoC's clock controller. Both come from flops on core_clk ahead of the gate
+and change just after its rising edge. Their full behaviour, in reset
+included, is given in the interface document (Bayard-BF interface, section
+5.3). They are listed below.
+
+.. table:: Status outputs
+
+   ============ ===============================================================
+   Output       Meaning
+   ============ ===============================================================
+   core_clk_on  the root gate is open: an edge of core_clk reaches the core
+                exactly when core_clk_on, sampled at that edge, is high
+   core_busy    the core holds work: high from the cycle after it takes a
+                control entry or a sample frame, or a flush starts, until it
+                waits again with nothing in flight; never high while
+                core_clk_on is low
+   ============ ===============================================================
+
+Counted from the core_clk edge at which core_clk_on rises, the core resumes
+within 16 cycles, at the first edge at which core_busy is sampled high. With
+no port transfer, reset or pending work left, core_clk_on falls within 16
+cycles of core_busy falling and stays low until the gate opens again. Both
+outputs are budgeted on core_clk (section 5).
+
+5 Port budgets
+==============
+
+Every port budget that was signed off is listed below. The stream and status
+ports are timed against the edge at the block's clock pin, so the block's
+insertion comes out of its own share of the period. The shift-mode ports are
+timed against the mean arrival of scan_clk at the block's registers. Every
+input is driven by sg13g2_buf_4, and every output drives 30 fF.
+
+.. table:: Port budgets
+
+   ================================= ====== ========= ====== ================ =====================
+   Ports                             Mode   Clock     Dir    Delay outside    Counted from
+   ================================= ====== ========= ====== ================ =====================
+   fe_tdata, fe_tvalid, fe_tlast     func   fe_clk    in     0 to 9.000 ns    clock pin
+   fe_tready                         func   fe_clk    out    0 to 9.000 ns    clock pin
+   host_tready                       func   host_clk  in     0 to 8.700 ns    clock pin
+   host_tdata, host_tvalid,          func   host_clk  out    0 to 8.700 ns    clock pin
+   host_tlast, host_tuser
+   core_clk_on, core_busy            func   core_clk  out    0 to 5.556 ns    clock pin
+   scan_in, resets, stream inputs    shift  scan_clk  in     0 to 20.000 ns   mean register arrival
+   every output                      shift  scan_clk  out    0 to 20.000 ns   mean register arrival
+   ================================= ====== ========= ====== ================ =====================
+
+The delay outside is the time from the SoC's launching edge to the data at
+the block's pin for an input, and the time that the SoC needs after the pin
+before its capturing edge for an output. In functional mode the scan ports
+and the reset pins have no clock. Their paths to and from the chain ends and
+the reset synchronizers are bounded by 11.111 ns, ignoring clock latency for
+the resets, and hold is not checked. scan_mode is static in both modes, and
+scan_en is static in functional mode.
+
+6 Derates, corners and uncertainties
+====================================
+
+The block was signed off with 5% derates on cell and net delays, 0.95 early
+and 1.05 late, in both modes, and with the clock uncertainties of section 3.1.
+The corners and their wires are listed below.
+
+.. table:: Corners
+
+   ======= =================== ======================= ==========================
+   Corner  Standard cells      SRAM macros             Wire capacitance
+   ======= =================== ======================= ==========================
+   slow    slow_1p08V_125C     slow_1p08V_125C         nominal rules times 1.12
+   typ     typ_1p20V_25C       typ_1p20V_25C           nominal rules
+   fast    fast_1p32V_m40C     fast_1p32V_m55C         nominal rules times 0.88
+   ======= =================== ======================= ==========================
+
+Setup and hold are judged at every corner in both modes. The
+kit's extraction rules are nominal only, so the slow and fast wires differ
+from the typical ones in capacitance alone.
+
+7 Resets
+========
+
+Each of core_rst_n, fe_rst_n and host_rst_n is active low, asserted
+asynchronously and released through a two-flop synchronizer on its own clock.
+Any one may be asserted while the others run. The rules for the SoC are
+listed below, and the effect of each reset is given in the interface document
+(Bayard-BF interface, section 5.1).
+
+.. table:: Reset rules
+
+   ===================================== ====================================================
+   Rule                                  Value
+   ===================================== ====================================================
+   assertion length                      at least 4 cycles of the reset's own clock
+   release                               at any time, synchronized inside the block
+   buffers emptied by a reset            within 8 cycles of each of their two clocks after
+                                         the later of the release and the clocks' restart
+   fe_tready                             low while fe_rst_n or core_rst_n is asserted, and
+                                         until both domains have cleared their buffers
+   host_tvalid                           low while host_rst_n is asserted
+   shift mode                            held high, since each reset pin then drives its
+                                         flops directly, timed against scan_clk
+   ===================================== ====================================================
+
+After fe_rst_n is released, the block discards every beat up to and
+including the first beat that carries fe_tlast, since it cannot know where a
+packet starts. The front end must therefore send one null packet, a single
+beat of 0x0000 with fe_tlast high, before its first real packet after every
+reset of the block's fe domain, the first one included.
+
+8 Scan
+======
+
+The block has 16 scan chains, from scan_in[i] to scan_out[i], each within one
+clock domain. The first stage of every synchronizer is left out of the
+chains. The chains are listed below.
+
+.. table:: Scan chains
+
+   ========= ========== ================ =================
+   Chain     Clock      Flops            Length um
+   ========= ========== ================ =================
+   0         fe_clk     run NN           run NN
+   1         host_clk   run NN           run NN
+   2 to 15   core_clk   run NN, each     run NN, each
+   ========= ========== ================ =================
+
+The counts are to be filled from the chain report of the final run. The longest
+chain sets the number of shift cycles.
+
+Shift follows the steps below.
+
+#. Hold scan_mode high for the whole test, and core_rst_n, fe_rst_n and
+   host_rst_n high.
+#. Hold scan_en high. The clock muxes then pass scan_clk to all three trees,
+   the root gate is open and every scan flop takes its scan input.
+#. Clock scan_clk at a period of 40 ns or longer. Change scan_in[15:0] at
+   least 20 ns before a rising edge, and sample scan_out[15:0] in the last
+   20 ns before the next rising edge.
+
+Only shift is constrained and signed off. Capture with scan_en low in test
+mode has no constraints of its own (section 10).
+
+9 Views
+=======
+
+The views are built from the final layout and the committed constraints, and
+are never committed. They are listed below.
+
+.. table:: Hand-off views
+
+   ================================== ===============================================================
+   File                               Content
+   ================================== ===============================================================
+   bayard_bf.gds                      merged layout of the block, cells and macros included
+   bayard_bf.lef                      abstract: size, every signal pin on its edge and layer, VDD
+                                      and VSS on TopMetal1, obstructions on Metal1 to TopMetal1
+                                      over the whole die, nothing on TopMetal2
+   bayard_bf.v                        final netlist with the scan chains, fill cells left out
+   bayard_bf_slow.spef,               extracted wires of the final layout, one file a corner
+   bayard_bf_typ.spef,
+   bayard_bf_fast.spef
+   bayard_bf_func.sdc,                constraints of each mode, as signed off
+   bayard_bf_shift.sdc
+   bayard_bf_MODE_CORNER.lib          timing model of mode func or shift at corner slow, typ or
+                                      fast, six in all
+   ================================== ===============================================================
+
+``make handoff`` finishes the layout and then writes the views into
+``build/handoff``. ``make handoff-views BUILD=DIR`` writes them from an
+existing finish folder in DIR without rebuilding any stage, in about a minute
+on four threads (run 09 layout). Each timing model is written in a session of
+its own, from a copy of the mode's constraints without set_driving_cell, so
+that no driver is counted into its arcs. Used with the SoC's own 5% derates,
+the models reproduce the block's own timing: their setup arcs hold the
+block's derated paths, and their clock-to-output arcs take the derate at the
+SoC. On the run 09 layout this held within 2 ps on the two ports compared
+(host_tdata[15] and fe_tdata[6], slow corner). The shift-mode constraints
+source the sign-off command's helper for the mean clock arrival, which the
+SoC replaces by a reference register of its own.
+
+``make check-handoff`` holds the views to the layout and to the sign-off run
+of that layout (``HANDOFF_SIGNOFF=`` names another run folder). It checks
+that the GDS, DEF and constraints are the files that sign-off read, the
+abstract's size and every pin's direction, layer, edge and shape against the
+final DEF, the supply pins against the DEF's TopMetal1 straps, the
+obstruction layers, TopMetal2 free, the C unit of each SPEF against
+sign-off's, the netlist against the finished one with its scan flops and
+ports, and each model's pins against the DEF. Each model is then timed
+as the only cell of a top level under its mode's constraints, and compared
+with sign-off at the same corner, as listed below.
+
+.. table:: Model check
+
+   ============================ =================================================================
+   Figure                       Held to
+   ============================ =================================================================
+   output slack, fe_t*, host_t* sign-off's slack at the port, within the tolerance
+   input slack, fe_t*, host_t*  at most sign-off's slack on any path from the port plus the
+                                tolerance, and at least the mode's worst slack less it
+   latest clock insertion       sign-off's latest register arrival, within the tolerance
+   clock insertion range        holds sign-off's mean arrival
+   ============================ =================================================================
+
+The tolerance is 50 ps plus 3% of the time that the path or clock tree spends
+inside the block. The views are timed by the router's own extraction and
+timer and sign-off by its own, and on the run 09 layout the two differed by
+up to 0.07 ns at the stream ports and clock roots, and by 2.3% (0.27 ns) on
+the longest input path. ``make check-handoff-negative`` runs the check on
+altered copies of the views (a pin moved, a TopMetal2 shape, an unknown LEF
+statement, a clock-to-output arc made later, setup arcs made shorter, a
+Liberty syntax error, a missing SPEF) and passes only when each fails.
+
+10 Not checked
+==============
+
+The following were not checked at hand-off.
+
+- The models' hold and early clock-to-output arcs, and every model arc other
+  than those of the stream ports and the clock pins.
+- An input's own worst path where sign-off lists it behind another start.
+- The functional models' arcs of the scan ports and resets, which sign-off
+  bounds by a maximum delay. The router leaves exceptions with -to or
+  -through out of a model, so the scan outputs' bound is lost there.
+- Capture in test mode, which has no constraints.
+- The SPEF files net by net, beyond their header and C unit.
+- The GDS against the abstract, beyond both coming from the signed-off
+  layout.
+- The kit's extra DRC rules and its density rules.
+- The IR drop at strap pitches other than 100 um and 200 um.
