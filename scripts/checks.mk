@@ -125,3 +125,18 @@ ir-margin: $(POWER_DEF)
 	    $(SIGNOFF) run $$dir/bayard_bf.toml --only ir --out $$dir/signoff > $$dir/signoff.log 2>&1; \
 	    echo "pitch $$pitch um: $$(grep -i 'ir' $$dir/signoff.log | grep -i 'drop\|%' | head -3 | tr '\n' ' ')"; \
 	done
+
+# ------------------------------------------------------------------------------
+# The kit's extra DRC rules
+# ------------------------------------------------------------------------------
+
+# The extra rules run on one core for over an hour at this size, so the
+# project's configuration leaves them out and this target runs them alone on
+# the finished layout, in a copy of the configuration with them switched on.
+.PHONY: drc-extra
+drc-extra:
+	@dir=$(BUILD)/drc_extra; mkdir -p $$dir; \
+	sed 's/^extra_rules = false/extra_rules = true/' signoff/bayard_bf.toml > $$dir/bayard_bf.toml; \
+	grep -q '^extra_rules = true' $$dir/bayard_bf.toml || { echo "drc-extra: no extra_rules line to switch"; exit 2; }; \
+	$(SIGNOFF) run $$dir/bayard_bf.toml --only drc --out $$dir/signoff > $$dir/signoff.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|ERROR|N/A) +drc|SIGNOFF' $$dir/signoff.log; exit $$status
