@@ -64,6 +64,9 @@ others are the project's own scripts or sign-off checks.
                    a payload beat as a type code                    reset; front end sends a null packet first
    R5   moderate   a backlog let a new table set be copied while    a ping starts, and copies tables, only once the  test=stall (geometry change behind a    closed
                    the previous frame's last round was in the lanes previous ping's last sum has been written        host stall)
+   L1   moderate   at eight lanes the block synthesized to 165,588  LANES = 4, the accepted value nearest the       test=workload (at least 350,000 range   open
+                   cells and placed to 184,473, 1.8 times the       planned size; outline derived again at 62%;      cells/s); bench at four and eight
+                   planned 101,000                                  planned size corrected to the placed count       lanes; placed count (run 10)
    ==== ========== ================================================ ================================================ ======================================= ========
 
 A finding is closed when every test or run in its row passes. Findings 4
@@ -88,8 +91,8 @@ reading. Each stays listed until it is fixed or accepted with its reason.
    ==== ======================================================= =================================================
    W1   the lanes and distance pipelines had no reset on their  control bits reset; core_reset_emit and random
         control bits, so stale jobs crossed a core reset        starts pass
-   W2   the first synthesis gives 165,000 cells, 1.6 times the  size corrected in the specification, section 7;
-        plan, because lanes, window and tables are larger       eight lanes kept for the throughput goal
+   W2   the first synthesis gives 165,000 cells, 1.6 times the  four lanes built instead (row L1); planned size
+        plan, because lanes, window and tables are larger       corrected in the specification, section 7
    W3   core scan chains hold 1,550 flops, above the planned    limit taken as 1,650 in the floorplan check,
         1,500, with one chain each for fe and host              since fourteen core chains are planned
    W4   seven mutants survive: a descriptor pointer bit, a      open; the inverted clock, the gate terms, the

@@ -291,7 +291,9 @@ while the others run. The effect of each reset alone is given below.
    core_rst_n  core cleared, active and shadow tables cleared, element buffer, control
                FIFO and output FIFO emptied on both sides; the host port completes the
                beat it offers and, if a frame is open, sends a trailer with the cut flag;
-               pings are dropped until a geometry packet is applied
+               a west packet cut by the reset is discarded to its last beat, and the
+               next packet after a packet boundary is taken; pings are dropped until a
+               geometry packet is applied
    host_rst_n  host port and output FIFO emptied on both sides; the port then sends one
                trailer with the cut flag and pixel_beats 0 before any header; the core
                writes no further pixels of the frame being sent and closes it with a
@@ -320,26 +322,34 @@ ping header arrives, when the control FIFO or the element buffer holds an
 entry or frame, or when a reset of another domain flushes a crossing, and it
 closes after eight core_clk cycles with none of these and no work in hand.
 
-Both status outputs change only just after a rising edge of core_clk, and
-they keep changing while the gate is closed. An edge of core_clk reaches the
-core exactly when core_clk_on, as sampled at that edge, is high. core_busy
-follows the core's work one cycle late: it rises in the cycle after the core
-takes a control entry or a sample frame, or a flush starts, and falls once
-the core waits for an entry or frame again with nothing in flight. core_busy
-is never high while core_clk_on is low.
+Both status outputs come from flops on the free-running core_clk, so they
+change only just after a rising edge of core_clk, and core_clk_on keeps
+changing while the gate is closed. An edge of core_clk reaches the core
+exactly when core_clk_on, as sampled at that edge, is high. core_busy follows
+the core's work one cycle late: it rises in the cycle after the core takes a
+control entry or a sample frame, or after a flush for a reset of another
+domain starts, and falls once the core waits for an entry or frame again with
+nothing in flight. core_busy is never high while core_clk_on is low.
 
-The core has resumed at the first edge after core_clk_on rises at which
-core_busy is sampled high. Counted in core_clk edges from the edge at which
-core_clk_on rises, the core resumes within 16 cycles. This holds when the
-three beats of a ping header arrive without a gap, since the gate opens at
-the header's first beat and the core can take the header only after its last.
-Whenever no port transfer, reset or pending work is left, core_clk_on falls
-within 16 cycles of core_busy falling, and stays low until the next header
-or entry.
+The gate opens at a ping header's last beat, together with the header's first
+control entry. The core has resumed at the first edge after core_clk_on rises
+at which core_busy is sampled high. Counted in core_clk edges from the edge at
+which core_clk_on rises, the core resumes within 16 cycles, whether the gate
+opened for a header, an entry, a frame or a flush. Whenever no port transfer,
+reset or pending work is left, core_clk_on falls within 16 cycles of
+core_busy falling, and stays low until the next header, entry, frame or
+flush.
+
+While core_rst_n is asserted, core_clk_on is high and core_busy is low: both
+are set asynchronously when the reset is asserted, so they may change between
+edges then. The gate then closes as above once the reset is released and
+nothing is pending.
 
 6 Throughput
 ============
 
 Each range cell takes ``1024 / LANES`` core cycles, 256 at four lanes, or
-351,562 range cells per second at 90 MHz (703,125 at eight lanes). A ping
-adds a fixed overhead for filling the window and draining the lanes.
+351,562 range cells per second at 90 MHz (703,125 at eight lanes). A ping adds
+a fixed overhead for filling the window and draining the lanes. The sustained
+rate stays at or above 350,000 range cells per second at ``W = 512`` while that
+overhead is below 585 cycles a ping; the workload run measures 84.

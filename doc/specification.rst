@@ -252,7 +252,11 @@ header's first control entry carries the new number. It writes the two header
 entries on two consecutive fe_clk edges and holds fe_tready low for the edge
 between them, because a Gray pointer may move by one a cycle. A drop notice is
 written at the beat that carries fe_tlast of the dropped packet. The wake
-toggle flips at every header type beat.
+toggle flips at the last beat of every legal header, with its first control
+entry, so the core can take the header within a few cycles of the gate
+opening however the front end paces the header's beats. When a flush holds
+the parser, a packet in progress is discarded to its last beat, and a
+parser at a packet boundary takes the next beat as a type beat.
 
 fe_tready is cleared asynchronously by either domain's synchronized reset and
 stays low until the fe side of both buffers has been emptied. For the next
@@ -271,28 +275,36 @@ register, then a trailer with the cut flag whose pixel count includes them.
 7 Size
 ======
 
-The first synthesis at ``LANES = 8`` gives the counts below, taken with every
-register kept and before any layout repair. The plan's estimate of 104,000
-cells at eight lanes was far low: a lane alone takes 12,700 cells, and the
-window and geometry tables, whose registers all need a hold multiplexer, take
-29,400 and 15,000. Eight lanes are needed for the throughput of interface
-section 6, so the planned size is corrected to about 170,000 synthesized
-cells, with 23,300 flops and 2.49 mm2 of standard-cell area.
+``LANES`` is set from the cell counts of the first synthesis. At eight lanes
+the block gave 165,588 synthesized cells and 184,473 as placed, 1.8 times the
+planned 101,000, because a lane alone takes about 12,500 cells and the window
+and geometry tables, whose registers all need a hold multiplexer, take 29,400
+and 15,000. The plan's rule is to take the accepted value that brings the
+placed count nearest the planned size. Four lanes do so and still form 351,562
+range cells per second, 40% above the 250,000 that the front end sends, which
+leaves the margin to catch up after a clock restart. The RTL is frozen at four
+lanes, and eight stay an accepted build.
 
-.. table:: Cells by unit at LANES = 8 (first synthesis)
+The counts at ``LANES = 4`` are listed below, taken with every register kept
+and before any layout step. The layout adds the scan swap, the clock trees,
+hold and repair buffers, tie cells and antenna diodes, 16,300 cells or 14%, so
+the block is about 132,000 cells as placed (run 10). The planned size is
+corrected to that figure.
+
+.. table:: Cells by unit at LANES = 4 (synthesis of the frozen RTL)
 
    ======================== ========= ======== =========
    Unit                     Cells     Flops    Area um2
    ======================== ========= ======== =========
-   u_core.g_lane[i], each   12,694    907      156,060
-   u_core.u_window          29,390    7,874    576,579
-   u_core.u_geometry        15,016    4,322    299,775
-   u_core.u_tx_distance     6,699     707      92,099
-   u_core.u_element_terms   3,290     199      40,216
-   u_core.u_bank_k, total   3,475     988      71,176
-   u_core (sequencer, glue) 4,636     701      71,758
-   periphery                5,132     1,224    93,900
-   total                    169,190   23,271   2,493,990
+   u_core.g_lane[i], each   12,207    828      148,108
+   u_core.u_window          29,379    7,874    576,545
+   u_core.u_geometry        15,013    4,322    299,624
+   u_core.u_tx_distance     6,763     635      89,901
+   u_core.u_element_terms   3,376     199      41,334
+   u_core.u_bank_k, total   3,487     988      71,637
+   u_core (sequencer, glue) 3,455     504      53,327
+   periphery                5,177     1,225    94,263
+   total                    115,478   19,059   1,819,066
    ======================== ========= ======== =========
 
 8 Floorplan
@@ -321,17 +333,42 @@ north.
 The fe pins sit on the west edge between the element-buffer pairs, the host
 pins on the east edge at the mouth of the output-FIFO channel, and clocks,
 resets and test ports on the north edge with the four clock pins together.
-Macros keep a 40 um halo. The outline of runs 06 to 08 is 3431.5 um by
-2460.8 um (1.39:1), with a core of 3391.2 um by 2423.0 um, and starts at
-51.5% utilization. The outline fixed at RTL freeze is derived from the
-synthesized area instead. At 2,431,447 um2 of cells and 62% starting
-utilization the free core must be 3,921,700 um2. The macros and their halos
-take 3,498,800 um2 of the present core, so the core becomes 7,420,500 um2,
-or 3223 um by 2302 um at 1.40:1 (die 3263 um by 2342 um with the 20 um
-margin). The middle band between the banks is then 969 um high and the
-centre column 809 um wide, which still hold the output-FIFO pair and the
-lanes. Signals route on Metal1 to Metal5, the block's supply pins are
-vertical TopMetal1 straps, and TopMetal2 stays empty.
+Macros keep a 40 um halo and sit on the row grid, inside the rows. The macro
+placer aligns their x origins with the routing tracks.
+
+The outline is derived from the synthesized area of the frozen RTL and fixed
+with it. Starting utilization is the synthesized standard-cell area over the
+core less the macros and their halos, clipped to the core. The derivation is
+listed below; the floorplan script computes it from the netlist.
+
+.. table:: Outline at RTL freeze
+
+   ========================================= ==================
+   Figure                                    Value
+   ========================================= ==================
+   synthesized standard-cell area            1,820,010 um2
+   starting utilization                      62%
+   free core needed                          2,935,500 um2
+   macros and clipped halos                  3,502,700 um2
+   core at 1.40:1                            3002.9 x 2147.0 um
+   die, with 20.16 um and 18.9 um margins    3043.2 x 2184.8 um
+   starting utilization as built             61.8%
+   ========================================= ==================
+
+The middle band between the bank rows is 894 um high and holds the output
+FIFO pair with its 200 um channel, the bank logic and part of the lanes. The
+centre column between the element buffers and the inner banks is 668 um
+wide and holds the window, geometry tables and the rest of the lanes. The
+element-buffer channels hold the parser side of each pair. Signals route on
+Metal1 to Metal5, the block's supply pins are vertical TopMetal1 straps, and
+TopMetal2 stays empty. Earlier outlines (runs 06 to 09, eight lanes) were
+3431.5 um by 2460.8 um at 51.5%.
+
+The die is 6.65 mm2, above the 5.9 mm2 that the requirements estimate from
+1.8 mm2 of cells. The two-port macros are 0.151 mm2 each rather than 0.12
+(0.19 mm2 more), and the 40 um halos take 0.63 mm2 of the core. The halos are
+kept at 40 um, since 40 um channels between stacked macros of this kit are
+known to fail global routing.
 
 9 Verification
 ==============

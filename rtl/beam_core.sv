@@ -45,7 +45,8 @@ module beam_core
     lane_delays_too_short_for_the_round_timing u_stop ();
   end
 
-  localparam int PAIRS = LANES / 2;
+  localparam int PAIRS     = LANES / 2;
+  localparam int LANE_BITS = $clog2(LANES);
   localparam int SIDE_BITS = 2 + 8 + 13;
 
   // ---------------------------------------------------------------------------
@@ -109,7 +110,7 @@ module beam_core
   logic        tx_request;
   logic [12:0] tx_request_n;
   logic [4:0]  tx_request_beam;
-  logic [2:0]  tx_request_lane;
+  logic [LANE_BITS-1:0] tx_request_lane;
   logic        tx_result;
   logic        sum_valid;
   logic        sum_clipped;
@@ -240,13 +241,13 @@ module beam_core
   // Transmit distances
   // ---------------------------------------------------------------------------
   logic [16:0] distance;
-  logic [2:0]  distance_lane;
+  logic [LANE_BITS-1:0] distance_lane;
   logic [16:0] next_tx_dist [LANES];
   logic [16:0] lane_tx_dist [LANES];
   logic signed [15:0] lane_beam_sin [LANES];
 
   tx_distance #(
-    .SIDE_BITS (3)
+    .SIDE_BITS (LANE_BITS)
   ) u_tx_distance (
     .clk       (clk),
     .rst_n     (rst_n),

@@ -62,14 +62,12 @@ module fe_parser
   logic        notice;
   logic        header_entry;
   logic        geometry_alone;
-  logic        header_type;
   logic [4:0]  ctl_used_next;
   logic [6:0]  eb_used_next;
   logic        ctl_room;
   logic        eb_room;
 
   assign take        = fe_tvalid && ready_q && !hold;
-  assign header_type = fe_tdata == TYPE_HEADER;
 
   // ---------------------------------------------------------------------------
   // Packet decode
@@ -170,7 +168,9 @@ module fe_parser
       end
     endcase
 
-    if (hold) begin
+    // A packet cut by a flush is discarded to its end. At a packet boundary
+    // the next beat is a type beat, so nothing is discarded.
+    if (hold && state_d != TYPE) begin
       state_d = DISCARD;
     end
   end
@@ -235,7 +235,7 @@ module fe_parser
         first_q <= 1'b1;
       end
 
-      if (state_q == TYPE && take && header_type) begin
+      if (header_entry) begin
         wake_q <= !wake_q;
       end
     end

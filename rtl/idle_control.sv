@@ -69,7 +69,7 @@ module idle_control (
     if (!rst_n) begin
       busy_q <= 1'b0;
     end else begin
-      busy_q <= busy;
+      busy_q <= busy || ctl_pop || eb_pop;
     end
   end
 

@@ -60,7 +60,7 @@ module sequencer
   output logic        tx_request,
   output logic [12:0] tx_request_n,
   output logic [4:0]  tx_request_beam,
-  output logic [2:0]  tx_request_lane,
+  output logic [$clog2(LANES)-1:0] tx_request_lane,
   input  logic        tx_result,
 
   // Sums and banks
@@ -577,8 +577,10 @@ module sequencer
   // ===========================================================================
   // The distances of a round are computed while the round before it is issued,
   // and those of round 0 while the window fills.
+  localparam int LANE_BITS = $clog2(LANES);
+
   logic       request_active;
-  logic [2:0] request_lane;
+  logic [LANE_BITS-1:0] request_lane;
   logic [2:0] request_round;
   logic [9:0] request_cell;
   logic [4:0] tx_outstanding;
@@ -618,8 +620,8 @@ module sequencer
         request_round  <= following_round;
         request_cell   <= following_cell;
       end else if (request_active) begin
-        request_lane <= request_lane + 3'd1;
-        if (request_lane == 3'(LANES - 1)) begin
+        request_lane <= request_lane + 1'b1;
+        if (request_lane == LANE_BITS'(LANES - 1)) begin
           request_active <= 1'b0;
         end
       end
