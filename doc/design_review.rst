@@ -78,7 +78,42 @@ corner against 2.7 ns, though every clock meets 0.6 ns of skew. Finding 11
 stays open because the layout starts at 51.5% utilization; the outline for
 62% is derived in the specification (section 8) for the next layout run.
 
-2 Weaknesses found later
+2 Review of the four-lane change
+================================
+
+The sections changed for four lanes (specification sections 7 and 8,
+interface sections 1, 5.3 and 6, and row L1) were read again against the
+requirements by a reviewer who had no part in the change. Its findings and
+their outcomes are listed below.
+
+.. table:: Findings on the four-lane change
+
+   ==== ========== ================================================ ================================================
+   No.  Severity   Failing case                                     Outcome
+   ==== ========== ================================================ ================================================
+   C1   moderate   the gate opened at a header's first beat, so a   wake toggle moved to the header's last beat in
+                   legal front end that spaced out the header's     the RTL; the resume rule holds for every opening
+                   beats broke the 16-cycle resume rule             and the bench times every opening
+   C2   moderate   the status outputs' values in a core reset and   interface section 5.3 gives both values in the
+                   the rule for openings caused by a flush were     reset and their asynchronous setting, and the
+                   not given                                        rule for every kind of opening
+   C3   minor      "stays low until the next header or entry" left  wording corrected to every cause of opening
+                   out frames and flushes
+   C4   minor      run 10 was not recorded, and its east macros     runs/run10_four_lanes.rst; the floorplan check
+                   ended 0.10 um outside the rows                   passes on run 11 with every macro inside
+   C5   minor      macro x origins are not on the site grid         specification states the row grid and the
+                                                                    track-aligned x origins
+   C6   minor      weakness W2 still gave eight lanes               W2 updated
+   C7   minor      the throughput pass mark had no bound on the     interface section 6 gives the 585-cycle bound
+                   per-ping overhead                                and the measured 84 cycles
+   C8   minor      the 6.65 mm2 die was not compared with the       specification section 8 gives the causes (SRAM
+                   requirements' 5.9 mm2                            size, 40 um halos)
+   ==== ========== ================================================ ================================================
+
+The reviewer recomputed the cell table, the outline, the throughput and the
+gate timing and found them right.
+
+3 Weaknesses found later
 ========================
 
 The weaknesses below were found after the review, by runs, mutants and

@@ -5,6 +5,10 @@
 source flow/settings.tcl
 
 set aspect_band       0.1
+
+# Outline fixed at RTL freeze (specification, section 8)
+set frozen_die_um     {3043.2 2184.84}
+set frozen_die_band   0.5
 set utilization_band  0.05
 set chain_count       16
 # 22,400 core flops over fourteen chains, with one chain each for fe and host
@@ -53,7 +57,7 @@ proc box_um {box dbu} {
 
 proc check_main {} {
     global env tech_lef cell_lef sram_lefs aspect_ratio utilization macro_halo \
-        signal_layers scan_chains aspect_band utilization_band chain_count \
+        signal_layers scan_chains aspect_band utilization_band chain_count frozen_die_um frozen_die_band \
         chain_max_flops clock_pins clock_pin_span forbidden_layer scan_exempt macro_plan
 
     # --------------------------------------------------------------------------
@@ -92,7 +96,10 @@ proc check_main {} {
     # --------------------------------------------------------------------------
 
     set aspect [expr {$die_w / $die_h}]
-    record die_um [format "%.1f x %.1f" $die_w $die_h] "" 1
+    lassign $frozen_die_um frozen_w frozen_h
+    record die_um [format "%.1f x %.1f" $die_w $die_h] \
+        [format "%.1f x %.1f +- %.1f" $frozen_w $frozen_h $frozen_die_band] \
+        [expr {abs($die_w - $frozen_w) <= $frozen_die_band && abs($die_h - $frozen_h) <= $frozen_die_band}]
     record core_um [format "%.1f x %.1f" $core_w $core_h] "" 1
     record aspect_ratio [format "%.3f" $aspect] \
         [format "%.2f to %.2f" [expr {$aspect_ratio - $aspect_band}] [expr {$aspect_ratio + $aspect_band}]] \
