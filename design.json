@@ -93,7 +93,8 @@
       "+test=core_reset_emit +seed=8",
       "+test=resets +seed=9",
       "+test=zero_tail +seed=10",
-      "+test=degenerate +seed=11"
+      "+test=degenerate +seed=11",
+      "+test=core_reset_idle +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -308,6 +308,14 @@ def case_stall():
     packets.append(geometry_packet(random_geometry(rng, 2, out_shift=11)))
     for index in range(14):
         packets += frame_pings(rng, 210 + index, 2)
+
+    # Pairs of W = 3 and W = 2, so that the trailers of any two frames two
+    # apart give different pixel counts
+    for index in range(12):
+        count = 3 - index // 2 % 2
+        if index % 2 == 0:
+            packets.append(geometry_packet(random_geometry(rng, count, out_shift=11)))
+        packets += frame_pings(rng, 224 + index, count)
     return packets
 
 
