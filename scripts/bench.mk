@@ -28,8 +28,6 @@ define bench_runs
 	    if grep -v '^- ' $(2)/$$name.log | tail -1 | grep -q '^BENCH PASS' \
 	            && ! grep -q 'BENCH FAIL\|%Error' $(2)/$$name.log; then \
 	        echo "pass $$name$(3)"; \
-	    elif echo " $(4) " | grep -q " $$name "; then \
-	        echo "known miss $$name$(3): $$(grep -m1 'BENCH FAIL\|%Error' $(2)/$$name.log)"; \
 	    else \
 	        echo "FAIL $$name$(3): $$(grep -m1 'BENCH FAIL\|%Error' $(2)/$$name.log)"; status=1; \
 	    fi; \
@@ -69,13 +67,9 @@ $(BENCH_DIR)/lanes8/bench: $(BENCH_DIR)/lanes8/bayard_bf.sv $(RTL) $(BENCH_SOURC
 	    $(MACRO_MODELS) $(KIT_MODELS) -f tb/files.f > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; false)
 
 # Every sign-off run fits at eight lanes, which take half the core cycles.
-# The runs in LANES8_MISSES fail on a design fault and are reported as known
-# misses (testbench description, known misses).
-LANES8_MISSES = errors
-
 bench-lanes: $(BENCH_DIR)/lanes8/bench lanes-elaboration
 	@$(BENCH_PLUSARGS) > $(BENCH_DIR)/lanes8/runs.txt
-	$(call bench_runs,$<,$(BENCH_DIR)/lanes8, at LANES = 8,$(LANES8_MISSES))
+	$(call bench_runs,$<,$(BENCH_DIR)/lanes8, at LANES = 8)
 
 lanes-elaboration:
 	@mkdir -p $(BENCH_DIR)/lanes6
