@@ -76,11 +76,15 @@ set_output_delay -clock host_clk -min 0.000 $host_outputs
 # Core status, core_clk
 # ------------------------------------------------------------------------------
 
-# core_clk_on and core_busy are read by the SoC's clock controller on core_clk.
-# Half the core period is left to the receiver, counted from the clock pin.
+# core_clk_on and core_busy are read by the SoC's clock controller on core_clk,
+# whose tree is balanced with the block's. Half the core period is left to the
+# receiver, counted from the mean clock arrival at the block's registers.
+source /opt/signoff/sdc.tcl
+
 set status_outputs [get_ports {core_clk_on core_busy}]
-set_output_delay -clock core_clk -max 5.556 $status_outputs
-set_output_delay -clock core_clk -min 0.000 $status_outputs
+set status_clock   [at_mean_arrival core_clk]
+set_output_delay {*}$status_clock -max 5.556 $status_outputs
+set_output_delay {*}$status_clock -min 0.000 $status_outputs
 
 # ------------------------------------------------------------------------------
 # Scan data ports

@@ -130,10 +130,20 @@ reading. Each stays listed until it is fixed or accepted with its reason.
         plan, because lanes, window and tables are larger       corrected in the specification, section 7
    W3   core scan chains hold 1,550 flops, above the planned    limit taken as 1,650 in the floorplan check,
         1,500, with one chain each for fe and host              since fourteen core chains are planned
-   W4   seven mutants survive: a descriptor pointer bit, a      open; the inverted clock, the gate terms, the
-        reset handshake term, the core clock inverted at its    lane control bit and the header term change
-        mux, two clock-gate terms, a lane table control bit     nothing at the ports; the pointer bit and the
-        and a header-take term                                  handshake term need tests not yet written
+   W4   seven mutants survived the eight-lane draw: a           29 of 30 and 20 of 20 caught in the four-lane
+        descriptor pointer bit, a reset handshake term, the     draw. The pointer bit is caught by test=stall (a
+        core clock inverted at its mux, two clock-gate terms,   host reset after a header, then single beats at
+        a lane table control bit and a header-take term         frame boundaries with the FIFO full); the
+                                                                inverted clock by the status-edge check; the
+                                                                gate terms by the resume and idle-gap checks of
+                                                                test=accept and test=core_reset_idle. The lane
+                                                                bit and the header term were not drawn again.
+                                                                The acknowledge term of the east bridge's core
+                                                                side survives: it differs only while a core
+                                                                reset holds that side's synchronizer after a
+                                                                host reset ended, when both FIFO sides are empty
+                                                                and the core writes nothing, so no beat, status
+                                                                output or clock edge can show it
    W5   the grid generator stopped on Metal5 straps over the    straps given a grid of their own between the
         cell rows                                               rails; IR drop 0.19%
    W6   a ping with no sample frames stopped the core, and a    both fixed; test=degenerate passes

@@ -295,9 +295,11 @@ while the others run. The effect of each reset alone is given below.
                next packet after a packet boundary is taken; pings are dropped until a
                geometry packet is applied
    host_rst_n  host port and output FIFO emptied on both sides; the port then sends one
-               trailer with the cut flag and pixel_beats 0 before any header; the core
-               writes no further pixels of the frame being sent and closes it with a
-               trailer with the cut flag
+               trailer with the cut flag and pixel_beats 0 before any header, which
+               closes a frame left open at the receiver; the core writes no further
+               pixels of the frame it is forming and closes it with a trailer with the
+               cut flag; a frame whose trailer the core had already written is closed
+               only by the port's trailer, whose pixel count is then 0
    =========== ===========================================================================
 
 No port accepts a transfer while the logic behind it is in reset: fe_tready is

@@ -44,12 +44,11 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 # ------------------------------------------------------------------------------
 
 # core_clk_on and core_busy go to the SoC's clock controller on core_clk, which
-# is given half the core period, counted from the clock pin.
+# is given half the core period, counted from the mean clock arrival.
 [[timing.port]]
 name      = ["core_clk_on", "core_busy"]
 modes     = ["func"]
 output_ns = [0.0, 5.556]
-against   = "pin"
 driver    = "sg13g2_buf_4"
 load_ff   = 30
 
