@@ -375,9 +375,42 @@ known to fail global routing.
 
 The reference model defines every pixel and flag, and writes the cases that
 the testbench reads. The testbench, written from the interface document,
-has the ten runs listed in its own README, including the sustained workload
-that gives the throughput figure and the power activity, and the acceptance
-run. Unit benches check the lanes against an own arithmetic reference, the
-core against the model, and the crossings, parser and host port. Own checks
-cover the floorplan and scan targets, clock skew and insertion per domain, a
-scan shift through every chain and a four-state reset simulation.
+has the twelve runs listed in its own README, including the sustained
+workload that gives the throughput figure and the power activity, and the
+acceptance run. Unit benches check the lanes against an own arithmetic
+reference, the core against the model, and the crossings, parser and host
+port. Own checks cover the floorplan and scan targets, clock skew and
+insertion per domain, a scan shift through every chain and a four-state
+reset simulation.
+
+Each acceptance sentence of the requirements is mapped below to the run that
+shows it, with the figures of the bench at commit bb819c9 (``make bench``,
+four lanes). The same runs pass at eight lanes (``make bench-lanes``).
+
+.. table:: Acceptance
+
+   =============================================== ======================= ===============================================
+   Requirement                                     Run                     Result
+   =============================================== ======================= ===============================================
+   a run of under 50,000 core cycles               test=accept             45,956 core cycles
+   stops fe_clk after every ping                   test=accept             24 stops, one after every ping
+   gates core_clk at every idle gap                test=accept             24 of 24 idle gaps gated; gate closed at worst
+                                                                           8 cycles after core_busy fell
+   the core resumes within 16 cycles of ungating   test=accept,            worst 2 cycles over 241 openings (accept), 6
+                                                   test=degenerate         over 172 (degenerate), headers with gaps
+                                                                           between their beats included
+   stalls host_clk at random                       test=accept             214 host_clk stops
+   resets each domain alone at least four times    test=accept             fe 4, core 4, host 4
+   frames no reset cuts match the model bit for    every run               every frame not touched by a reset matches;
+   bit                                                                     frames touched by a reset are cut or missing
+   no sample lost or duplicated                    test=fe_full,           buffers filled at full front-end rate, every
+                                                   test=workload           frame matches
+   each reset alone, in mid-traffic, and an        test=resets,            fe 6, core 9, host 9 resets, each followed by
+   access in the first cycle after it ends         test=core_reset_idle    traffic; the packet after a core reset is taken
+   resets at their minimum length, alone and       test=resets, crossing   resets around west and east transfers, all
+   together, in each cycle of a transfer           unit bench              three together and in pairs; each side alone
+                                                                           in every cycle of a frame transfer
+   each stream port accepts any legal handshake    test=handshake,         random valid and ready, ready low on alternate
+                                                   test=stall              cycles and for 1,000 cycles
+   sustained throughput                            test=workload           351,341 range cells/s (goal 350,000)
+   =============================================== ======================= ===============================================
