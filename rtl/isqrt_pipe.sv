@@ -24,8 +24,10 @@ module isqrt_pipe #(
   logic [33:0]             radicand_q  [STAGES];
   logic [17:0]             remainder_q [STAGES];
   logic [16:0]             partial_q   [STAGES];
-  logic [CONTROL_BITS-1:0] control_q   [STAGES];
-  logic [SIDE_BITS-1:0]    side_q      [STAGES];
+  // Packed, so that a stage's bits keep the same names in every reader of
+  // the RTL when the control or side field is one bit wide.
+  logic [STAGES-1:0][CONTROL_BITS-1:0] control_q;
+  logic [STAGES-1:0][SIDE_BITS-1:0]    side_q;
 
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
     localparam int BITS_BEFORE = (s == 0) ? 0 : FIRST_BITS + STEP_BITS * (s - 1);
