@@ -3,30 +3,75 @@
 # ==============================================================================
 
 source flow/common.tcl
+source flow/cts_trees.tcl
 
 load_stage place $hold_corners
 file mkdir $build/cts
+
+set block       [ord::get_db_block]
+set tree_macros [macro_boxes $tree_halo]
+set tree_built  {}
 
 # ------------------------------------------------------------------------------
 # Trees
 # ------------------------------------------------------------------------------
 
-# IHP's fanout limit of 8 holds on clock nets too, so leaf clusters take
-# eight sinks at most.
+set core_mux  [$block findInst u_clock_reset.u_core_mux.u_cell]
+set core_gate [$block findInst u_clock_reset.u_core_gate.u_cell]
+set mux_point [pin_point [$core_mux findITerm X]]
+
+# The root gate stands one trunk step from its mux towards the centre of the
+# gated sinks, so that one buffer at the mux drives it, and the gated tree
+# branches into eight right behind it.
+set gated_net  [[$core_gate findITerm GCLK] getNet]
+set gated      [net_sinks $gated_net]
+set gate_point [step_towards $mux_point [centroid $gated] $tree_step]
+$core_gate setLocation [tree_dbu [lindex $gate_point 0]] [tree_dbu [lindex $gate_point 1]]
+[lindex [build_tree core_gated $gated $gate_point 3] 2] connect $gated_net
+
+# The ungated core registers (gate control, core reset and synchronizers)
+# get a tree of their own from beside the gate, which branches in two down
+# to its leaves' drivers.
+set root_net [[$core_mux findITerm X] getNet]
+set gate_clk [$core_gate findITerm CLK]
+set free_top [build_tree core_free [net_sinks $root_net [list $gate_clk]] $gate_point 1]
+set trunk    [tree_node core_trunk $mux_point [list [list {*}$gate_point $gate_clk $tree_sink_cap] $free_top]]
+[lindex $trunk 2] connect $root_net
+
+# fe_clk and host_clk trees branch in two likewise.
+foreach mux {u_fe_mux u_host_mux} {
+    set inst  [$block findInst u_clock_reset.$mux.u_cell]
+    set net   [[$inst findITerm X] getNet]
+    set point [pin_point [$inst findITerm X]]
+    set name  [string map {u_ {} _mux {}} $mux]_clock
+    set top   [build_tree $name [net_sinks $net] $point 1]
+    [lindex [tree_node ${name}_root $point [list $top]] 2] connect $net
+}
+
+# Trunk nets on the upper layers. A rule of double width and spacing on
+# them left global routing congested, so they keep the default rule.
+set trunks 0
+foreach inst $tree_built {
+    set net [output_net $inst]
+    if {[tcl::mathop::+ {*}[spans [lmap iterm [$net getITerms] { pin_point $iterm }]]] <= $tree_trunk} continue
+    set_net_routing -layers $tree_trunk_layers [get_nets [$net getName]]
+    incr trunks
+}
+puts [format "cts: %d tree buffers, %d trunk nets" [llength $tree_built] $trunks]
+
+# The constraints are read again with the trees built, so that the clocks
+# are propagated and the shift-mode port delays count from the mean arrival.
+set ::clock_tree_built 1
+read_sdc $sdc_func
+
+set_placement_padding -global -left $place_pad -right $place_pad
+detailed_placement
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $tree_root -buf_list $tree_buffers \
-    -sink_clustering_size $tree_leaves -sink_clustering_max_diameter $tree_diameter \
-    -max_skew $tree_skew
-repair_clock_nets
 
 # ------------------------------------------------------------------------------
-# Tree alignment
+# Balance
 # ------------------------------------------------------------------------------
 
-# scan_clk drives all three trees through the clock muxes, so the fe_clk and
-# host_clk trees are delayed at their mux outputs until their registers'
-# clock window is centred on that of core_clk. Buffers of the tree keep the
-# delay tracking the tree over the corners.
 proc clock_window {clock} {
     set times {}
     foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
@@ -36,37 +81,32 @@ proc clock_window {clock} {
         if {[string is double -strict $value] && abs($value) < 1e6} { lappend times $value }
     }
     set times [lsort -real $times]
-    return [list [lindex $times 0] [lindex $times end]]
+    list [lindex $times 0] [lindex $times end]
 }
 
-proc window_centre {clock} {
-    lassign [clock_window $clock] early late
-    return [expr {($early + $late) / 2.0}]
-}
-
-estimate_parasitics -placement
-set target [window_centre core_clk]
-foreach {clock mux} $delayed_trees {
-    set driver [get_pins $mux/X]
-    for {set stage 1} {$stage <= $delay_stages} {incr stage} {
-        set lag [expr {$target - [window_centre $clock]}]
-        if {$lag < $delay_step / 2.0} break
-        set net [get_nets -of_objects $driver]
-        insert_buffer -net [get_full_name $net] -buffer_cell $delay_buffer \
-            -buffer_name ${clock}_delay -net_name ${clock}_delay
-        estimate_parasitics -placement
+proc report_windows {when} {
+    foreach clock {core_clk fe_clk host_clk} {
+        lassign [clock_window $clock] early late
+        puts [format "cts: %s sinks from %.3f to %.3f ns %s" $clock $early $late $when]
     }
-    lassign [clock_window $clock] early late
-    puts [format "cts: %s registers from %.3f to %.3f ns, core_clk centre %.3f ns" $clock $early $late $target]
 }
 
-# The constraints are read again with the tree built, so that the clocks are
-# propagated and the shift-mode port delays count from the mean arrival.
-set ::clock_tree_built 1
-read_sdc $sdc_func
+# scan_clk drives all three trees, so every sink is padded into one window
+# that ends at the latest core_clk sink.
+report_windows "as built"
+set top   [lindex [clock_window core_clk] 1]
+set roots [lmap name {core_trunk fe_clock_root host_clock_root} { $block findInst $name }]
+set pads  [balance_trees $roots [concat $tree_built $core_gate] [expr {$top - $tree_balance}] $top]
+set tree_built [concat $tree_built $pads]
+puts [format "cts: %d pads" [llength $pads]]
 
-set_placement_padding -global -left $place_pad -right $place_pad
 detailed_placement
+estimate_parasitics -placement
+report_windows "balanced"
+
+# Repair moves cells to make room, and the trees stay where they are.
+set_dont_touch [lmap inst $tree_built { $inst getName }]
+foreach inst [concat $tree_built $core_gate] { $inst setPlacementStatus FIRM }
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -75,10 +115,30 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+
+# Registers that repair moved away from their leaves are hooked to nearer
+# ones, and subtrees that came out early are padded again.
+puts [format "cts: %d sinks moved to nearer leaves" [rehook_sinks $tree_built $core_gate]]
+estimate_parasitics -placement
+set pads [balance_trees $roots [concat $tree_built $core_gate] [expr {$top - $tree_balance}] $top]
+set tree_built [concat $tree_built $pads]
+set_dont_touch [lmap inst $pads { $inst getName }]
+puts [format "cts: %d pads after repair" [llength $pads]]
+legalize_trees $tree_built
+
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+# Hold repair moves a few registers again.
+puts [format "cts: %d sinks moved to nearer leaves" [rehook_sinks $tree_built $core_gate]]
+legalize_trees $tree_built
 check_placement -verbose
 
 estimate_parasitics -placement
+report_windows "after repair"
 report_clock_skew > $build/cts/skew.rpt
 report_clock_arrivals cts
 report_stage_timing cts

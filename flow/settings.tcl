@@ -104,21 +104,39 @@ set scan_buffer     sg13g2_buf_2
 # Clock trees
 # ------------------------------------------------------------------------------
 
-set hold_corners    {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
-set tree_root       sg13g2_buf_16
-set tree_buffers    {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set tree_leaves     8
-set tree_diameter   80
-set tree_skew       0.5
-set setup_margin    0.05
-set hold_margin     0.05
+set hold_corners      {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
+set setup_margin      0.05
+set hold_margin       0.05
 
-# Trees delayed at their mux outputs to meet the core_clk tree, so that
-# scan_clk, which drives all three, stays within one insertion window.
-set delayed_trees   {fe_clk u_clock_reset.u_fe_mux.u_cell host_clk u_clock_reset.u_host_mux.u_cell}
-set delay_buffer    sg13g2_buf_4
-set delay_step      0.15
-set delay_stages    12
+# Trees are built by placement. Buffers stand at most tree_step um apart,
+# groups spanning over tree_wide um branch before they are reached, and a
+# gap over tree_gap um between sinks splits a group. Cells are picked by
+# load in fF, input capacitances are in fF, wire capacitance in fF/um.
+set tree_step         700
+set tree_wide         1000
+set tree_gap          150
+set tree_halo         20
+set tree_cells        {25 sg13g2_buf_4 70 sg13g2_buf_8 1e9 sg13g2_buf_16}
+set tree_input_caps   {sg13g2_buf_4 3.5 sg13g2_buf_8 8.0 sg13g2_buf_16 15.9}
+set tree_wire_cap     0.145
+set tree_sink_cap     3.0
+
+# Nets spanning over tree_trunk um are trunks, routed on the upper layers.
+set tree_trunk        300
+set tree_trunk_layers Metal4-Metal5
+
+# Leaves keep one of the eight loads that the cells' fanout limit allows
+# free, for registers that timing repair moves.
+set tree_leaf         7
+
+# Every sink is padded into one window, tree_balance ns wide, that ends at
+# the latest core_clk sink. A pad adds about tree_pad_delay ns at the slow
+# corner. After repair, a sink over tree_reach um from its leaf moves to a
+# nearer one.
+set tree_pad_cell     sg13g2_buf_4
+set tree_pad_delay    0.13
+set tree_balance      0.25
+set tree_reach        100
 
 # ------------------------------------------------------------------------------
 # Global routing
