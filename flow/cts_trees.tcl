@@ -166,10 +166,11 @@ proc tree_node {name point items} {
 # given point; returns its input. Up to tree_leaf sinks close together
 # make a leaf. A group that lies farther off than tree_step is reached by evenly
 # spaced repeaters, unless it spans more than tree_wide, in which case it
-# branches where it is. A branch splits into up to 2^most groups, or right
-# above the leaves into as many as it needs, up to eight.
+# branches where it is, into 2^tree_wide_levels groups at most. A branch
+# splits into up to 2^most groups, or right above the leaves into as many
+# as it needs, up to eight.
 proc tree_level {prefix items from most {at {}}} {
-    global tree_step tree_wide tree_gap tree_leaf
+    global tree_step tree_wide tree_wide_levels tree_gap tree_leaf
     set count  [llength $items]
     set centre [centroid $items]
     set here   $centre
@@ -195,6 +196,7 @@ proc tree_level {prefix items from most {at {}}} {
     if {$leaves <= 8} {
         set levels [expr {max(1, int(ceil(log($leaves) / log(2) - 1e-9)))}]
     }
+    if {$wide} { set levels [expr {min($levels, $tree_wide_levels)}] }
     set inputs {}
     set index 0
     foreach group [bisect $items $levels] {

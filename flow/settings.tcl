@@ -109,11 +109,12 @@ set setup_margin      0.05
 set hold_margin       0.05
 
 # Trees are built by placement. Buffers stand at most tree_step um apart,
-# groups spanning over tree_wide um branch before they are reached, and a
-# gap over tree_gap um between sinks splits a group. Cells are picked by
-# load in fF, input capacitances are in fF, wire capacitance in fF/um.
+# groups spanning over tree_wide um branch in four before they are reached,
+# and a gap over tree_gap um between sinks splits a group. Cells are picked
+# by load in fF, input capacitances are in fF, wire capacitance in fF/um.
 set tree_step         700
 set tree_wide         1000
+set tree_wide_levels  2
 set tree_gap          150
 set tree_halo         20
 set tree_cells        {25 sg13g2_buf_4 70 sg13g2_buf_8 1e9 sg13g2_buf_16}
