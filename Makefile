@@ -35,7 +35,7 @@ $(eval $(call content_stamp,synth,$(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools
 $(eval $(call content_stamp,floorplan,flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON) $(SDC_FUNC),$(BUILD)/synth/bayard_bf.v))
 $(eval $(call content_stamp,pdn,flow/pdn.tcl $(FLOW_COMMON),$(BUILD)/floorplan/bayard_bf.odb))
 $(eval $(call content_stamp,place,flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(SDC_FUNC),$(BUILD)/pdn/bayard_bf.odb))
-$(eval $(call content_stamp,cts,flow/cts.tcl $(FLOW_COMMON) $(SDC_FUNC),$(BUILD)/place/bayard_bf.odb))
+$(eval $(call content_stamp,cts,flow/cts.tcl flow/cts_trees.tcl $(FLOW_COMMON) $(SDC_FUNC),$(BUILD)/place/bayard_bf.odb))
 $(eval $(call content_stamp,groute,flow/groute.tcl $(FLOW_COMMON) $(SDC_FUNC),$(BUILD)/cts/bayard_bf.odb))
 $(eval $(call content_stamp,route,flow/route.tcl $(FLOW_COMMON) $(SDC_FUNC),$(BUILD)/groute/bayard_bf.odb))
 $(eval $(call content_stamp,eco,flow/eco.tcl $(FLOW_COMMON) $(SDC_FUNC),$(BUILD)/route/bayard_bf.odb))
@@ -158,7 +158,9 @@ cases:
 ci:
 	$(SIGNOFF) run signoff/bayard_bf.toml --only lock,design,bench,mutants,coverage
 	$(MAKE) bench-lanes
+	$(MAKE) bench-negative
 	$(MAKE) route
+	$(MAKE) check-power-sources
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan DEF=$(BUILD)/place/bayard_bf.def
 	$(MAKE) equiv EQUIV_DESIGN=$(BUILD)/place/bayard_bf.odb

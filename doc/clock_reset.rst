@@ -33,9 +33,30 @@ Each functional clock passes a clock mux (sg13g2_mux2_2) that selects
 scan_clk when scan_mode is high. core_clk then passes one integrated clock
 gate with test enable (sg13g2_slgcp_1), whose test enable is scan_mode, so the
 gate is open in shift mode. The gate control, the core reset synchronizer and
-every synchronizer into core_clk sit ahead of the gate. The gate opens on a
-ping header or on pending work and closes after eight idle cycles. Skew is
-held to 0.6 ns over every sink of a clock, at both corners.
+every synchronizer into core_clk sit ahead of the gate. The gate opens at a
+ping header's last beat or on pending work and closes after eight idle
+cycles. Its state and the core's work are shown at core_clk_on and
+core_busy, and the core resumes within 16 cycles of the gate opening.
+
+The trees are built from the placement: each clock's sinks are grouped, long
+trunks run on Metal4 and Metal5, and every sink is padded into one window at
+the end of the core_clk tree, so that scan_clk, which drives all three trees,
+keeps its skew. The arrivals on the routed layout of run 11, with its
+extracted wires, are listed below (earliest to latest register or macro
+clock pin, from the clock pin).
+
+.. table:: Clock arrivals, run 11
+
+   ========= ===== ============== ======== ============== ========
+   Clock     Mode  Slow corner    Skew     Fast corner    Skew
+   ========= ===== ============== ======== ============== ========
+   core_clk  func  1.433-1.866 ns 0.433 ns 0.620-0.796 ns 0.175 ns
+   fe_clk    func  1.675-1.895 ns 0.219 ns 0.712-0.811 ns 0.099 ns
+   host_clk  func  1.714-1.890 ns 0.176 ns 0.735-0.795 ns 0.061 ns
+   scan_clk  shift 1.598-2.059 ns 0.461 ns 0.691-0.881 ns 0.190 ns
+   ========= ===== ============== ======== ============== ========
+
+Skew is held to 0.6 ns over every sink of a clock at both corners.
 
 2 Resets
 ========

@@ -150,7 +150,9 @@ proc tree_node {name point items} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
     $buffer setLocation [tree_dbu [lindex $point 0]] [tree_dbu [lindex $point 1]]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    # A net never shares its driver's name: in the netlist a wire and a cell
+    # of one name clash.
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     foreach item $items {
@@ -294,7 +296,7 @@ proc pad_subtree {inst low high shift} {
         set pad [odb::dbInst_create $block [[ord::get_db] findMaster $tree_pad_cell] $name]
         $pad setLocation [$box xMin] [$box yMin]
         $pad setPlacementStatus PLACED
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_net]
         $net setSigType CLOCK
         [$pad findITerm A] connect [$input getNet]
         $input disconnect

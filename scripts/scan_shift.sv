@@ -17,6 +17,8 @@ module scan_shift_tb;
   logic        host_tlast;
   logic        host_tuser;
   logic        host_tready = 1'b0;
+  logic        core_clk_on;
+  logic        core_busy;
   logic        core_clk    = 1'b0;
   logic        fe_clk      = 1'b0;
   logic        host_clk    = 1'b0;

@@ -18,6 +18,8 @@ module reset_x_tb;
   logic        host_tlast;
   logic        host_tuser;
   logic        host_tready;
+  logic        core_clk_on;
+  logic        core_busy;
   logic        core_clk = 1'b0;
   logic        fe_clk   = 1'b0;
   logic        host_clk = 1'b0;
@@ -50,9 +52,11 @@ module reset_x_tb;
   logic fe_armed   = 1'b0;
   logic host_armed = 1'b0;
   logic scan_armed = 1'b0;
+  logic core_armed = 1'b0;
   int   fe_samples   = 0;
   int   host_samples = 0;
   int   scan_samples = 0;
+  int   core_samples = 0;
   int   failures     = 0;
 
   always @(posedge fe_clk) begin
@@ -72,6 +76,16 @@ module reset_x_tb;
         failures++;
         $error("host_tvalid %b host_tlast %b host_tuser %b at %0t",
                host_tvalid, host_tlast, host_tuser, $time);
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (core_armed) begin
+      core_samples++;
+      if ($isunknown({core_clk_on, core_busy})) begin
+        failures++;
+        $error("core_clk_on %b core_busy %b at %0t", core_clk_on, core_busy, $time);
       end
     end
   end
@@ -141,19 +155,20 @@ module reset_x_tb;
     @(negedge core_clk) core_rst_n = 1'b1;
     fork
       arm_after(fe_clk, fe_armed);
+      arm_after(core_clk, core_armed);
       arm_after(scan_clk, scan_armed);
     join_none
 
     repeat (40) @(posedge core_clk);
-    $display("reset_x: released, fe %0d host %0d scan %0d samples, %0d failures",
-             fe_samples, host_samples, scan_samples, failures);
+    $display("reset_x: released, fe %0d host %0d core %0d scan %0d samples, %0d failures",
+             fe_samples, host_samples, core_samples, scan_samples, failures);
 
     send_null_packet();
     repeat (40) @(posedge core_clk);
-    $display("reset_x: null packet, fe %0d host %0d scan %0d samples, %0d failures",
-             fe_samples, host_samples, scan_samples, failures);
+    $display("reset_x: null packet, fe %0d host %0d core %0d scan %0d samples, %0d failures",
+             fe_samples, host_samples, core_samples, scan_samples, failures);
 
-    if (failures != 0 || fe_samples == 0 || host_samples == 0 || scan_samples == 0)
+    if (failures != 0 || fe_samples == 0 || host_samples == 0 || core_samples == 0 || scan_samples == 0)
       $error("RESET_X FAIL");
     else
       $display("RESET_X PASS");
