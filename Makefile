@@ -83,12 +83,17 @@ signoff-early: $(BUILD)/place/bayard_bf.odb
 	$(SIGNOFF) run signoff/bayard_bf.toml --early $(BUILD)/place/bayard_bf.def
 
 # Every stage to GDS, the whole sign-off run, then the own checks on the final
-# layout with its extracted wires.
+# layout with the sign-off run's extraction of each corner.
 SIGNOFF_OUT ?= $(BUILD)/signoff-full
 
+# SIGNOFF_FLAGS= adds options to the run, such as --release or --record.
+# The hand-off views are built and held to the layout and to this run.
+SIGNOFF_FLAGS ?=
+
 signoff: $(BUILD)/finish/bayard_bf.gds
-	$(SIGNOFF) run signoff/bayard_bf.toml --out $(SIGNOFF_OUT); status=$$?; \
-	$(MAKE) checks DEF=$(BUILD)/finish/bayard_bf.def SPEF=$(BUILD)/eco/bayard_bf.spef || status=1; \
+	$(SIGNOFF) run signoff/bayard_bf.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
+	$(MAKE) checks DEF=$(BUILD)/finish/bayard_bf.def SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) handoff-views check-handoff || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

@@ -41,19 +41,19 @@ core_busy, and the core resumes within 16 cycles of the gate opening.
 The trees are built from the placement: each clock's sinks are grouped, long
 trunks run on Metal4 and Metal5, and every sink is padded into one window at
 the end of the core_clk tree, so that scan_clk, which drives all three trees,
-keeps its skew. The arrivals on the routed layout of run 11, with its
-extracted wires, are listed below (earliest to latest register or macro
-clock pin, from the clock pin).
+keeps its skew. The arrivals on the routed layout of run 11, with the
+sign-off run's extraction of each corner, are listed below (earliest to
+latest register or macro clock pin, from the clock pin).
 
 .. table:: Clock arrivals, run 11
 
    ========= ===== ============== ======== ============== ========
    Clock     Mode  Slow corner    Skew     Fast corner    Skew
    ========= ===== ============== ======== ============== ========
-   core_clk  func  1.433-1.866 ns 0.433 ns 0.620-0.796 ns 0.175 ns
-   fe_clk    func  1.675-1.895 ns 0.219 ns 0.712-0.811 ns 0.099 ns
-   host_clk  func  1.714-1.890 ns 0.176 ns 0.735-0.795 ns 0.061 ns
-   scan_clk  shift 1.598-2.059 ns 0.461 ns 0.691-0.881 ns 0.190 ns
+   core_clk  func  1.938-2.341 ns 0.403 ns 0.840-1.048 ns 0.207 ns
+   fe_clk    func  2.024-2.254 ns 0.230 ns 0.858-0.972 ns 0.114 ns
+   host_clk  func  1.999-2.271 ns 0.272 ns 0.849-1.012 ns 0.163 ns
+   scan_clk  shift 2.101-2.504 ns 0.403 ns 0.908-1.116 ns 0.207 ns
    ========= ===== ============== ======== ============== ========
 
 Skew is held to 0.6 ns over every sink of a clock at both corners.

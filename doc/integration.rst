@@ -31,8 +31,9 @@ below.
    ====================== ===================================== =========
    Figure                 Value                                 Run
    ====================== ===================================== =========
-   die                    to be filled, um by um                run NN
-   core                   to be filled, um by um                run NN
+   die                    3043.20 um by 2184.84 um              run 11
+   core                   3002.88 um by 2147.04 um, at (20.16,  run 11
+                          18.90) um
    signal routing         Metal1 to Metal5
    supply pins            TopMetal1, vertical straps
    left to the SoC        TopMetal2, over the whole block
@@ -78,12 +79,12 @@ alternate 50 um apart, as listed below.
    ===== ========= ======================= ==================== ===============
    Pin   Layer     Strap centres (x)       Extent (y)           Straps
    ===== ========= ======================= ==================== ===============
-   VDD   TopMetal1 95.16 um + 100 um k     core height (run NN) run NN
-   VSS   TopMetal1 45.16 um + 100 um k     core height (run NN) run NN
+   VDD   TopMetal1 95.16 um + 100 um k     18.68 to 2166.16 um  30 (run 11)
+   VSS   TopMetal1 45.16 um + 100 um k     18.68 to 2166.16 um  30 (run 11)
    ===== ========= ======================= ==================== ===============
 
 The strap positions follow from the flow's grid settings and were read from
-the run 09 layout, and the check of the views holds the abstract's straps to
+the run 11 layout, and the check of the views holds the abstract's straps to
 the final DEF.
 
 The SoC feeds the block from horizontal TopMetal2 straps that cross the
@@ -299,13 +300,13 @@ chains. The chains are listed below.
    ========= ========== ================ =================
    Chain     Clock      Flops            Length um
    ========= ========== ================ =================
-   0         fe_clk     run NN           run NN
-   1         host_clk   run NN           run NN
-   2 to 15   core_clk   run NN, each     run NN, each
+   0         fe_clk     403              13,680
+   1         host_clk   410              11,634
+   2 to 15   core_clk   1,298 each       23,804 to 83,177
    ========= ========== ================ =================
 
-The counts are to be filled from the chain report of the final run. The longest
-chain sets the number of shift cycles.
+The counts come from the chain report of run 11, 18,985 scan flops in all.
+The longest chain, 1,298 flops, sets the number of shift cycles.
 
 Shift follows the steps below.
 

@@ -592,7 +592,9 @@ def check_models(results, args, ports, report, corners):
             # Inputs: sign-off lists each endpoint's worst path only, so a port's
             # own worst path can hide behind another start. The model may not
             # promise more than any path that sign-off saw from the port, nor
-            # less than the worst path of the whole mode.
+            # less than the worst path of the whole mode. A model cannot credit
+            # the clock path that the port's capture shares with nothing else,
+            # so it may lose the derates' spread over the clock's insertion.
             for port in sorted(set(facts["setup"]) | {name for name in found["setup"] if found["setup"][name] is not None}):
                 delay, clock = facts["input_delay"].get(port, (None, None))
                 mine = found["setup"].get(port)
@@ -601,7 +603,8 @@ def check_models(results, args, ports, report, corners):
                     continue
                 shift = facts["reference"].get(clock, 0.0) * derate["late"]
                 budget = facts["period"][clock] - facts["uncertainty"].get(clock, 0.0) - delay
-                floor = sdc_worst + shift - tolerance(budget - sdc_worst)
+                no_credit = (derate["late"] - derate["early"]) * max(facts["sinks"].get(clock, [0.0]))
+                floor = sdc_worst + shift - tolerance(budget - sdc_worst) - no_credit
                 signoff = facts["setup"].get(port)
                 if signoff is None:
                     results.record("%s input %s" % (label, port), "%.3f ns" % mine,

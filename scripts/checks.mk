@@ -54,7 +54,7 @@ clock-skew: $(addprefix clock-skew-,$(SKEW_RUNS))
 clock-skew-%:
 	@mkdir -p $(CHECK_DIR)/skew
 	@rm -f $(CHECK_DIR)/skew/$*.status
-	@DEF=$(SKEW_DEF) CORNER=$(word 1,$(subst -, ,$*)) MODE=$(word 2,$(subst -, ,$*)) SPEF=$(SPEF) \
+	@DEF=$(SKEW_DEF) CORNER=$(word 1,$(subst -, ,$*)) MODE=$(word 2,$(subst -, ,$*)) SPEF=$(SPEF) SPEF_DIR=$(SPEF_DIR) \
 	    timeout $(CHECK_TIMEOUT) $(CHECK_LAYOUT) scripts/clock_skew.tcl > $(CHECK_DIR)/skew/$*.log 2>&1; \
 	status=$$?; echo $$status > $(CHECK_DIR)/skew/$*.status; \
 	grep '^clock_skew: ' $(CHECK_DIR)/skew/$*.log | head -1; \

@@ -49,7 +49,14 @@ proc measure {} {
     read_sdc [dict get $mode_sdc $mode]
     set_propagated_clock [all_clocks]
 
-    if {[info exists env(SPEF)] && $env(SPEF) ne ""} {
+    # SPEF_DIR names a folder of one extraction a corner, named after the
+    # corner's cell views, as the sign-off run writes them.
+    if {[info exists env(SPEF_DIR)] && $env(SPEF_DIR) ne ""} {
+        set spef $env(SPEF_DIR)/$cell_views.spef
+        if {![file readable $spef]} { error "cannot read $spef" }
+        read_spef $spef
+        set parasitics "SPEF $spef"
+    } elseif {[info exists env(SPEF)] && $env(SPEF) ne ""} {
         read_spef $env(SPEF)
         set parasitics "SPEF $env(SPEF)"
     } else {
