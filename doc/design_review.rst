@@ -11,7 +11,7 @@ working concrete cases through it: budgets at the boundaries and corners,
 area against the floorplan, clocks, resets and the design's own hazards. Each
 finding below was fixed in the plan, and each has a test or run that closes
 it. A finding stays open until that test or run passes. A second reading of
-the plan added the cases R1 to R5.
+the plan added the cases R1 to R5, and the change to four lanes the case L1.
 
 1 Findings
 ==========
@@ -45,9 +45,9 @@ others are the project's own scripts or sign-off checks.
                    buffer                                           beat, with margin for the next beat              reaches a full buffer
    9    moderate   a core reset alone withdrew host_tvalid          host port output stage reset by host_rst_n       test=core_reset_emit                    closed
                                                                     alone; cut trailer after the beat on offer
-   10   serious    scan_clk reaches all three trees, which were     clock pins and muxes together at mid-north,      own skew and insertion script at both   open
+   10   serious    scan_clk reaches all three trees, which were     clock pins and muxes together at mid-north,      own skew and insertion script at both   closed
                    built apart and missed 0.6 ns skew in shift      all trees in one insertion window                corners; sign-off timing in shift
-   11   moderate   flops at 49 to 64 um2 put cell area near         outline sized from the synthesized area at       own floorplan script (utilization,      open
+   11   moderate   flops at 49 to 64 um2 put cell area near         outline sized from the synthesized area at       own floorplan script (utilization,      closed
                    2.1 mm2, so the first outline started above 62%  62%, recomputed at RTL freeze                    outline, aspect ratio)
    12   serious    parser needed four fe_clk edges after the last   every beat committed at the edge that takes it   test=accept and test=zero_tail;         closed
                    beat, so a clock stop lost the last frame                                                         west port timing in sign-off
@@ -64,19 +64,22 @@ others are the project's own scripts or sign-off checks.
                    a payload beat as a type code                    reset; front end sends a null packet first
    R5   moderate   a backlog let a new table set be copied while    a ping starts, and copies tables, only once the  test=stall (geometry change behind a    closed
                    the previous frame's last round was in the lanes previous ping's last sum has been written        host stall)
-   L1   moderate   at eight lanes the block synthesized to 165,588  LANES = 4, the accepted value nearest the       test=workload (at least 350,000 range   open
+   L1   moderate   at eight lanes the block synthesized to 165,588  LANES = 4, the accepted value nearest the       test=workload (at least 350,000 range   closed
                    cells and placed to 184,473, 1.8 times the       planned size; outline derived again at 62%;      cells/s); bench at four and eight
-                   planned 101,000                                  planned size corrected to the placed count       lanes; placed count (run 10)
+                   planned 101,000                                  planned size corrected to the placed count       lanes; placed count (run 11)
    ==== ========== ================================================ ================================================ ======================================= ========
 
 A finding is closed when every test or run in its row passes. Findings 4
 and 12 closed with the whole sign-off run of run 09, which times the east and
 west ports in both modes at every corner. Finding 5 closed once the stall run
-held the host across several whole frames. Finding 10 stays open because
-fe_clk, host_clk and scan_clk reach 2.75 to 2.88 ns of insertion at the slow
-corner against 2.7 ns, though every clock meets 0.6 ns of skew. Finding 11
-stays open because the layout starts at 51.5% utilization; the outline for
-62% is derived in the specification (section 8) for the next layout run.
+held the host across several whole frames. Findings 10 and 11 closed with run
+11: every tree meets 0.6 ns of skew and its insertion limit at both corners
+(scan_clk 2.10 to 2.50 ns at the slow corner, on the sign-off extraction),
+sign-off timing passes in shift, and the layout starts at 61.8% utilization
+on the outline derived in the specification (section 8). Row L1 closed with
+the same run: the workload gives 351,341 range cells/s at four lanes, the
+bench passes at four and eight lanes, and the block places at 134,583
+cells.
 
 2 Review of the four-lane change
 ================================

@@ -287,8 +287,8 @@ lanes, and eight stay an accepted build.
 
 The counts at ``LANES = 4`` are listed below, taken with every register kept
 and before any layout step. The layout adds the scan swap, the clock trees,
-hold and repair buffers, tie cells and antenna diodes, 16,300 cells or 14%, so
-the block is about 132,000 cells as placed (run 10). The planned size is
+hold and repair buffers, tie cells and antenna diodes, 19,200 cells or 17%,
+so the block is 134,583 cells as placed (run 11). The planned size is
 corrected to that figure.
 
 .. table:: Cells by unit at LANES = 4 (synthesis of the frozen RTL)
