@@ -14,8 +14,8 @@ IHP SG13G2 with ten SRAM macros and four beam lanes. Sample frames enter on a
 test ports sit on the north edge. The block is routed on Metal1 to Metal5,
 its supply pins are TopMetal1 straps, and TopMetal2 is left to the SoC.
 
-Layout figures below come from the final four-lane layout, which is marked
-run NN until that run has been made and signed off. The port behaviour is
+Layout figures below come from the four-lane layout of run 11, which the
+sign-off command passed, and which the release run rebuilds unchanged. The port behaviour is
 defined in the interface document (Bayard-BF interface), and the clocking in
 the clock and reset note (Bayard-BF clocks and resets).
 
@@ -48,15 +48,15 @@ north edge and from south to north on the west and east edges.
 .. table:: Signal pins by edge
 
    ====== ====== ============================================================ ==================
-   Edge   Layer  Pins, in order along the edge                                Span (run NN)
+   Edge   Layer  Pins, in order along the edge                                Centres (run 11)
    ====== ====== ============================================================ ==================
-   north  Metal2 scan_in[15] to scan_in[0]                                    to be filled
-   north  Metal2 core_clk, fe_clk, host_clk, scan_clk, core_rst_n,            to be filled
+   north  Metal2 scan_in[15] to scan_in[0]                                    x 974.4-988.8 um
+   north  Metal2 core_clk, fe_clk, host_clk, scan_clk, core_rst_n,            x 1059.8-1069.4 um
                  fe_rst_n, host_rst_n, core_clk_on, core_busy, scan_mode,
                  scan_en
-   north  Metal2 scan_out[0] to scan_out[15]                                  to be filled
-   west   Metal3 fe_tdata[15] to fe_tdata[0], fe_tvalid, fe_tlast, fe_tready  to be filled
-   east   Metal3 host_tdata[31] to host_tdata[0], host_tvalid, host_tlast,    to be filled
+   north  Metal2 scan_out[0] to scan_out[15]                                  x 1229.8-1244.2 um
+   west   Metal3 fe_tdata[15] to fe_tdata[0], fe_tvalid, fe_tlast, fe_tready  y 1136.5-1151.6 um
+   east   Metal3 host_tdata[31] to host_tdata[0], host_tvalid, host_tlast,    y 1091.2-1120.6 um
                  host_tuser, host_tready
    ====== ====== ============================================================ ==================
 
@@ -99,11 +99,15 @@ The static drop at the two pitches is listed below.
    =========== =================== =================== ========================
    Pitch P     VDD drop            VSS drop            Run
    =========== =================== =================== ========================
-   100 um      to be filled, %     to be filled, %     run NN sign-off
-   200 um      to be filled, %     to be filled, %     run NN, make ir-margin
+   100 um      0.260%              0.185%              run 11 sign-off
+   200 um      0.261%              0.186%              run 11, make ir-margin
    =========== =================== =================== ========================
 
-A pitch above 100 um is usable only where its figure stays below 3%.
+The drop hardly depends on the pitch, since the TopMetal1 straps spread the
+current along the block and the worst drop lies in the cell rails west of
+the first strap (x = 26 um). A pitch above 200 um was not analysed and is
+usable only where its figure stays below 3%, less the share of the limit
+that the SoC's own grid takes.
 
 3 Clocks
 ========
@@ -139,29 +143,30 @@ earliest arrivals and the skew over the sinks of each clock are listed below,
 with sign-off's mean arrival over the registers. Skew must stay within 0.6 ns
 at every corner.
 
-.. table:: Clock insertion and skew (run NN)
+.. table:: Clock insertion and skew (run 11)
 
    ========= ===== ====== ======= =========== ========= ======= =================
    Clock     Mode  Corner Sinks   Earliest ns Latest ns Skew ns Mean ns, sign-off
    ========= ===== ====== ======= =========== ========= ======= =================
-   core_clk  func  slow   run NN  run NN      run NN    run NN  run NN
-   core_clk  func  typ    run NN  run NN      run NN    run NN  run NN
-   core_clk  func  fast   run NN  run NN      run NN    run NN  run NN
-   fe_clk    func  slow   run NN  run NN      run NN    run NN  run NN
-   fe_clk    func  typ    run NN  run NN      run NN    run NN  run NN
-   fe_clk    func  fast   run NN  run NN      run NN    run NN  run NN
-   host_clk  func  slow   run NN  run NN      run NN    run NN  run NN
-   host_clk  func  typ    run NN  run NN      run NN    run NN  run NN
-   host_clk  func  fast   run NN  run NN      run NN    run NN  run NN
-   scan_clk  shift slow   run NN  run NN      run NN    run NN  run NN
-   scan_clk  shift typ    run NN  run NN      run NN    run NN  run NN
-   scan_clk  shift fast   run NN  run NN      run NN    run NN  run NN
+   core_clk  func  slow   18,213  1.938       2.341     0.403   1.974
+   core_clk  func  typ    18,213                                1.268
+   core_clk  func  fast   18,213  0.840       1.048     0.207   0.861
+   fe_clk    func  slow   422     2.024       2.254     0.230   2.091
+   fe_clk    func  typ    422                                   1.319
+   fe_clk    func  fast   422     0.858       0.972     0.114   0.899
+   host_clk  func  slow   428     1.999       2.271     0.272   2.088
+   host_clk  func  typ    428                                   1.339
+   host_clk  func  fast   428     0.849       1.012     0.163   0.923
+   scan_clk  shift slow   19,063  2.101       2.504     0.403   2.130
+   scan_clk  shift typ    19,063                                1.362
+   scan_clk  shift fast   19,063  0.908       1.116     0.207   0.925
    ========= ===== ====== ======= =========== ========= ======= =================
 
-The entries marked run NN are to be filled from the final run: the slow and
-fast rows from the clock skew check on the final layout and its extracted
-wires, the typical rows and the mean from the sign-off report. The timing
-models carry the same insertion as their clock tree arcs, at nominal delay.
+The earliest, latest and skew columns come from the own clock check on the
+run 11 layout with the sign-off run's extraction of each corner, which does
+not run at the typical corner; the mean is the sign-off run's, over the
+registers. The timing models carry the same insertion as their clock tree
+arcs.
 
 3.3 Clock stops
 ---------------
@@ -348,14 +353,14 @@ are never committed. They are listed below.
 
 ``make handoff`` finishes the layout and then writes the views into
 ``build/handoff``. ``make handoff-views BUILD=DIR`` writes them from an
-existing finish folder in DIR without rebuilding any stage, in about a minute
-on four threads (run 09 layout). Each timing model is written in a session of
+existing finish folder in DIR without rebuilding any stage, in about 40 s on
+eight threads (run 11 layout). Each timing model is written in a session of
 its own, from a copy of the mode's constraints without set_driving_cell, so
 that no driver is counted into its arcs. Used with the SoC's own 5% derates,
 the models reproduce the block's own timing: their setup arcs hold the
 block's derated paths, and their clock-to-output arcs take the derate at the
 SoC. On the run 09 layout this held within 2 ps on the two ports compared
-(host_tdata[15] and fe_tdata[6], slow corner). The shift-mode constraints
+(host_tdata[15] and fe_tdata[6], slow corner); it was not repeated on run 11. The shift-mode constraints
 source the sign-off command's helper for the mean clock arrival, which the
 SoC replaces by a reference register of its own.
 
@@ -377,16 +382,20 @@ with sign-off at the same corner, as listed below.
    ============================ =================================================================
    output slack, fe_t*, host_t* sign-off's slack at the port, within the tolerance
    input slack, fe_t*, host_t*  at most sign-off's slack on any path from the port plus the
-                                tolerance, and at least the mode's worst slack less it
+                                tolerance, and at least the mode's worst slack less it and
+                                less the derates' spread over the clock insertion
    latest clock insertion       sign-off's latest register arrival, within the tolerance
    clock insertion range        holds sign-off's mean arrival
    ============================ =================================================================
 
 The tolerance is 50 ps plus 3% of the time that the path or clock tree spends
-inside the block. The views are timed by the router's own extraction and
-timer and sign-off by its own, and on the run 09 layout the two differed by
-up to 0.07 ns at the stream ports and clock roots, and by 2.3% (0.27 ns) on
-the longest input path. ``make check-handoff-negative`` runs the check on
+inside the block. A model cannot credit the clock path that a port's capture
+shares, so its input arcs may be pessimistic by the derates' spread (10%) of
+the clock insertion, which the lower bound allows for; at run 11 the
+host_tready arcs were 0.12 ns below sign-off at the typical corner for that
+reason. The views are timed by the router's own extraction and timer and
+sign-off by its own, and on the run 11 layout the largest difference of a
+model from sign-off was 0.045 to 0.073 ns per mode and corner. ``make check-handoff-negative`` runs the check on
 altered copies of the views (a pin moved, a TopMetal2 shape, an unknown LEF
 statement, a clock-to-output arc made later, setup arcs made shorter, a
 Liberty syntax error, a missing SPEF) and passes only when each fails.
