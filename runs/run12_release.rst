@@ -33,7 +33,6 @@ The main figures against their limits are listed below.
    placed cells                 134,583               none
    IR drop, worst rail          0.26%                 3%
    DRC, LVS, antennas, routing  0 violations          0
-   clock slew, worst            set by sign-off       passed (electrical)
    power, workload              131.5 mW              none
    die                          3043.2 x 2184.8 um    about 1.4:1, 62%
    mutants                      29 of 30, 20 of 20    26 of 30, 14 of 20

@@ -15,7 +15,7 @@ run,design,stage,wns_core_ns,wns_fe_ns,wns_host_ns,tns_ns,hold_wns_ns,overflow_e
 10,rtl 115k,groute,1.101,2.185,1.079,0.000,-0.081,2,,2223685,four lanes; outline for 62% starting utilization
 10,rtl 115k,route,1.066,1.909,1.044,0.000,-0.039,,0,,first detailed route at four lanes
 10,rtl 115k,signoff,0.442,,,0.000,0.047,2,0,2231910,whole sign-off run: FAIL on bench limits, rtl pairing, status port budget, record
-11,rtl 115k,groute,0.825,4.520,1.408,0.000,-0.059,4,,2276916,clock trees built by placement; packed square-root stages; status budget
-11,rtl 115k,route,0.586,3.870,0.785,0.000,-0.005,,0,2276916,
+11,rtl 115k,groute,0.825,4.520,1.408,0.000,-0.059,4,,,clock trees built by placement; packed square-root stages; status budget
+11,rtl 115k,route,0.586,3.870,0.785,0.000,-0.005,,0,,
 11,rtl 115k,signoff,0.826,,,0.000,0.045,4,0,2276916,whole sign-off run: SIGNOFF PASS, 29 checks; own checks pass with nothing listed
 12,rtl 115k,signoff,0.826,,,0.000,0.045,4,0,2276916,release run from a fresh checkout: SIGNOFF PASS with --release, 30 checks; own checks and views pass
