@@ -109,3 +109,17 @@ RTL. Their reasons still hold: the RTL behind them is unchanged apart from
 the lane count, the status outputs and the four fixes, none of which
 touches a synchronizer, the sequencer's state codes, the sine table or a
 crossing path.
+
+3 New checks seen failing
+=========================
+
+Each check added with this run was run once on a bad input, and failed:
+
+- the floorplan check's frozen outline, on a DEF whose die was widened to
+  3100 um (``die_um ... MISS``);
+- ``make check-power-sources``, on a copy of the feed points with one point
+  moved by 1 um (``FAIL, ... differs from the grid``), and the generator on a
+  DEF whose supply pins have no shapes (exit 1);
+- ``make check-handoff-negative``, whose seven altered views each fail;
+- ``make bench-negative``, whose held-open gate and late resume each end in
+  BENCH FAIL with the expected message.
