@@ -50,9 +50,17 @@ hand-off check (400 items, the largest model difference 0.073 ns).
 
 Not checked, or checked only in part, as the sign-off run states:
 
-- the kit's extra DRC rules and density, which the release bars leave out
-  above 10,000 cells; they were run alone on the same layout
-  (``make drc-extra``), see below;
+- the kit's extra DRC rules, which the release bars leave out above 10,000
+  cells. ``make drc-extra`` ran them alone on the run 11 layout, which is the
+  same: 862 KLayout rules with no violation, in 5,004 s on one core;
+
+  ::
+
+     PASS  drc          3 of 3 items passed, 5004 s
+           note: density was not checked
+
+- density, which the sign-off command does not check; the block carries no
+  metal fill, so density is left to the SoC's fill;
 - the inside of the SRAM macros, which LVS and the crossing search treat as
   black boxes;
 - glitch power, since the activity comes from a zero-delay run;
@@ -62,3 +70,9 @@ Not checked, or checked only in part, as the sign-off run states:
   and capture mode, which no constraint covers;
 - IR drop with the SoC's own grid, which is assumed as TopMetal2 straps every
   100 um (0.26%) or 200 um (0.26%).
+
+CI, run as ``.ci/run`` from a fresh clone with an empty build folder and no
+home directory, passed in 365 s: the bench, mutant and coverage checks, the
+eight-lane bench and the negative runs, the flow through detailed routing,
+the feed-point check, the early sign-off run, the floorplan check and the
+proof of the placed netlist.
