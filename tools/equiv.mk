@@ -95,4 +95,43 @@ equiv:
 	if [ $$status -ne 0 ]; then echo "equiv: FAIL, log $$run/eqcheck.out"; exit 1; fi; \
 	echo "equiv: PASS"
 
+# ------------------------------------------------------------------------------
+# Layout netlist against the placed netlist
+# ------------------------------------------------------------------------------
+
+# Netlists after the tree stage end undecided against the RTL, on arithmetic
+# that timing repair has rebuilt. They are compared instead with the placed
+# netlist, which the check above proves equal to the RTL, register by register
+# and with the scan ports kept, so the two proofs carry the RTL to the end.
+EQUIV_LAYOUT_DIR    ?= $(abspath $(or $(realpath $(BUILD)),$(BUILD)))/equiv/layout
+EQUIV_LAYOUT_GOLDEN ?= $(BUILD)/place/bayard_bf.odb
+EQUIV_LAYOUT_WALL_S ?= 900
+
+.PHONY: equiv-layout
+
+equiv-layout:
+	@design=$(strip $(equiv_pick_design)); golden=$(EQUIV_LAYOUT_GOLDEN); \
+	test -s "$$design" || { echo "equiv-layout: FAIL, no netlist at $$design"; exit 1; }; \
+	test -s "$$golden" || { echo "equiv-layout: FAIL, no placed layout at $$golden"; exit 1; }; \
+	mkdir -p $(EQUIV_LAYOUT_DIR); run=$$(realpath $(EQUIV_LAYOUT_DIR)); \
+	rm -rf $$run/in $$run/report.json $$run/eqcheck.log; mkdir -p $$run/in; \
+	echo "equiv-layout: $$design against $$golden in $$run"; \
+	start=$$(date +%s); \
+	\
+	DESIGN=$$golden NETLIST=$$run/in/golden.v $(EQUIV_NETLIST_RUN) > $$run/golden.log 2>&1 \
+	    || { tail -5 $$run/golden.log; echo "equiv-layout: FAIL, no placed netlist written"; exit 1; }; \
+	DESIGN=$$design NETLIST=$$run/in/netlist.v $(EQUIV_NETLIST_RUN) > $$run/netlist.log 2>&1 \
+	    || { tail -5 $$run/netlist.log; echo "equiv-layout: FAIL, no netlist written"; exit 1; }; \
+	\
+	sed -e "s|@TOP@|$(EQUIV_TOP)|g" \
+	    -e "s|@LIBERTY@|$(call equiv_quoted,$(EQUIV_LIBS))|" \
+	    -e "s|@CLOCKS@|$(EQUIV_CLOCKS)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL_S@|$(EQUIV_LAYOUT_WALL_S)|" \
+	    tools/equiv_layout_job.yaml > $$run/job.yaml; \
+	\
+	cd $$run && timeout $$(( $(EQUIV_LAYOUT_WALL_S) + 300 )) $(EQUIV_RUN) > eqcheck.out 2>&1; status=$$?; \
+	echo "equiv-layout $$(( $$(date +%s) - start )) s, eqcheck exit $$status" > runtime.txt; cat runtime.txt; \
+	grep 'Verdict:' eqcheck.out || tail -5 eqcheck.out; \
+	if [ $$status -ne 0 ]; then echo "equiv-layout: FAIL, log $$run/eqcheck.out"; exit 1; fi; \
+	echo "equiv-layout: PASS"
+
 .DEFAULT_GOAL := $(equiv_default_goal)
