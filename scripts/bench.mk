@@ -104,3 +104,25 @@ bench-negative: $(BENCH_DIR)/lanes4/bench
 	    fi; \
 	done; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Unit benches
+# ------------------------------------------------------------------------------
+
+# The periphery benches run each seed from its own random start state, with
+# the resets at their minimum length around every cycle of a transfer.
+UNIT_DIR   = $(abspath $(BUILD))/unit
+UNIT_MAKES = periphery:BUILD lane:BUILD core:WORK
+
+.PHONY: unit
+
+unit:
+	@status=0; \
+	for entry in $(UNIT_MAKES); do \
+	    bench=$${entry%%:*}; folder=$${entry#*:}; \
+	    $(MAKE) --no-print-directory -C tests/unit/$$bench test $$folder=$(UNIT_DIR)/$$bench \
+	        > $(UNIT_DIR)-$$bench.log 2>&1 || { echo "unit $$bench: FAIL, log $(UNIT_DIR)-$$bench.log"; status=1; }; \
+	    grep -v '^verilator\|^  ||' $(UNIT_DIR)-$$bench.log \
+	        | grep -i '^tb_.* seed\|^lane:\|^PASS\|^FAIL\|passed\|failed\|LANES' | head -40; \
+	done; \
+	exit $$status

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 ROOT    := $(abspath ../../..)
-WORK    ?= /var/cache/bayard/core
+WORK    ?= $(ROOT)/build/unit/core
 SRAM    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CASES   := w1 w2 w8 w8_slow geometry pings basic accept errors edges stall stall_rand fe_ping fe_emit host_emit throughput
 CASES_4 := w1 w2 w8 pings stall fe_emit host_emit
@@ -48,6 +48,7 @@ $(WORK)/cases/.stamp: core_cases.py $(ROOT)/model/bayard_model.py $(ROOT)/model/
 
 build: $(WORK)/obj8/Vtb_core $(WORK)/obj4/Vtb_core
 $(WORK)/obj%/Vtb_core: tb_core.sv $(RTL)
+	mkdir -p $(WORK)
 	verilator $(VERILATOR_FLAGS) -GLANES=$* --Mdir $(WORK)/obj$* tb_core.sv $(RTL) > $(WORK)/build$*.log 2>&1 \
 	  || { tail -30 $(WORK)/build$*.log; false; }
 

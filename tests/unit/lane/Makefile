@@ -3,7 +3,7 @@
 # =============================================================================
 
 ROOT  := $(abspath ../../..)
-BUILD := /var/cache/bayard/lane
+BUILD ?= $(ROOT)/build/unit/lane
 DATA  := $(BUILD)/data
 SEED  ?= 1
 

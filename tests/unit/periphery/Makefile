@@ -2,7 +2,7 @@
 # Makefile: periphery unit testbenches
 # =============================================================================
 
-BUILD ?= /var/cache/bayard/periphery
+BUILD ?= $(abspath ../../../build)/unit/periphery
 RTL   := $(abspath ../../../rtl)
 KIT   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
@@ -14,7 +14,11 @@ MODELS := \
   -v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 SIM_FLAGS := --binary --timing --assert -j 4 --timescale 1ns/1ps -DFUNCTIONAL \
-  -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD
+  -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+  --x-initial unique --x-assign unique
+
+# Each seed gives its own random start state and its own stimulus
+SEEDS ?= 1 2 3 4 5 6 7 8
 
 PERIPHERY := \
   $(RTL)/bayard_pkg.sv \
@@ -44,7 +48,17 @@ $(BENCHES):
 	verilator $(SIM_FLAGS) --top-module $@ --Mdir $(BUILD)/$@ \
 	  $(PERIPHERY) $@.sv $(MODELS) > $(BUILD)/$@.build.log 2>&1 || \
 	  (tail -30 $(BUILD)/$@.build.log; exit 1)
-	cd $(BUILD)/$@ && ./V$@
+	@failed=; \
+	for seed in $(SEEDS); do \
+	  log=$(BUILD)/$@/seed$$seed.log; \
+	  (cd $(BUILD)/$@ && ./V$@ +verilator+rand+reset+2 +verilator+seed+$$seed) > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q "^$@ PASSED" $$log; then \
+	    echo "$@ seed $$seed: $$(grep -m1 '^$@: ' $$log) PASSED"; \
+	  else \
+	    echo "$@ seed $$seed: FAILED"; grep -m5 'ERROR\|%Error\|%Fatal' $$log; failed="$$failed $$seed"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$@: FAILED with seeds$$failed"; exit 1; fi
 
 # Whole design, once the core sources are present
 lint:

@@ -14,15 +14,24 @@ module tb_crossing;
   logic core_clk   = 1'b0;
   logic fe_clk     = 1'b0;
   logic host_clk   = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic fe_rst_n   = 1'b0;
-  logic host_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic fe_rst_n   = 1'b1;
+  logic host_rst_n = 1'b1;
   bit   core_run   = 1'b1;
   bit   fe_run     = 1'b1;
 
   always #5.5555 core_clk = core_run ? !core_clk : 1'b0;
   always #10.0   fe_clk   = fe_run ? !fe_clk : 1'b0;
   always #6.6665 host_clk = !host_clk;
+
+  // Resets are asserted just after time zero, so that the asynchronous
+  // resets see an edge from a random start state.
+  initial begin
+    #0.001;
+    core_rst_n = 1'b0;
+    fe_rst_n   = 1'b0;
+    host_rst_n = 1'b0;
+  end
 
   logic core_free_clk;
   logic core_gated_clk;

@@ -14,13 +14,22 @@ module tb_parser;
   logic core_clk   = 1'b0;
   logic fe_clk     = 1'b0;
   logic host_clk   = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic fe_rst_n   = 1'b0;
-  logic host_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic fe_rst_n   = 1'b1;
+  logic host_rst_n = 1'b1;
 
   always #5.5555 core_clk = !core_clk;
   always #10.0   fe_clk   = !fe_clk;
   always #6.6665 host_clk = !host_clk;
+
+  // Resets are asserted just after time zero, so that the asynchronous
+  // resets see an edge from a random start state.
+  initial begin
+    #0.001;
+    core_rst_n = 1'b0;
+    fe_rst_n   = 1'b0;
+    host_rst_n = 1'b0;
+  end
 
   logic core_free_clk;
   logic core_gated_clk;
@@ -263,14 +272,15 @@ module tb_parser;
     endcase
   endfunction
 
-  // Beats taken, and the discard after a reset or flush of the fe side
+  // Beats taken. A packet cut by a reset or flush is discarded to its last
+  // beat, and one that starts after the flush is taken.
   always @(posedge fe_root_clk or negedge fe_reset_n) begin
     if (!fe_reset_n) begin
       model_ping    = '0;
       model_discard = 1'b1;
       packet.delete();
     end else if (fe_west_hold) begin
-      model_discard = 1'b1;
+      model_discard = model_discard || packet.size() > 0;
       packet.delete();
     end else if (fe_tvalid && fe_tready) begin
       packet.push_back(fe_tdata);
