@@ -83,7 +83,8 @@ signoff-early: $(BUILD)/place/bayard_bf.odb
 	$(SIGNOFF) run signoff/bayard_bf.toml --early $(BUILD)/place/bayard_bf.def
 
 # Every stage to GDS, the whole sign-off run, then the own checks on the final
-# layout with the sign-off run's extraction of each corner.
+# layout with the sign-off run's extraction of each corner, and the two
+# equivalence proofs from the RTL to the finished netlist.
 SIGNOFF_OUT ?= $(BUILD)/signoff-full
 
 # SIGNOFF_FLAGS= adds options to the run, such as --release or --record.
@@ -93,6 +94,8 @@ SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/finish/bayard_bf.gds
 	$(SIGNOFF) run signoff/bayard_bf.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) checks DEF=$(BUILD)/finish/bayard_bf.def SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) equiv EQUIV_DESIGN=$(BUILD)/place/bayard_bf.odb || status=1; \
+	$(MAKE) equiv-layout EQUIV_DESIGN=$(BUILD)/finish/bayard_bf.v || status=1; \
 	$(MAKE) handoff-views check-handoff || status=1; \
 	exit $$status
 
@@ -158,15 +161,18 @@ include tools/equiv.mk
 cases:
 	python3 model/gen_cases.py
 
-# The finished netlist's proof ends undecided at present, so CI proves the
-# placed, scan-stitched netlist; sign-off's equiv check carries it to the end.
+# The RTL proof of a netlist after the tree stage ends undecided, so CI proves
+# the placed, scan-stitched netlist against the RTL and the routed one against
+# the placed one.
 ci:
 	$(SIGNOFF) run signoff/bayard_bf.toml --only lock,design,bench,mutants,coverage
 	$(MAKE) bench-lanes
 	$(MAKE) bench-negative
+	$(MAKE) unit
 	$(MAKE) route
 	$(MAKE) check-power-sources
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan DEF=$(BUILD)/place/bayard_bf.def
 	$(MAKE) equiv EQUIV_DESIGN=$(BUILD)/place/bayard_bf.odb
+	$(MAKE) equiv-layout EQUIV_DESIGN=$(BUILD)/route/bayard_bf.odb
 
