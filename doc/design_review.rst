@@ -63,8 +63,9 @@ others are the project's own scripts or sign-off checks.
    R4   moderate   after an fe reset in mid-packet the parser took  discard through the first fe_tlast after an fe   test=accept (fe resets in mid-packet)   closed
                    a payload beat as a type code                    reset; front end sends a null packet first
    R5   moderate   a backlog let a new table set be copied while    a ping starts, and copies tables, only once the  test=stall (geometry change behind a    closed
-                   the previous frame's last round was in the lanes previous ping's last sum has been written        host stall)
-   L1   moderate   at eight lanes the block synthesized to 165,588  LANES = 4, the accepted value nearest the       test=workload (at least 350,000 range   closed
+                   the previous frame's last round was in the       previous ping's last sum has been written        host stall)
+                   lanes
+   L1   moderate   at eight lanes the block synthesized to 165,588  LANES = 4, the accepted value nearest the        test=workload (at least 350,000 range   closed
                    cells and placed to 184,473, 1.8 times the       planned size; outline derived again at 62%;      cells/s); bench at four and eight
                    planned 101,000                                  planned size corrected to the placed count       lanes; placed count (run 11)
    ==== ========== ================================================ ================================================ ======================================= ========
@@ -151,4 +152,10 @@ reading. Each stays listed until it is fixed or accepted with its reason.
         cell rows                                               rails; IR drop 0.19%
    W6   a ping with no sample frames stopped the core, and a    both fixed; test=degenerate passes
         bare geometry type code kept the pending table set
+   W7   the periphery unit benches started from zeroed state    the model now discards only a packet that the
+        with one seed. Run from random start states over more   reset cut, as interface section 5.1 states, and
+        seeds, tb_parser's model discarded the packet after a   the benches assert the resets just after time
+        core reset that fell between packets, and tb_host_port  zero. Eight seeds run in CI (``make unit``), and
+        counted a beat of the random state, because resets held 60 seeds of each bench passed once. No RTL
+        low from time zero gave no edge                         change
    ==== ======================================================= =================================================

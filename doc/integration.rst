@@ -324,7 +324,7 @@ Shift follows the steps below.
    20 ns before the next rising edge.
 
 Only shift is constrained and signed off. Capture with scan_en low in test
-mode has no constraints of its own (section 10).
+mode has no constraints of its own (section 11).
 
 9 Views
 =======
@@ -400,7 +400,40 @@ altered copies of the views (a pin moved, a TopMetal2 shape, an unknown LEF
 statement, a clock-to-output arc made later, setup arcs made shorter, a
 Liberty syntax error, a missing SPEF) and passes only when each fails.
 
-10 Not checked
+10 Density and fill
+===================
+
+The block carries no fill. The kit's density rules, run alone on the
+finished GDS (``make density``, run 13), give the global densities listed
+below. TopMetal2 belongs to the SoC and stays empty in the block, so the
+kit's density rules can be met only over the chip, after the SoC's fill.
+The block's sign-off configuration therefore leaves them off.
+
+.. table:: Global density of the block (run 13)
+
+   ========== ======= =============== ==================================
+   Layer      Density Kit limits      800 um windows under 25%
+   ========== ======= =============== ==================================
+   Activ      32.27%  35% to 55%      not a window rule
+   GatPoly    16.78%  at least 15%    not a window rule
+   Metal1     31.99%  35% to 60%      none
+   Metal2     23.06%  35% to 60%      22
+   Metal3     27.02%  35% to 60%      17
+   Metal4     24.85%  35% to 60%      18
+   Metal5     16.22%  35% to 60%      35
+   TopMetal1  19.38%  25% to 70%      none
+   TopMetal2  0%      25% to 70%      none
+   ========== ======= =============== ==================================
+
+Every layer but GatPoly needs fill, and Activ, Metal1 and TopMetal1 need
+only a few points. The abstract blocks Metal1 to TopMetal1 over the whole
+die, so a fill step that reads the abstract leaves the block empty, and a
+fill step that reads the merged GDS fills among the block's own wires.
+Fill inside the block adds wire capacitance that sign-off did not time. The
+block leaves +0.826 ns of setup slack at the slow corner and +0.045 ns of
+hold slack at the fast corner (run 11 sign-off) for it.
+
+11 Not checked
 ==============
 
 The following were not checked at hand-off.
@@ -415,5 +448,8 @@ The following were not checked at hand-off.
 - The SPEF files net by net, beyond their header and C unit.
 - The GDS against the abstract, beyond both coming from the signed-off
   layout.
-- The kit's extra DRC rules and its density rules.
+- The kit's extra DRC rules inside the sign-off run, whose release bars
+  leave them out above 10,000 cells. ``make drc-extra`` ran them alone on
+  the same layout with no violation (run 12 record).
+- Timing with fill inside the block.
 - The IR drop at strap pitches other than 100 um and 200 um.

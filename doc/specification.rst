@@ -385,7 +385,8 @@ reset simulation.
 
 Each acceptance sentence of the requirements is mapped below to the run that
 shows it, with the figures of the bench at commit bb819c9 (``make bench``,
-four lanes). The same runs pass at eight lanes (``make bench-lanes``).
+four lanes). The same runs pass at eight lanes (``make bench-lanes``). The
+unit benches' figures are those of ``make unit`` at commit f2d6f32.
 
 .. table:: Acceptance
 
@@ -407,9 +408,10 @@ four lanes). The same runs pass at eight lanes (``make bench-lanes``).
                                                    test=workload           frame matches
    each reset alone, in mid-traffic, and an        test=resets,            fe 6, core 9, host 9 resets, each followed by
    access in the first cycle after it ends         test=core_reset_idle    traffic; the packet after a core reset is taken
-   resets at their minimum length, alone and       test=resets, crossing   resets around west and east transfers, all
-   together, in each cycle of a transfer           unit bench              three together and in pairs; each side alone
-                                                                           in every cycle of a frame transfer
+   resets at their minimum length, alone and       test=resets, periphery  resets around west and east transfers, all
+   together, in each cycle of a transfer, from a   unit benches            three together and in pairs; each side alone
+   random start state                                                      in every cycle of a frame transfer; eight
+                                                                           seeds, each from a random start state
    each stream port accepts any legal handshake    test=handshake,         random valid and ready, ready low on alternate
                                                    test=stall              cycles and for 1,000 cycles
    sustained throughput                            test=workload           351,341 range cells/s (goal 350,000)

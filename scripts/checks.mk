@@ -140,3 +140,24 @@ drc-extra:
 	grep -q '^extra_rules = true' $$dir/bayard_bf.toml || { echo "drc-extra: no extra_rules line to switch"; exit 2; }; \
 	$(SIGNOFF) run $$dir/bayard_bf.toml --only drc --out $$dir/signoff > $$dir/signoff.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL|ERROR|N/A) +drc|SIGNOFF' $$dir/signoff.log; exit $$status
+
+# ------------------------------------------------------------------------------
+# Density
+# ------------------------------------------------------------------------------
+
+# The block carries no fill, so its sign-off configuration leaves the density
+# rules off. They run here alone on the finished GDS, for the figures that
+# chip integration needs before its own fill. The target fails while any
+# layer is outside its limits.
+DENSITY_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+
+.PHONY: density
+density: $(BUILD)/finish/bayard_bf.gds
+	@rm -rf $(BUILD)/density; mkdir -p $(BUILD)/density
+	@cd $(BUILD)/density && timeout $(CHECK_TIMEOUT) $(KLAYOUT_PYTHON) $(DENSITY_DECK) --path=$(abspath $(BUILD)/finish/bayard_bf.gds) \
+	    --topcell=bayard_bf --density_only --density_thr=$(CHECK_THREADS) --run_dir=. > run.log 2>&1; \
+	status=$$?; \
+	grep -q 'Density %' run.log || { tail -5 run.log; echo "density: FAIL, no density table"; exit 2; }; \
+	sed -n 's/.*: \([A-Za-z0-9]* *Density % = .*\)/\1/p' run.log; \
+	grep -o "Violated rules are : .*" run.log; \
+	if [ $$status -ne 0 ]; then echo "density: FAIL"; exit 1; fi; echo "density: PASS"
