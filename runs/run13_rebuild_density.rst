@@ -98,9 +98,17 @@ and the block's sign-off leaves density off. The figures for every layer
 and the count of 800 um windows under 25% are in the integration notes
 (section 10), for the SoC's fill. Fill was not added and was not timed.
 
-5 Not checked
+5 CI
+====
+
+CI, run as ``.ci/run`` from a fresh clone of commit df91090 with an empty
+build folder and no home directory, passed in 606 s, with a mutant run of
+the sign-off command beside it. It now also runs the unit benches and the
+proof of the routed netlist against the placed one.
+
+6 Not checked
 =============
 
-- The CI run of the changed sequence from a fresh checkout is recorded in
-  the README.
 - Timing with fill inside the block.
+- The kit's extra DRC rules were not run again, since the layout is the one
+  that run 12 checked.
