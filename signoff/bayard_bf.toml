@@ -104,11 +104,6 @@ extra_rules = false
 # ------------------------------------------------------------------------------
 
 [[coverage.exclude]]
-module = "reset_sync"
-text   = ["assign rst_sync_n = scan_mode ? rst_n : sync_q;"]
-reason = "scan_mode is a static test input held low in function, and the bypass serves scan shift, which is checked after chain insertion in layout"
-
-[[coverage.exclude]]
 module = "sequencer"
 text   = ["default: begin"]
 reason = "state_t has six codes in three bits and every transition names a legal one, so codes 6 and 7 are never entered"
