@@ -384,7 +384,7 @@ insertion per domain, a scan shift through every chain and a four-state
 reset simulation.
 
 Each acceptance sentence of the requirements is mapped below to the run that
-shows it, with the figures of the bench at commit bb819c9 (``make bench``,
+shows it, with the figures of the bench at commit 1489662 (``make bench``,
 four lanes). The same runs pass at eight lanes (``make bench-lanes``). The
 unit benches' figures are those of ``make unit`` at commit f2d6f32.
 
@@ -393,12 +393,12 @@ unit benches' figures are those of ``make unit`` at commit f2d6f32.
    =============================================== ======================= ===============================================
    Requirement                                     Run                     Result
    =============================================== ======================= ===============================================
-   a run of under 50,000 core cycles               test=accept             45,956 core cycles
+   a run of under 50,000 core cycles               test=accept             46,014 core cycles
    stops fe_clk after every ping                   test=accept             24 stops, one after every ping
    gates core_clk at every idle gap                test=accept             24 of 24 idle gaps gated; gate closed at worst
                                                                            8 cycles after core_busy fell
    the core resumes within 16 cycles of ungating   test=accept,            worst 2 cycles over 241 openings (accept), 6
-                                                   test=degenerate         over 172 (degenerate), headers with gaps
+                                                   test=degenerate         over 181 (degenerate), headers with gaps
                                                                            between their beats included
    stalls host_clk at random                       test=accept             214 host_clk stops
    resets each domain alone at least four times    test=accept             fe 4, core 4, host 4
