@@ -158,27 +158,36 @@ reading. Each stays listed until it is fixed or accepted with its reason.
         core reset that fell between packets, and tb_host_port  zero. Eight seeds run in CI (``make unit``), and
         counted a beat of the random state, because resets held 60 seeds of each bench passed once. No RTL
         low from time zero gave no edge                         change
-   W8   a mutant draw with another seed (--seed 2) left nine    19, 93 and 98 are caught: every run now ends with
-        survivors of 50, within the bars: the host clock mux    a scan-clock phase, test=zero_tail has an fe
+   W8   a mutant draw with another seed (--seed 2) left nine    19, 25, 93 and 98 are caught: every run now ends
+        survivors of 50, within the bars: the host clock mux    with a scan-clock phase, test=zero_tail has an fe
         held on host_clk (19), the root gate's clock input      reset before any pixel of a transmitter-3 ping,
-        inverted (25), bank 2 reading its address two stages    and test=degenerate a core reset as a ping
-        late (29), frame_words loaded on the wrong descriptor   starts, after which core_busy must stay low. The
-        (93), request_active without reset (98), and four       others change nothing at the ports. 25 moves the
-        sequencer and host port terms (99, 100, 102, 104)       gated registers to the falling edge, which a
-                                                                zero-delay simulation runs correctly and static
-                                                                timing covers. 29 reads an address that has not
-                                                                changed for at least a round. 99 sets a term that
-                                                                already holds 0. 100 needs a dropped ping while
-                                                                the core follows a frame with no active tables,
-                                                                which cannot occur. 102 keeps an internal abort
-                                                                flag one cycle longer, which only delays an
-                                                                internal discard. 104 concerns the core's cut
-                                                                trailer after a host reset, whose pixel count of
-                                                                0 stops every early read
+        inverted (25), bank 2 reading its address two stages    test=degenerate a core reset as a ping starts,
+        late (29), frame_words loaded on the wrong descriptor   after which core_busy must stay low, and every
+        (93), request_active without reset (98), and four       run checks that the edge at which core_clk_on
+        sequencer and host port terms (99, 100, 102, 104)       rises does not reach the core. The others change
+                                                                nothing at the ports. 29 reads an address that
+                                                                has not changed for at least a round. 99 sets a
+                                                                term that already holds 0. 100 needs a dropped
+                                                                ping while the core follows a frame with no
+                                                                active tables, which cannot occur. 102 keeps an
+                                                                internal abort flag one cycle longer, which only
+                                                                delays an internal discard. 104 concerns the
+                                                                core's cut trailer after a host reset, whose
+                                                                pixel count of 0 stops every early read
+   W9   a draw with --seed 3 left three survivors: the root     24 and 31 are caught: the first-edge check of W8
+        gate's test enable inverted (24), the host flush's      fails on a gate held open, and test=handshake
+        first cycle missed (31), and the descriptor write       sends a one-beat packet with no type code during
+        pointer without reset (90)                              a long host reset, whose dropped flag must reach
+                                                                one of the next two trailers (interface section
+                                                                4.3). 90 changes nothing at the ports: every core
+                                                                reset raises the core-side hold, which clears the
+                                                                pointer at the first edge after the release,
+                                                                before any descriptor is written
    ==== ======================================================= =================================================
 
-With the runs of W8 the sign-off command's own draw catches 29 of 30 and 20
-of 20 mutants, as before, and the draw of ``--seed 2`` catches 28 of 30 and
-16 of 20, where it caught 27 and 14 (run 13 record). Survivors 99, 100, 102
-and 104 were also traced at every port in 89 runs, eight seeds of each
-test, with the same result as the design.
+With the runs of W8 and W9 the sign-off command's own draw catches 29 of 30
+and 20 of 20 mutants, as before, the draw of ``--seed 2`` 29 of 30 and 16 of
+20, where it caught 27 and 14, and the draw of ``--seed 3`` 30 of 30 and 19
+of 20, where it caught 28 and 19 (run 13 record). Survivors 99, 100, 102 and
+104 were also traced at every port in 89 runs, eight seeds of each test,
+with the same result as the design.

@@ -9,8 +9,8 @@ Run 13: rebuild, equivalence to the end, density
 Run 13 rebuilt the release on a new machine from commit b0474c6 with an
 empty build folder (``make signoff``, eight threads), and added checks that
 the release did not have: an equivalence proof that reaches the finished
-netlist, the unit benches from random start states, a second mutant draw
-with better tests for its survivors, and the kit's density rules. No RTL,
+netlist, the unit benches from random start states, two more mutant draws
+with better tests for their survivors, and the kit's density rules. No RTL,
 constraint or layout script changed, and the layout is that of runs 11 and
 12: every sign-off figure in section 1 equals theirs.
 
@@ -99,28 +99,31 @@ and the block's sign-off leaves density off. The figures for every layer
 and the count of 800 um windows under 25% are in the integration notes
 (section 10), for the SoC's fill. Fill was not added and was not timed.
 
-5 Mutants of a second draw
-==========================
+5 Mutants of two more draws
+===========================
 
-The sign-off command's mutant draw left one survivor (weakness W4). A probe
-draw with ``--seed 2`` left nine, within the bars (27 of 30 and 14 of 20):
+The sign-off command's mutant draw left one survivor (weakness W4). Probe
+draws with ``--seed 2`` and ``--seed 3`` left nine and three, within the
+bars. Among them:
 
 ::
 
    survivor 19 (all): rtl/clock_mux.sv:12: ... stuck at 0 at pin S of u_clock_reset.u_host_mux.u_cell
-   survivor 93 (control): rtl/host_port.sv:206: u_host_port.frame_open_q inverted in '!frame_open_q' ...
+   survivor 24 (all): rtl/clock_gate.sv:12: u_clock_reset.u_core_gate.test_enable inverted at pin SCE ...
    survivor 98 (control): rtl/sequencer.sv:604: u_core.u_sequencer.request_active is never reset
 
-Three of them now fail runs of the bench (commit 1489662). Every run ends
-with a scan-clock phase, in which fe_tready and the host port's cut trailer
-must follow scan_clk with fe_clk and host_clk stopped, so a host clock mux
-held on host_clk fails every run. In test=zero_tail an fe reset cuts a
-transmitter-3 ping before any of its pixels is written, and the next frame's
-pixels must still leave ahead of its trailer. In test=degenerate a core
-reset falls as a ping starts, and core_busy must then stay low until a west
-beat is taken (interface section 5.3). The other six change nothing at the
-ports, for the reasons in the design review (W8). The results of the two
-draws are listed below.
+Six of them now fail runs of the bench (commits 1489662 and 70e957c). Every
+run ends with a scan-clock phase, in which fe_tready and the host port's cut
+trailer must follow scan_clk with fe_clk and host_clk stopped (19). Every
+run checks that the edge at which core_clk_on rises does not reach the core,
+which a gate held open or clocked on the wrong edge breaks (24, 25). In
+test=zero_tail an fe reset cuts a transmitter-3 ping before any of its
+pixels is written (93). In test=degenerate a core reset falls as a ping
+starts, and core_busy must then stay low until a west beat is taken (98).
+In test=handshake a one-beat packet with no type code is sent during a long
+host reset, and its dropped flag must reach one of the next two trailers
+(31). The other six change nothing at the ports, for the reasons in the
+design review (W8, W9). The results of the three draws are listed below.
 
 .. table:: Mutants caught
 
@@ -129,13 +132,15 @@ draws are listed below.
    ================= ================= =================
    sign-off, all     29 of 30          29 of 30
    sign-off, control 20 of 20          20 of 20
-   seed 2, all       27 of 30          28 of 30
+   seed 2, all       27 of 30          29 of 30
    seed 2, control   14 of 20          16 of 20
+   seed 3, all       28 of 30          30 of 30
+   seed 3, control   19 of 20          19 of 20
    ================= ================= =================
 
 The 12 runs pass at four and eight lanes and on both netlists (gatesim, 24
-items), in 16 s. The accept run now counts 46,014 core cycles, 58 more for
-the scan-clock phase. The coverage exclusion of the reset synchronizers'
+items), in about 17 s. The accept run now counts 46,014 core cycles, 58 more
+for the scan-clock phase. The coverage exclusion of the reset synchronizers'
 scan bypass was removed, since the phase now reaches it.
 
 6 CI
