@@ -30,6 +30,13 @@ The own checks passed in the same run: the floorplan check, the clock check
 chains, the four-state reset simulation, and the hand-off check (400 items,
 0 misses).
 
+After the bench changes of section 5, ``make signoff`` ran again at commit
+70e957c, on the same layout, and ended with exit status 0 after 1,702 s,
+with the same verdict line, the own checks, both equivalence proofs and the
+view check passing. Its power from the workload run is 131.52 mW, and the
+workload run counts 526,313 core cycles with its scan-clock phase; the other
+figures below are unchanged.
+
 .. table:: Sign-off figures, runs 12 and 13
 
    ============================ ==================== ====================
@@ -148,7 +155,8 @@ scan bypass was removed, since the phase now reaches it.
 
 CI, run as ``.ci/run`` from a fresh clone of commit df91090 with an empty
 build folder and no home directory, passed in 606 s, with a mutant run of
-the sign-off command beside it. It now also runs the unit benches and the
+the sign-off command beside it, and from a fresh clone of commit 8c011b0 in
+592 s, beside the last sign-off run. It now also runs the unit benches and the
 proof of the routed netlist against the placed one.
 
 7 Not checked

@@ -19,4 +19,4 @@ run,design,stage,wns_core_ns,wns_fe_ns,wns_host_ns,tns_ns,hold_wns_ns,overflow_e
 11,rtl 115k,route,0.586,3.870,0.785,0.000,-0.005,,0,,
 11,rtl 115k,signoff,0.826,,,0.000,0.045,4,0,2276916,whole sign-off run: SIGNOFF PASS, 29 checks; own checks pass with nothing listed
 12,rtl 115k,signoff,0.826,,,0.000,0.045,4,0,2276916,release run from a fresh checkout: SIGNOFF PASS with --release, 30 checks; own checks and views pass
-13,rtl 115k,signoff,0.826,,,0.000,0.045,4,0,2276916,rebuild on a new machine: SIGNOFF PASS, 30 checks; equivalence to the finished netlist; unit benches from random starts; density fails without fill
+13,rtl 115k,signoff,0.826,,,0.000,0.045,4,0,2276916,rebuild on a new machine and again at 70e957c: SIGNOFF PASS, 30 checks; equivalence to the finished netlist; unit benches from random starts; six more mutants caught; density fails without fill
