@@ -17,6 +17,7 @@
     "rtl/emission.sv",
     "rtl/fe_parser.sv",
     "rtl/fifo_reset_bridge.sv",
+    "rtl/gated_register.sv",
     "rtl/geometry.sv",
     "rtl/gray_sync.sv",
     "rtl/host_port.sv",

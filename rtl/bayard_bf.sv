@@ -215,6 +215,7 @@ module bayard_bf
   ) u_core (
     .clk          (core_gated_clk),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .ctl_valid    (ctl_valid),
     .ctl_entry    (ctl_entry),
     .ctl_pop      (ctl_pop),

@@ -9,6 +9,7 @@ module beam_core
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             ctl_valid,
   input  logic [18:0]      ctl_entry,
   output logic             ctl_pop,
@@ -72,6 +73,7 @@ module beam_core
   geometry u_geometry (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .load         (geo_load),
     .load_first   (geo_first),
     .load_last    (geo_last),
@@ -192,6 +194,7 @@ module beam_core
 
   window u_window (
     .clk            (clk),
+    .scan_en        (scan_en),
     .stage_write    (stage_write),
     .stage_index    (stage_index),
     .stage_zero     (stage_zero),

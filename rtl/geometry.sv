@@ -7,6 +7,7 @@ module geometry
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               load,
   input  logic               load_first,
   input  logic               load_last,
@@ -91,6 +92,9 @@ module geometry
   // ---------------------------------------------------------------------------
   // Shadow tables
   // ---------------------------------------------------------------------------
+  // Each entry loads through clock gates enabled by its own beat. The five
+  // bits of the output shift are too few for a gate and keep a hold
+  // multiplexer.
   logic signed [15:0] shadow_rx_pos [ELEMENTS];
   logic signed [15:0] shadow_tx_pos [TRANSMITTERS];
   logic signed [15:0] shadow_beam_sin [BEAMS];
@@ -99,58 +103,184 @@ module geometry
   logic [15:0]        shadow_phase_step;
   logic [4:0]         shadow_out_shift;
 
+  for (genvar e = 0; e < ELEMENTS; e++) begin : g_rx
+    gated_register #(
+      .WIDTH (16)
+    ) u_shadow (
+      .clk         (clk),
+      .enable      (beat_write && beat_index == 8'(GEO_RX_POS + e)),
+      .test_enable (scan_en),
+      .d           (load_data),
+      .q           (shadow_rx_pos[e])
+    );
+  end
+
+  for (genvar t = 0; t < TRANSMITTERS; t++) begin : g_tx
+    gated_register #(
+      .WIDTH (16)
+    ) u_shadow (
+      .clk         (clk),
+      .enable      (beat_write && beat_index == 8'(GEO_TX_POS + t)),
+      .test_enable (scan_en),
+      .d           (load_data),
+      .q           (shadow_tx_pos[t])
+    );
+  end
+
+  for (genvar b = 0; b < BEAMS; b++) begin : g_sin
+    gated_register #(
+      .WIDTH (16)
+    ) u_shadow (
+      .clk         (clk),
+      .enable      (beat_write && beat_index == 8'(GEO_BEAM_SIN + b)),
+      .test_enable (scan_en),
+      .d           (load_data),
+      .q           (shadow_beam_sin[b])
+    );
+  end
+
+  for (genvar t = 0; t < TRANSMITTERS; t++) begin : g_apod_tx
+    for (genvar e = 0; e < ELEMENTS; e++) begin : g_apod
+      gated_register #(
+        .WIDTH (8)
+      ) u_shadow (
+        .clk         (clk),
+        .enable      (beat_write && beat_index == 8'(GEO_APOD + ELEMENTS * t + e)),
+        .test_enable (scan_en),
+        .d           (load_data[7:0]),
+        .q           (shadow_apod[t][e])
+      );
+    end
+  end
+
+  gated_register #(
+    .WIDTH (12)
+  ) u_shadow_start (
+    .clk         (clk),
+    .enable      (beat_write && beat_index == 8'(GEO_START)),
+    .test_enable (scan_en),
+    .d           (load_data[11:0]),
+    .q           (shadow_start)
+  );
+
+  gated_register #(
+    .WIDTH (10)
+  ) u_shadow_count (
+    .clk         (clk),
+    .enable      (beat_write && beat_index == 8'(GEO_COUNT)),
+    .test_enable (scan_en),
+    .d           (load_data[9:0]),
+    .q           (shadow_count)
+  );
+
+  gated_register #(
+    .WIDTH (16)
+  ) u_shadow_phase_step (
+    .clk         (clk),
+    .enable      (beat_write && beat_index == 8'(GEO_PHASE_STEP)),
+    .test_enable (scan_en),
+    .d           (load_data),
+    .q           (shadow_phase_step)
+  );
+
   always_ff @(posedge clk) begin
-    if (beat_write) begin
-      for (int e = 0; e < ELEMENTS; e++) begin
-        if (beat_index == 8'(GEO_RX_POS + e)) begin
-          shadow_rx_pos[e] <= load_data;
-        end
-      end
-      for (int t = 0; t < TRANSMITTERS; t++) begin
-        if (beat_index == 8'(GEO_TX_POS + t)) begin
-          shadow_tx_pos[t] <= load_data;
-        end
-      end
-      for (int b = 0; b < BEAMS; b++) begin
-        if (beat_index == 8'(GEO_BEAM_SIN + b)) begin
-          shadow_beam_sin[b] <= load_data;
-        end
-      end
-      for (int t = 0; t < TRANSMITTERS; t++) begin
-        for (int e = 0; e < ELEMENTS; e++) begin
-          if (beat_index == 8'(GEO_APOD + ELEMENTS * t + e)) begin
-            shadow_apod[t][e] <= load_data[7:0];
-          end
-        end
-      end
-      if (beat_index == 8'(GEO_START)) begin
-        shadow_start <= load_data[11:0];
-      end
-      if (beat_index == 8'(GEO_COUNT)) begin
-        shadow_count <= load_data[9:0];
-      end
-      if (beat_index == 8'(GEO_PHASE_STEP)) begin
-        shadow_phase_step <= load_data;
-      end
-      if (beat_index == 8'(GEO_OUT_SHIFT)) begin
-        shadow_out_shift <= load_data[4:0];
-      end
+    if (beat_write && beat_index == 8'(GEO_OUT_SHIFT)) begin
+      shadow_out_shift <= load_data[4:0];
     end
   end
 
   // ---------------------------------------------------------------------------
   // Active tables
   // ---------------------------------------------------------------------------
+  // A copy loads every entry at once, through gates of their own next to each
+  // entry.
+  logic copy_enable;
+
+  assign copy_enable = copy && shadow_valid;
+
+  for (genvar e = 0; e < ELEMENTS; e++) begin : g_rx_active
+    gated_register #(
+      .WIDTH (16)
+    ) u_active (
+      .clk         (clk),
+      .enable      (copy_enable),
+      .test_enable (scan_en),
+      .d           (shadow_rx_pos[e]),
+      .q           (rx_pos[e])
+    );
+  end
+
+  for (genvar t = 0; t < TRANSMITTERS; t++) begin : g_tx_active
+    gated_register #(
+      .WIDTH (16)
+    ) u_active (
+      .clk         (clk),
+      .enable      (copy_enable),
+      .test_enable (scan_en),
+      .d           (shadow_tx_pos[t]),
+      .q           (tx_pos[t])
+    );
+  end
+
+  for (genvar b = 0; b < BEAMS; b++) begin : g_sin_active
+    gated_register #(
+      .WIDTH (16)
+    ) u_active (
+      .clk         (clk),
+      .enable      (copy_enable),
+      .test_enable (scan_en),
+      .d           (shadow_beam_sin[b]),
+      .q           (beam_sin[b])
+    );
+  end
+
+  for (genvar t = 0; t < TRANSMITTERS; t++) begin : g_apod_tx_active
+    for (genvar e = 0; e < ELEMENTS; e++) begin : g_apod_active
+      gated_register #(
+        .WIDTH (8)
+      ) u_active (
+        .clk         (clk),
+        .enable      (copy_enable),
+        .test_enable (scan_en),
+        .d           (shadow_apod[t][e]),
+        .q           (apod[t][e])
+      );
+    end
+  end
+
+  gated_register #(
+    .WIDTH (12)
+  ) u_active_start (
+    .clk         (clk),
+    .enable      (copy_enable),
+    .test_enable (scan_en),
+    .d           (shadow_start),
+    .q           (start)
+  );
+
+  gated_register #(
+    .WIDTH (10)
+  ) u_active_count (
+    .clk         (clk),
+    .enable      (copy_enable),
+    .test_enable (scan_en),
+    .d           (shadow_count),
+    .q           (count)
+  );
+
+  gated_register #(
+    .WIDTH (16)
+  ) u_active_phase_step (
+    .clk         (clk),
+    .enable      (copy_enable),
+    .test_enable (scan_en),
+    .d           (shadow_phase_step),
+    .q           (phase_step)
+  );
+
   always_ff @(posedge clk) begin
-    if (copy && shadow_valid) begin
-      rx_pos     <= shadow_rx_pos;
-      tx_pos     <= shadow_tx_pos;
-      beam_sin   <= shadow_beam_sin;
-      apod       <= shadow_apod;
-      start      <= shadow_start;
-      count      <= shadow_count;
-      phase_step <= shadow_phase_step;
-      out_shift  <= shadow_out_shift;
+    if (copy_enable) begin
+      out_shift <= shadow_out_shift;
     end
   end
 

@@ -6,6 +6,7 @@ module window
   import bayard_pkg::*;
 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         stage_write,
   input  logic [2:0]   stage_index,
   input  logic         stage_zero,
@@ -25,28 +26,64 @@ module window
   // ---------------------------------------------------------------------------
   // Staging frame
   // ---------------------------------------------------------------------------
-  // Read k of the element buffer returns element 8 m + k from macro m.
+  // Read k of the element buffer returns element 8 m + k from macro m. Each
+  // element loads through its own clock gates, once per range cell.
   sample_t staging [ELEMENTS];
 
-  always_ff @(posedge clk) begin
-    if (stage_write) begin
-      for (int m = 0; m < GROUPS; m++) begin
-        staging[GROUP_SIZE*m + int'(stage_index)] <= stage_zero ? '0 : stage_data[32*m +: SAMPLE_PAIR];
-      end
-    end
+  for (genvar e = 0; e < ELEMENTS; e++) begin : g_stage
+    localparam int MACRO = e / GROUP_SIZE;
+    localparam int READ  = e % GROUP_SIZE;
+
+    logic    stage_enable;
+    sample_t stage_next;
+
+    assign stage_enable = stage_write && stage_index == 3'(READ);
+    assign stage_next   = stage_zero ? '0 : stage_data[32*MACRO +: SAMPLE_PAIR];
+
+    gated_register #(
+      .WIDTH (SAMPLE_PAIR)
+    ) u_stage (
+      .clk         (clk),
+      .enable      (stage_enable),
+      .test_enable (scan_en),
+      .d           (stage_next),
+      .q           (staging[e])
+    );
   end
 
   // ---------------------------------------------------------------------------
   // Window
   // ---------------------------------------------------------------------------
   // Tap j of an element holds frame r + j of cell r. A shift moves every tap
-  // down by one frame and takes the staging frame into tap 7.
+  // down by one frame and takes the staging frame into tap 7. One gate clocks
+  // one bit of one tap across the eight elements of a select group, which
+  // are the eight inputs of one select multiplexer and are placed together.
   row_t window_row [ELEMENTS];
 
-  always_ff @(posedge clk) begin
-    if (shift) begin
-      for (int e = 0; e < ELEMENTS; e++) begin
-        window_row[e] <= {staging[e], window_row[e][TAPS*SAMPLE_PAIR-1:SAMPLE_PAIR]};
+  for (genvar m = 0; m < GROUPS; m++) begin : g_group
+    for (genvar j = 0; j < TAPS; j++) begin : g_tap
+      for (genvar b = 0; b < SAMPLE_PAIR; b++) begin : g_bit
+        logic [GROUP_SIZE-1:0] next_bits;
+        logic [GROUP_SIZE-1:0] tap_bits;
+
+        for (genvar k = 0; k < GROUP_SIZE; k++) begin : g_element
+          if (j == TAPS - 1) begin : g_last
+            assign next_bits[k] = staging[GROUP_SIZE*m + k][b];
+          end else begin : g_inner
+            assign next_bits[k] = window_row[GROUP_SIZE*m + k][SAMPLE_PAIR*(j+1) + b];
+          end
+          assign window_row[GROUP_SIZE*m + k][SAMPLE_PAIR*j + b] = tap_bits[k];
+        end
+
+        gated_register #(
+          .WIDTH (GROUP_SIZE)
+        ) u_tap (
+          .clk         (clk),
+          .enable      (shift),
+          .test_enable (scan_en),
+          .d           (next_bits),
+          .q           (tap_bits)
+        );
       end
     end
   end

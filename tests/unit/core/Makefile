@@ -10,7 +10,8 @@ CASES_4 := w1 w2 w8 pings stall fe_emit host_emit
 
 RTL := $(addprefix $(ROOT)/rtl/, bayard_pkg.sv sine_table.sv isqrt_pipe.sv distance_pipe.sv \
          element_terms.sv tx_distance.sv beam_lane.sv sram_1p_2048x64.sv accum_bank.sv \
-         emission.sv window.sv geometry.sv sequencer.sv beam_core.sv) \
+         emission.sv clock_gate.sv gated_register.sv window.sv geometry.sv sequencer.sv beam_core.sv) \
+       $(ROOT)/tests/models/sg13g2_slgcp_1.sv \
        $(SRAM)/RM_IHPSG13_1P_2048x64_c2_bm_bist.v $(SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 VERILATOR_FLAGS := --binary --timing --assert -O2 -j 4 -Wno-fatal -Wno-lint -Wno-style \

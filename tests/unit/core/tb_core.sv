@@ -54,6 +54,7 @@ module tb_core;
   ) dut (
     .clk          (core_clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .ctl_valid    (ctl_valid),
     .ctl_entry    (ctl_entry),
     .ctl_pop      (ctl_pop),
