@@ -40,6 +40,35 @@ proc set_wire_values {} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
+# The kit's extraction rules hold the nominal corner only, and sign-off
+# scales their capacitance by 1.12 at the slow corner and 0.88 at the fast
+# one. Each corner of the session reads its own scaled copy of the SPEF.
+proc read_extraction {spef} {
+    global extraction_scale
+    foreach rc_corner [sta::corners] {
+        set name [$rc_corner name]
+        set scale [expr {[dict exists $extraction_scale $name] ? [dict get $extraction_scale $name] : 1.12}]
+        set source [open $spef r]
+        set target [open $spef.$name w]
+        set scaled 0
+        while {[gets $source line] >= 0} {
+            if {!$scaled && [regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> unit unit_name]} {
+                set line "*C_UNIT [expr {$unit * $scale}] $unit_name"
+                set scaled 1
+            }
+            puts $target $line
+        }
+        close $source
+        close $target
+        if {!$scaled} { error "read_extraction: no C unit in $spef" }
+        if {[llength [sta::corners]] > 1} {
+            read_spef -corner $name $spef.$name
+        } else {
+            read_spef $spef.$name
+        }
+    }
+}
+
 proc load_stage {stage {corners {}}} {
     global build sdc_func dont_use
     read_views $corners

@@ -20,6 +20,13 @@ set core_mux  [$block findInst u_clock_reset.u_core_mux.u_cell]
 set core_gate [$block findInst u_clock_reset.u_core_gate.u_cell]
 set mux_point [pin_point [$core_mux findITerm X]]
 
+# Register group gates drive their flops with no buffer, one leaf a gate, and
+# stand at the centre of those flops. To the tree above them each gate is a
+# sink.
+set group_gates [group_gates $core_gate]
+foreach gate $group_gates { centre_gate $gate }
+puts [format "cts: %d register group gates" [llength $group_gates]]
+
 # The root gate stands one trunk step from its mux towards the centre of the
 # gated sinks, so that one buffer at the mux drives it, and the gated tree
 # branches into eight right behind it.
@@ -96,7 +103,7 @@ proc report_windows {when} {
 report_windows "as built"
 set top   [lindex [clock_window core_clk] 1]
 set roots [lmap name {core_trunk fe_clock_root host_clock_root} { $block findInst $name }]
-set pads  [balance_trees $roots [concat $tree_built $core_gate] [expr {$top - $tree_balance}] $top]
+set pads  [balance_trees $roots [concat $tree_built $core_gate $group_gates] [expr {$top - $tree_balance}] $top]
 set tree_built [concat $tree_built $pads]
 puts [format "cts: %d pads" [llength $pads]]
 
@@ -105,8 +112,8 @@ estimate_parasitics -placement
 report_windows "balanced"
 
 # Repair moves cells to make room, and the trees stay where they are.
-set_dont_touch [lmap inst $tree_built { $inst getName }]
-foreach inst [concat $tree_built $core_gate] { $inst setPlacementStatus FIRM }
+set_dont_touch [lmap inst [concat $tree_built $group_gates] { $inst getName }]
+foreach inst [concat $tree_built $core_gate $group_gates] { $inst setPlacementStatus FIRM }
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -120,9 +127,11 @@ detailed_placement
 
 # Registers that repair moved away from their leaves are hooked to nearer
 # ones, and subtrees that came out early are padded again.
-puts [format "cts: %d sinks moved to nearer leaves" [rehook_sinks $tree_built $core_gate]]
+puts [format "cts: %d sinks moved to nearer leaves" [rehook_sinks $tree_built [concat $core_gate $group_gates]]]
+foreach gate $group_gates { centre_gate $gate }
+legalize_trees $group_gates
 estimate_parasitics -placement
-set pads [balance_trees $roots [concat $tree_built $core_gate] [expr {$top - $tree_balance}] $top]
+set pads [balance_trees $roots [concat $tree_built $core_gate $group_gates] [expr {$top - $tree_balance}] $top]
 set tree_built [concat $tree_built $pads]
 set_dont_touch [lmap inst $pads { $inst getName }]
 puts [format "cts: %d pads after repair" [llength $pads]]
@@ -133,9 +142,11 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
 # Hold repair moves a few registers again.
-puts [format "cts: %d sinks moved to nearer leaves" [rehook_sinks $tree_built $core_gate]]
-legalize_trees $tree_built
+puts [format "cts: %d sinks moved to nearer leaves" [rehook_sinks $tree_built [concat $core_gate $group_gates]]]
+foreach gate $group_gates { centre_gate $gate }
+legalize_trees [concat $tree_built $group_gates]
 check_placement -verbose
+puts [format "cts: gated flops at most %.0f um from their gate" [gate_reach $group_gates]]
 
 estimate_parasitics -placement
 report_windows "after repair"

@@ -227,6 +227,44 @@ proc build_tree {prefix sinks point most} {
 }
 
 # ------------------------------------------------------------------------------
+# Register group gates
+# ------------------------------------------------------------------------------
+
+# Clock gates other than the root gate
+proc group_gates {root_gate} {
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]] || $inst eq $root_gate} continue
+        lappend gates $inst
+    }
+    return $gates
+}
+
+# Moves a gate to the centre of the flops that it drives.
+proc centre_gate {gate} {
+    set sinks [net_sinks [output_net $gate]]
+    if {![llength $sinks]} { error "cts: gate [$gate getName] drives nothing" }
+    lassign [clear_of_macros [centroid $sinks]] x y
+    set master [$gate getMaster]
+    set status [$gate getPlacementStatus]
+    $gate setPlacementStatus PLACED
+    $gate setLocation [expr {[tree_dbu $x] - [$master getWidth] / 2}] [expr {[tree_dbu $y] - [$master getHeight] / 2}]
+    if {$status eq "FIRM"} { $gate setPlacementStatus FIRM }
+}
+
+# Farthest gated flop from its gate, in um
+proc gate_reach {gates} {
+    set reach 0.0
+    foreach gate $gates {
+        set from [inst_point $gate]
+        foreach item [net_sinks [output_net $gate]] {
+            set reach [expr {max($reach, [distance $from $item])}]
+        }
+    }
+    return $reach
+}
+
+# ------------------------------------------------------------------------------
 # Balance
 # ------------------------------------------------------------------------------
 

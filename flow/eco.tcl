@@ -7,7 +7,7 @@ source flow/common.tcl
 set ::clock_tree_built 1
 load_stage route $hold_corners
 file mkdir $build/eco
-read_spef $build/route/bayard_bf.spef
+read_extraction $build/route/bayard_bf.spef
 
 proc cell_places {} {
     set places {}
@@ -89,6 +89,6 @@ save_stage eco
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/eco/bayard_bf.spef
-read_spef $build/eco/bayard_bf.spef
+read_extraction $build/eco/bayard_bf.spef
 
 report_stage_timing eco

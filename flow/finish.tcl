@@ -28,6 +28,6 @@ write_sdc $build/finish/bayard_bf.sdc
 # Functional timing of the final layout
 # ------------------------------------------------------------------------------
 
-read_spef $build/eco/bayard_bf.spef
+read_extraction $build/eco/bayard_bf.spef
 report_stage_timing finish
 report_clock_arrivals finish

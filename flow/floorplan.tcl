@@ -87,17 +87,12 @@ proc blocked_area {x0 y0 x1 y1} {
     return $area
 }
 
-# Outline: the synthesized cell area at the starting utilization in the core
-# left by the macros and their halos, at the aspect ratio. The blocked area
-# depends a little on the outline, so the size is found in a few rounds.
-set core_w 3000.0
-set core_h [expr {$core_w / $aspect_ratio}]
-for {set round 0} {$round < 6} {incr round} {
-    set blocked [blocked_area 0.0 0.0 $core_w $core_h]
-    set core_area [expr {$blocked + $cell_area / $utilization}]
-    set core_w [expr {sqrt($core_area * $aspect_ratio)}]
-    set core_h [expr {$core_w / $aspect_ratio}]
-}
+# Outline as frozen. The core keeps the margins of the frozen floorplan: a
+# ring of 20.16 um on the sides and five rows at the top and bottom.
+lassign $die_size die_w die_h
+set margin_y [expr {5 * $row_h}]
+set core_w   [expr {$die_w - 2 * $core_margin}]
+set core_h   [expr {$die_h - 2 * $margin_y}]
 
 # Least core: a logic column of 400 um between the element buffers and the
 # banks, and the output FIFO pair with its halos between the bank rows.
@@ -107,12 +102,9 @@ set least_h    [expr {max(2 * $bank_h + $pair_h + 2 * $macro_halo, 2 * $pair_h +
 if {$core_w < $least_w || $core_h < $least_h} {
     error [format "floorplan: core %.0f x %.0f um is below the macro plan's %.0f x %.0f um" $core_w $core_h $least_w $least_h]
 }
-
-set core_w     [expr {ceil($core_w / $site_w) * $site_w}]
-set core_h     [expr {ceil($core_h / $row_h) * $row_h}]
-set margin_y   [expr {5 * $row_h}]
-set die_w      [expr {$core_w + 2 * $core_margin}]
-set die_h      [expr {$core_h + 2 * $margin_y}]
+if {abs($core_w / $site_w - round($core_w / $site_w)) > 1e-6 || abs($core_h / $row_h - round($core_h / $row_h)) > 1e-6} {
+    error [format "floorplan: core %.2f x %.2f um is off the site and row grid" $core_w $core_h]
+}
 
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_w $die_h] \
@@ -183,34 +175,13 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # Pins
 # ------------------------------------------------------------------------------
 
-# The north pins stand in the free span between the west element buffers and
-# the inner banks, with the clocks at its middle.
-set span_x0 [expr {$x0 + $eb_w + $macro_halo + 20.0}]
-foreach {pattern x y orient w h} $plan {
-    if {[string match *u_bank_2* $pattern]} { set bank_x_inner $x }
-}
-set span_x1 [expr {$bank_x_inner - $macro_halo - 20.0}]
-set span_xm [expr {($span_x0 + $span_x1) / 2}]
-set reach   [expr {min(260.0, ($span_x1 - $span_x0) / 2)}]
-proc span {from to} { format "%.2f-%.2f" $from $to }
-
-set north_mid [list core_clk fe_clk host_clk scan_clk core_rst_n fe_rst_n host_rst_n core_clk_on core_busy scan_mode scan_en]
-set_io_pin_constraint -group -order -pin_names $north_mid \
-    -region top:[span [expr {$span_xm - 45.0}] [expr {$span_xm + 45.0}]]
-set_io_pin_constraint -group -order -pin_names [lmap bit [lsort -integer -decreasing {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}] { set _ "scan_in\[$bit\]" }] \
-    -region top:[span [expr {$span_xm - $reach}] [expr {$span_xm - 50.0}]]
-set_io_pin_constraint -group -order -pin_names [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} { set _ "scan_out\[$bit\]" }] \
-    -region top:[span [expr {$span_xm + 50.0}] [expr {$span_xm + $reach}]]
-
-# West: the front-end stream between the element buffer pairs.
-set fe_pins [concat [lmap bit {15 14 13 12 11 10 9 8 7 6 5 4 3 2 1 0} { set _ "fe_tdata\[$bit\]" }] fe_tvalid fe_tlast fe_tready]
-set_io_pin_constraint -group -order -pin_names $fe_pins -region left:[span [expr {$ym - 60.0}] [expr {$ym + 60.0}]]
-
-# East: the host stream at the mouth of the output FIFO channel.
-set host_pins [concat [lmap bit {31 30 29 28 27 26 25 24 23 22 21 20 19 18 17 16 15 14 13 12 11 10 9 8 7 6 5 4 3 2 1 0} { set _ "host_tdata\[$bit\]" }] host_tvalid host_tlast host_tuser host_tready]
-set_io_pin_constraint -group -order -pin_names $host_pins -region right:[span [expr {$ym - 50.0}] [expr {$ym + 50.0}]]
-
-place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_ns -min_distance 2 -min_distance_in_tracks
+# The SoC has placed and wired the block with release 1.0's pins, so every
+# signal pin stands where that release put it. There the north pins stood in
+# the free span between the west element buffers and the inner banks with
+# the clocks at its middle, the front-end stream on the west edge between the
+# element buffer pairs, and the host stream on the east edge at the mouth of
+# the output FIFO channel.
+source flow/pins.tcl
 
 # ------------------------------------------------------------------------------
 # Clock muxes

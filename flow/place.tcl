@@ -17,8 +17,35 @@ buffer_ports -inputs -outputs
 # First placement and scan chains
 # ------------------------------------------------------------------------------
 
+# Each register group gate is placed as one cluster with the flops that it
+# drives. The staging frame's gates otherwise follow the data, which spreads
+# the eight bits of one gate over up to 850 um of the window.
+set clusters 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+    set members [list [sta::find_instance [$inst getName]]]
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} { lappend members [sta::find_instance [[$iterm getInst] getName]] }
+    }
+    if {[llength $members] > $max_fanout + 1} continue
+    placement_cluster $members
+    incr clusters
+}
+puts "place: $clusters gate clusters"
+
 global_placement -density $place_density -pad_left $place_pad -pad_right $place_pad
 source flow/scan_stitch.tcl
+
+# Sign-off wants a buffer at every port that switches, and timing repair
+# would otherwise take some of them out again.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        $net setDoNotTouch 1
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Timing-driven placement and repair

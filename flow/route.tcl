@@ -47,7 +47,7 @@ save_stage route
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/route/bayard_bf.spef
-read_spef $build/route/bayard_bf.spef
+read_extraction $build/route/bayard_bf.spef
 
 report_stage_timing route
 report_clock_arrivals route

@@ -15,7 +15,7 @@ set srams     {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 set sdc_func  constraints/bayard_bf_func.sdc
 set sdc_shift constraints/bayard_bf_shift.sdc
 
-set rc_file   $platform/setRC.tcl
+set rc_file   flow/layer_rc.tcl
 
 # Sign-off reads the flow platform's LEF views, whose via rules and bus
 # characters differ from the kit's: the layout is made with the same ones,
@@ -38,9 +38,11 @@ set dont_use {
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Outline from the synthesized area: the macros with their halos, plus the
-# standard cells at the starting utilization, at the aspect ratio below. The
-# macro rows fix a least width and height.
+# The outline was fixed at the RTL freeze from that netlist's area at 62%
+# starting utilization and a 1.4:1 aspect ratio (specification, section 8),
+# and the SoC has placed it, so it is a setting now. Later netlists start
+# below that utilization.
+set die_size        {3043.2 2184.84}
 set aspect_ratio    1.4
 set utilization     0.62
 set core_margin     20.16
@@ -49,10 +51,6 @@ set pin_channel     200.0
 set bank_gap        80.0
 
 set site            CoreSite
-set pin_layer_ns    Metal2
-set pin_layer_ew    Metal3
-set pin_width       0.5
-set pin_length      2.0
 
 # ------------------------------------------------------------------------------
 # Power grid
@@ -149,7 +147,8 @@ set layer_adjustment {Metal2 0.55 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 # Detailed routing
 # ------------------------------------------------------------------------------
 
-set rcx_rules       $platform/rcx_patterns.rules
+set rcx_rules       $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set extraction_scale {slow 1.12 typ 1.0 fast 0.88}
 set route_layers    {Metal1 Metal5}
 set antenna_cell    sg13g2_antennanp
 set antenna_margin  10
