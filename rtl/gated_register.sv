@@ -4,7 +4,7 @@
 
 module gated_register #(
   parameter int WIDTH = 8,
-  parameter int PART  = 8
+  parameter int PART  = 4
 ) (
   input  logic             clk,
   input  logic             enable,

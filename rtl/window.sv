@@ -55,8 +55,8 @@ module window
   // Window
   // ---------------------------------------------------------------------------
   // Tap j of an element holds frame r + j of cell r. A shift moves every tap
-  // down by one frame and takes the staging frame into tap 7. One gate clocks
-  // one bit of one tap across the eight elements of a select group, which
+  // down by one frame and takes the staging frame into tap 7. The gates of one
+  // bit of one tap clock it in the eight elements of a select group, which
   // are the eight inputs of one select multiplexer and are placed together.
   row_t window_row [ELEMENTS];
 
