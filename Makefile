@@ -123,12 +123,7 @@ handoff-views:
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/model_sdc $(HANDOFF)/logs
 	@cp $(BUILD)/finish/bayard_bf.gds $(BUILD)/finish/bayard_bf.v $(HANDOFF)/
-	@cp $(SDC_FUNC) $(HANDOFF)/bayard_bf_func.sdc
-	@cp $(SDC_SHIFT) $(HANDOFF)/bayard_bf_shift.sdc
-	@for mode in $(HANDOFF_MODES); do \
-	    grep -v '^ *set_driving_cell' $(HANDOFF)/bayard_bf_$$mode.sdc > $(HANDOFF)/model_sdc/bayard_bf_$$mode.sdc; \
-	done
-	@for view in lef spef $(HANDOFF_MODELS); do \
+	@for view in lef spef $(addprefix sdc-,$(HANDOFF_MODES)) $(HANDOFF_MODELS); do \
 	    start=$$(date +%s); \
 	    HANDOFF_VIEW=$$view $(PNR_RUN) -log $(HANDOFF)/logs/$$view.log flow/handoff.tcl > /dev/null 2>&1 \
 	        || { tail -20 $(HANDOFF)/logs/$$view.log; exit 1; }; \

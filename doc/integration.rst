@@ -212,11 +212,12 @@ outputs are budgeted on core_clk (section 5).
 5 Port budgets
 ==============
 
-Every port budget that was signed off is listed below. The stream and status
-ports are timed against the edge at the block's clock pin, so the block's
-insertion comes out of its own share of the period. The shift-mode ports are
-timed against the mean arrival of scan_clk at the block's registers. Every
-input is driven by sg13g2_buf_4, and every output drives 30 fF.
+Every port budget that was signed off is listed below. The stream ports are
+timed against the edge at the block's clock pin, so the block's insertion
+comes out of its own share of the period. The status outputs and the
+shift-mode ports are timed against the mean arrival of their clock at the
+block's registers (section 9). Every input is driven by sg13g2_buf_4, and
+every output drives 30 fF.
 
 .. table:: Port budgets
 
@@ -228,7 +229,7 @@ input is driven by sg13g2_buf_4, and every output drives 30 fF.
    host_tready                       func   host_clk  in     0 to 8.700 ns    clock pin
    host_tdata, host_tvalid,          func   host_clk  out    0 to 8.700 ns    clock pin
    host_tlast, host_tuser
-   core_clk_on, core_busy            func   core_clk  out    0 to 5.556 ns    clock pin
+   core_clk_on, core_busy            func   core_clk  out    0 to 5.556 ns    mean register arrival
    scan_in, resets, stream inputs    shift  scan_clk  in     0 to 20.000 ns   mean register arrival
    every output                      shift  scan_clk  out    0 to 20.000 ns   mean register arrival
    ================================= ====== ========= ====== ================ =====================
@@ -345,35 +346,87 @@ are never committed. They are listed below.
    bayard_bf_slow.spef,               extracted wires of the final layout, one file a corner
    bayard_bf_typ.spef,
    bayard_bf_fast.spef
-   bayard_bf_func.sdc,                constraints of each mode, as signed off
-   bayard_bf_shift.sdc
+   bayard_bf_func.sdc,                constraints of each mode as signed off, in plain SDC with the
+   bayard_bf_shift.sdc                mean-arrival reference written out
    bayard_bf_MODE_CORNER.lib          timing model of mode func or shift at corner slow, typ or
                                       fast, six in all
    ================================== ===============================================================
 
 ``make handoff`` finishes the layout and then writes the views into
 ``build/handoff``. ``make handoff-views BUILD=DIR`` writes them from an
-existing finish folder in DIR without rebuilding any stage, in about 40 s on
-eight threads (run 11 layout). Each timing model is written in a session of
+existing finish folder in DIR without rebuilding any stage, in about 70 s on
+four threads (run 11 layout). Each timing model is written in a session of
 its own, from a copy of the mode's constraints without set_driving_cell, so
 that no driver is counted into its arcs. Used with the SoC's own 5% derates,
 the models reproduce the block's own timing: their setup arcs hold the
 block's derated paths, and their clock-to-output arcs take the derate at the
 SoC. On the run 09 layout this held within 2 ps on the two ports compared
-(host_tdata[15] and fe_tdata[6], slow corner); it was not repeated on run 11. The shift-mode constraints
-source the sign-off command's helper for the mean clock arrival, which the
-SoC replaces by a reference register of its own.
+(host_tdata[15] and fe_tdata[6], slow corner); it was not repeated on run 11.
+
+The committed constraints of both modes count some port budgets from the
+register nearest the mean clock arrival, which the sign-off command's helper
+finds on the finished clock tree. Functional mode does so for core_clk_on and
+core_busy, and shift mode for every port. The SoC's timer has no such
+helper, so the hand-off SDC holds its result in plain SDC. It is written from
+the finished layout with the extracted wires of all three corners loaded, so
+that one register serves every corner, and each delay names that register's
+clock pin as its reference pin. A comment above the delays gives the mean
+arrival at each corner. The SoC replaces the reference by its own if it
+wishes. The hand-off SDC reads no file, and calls no command but SDC's, as
+OpenSTA takes them, and a few Tcl commands that set and test variables. The
+reference registers of run 11 are listed below with their clock arrival in
+sign-off.
+
+.. table:: Reference registers of the hand-off SDC (run 11)
+
+   ===== ========= ======================================================= ========================
+   Mode  Clock     Reference pin                                           Sign-off arrival, slow,
+                                                                           typ and fast
+   ===== ========= ======================================================= ========================
+   func  core_clk  u_core.u_window.window_row[24][163]$_DFFE_PP_/CLK       2.007, 1.308, 0.903 ns
+   shift scan_clk  u_core.u_geometry.shadow_apod[3][20][6]$_DFFE_PP_/CLK   2.141, 1.380, 0.942 ns
+   ===== ========= ======================================================= ========================
+
+Both lie 0.011 to 0.042 ns after sign-off's mean (section 3.2), since the
+router's extraction gives clock arrivals about 0.05 ns earlier than
+sign-off's. The hand-off SDC was timed against the committed constraints
+with the helper on the run 11 layout, at the slow corner with sign-off's
+extraction and libraries, in OpenROAD. The worst slack of every clock and
+the slack of every port were compared, and the figures that moved are
+listed below. Every other figure agreed to 0.1 ps.
+
+.. table:: Hand-off SDC against the committed constraints (run 11, slow corner)
+
+   ===== ============================ =============== =============== ================
+   Mode  Figure                       Committed, ns   Hand-off, ns    Difference, ns
+   ===== ============================ =============== =============== ================
+   func  core_clk_on setup, hold      3.803, 1.174    3.837, 1.142    +0.035, -0.031
+   func  core_busy setup, hold        4.105, 0.889    4.139, 0.857    +0.035, -0.031
+   shift scan_clk worst setup         10.063          10.052          -0.011
+   shift 38 inputs, setup and hold                                    -0.011, +0.010
+   shift 54 outputs, setup and hold                                   +0.011, -0.010
+   ===== ============================ =============== =============== ================
+
+Each difference is the reference register's offset from the helper's choice
+at that corner, taken with the derate. With the helper's own register
+written in instead, the hand-off SDC gave every slack of both modes exactly.
 
 ``make check-handoff`` holds the views to the layout and to the sign-off run
 of that layout (``HANDOFF_SIGNOFF=`` names another run folder). It checks
-that the GDS, DEF and constraints are the files that sign-off read, the
+that the GDS, DEF and committed constraints are the files that sign-off read,
+that each hand-off SDC and its copy for the models is plain SDC in the sense
+above and holds the same commands as the committed constraints with the
+reference written out, that each reference register lies within the
+tolerance below of sign-off's mean arrival at every corner, the
 abstract's size and every pin's direction, layer, edge and shape against the
 final DEF, the supply pins against the DEF's TopMetal1 straps, the
 obstruction layers, TopMetal2 free, the C unit of each SPEF against
 sign-off's, the netlist against the finished one with its scan flops and
 ports, and each model's pins against the DEF. Each model is then timed
-as the only cell of a top level under its mode's constraints, and compared
-with sign-off at the same corner, as listed below.
+as the only cell of a top level under its mode's hand-off SDC, and compared
+with sign-off at the same corner, as listed below. That top level has no
+registers, so its copy of the SDC leaves out the reference pin, and the
+ports count from the clock pin.
 
 .. table:: Model check
 
@@ -395,10 +448,12 @@ the clock insertion, which the lower bound allows for; at run 11 the
 host_tready arcs were 0.12 ns below sign-off at the typical corner for that
 reason. The views are timed by the router's own extraction and timer and
 sign-off by its own, and on the run 11 layout the largest difference of a
-model from sign-off was 0.045 to 0.073 ns per mode and corner. ``make check-handoff-negative`` runs the check on
+model from sign-off was 0.031 to 0.073 ns per mode and corner. ``make check-handoff-negative`` runs the check on
 altered copies of the views (a pin moved, a TopMetal2 shape, an unknown LEF
 statement, a clock-to-output arc made later, setup arcs made shorter, a
-Liberty syntax error, a missing SPEF) and passes only when each fails.
+Liberty syntax error, a missing SPEF, an SDC that sources the sign-off
+helper, an SDC that calls the helper's procedure) and passes only when each
+fails.
 
 10 Density and fill
 ===================

@@ -1,5 +1,5 @@
 # ==============================================================================
-# handoff.tcl: abstract, wires and timing views of the finished block
+# handoff.tcl: abstract, wires, constraints and timing views of the block
 # ==============================================================================
 
 source flow/common.tcl
@@ -53,6 +53,79 @@ if {$view eq "spef"} {
         close $target
         if {!$scaled} { error "handoff: no C unit in $out/bayard_bf_typ.spef" }
     }
+    exit
+}
+
+# ------------------------------------------------------------------------------
+# Constraints of one mode in plain SDC
+# ------------------------------------------------------------------------------
+
+# Some port budgets of the committed constraints count from the register
+# that the sign-off helper finds nearest the mean clock arrival, and the SoC's
+# timer has no such helper. Each call is evaluated here on the finished tree
+# with every corner's wires loaded, so that one register serves all corners,
+# and is written out as that register's clock pin.
+if {[regexp {^sdc-(func|shift)$} $view -> mode]} {
+    read_views $model_corners
+    read_db $db
+    foreach corner [dict keys $model_corners] {
+        read_spef -corner $corner $out/bayard_bf_$corner.spef
+    }
+    set ::clock_tree_built 1
+    set source_sdc [set sdc_$mode]
+    read_sdc $source_sdc
+
+    set input [open $source_sdc r]
+    set lines [split [read -nonewline $input] "\n"]
+    close $input
+
+    set written {}
+    set references {}
+    set after_source 0
+    foreach line $lines {
+        if {$after_source && [string trim $line] eq ""} {
+            set after_source 0
+            continue
+        }
+        set after_source 0
+        if {[regexp {^\s*source\s+\S*/sdc\.tcl\s*$} $line]} {
+            set after_source 1
+            continue
+        }
+
+        if {[regexp {^(\s*)set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> indent name clock]} {
+            set words [at_mean_arrival $clock]
+            if {[llength $words] != 4 || [lindex $words 2] ne "-reference_pin"} {
+                error "handoff: no reference register of $clock on the finished tree"
+            }
+            set pin [get_full_name [lindex $words 3]]
+            if {[regexp {[{}\\\s]} $pin]} { error "handoff: $pin cannot be written in braces" }
+            dict set references $name "-clock $clock -reference_pin \[get_pins {$pin}\]"
+            set means {}
+            foreach corner [dict keys $model_corners] {
+                lappend means "[format %.3f [mean_clock_arrival $clock $corner]] ns ($corner)"
+            }
+            lappend written "$indent# $clock register nearest its mean arrival of [join $means {, }]"
+            continue
+        }
+
+        dict for {name words} $references {
+            set line [string map [list "{*}\$$name" $words] $line]
+        }
+        if {![string match "#*" [string trim $line]] && [regexp {^\s*source\M|at_mean_arrival|mean_clock_arrival} $line]} {
+            error "handoff: $source_sdc line not written out: $line"
+        }
+        lappend written $line
+    }
+
+    set full  [open $out/bayard_bf_$mode.sdc w]
+    set model [open $out/model_sdc/bayard_bf_$mode.sdc w]
+    foreach line $written {
+        puts $full $line
+        if {![regexp {^\s*set_driving_cell\M} $line]} { puts $model $line }
+    }
+    close $full
+    close $model
     exit
 }
 

@@ -4,6 +4,8 @@
 # ==============================================================================
 
 import argparse
+import difflib
+import functools
 import hashlib
 import json
 import re
@@ -464,8 +466,9 @@ def read_signoff(folder):
     return report, corners
 
 
+@functools.lru_cache(maxsize=None)
 def read_signoff_timing(folder):
-    facts = {"setup": {}, "output": {}, "sinks": {}, "reference": {}, "period": {},
+    facts = {"setup": {}, "output": {}, "sinks": {}, "sink_pins": {}, "reference": {}, "period": {},
              "uncertainty": {}, "input_delay": {}, "output_delay": {}, "derate": {"early": 1.0, "late": 1.0}}
     for line in read_text(Path(folder) / "sta.tsv").splitlines():
         fields = line.split("\t")
@@ -478,6 +481,7 @@ def read_signoff_timing(folder):
                 facts["output"][fields[5]] = min(slack, facts["output"].get(fields[5], slack))
         elif kind == "sink":
             facts["sinks"].setdefault(fields[1], []).append(float(fields[3]))
+            facts["sink_pins"].setdefault(fields[1], {})[fields[2]] = float(fields[3])
         elif kind == "reference":
             facts["reference"][fields[1]] = float(fields[3])
         elif kind == "clock":
@@ -538,7 +542,7 @@ def run_timer(timer, model, cell_liberty, sdc, mode, corner, out, log):
     return found
 
 
-def check_models(results, args, ports, report, corners):
+def check_models(results, args, ports, report, corners, plain):
     handoff = Path(args.handoff)
     work = Path(args.work)
     figures = report.get("figures", {})
@@ -560,8 +564,16 @@ def check_models(results, args, ports, report, corners):
             for name in wrong[:5]:
                 results.record("  pin " + name, pins.get(name, "missing"), ports.get(name, "missing").lower(), False)
 
+            if mode not in plain:
+                results.record("%s timing" % label, "not run", "plain SDC", False)
+                continue
+
+            # The model's top level has no registers, so its ports count from
+            # the clock pin, and the reference register is taken off a copy.
             cell_liberty = Path(args.cell_liberty.replace("{corner}", folder.name))
-            found = run_timer(args.timer, model, cell_liberty, handoff / ("bayard_bf_%s.sdc" % mode), mode, corner,
+            sdc = work / ("%s_%s.sdc" % (mode, corner))
+            sdc.write_text(without_reference(read_text(handoff / ("bayard_bf_%s.sdc" % mode))))
+            found = run_timer(args.timer, model, cell_liberty, sdc, mode, corner,
                               work / ("%s_%s.tsv" % (mode, corner)), work / ("%s_%s.log" % (mode, corner)))
             facts = read_signoff_timing(folder)
             derate = facts["derate"]
@@ -659,11 +671,6 @@ def check_files(results, args, report):
     scan_ports = len(re.findall(r"^\s*(?:input|output)\s+(?:\[\d+:\d+\]\s*)?scan_(?:in|out)\b", text, re.M))
     results.record("netlist scan flops", scan_flops, "> 0", scan_flops > 0)
     results.record("netlist scan ports", scan_ports, "scan_in and scan_out", scan_ports == 2)
-    for mode in MODES:
-        signed = [digest for path, digest in inputs.items() if path.endswith("_%s.sdc" % mode)]
-        mine = sha256(handoff / ("bayard_bf_%s.sdc" % mode))
-        results.record("sdc %s" % mode, mine[:12], "signed off %s" % (signed[0][:12] if signed else "none"),
-                       len(signed) == 1 and signed[0] == mine)
 
 
 def spef_header(path):
@@ -688,6 +695,339 @@ def check_wires(results, args, corners, design):
         results.record("spef %s" % corner, "%s, C unit %s" % (mine["DESIGN"], mine["C_UNIT"]),
                        "C unit %s" % signed["C_UNIT"],
                        mine["DESIGN"].strip('"') == design and mine["C_UNIT"] == signed["C_UNIT"])
+
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# The hand-off SDC is read by the SoC's timer alone, so it may hold SDC
+# commands as OpenSTA takes them and the few Tcl commands that only set and
+# test variables. Every other command, any that reads or writes a file above
+# all, fails the check.
+SDC_COMMANDS = {
+    "all_clocks", "all_inputs", "all_outputs", "all_registers", "current_design", "current_instance",
+    "get_cells", "get_clocks", "get_lib_cells", "get_lib_pins", "get_libs", "get_nets", "get_pins", "get_ports",
+    "set_hierarchy_separator", "set_units",
+    "create_clock", "create_generated_clock", "group_path", "set_clock_gating_check", "set_clock_groups",
+    "set_clock_latency", "set_clock_sense", "set_sense", "set_clock_transition", "set_clock_uncertainty",
+    "set_data_check", "set_disable_timing", "set_false_path", "set_ideal_latency", "set_ideal_network",
+    "set_ideal_transition", "set_input_delay", "set_max_delay", "set_max_time_borrow", "set_min_delay",
+    "set_min_pulse_width", "set_multicycle_path", "set_output_delay", "set_propagated_clock",
+    "set_case_analysis", "set_drive", "set_driving_cell", "set_fanout_load", "set_input_transition", "set_load",
+    "set_logic_dc", "set_logic_one", "set_logic_zero", "set_max_area", "set_max_capacitance", "set_max_fanout",
+    "set_max_transition", "set_min_capacitance", "set_operating_conditions", "set_port_fanout_number",
+    "set_resistance", "set_timing_derate", "set_voltage", "set_wire_load_min_block_size", "set_wire_load_mode",
+    "set_wire_load_model", "set_wire_load_selection_group",
+}
+TCL_COMMANDS = {"set", "if", "foreach", "expr", "list", "llength", "lindex", "lappend", "concat", "info"}
+FILE_COMMANDS = {"source", "open", "close", "file", "exec", "glob", "load", "package", "cd", "pwd", "socket",
+                 "gets", "fconfigure", "fcopy", "chan", "read", "encoding"}
+
+
+class TclSyntax(Exception):
+    pass
+
+
+class Word:
+    def __init__(self, text, scripts, line):
+        self.text = text
+        self.scripts = scripts
+        self.line = line
+
+
+class Command:
+    def __init__(self, line, words):
+        self.line = line
+        self.words = words
+
+    def texts(self):
+        return [word.text for word in self.words]
+
+
+def skip_blanks(text, at, newlines):
+    while at < len(text):
+        if text.startswith("\\\n", at):
+            at += 2
+        elif text[at] in " \t\r" or (newlines and text[at] in "\n;"):
+            at += 1
+        else:
+            break
+    return at
+
+
+def parse_braces(text, at):
+    depth = 0
+    while at < len(text):
+        if text[at] == "\\":
+            at += 2
+            continue
+        if text[at] == "{":
+            depth += 1
+        elif text[at] == "}":
+            depth -= 1
+            if depth == 0:
+                return at + 1
+        at += 1
+    raise TclSyntax("unbalanced braces")
+
+
+def parse_word(text, at, close, first_line):
+    start = at
+    line = first_line + text.count("\n", 0, at)
+    scripts = []
+    if text.startswith("{*}", at) and at + 3 < len(text) and text[at + 3] not in " \t\r\n;":
+        at += 3
+    if text[at] == "{":
+        at = parse_braces(text, at)
+        if at < len(text) and text[at] not in " \t\r\n;" + (close or "") and not text.startswith("\\\n", at):
+            raise TclSyntax("line %d: text after a closing brace" % line)
+        return Word(text[start:at], scripts, line), at
+    quoted = text[at] == '"'
+    if quoted:
+        at += 1
+    while at < len(text):
+        char = text[at]
+        if not quoted and text.startswith("\\\n", at):
+            break
+        if char == "\\":
+            at += 2
+            continue
+        if char == "[":
+            commands, at = parse_script(text, at + 1, "]", first_line)
+            scripts.append(commands)
+            continue
+        if quoted and char == '"':
+            return Word(text[start:at + 1], scripts, line), at + 1
+        if not quoted and (char in " \t\r\n;" or char == close):
+            break
+        at += 1
+    if quoted:
+        raise TclSyntax("unbalanced quotes")
+    return Word(text[start:at], scripts, line), at
+
+
+def parse_script(text, at=0, close=None, first_line=1):
+    commands = []
+    while True:
+        at = skip_blanks(text, at, True)
+        if at >= len(text):
+            if close:
+                raise TclSyntax("no closing %s" % close)
+            return commands, at
+        if close and text[at] == close:
+            return commands, at + 1
+        if text[at] == "#":
+            while at < len(text) and text[at] != "\n":
+                at += 2 if text[at] == "\\" else 1
+            continue
+        line = first_line + text.count("\n", 0, at)
+        words = []
+        while True:
+            at = skip_blanks(text, at, False)
+            if at >= len(text) or text[at] in "\n;" or (close and text[at] == close):
+                break
+            word, at = parse_word(text, at, close, first_line)
+            words.append(word)
+        commands.append(Command(line, words))
+
+
+def read_sdc(path):
+    try:
+        return parse_script(read_text(path))[0]
+    except TclSyntax as problem:
+        raise CannotRun("%s: %s" % (path, problem))
+
+
+def nested_scripts(text, line):
+    """Command substitutions inside an expression."""
+    scripts = []
+    at = 0
+    while at < len(text):
+        if text[at] == "\\":
+            at += 2
+        elif text[at] == "[":
+            commands, at = parse_script(text, at + 1, "]", line)
+            scripts.append(commands)
+        else:
+            at += 1
+    return scripts
+
+
+def body(word):
+    if not (word.text.startswith("{") and word.text.endswith("}")):
+        raise TclSyntax("line %d: a body that is not braced" % word.line)
+    return parse_script(word.text[1:-1], 0, None, word.line)[0]
+
+
+def unplain(commands):
+    """(line, problem) for every command that is not plain SDC."""
+    found = []
+    for command in commands:
+        texts = command.texts()
+        name = texts[0]
+        for word in command.words:
+            for script in word.scripts:
+                found += unplain(script)
+            if re.search(r"\$(::)?env\(", word.text):
+                found.append((command.line, "reads the environment"))
+        if not re.fullmatch(r"[A-Za-z_]\w*", name):
+            found.append((command.line, "%s is not a plain command name" % name))
+        elif name in FILE_COMMANDS or name.startswith(("read_", "write_")):
+            found.append((command.line, "%s reads or writes a file" % name))
+        elif name not in SDC_COMMANDS | TCL_COMMANDS:
+            found.append((command.line, "%s is not plain SDC" % name))
+        elif name == "info" and texts[1:2] != ["exists"]:
+            found.append((command.line, "info other than info exists"))
+        elif name == "if":
+            at = 1
+            while at < len(texts):
+                for script in nested_scripts(texts[at], command.words[at].line):
+                    found += unplain(script)
+                at += 2 if texts[at + 1:at + 2] == ["then"] else 1
+                if at >= len(texts):
+                    raise TclSyntax("line %d: if without a body" % command.line)
+                found += unplain(body(command.words[at]))
+                at += 1
+                if texts[at:at + 1] == ["elseif"]:
+                    at += 1
+                    continue
+                at += 1 if texts[at:at + 1] == ["else"] else 0
+                if at < len(texts):
+                    found += unplain(body(command.words[at]))
+                break
+        elif name == "expr":
+            for word in command.words[1:]:
+                for script in nested_scripts(word.text, word.line):
+                    found += unplain(script)
+        elif name == "foreach" and len(texts) >= 4:
+            found += unplain(body(command.words[-1]))
+    return found
+
+
+def plain_problems(path):
+    try:
+        return unplain(read_sdc(path))
+    except TclSyntax as problem:
+        raise CannotRun("%s: %s" % (path, problem))
+
+
+def reference_name(word):
+    match = re.fullmatch(r"\[get_pins \{([^{}]+)\}\]", word)
+    return match.group(1) if match else None
+
+
+def written_out(commands):
+    """Signed-off commands with each mean-arrival reference as a placeholder."""
+    found = []
+    held = {}
+    for command in commands:
+        words = command.texts()
+        if words[0] == "source" and len(words) == 2 and words[1].endswith("/sdc.tcl"):
+            continue
+        call = re.fullmatch(r"\[at_mean_arrival (\w+)\]", words[2]) if len(words) == 3 and words[0] == "set" else None
+        if call:
+            held["{*}$" + words[1]] = call.group(1)
+            continue
+        expanded = []
+        for word in words:
+            inline = re.fullmatch(r"\{\*\}\[at_mean_arrival (\w+)\]", word)
+            clock = held.get(word) or (inline.group(1) if inline else None)
+            expanded += ["-clock", clock, "-reference_pin", "<%s>" % clock] if clock else [word]
+        found.append((command.line, expanded))
+    return found
+
+
+def with_placeholders(commands):
+    """Hand-off commands with each reference pin as a placeholder, and the pins by clock."""
+    found = []
+    references = {}
+    for command in commands:
+        words = command.texts()
+        for at, word in enumerate(words[:-1]):
+            if word == "-reference_pin":
+                clock = words[words.index("-clock") + 1] if "-clock" in words[:-1] else "-"
+                references.setdefault(clock, set()).add(words[at + 1])
+                words[at + 1] = "<%s>" % clock
+        found.append((command.line, words))
+    return found, references
+
+
+def without_reference(text):
+    """The SDC for a model alone, whose top level has no reference register."""
+    text = re.sub(r"[ \t]+-reference_pin[ \t]+\[get_pins \{[^{}]+\}\]", "", text)
+    if re.search(r"^[^#\n]*-reference_pin", text, re.M):
+        raise CannotRun("a -reference_pin that is not [get_pins {NAME}]")
+    return text
+
+
+def check_constraints(results, handoff, report, corners):
+    figures = report.get("figures", {})
+    inputs = report.get("inputs", {})
+    plain = set()
+    for mode in MODES:
+        mine = handoff / ("bayard_bf_%s.sdc" % mode)
+        model = handoff / "model_sdc" / ("bayard_bf_%s.sdc" % mode)
+        problems = {}
+        for label, path in (("sdc %s" % mode, mine), ("model sdc %s" % mode, model)):
+            problems[label] = plain_problems(path)
+            results.record("%s plain" % label, "%d commands not plain" % len(problems[label]), "0", not problems[label])
+            for line, problem in problems[label][:5]:
+                results.record("  line %d" % line, problem, "plain SDC", False)
+        if not any(problems.values()):
+            plain.add(mode)
+        kept = [line for line in read_text(mine).splitlines() if not re.match(r"\s*set_driving_cell\b", line)]
+        results.record("model sdc %s" % mode, "%d lines" % len(read_text(model).splitlines()),
+                       "hand-off SDC without set_driving_cell", read_text(model).splitlines() == kept)
+
+        # The constraints that sign-off read, with the helper's result written out
+        signed = [(path, digest) for path, digest in inputs.items() if path.endswith("_%s.sdc" % mode)]
+        if len(signed) != 1:
+            raise CannotRun("report.json names %d constraint files of mode %s" % (len(signed), mode))
+        source, digest = Path(signed[0][0]), signed[0][1]
+        if not source.is_file():
+            raise CannotRun("cannot read %s, the constraints that sign-off read" % source)
+        results.record("sdc %s source" % mode, "%s %s" % (source, sha256(source)[:12]), "signed off %s" % digest[:12],
+                       sha256(source) == digest)
+        expected = written_out(read_sdc(source))
+        found, references = with_placeholders(read_sdc(mine))
+        ours = [tuple(words) for _, words in found]
+        theirs = [tuple(words) for _, words in expected]
+        differ = []
+        for tag, start, end, other, other_end in difflib.SequenceMatcher(None, ours, theirs, False).get_opcodes():
+            if tag == "equal":
+                continue
+            line = found[start][0] if start < len(found) else found[-1][0] if found else 0
+            differ += [(found[at][0], "not as signed off") for at in range(start, end)]
+            differ += [(line, "missing %s" % theirs[at][0]) for at in range(other + end - start, other_end)]
+        results.record("sdc %s against sign-off" % mode, "%d commands differ" % len(differ),
+                       "sign-off's, reference written out", not differ)
+        for line, problem in differ[:3]:
+            results.record("  line %d" % line, problem, "as signed off", False)
+
+        # Each reference register against sign-off's mean arrival at every corner
+        clocks = sorted({word[1:-1] for _, words in expected for word in words if re.fullmatch(r"<\w+>", word)})
+        for clock in clocks:
+            names = {reference_name(word) for word in references.get(clock, set())}
+            if len(names) != 1 or None in names:
+                results.record("sdc %s reference %s" % (mode, clock), " ".join(sorted(references.get(clock, set())))[:40]
+                               or "none", "one [get_pins {NAME}]", False)
+                continue
+            name = names.pop()
+            for corner in CORNERS:
+                folder = corners[mode, corner]
+                sinks = read_signoff_timing(folder)["sink_pins"].get(clock, {})
+                mean = figures.get("clock_arrival_%s_%s_%s_ns" % (clock, mode, folder.name))
+                if mean is None:
+                    raise CannotRun("report.json has no clock_arrival_%s_%s_%s_ns" % (clock, mode, folder.name))
+                arrival = sinks.get(name)
+                results.record("sdc %s reference %s %s" % (mode, clock, corner),
+                               "%.3f ns" % arrival if arrival is not None else "no sign-off sink",
+                               "mean %.3f +- %.3f" % (mean, tolerance(mean)),
+                               arrival is not None and abs(arrival - mean) <= tolerance(mean))
+        for clock in sorted(set(references) - set(clocks)):
+            results.record("sdc %s reference %s" % (mode, clock), "not from the helper", "none", False)
+    return plain
 
 
 # ------------------------------------------------------------------------------
@@ -765,6 +1105,18 @@ def alter_liberty_unparsed(text):
     return text[:at] + "  stray words ;; (\n" + text[at:], "model with a line the reader cannot parse"
 
 
+def alter_sdc_source(text):
+    at = text.index("set_load")
+    return text[:at] + "source /opt/signoff/sdc.tcl\n" + text[at:], "SDC that sources the sign-off helper"
+
+
+def alter_sdc_helper(text):
+    altered, count = re.subn(r"-clock core_clk -reference_pin \[get_pins \{[^{}]+\}\]", "{*}[at_mean_arrival core_clk]", text)
+    if not count:
+        raise CannotRun("no reference register of core_clk in the SDC")
+    return altered, "SDC that calls the helper's at_mean_arrival"
+
+
 def negative(args):
     handoff = Path(args.handoff)
     cases = [
@@ -775,6 +1127,8 @@ def negative(args):
         ("bayard_bf_func_slow.lib", alter_liberty_setup, 1),
         ("bayard_bf_func_slow.lib", alter_liberty_unparsed, 2),
         ("bayard_bf_fast.spef", None, 2),
+        ("bayard_bf_func.sdc", alter_sdc_source, 1),
+        ("bayard_bf_func.sdc", alter_sdc_helper, 1),
     ]
     failures = 0
     for number, (name, alter, wanted) in enumerate(cases, 1):
@@ -783,7 +1137,7 @@ def negative(args):
             shutil.rmtree(copy)
         copy.mkdir(parents=True)
         for view in handoff.iterdir():
-            if view.is_file() and view.name != name:
+            if view.name != name:
                 (copy / view.name).symlink_to(view.resolve())
         if alter is None:
             what = "views without %s" % name
@@ -834,17 +1188,18 @@ def main():
     views = ["bayard_bf.gds", "bayard_bf.lef", "bayard_bf.v", "bayard_bf_func.sdc", "bayard_bf_shift.sdc"]
     views += ["bayard_bf_%s.spef" % corner for corner in CORNERS]
     views += ["bayard_bf_%s_%s.lib" % (mode, corner) for mode in MODES for corner in CORNERS]
-    for view in views + [args.def_file, args.netlist]:
-        path = Path(view) if "/" in view else handoff / view
+    views += ["model_sdc/bayard_bf_%s.sdc" % mode for mode in MODES]
+    for path in [handoff / view for view in views] + [Path(args.def_file), Path(args.netlist)]:
         if not path.is_file() or path.stat().st_size == 0:
             raise CannotRun("cannot read %s" % path)
 
     results = Results()
     report, corners = read_signoff(args.signoff)
     check_files(results, args, report)
+    plain = check_constraints(results, handoff, report, corners)
     design, ports, summary = check_abstract(results, handoff / "bayard_bf.lef", args.def_file)
     check_wires(results, args, corners, design)
-    spread = check_models(results, args, ports, report, corners)
+    spread = check_models(results, args, ports, report, corners, plain)
 
     with open(Path(args.work) / "check.rpt", "w") as stream:
         results.write(stream, results.rows)
