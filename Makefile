@@ -149,6 +149,7 @@ clean:
 # ------------------------------------------------------------------------------
 
 include scripts/checks.mk
+include scripts/abstract.mk
 include scripts/bench.mk
 include tools/equiv.mk
 

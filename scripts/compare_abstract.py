@@ -1,0 +1,911 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# compare_abstract.py: abstract and port budgets against a reference
+# ==============================================================================
+
+import argparse
+import re
+import sys
+from decimal import Decimal, InvalidOperation
+from pathlib import Path
+
+
+class CannotRun(Exception):
+    pass
+
+
+def read_text(path):
+    path = Path(path)
+    if not path.is_file():
+        raise CannotRun("cannot read %s" % path)
+    return path.read_text()
+
+
+def number(word):
+    try:
+        value = Decimal(word)
+    except InvalidOperation:
+        return None
+    if not value.is_finite():
+        return None
+    text = format(value.normalize(), "f")
+    return "0" if text in ("-0", "0") else text
+
+
+# Coordinates are held in tenths of a nanometre, whatever the file's units.
+SCALE = 10000
+
+
+def micron(value, scale=SCALE):
+    return format((Decimal(value) / scale).normalize(), "f")
+
+
+# ------------------------------------------------------------------------------
+# LEF
+# ------------------------------------------------------------------------------
+
+MACRO_STATEMENTS = ("CLASS", "FOREIGN", "ORIGIN", "SIZE", "SYMMETRY", "SITE", "PROPERTY", "EEQ", "SOURCE")
+PIN_STATEMENTS = ("DIRECTION", "USE", "SHAPE", "MUSTJOIN", "TAPERRULE", "NETEXPR", "SUPPLYSENSITIVITY",
+                  "GROUNDSENSITIVITY", "PROPERTY")
+SUPPLY_USES = ("POWER", "GROUND")
+
+
+class Lef:
+    def __init__(self, path):
+        self.path = path
+        self.tokens = []
+        for line_number, line in enumerate(read_text(path).splitlines(), 1):
+            line = line.split("#", 1)[0]
+            self.tokens.extend((word, line_number) for word in re.findall(r'"[^"]*"|[^\s;]+|;', line))
+        self.at = 0
+        self.units = None
+        self.macro = None
+        self.read()
+
+    def fail(self, message):
+        line = self.tokens[min(self.at, len(self.tokens) - 1)][1] if self.tokens else 0
+        raise CannotRun("%s line %d: %s" % (self.path, line, message))
+
+    def next(self):
+        if self.at >= len(self.tokens):
+            self.fail("unexpected end of file")
+        self.at += 1
+        return self.tokens[self.at - 1][0]
+
+    def statement(self):
+        words = []
+        while (word := self.next()) != ";":
+            words.append(word)
+        return words
+
+    def end(self, name):
+        if self.next() != name:
+            self.at -= 1
+            self.fail("END %s expected" % name)
+
+    def dbu(self, word):
+        value = number(word)
+        if value is None:
+            self.fail("not a number: %s" % word)
+        return int((Decimal(value) * SCALE).to_integral_value())
+
+    def read(self):
+        while self.at < len(self.tokens):
+            word = self.next()
+            if word in ("VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE"):
+                self.statement()
+            elif word == "UNITS":
+                while (word := self.next()) != "END":
+                    self.at -= 1
+                    words = self.statement()
+                    if words[:2] == ["DATABASE", "MICRONS"] and len(words) == 3 and words[2].isdigit():
+                        self.units = int(words[2])
+                    else:
+                        self.fail("unparsed unit %s" % " ".join(words))
+                self.end("UNITS")
+            elif word == "MACRO":
+                if self.macro is not None:
+                    self.fail("more than one MACRO")
+                if not self.units:
+                    self.fail("MACRO before DATABASE MICRONS")
+                self.read_macro(self.next())
+            elif word == "END":
+                self.end("LIBRARY")
+                if self.at != len(self.tokens):
+                    self.fail("text after END LIBRARY")
+                if self.macro is None:
+                    self.fail("no MACRO")
+                return
+            else:
+                self.at -= 1
+                self.fail("unparsed statement %s" % word)
+        self.fail("no END LIBRARY")
+
+    def read_macro(self, name):
+        macro = {"name": name, "statements": {}, "pins": {}, "obstructions": set()}
+        while (word := self.next()) != "END":
+            if word in MACRO_STATEMENTS:
+                words = self.statement()
+                if word in ("SIZE", "ORIGIN"):
+                    words = [self.dbu(value) for value in words if value != "BY"]
+                elif word == "FOREIGN":
+                    words = words[:1] + [self.dbu(value) for value in words[1:3]] + words[3:]
+                macro["statements"].setdefault(word, []).append(tuple(words))
+            elif word == "PIN":
+                pin_name = self.next()
+                if pin_name in macro["pins"]:
+                    self.fail("pin %s twice" % pin_name)
+                macro["pins"][pin_name] = self.read_pin(pin_name)
+            elif word == "OBS":
+                macro["obstructions"] |= self.read_shapes()
+            else:
+                self.at -= 1
+                self.fail("unparsed macro statement %s" % word)
+        self.end(name)
+        if "SIZE" not in macro["statements"] or len(macro["statements"]["SIZE"][0]) != 2:
+            self.fail("macro %s has no SIZE" % name)
+        self.macro = macro
+
+    def read_pin(self, name):
+        pin = {"statements": {}, "antenna": [], "shapes": set(), "ports": 0}
+        while (word := self.next()) != "END":
+            if word in PIN_STATEMENTS:
+                pin["statements"][word] = " ".join(self.statement())
+            elif word.startswith("ANTENNA"):
+                words = self.statement()
+                pin["antenna"].append(" ".join([word] + [number(value) or value for value in words]))
+            elif word == "PORT":
+                pin["shapes"] |= self.read_shapes()
+                pin["ports"] += 1
+            else:
+                self.at -= 1
+                self.fail("unparsed pin statement %s" % word)
+        self.end(name)
+        pin["statements"].setdefault("USE", "SIGNAL")
+        if "DIRECTION" not in pin["statements"]:
+            self.fail("pin %s has no DIRECTION" % name)
+        return pin
+
+    def read_shapes(self):
+        shapes = set()
+        layer = None
+        while (word := self.next()) != "END":
+            words = self.statement()
+            if word == "LAYER":
+                layer = " ".join(words)
+            elif word == "CLASS":
+                shapes.add(("CLASS", " ".join(words)))
+            elif word in ("RECT", "POLYGON"):
+                if words and words[0] == "MASK":
+                    layer_key = "%s MASK %s" % (layer, words[1])
+                    words = words[2:]
+                else:
+                    layer_key = layer
+                points = [self.dbu(value) for value in words]
+                if layer is None or len(points) % 2 or (word == "RECT" and len(points) != 4) or len(points) < 4:
+                    self.fail("unparsed %s" % word)
+                if word == "RECT":
+                    x1, y1, x2, y2 = points
+                    points = [min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)]
+                shapes.add((layer_key, word, tuple(points)))
+            elif word == "VIA":
+                shapes.add(("VIA", " ".join(words)))
+            else:
+                self.fail("unparsed shape statement %s" % word)
+        return shapes
+
+
+def shape_layers(shapes):
+    return sorted({shape[0] for shape in shapes if len(shape) == 3})
+
+
+def rectangles(shapes):
+    return sorted(shape for shape in shapes if len(shape) == 3 and shape[1] == "RECT")
+
+
+def edge_and_position(shapes, size):
+    boxes = rectangles(shapes)
+    if not boxes:
+        return "-"
+    width, height = size
+    x1 = min(box[2][0] for box in boxes)
+    y1 = min(box[2][1] for box in boxes)
+    x2 = max(box[2][2] for box in boxes)
+    y2 = max(box[2][3] for box in boxes)
+    for edge, touches, along in (("west", x1 == 0, "y"), ("east", x2 == width, "y"),
+                                 ("south", y1 == 0, "x"), ("north", y2 == height, "x")):
+        if touches:
+            centre = y1 + y2 if along == "y" else x1 + x2
+            return "%s %s %s" % (edge, along, micron(centre, SCALE * 2))
+    return "inside (%s, %s)" % (micron(x1), micron(y1))
+
+
+def shape_text(shapes):
+    words = ["%s (%s)" % (shape[0], " ".join(micron(value) for value in shape[2])) if len(shape) == 3
+             else " ".join(shape) for shape in shapes[:3]]
+    return ", ".join(words + (["%d more" % (len(shapes) - 3)] if len(shapes) > 3 else [])) or "none"
+
+
+def describe_change(old, new, old_size, new_size):
+    if old["shapes"] == new["shapes"]:
+        return "%d ports -> %d" % (old["ports"], new["ports"])
+    places = "%s -> %s" % (edge_and_position(old["shapes"], old_size), edge_and_position(new["shapes"], new_size))
+    if shape_layers(old["shapes"]) != shape_layers(new["shapes"]):
+        return "on another layer, %s -> %s, %s" % (" ".join(shape_layers(old["shapes"])),
+                                                   " ".join(shape_layers(new["shapes"])), places)
+    gone = sorted(old["shapes"] - new["shapes"])
+    came = sorted(new["shapes"] - old["shapes"])
+    if len(gone) == 1 and len(came) == 1 and gone[0][1] == came[0][1] == "RECT":
+        before, after = gone[0][2], came[0][2]
+        if (before[2] - before[0], before[3] - before[1]) == (after[2] - after[0], after[3] - after[1]):
+            return "moved by (%s, %s) um, %s" % (micron(after[0] - before[0]), micron(after[1] - before[1]), places)
+    return "reshaped, %s -> %s" % (shape_text(gone), shape_text(came))
+
+
+def compare_lef(reference, new, result):
+    old_macro, new_macro = reference.macro, new.macro
+    if reference.units != new.units:
+        result.info("abstract", "database units %d -> %d" % (reference.units, new.units))
+
+    # Outline and macro statements
+    old_size = old_macro["statements"]["SIZE"][0]
+    new_size = new_macro["statements"]["SIZE"][0]
+    size_text = [" x ".join(micron(value) for value in size) for size in (old_size, new_size)]
+    result.row("die size (um)", size_text[0], size_text[1], old_size == new_size)
+    if old_size != new_size:
+        result.fail("size", "%s -> %s um" % tuple(size_text))
+    if old_macro["name"] != new_macro["name"]:
+        result.fail("macro", "name %s -> %s" % (old_macro["name"], new_macro["name"]))
+    for keyword in sorted((set(old_macro["statements"]) | set(new_macro["statements"])) - {"SIZE"}):
+        old_value = old_macro["statements"].get(keyword)
+        new_value = new_macro["statements"].get(keyword)
+        if old_value != new_value:
+            result.fail("macro", "%s %s -> %s" % (keyword, old_value, new_value))
+
+    # Signal pins, then supply pins
+    for use_group, label in ((False, "signal pins"), (True, "supply pins")):
+        old_pins = {name: pin for name, pin in old_macro["pins"].items()
+                    if (pin["statements"]["USE"] in SUPPLY_USES) == use_group}
+        new_pins = {name: pin for name, pin in new_macro["pins"].items()
+                    if (pin["statements"]["USE"] in SUPPLY_USES) == use_group}
+        failures = 0
+        for name in sorted(set(old_pins) - set(new_pins)):
+            result.fail("pin %s" % name, "removed (was %s)" % edge_and_position(
+                old_pins[name]["shapes"], old_size))
+            failures += 1
+        for name in sorted(set(new_pins) - set(old_pins)):
+            result.fail("pin %s" % name, "added at %s" % edge_and_position(
+                new_pins[name]["shapes"], new_size))
+            failures += 1
+        for name in sorted(set(old_pins) & set(new_pins)):
+            old, new = old_pins[name], new_pins[name]
+            failed = False
+            for keyword in sorted(set(old["statements"]) | set(new["statements"])):
+                if old["statements"].get(keyword) != new["statements"].get(keyword):
+                    result.fail("pin %s" % name, "%s %s -> %s" % (
+                        keyword, old["statements"].get(keyword), new["statements"].get(keyword)))
+                    failed = True
+            if old["shapes"] != new["shapes"] or old["ports"] != new["ports"]:
+                result.fail("pin %s" % name, describe_change(old, new, old_size, new_size))
+                failed = True
+            # Antenna areas follow the routing inside the block, so a change is
+            # listed but does not fail the comparison.
+            if old["antenna"] != new["antenna"]:
+                gone = [line for line in old["antenna"] if line not in new["antenna"]]
+                came = [line for line in new["antenna"] if line not in old["antenna"]]
+                result.info("antenna %s" % name, "%s -> %s" % ("; ".join(gone) or "-", "; ".join(came) or "-"))
+            failures += failed
+        shapes = [sum(len(pin["shapes"]) for pin in pins.values()) for pins in (old_pins, new_pins)]
+        result.row(label, "%d, %d shapes" % (len(old_pins), shapes[0]), "%d, %d shapes" % (len(new_pins), shapes[1]),
+                   not failures, "%d differ" % failures)
+
+    # Obstructions
+    old_obs, new_obs = old_macro["obstructions"], new_macro["obstructions"]
+    for layer in sorted(set(shape_layers(old_obs)) | set(shape_layers(new_obs))):
+        gone = sorted(shape for shape in old_obs - new_obs if shape[0] == layer)
+        came = sorted(shape for shape in new_obs - old_obs if shape[0] == layer)
+        if gone or came:
+            result.fail("obstruction %s" % layer, "%s -> %s" % (shape_text(gone), shape_text(came)))
+    other = (old_obs ^ new_obs) - {shape for shape in old_obs | new_obs if len(shape) == 3}
+    for shape in sorted(other):
+        result.fail("obstruction", "%s only in %s" % (" ".join(shape), "reference" if shape in old_obs else "new"))
+    result.row("obstruction layers", " ".join(shape_layers(old_obs)), " ".join(shape_layers(new_obs)),
+               old_obs == new_obs, "shapes differ")
+
+    antenna = [len([1 for pin in macro["pins"].values() if pin["antenna"]]) for macro in (old_macro, new_macro)]
+    changed = len([1 for line in result.infos if line[0].startswith("antenna ")])
+    result.row("pins with antenna values", antenna[0], antenna[1], True, "", "info, %d differ" % changed)
+
+
+# ------------------------------------------------------------------------------
+# Tcl words of the SDC
+# ------------------------------------------------------------------------------
+
+class Opaque:
+    def __init__(self, text):
+        self.text = text
+
+    def __str__(self):
+        return self.text
+
+
+class Objects:
+    def __init__(self, kind, names, text):
+        self.kind = kind
+        self.names = tuple(sorted(set(names)))
+        self.text = text
+
+    def __str__(self):
+        return self.text
+
+
+class TclSource:
+    def __init__(self, text, path, first_line=1):
+        self.text = text
+        self.path = path
+        self.first_line = first_line
+        self.at = 0
+
+    def fail(self, message):
+        raise CannotRun("%s line %d: %s" % (self.path, self.line(), message))
+
+    def line(self):
+        return self.first_line + self.text.count("\n", 0, self.at)
+
+    def peek(self, offset=0):
+        position = self.at + offset
+        return self.text[position] if position < len(self.text) else ""
+
+    def skip_blank(self):
+        while True:
+            if self.peek() in (" ", "\t", "\r"):
+                self.at += 1
+            elif self.peek() == "\\" and self.peek(1) == "\n":
+                self.at += 2
+            else:
+                return
+
+    def closing(self, opening, closing, start):
+        depth = 0
+        position = start
+        while position < len(self.text):
+            char = self.text[position]
+            if char == "\\":
+                position += 2
+                continue
+            if char == opening:
+                depth += 1
+            elif char == closing:
+                depth -= 1
+                if depth == 0:
+                    return position
+            position += 1
+        self.at = start
+        self.fail("no closing %s" % closing)
+
+    def commands(self):
+        found = []
+        while self.at < len(self.text):
+            self.skip_blank()
+            char = self.peek()
+            if char in ("\n", ";"):
+                self.at += 1
+            elif char == "#":
+                while self.at < len(self.text) and self.peek() != "\n":
+                    self.at += 2 if self.peek() == "\\" else 1
+            elif char:
+                line = self.line()
+                found.append((line, self.words()))
+        return found
+
+    def words(self):
+        words = []
+        while True:
+            self.skip_blank()
+            char = self.peek()
+            if char in ("\n", ";", ""):
+                return words
+            expand = self.text.startswith("{*}", self.at) and self.peek(3) not in (" ", "\t", "\n", ";", "")
+            if expand:
+                self.at += 3
+                char = self.peek()
+            start = self.at
+            if char == "{":
+                end = self.closing("{", "}", self.at)
+                word = ("brace", self.text[start + 1:end], self.first_line + self.text.count("\n", 0, start))
+                self.at = end + 1
+            elif char == '"':
+                position = self.at + 1
+                while position < len(self.text) and self.text[position] != '"':
+                    if self.text[position] == "\\":
+                        position += 1
+                    elif self.text[position] == "[":
+                        position = self.closing("[", "]", position)
+                    position += 1
+                if position >= len(self.text):
+                    self.fail("no closing quote")
+                word = ("quote", self.text[start + 1:position], 0)
+                self.at = position + 1
+            else:
+                position = self.at
+                while position < len(self.text) and self.text[position] not in (" ", "\t", "\r", "\n", ";"):
+                    if self.text[position] == "\\":
+                        position += 1
+                    elif self.text[position] == "[":
+                        position = self.closing("[", "]", position)
+                    position += 1
+                word = ("bare", self.text[start:position], 0)
+                self.at = position
+            if self.peek() not in (" ", "\t", "\r", "\n", ";", "", "\\"):
+                self.fail("text after a closing brace or quote")
+            words.append((expand,) + word)
+
+
+def tcl_list(text, path):
+    return [content for _, command in TclSource(text.replace("\n", " "), path).commands()
+            for _, _, content, _ in command]
+
+
+def pattern_match(pattern, names, regexp=False, nocase=False):
+    flags = re.IGNORECASE if nocase else 0
+    if regexp:
+        expression = re.compile(pattern, flags)
+    else:
+        expression = re.compile("".join(".*" if char == "*" else "." if char == "?" else re.escape(char)
+                                        for char in pattern), flags)
+    return [name for name in names if expression.fullmatch(name)]
+
+
+# ------------------------------------------------------------------------------
+# SDC port budgets
+# ------------------------------------------------------------------------------
+
+# Commands whose every line is compared. Any other known command is compared
+# only where one of its operands holds ports.
+BUDGET_COMMANDS = {
+    "create_clock":           {"-add"},
+    "create_generated_clock": {"-invert", "-add", "-combinational"},
+    "set_clock_uncertainty":  {"-setup", "-hold", "-rise", "-fall"},
+    "set_clock_latency":      {"-source", "-rise", "-fall", "-min", "-max", "-early", "-late"},
+    "set_clock_transition":   {"-rise", "-fall", "-min", "-max"},
+    "set_input_delay":        {"-clock_fall", "-level_sensitive", "-rise", "-fall", "-max", "-min", "-add_delay",
+                               "-network_latency_included", "-source_latency_included"},
+    "set_output_delay":       {"-clock_fall", "-level_sensitive", "-rise", "-fall", "-max", "-min", "-add_delay",
+                               "-network_latency_included", "-source_latency_included"},
+    "set_load":               {"-pin_load", "-wire_load", "-subtract_pin_load", "-min", "-max", "-rise", "-fall"},
+    "set_driving_cell":       {"-dont_scale", "-no_design_rule", "-rise", "-fall", "-min", "-max"},
+    "set_drive":              {"-rise", "-fall", "-min", "-max"},
+    "set_input_transition":   {"-rise", "-fall", "-min", "-max", "-clock_fall"},
+}
+
+OTHER_COMMANDS = {
+    "set_case_analysis":        set(),
+    "set_max_delay":            {"-rise", "-fall", "-ignore_clock_latency", "-reset_path"},
+    "set_min_delay":            {"-rise", "-fall", "-ignore_clock_latency", "-reset_path"},
+    "set_false_path":           {"-setup", "-hold", "-rise", "-fall", "-reset_path"},
+    "set_multicycle_path":      {"-setup", "-hold", "-rise", "-fall", "-start", "-end", "-reset_path"},
+    "set_max_transition":       {"-clock_path", "-data_path", "-rise", "-fall"},
+    "set_max_capacitance":      set(),
+    "set_max_fanout":           set(),
+    "set_min_pulse_width":      {"-low", "-high"},
+    "set_disable_timing":       set(),
+    "set_timing_derate":        {"-early", "-late", "-clock", "-data", "-cell_delay", "-net_delay", "-cell_check",
+                                 "-rise", "-fall"},
+    "set_propagated_clock":     set(),
+    "set_clock_groups":         {"-logically_exclusive", "-physically_exclusive", "-asynchronous",
+                                 "-allow_paths"},
+    "set_clock_sense":          {"-positive", "-negative", "-stop_propagation"},
+    "set_sense":                {"-positive", "-negative", "-stop_propagation"},
+    "set_ideal_network":        {"-no_propagate"},
+    "set_clock_gating_check":   {"-setup", "-hold", "-rise", "-fall", "-high", "-low"},
+    "set_data_check":           {"-setup", "-hold", "-rise_from", "-fall_from"},
+    "set_logic_zero":           set(),
+    "set_logic_one":            set(),
+    "set_logic_dc":             set(),
+    "set_max_time_borrow":      set(),
+    "set_operating_conditions": set(),
+    "set_wire_load_model":      set(),
+    "set_wire_load_mode":       set(),
+    "set_units":                set(),
+    "set_port_fanout_number":   set(),
+    "set_fanout_load":          set(),
+    "set_resistance":           {"-min", "-max"},
+    "set_max_area":             set(),
+    "set_voltage":              set(),
+    "group_path":               {"-default"},
+    "current_design":           set(),
+}
+
+# A line without either switch of a pair applies to both, and is compared as
+# two lines. Rise and fall are not split, so a line that gains them differs.
+SPLIT_SWITCHES = (("-max", "-min"), ("-setup", "-hold"))
+
+QUERIES = ("get_ports", "get_clocks", "all_inputs", "all_outputs", "all_clocks")
+
+
+class SdcReader:
+    def __init__(self, path, pins):
+        self.path = path
+        self.pins = pins
+        self.variables = {}
+        self.clocks = []
+        self.records = []
+        self.skipped = {}
+        self.sourced = []
+        self.unmatched = []
+        source = TclSource(read_text(path), path)
+        self.run(source.commands(), "")
+
+    def fail(self, line, message):
+        raise CannotRun("%s line %d: %s" % (self.path, line, message))
+
+    def run(self, commands, context):
+        for line, words in commands:
+            self.command(line, words, context)
+
+    def substitute(self, line, word):
+        expand, kind, content, _ = word
+        if kind == "brace":
+            value = content
+        else:
+            parts = []
+            position = 0
+            while position < len(content):
+                char = content[position]
+                if char == "\\":
+                    parts.append(content[position + 1:position + 2])
+                    position += 2
+                elif char == "$":
+                    match = re.match(r"\$(?:\{([^}]*)\}|((?:::)?[A-Za-z0-9_]+(?:::[A-Za-z0-9_]+)*))",
+                                     content[position:])
+                    if not match:
+                        self.fail(line, "unparsed variable in %s" % content)
+                    name = (match.group(1) or match.group(2)).lstrip(":")
+                    if content[position + match.end():].startswith("("):
+                        self.fail(line, "array variable %s" % name)
+                    if name not in self.variables:
+                        self.fail(line, "variable %s is not set" % name)
+                    parts.append(self.variables[name])
+                    position += match.end()
+                elif char == "[":
+                    end = TclSource(content, self.path, line).closing("[", "]", position)
+                    parts.append(self.evaluate(line, content[position + 1:end]))
+                    position = end + 1
+                else:
+                    parts.append(char)
+                    position += 1
+            if all(isinstance(part, str) for part in parts):
+                value = "".join(parts)
+            elif len(parts) == 1:
+                value = parts[0]
+            else:
+                self.fail(line, "an object query inside other text: %s" % content)
+        if expand:
+            return tcl_list(value, self.path) if isinstance(value, str) else [Opaque("{*}%s" % value)]
+        return [value]
+
+    def arguments(self, line, words):
+        values = []
+        for word in words:
+            values.extend(self.substitute(line, word))
+        return values
+
+    def evaluate(self, line, text):
+        commands = TclSource(text, self.path, line).commands()
+        if len(commands) != 1:
+            self.fail(line, "unparsed command substitution [%s]" % text)
+        words = commands[0][1]
+        name = words[0][2]
+        if name not in QUERIES:
+            plain = " ".join(content if kind == "bare" else "{%s}" % content for _, kind, content, _ in words)
+            return Opaque("[%s]" % re.sub(r"\s+", " ", plain))
+        arguments = self.arguments(line, words[1:])
+        return self.query(line, name, arguments)
+
+    def query(self, line, name, arguments):
+        flags = {argument for argument in arguments if isinstance(argument, str) and argument.startswith("-")}
+        patterns = []
+        for argument in arguments:
+            if isinstance(argument, Objects):
+                patterns.extend(argument.names)
+            elif isinstance(argument, Opaque):
+                self.fail(line, "unparsed %s operand %s" % (name, argument))
+            elif not argument.startswith("-"):
+                patterns.extend(tcl_list(argument, self.path))
+        if name in ("all_inputs", "all_outputs"):
+            if flags - {"-no_clocks"} or patterns:
+                self.fail(line, "unparsed %s %s" % (name, " ".join(map(str, arguments))))
+            wanted = ("INPUT", "INOUT") if name == "all_inputs" else ("OUTPUT", "INOUT")
+            names = [pin for pin, direction in self.pins.items() if direction in wanted]
+            if "-no_clocks" in flags:
+                names = [pin for pin in names if pin not in {port for _, port in self.clocks}]
+            return Objects("port", names, "[%s]" % name)
+        if name == "all_clocks":
+            return Objects("clock", [clock for clock, _ in self.clocks], "[all_clocks]")
+        if flags - {"-quiet", "-regexp", "-nocase"}:
+            self.fail(line, "unparsed %s option %s" % (name, " ".join(sorted(flags))))
+        candidates = list(self.pins) if name == "get_ports" else [clock for clock, _ in self.clocks]
+        names = []
+        for pattern in patterns:
+            matched = pattern_match(pattern, candidates, "-regexp" in flags, "-nocase" in flags)
+            if not matched:
+                self.unmatched.append((line, name, pattern))
+            names.extend(matched)
+        kind = "port" if name == "get_ports" else "clock"
+        return Objects(kind, names, "[%s {%s}]" % (name, " ".join(patterns)))
+
+    def command(self, line, words, context):
+        name = words[0][2]
+        if name == "set":
+            if len(words) == 3:
+                values = self.arguments(line, words[2:])
+                if len(values) != 1:
+                    self.fail(line, "unparsed set")
+                self.variables[words[1][2].lstrip(":")] = values[0]
+                return
+            if len(words) == 2:
+                return
+            self.fail(line, "unparsed set")
+        if name == "source":
+            self.sourced.append(" ".join(map(str, self.arguments(line, words[1:]))))
+            return
+        if name == "puts":
+            return
+        if name == "if":
+            self.branches(line, words, context)
+            return
+        if name not in BUDGET_COMMANDS and name not in OTHER_COMMANDS:
+            self.fail(line, "unknown command %s" % name)
+        flags = BUDGET_COMMANDS.get(name, OTHER_COMMANDS.get(name))
+        arguments = self.arguments(line, words[1:])
+
+        # Switches, options and object operands
+        switches = []
+        options = []
+        positional = []
+        objects = []
+        at = 0
+        while at < len(arguments):
+            argument = arguments[at]
+            if isinstance(argument, str) and argument.startswith("-") and number(argument) is None:
+                if argument in flags:
+                    switches.append(argument)
+                else:
+                    if at + 1 >= len(arguments):
+                        self.fail(line, "%s %s has no value" % (name, argument))
+                    value = arguments[at + 1]
+                    if isinstance(value, Objects) and value.kind == "port":
+                        objects.append((argument, value))
+                    else:
+                        options.append((argument, self.canonical(value)))
+                    at += 1
+            elif isinstance(argument, Objects):
+                objects.append(("", argument))
+            elif isinstance(argument, Opaque):
+                options.append(("", self.canonical(argument)))
+            else:
+                positional.append(self.canonical(argument))
+            at += 1
+
+        # Clocks known to get_clocks and all_clocks
+        if name == "create_clock":
+            clock_name = dict(options).get("-name")
+            ports = [port for _, group in objects if group.kind == "port" for port in group.names]
+            if clock_name is None:
+                if not ports:
+                    self.fail(line, "create_clock without -name or port")
+                clock_name = ports[0]
+            self.clocks.append((clock_name, ports[0] if ports else None))
+
+        has_ports = any(group.kind == "port" for _, group in objects)
+        if name not in BUDGET_COMMANDS and not has_ports:
+            self.skipped[name] = self.skipped.get(name, 0) + 1
+            return
+        # One entry a port, or a clock where no port is named
+        value = " ".join(["%s %s" % option if option[0] else option[1] for option in sorted(options)] + positional)
+        port_groups = [(slot, group) for slot, group in objects if group.kind == "port"]
+        other_groups = [(slot, group) for slot, group in objects if group.kind != "port"]
+        if port_groups:
+            slot, group = port_groups[0]
+            rest = port_groups[1:] + other_groups
+            targets = [("port", slot, port) for port in group.names]
+        elif other_groups:
+            slot, group = other_groups[0]
+            rest = other_groups[1:]
+            targets = [(group.kind, slot, item) for item in group.names]
+        else:
+            rest = []
+            targets = [("-", "", "-")]
+        extra = " ".join("%s {%s}" % (slot or "objects", " ".join(group.names)) for slot, group in rest)
+        variants = [set(switches)]
+        for pair in SPLIT_SWITCHES:
+            if set(pair) <= flags and not set(pair) & set(switches):
+                variants = [variant | {switch} for variant in variants for switch in pair]
+        for kind, slot, item in targets:
+            for variant in variants:
+                key = (context, name, " ".join(sorted(variant)), kind, slot, item)
+                self.records.append((key, " ".join(part for part in (value, extra) if part), line))
+
+    def canonical(self, value):
+        if isinstance(value, Objects):
+            return value.names[0] if len(value.names) == 1 else "{%s}" % " ".join(value.names)
+        if isinstance(value, Opaque):
+            return value.text
+        if not value.strip():
+            return "{}"
+        return number(value) or " ".join(tcl_list(value, self.path))
+
+    def branches(self, line, words, context):
+        at = 1
+        while at < len(words):
+            if words[at][2] in ("elseif", "then") and words[at][1] == "bare":
+                at += 1
+                continue
+            if words[at][2] == "else" and words[at][1] == "bare":
+                condition = "else"
+                at += 1
+            else:
+                condition = "if {%s}" % re.sub(r"\s+", " ", words[at][2].strip())
+                at += 1
+                if at < len(words) and words[at][2] == "then":
+                    at += 1
+            if at >= len(words) or words[at][1] != "brace":
+                self.fail(line, "unparsed if")
+            body = TclSource(words[at][2], self.path, words[at][3])
+            self.run(body.commands(), (context + " " + condition).strip())
+            at += 1
+
+
+def bus_ranges(names):
+    buses = {}
+    singles = []
+    for name in names:
+        match = re.fullmatch(r"(.*)\[(\d+)\]", name)
+        if match:
+            buses.setdefault(match.group(1), []).append(int(match.group(2)))
+        else:
+            singles.append(name)
+    words = []
+    for base, indices in sorted(buses.items()):
+        indices.sort()
+        start = previous = indices[0]
+        for index in indices[1:] + [None]:
+            if index is not None and index == previous + 1:
+                previous = index
+                continue
+            words.append("%s[%d]" % (base, start) if start == previous else "%s[%d:%d]" % (base, start, previous))
+            if index is not None:
+                start = previous = index
+    return " ".join(words + sorted(singles))
+
+
+def compare_sdc(pairs, reference_pins, new_pins, result):
+    for label, old_path, new_path in pairs:
+        if old_path is None or new_path is None:
+            side = "the new set" if old_path is None else "the reference"
+            result.fail("constraints %s" % label, "only in %s" % side)
+            result.row("port budgets %s" % label, "-" if old_path is None else "file",
+                       "-" if new_path is None else "file", False)
+            continue
+        old = SdcReader(old_path, reference_pins)
+        new = SdcReader(new_path, new_pins)
+        failures = 0
+        for reader, side in ((old, "reference"), (new, "new")):
+            for line, query, pattern in reader.unmatched:
+                result.fail("constraints %s" % label, "%s line %d: %s %s matches nothing" % (
+                    side, line, query, pattern))
+                failures += 1
+        old_records, new_records = {}, {}
+        for records, table in ((old.records, old_records), (new.records, new_records)):
+            for key, value, line in records:
+                table.setdefault(key, []).append((value, line))
+        differences = {}
+        for key in sorted(set(old_records) | set(new_records)):
+            old_values = " | ".join(sorted(value for value, _ in old_records.get(key, []))) or "none"
+            new_values = " | ".join(sorted(value for value, _ in new_records.get(key, []))) or "none"
+            if old_values == new_values:
+                continue
+            context, command, switches, kind, slot, item = key
+            lines = {line for _, line in new_records.get(key, []) or old_records.get(key, [])}
+            group = differences.setdefault((kind, context, command, switches, slot, old_values, new_values),
+                                           [[], set()])
+            group[0].append(item)
+            group[1] |= lines
+        merged = {}
+        for (kind, context, command, switches, slot, old_values, new_values), (items, lines) in differences.items():
+            key = (kind, context, command, slot, old_values, new_values, tuple(items))
+            merged.setdefault(key, [[], lines])[0].append(switches)
+        for (kind, context, command, slot, old_values, new_values, items), (switches, lines) in merged.items():
+            switches = " or ".join(switches)
+            where = " ".join(part for part in (context, command, switches, slot) if part)
+            objects = "" if kind == "-" else " %s %s" % (kind + ("s" if len(items) > 1 else ""), bus_ranges(items))
+            result.fail("constraints %s" % label, "%s%s: %s -> %s (line %s)" % (
+                where, objects, old_values, new_values, ",".join(map(str, sorted(lines)))))
+        failures += len(merged)
+        result.row("port budgets %s" % label, "%d entries" % len(old.records), "%d entries" % len(new.records),
+                   not failures, "%d differ" % failures)
+        for reader, side in ((old, "reference"), (new, "new")):
+            skipped = ", ".join("%s %d" % item for item in sorted(reader.skipped.items()))
+            result.info("constraints %s" % label, "%s: not compared (no port operand): %s" % (side, skipped or "none"))
+            for sourced in reader.sourced:
+                result.info("constraints %s" % label, "%s: sources %s, not followed" % (side, sourced))
+
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+class Result:
+    def __init__(self):
+        self.rows = []
+        self.failures = []
+        self.infos = []
+
+    def row(self, item, reference, new, passed, failed_text="differ", passed_text="same"):
+        self.rows.append((item, str(reference), str(new), passed_text if passed else "FAIL, " + failed_text))
+
+    def fail(self, item, text):
+        self.failures.append((item, text))
+
+    def info(self, item, text):
+        self.infos.append((item, text))
+
+    def write(self, stream, inputs):
+        for label, path in inputs:
+            print("%-13s %s" % (label, path), file=stream)
+        print(file=stream)
+        print("%-28s %-46s %-46s %s" % ("item", "reference", "new", "result"), file=stream)
+        print("-" * 132, file=stream)
+        for row in self.rows:
+            print("%-28s %-46s %-46s %s" % row, file=stream)
+        print("-" * 132, file=stream)
+        for item, text in self.failures:
+            print("FAIL %s: %s" % (item, text), file=stream)
+        for item, text in self.infos:
+            print("info %s: %s" % (item, text), file=stream)
+        print("compare_abstract: %s" % ("FAIL, %d differences" % len(self.failures) if self.failures else "PASS"),
+              file=stream)
+
+
+def pair_files(reference, new):
+    old_names = {Path(path).name: path for path in reference}
+    new_names = {Path(path).name: path for path in new}
+    if len(old_names) != len(reference) or len(new_names) != len(new):
+        raise CannotRun("two constraint files of one name")
+    return [(Path(name).stem, old_names.get(name), new_names.get(name))
+            for name in sorted(set(old_names) | set(new_names))]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Compare an abstract and its port budgets with a reference.")
+    parser.add_argument("--reference-lef", required=True)
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--reference-sdc", nargs="+", required=True)
+    parser.add_argument("--sdc", nargs="+", required=True)
+    parser.add_argument("--report")
+    args = parser.parse_args()
+
+    result = Result()
+    try:
+        reference = Lef(args.reference_lef)
+        new = Lef(args.lef)
+        compare_lef(reference, new, result)
+        pins = [{name: pin["statements"]["DIRECTION"] for name, pin in lef.macro["pins"].items()
+                 if pin["statements"]["USE"] not in SUPPLY_USES} for lef in (reference, new)]
+        compare_sdc(pair_files(args.reference_sdc, args.sdc), pins[0], pins[1], result)
+    except CannotRun as error:
+        print("compare_abstract: cannot run: %s" % error)
+        return 2
+
+    inputs = [("reference", args.reference_lef)] + [("", path) for path in args.reference_sdc] + \
+        [("new", args.lef)] + [("", path) for path in args.sdc]
+    result.write(sys.stdout, inputs)
+    if args.report:
+        Path(args.report).parent.mkdir(parents=True, exist_ok=True)
+        with open(args.report, "w") as stream:
+            result.write(stream, inputs)
+    return 1 if result.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
