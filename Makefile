@@ -151,6 +151,7 @@ clean:
 include scripts/checks.mk
 include scripts/abstract.mk
 include scripts/bench.mk
+include scripts/power.mk
 include tools/equiv.mk
 
 .PHONY: ci cases
