@@ -83,8 +83,9 @@ signoff-early: $(BUILD)/place/bayard_bf.odb
 	$(SIGNOFF) run signoff/bayard_bf.toml --early $(BUILD)/place/bayard_bf.def
 
 # Every stage to GDS, the whole sign-off run, then the own checks on the final
-# layout with the sign-off run's extraction of each corner, and the two
-# equivalence proofs from the RTL to the finished netlist.
+# layout with the sign-off run's extraction of each corner, the two
+# equivalence proofs from the RTL to the finished netlist, the hand-off views,
+# the abstract against release 1.0's and the power breakdown.
 SIGNOFF_OUT ?= $(BUILD)/signoff-full
 
 # SIGNOFF_FLAGS= adds options to the run, such as --release or --record.
@@ -97,6 +98,8 @@ signoff: $(BUILD)/finish/bayard_bf.gds
 	$(MAKE) equiv EQUIV_DESIGN=$(BUILD)/place/bayard_bf.odb || status=1; \
 	$(MAKE) equiv-layout EQUIV_DESIGN=$(BUILD)/finish/bayard_bf.v || status=1; \
 	$(MAKE) handoff-views check-handoff || status=1; \
+	$(MAKE) check-abstract || status=1; \
+	$(MAKE) power-breakdown SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
