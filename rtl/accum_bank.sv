@@ -5,6 +5,7 @@
 module accum_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        update,
   input  logic        read,
   input  logic        emit,
@@ -44,10 +45,17 @@ module accum_bank (
   logic [63:0] pair_q;
   logic [10:0] address_stage [4];
 
+  gated_register #(
+    .WIDTH (64)
+  ) u_pair (
+    .clk         (clk),
+    .enable      (update),
+    .test_enable (scan_en),
+    .d           (pair),
+    .q           (pair_q)
+  );
+
   always_ff @(posedge clk) begin
-    if (update) begin
-      pair_q <= pair;
-    end
     address_stage[0] <= address;
     address_stage[1] <= address_stage[0];
     address_stage[2] <= address_stage[1];
@@ -107,11 +115,15 @@ module accum_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_stage[2]) begin
-      result <= result_next;
-    end
-  end
+  gated_register #(
+    .WIDTH (64)
+  ) u_result (
+    .clk         (clk),
+    .enable      (valid_stage[2]),
+    .test_enable (scan_en),
+    .d           (result_next),
+    .q           (result)
+  );
 
   // ---------------------------------------------------------------------------
   // Emission handshake

@@ -266,16 +266,26 @@ module beam_core
 
   // The next round's distances wait here until the round's first element
   // enters the lanes, then all lanes switch together.
-  always_ff @(posedge clk) begin
-    if (tx_result) begin
-      next_tx_dist[distance_lane] <= distance;
-    end
-    if (lane_switch) begin
-      for (int i = 0; i < LANES; i++) begin
-        lane_tx_dist[i]  <= next_tx_dist[i];
-        lane_beam_sin[i] <= beam_sin[5'(32'(lane_round) * LANES + i)];
-      end
-    end
+  for (genvar i = 0; i < LANES; i++) begin : g_distance
+    gated_register #(
+      .WIDTH (17)
+    ) u_next (
+      .clk         (clk),
+      .enable      (tx_result && distance_lane == LANE_BITS'(i)),
+      .test_enable (scan_en),
+      .d           (distance),
+      .q           (next_tx_dist[i])
+    );
+
+    gated_register #(
+      .WIDTH (33)
+    ) u_lane_terms (
+      .clk         (clk),
+      .enable      (lane_switch),
+      .test_enable (scan_en),
+      .d           ({next_tx_dist[i], beam_sin[5'(32'(lane_round) * LANES + i)]}),
+      .q           ({lane_tx_dist[i], lane_beam_sin[i]})
+    );
   end
 
   // ---------------------------------------------------------------------------
@@ -290,6 +300,7 @@ module beam_core
     beam_lane u_lane (
       .clk         (clk),
       .rst_n       (rst_n),
+      .scan_en     (scan_en),
       .job_valid   (job_valid),
       .job_first   (job_side.first),
       .job_last    (job_side.last),
@@ -354,6 +365,7 @@ module beam_core
   accum_bank u_bank_0 (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .update      (bank_update[0]),
     .read        (bank_read),
     .emit        (bank_emit),
@@ -369,6 +381,7 @@ module beam_core
   accum_bank u_bank_1 (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .update      (bank_update[1]),
     .read        (bank_read),
     .emit        (bank_emit),
@@ -384,6 +397,7 @@ module beam_core
   accum_bank u_bank_2 (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .update      (bank_update[2]),
     .read        (bank_read),
     .emit        (bank_emit),
@@ -399,6 +413,7 @@ module beam_core
   accum_bank u_bank_3 (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .update      (bank_update[3]),
     .read        (bank_read),
     .emit        (bank_emit),
@@ -419,6 +434,7 @@ module beam_core
   emission u_emission (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en        (scan_en),
     .discard         (host_flush),
     .first_word_next (bank_result_next[0]),
     .first_emit_next (bank_emit_next[0]),

@@ -7,6 +7,7 @@ module beam_lane
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic                          job_valid,
   input  logic                          job_first,
   input  logic                          job_last,
@@ -88,11 +89,15 @@ module beam_lane
   logic signed [19:0] position;
   logic               in_window;
 
-  always_ff @(posedge clk) begin
-    if (job_valid && job_first) begin
-      offset_entry_q <= $signed({2'b00, tx_dist}) - $signed({2'b00, n_q}) + 19'sd48;
-    end
-  end
+  gated_register #(
+    .WIDTH (19)
+  ) u_offset_entry (
+    .clk         (clk),
+    .enable      (job_valid && job_first),
+    .test_enable (scan_en),
+    .d           ($signed({2'b00, tx_dist}) - $signed({2'b00, n_q}) + 19'sd48),
+    .q           (offset_entry_q)
+  );
 
   assign offset    = distance_control.first ? offset_entry_q : offset_hold_q;
   assign position  = $signed({3'b000, receive_dist}) + offset;
@@ -275,12 +280,14 @@ module beam_lane
     return value[15:0];
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (finished_q) begin
-      sum_i       <= saturate(rounded_i);
-      sum_q       <= saturate(rounded_q);
-      sum_clipped <= clipped_q;
-    end
-  end
+  gated_register #(
+    .WIDTH (33)
+  ) u_sum (
+    .clk         (clk),
+    .enable      (finished_q),
+    .test_enable (scan_en),
+    .d           ({saturate(rounded_i), saturate(rounded_q), clipped_q}),
+    .q           ({sum_i, sum_q, sum_clipped})
+  );
 
 endmodule

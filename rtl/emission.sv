@@ -5,6 +5,7 @@
 module emission (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        discard,
   input  logic [63:0] first_word_next,
   input  logic        first_emit_next,
@@ -40,17 +41,22 @@ module emission (
   assign load[2] = bank2_late;
   assign load[3] = bank3_late[1];
 
-  always_ff @(posedge clk) begin
-    if (load[0]) begin
-      of_data <= first_word_next;
-    end else if (load[1]) begin
-      of_data <= bank_word[1];
-    end else if (load[2]) begin
-      of_data <= bank_word[2];
-    end else if (load[3]) begin
-      of_data <= bank_word[3];
-    end
-  end
+  logic [63:0] load_word;
+
+  assign load_word = load[0] ? first_word_next
+                   : load[1] ? bank_word[1]
+                   : load[2] ? bank_word[2]
+                   : bank_word[3];
+
+  gated_register #(
+    .WIDTH (64)
+  ) u_word (
+    .clk         (clk),
+    .enable      (|load),
+    .test_enable (scan_en),
+    .d           (load_word),
+    .q           (of_data)
+  );
 
   // A host flush empties the FIFO, so words offered during it are dropped.
   assign of_write = word_valid && !discard;

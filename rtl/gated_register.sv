@@ -16,11 +16,10 @@ module gated_register #(
   // A gate drives at most PART flops, since the kit's gates come in drive 1
   // only. The bits are split evenly between the fewest gates that allows.
   localparam int PARTS = (WIDTH + PART - 1) / PART;
-  localparam int SPLIT = (WIDTH + PARTS - 1) / PARTS;
 
   for (genvar part = 0; part < PARTS; part++) begin : g_part
-    localparam int LOW  = part * SPLIT;
-    localparam int HIGH = (LOW + SPLIT < WIDTH) ? LOW + SPLIT : WIDTH;
+    localparam int LOW  = part * WIDTH / PARTS;
+    localparam int HIGH = (part + 1) * WIDTH / PARTS;
 
     logic              part_clk;
     logic [HIGH-1:LOW] part_q;

@@ -14,7 +14,10 @@ SOURCES := \
 	$(ROOT)/rtl/distance_pipe.sv \
 	$(ROOT)/rtl/element_terms.sv \
 	$(ROOT)/rtl/tx_distance.sv \
+	$(ROOT)/rtl/clock_gate.sv \
+	$(ROOT)/rtl/gated_register.sv \
 	$(ROOT)/rtl/beam_lane.sv \
+	$(ROOT)/tests/models/sg13g2_slgcp_1.sv \
 	lane_tb.sv
 
 .PHONY: test clean

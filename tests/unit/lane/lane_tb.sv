@@ -72,6 +72,7 @@ module lane_tb;
   beam_lane u_lane (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .job_valid   (job_valid),
     .job_first   (job_first),
     .job_last    (job_last),
