@@ -60,6 +60,8 @@ set dropped 0
 foreach bterm [$block getBTerms] {
     set base [regsub {\[\d+\]$} [$bterm getName] {}]
     if {$base ni $drop_ports} continue
+    set net [$bterm getNet]
+    if {$net ne "NULL"} { $net setDoNotTouch 0 }
     odb::dbBTerm_destroy $bterm
     incr dropped
 }
