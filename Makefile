@@ -13,7 +13,7 @@ STAMP    = $(BUILD)/stamp
 export BUILD_DIR = $(BUILD)
 export PDK_ROOT
 
-.PHONY: all synth floorplan pdn place cts groute route eco finish signoff signoff-early handoff pictures layout-picture clean FORCE
+.PHONY: all synth floorplan pdn place cts groute route eco finish signoff signoff-early handoff pictures layout-picture tree-picture clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -142,6 +142,9 @@ pictures: $(BUILD)/place/bayard_bf.odb
 # The picture command once hung for half an hour, so it runs under a time-out.
 layout-picture: $(BUILD)/finish/bayard_bf.gds
 	PICTURE_STAGE=finish timeout 900 env $(VIEWER_RUN) flow/picture.tcl
+
+tree-picture: $(BUILD)/finish/bayard_bf.gds
+	PICTURE_STAGE=finish PICTURE_TREE=core_clk timeout 900 env $(VIEWER_RUN) flow/picture.tcl
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/groute \

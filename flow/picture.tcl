@@ -24,4 +24,27 @@ foreach control $hidden {
     lappend options -display_option [list $control false]
 }
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
+
+# The core_clk tree alone: its buffers' nets and the register group gates'
+# leaves are drawn as clock nets, every other net as a hidden signal net, and
+# no cell but the macros.
+if {[info exists ::env(PICTURE_TREE)]} {
+    foreach net [[ord::get_db_block] getNets] {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        set core [expr {$driver ne "" && ([regexp {^core_(trunk|gated|free)} [$driver getName]]
+            || [string match sg13g2_*lgcp_* [[$driver getMaster] getName]])}]
+        if {[$net getSigType] in {SIGNAL CLOCK}} {
+            $net setSigType [expr {$core ? "CLOCK" : "SIGNAL"}]
+        }
+    }
+    foreach control {"Nets/Signal" "Instances/StdCells/*" "Instances/Physical/*"} {
+        lappend options -display_option [list $control false]
+    }
+    save_image -width $width {*}$options $build/$stage/core_clk_tree.png
+    exit
+}
+
 save_image -width $width {*}$options $build/$stage/$stage.png
