@@ -183,6 +183,22 @@ reading. Each stays listed until it is fixed or accepted with its reason.
                                                                 reset raises the core-side hold, which clears the
                                                                 pointer at the first edge after the release,
                                                                 before any descriptor is written
+   W10  with eight flops a register group gate drove up to      four flops a gate; no clock pin over 150 ps at
+        43 fF, and 356 clock pins passed the 150 ps slew limit  the typical corner (run 14 sign-off, clocks)
+        at the typical corner (worst 181 ps), since the kit's
+        gates come in drive 1 only
+   W11  the staging frame's gates group by element, while the   each gate is placed as one cluster with its
+        placer groups those flops by bit next to their tap,     flops; gated flops at most 28 um from their gate
+        so one gate's flops spread over up to 850 um            (run 14 tree stage)
+   W12  the gates' test enables came through synthesis          the test pins join the scan_en port net, which
+        buffers that no repair sees, since scan_en is constant  repair buffers with the flops' test pins; slew
+        in both modes: 2.7 ns of slew at 37 test pins           passes (run 14 sign-off, electrical)
+   W13  the pin placer put the pins by the netlist, so the      every signal pin from a table of release 1.0's
+        gated netlist moved core_clk by 61 um                   layout; make check-abstract passes (run 14)
+   W14  timing repair took out the input buffer of fe_tvalid    port nets held from repair after the scan
+        (sign-off port_buffers)                                 stitch; electrical passes (run 14)
+   W15  the netlist writer of the equivalence proof stopped on  port nets freed in the writer's copy; the placed
+        the held port nets                                      netlist proves equal in 58 s (run 14)
    ==== ======================================================= =================================================
 
 With the runs of W8 and W9 the sign-off command's own draw catches 29 of 30
@@ -191,3 +207,45 @@ and 20 of 20 mutants, as before, the draw of ``--seed 2`` 29 of 30 and 16 of
 of 20, where it caught 28 and 19 (run 13 record). Survivors 99, 100, 102 and
 104 were also traced at every port in 89 runs, eight seeds of each test,
 with the same result as the design.
+
+4 Review of the clock-gating change
+===================================
+
+The clock-gating change of release 1.1 (specification sections 4.1, 7 and
+8, the gated RTL and the layout scripts that place and balance the gates)
+was read against the requirements by a reviewer who had no part in it. Its
+findings and their outcomes are listed below. W10 to W15 above were found
+by the runs before the review.
+
+.. table:: Findings on the clock-gating change
+
+   ==== ========== ================================================ ================================================
+   No.  Severity   Failing case                                     Outcome
+   ==== ========== ================================================ ================================================
+   G1   moderate   the clock arrivals of every clock moved (mean    the release 1.1 figures are given in the
+                   core_clk 1.974 to 2.09 ns at the slow corner),   integration notes (section 3.2) and the clock
+                   fe_clk and host_clk too, since every tree is     and reset note, with the advice to rebalance;
+                   padded to the gated end of core_clk, and the     scan_clk holds 2.576 ns against 2.7 (run 14)
+                   drop-in check does not compare them; scan_clk
+                   kept little margin to 2.7 ns
+   G2   minor      section 4.1 cited the floorplan section for the  cites the clock and reset note, which now
+                   balance, and the clock and reset note named no   describes the gates and scan_en
+                   group gates
+   G3   minor      scan_en missing from the beam_core and beam_lane rows added
+                   port tables
+   G4   minor      section 7 gave only release 1.0's netlist        both netlists listed, text in the past tense
+   G5   minor      section 8 said the outline is computed from the  the outline and pins are settings; both
+                   netlist, and gave only 61.8%                     utilizations given (61.8% and 57.1%)
+   G6   minor      the out_shift reason ("fewer flops than a gate   reason restated as this release's rule of no
+                   pays for") does not hold by area                 gate below eight flops, with the saving
+   G7   minor      the ungated list left out the sequencer's frame  listed with their reasons
+                   numbers (reset asynchronously) and the host
+                   port's descriptor and skid registers
+   ==== ========== ================================================ ================================================
+
+The reviewer checked every gate's enable against release 1.0's load
+condition, the widths of the joined outputs, the gate and flop counts
+(12,196 flops, 3,060 gates, at most four flops a gate), the latch-based
+gate against enable changes while the clock is high and against the root
+gate, and the scan modes, and found them right.
+

@@ -14,8 +14,11 @@ IHP SG13G2 with ten SRAM macros and four beam lanes. Sample frames enter on a
 test ports sit on the north edge. The block is routed on Metal1 to Metal5,
 its supply pins are TopMetal1 straps, and TopMetal2 is left to the SoC.
 
-Layout figures below come from the four-lane layout of run 11, which the
-sign-off command passed, and which the release run rebuilds unchanged. The port behaviour is
+Release 1.1 (run 14) is a drop-in replacement of release 1.0 (run 11): its
+outline, pins, supply pins, obstructions and port budgets equal release
+1.0's, which ``make check-abstract`` shows (section 9). Outline, pin and
+strap figures below therefore come from run 11 and hold for both releases,
+while clock, power and timing figures are run 14's. The port behaviour is
 defined in the interface document (Bayard-BF interface), and the clocking in
 the clock and reset note (Bayard-BF clocks and resets).
 
@@ -99,15 +102,34 @@ The static drop at the two pitches is listed below.
    =========== =================== =================== ========================
    Pitch P     VDD drop            VSS drop            Run
    =========== =================== =================== ========================
-   100 um      0.260%              0.185%              run 11 sign-off
-   200 um      0.261%              0.186%              run 11, make ir-margin
+   100 um      0.17%               0.21%               run 14 sign-off
+   100 um      0.260%              0.185%              run 11 sign-off (1.0)
+   200 um      0.261%              0.186%              run 11, make ir-margin (1.0)
    =========== =================== =================== ========================
 
 The drop hardly depends on the pitch, since the TopMetal1 straps spread the
 current along the block and the worst drop lies in the cell rails west of
 the first strap (x = 26 um). A pitch above 200 um was not analysed and is
 usable only where its figure stays below 3%, less the share of the limit
-that the SoC's own grid takes.
+that the SoC's own grid takes. The 200 um pitch was not analysed again on
+the run 14 layout.
+
+The block draws 81.95 mW at the workload run's activity, at the typical
+corner (run 14 sign-off), against 131.5 mW for release 1.0 (run 11). The
+parts are listed below; ``make power-breakdown`` gives them by unit as well.
+
+.. table:: Power at the workload, typical corner
+
+   ============================ ============ ============
+   Kind                         Release 1.0  Release 1.1
+   ============================ ============ ============
+   flops                        71.0 mW      31.4 mW
+   clock tree and gates         41.6 mW      31.9 mW
+   other buffers and inverters  5.2 mW       5.3 mW
+   logic                        12.3 mW      12.0 mW
+   macros                       1.4 mW       1.4 mW
+   total                        131.5 mW     82.0 mW
+   ============================ ============ ============
 
 3 Clocks
 ========
@@ -131,8 +153,10 @@ scan clock. They are listed below with the uncertainties that were signed off.
 
 Each functional clock passes a clock mux that selects scan_clk when scan_mode
 is high, so the three trees carry scan_clk in shift mode. core_clk then
-passes the root clock gate. Functional mode holds scan_mode and scan_en low,
-and shift mode holds both high.
+passes the root clock gate, and 12,196 rarely loaded core flops take it
+through 3,060 register group gates below the tree, whose test enable is
+scan_en (Bayard-BF clocks and resets, section 1). Functional mode holds
+scan_mode and scan_en low, and shift mode holds both high.
 
 3.2 Insertion and skew
 ----------------------
@@ -143,27 +167,33 @@ earliest arrivals and the skew over the sinks of each clock are listed below,
 with sign-off's mean arrival over the registers. Skew must stay within 0.6 ns
 at every corner.
 
-.. table:: Clock insertion and skew (run 11)
+.. table:: Clock insertion and skew (run 14)
 
    ========= ===== ====== ======= =========== ========= ======= =================
    Clock     Mode  Corner Sinks   Earliest ns Latest ns Skew ns Mean ns, sign-off
    ========= ===== ====== ======= =========== ========= ======= =================
-   core_clk  func  slow   18,213  1.938       2.341     0.403   1.974
-   core_clk  func  typ    18,213                                1.268
-   core_clk  func  fast   18,213  0.840       1.048     0.207   0.861
-   fe_clk    func  slow   422     2.024       2.254     0.230   2.091
-   fe_clk    func  typ    422                                   1.319
-   fe_clk    func  fast   422     0.858       0.972     0.114   0.899
-   host_clk  func  slow   428     1.999       2.271     0.272   2.088
-   host_clk  func  typ    428                                   1.339
-   host_clk  func  fast   428     0.849       1.012     0.163   0.923
-   scan_clk  shift slow   19,063  2.101       2.504     0.403   2.130
-   scan_clk  shift typ    19,063                                1.362
-   scan_clk  shift fast   19,063  0.908       1.116     0.207   0.925
+   core_clk  func  slow   18,213  1.954       2.415     0.461   2.085
+   core_clk  func  typ    18,213                                1.331
+   core_clk  func  fast   18,213  0.840       1.075     0.235   0.898
+   fe_clk    func  slow   422     2.125       2.349     0.225   2.206
+   fe_clk    func  typ    422                                   1.381
+   fe_clk    func  fast   422     0.911       0.999     0.088   0.935
+   host_clk  func  slow   428     2.148       2.329     0.181   2.171
+   host_clk  func  typ    428                                   1.386
+   host_clk  func  fast   428     0.913       1.028     0.115   0.953
+   scan_clk  shift slow   19,063  2.114       2.576     0.461   2.238
+   scan_clk  shift typ    19,063                                1.423
+   scan_clk  shift fast   19,063  0.907       1.142     0.235   0.962
    ========= ===== ====== ======= =========== ========= ======= =================
 
-The earliest, latest and skew columns come from the own clock check on the
-run 11 layout with the sign-off run's extraction of each corner, which does
+The mean arrivals are 0.04 to 0.11 ns later than release 1.0's (run 11:
+core_clk 1.974, fe_clk 2.091, host_clk 2.088 and scan_clk 2.130 ns at the
+slow corner), since the gated flops sit one gate below the tree and every
+tree is padded to the end of the core_clk tree. An SoC balanced to release
+1.0 takes the new figures, and the port budgets, which count from the
+block's clock pins or from its mean arrival, are otherwise unchanged. The
+earliest, latest and skew columns come from the own clock check on the
+run 14 layout with the sign-off run's extraction of each corner, which does
 not run at the typical corner; the mean is the sign-off run's, over the
 registers. The timing models carry the same insertion as their clock tree
 arcs.
@@ -319,7 +349,8 @@ Shift follows the steps below.
 #. Hold scan_mode high for the whole test, and core_rst_n, fe_rst_n and
    host_rst_n high.
 #. Hold scan_en high. The clock muxes then pass scan_clk to all three trees,
-   the root gate is open and every scan flop takes its scan input.
+   the root gate and every register group gate are open, and every scan
+   flop takes its scan input.
 #. Clock scan_clk at a period of 40 ns or longer. Change scan_in[15:0] at
    least 20 ns before a rising edge, and sample scan_out[15:0] in the last
    20 ns before the next rising edge.
@@ -374,8 +405,14 @@ clock pin as its reference pin. A comment above the delays gives the mean
 arrival at each corner. The SoC replaces the reference by its own if it
 wishes. The hand-off SDC reads no file, and calls no command but SDC's, as
 OpenSTA takes them, and a few Tcl commands that set and test variables. The
-reference registers of run 11 are listed below with their clock arrival in
-sign-off.
+reference registers of run 14 are those below. On the run 14 layout the
+core_clk reference is ``u_core.u_geometry.g_rx_active[6].u_active.g_part[3]``
+bit 13 (mean arrival 2.096, 1.337 and 0.903 ns at the slow, typical and fast
+corners by the router's extraction), and the scan_clk reference is
+``u_core.u_window.g_group[1].g_tap[2].g_bit[13].u_tap.g_part[0]`` bit 0
+(2.253, 1.433 and 0.968 ns). The view check holds each within 50 ps and 3%
+of sign-off's mean. The comparison with the committed constraints below was
+made on run 11's layout, with the references of that run.
 
 .. table:: Reference registers of the hand-off SDC (run 11)
 
@@ -448,12 +485,28 @@ the clock insertion, which the lower bound allows for; at run 11 the
 host_tready arcs were 0.12 ns below sign-off at the typical corner for that
 reason. The views are timed by the router's own extraction and timer and
 sign-off by its own, and on the run 11 layout the largest difference of a
-model from sign-off was 0.031 to 0.073 ns per mode and corner. ``make check-handoff-negative`` runs the check on
-altered copies of the views (a pin moved, a TopMetal2 shape, an unknown LEF
-statement, a clock-to-output arc made later, setup arcs made shorter, a
-Liberty syntax error, a missing SPEF, an SDC that sources the sign-off
-helper, an SDC that calls the helper's procedure) and passes only when each
-fails.
+model from sign-off was 0.031 to 0.073 ns per mode and corner, and on the
+run 14 layout 0.027 to 0.057 ns. ``make check-handoff-negative`` runs the
+check on altered copies of the views (a pin moved, a TopMetal2 shape, an
+unknown LEF statement, a clock-to-output arc made later, setup arcs made
+shorter, a Liberty syntax error, a missing SPEF, an SDC that sources the
+sign-off helper, an SDC that calls the helper's procedure) and passes only
+when each fails.
+
+``make check-abstract`` holds the abstract and the port budgets to release
+1.0's. It rebuilds the release 1.0 abstract from its commit (9e38e85) with
+that commit's own flow, then compares the die size, each pin's direction,
+use, layer and rectangles, the supply straps and the obstructions on each
+layer, which must be equal. Antenna areas follow the routing inside the
+block and are listed without failing the check. The port budgets of both
+modes are compared as parsed constraints, one entry for each port: clocks
+and their uncertainty, input and output delays, loads, drivers, and every
+other constraint that names a port. Constraints that name only clocks, such
+as the crossings inside the block, are not compared, nor is the clock
+insertion, which section 3.2 gives. The check fails on any difference and
+on an input that it cannot read. It failed on a pin moved by one track, a
+pin on another layer, a changed size and a changed output delay, and passed
+on run 14.
 
 10 Density and fill
 ===================

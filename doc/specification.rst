@@ -97,6 +97,7 @@ gated core clock.
    ============== ===== ========== ============================================================
    Port           Dir   Width      Meaning
    ============== ===== ========== ============================================================
+   scan_en        in    1          test enable of the lane's register group gates
    job_valid      in    1          operands of one element of a job
    job_first      in    1          element 0 of the job
    job_last       in    1          element 31 of the job
@@ -184,6 +185,69 @@ Each domain has a two-flop reset synchronizer (``reset_sync``), asserted
 asynchronously and released on its own clock. In shift mode the
 synchronizers are bypassed, so each reset pin drives its flops directly.
 
+4.1 Register group clock gates
+------------------------------
+
+Registers that load rarely take their clock through integrated clock gates
+(``gated_register``, built on ``clock_gate``) rather than through a hold
+multiplexer. A gate is one sg13g2_slgcp_1 and drives at most four flops,
+since the kit's gates come in drive 1 only and a larger leaf passes the
+150 ps clock slew limit at the typical corner. Each gate's enable is exactly
+the condition under which the register loaded in release 1.0, and its test
+enable is scan_en. In shift mode every gate is therefore open, so scan_clk
+reaches every flop, and in capture each gate follows its functional enable,
+which stays testable as the multiplexer selects were. The gated groups are
+listed below, with the share of core cycles in which they load during the
+workload run.
+
+.. table:: Gated register groups
+
+   ============================== ====== ====== ====================================== ===============
+   Group                          Flops  Gates  Enable                                 Loads
+   ============================== ====== ====== ====================================== ===============
+   window rows (u_window)         6,144  1,536  shift                                  1 in 253 cycles
+   staging frame (u_window)       768    192    stage_write, stage_index of the        1 in 253 cycles
+                                                element                                each element
+   geometry shadow tables         2,150  538    beat_write, beat_index of the entry    once a geometry
+                                                                                       packet
+   geometry active tables         2,150  538    copy and shadow_valid                  once a geometry
+                                                                                       packet
+   bank pair and result (4 banks) 512    128    update; valid_stage[2]                 1 in 64 cycles
+   lane entry offset and sums     208    56     job_valid and job_first; finished_q    1 in 32 cycles
+   next and lane distances, beam  200    56     tx_result and the lane;                1 in 32 cycles
+   sines (u_core)                               lane_switch
+   emission word                  64     16     any bank word loads                    1 in 64 cycles
+   total                          12,196 3,060
+   ============================== ====== ====== ====================================== ===============
+
+The gates are placed as one cluster with their flops, stand at the centre of
+those flops and are sinks of the core_clk tree, which balances through them
+(Bayard-BF clocks and resets, section 1). The larger registers that hold
+through a multiplexer or an enable but stay ungated are listed below with
+the reason.
+
+.. table:: Held registers left ungated
+
+   ================================= ====== ===================================================
+   Register                          Flops  Reason
+   ================================= ====== ===================================================
+   geometry out_shift, shadow and    5 + 5  five flops each, below the eight from which this
+   active                                   release gates a register; two gates would save
+                                            about 0.03 mW
+   lane offset_hold_q (4 lanes)      76     loads through the offset multiplexer, whose output
+                                            the lane uses in the same cycle, with no enable
+   sequencer frame_number and        16 +   reset asynchronously by the core reset, which
+   header_frame                      16     gated_register does not have
+   control FIFO words (fe_clk)       304    the fe_clk and host_clk trees were kept as in
+                                            release 1.0; under 1 mW of clock pins
+   host port slots, descriptor and   128 +  as above
+   skid registers (host_clk)         33 +
+                                     32
+   output FIFO descriptors           132    load once a frame and would save about 0.4 mW;
+                                            left as plain crossing storage, which the
+                                            crossing check lists by register name
+   ================================= ====== ===================================================
+
 5 Core boundary
 ===============
 
@@ -200,6 +264,7 @@ the core sees them at its next gated edge.
    =============== ===== ======= ===================================================================
    clk             in    1       gated core clock
    rst_n           in    1       core reset, asserted asynchronously, released on clk
+   scan_en         in    1       test enable of the register group gates (section 4.1)
    ctl_valid       in    1       the control FIFO's head entry is valid
    ctl_entry       in    19      head entry, ``control_entry_t``
    ctl_pop         out   1       removes the head entry at this edge
@@ -278,8 +343,8 @@ register, then a trailer with the cut flag whose pixel count includes them.
 ``LANES`` is set from the cell counts of the first synthesis. At eight lanes
 the block gave 165,588 synthesized cells and 184,473 as placed, 1.8 times the
 planned 101,000, because a lane alone takes about 12,500 cells and the window
-and geometry tables, whose registers all need a hold multiplexer, take 29,400
-and 15,000. The plan's rule is to take the accepted value that brings the
+and geometry tables, whose registers then all had a hold multiplexer, took
+29,400 and 15,000. The plan's rule is to take the accepted value that brings the
 placed count nearest the planned size. Four lanes do so and still form 351,562
 range cells per second, 40% above the 250,000 that the front end sends, which
 leaves the margin to catch up after a clock restart. The RTL is frozen at four
@@ -288,24 +353,37 @@ lanes, and eight stay an accepted build.
 The counts at ``LANES = 4`` are listed below, taken with every register kept
 and before any layout step. The layout adds the scan swap, the clock trees,
 hold and repair buffers, tie cells and antenna diodes, 19,200 cells or 17%,
-so the block is 134,583 cells as placed (run 11). The planned size is
-corrected to that figure.
+so the block was 134,583 cells as placed (run 11, release 1.0).
 
-.. table:: Cells by unit at LANES = 4 (synthesis of the frozen RTL)
+Release 1.1 loads the rarely loaded registers through clock gates in place
+of their hold multiplexers (section 4.1). That removes about 12,200
+multiplexers and most of the buffers that fanned out their selects, and adds
+3,060 gates. Synthesis then gives 91,263 cells and 1,682,152 um2, and the
+block is 110,104 cells as placed (run 14). The planned size follows these
+counts. Both netlists are listed below.
 
-   ======================== ========= ======== =========
-   Unit                     Cells     Flops    Area um2
-   ======================== ========= ======== =========
-   u_core.g_lane[i], each   12,207    828      148,108
-   u_core.u_window          29,379    7,874    576,545
-   u_core.u_geometry        15,013    4,322    299,624
-   u_core.u_tx_distance     6,763     635      89,901
-   u_core.u_element_terms   3,376     199      41,334
-   u_core.u_bank_k, total   3,487     988      71,637
-   u_core (sequencer, glue) 3,455     504      53,327
-   periphery                5,177     1,225    94,263
-   total                    115,478   19,059   1,819,066
-   ======================== ========= ======== =========
+.. table:: Cells by unit at LANES = 4, releases 1.0 and 1.1 (synthesis)
+
+   ======================== ========= ========= ======== ========= =========
+   Unit                     Cells 1.0 Cells 1.1 Flops    Area 1.0  Area 1.1
+                                                         um2       um2
+   ======================== ========= ========= ======== ========= =========
+   u_core.g_lane[i], each   12,207    12,085    828      148,108   147,385
+   u_core.u_window          29,379    15,665    7,874    576,545   500,303
+   u_core.u_geometry        15,013    6,336     4,322    299,624   251,775
+   u_core.u_tx_distance     6,763     6,696     624      89,901    88,225
+   u_core.u_element_terms   3,376     3,272     199      41,334    40,191
+   u_core.u_bank_k, total   3,487     3,001     988      71,637    69,547
+   u_core (sequencer,       3,455     2,823     504      53,327    48,709
+   emission, distances)
+   periphery                5,177     5,140     1,225    94,263    93,863
+   total                    115,478   91,273    19,059   1,819,066 1,682,152
+   ======================== ========= ========= ======== ========= =========
+
+The 1.1 counts are those of the synthesis report by unit, which ``make
+synth`` prints, with the ten macros among the periphery and bank cells. The
+sign-off command counts 91,263 cells in the same netlist, without the
+macros.
 
 8 Floorplan
 ===========
@@ -336,10 +414,13 @@ resets and test ports on the north edge with the four clock pins together.
 Macros keep a 40 um halo and sit on the row grid, inside the rows. The macro
 placer aligns their x origins with the routing tracks.
 
-The outline is derived from the synthesized area of the frozen RTL and fixed
+The outline was derived from the synthesized area of the frozen RTL and fixed
 with it. Starting utilization is the synthesized standard-cell area over the
 core less the macros and their halos, clipped to the core. The derivation is
-listed below; the floorplan script computes it from the netlist.
+listed below. The SoC has placed the block since, so the floorplan script
+takes the die as a setting, and every signal pin from a table written from
+release 1.0's layout (scripts/pin_table.py), so that a later netlist keeps
+the abstract.
 
 .. table:: Outline at RTL freeze
 
@@ -354,6 +435,11 @@ listed below; the floorplan script computes it from the netlist.
    die, with 20.16 um and 18.9 um margins    3043.2 x 2184.8 um
    starting utilization as built             61.8%
    ========================================= ==================
+
+The floorplan check holds the frozen netlist's 61.8% to the band of 57 to
+67%. Release 1.1's netlist is 7.5% smaller in area, since clock gates took
+the place of hold multiplexers, and starts at 57.1% in the same outline,
+with 72.6% of the free core filled after the layout (run 14).
 
 The middle band between the bank rows is 894 um high and holds the output
 FIFO pair with its 200 um channel, the bank logic and part of the lanes. The
