@@ -809,12 +809,17 @@ def load_rates(arguments, cells, netlist, clock, report, out):
     functions = Functions(cells)
     test_clocks = set(arguments.test_clock)
 
+    # One walk of each clock's network serves every register and gate.
+    memos = {}
+    for port in clock.roots:
+        memos[port] = {}
+        clock.walk(port, memos[port], set())
+
     domains = {}
     for port in clock.roots:
         if port in test_clocks:
             continue
-        memo = {}
-        clock.walk(port, memo, set())
+        memo = memos[port]
         for net, units in memo.items():
             for instance, pin in netlist.loads.get(net, []):
                 cell = cells[netlist.instances[instance][0]]
@@ -826,7 +831,7 @@ def load_rates(arguments, cells, netlist, clock, report, out):
         port_rate = activity.get(port)
         if port_rate is None:
             raise CannotRun("activity: no entry for clock port %s" % port)
-        gates = [gate for gate in clock.gates if port in gate_ports(clock, netlist, gate)]
+        gates = [gate for gate in clock.gates if port in gate_ports(clock, netlist, gate, memos)]
         reference = port
         rate = port_rate[0] / 2
         if gates:
@@ -837,6 +842,7 @@ def load_rates(arguments, cells, netlist, clock, report, out):
             reference, rate = "%s (%s)" % (port, gate), gated[0] / 2
         cycles[port] = (port_rate[0] / 2, rate, reference)
 
+    largest_gate = max(clock.gates.values(), default=0)
     enables = {}
     registers = defaultdict(Counter)
     weighted = Counter()
@@ -848,7 +854,7 @@ def load_rates(arguments, cells, netlist, clock, report, out):
         name = register_name(instance)
         condition = load_condition(netlist, cells, functions, instance)
         gate = clock.upstream_gate(instance)
-        local_gate = gate is not None and clock.gates.get(gate, 0) < max(clock.gates.values())
+        local_gate = gate is not None and clock.gates.get(gate, 0) < largest_gate
         if condition in ("free", None) and local_gate:
             connections = netlist.instances[gate][1]
             condition = (netlist.net(connections["GATE"][0]), 1)
@@ -924,15 +930,9 @@ def load_rates(arguments, cells, netlist, clock, report, out):
                 ["clock", "reference", "port MHz", "clocked MHz"], cycle_rows, [10, 48, 10, 12])
 
 
-def gate_ports(clock, netlist, gate):
-    ports = set()
-    for port in clock.roots:
-        memo = {}
-        clock.walk(port, memo, set())
-        net = netlist.net(netlist.instances[gate][1]["CLK"][0])
-        if memo.get(net):
-            ports.add(port)
-    return ports
+def gate_ports(clock, netlist, gate, memos):
+    net = netlist.net(netlist.instances[gate][1]["CLK"][0])
+    return {port for port, memo in memos.items() if memo.get(net)}
 
 
 def main():
