@@ -20,3 +20,6 @@ run,design,stage,wns_core_ns,wns_fe_ns,wns_host_ns,tns_ns,hold_wns_ns,overflow_e
 11,rtl 115k,signoff,0.826,,,0.000,0.045,4,0,2276916,whole sign-off run: SIGNOFF PASS, 29 checks; own checks pass with nothing listed
 12,rtl 115k,signoff,0.826,,,0.000,0.045,4,0,2276916,release run from a fresh checkout: SIGNOFF PASS with --release, 30 checks; own checks and views pass
 13,rtl 115k,signoff,0.826,,,0.000,0.045,4,0,2276916,rebuild on a new machine and again at 70e957c: SIGNOFF PASS, 30 checks; equivalence to the finished netlist; unit benches from random starts; six more mutants caught; density fails without fill
+14,rtl 91k gated,cts,0.453,1.746,1.258,0.000,0.050,,,,3060 register group gates of four flops; gates clustered with their flops; wires correlated with sign-off
+14,rtl 91k gated,route,0.668,1.666,0.625,0.000,0.048,,0,,
+14,rtl 91k gated,signoff,0.686,,,0.000,0.085,,0,2136454,whole sign-off run at 1006cce: 29 passed and record renewed; 81.95 mW; own checks and drop-in check pass
