@@ -204,9 +204,13 @@ reading. Each stays listed until it is fixed or accepted with its reason.
         first entry not taken in S_HEADER) and 110 (the east    catch each: 109 needs an fe reset between a
         bridge's hold without its acknowledge term); the        header's two control entries, 110 a core reset
         ``--seed 2`` draw left 29, 99, 100, 102 and 104 (W8)    and a whole ping inside a long host reset, and 1
-        and 1 (a lane sum saturated at 31,743)                  a beam sum between 31,744 and 32,767. Each can
-                                                                show at a port. The draws still pass their bars
-                                                                (29 of 30 and 18 of 20; 28 of 30 and 16 of 20)
+        and 1 (a lane sum saturated at 31,743); the ``--seed    a beam sum between 31,744 and 32,767. Each can
+        3`` draw left 90 (W9) and 11 (a bit of a bank total     show at a port. 11 changes no verdict of the
+        stuck at 1 in its saturation test)                      test, since only totals of 32,764 to 32,767
+                                                                could cross and their bit 2 is already 1; it
+                                                                is listed in tb/pending with that reason. The
+                                                                draws pass their bars (29 of 30 and 18 of 20;
+                                                                28 of 30 and 16 of 20; 29 of 30 and 19 of 20)
    ==== ======================================================= =================================================
 
 With the runs of W8 and W9 the sign-off command's own draw catches 29 of 30

@@ -150,6 +150,8 @@ them, and the results are listed below against release 1.0's.
    sign-off, control 20 of 20          18 of 20
    seed 2, all       29 of 30          28 of 30
    seed 2, control   16 of 20          16 of 20
+   seed 3, all       30 of 30          29 of 30
+   seed 3, control   19 of 20          19 of 20
    ================= ================= =================
 
 The sign-off draw leaves 9, the east bridge acknowledgement of W4, and two
@@ -161,7 +163,12 @@ without its acknowledge term). The ``--seed 2`` draw leaves 29, 99, 100,
 header's two control entries, 110 when a core reset and a whole ping fall
 inside a long host reset, and 1 with a beam sum between 31,744 and 32,767.
 The bench is locked, so they are listed in tb/pending with the bench change
-that would catch each (design review, W16).
+that would catch each (design review, W16). The ``--seed 3`` draw leaves 90
+of W9 and 11 (accum_bank.sv:99, bit 2 of a bank total stuck at 1 in its
+saturation test), which changes no verdict, since only totals of 32,764 to
+32,767 could cross 32,767 and their bit 2 is already 1; it is listed in
+tb/pending with that reason. The seed draws ran as ``signoff run --only
+mutants --seed N``, beside the other runs, in 50 to 70 minutes each.
 
 4 Not checked
 =============
