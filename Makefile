@@ -159,6 +159,7 @@ include scripts/abstract.mk
 include scripts/bench.mk
 include scripts/power.mk
 include tools/equiv.mk
+include tools/equiv_release.mk
 
 .PHONY: ci cases
 cases:
