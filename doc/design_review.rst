@@ -199,18 +199,18 @@ reading. Each stays listed until it is fixed or accepted with its reason.
         (sign-off port_buffers)                                 stitch; electrical passes (run 14)
    W15  the netlist writer of the equivalence proof stopped on  port nets freed in the writer's copy; the placed
         the held port nets                                      netlist proves equal in 58 s (run 14)
-   W16  on the gated RTL the draws moved: the sign-off draw     the bench is locked, so 109, 110 and 1 are listed
-        left 9 (W4), and the control mutants 109 (a header's    in tb/pending with the bench change that would
-        first entry not taken in S_HEADER) and 110 (the east    catch each: 109 needs an fe reset between a
-        bridge's hold without its acknowledge term); the        header's two control entries, 110 a core reset
-        ``--seed 2`` draw left 29, 99, 100, 102 and 104 (W8)    and a whole ping inside a long host reset, and 1
-        and 1 (a lane sum saturated at 31,743); the ``--seed    a beam sum between 31,744 and 32,767. Each can
-        3`` draw left 90 (W9) and 11 (a bit of a bank total     show at a port. 11 changes no verdict of the
-        stuck at 1 in its saturation test)                      test, since only totals of 32,764 to 32,767
-                                                                could cross and their bit 2 is already 1; it
-                                                                is listed in tb/pending with that reason. The
-                                                                draws pass their bars (29 of 30 and 18 of 20;
-                                                                28 of 30 and 16 of 20; 29 of 30 and 19 of 20)
+   W16  on the gated RTL the draws moved: the sign-off draw     the bench is locked, so each is listed in
+        left 9 (W4), and the control mutants 109 (a header's    tb/pending with its reason. Read from the RTL:
+        first entry not taken in S_HEADER) and 110 (the east    109 cannot occur, since a west reset that drops
+        bridge's hold without its acknowledge term); the        a header's second entry moves the sequencer to
+        ``--seed 2`` draw left 29, 99, 100, 102 and 104 (W8)    S_IDLE; 110 shows only when host_clk stands
+        and 1 (a lane sum saturated at 31,743); the ``--seed    still across a core reset; 1 shows with a beam
+        3`` draw left 90 (W9) and 11 (a bit of a bank total     sum between 31,744 and 32,767; 11 changes no
+        stuck at 1 in its saturation test)                      verdict, since setting bit 2 cannot carry. The
+                                                                rows of 110 and 1 give the bench change that
+                                                                would catch them. The draws pass their bars
+                                                                (29 of 30 and 18 of 20; 28 of 30 and 16 of 20;
+                                                                29 of 30 and 19 of 20)
    ==== ======================================================= =================================================
 
 With the runs of W8 and W9 the sign-off command's own draw catches 29 of 30

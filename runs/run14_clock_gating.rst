@@ -159,11 +159,13 @@ new control mutants: 109 (sequencer.sv:154, S_HEADER read as S_IDLE in
 take_header_first) and 110 (fifo_reset_bridge.sv:77, the east bridge's hold
 without its acknowledge term). The ``--seed 2`` draw leaves 29, 99, 100,
 102 and 104 of W8, and 1 (beam_lane.sv:274, a lane sum saturated at
-31,743). 109, 110 and 1 can show at a port: 109 after an fe reset between a
-header's two control entries, 110 when a core reset and a whole ping fall
-inside a long host reset, and 1 with a beam sum between 31,744 and 32,767.
-The bench is locked, so they are listed in tb/pending with the bench change
-that would catch each (design review, W16). The ``--seed 3`` draw leaves 90
+31,743). Read from the RTL, 109 cannot occur, since a west reset that
+drops a header's second control entry also moves the sequencer to S_IDLE;
+110 shows only when host_clk stands still across a core reset, which the
+interface allows; and 1 shows with a beam sum between 31,744 and 32,767.
+The bench is locked, so they are listed in tb/pending with their reasons,
+and for 110 and 1 the bench change that would catch each (design review,
+W16). The ``--seed 3`` draw leaves 90
 of W9 and 11 (accum_bank.sv:99, bit 2 of a bank total stuck at 1 in its
 saturation test), which changes no verdict, since only totals of 32,764 to
 32,767 could cross 32,767 and their bit 2 is already 1; it is listed in

@@ -112,7 +112,7 @@ bench-negative: $(BENCH_DIR)/lanes4/bench
 # The periphery benches run each seed from its own random start state, with
 # the resets at their minimum length around every cycle of a transfer.
 UNIT_DIR   = $(abspath $(BUILD))/unit
-UNIT_MAKES = periphery:BUILD lane:BUILD core:WORK
+UNIT_MAKES = periphery:BUILD lane:BUILD core:WORK gating:BUILD
 
 .PHONY: unit
 
