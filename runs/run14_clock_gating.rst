@@ -172,7 +172,28 @@ saturation test), which changes no verdict, since only totals of 32,764 to
 tb/pending with that reason. The seed draws ran as ``signoff run --only
 mutants --seed N``, beside the other runs, in 50 to 70 minutes each.
 
-4 Not checked
+4 Release 1.1
+=============
+
+A fresh clone of commit 4ed5ef6 with an empty build folder ran ``make
+signoff SIGNOFF_FLAGS=--release`` and ended with exit status 0 after 4,778 s,
+beside the other runs of this record (the mutant check alone took 4,045 s).
+Its DEF equals run 14's byte for byte. The verdict line was:
+
+::
+
+   SIGNOFF PASS bayard_bf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check compared the run's figures with the renewed
+runs/signoff.csv (17 of 17), and the own checks passed in the same run:
+floorplan, clock skew at both corners in both modes, scan shift, the
+four-state reset, both equivalence proofs, the view check, the abstract
+against release 1.0's (rebuilt from 9e38e85 by that commit's own flow, so
+release 1.0 stays buildable) and the power breakdown. Later commits add
+documents, the gated-register unit bench and the release equivalence target,
+with no change to the RTL, constraints or layout scripts.
+
+5 Not checked
 =============
 
 Capture mode has no constraints (only func and shift are required). The

@@ -23,3 +23,4 @@ run,design,stage,wns_core_ns,wns_fe_ns,wns_host_ns,tns_ns,hold_wns_ns,overflow_e
 14,rtl 91k gated,cts,0.453,1.746,1.258,0.000,0.050,,,,3060 register group gates of four flops; gates clustered with their flops; wires correlated with sign-off
 14,rtl 91k gated,route,0.668,1.666,0.625,0.000,0.048,,0,,
 14,rtl 91k gated,signoff,0.686,,,0.000,0.085,,0,2136454,whole sign-off run at 1006cce: 29 passed and record renewed; 81.95 mW; own checks and drop-in check pass
+14,rtl 91k gated,signoff,0.686,,,0.000,0.085,,0,2136454,release 1.1 from a fresh clone of 4ed5ef6: SIGNOFF PASS with --release; 30 checks; own checks; drop-in check and views pass
