@@ -193,6 +193,13 @@ release 1.0 stays buildable) and the power breakdown. Later commits add
 documents, the gated-register unit bench and the release equivalence target,
 with no change to the RTL, constraints or layout scripts.
 
+CI, run as ``.ci/run`` from a fresh clone of commit 2b9e9ff with an empty
+build folder and no home directory, passed in 3,327 s, beside the release
+run for its first 17 minutes. The sign-off command's mutant check took
+2,841 s of it, since the locked bench runs about four times slower on the
+gated RTL (its accept run took 7 s on the eight-flop gates of 443b3fd and
+28 s now), so CI misses its 30-minute aim.
+
 5 Not checked
 =============
 
