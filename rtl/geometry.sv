@@ -192,91 +192,29 @@ module geometry
   // ---------------------------------------------------------------------------
   // Active tables
   // ---------------------------------------------------------------------------
-  // A copy loads every entry at once, through gates of their own next to each
-  // entry.
+  // A copy loads every entry at once, through one gate whose copies the layout
+  // places next to each entry.
   logic copy_enable;
+  logic copy_clk;
 
   assign copy_enable = copy && shadow_valid;
 
-  for (genvar e = 0; e < ELEMENTS; e++) begin : g_rx_active
-    gated_register #(
-      .WIDTH (16)
-    ) u_active (
-      .clk         (clk),
-      .enable      (copy_enable),
-      .test_enable (scan_en),
-      .d           (shadow_rx_pos[e]),
-      .q           (rx_pos[e])
-    );
-  end
-
-  for (genvar t = 0; t < TRANSMITTERS; t++) begin : g_tx_active
-    gated_register #(
-      .WIDTH (16)
-    ) u_active (
-      .clk         (clk),
-      .enable      (copy_enable),
-      .test_enable (scan_en),
-      .d           (shadow_tx_pos[t]),
-      .q           (tx_pos[t])
-    );
-  end
-
-  for (genvar b = 0; b < BEAMS; b++) begin : g_sin_active
-    gated_register #(
-      .WIDTH (16)
-    ) u_active (
-      .clk         (clk),
-      .enable      (copy_enable),
-      .test_enable (scan_en),
-      .d           (shadow_beam_sin[b]),
-      .q           (beam_sin[b])
-    );
-  end
-
-  for (genvar t = 0; t < TRANSMITTERS; t++) begin : g_apod_tx_active
-    for (genvar e = 0; e < ELEMENTS; e++) begin : g_apod_active
-      gated_register #(
-        .WIDTH (8)
-      ) u_active (
-        .clk         (clk),
-        .enable      (copy_enable),
-        .test_enable (scan_en),
-        .d           (shadow_apod[t][e]),
-        .q           (apod[t][e])
-      );
-    end
-  end
-
-  gated_register #(
-    .WIDTH (12)
-  ) u_active_start (
+  clock_gate u_copy_gate (
     .clk         (clk),
     .enable      (copy_enable),
     .test_enable (scan_en),
-    .d           (shadow_start),
-    .q           (start)
+    .gated_clk   (copy_clk)
   );
 
-  gated_register #(
-    .WIDTH (10)
-  ) u_active_count (
-    .clk         (clk),
-    .enable      (copy_enable),
-    .test_enable (scan_en),
-    .d           (shadow_count),
-    .q           (count)
-  );
-
-  gated_register #(
-    .WIDTH (16)
-  ) u_active_phase_step (
-    .clk         (clk),
-    .enable      (copy_enable),
-    .test_enable (scan_en),
-    .d           (shadow_phase_step),
-    .q           (phase_step)
-  );
+  always_ff @(posedge copy_clk) begin
+    rx_pos     <= shadow_rx_pos;
+    tx_pos     <= shadow_tx_pos;
+    beam_sin   <= shadow_beam_sin;
+    apod       <= shadow_apod;
+    start      <= shadow_start;
+    count      <= shadow_count;
+    phase_step <= shadow_phase_step;
+  end
 
   always_ff @(posedge clk) begin
     if (copy_enable) begin

@@ -27,7 +27,7 @@ module window
   // Staging frame
   // ---------------------------------------------------------------------------
   // Read k of the element buffer returns element 8 m + k from macro m. Each
-  // element loads through its own clock gates, once per range cell.
+  // element loads through its own clock gate, once per range cell.
   sample_t staging [ELEMENTS];
 
   for (genvar e = 0; e < ELEMENTS; e++) begin : g_stage
@@ -55,10 +55,18 @@ module window
   // Window
   // ---------------------------------------------------------------------------
   // Tap j of an element holds frame r + j of cell r. A shift moves every tap
-  // down by one frame and takes the staging frame into tap 7. The gates of one
-  // bit of one tap clock it in the eight elements of a select group, which
-  // are the eight inputs of one select multiplexer and are placed together.
+  // down by one frame and takes the staging frame into tap 7. One bit of one
+  // tap in the eight elements of a select group feeds one select multiplexer,
+  // so those eight flops are placed together and share the gate's copies.
   row_t window_row [ELEMENTS];
+  logic shift_clk;
+
+  clock_gate u_shift_gate (
+    .clk         (clk),
+    .enable      (shift),
+    .test_enable (scan_en),
+    .gated_clk   (shift_clk)
+  );
 
   for (genvar m = 0; m < GROUPS; m++) begin : g_group
     for (genvar j = 0; j < TAPS; j++) begin : g_tap
@@ -75,15 +83,9 @@ module window
           assign window_row[GROUP_SIZE*m + k][SAMPLE_PAIR*j + b] = tap_bits[k];
         end
 
-        gated_register #(
-          .WIDTH (GROUP_SIZE)
-        ) u_tap (
-          .clk         (clk),
-          .enable      (shift),
-          .test_enable (scan_en),
-          .d           (next_bits),
-          .q           (tap_bits)
-        );
+        always_ff @(posedge shift_clk) begin
+          tap_bits <= next_bits;
+        end
       end
     end
   end
