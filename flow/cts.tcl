@@ -20,6 +20,11 @@ set core_mux  [$block findInst u_clock_reset.u_core_mux.u_cell]
 set core_gate [$block findInst u_clock_reset.u_core_gate.u_cell]
 set mux_point [pin_point [$core_mux findITerm X]]
 
+# scan_clk enters through a port buffer ahead of the three clock muxes,
+# which takes the tree's port cell.
+set scan_buffer [[lindex [[[$block findBTerm scan_clk] getNet] getITerms] 0] getInst]
+$scan_buffer swapMaster [[ord::get_db] findMaster $tree_port_cell]
+
 # Register group gates drive their flops with no buffer, one leaf a gate, and
 # stand at the centre of those flops. To the tree above them each gate is a
 # sink.
@@ -99,11 +104,16 @@ proc report_windows {when} {
 }
 
 # scan_clk drives all three trees, so every sink is padded into one window
-# that ends at the latest core_clk sink.
+# that ends at the latest core_clk sink. The fe_clk and host_clk trees take
+# that window less tree_side_drop, since their sinks read the layout's
+# extraction later than the core's and set the latest scan_clk sink.
 report_windows "as built"
-set top   [lindex [clock_window core_clk] 1]
-set roots [lmap name {core_trunk fe_clock_root host_clock_root} { $block findInst $name }]
-set pads  [balance_trees $roots [concat $tree_built $core_gate $group_gates] [expr {$top - $tree_balance}] $top]
+puts [format "cts: %d tail buffers one size up" [speed_tail [concat $tree_built $core_gate $group_gates]]]
+estimate_parasitics -placement
+report_windows "tail sped up"
+set top     [lindex [clock_window core_clk] 1]
+set members [concat $tree_built $core_gate $group_gates]
+set pads    [balance_all $members $top]
 set tree_built [concat $tree_built $pads]
 puts [format "cts: %d pads" [llength $pads]]
 
@@ -131,7 +141,7 @@ puts [format "cts: %d sinks moved to nearer leaves" [rehook_sinks $tree_built [c
 foreach gate $group_gates { centre_gate $gate }
 legalize_trees $group_gates
 estimate_parasitics -placement
-set pads [balance_trees $roots [concat $tree_built $core_gate $group_gates] [expr {$top - $tree_balance}] $top]
+set pads [balance_all [concat $tree_built $core_gate $group_gates] $top]
 set tree_built [concat $tree_built $pads]
 set_dont_touch [lmap inst $pads { $inst getName }]
 puts [format "cts: %d pads after repair" [llength $pads]]

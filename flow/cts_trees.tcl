@@ -370,6 +370,42 @@ proc balance_trees {roots members low high} {
     return $tree_padded
 }
 
+# Buffers of the core_clk tree whose every sink comes within tree_tail ns of
+# the latest take the next larger tree cell. Such subtrees are small groups
+# far from the rest, whose repeaters set the top of the window.
+proc speed_tail {members} {
+    global tree_spans tree_members tree_tail tree_cells
+    set block [ord::get_db_block]
+    set tree_spans {}
+    set tree_members {}
+    foreach inst $members { dict set tree_members [$inst getName] 1 }
+    set times [sink_arrivals]
+    lassign [subtree_span [$block findInst core_trunk] $times] early late
+    set sizes [lmap {limit cell} $tree_cells { set cell }]
+    set faster 0
+    dict for {name span} $tree_spans {
+        if {[lindex $span 0] < $late - $tree_tail} continue
+        set inst [$block findInst $name]
+        set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+        if {$index < 0 || $index == [llength $sizes] - 1} continue
+        $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+        incr faster
+    }
+    return $faster
+}
+
+# The core_clk tree into the window that ends at top, the others into the
+# same window less tree_side_drop
+proc balance_all {members top} {
+    global tree_balance tree_side_drop
+    set block [ord::get_db_block]
+    set core  [list [$block findInst core_trunk]]
+    set sides [lmap name {fe_clock_root host_clock_root} { $block findInst $name }]
+    set pads  [balance_trees $core $members [expr {$top - $tree_balance}] $top]
+    set top   [expr {$top - $tree_side_drop}]
+    concat $pads [balance_trees $sides $members [expr {$top - $tree_balance}] $top]
+}
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------

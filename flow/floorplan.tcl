@@ -10,6 +10,8 @@ read_verilog $build/synth/bayard_bf.v
 link_design bayard_bf
 read_sdc $sdc_func
 
+source flow/gate_split.tcl
+
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 

@@ -52,6 +52,10 @@ set bank_gap        80.0
 
 set site            CoreSite
 
+# A register group gate drives at most this many flops, about 30 fF, since
+# the kit's gates come in drive 1 only.
+set gate_leaf_flops 4
+
 # ------------------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------------------
@@ -128,13 +132,19 @@ set tree_trunk_layers Metal4-Metal5
 # free, for registers that timing repair moves.
 set tree_leaf         7
 
-# Every sink is padded into one window, tree_balance ns wide, that ends at
-# the latest core_clk sink. A pad adds about tree_pad_delay ns at the slow
-# corner. After repair, a sink over tree_reach um from its leaf moves to a
-# nearer one.
+# Every core_clk sink is padded into one window, tree_balance ns wide, that
+# ends at the latest core_clk sink, and the fe_clk and host_clk sinks into the
+# same window tree_side_drop ns lower. A pad adds about tree_pad_delay ns at
+# the slow corner. After repair, a sink over tree_reach um from its leaf moves
+# to a nearer one. The scan_clk port buffer is tree_port_cell. A subtree
+# whose sinks all come within tree_tail ns of the latest core_clk sink as
+# built takes larger cells first.
 set tree_pad_cell     sg13g2_buf_4
 set tree_pad_delay    0.13
 set tree_balance      0.25
+set tree_side_drop    0.13
+set tree_tail         0.15
+set tree_port_cell    sg13g2_buf_8
 set tree_reach        100
 
 # ------------------------------------------------------------------------------
