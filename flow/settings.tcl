@@ -140,7 +140,7 @@ set tree_leaf         7
 # whose sinks all come within tree_tail ns of the latest core_clk sink as
 # built takes larger cells first.
 set tree_pad_cell     sg13g2_buf_4
-set tree_pad_delay    0.13
+set tree_pad_delay    0.20
 set tree_balance      0.25
 set tree_side_drop    0.13
 set tree_tail         0.15
