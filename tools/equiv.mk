@@ -96,13 +96,58 @@ equiv:
 	echo "equiv: PASS"
 
 # ------------------------------------------------------------------------------
+# Placed netlist against the synthesized one
+# ------------------------------------------------------------------------------
+
+# The floorplan splits each register group gate into copies, which a proof
+# against the RTL does not pair within 1,800 s. The synthesized netlist, which
+# the check above proves equal to the RTL, is compared instead with the placed
+# one, register by register, with the gates' copies taken as one gate, scan_en
+# held low and scan_out taken off both.
+EQUIV_SPLIT_DIR    ?= $(abspath $(or $(realpath $(BUILD)),$(BUILD)))/equiv/split
+EQUIV_SPLIT_GOLDEN ?= $(BUILD)/synth/bayard_bf.v
+EQUIV_SPLIT_DESIGN ?= $(BUILD)/place/bayard_bf.odb
+EQUIV_SPLIT_WALL_S ?= 600
+
+# EQUIV_SPLIT_EDIT= holds a sed command for the placed netlist, to show the
+# check failing on a changed copy.
+export EQUIV_SPLIT_EDIT
+
+.PHONY: equiv-split
+equiv-split:
+	@design=$(EQUIV_SPLIT_DESIGN); golden=$(EQUIV_SPLIT_GOLDEN); \
+	test -s "$$design" || { echo "equiv-split: FAIL, no placed layout at $$design"; exit 1; }; \
+	test -s "$$golden" || { echo "equiv-split: FAIL, no synthesized netlist at $$golden"; exit 1; }; \
+	mkdir -p $(EQUIV_SPLIT_DIR); run=$$(realpath $(EQUIV_SPLIT_DIR)); \
+	rm -rf $$run/in $$run/report.json $$run/eqcheck.log; mkdir -p $$run/in; \
+	echo "equiv-split: $$design against $$golden in $$run"; \
+	start=$$(date +%s); \
+	\
+	DESIGN=$$golden NETLIST=$$run/in/golden.v DROP_PORTS="$(EQUIV_DROP_PORTS)" $(EQUIV_NETLIST_RUN) \
+	    > $$run/golden.log 2>&1 || { tail -5 $$run/golden.log; echo "equiv-split: FAIL, no synthesized netlist written"; exit 1; }; \
+	DESIGN=$$design NETLIST=$$run/in/netlist.v DROP_PORTS="$(EQUIV_DROP_PORTS)" $(EQUIV_NETLIST_RUN) \
+	    > $$run/netlist.log 2>&1 || { tail -5 $$run/netlist.log; echo "equiv-split: FAIL, no placed netlist written"; exit 1; }; \
+	if [ -n "$$EQUIV_SPLIT_EDIT" ]; then sed -i -e "$$EQUIV_SPLIT_EDIT" $$run/in/netlist.v; fi; \
+	\
+	sed -e "s|@TOP@|$(EQUIV_TOP)|g" \
+	    -e "s|@LIBERTY@|$(call equiv_quoted,$(EQUIV_LIBS))|" \
+	    -e "s|@CLOCKS@|$(EQUIV_CLOCKS)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL_S@|$(EQUIV_SPLIT_WALL_S)|" \
+	    tools/equiv_split_job.yaml > $$run/job.yaml; \
+	\
+	cd $$run && timeout $$(( $(EQUIV_SPLIT_WALL_S) + 300 )) $(EQUIV_RUN) > eqcheck.out 2>&1; status=$$?; \
+	echo "equiv-split $$(( $$(date +%s) - start )) s, eqcheck exit $$status" > runtime.txt; cat runtime.txt; \
+	grep 'Verdict:' eqcheck.out || tail -5 eqcheck.out; \
+	if [ $$status -ne 0 ]; then echo "equiv-split: FAIL, log $$run/eqcheck.out"; exit 1; fi; \
+	echo "equiv-split: PASS"
+
+# ------------------------------------------------------------------------------
 # Layout netlist against the placed netlist
 # ------------------------------------------------------------------------------
 
 # Netlists after the tree stage end undecided against the RTL, on arithmetic
 # that timing repair has rebuilt. They are compared instead with the placed
-# netlist, which the check above proves equal to the RTL, register by register
-# and with the scan ports kept, so the two proofs carry the RTL to the end.
+# netlist, register by register and with the scan ports kept, so the three
+# proofs carry the RTL to the end.
 EQUIV_LAYOUT_DIR    ?= $(abspath $(or $(realpath $(BUILD)),$(BUILD)))/equiv/layout
 EQUIV_LAYOUT_GOLDEN ?= $(BUILD)/place/bayard_bf.odb
 EQUIV_LAYOUT_WALL_S ?= 900
