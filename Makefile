@@ -83,7 +83,7 @@ signoff-early: $(BUILD)/place/bayard_bf.odb
 	$(SIGNOFF) run signoff/bayard_bf.toml --early $(BUILD)/place/bayard_bf.def
 
 # Every stage to GDS, the whole sign-off run, then the own checks on the final
-# layout with the sign-off run's extraction of each corner, the two
+# layout with the sign-off run's extraction of each corner, the three
 # equivalence proofs from the RTL to the finished netlist, the hand-off views,
 # the abstract against release 1.0's and the power breakdown.
 SIGNOFF_OUT ?= $(BUILD)/signoff-full
@@ -95,7 +95,8 @@ SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/finish/bayard_bf.gds
 	$(SIGNOFF) run signoff/bayard_bf.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) checks DEF=$(BUILD)/finish/bayard_bf.def SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
-	$(MAKE) equiv EQUIV_DESIGN=$(BUILD)/place/bayard_bf.odb || status=1; \
+	$(MAKE) equiv EQUIV_DESIGN=$(BUILD)/synth/bayard_bf.v || status=1; \
+	$(MAKE) equiv-split || status=1; \
 	$(MAKE) equiv-layout EQUIV_DESIGN=$(BUILD)/finish/bayard_bf.v || status=1; \
 	$(MAKE) handoff-views check-handoff || status=1; \
 	$(MAKE) check-abstract || status=1; \
@@ -177,6 +178,7 @@ ci:
 	$(MAKE) check-power-sources
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan DEF=$(BUILD)/place/bayard_bf.def
-	$(MAKE) equiv EQUIV_DESIGN=$(BUILD)/place/bayard_bf.odb
+	$(MAKE) equiv EQUIV_DESIGN=$(BUILD)/synth/bayard_bf.v
+	$(MAKE) equiv-split
 	$(MAKE) equiv-layout EQUIV_DESIGN=$(BUILD)/route/bayard_bf.odb
 
