@@ -20,11 +20,6 @@ set core_mux  [$block findInst u_clock_reset.u_core_mux.u_cell]
 set core_gate [$block findInst u_clock_reset.u_core_gate.u_cell]
 set mux_point [pin_point [$core_mux findITerm X]]
 
-# scan_clk enters through a port buffer ahead of the three clock muxes,
-# which takes the tree's port cell.
-set scan_buffer [[lindex [[[$block findBTerm scan_clk] getNet] getITerms] 0] getInst]
-$scan_buffer swapMaster [[ord::get_db] findMaster $tree_port_cell]
-
 # Register group gates drive their flops with no buffer, one leaf a gate, and
 # stand at the centre of those flops. To the tree above them each gate is a
 # sink.
@@ -105,8 +100,9 @@ proc report_windows {when} {
 
 # scan_clk drives all three trees, so every sink is padded into one window
 # that ends at the latest core_clk sink. The fe_clk and host_clk trees take
-# that window less tree_side_drop, since their sinks read the layout's
-# extraction later than the core's and set the latest scan_clk sink.
+# that window less tree_side_drop. Padded to its end, fe_clk's latest sink
+# read 0.05 ns later than core_clk's on the sign-off extraction and set the
+# latest scan_clk sink at 2.736 ns, over the 2.7 ns limit.
 report_windows "as built"
 puts [format "cts: %d tail buffers one size up" [speed_tail [concat $tree_built $core_gate $group_gates]]]
 estimate_parasitics -placement

@@ -315,12 +315,18 @@ proc subtree_span {inst times} {
 
 # Delays a subtree whose sinks all come before the window by whole pad
 # buffers at its input, to the nearest pad and as far as its latest sink
-# allows; then its branches.
+# allows; then its branches. The pad next to the subtree's buffer takes
+# tree_pad_delay_16 ahead of a buf_16 and tree_pad_delay otherwise, and
+# each further pad tree_pad_delay.
 proc pad_subtree {inst low high shift} {
-    global tree_spans tree_members tree_pad_cell tree_pad_delay tree_padded tree_pad_count
+    global tree_spans tree_members tree_pad_cell tree_pad_delay tree_pad_delay_16 tree_padded tree_pad_count
     lassign [dict get $tree_spans [$inst getName]] early late
-    set short [expr {round(($low - $early - $shift) / $tree_pad_delay)}]
-    set room  [expr {int(floor(($high - $late - $shift) / $tree_pad_delay))}]
+    set first $tree_pad_delay
+    if {[[$inst getMaster] getName] eq "sg13g2_buf_16"} { set first $tree_pad_delay_16 }
+    set need  [expr {$low - $early - $shift}]
+    set space [expr {$high - $late - $shift}]
+    set short [expr {$need < $first / 2.0 ? 0 : 1 + round(($need - $first) / $tree_pad_delay)}]
+    set room  [expr {$space < $first ? 0 : 1 + int(floor(($space - $first) / $tree_pad_delay))}]
     set count [expr {max(0, min($short, $room))}]
     set input [$inst findITerm A]
     if {$input eq "NULL"} { set count 0 }
@@ -344,7 +350,9 @@ proc pad_subtree {inst low high shift} {
     }
     $inst setDoNotTouch $kept
 
-    set shift [expr {$shift + $count * $tree_pad_delay}]
+    if {$count > 0} {
+        set shift [expr {$shift + $first + ($count - 1) * $tree_pad_delay}]
+    }
     foreach iterm [[output_net $inst] getITerms] {
         set load [$iterm getInst]
         if {![$iterm isOutputSignal] && [dict exists $tree_members [$load getName]]} {

@@ -135,16 +135,16 @@ set tree_leaf         7
 # Every core_clk sink is padded into one window, tree_balance ns wide, that
 # ends at the latest core_clk sink, and the fe_clk and host_clk sinks into the
 # same window tree_side_drop ns lower. A pad adds about tree_pad_delay ns at
-# the slow corner. After repair, a sink over tree_reach um from its leaf moves
-# to a nearer one. The scan_clk port buffer is tree_port_cell. A subtree
-# whose sinks all come within tree_tail ns of the latest core_clk sink as
-# built takes larger cells first.
+# the slow corner, and tree_pad_delay_16 ahead of a buf_16 (measured on the
+# finished layout of run 15). After repair, a sink over tree_reach um from its
+# leaf moves to a nearer one. A subtree whose sinks all come within tree_tail
+# ns of the latest core_clk sink as built takes the next larger cell.
 set tree_pad_cell     sg13g2_buf_4
-set tree_pad_delay    0.20
+set tree_pad_delay    0.14
+set tree_pad_delay_16 0.19
 set tree_balance      0.25
 set tree_side_drop    0.13
 set tree_tail         0.15
-set tree_port_cell    sg13g2_buf_8
 set tree_reach        100
 
 # ------------------------------------------------------------------------------
