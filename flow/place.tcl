@@ -53,6 +53,9 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 
 global_placement -incremental -timing_driven -routability_driven -density $place_density \
     -pad_left $place_pad -pad_right $place_pad
+foreach inst [find_insts sg13g2_buf_* {^scan_in_buffer_\d+$}] {
+    $inst setPlacementStatus PLACED
+}
 
 estimate_parasitics -placement
 repair_design -max_utilization 90

@@ -106,14 +106,20 @@ dict for {clock bits} $scan_chains {
             }
         }
 
-        # Each scan input reaches its chain through a buffer of its own,
-        # placed beside the first flop, as every other input port has one.
+        # Each scan input reaches its chain through a buffer of its own, as
+        # every other input port has one. The buffer stands at its pin, held
+        # there through the next global placement: beside the first flop it
+        # left up to 1,800 um of port wire on its input, which broke the
+        # antenna rule on Metal5, and the port net is held from repair.
         set buffer [odb::dbInst_create $block [$db findMaster $scan_buffer] "scan_in_buffer_$bit"]
         set previous [odb::dbNet_create $block "scan_in_buffered_$bit"]
-        [$buffer findITerm A] connect [port_net $block "scan_in\[$bit\]"]
+        set in_net [port_net $block "scan_in\[$bit\]"]
+        [$buffer findITerm A] connect $in_net
         [$buffer findITerm X] connect $previous
-        $buffer setLocation {*}[lrange [lindex $order 0] 0 1]
-        $buffer setPlacementStatus PLACED
+        set pin_box [[lindex [[lindex [$in_net getBTerms] 0] getBPins] 0] getBBox]
+        set pin_y [expr {min([$pin_box yMin], [[$block getCoreArea] yMax] - [[$buffer getMaster] getHeight])}]
+        $buffer setLocation [$pin_box xMin] $pin_y
+        $buffer setPlacementStatus FIRM
 
         set length 0.0
         set last_xy {}
