@@ -12,6 +12,12 @@ EQUIV_RELEASE_DIR     ?= $(abspath $(or $(realpath $(BUILD)),$(BUILD)))/equiv/re
 EQUIV_RELEASE_THREADS ?= 4
 EQUIV_RELEASE_WALL_S  ?= 1800
 EQUIV_RELEASE_TOP      = bayard_bf
+EQUIV_RELEASE_SPLIT   ?= beam_lane beam_core bayard_bf
+EQUIV_RELEASE_MODEL   ?= tools/equiv_model.sv
+
+# Units inside a split unit that their own targets prove
+equiv_release_boxes_beam_core = geometry window beam_lane accum_bank emission
+equiv_release_boxes_bayard_bf = beam_core
 
 equiv_release_empty   :=
 equiv_release_space   := $(equiv_release_empty) $(equiv_release_empty)
@@ -35,6 +41,8 @@ EQUIV_RELEASE_REF_RUN   = gatesyn ref --threads $(EQUIV_RELEASE_THREADS) $(addpr
 EQUIV_RELEASE_SYNTH_RUN = gatesyn --threads $(EQUIV_RELEASE_THREADS) $(addprefix --lib ,$(EQUIV_RELEASE_LIBS)) \
                           $(addprefix --lef ,$(EQUIV_RELEASE_LEFS)) --same-polarity --registers keep
 EQUIV_RELEASE_RUN       = eqcheck --config
+EQUIV_RELEASE_YOSYS     = yosys -q
+EQUIV_RELEASE_SPLIT_RUN = yosys -c $(abspath tools/equiv_split.tcl) --
 
 .PHONY: equiv-release equiv-release-rest
 
@@ -44,8 +52,11 @@ EQUIV_RELEASE_RUN       = eqcheck --config
 
 # The whole top ends undecided within 1,800 s, as no relation is found for
 # the gated registers behind the lanes, so the changed units are proved one
-# by one.
-equiv-release: equiv-release-rest $(addprefix equiv-release-,$(EQUIV_RELEASE_UNITS))
+# by one. beam_lane ends undecided against its netlist too, so the lanes,
+# beam_core and the top are proved in two parts instead.
+equiv-release: equiv-release-rest \
+               $(addprefix equiv-release-,$(filter-out $(EQUIV_RELEASE_SPLIT),$(EQUIV_RELEASE_UNITS))) \
+               $(addprefix equiv-release-split-,$(EQUIV_RELEASE_SPLIT))
 
 # The units' proofs carry to the top only if nothing else changed. Every RTL
 # file that differs from the release must be a unit, a new file whose modules
@@ -137,6 +148,106 @@ equiv-release-%:
 	    fi; \
 	done; \
 	echo "equiv-release $$unit: $$(( $$(date +%s) - start )) s in all"; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# One unit in two parts
+# ------------------------------------------------------------------------------
+
+# Widths of the gated registers of a unit outside its boxes. Each must have
+# exactly one clock gate, as the model's proof has.
+equiv_release_widths = python3 -c 'import json, sys; \
+    modules = [module for name, module in json.load(open(sys.argv[1]))["modules"].items() if name.split("$$")[0] == "gated_register"]; \
+    pairs = {(len(module["ports"]["q"]["bits"]), \
+              sum(cell["type"].startswith("clock_gate") for cell in module["cells"].values())) for module in modules}; \
+    odd = sorted(width for width, gates in pairs if gates != 1); \
+    sys.exit(f"gates other than one at widths {odd}") if odd else print(*sorted({width for width, gates in pairs}))'
+
+# The boxes were proved with scan_en held at 0, so their scan_en pins must
+# take the unit's own scan_en, which is held at 0 here too. Yosys ties it
+# to a constant, and constant pins of boxes are not compared.
+equiv_release_box_scan = python3 -c 'import json, sys; \
+    unit = json.load(open(sys.argv[1]))["modules"][sys.argv[2]]; \
+    boxes = {name: cell for name, cell in unit["cells"].items() if cell["type"] in sys.argv[3:]}; \
+    wrong = sorted(name for name, cell in boxes.items() if cell["connections"].get("scan_en") != unit["ports"]["scan_en"]["bits"]); \
+    sys.exit(f"boxes with scan_en wired otherwise: {wrong}") if wrong or not boxes else print(len(boxes))'
+
+# First eqcheck proves gatesyn's netlist of gated_register, with its clock
+# gates, equal to the enable register of the model, at each width in use and
+# with test_enable free. Then Yosys proves the released RTL equal to the
+# current RTL with the model in place of gated_register and scan_en held at 0.
+# Yosys stands in for eqcheck here because eqcheck ended undecided on this
+# step. Macros, kit cells and the unit's boxes are the same instances in both
+# versions and are compared at their pins.
+equiv-release-split-%:
+	@unit=$*; mkdir -p $(EQUIV_RELEASE_DIR)/split/$$unit; run=$$(realpath $(EQUIV_RELEASE_DIR)/split/$$unit); \
+	rm -rf $$run/release $$run/model $$run/*.f $$run/*.log $$run/*.json $$run/runtime.txt; \
+	mkdir -p $$run/release $$run/model; \
+	echo "equiv-release-split $$unit: RTL of $(EQUIV_RELEASE) against the current RTL, gated registers apart, in $$run"; \
+	start=$$(date +%s); \
+	\
+	git archive $(EQUIV_RELEASE) design.json rtl | tar -x -C $$run/release \
+	    || { echo "equiv-release-split $$unit: FAIL, no sources of $(EQUIV_RELEASE)"; exit 1; }; \
+	model=$$(realpath $(EQUIV_RELEASE_MODEL)) \
+	    || { echo "equiv-release-split $$unit: FAIL, no model $(EQUIV_RELEASE_MODEL)"; exit 1; }; \
+	register_rtl=$$(realpath $(filter %/gated_register.sv %/clock_gate.sv,$(EQUIV_RELEASE_RTL))); \
+	[ $$(echo $$register_rtl | wc -w) -eq 2 ] \
+	    || { echo "equiv-release-split $$unit: FAIL, gated_register.sv or clock_gate.sv missing from the RTL"; exit 1; }; \
+	options="--top $$unit --ignore-assertions --no-implicit-memories -D SYNTHESIS \
+	    $(addprefix --blackboxed-module ,$(equiv_release_boxes_$*))"; \
+	{ echo $$options; (cd $$run/release && $(call equiv_release_json,design["files"])) | tr ' ' '\n' | sed "s|^|$$run/release/|"; } \
+	    > $$run/release.f; \
+	{ echo $$options; realpath $(EQUIV_RELEASE_RTL); } > $$run/current.f; \
+	{ echo $$options; realpath $(filter-out %/gated_register.sv,$(EQUIV_RELEASE_RTL)); echo $$model; } > $$run/modelled.f; \
+	\
+	$(EQUIV_RELEASE_YOSYS) -l $$run/widths.log \
+	    -p "$(foreach lib,$(EQUIV_RELEASE_LIBS),read_liberty -lib $(lib);) read_slang --keep-hierarchy -f $$run/current.f" \
+	    -p "write_json $$run/hierarchy.json" > /dev/null 2>&1 \
+	    || { tail -5 $$run/widths.log; echo "equiv-release-split $$unit: FAIL, gated registers not listed"; exit 1; }; \
+	widths=$$($(equiv_release_widths) $$run/hierarchy.json) \
+	    || { echo "equiv-release-split $$unit: FAIL, widths of the gated registers not found"; exit 1; }; \
+	echo "equiv-release-split $$unit: gated_register widths $${widths:-none} outside $(or $(equiv_release_boxes_$*),no boxes)"; \
+	if [ -n "$(equiv_release_boxes_$*)" ]; then \
+	    boxes=$$($(equiv_release_box_scan) $$run/hierarchy.json $$unit $(equiv_release_boxes_$*)) \
+	        || { echo "equiv-release-split $$unit: FAIL, scan_en of the boxes not the unit's own"; exit 1; }; \
+	    echo "equiv-release-split $$unit: $$boxes boxes take the unit's scan_en"; \
+	fi; \
+	\
+	status=0; \
+	for width in $$widths; do \
+	    part=$$run/model/$$width; mkdir -p $$part/in; \
+	    $(EQUIV_RELEASE_REF_RUN) --top gated_register -G WIDTH=$$width -o $$part/in/model.v \
+	        --findings $$part/in/model.findings $$model > $$part/ref.log 2>&1 \
+	        || { tail -5 $$part/ref.log; echo "equiv-release-split $$unit: FAIL, no reference of the model at width $$width"; exit 1; }; \
+	    $(EQUIV_RELEASE_SYNTH_RUN) --top gated_register -G WIDTH=$$width --stages $$part/in/stages \
+	        -o $$part/in/netlist.v $$register_rtl > $$part/synth.log 2>&1 \
+	        || { tail -5 $$part/synth.log; echo "equiv-release-split $$unit: FAIL, no netlist of gated_register at width $$width"; exit 1; }; \
+	    sed -e "s|@LIBERTY@|$(call equiv_release_quoted,$(EQUIV_RELEASE_LIBS))|" -e "s|@THREADS@|$(EQUIV_RELEASE_THREADS)|" \
+	        -e "s|@WALL_S@|$(EQUIV_RELEASE_WALL_S)|" tools/equiv_model_job.yaml > $$part/model.yaml; \
+	    begin=$$(date +%s); \
+	    (cd $$part && timeout $$(( $(EQUIV_RELEASE_WALL_S) + 300 )) $(EQUIV_RELEASE_RUN) model.yaml > model.out 2>&1); result=$$?; \
+	    echo "model $$width $$(( $$(date +%s) - begin )) s, eqcheck exit $$result" >> $$run/runtime.txt; \
+	    verdict=$$(grep -m1 -o 'Verdict: [A-Z -]*([^)]*)' $$part/model.out); \
+	    if [ $$result -eq 0 ]; then \
+	        echo "equiv-release-split $$unit: gated_register against the model at width $$width: PASS, $$verdict"; \
+	    else \
+	        echo "equiv-release-split $$unit: gated_register against the model at width $$width: FAIL, $${verdict:-no verdict}, log $$part/model.out"; \
+	        status=1; \
+	    fi; \
+	done; \
+	\
+	begin=$$(date +%s); \
+	(cd $$run && timeout $(EQUIV_RELEASE_WALL_S) $(EQUIV_RELEASE_SPLIT_RUN) $$unit release.f modelled.f $(EQUIV_RELEASE_LIBS) \
+	    > split.log 2>&1); result=$$?; \
+	echo "split $$(( $$(date +%s) - begin )) s, yosys exit $$result" >> $$run/runtime.txt; \
+	summary=$$(grep -m1 -o 'Of those cells [0-9]* are proven and [0-9]* are unproven' $$run/split.log); \
+	if [ $$result -eq 0 ] && grep -q '^ *Equivalence successfully proven' $$run/split.log; then \
+	    echo "equiv-release-split $$unit: released RTL against the RTL with the model: PASS, $$summary"; \
+	else \
+	    echo "equiv-release-split $$unit: released RTL against the RTL with the model: FAIL, yosys exit $$result$${summary:+, $$summary}, log $$run/split.log"; \
+	    status=1; \
+	fi; \
+	echo "equiv-release-split $$unit: $$(( $$(date +%s) - start )) s in all"; \
 	exit $$status
 
 .DEFAULT_GOAL := $(equiv_release_default_goal)
