@@ -39,35 +39,37 @@ cycles. Its state and the core's work are shown at core_clk_on and
 core_busy, and the core resumes within 16 cycles of the gate opening.
 
 Behind the root gate, 12,196 rarely loaded core flops take their clock
-through 3,060 register group gates (sg13g2_slgcp_1, at most four flops each)
-whose enable is the register's load condition and whose test enable is
-scan_en. They are listed in the specification (Bayard-BF specification,
-section 4.1). Each gate stands at the centre of its flops and is a sink of
-the core_clk tree.
+through register group gates whose enable is the register's load condition
+and whose test enable is scan_en. The RTL has one gate for each enable (258),
+and the layout splits each into copies of at most four flops, 3,060
+sg13g2_slgcp_1 in all. They are listed in the specification (Bayard-BF
+specification, section 4.1). Each copy stands at the centre of its flops and
+is a sink of the core_clk tree.
 
 The trees are built from the placement: each clock's sinks are grouped, long
-trunks run on Metal4 and Metal5, and every sink is padded into one window at
-the end of the core_clk tree, through the group gates, so that scan_clk,
-which drives all three trees, keeps its skew. The arrivals on the routed
-layout of run 14 (release 1.1), with the sign-off run's extraction of each
-corner, are listed below (earliest to latest register or macro clock pin,
-from the clock pin).
+trunks run on Metal4 and Metal5, and every core_clk sink is padded into one
+window at the end of the core_clk tree, through the group gates. The fe_clk
+and host_clk sinks are padded into the same window 0.13 ns lower, so that
+scan_clk, which drives all three trees, keeps its skew and its insertion
+limit. The arrivals on the routed layout of run 15 (release 1.2), with the
+sign-off run's extraction of each corner, are listed below (earliest to
+latest register or macro clock pin, from the clock pin).
 
-.. table:: Clock arrivals, run 14
+.. table:: Clock arrivals, run 15
 
    ========= ===== ============== ======== ============== ========
    Clock     Mode  Slow corner    Skew     Fast corner    Skew
    ========= ===== ============== ======== ============== ========
-   core_clk  func  1.954-2.415 ns 0.461 ns 0.840-1.075 ns 0.235 ns
-   fe_clk    func  2.125-2.349 ns 0.225 ns 0.911-0.999 ns 0.088 ns
-   host_clk  func  2.148-2.329 ns 0.181 ns 0.913-1.028 ns 0.115 ns
-   scan_clk  shift 2.114-2.576 ns 0.461 ns 0.907-1.142 ns 0.235 ns
+   core_clk  func  2.040-2.449 ns 0.410 ns 0.878-1.088 ns 0.210 ns
+   fe_clk    func  2.021-2.257 ns 0.236 ns 0.861-0.955 ns 0.095 ns
+   host_clk  func  2.076-2.205 ns 0.130 ns 0.866-0.966 ns 0.100 ns
+   scan_clk  shift 2.194-2.624 ns 0.429 ns 0.931-1.159 ns 0.228 ns
    ========= ===== ============== ======== ============== ========
 
 Skew is held to 0.6 ns over every sink of a clock at both corners. The
-latest arrivals are up to 0.07 ns later than release 1.0's (run 11), since
-the gated flops sit one gate below the tree, so an SoC balanced to release
-1.0 takes the new figures.
+latest core_clk and scan_clk arrivals are within 0.05 ns of release 1.1's
+(run 14), and fe_clk and host_clk end 0.09 to 0.12 ns earlier, so an SoC
+balanced to an earlier release takes the new figures.
 
 2 Resets
 ========

@@ -211,6 +211,21 @@ reading. Each stays listed until it is fixed or accepted with its reason.
                                                                 would catch them. The draws pass their bars
                                                                 (29 of 30 and 18 of 20; 28 of 30 and 16 of 20;
                                                                 29 of 30 and 19 of 20)
+   W17  with a gate for every four flops in the RTL, Verilator  one gate for each enable in the RTL (258), split
+        ran the locked bench about 30 times slower than on      into leaves of four flops at the floorplan; the
+        release 1.0 (accept run 21.1 s against 0.69 s), 88% of  twelve runs take 49 s, the mutant check 404 s
+        it in the 3,060 gate latches and their triggers, and    (run 15). The default draw leaves 8 (9 before)
+        the mutant check took 2,841 s of CI's 3,327 s           and 110 (109 before); 110 of release 1.1 is no
+                                                                longer drawn and stays listed in tb/pending
+   W18  the first layout with split gates read the latest       fe_clk and host_clk padded 0.13 ns below the
+        scan_clk sink at 2.736 ns (limit 2.7), at an fe_clk     core window, a late subtree's buffers one size
+        sink padded to the end of the core window, and the      up, and pads counted at their measured delay;
+        latest core_clk sink at 2.518 ns (goal 2.50)            run 15 reads the values of the run record
+   W19  the scan_in buffers stood beside their chains' first    each buffer stands at its pin, held there through
+        flops, up to 1,800 um from their pins, and the held     the incremental placement; no antenna fault
+        port net of scan_in[15] broke the Metal5 antenna rule   (run 15 sign-off)
+        (ratio 1,057, at most 200), which repair could not
+        mend
    ==== ======================================================= =================================================
 
 With the runs of W8 and W9 the sign-off command's own draw catches 29 of 30
@@ -261,3 +276,43 @@ condition, the widths of the joined outputs, the gate and flop counts
 gate against enable changes while the clock is high and against the root
 gate, and the scan modes, and found them right.
 
+5 Review of the gate split
+==========================
+
+The change to one gate for each enable in the RTL, split at the floorplan,
+with its tree and equivalence changes (specification section 4.1, the
+layout scripts and the equivalence targets), was read by a reviewer who had
+no part in it, on its first signed-off layout. Its findings and their
+outcomes are listed below.
+
+.. table:: Findings on the gate split
+
+   ==== ========== ================================================ ================================================
+   No.  Severity   Failing case                                     Outcome
+   ==== ========== ================================================ ================================================
+   S1   moderate   the scan_clk port buffer, swapped to buf_8       the swap is removed; the buffer stays as repair
+                   before the trees, was buf_1 again in every       leaves it
+                   later stage, since timing repair resized it
+   S2   moderate   pads were counted at 0.20 ns, but take about     the first pad of a chain counts 0.19 ns ahead of
+                   0.14 ns ahead of a buf_4, buf_8 or another pad   a buf_16 and 0.14 ns otherwise; scan_clk skew
+                   and 0.19 ns ahead of a buf_16, so subtrees came  0.430 ns on the flow's extraction (run 15)
+                   out short: 314 pads went in after repair and
+                   scan_clk skew rose to 0.508 ns
+   S3   minor      the reason given for the lower fe_clk and        the comment gives the measurement that set it:
+                   host_clk window (their sinks set the latest      2.736 ns at an fe_clk sink in the first split
+                   scan_clk sink) did not hold in that layout       layout
+   S4   minor      the README, the clock and reset note and the     updated with run 15's figures and names
+                   integration notes still gave 3,060 gates in the
+                   RTL, two equivalence proofs, reference flops
+                   named ``g_part`` and every tree padded to the
+                   end of core_clk
+   ==== ========== ================================================ ================================================
+
+The reviewer replayed the split rule on the synthesized flop names and found
+exactly the 258 u_core gates split, every flop parsed, no bit lost or
+doubled, and the same 3,060 four-flop groups as release 1.1's leaves. Every
+copy shares its gate's enable and clock, every gate's test enable is on
+scan_en, and all 18,985 scan flops are in chains. The RTL enables were
+proved equal to release 1.0's (``make -k equiv-release``), the equivalence
+chain carries the RTL to the finished netlist, and a copy with one gate
+copy wired to another enable failed the split proof.

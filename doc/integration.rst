@@ -14,11 +14,11 @@ IHP SG13G2 with ten SRAM macros and four beam lanes. Sample frames enter on a
 test ports sit on the north edge. The block is routed on Metal1 to Metal5,
 its supply pins are TopMetal1 straps, and TopMetal2 is left to the SoC.
 
-Release 1.1 (run 14) is a drop-in replacement of release 1.0 (run 11): its
-outline, pins, supply pins, obstructions and port budgets equal release
-1.0's, which ``make check-abstract`` shows (section 9). Outline, pin and
-strap figures below therefore come from run 11 and hold for both releases,
-while clock, power and timing figures are run 14's. The port behaviour is
+Releases 1.1 (run 14) and 1.2 (run 15) are drop-in replacements of release
+1.0 (run 11): their outline, pins, supply pins, obstructions and port budgets
+equal release 1.0's, which ``make check-abstract`` shows (section 9).
+Outline, pin and strap figures below therefore come from run 11 and hold for
+every release, while clock, power and timing figures are run 15's. The port behaviour is
 defined in the interface document (Bayard-BF interface), and the clocking in
 the clock and reset note (Bayard-BF clocks and resets).
 
@@ -102,7 +102,9 @@ The static drop at the two pitches is listed below.
    =========== =================== =================== ========================
    Pitch P     VDD drop            VSS drop            Run
    =========== =================== =================== ========================
-   100 um      0.17%               0.21%               run 14 sign-off
+   100 um      0.18%               0.24%               run 15 sign-off
+   100 um      0.17%               0.21%               run 14 sign-off (1.1)
+   200 um      0.17%               0.21%               run 14, make ir-margin (1.1)
    100 um      0.260%              0.185%              run 11 sign-off (1.0)
    200 um      0.261%              0.186%              run 11, make ir-margin (1.0)
    =========== =================== =================== ========================
@@ -111,25 +113,29 @@ The drop hardly depends on the pitch, since the TopMetal1 straps spread the
 current along the block and the worst drop lies in the cell rails west of
 the first strap (x = 26 um). A pitch above 200 um was not analysed and is
 usable only where its figure stays below 3%, less the share of the limit
-that the SoC's own grid takes. The 200 um pitch was not analysed again on
-the run 14 layout.
+that the SoC's own grid takes. The 200 um pitch was analysed on the run 14
+layout, and not on run 15's, whose drop at 100 um is 0.03% higher.
 
-The block draws 81.95 mW at the workload run's activity, at the typical
-corner (run 14 sign-off), against 131.5 mW for release 1.0 (run 11). The
+The block draws 83.07 mW at the workload run's activity, at the typical
+corner (run 15 sign-off), against 81.95 mW for release 1.1 (run 14) and
+131.5 mW for release 1.0 (run 11). The
 parts are listed below; ``make power-breakdown`` gives them by unit as well.
 
 .. table:: Power at the workload, typical corner
 
-   ============================ ============ ============
-   Kind                         Release 1.0  Release 1.1
-   ============================ ============ ============
-   flops                        71.0 mW      31.4 mW
-   clock tree and gates         41.6 mW      31.9 mW
-   other buffers and inverters  5.2 mW       5.3 mW
-   logic                        12.3 mW      12.0 mW
-   macros                       1.4 mW       1.4 mW
-   total                        131.5 mW     82.0 mW
-   ============================ ============ ============
+   ============================ ============ ============ ============
+   Kind                         Release 1.0  Release 1.1  Release 1.2
+   ============================ ============ ============ ============
+   flops                        71.0 mW      31.4 mW      31.2 mW
+   clock tree and gates         41.6 mW      31.9 mW      33.3 mW
+   other buffers and inverters  5.2 mW       5.3 mW       5.2 mW
+   logic                        12.3 mW      12.0 mW      12.0 mW
+   macros                       1.4 mW       1.4 mW       1.4 mW
+   total                        131.5 mW     82.0 mW      83.1 mW
+   ============================ ============ ============ ============
+
+Release 1.2's trees carry 798 pads against release 1.1's 396, and take
+1.4 mW more.
 
 3 Clocks
 ========
@@ -154,8 +160,9 @@ scan clock. They are listed below with the uncertainties that were signed off.
 Each functional clock passes a clock mux that selects scan_clk when scan_mode
 is high, so the three trees carry scan_clk in shift mode. core_clk then
 passes the root clock gate, and 12,196 rarely loaded core flops take it
-through 3,060 register group gates below the tree, whose test enable is
-scan_en (Bayard-BF clocks and resets, section 1). Functional mode holds
+through register group gates below the tree, one for each enable in the RTL
+and split by the layout into 3,060 copies of at most four flops, whose test
+enable is scan_en (Bayard-BF clocks and resets, section 1). Functional mode holds
 scan_mode and scan_en low, and shift mode holds both high.
 
 3.2 Insertion and skew
@@ -167,33 +174,34 @@ earliest arrivals and the skew over the sinks of each clock are listed below,
 with sign-off's mean arrival over the registers. Skew must stay within 0.6 ns
 at every corner.
 
-.. table:: Clock insertion and skew (run 14)
+.. table:: Clock insertion and skew (run 15)
 
    ========= ===== ====== ======= =========== ========= ======= =================
    Clock     Mode  Corner Sinks   Earliest ns Latest ns Skew ns Mean ns, sign-off
    ========= ===== ====== ======= =========== ========= ======= =================
-   core_clk  func  slow   18,213  1.954       2.415     0.461   2.085
-   core_clk  func  typ    18,213                                1.331
-   core_clk  func  fast   18,213  0.840       1.075     0.235   0.898
-   fe_clk    func  slow   422     2.125       2.349     0.225   2.206
-   fe_clk    func  typ    422                                   1.381
-   fe_clk    func  fast   422     0.911       0.999     0.088   0.935
-   host_clk  func  slow   428     2.148       2.329     0.181   2.171
-   host_clk  func  typ    428                                   1.386
-   host_clk  func  fast   428     0.913       1.028     0.115   0.953
-   scan_clk  shift slow   19,063  2.114       2.576     0.461   2.238
-   scan_clk  shift typ    19,063                                1.423
-   scan_clk  shift fast   19,063  0.907       1.142     0.235   0.962
+   core_clk  func  slow   18,213  2.040       2.449     0.410   2.130
+   core_clk  func  typ    18,213                                1.361
+   core_clk  func  fast   18,213  0.878       1.088     0.210   0.922
+   fe_clk    func  slow   422     2.021       2.257     0.236   2.105
+   fe_clk    func  typ    422                                   1.317
+   fe_clk    func  fast   422     0.861       0.955     0.095   0.890
+   host_clk  func  slow   428     2.076       2.205     0.130   2.046
+   host_clk  func  typ    428                                   1.305
+   host_clk  func  fast   428     0.866       0.966     0.100   0.897
+   scan_clk  shift slow   19,063  2.194       2.624     0.429   2.289
+   scan_clk  shift typ    19,063                                1.456
+   scan_clk  shift fast   19,063  0.931       1.159     0.228   0.986
    ========= ===== ====== ======= =========== ========= ======= =================
 
-The mean arrivals are 0.04 to 0.11 ns later than release 1.0's (run 11:
-core_clk 1.974, fe_clk 2.091, host_clk 2.088 and scan_clk 2.130 ns at the
-slow corner), since the gated flops sit one gate below the tree and every
-tree is padded to the end of the core_clk tree. An SoC balanced to release
-1.0 takes the new figures, and the port budgets, which count from the
-block's clock pins or from its mean arrival, are otherwise unchanged. The
-earliest, latest and skew columns come from the own clock check on the
-run 14 layout with the sign-off run's extraction of each corner, which does
+The mean arrivals at the slow corner differ from release 1.1's (run 14:
+core_clk 2.085, fe_clk 2.206, host_clk 2.171 and scan_clk 2.238 ns) and from
+release 1.0's (run 11: 1.974, 2.091, 2.088 and 2.130 ns), since the gated
+flops sit one gate below the tree, the core_clk sinks are padded to the end
+of its tree, and the fe_clk and host_clk sinks to 0.13 ns before it. An
+SoC balanced to an earlier release takes the new figures, and the port
+budgets, which count from the block's clock pins or from its mean arrival,
+are otherwise unchanged. The earliest, latest and skew columns come from the
+own clock check on the run 15 layout with the sign-off run's extraction of each corner, which does
 not run at the typical corner; the mean is the sign-off run's, over the
 registers. The timing models carry the same insertion as their clock tree
 arcs.
@@ -404,13 +412,12 @@ that one register serves every corner, and each delay names that register's
 clock pin as its reference pin. A comment above the delays gives the mean
 arrival at each corner. The SoC replaces the reference by its own if it
 wishes. The hand-off SDC reads no file, and calls no command but SDC's, as
-OpenSTA takes them, and a few Tcl commands that set and test variables. The
-reference registers of run 14 are those below. On the run 14 layout the
-core_clk reference is ``u_core.u_geometry.g_rx_active[6].u_active.g_part[3]``
-bit 13 (mean arrival 2.096, 1.337 and 0.903 ns at the slow, typical and fast
-corners by the router's extraction), and the scan_clk reference is
-``u_core.u_window.g_group[1].g_tap[2].g_bit[13].u_tap.g_part[0]`` bit 0
-(2.253, 1.433 and 0.968 ns). The view check holds each within 50 ps and 3%
+OpenSTA takes them, and a few Tcl commands that set and test variables. On
+the run 15 layout the core_clk reference is
+``u_core.u_geometry.g_apod_tx[0].g_apod[6].u_shadow.q[7]`` (mean arrival
+2.137, 1.365 and 0.924 ns at the slow, typical and fast corners by the
+router's extraction), and the scan_clk reference is
+``u_core.u_geometry.apod[1006]`` (2.299, 1.463 and 0.989 ns). The view check holds each within 50 ps and 3%
 of sign-off's mean. The comparison with the committed constraints below was
 made on run 11's layout, with the references of that run.
 
@@ -485,8 +492,8 @@ the clock insertion, which the lower bound allows for; at run 11 the
 host_tready arcs were 0.12 ns below sign-off at the typical corner for that
 reason. The views are timed by the router's own extraction and timer and
 sign-off by its own, and on the run 11 layout the largest difference of a
-model from sign-off was 0.031 to 0.073 ns per mode and corner, and on the
-run 14 layout 0.027 to 0.057 ns. ``make check-handoff-negative`` runs the
+model from sign-off was 0.031 to 0.073 ns per mode and corner, on the run
+14 layout 0.027 to 0.057 ns, and on the run 15 layout 0.023 to 0.045 ns. ``make check-handoff-negative`` runs the
 check on altered copies of the views (a pin moved, a TopMetal2 shape, an
 unknown LEF statement, a clock-to-output arc made later, setup arcs made
 shorter, a Liberty syntax error, a missing SPEF, an SDC that sources the
@@ -506,7 +513,7 @@ as the crossings inside the block, are not compared, nor is the clock
 insertion, which section 3.2 gives. The check fails on any difference and
 on an input that it cannot read. It failed on a pin moved by one track, a
 pin on another layer, a changed size and a changed output delay, and passed
-on run 14.
+on runs 14 and 15.
 
 10 Density and fill
 ===================
@@ -533,8 +540,10 @@ The block's sign-off configuration therefore leaves them off.
    TopMetal2  0%      25% to 70%      none
    ========== ======= =============== ==================================
 
-Every layer but GatPoly needs fill, and Activ, Metal1 and TopMetal1 need
-only a few points. The abstract blocks Metal1 to TopMetal1 over the whole
+On the run 15 layout the global densities are within 1.1 points of these
+(Activ 31.94%, GatPoly 17.35%, Metal1 to Metal5 31.42%, 22.78%, 25.99%,
+24.20% and 15.55%, TopMetal1 19.38%). Every layer but GatPoly needs fill,
+and Activ, Metal1 and TopMetal1 need only a few points. The abstract blocks Metal1 to TopMetal1 over the whole
 die, so a fill step that reads the abstract leaves the block empty, and a
 fill step that reads the merged GDS fills among the block's own wires.
 Fill inside the block adds wire capacitance that sign-off did not time. The

@@ -189,36 +189,48 @@ synchronizers are bypassed, so each reset pin drives its flops directly.
 ------------------------------
 
 Registers that load rarely take their clock through integrated clock gates
-(``gated_register``, built on ``clock_gate``) rather than through a hold
-multiplexer. A gate is one sg13g2_slgcp_1 and drives at most four flops,
-since the kit's gates come in drive 1 only and a larger leaf passes the
-150 ps clock slew limit at the typical corner. Each gate's enable is exactly
-the condition under which the register loaded in release 1.0, and its test
-enable is scan_en. In shift mode every gate is therefore open, so scan_clk
-reaches every flop, and in capture each gate follows its functional enable,
-which stays testable as the multiplexer selects were. The gated groups are
-listed below, with the share of core cycles in which they load during the
-workload run.
+(``clock_gate``) rather than through a hold multiplexer. The RTL has one gate
+for each enable: ``gated_register`` holds one gate and the register behind
+it, the window taps share one gate on shift, and the active geometry tables
+share one gate on copy. The floorplan stage splits each of these 258 gates
+into copies that drive at most four flops, 3,060 in all, since the kit's
+gates come in drive 1 only and a larger leaf passes the 150 ps clock slew
+limit at the typical corner. Each register word is split evenly between
+copies of its own, in bit order. Each gate's enable is exactly the condition
+under which the register loaded in release 1.0, and its test enable is
+scan_en. In shift mode every gate is therefore open, so scan_clk reaches
+every flop, and in capture each gate follows its functional enable, which
+stays testable as the multiplexer selects were. The gated groups are listed
+below, with the share of core cycles in which they load during the workload
+run.
 
 .. table:: Gated register groups
 
-   ============================== ====== ====== ====================================== ===============
-   Group                          Flops  Gates  Enable                                 Loads
-   ============================== ====== ====== ====================================== ===============
-   window rows (u_window)         6,144  1,536  shift                                  1 in 253 cycles
-   staging frame (u_window)       768    192    stage_write, stage_index of the        1 in 253 cycles
-                                                element                                each element
-   geometry shadow tables         2,150  538    beat_write, beat_index of the entry    once a geometry
-                                                                                       packet
-   geometry active tables         2,150  538    copy and shadow_valid                  once a geometry
-                                                                                       packet
-   bank pair and result (4 banks) 512    128    update; valid_stage[2]                 1 in 64 cycles
-   lane entry offset and sums     208    56     job_valid and job_first; finished_q    1 in 32 cycles
-   next and lane distances, beam  200    56     tx_result and the lane;                1 in 32 cycles
-   sines (u_core)                               lane_switch
-   emission word                  64     16     any bank word loads                    1 in 64 cycles
-   total                          12,196 3,060
-   ============================== ====== ====== ====================================== ===============
+   ============================== ====== ===== ====== ====================================== ===============
+   Group                          Flops  RTL   Layout Enable                                 Loads
+                                         gates gates
+   ============================== ====== ===== ====== ====================================== ===============
+   window rows (u_window)         6,144  1     1,536  shift                                  1 in 253 cycles
+   staging frame (u_window)       768    32    192    stage_write, stage_index of the        1 in 253 cycles
+                                                      element                                each element
+   geometry shadow tables         2,150  199   538    beat_write, beat_index of the entry    once a geometry
+                                                                                             packet
+   geometry active tables         2,150  1     538    copy and shadow_valid                  once a geometry
+                                                                                             packet
+   bank pair and result (4 banks) 512    8     128    update; valid_stage[2]                 1 in 64 cycles
+   lane entry offset and sums     208    8     56     job_valid and job_first; finished_q    1 in 32 cycles
+   next and lane distances, beam  200    8     56     tx_result and the lane;                1 in 32 cycles
+   sines (u_core)                                     lane_switch
+   emission word                  64     1     16     any bank word loads                    1 in 64 cycles
+   total                          12,196 258   3,060
+   ============================== ====== ===== ====== ====================================== ===============
+
+A gate in the RTL for every four flops ran the testbench in Verilator about
+30 times slower than release 1.0, since Verilator evaluates every gate latch
+and every gated clock's trigger at each event of the bench (the accept run
+took 21.1 s against 0.69 s, 88% of it in those latches and triggers). With
+one gate per enable it takes 1.3 s, and the twelve runs take 49 s in all
+against 726 s.
 
 The gates are placed as one cluster with their flops, stand at the centre of
 those flops and are sinks of the core_clk tree, which balances through them
@@ -385,6 +397,13 @@ synth`` prints, with the ten macros among the periphery and bank cells. The
 sign-off command counts 91,263 cells in the same netlist, without the
 macros.
 
+Release 1.2 has one gate for each enable in the RTL and splits the gates at
+the floorplan (section 4.1). Synthesis then gives 87,646 cells and
+1,588,999 um2 by the same report (87,636 by the sign-off command), the
+window 13,506 cells (15,665 in release 1.1) and the geometry tables 5,267
+(6,336), since fewer gates need fewer enable buffers. The split adds the 2,802 gate copies back, and
+the block is 110,606 cells as placed (run 15).
+
 8 Floorplan
 ===========
 
@@ -439,7 +458,9 @@ the abstract.
 The floorplan check holds the frozen netlist's 61.8% to the band of 57 to
 67%. Release 1.1's netlist is 7.5% smaller in area, since clock gates took
 the place of hold multiplexers, and starts at 57.1% in the same outline,
-with 72.6% of the free core filled after the layout (run 14).
+with 72.6% of the free core filled after the layout (run 14). Release 1.2's
+synthesized netlist, before its gates are split, starts at 54.0%, and
+72.7% of the free core is filled after the layout (run 15).
 
 The middle band between the bank rows is 894 um high and holds the output
 FIFO pair with its 200 um channel, the bank logic and part of the lanes. The

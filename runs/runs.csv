@@ -24,3 +24,7 @@ run,design,stage,wns_core_ns,wns_fe_ns,wns_host_ns,tns_ns,hold_wns_ns,overflow_e
 14,rtl 91k gated,route,0.668,1.666,0.625,0.000,0.048,,0,,
 14,rtl 91k gated,signoff,0.686,,,0.000,0.085,,0,2136454,whole sign-off run at 1006cce: 29 passed and record renewed; 81.95 mW; own checks and drop-in check pass
 14,rtl 91k gated,signoff,0.686,,,0.000,0.085,,0,2136454,release 1.1 from a fresh clone of 4ed5ef6: SIGNOFF PASS with --release; 30 checks; own checks; drop-in check and views pass
+15,rtl 88k split,route,0.621,1.708,0.741,0.000,0.081,,0,,gates split at the floorplan; scan_clk latest sink 2.736 ns on sign-off extraction (limit 2.7)
+15a,rtl 88k split,signoff,0.654,,,0.000,0.076,,0,2144779,pads counted at 0.20 ns: SIGNOFF PASS with 29 checks; scan_clk skew 0.508 ns; 83.19 mW
+15b,rtl 88k split,signoff,,,,,,,,,pads counted by the cell they drive: antenna fault on scan_in[15] (ratio 1057); run stopped
+15,rtl 88k split,signoff,0.756,,,0.000,0.075,,0,2141591,scan_in buffers at their pins: SIGNOFF PASS with 29 checks at 625ac9c; 83.07 mW; own checks pass
