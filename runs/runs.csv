@@ -28,3 +28,4 @@ run,design,stage,wns_core_ns,wns_fe_ns,wns_host_ns,tns_ns,hold_wns_ns,overflow_e
 15a,rtl 88k split,signoff,0.654,,,0.000,0.076,,0,2144779,pads counted at 0.20 ns: SIGNOFF PASS with 29 checks; scan_clk skew 0.508 ns; 83.19 mW
 15b,rtl 88k split,signoff,,,,,,,,,pads counted by the cell they drive: antenna fault on scan_in[15] (ratio 1057); run stopped
 15,rtl 88k split,signoff,0.756,,,0.000,0.075,,0,2141591,scan_in buffers at their pins: SIGNOFF PASS with 29 checks at 625ac9c; 83.07 mW; own checks pass
+15,rtl 88k split,signoff,0.756,,,0.000,0.075,,0,2141591,release 1.2 from a fresh clone of b9a8238: SIGNOFF PASS with --release; 30 checks; own checks; drop-in check and views pass; CI 829 s
