@@ -29,6 +29,12 @@ sdc  = ["constraints/bayard_bf_func.sdc"]
 name = "shift"
 sdc  = ["constraints/bayard_bf_shift.sdc"]
 
+# Scan capture: scan_mode high and scan_en low, one scan_clk pulse between
+# a chain load and an unload.
+[[mode]]
+name = "capture"
+sdc  = ["constraints/bayard_bf_capture.sdc"]
+
 # ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
@@ -75,13 +81,13 @@ reason = "reset pins, asserted asynchronously and released through a two-flop sy
 [[crossing]]
 scheme = "other"
 from   = ["core_rst_n", "fe_rst_n", "host_rst_n"]
-modes  = ["shift"]
-reason = "in shift mode the synchronizers are bypassed and each reset pin drives its flops directly, timed by recovery and removal against scan_clk"
+modes  = ["shift", "capture"]
+reason = "in both test modes the synchronizers are bypassed and each reset pin drives its flops directly, timed by recovery and removal against scan_clk"
 
 [[crossing]]
 scheme = "static"
 from   = ["scan_mode"]
-reason = "scan_mode is held by the tester for a whole test, and by case analysis in both modes"
+reason = "scan_mode is held by the tester for a whole test, and by case analysis in every mode"
 
 # ------------------------------------------------------------------------------
 # Power
