@@ -6,8 +6,10 @@ include tools/tools.mk
 
 BUILD   ?= build
 RTL     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC_FUNC = constraints/bayard_bf_func.sdc
-SDC_SHIFT = constraints/bayard_bf_shift.sdc
+SDC_FUNC    = constraints/bayard_bf_func.sdc
+SDC_SHIFT   = constraints/bayard_bf_shift.sdc
+SDC_CAPTURE = constraints/bayard_bf_capture.sdc
+SDC_MODES   = $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE)
 STAMP    = $(BUILD)/stamp
 
 export BUILD_DIR = $(BUILD)
@@ -35,11 +37,11 @@ $(eval $(call content_stamp,synth,$(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools
 $(eval $(call content_stamp,floorplan,flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl $(FLOW_COMMON) $(SDC_FUNC),$(BUILD)/synth/bayard_bf.v))
 $(eval $(call content_stamp,pdn,flow/pdn.tcl $(FLOW_COMMON),$(BUILD)/floorplan/bayard_bf.odb))
 $(eval $(call content_stamp,place,flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(SDC_FUNC),$(BUILD)/pdn/bayard_bf.odb))
-$(eval $(call content_stamp,cts,flow/cts.tcl flow/cts_trees.tcl $(FLOW_COMMON) $(SDC_FUNC),$(BUILD)/place/bayard_bf.odb))
-$(eval $(call content_stamp,groute,flow/groute.tcl $(FLOW_COMMON) $(SDC_FUNC),$(BUILD)/cts/bayard_bf.odb))
-$(eval $(call content_stamp,route,flow/route.tcl $(FLOW_COMMON) $(SDC_FUNC),$(BUILD)/groute/bayard_bf.odb))
-$(eval $(call content_stamp,eco,flow/eco.tcl $(FLOW_COMMON) $(SDC_FUNC),$(BUILD)/route/bayard_bf.odb))
-$(eval $(call content_stamp,finish,flow/finish.tcl $(FLOW_COMMON) $(SDC_FUNC),$(BUILD)/eco/bayard_bf.odb))
+$(eval $(call content_stamp,cts,flow/cts.tcl flow/cts_trees.tcl $(FLOW_COMMON) $(SDC_MODES),$(BUILD)/place/bayard_bf.odb))
+$(eval $(call content_stamp,groute,flow/groute.tcl $(FLOW_COMMON) $(SDC_MODES),$(BUILD)/cts/bayard_bf.odb))
+$(eval $(call content_stamp,route,flow/route.tcl $(FLOW_COMMON) $(SDC_MODES),$(BUILD)/groute/bayard_bf.odb))
+$(eval $(call content_stamp,eco,flow/eco.tcl $(FLOW_COMMON) $(SDC_MODES),$(BUILD)/route/bayard_bf.odb))
+$(eval $(call content_stamp,finish,flow/finish.tcl $(FLOW_COMMON) $(SDC_MODES),$(BUILD)/eco/bayard_bf.odb))
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -108,7 +110,7 @@ signoff: $(BUILD)/finish/bayard_bf.gds
 # ------------------------------------------------------------------------------
 
 HANDOFF         = $(BUILD)/handoff
-HANDOFF_MODES   = func shift
+HANDOFF_MODES   = func shift capture
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODELS  = $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)-,$(HANDOFF_CORNERS)))
 HANDOFF_LAYOUT  = $(BUILD)/finish/bayard_bf.odb $(BUILD)/finish/bayard_bf.gds $(BUILD)/finish/bayard_bf.v
@@ -121,7 +123,7 @@ handoff: $(BUILD)/finish/bayard_bf.gds
 # Views of the finished layout as it stands: no stage is rebuilt here, so the
 # views can be written from a finish folder made elsewhere.
 handoff-views:
-	@for file in $(HANDOFF_LAYOUT) $(SDC_FUNC) $(SDC_SHIFT); do \
+	@for file in $(HANDOFF_LAYOUT) $(SDC_MODES); do \
 	    test -s $$file || { echo "handoff: $$file is missing"; exit 2; }; \
 	done
 	@rm -rf $(HANDOFF)
@@ -175,6 +177,7 @@ ci:
 	$(MAKE) bench-negative
 	$(MAKE) unit
 	$(MAKE) route
+	$(MAKE) check-route
 	$(MAKE) check-power-sources
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan DEF=$(BUILD)/place/bayard_bf.def

@@ -46,27 +46,58 @@ proc set_wire_values {} {
 proc read_extraction {spef} {
     global extraction_scale
     foreach rc_corner [sta::corners] {
-        set name [$rc_corner name]
+        set scene [$rc_corner name]
+        set name  $scene
+        regexp {(?:^|_)(slow|typ|fast)$} $scene -> name
         set scale [expr {[dict exists $extraction_scale $name] ? [dict get $extraction_scale $name] : 1.12}]
-        set source [open $spef r]
-        set target [open $spef.$name w]
-        set scaled 0
-        while {[gets $source line] >= 0} {
-            if {!$scaled && [regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> unit unit_name]} {
-                set line "*C_UNIT [expr {$unit * $scale}] $unit_name"
-                set scaled 1
+        if {![info exists written($name)]} {
+            set source [open $spef r]
+            set target [open $spef.$name w]
+            set scaled 0
+            while {[gets $source line] >= 0} {
+                if {!$scaled && [regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> unit unit_name]} {
+                    set line "*C_UNIT [expr {$unit * $scale}] $unit_name"
+                    set scaled 1
+                }
+                puts $target $line
             }
-            puts $target $line
+            close $source
+            close $target
+            if {!$scaled} { error "read_extraction: no C unit in $spef" }
+            set written($name) 1
         }
-        close $source
-        close $target
-        if {!$scaled} { error "read_extraction: no C unit in $spef" }
         if {[llength [sta::corners]] > 1} {
-            read_spef -corner $name $spef.$name
+            read_spef -corner $scene $spef.$name
         } else {
             read_spef $spef.$name
         }
     }
+}
+
+# Functional mode and both test modes in one session, each at every corner,
+# so that repair keeps all of them. The scan modes' port delays count from
+# the mean scan_clk arrival, so their constraints are read once the wires
+# have values: the caller's command gives them.
+proc read_modes {parasitics} {
+    global sdc_func test_modes hold_corners srams
+    read_sdc -mode func $sdc_func
+    set corners [lmap rc_corner [sta::corners] {$rc_corner name}]
+    dict for {mode sdc} $test_modes {
+        set_mode $mode
+        foreach corner $corners {
+            lassign [dict get $hold_corners $corner] cells memories
+            set libraries [list sg13g2_stdcell_$cells]
+            foreach sram $srams { lappend libraries ${sram}_$memories }
+            define_scene ${mode}_$corner -mode $mode -liberty $libraries
+        }
+    }
+    set_mode func
+    set_wire_values
+    uplevel 1 $parasitics
+    dict for {mode sdc} $test_modes {
+        read_sdc -mode $mode $sdc
+    }
+    set_mode func
 }
 
 proc load_stage {stage {corners {}}} {
@@ -112,12 +143,35 @@ proc unit_of {name} {
     return [lindex $parts 0]
 }
 
+# Worst setup and hold slack of each mode and corner, overall and at the
+# clock gates' enables, with the count of gate enables that each one times.
+proc report_scene_timing {out} {
+    set gates [get_pins -hierarchical */GATE]
+    puts $out [format "%-14s %10s %10s %11s %11s %6s" scene setup_wns hold_wns gate_setup gate_hold gates]
+    foreach scene [get_scenes] {
+        set name [get_name $scene]
+        set paths [find_timing_paths -path_delay min -scenes $name -to $gates \
+            -group_path_count 100000 -endpoint_path_count 1]
+        set gate_hold 1e30
+        foreach path $paths { set gate_hold [expr {min($gate_hold, [$path slack])}] }
+        set gate_setup 1e30
+        foreach path [find_timing_paths -path_delay max -scenes $name -to $gates -group_path_count 1 -endpoint_path_count 1] {
+            set gate_setup [expr {min($gate_setup, [$path slack])}]
+        }
+        puts $out [format "%-14s %10.3f %10.3f %11.3f %11.3f %6d" $name \
+            [worst_slack -max -scene $name] [worst_slack -min -scene $name] \
+            [sta::time_sta_ui $gate_setup] [sta::time_sta_ui $gate_hold] [llength $paths]]
+    }
+    puts $out ""
+}
+
 # Worst slack and total negative slack of setup and hold for each clock, the
 # worst paths in full, and the units at both ends of the failing ones.
 proc report_stage_timing {stage} {
     global build
     set file $build/$stage/timing.rpt
     set out [open $file w]
+    report_scene_timing $out
     puts $out [format "%-10s %10s %12s %10s %8s" clock setup_wns setup_tns hold_wns failing]
     foreach clock [all_clocks] {
         set name [get_name $clock]
@@ -161,6 +215,14 @@ proc report_stage_timing {stage} {
     }
     report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -format end \
         > $build/$stage/endpoints.rpt
+    file delete $build/$stage/hold.rpt
+    foreach scene [get_scenes] {
+        set heading [open $build/$stage/hold.rpt a]
+        puts $heading "\nScene [get_name $scene]"
+        close $heading
+        report_checks -path_delay min -scenes [get_name $scene] -group_path_count 20 -endpoint_path_count 1 \
+            -format end >> $build/$stage/hold.rpt
+    }
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/$stage/electrical.rpt
     report_design_area > $build/$stage/area.rpt
 }
@@ -171,7 +233,9 @@ proc report_clock_arrivals {stage} {
     global build
     set file $build/$stage/clock_latency.rpt
     file delete $file
+    global test_modes
     foreach corner [sta::corners] {
+        if {[lindex [split [$corner name] _] 0] in [dict keys $test_modes]} continue
         foreach clock [all_clocks] {
             report_clock_latency -clock $clock -corner [$corner name] >> $file
         }

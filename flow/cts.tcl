@@ -142,8 +142,13 @@ set tree_built [concat $tree_built $pads]
 set_dont_touch [lmap inst $pads { $inst getName }]
 puts [format "cts: %d pads after repair" [llength $pads]]
 legalize_trees $tree_built
-
 estimate_parasitics -placement
+report_windows "balanced again"
+
+# The last hold repair keeps functional, shift and capture timing at both
+# corners. A pin's arrival then reads the latest over every mode, so the
+# trees are balanced before the scan modes are loaded.
+read_modes {estimate_parasitics -placement}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
@@ -155,7 +160,7 @@ check_placement -verbose
 puts [format "cts: gated flops at most %.0f um from their gate" [gate_reach $group_gates]]
 
 estimate_parasitics -placement
-report_windows "after repair"
+report_windows "after repair, scan_clk included"
 report_clock_skew > $build/cts/skew.rpt
 report_clock_arrivals cts
 report_stage_timing cts

@@ -7,7 +7,7 @@ source flow/common.tcl
 set ::clock_tree_built 1
 load_stage route $hold_corners
 file mkdir $build/eco
-read_extraction $build/route/bayard_bf.spef
+read_modes {read_extraction $build/route/bayard_bf.spef}
 
 proc cell_places {} {
     set places {}
@@ -21,30 +21,19 @@ set places_before [cell_places]
 global_route -start_incremental
 
 # ------------------------------------------------------------------------------
-# Functional mode
+# Repair in every mode
 # ------------------------------------------------------------------------------
 
-set setup_func [worst_slack -max]
-set hold_func  [worst_slack -min]
-puts [format "eco: func before repair, setup %.3f ns, hold %.3f ns" $setup_func $hold_func]
-if {$setup_func < 0.0} {
+# In both scan modes scan_clk clocks all three trees, so paths that cross
+# between clocks in functional mode become hold checks between trees, and
+# in capture the gate enables are timed on scan_clk too. All three modes
+# are repaired together, so that no buffer made for one breaks another.
+puts "eco: before repair"
+report_scene_timing stdout
+if {[worst_slack -max] < 0.0} {
     repair_timing -setup -setup_margin 0.0
 }
-if {$hold_func < 0.0} {
-    repair_timing -hold -hold_margin $hold_margin
-}
-
-# ------------------------------------------------------------------------------
-# Shift mode
-# ------------------------------------------------------------------------------
-
-# In shift mode scan_clk clocks all three trees, so paths that cross between
-# clocks in functional mode become hold checks between trees. The session
-# takes the shift constraints in place of the functional ones from here on.
-read_sdc -mode shift $sdc_shift
-set hold_shift [worst_slack -min]
-puts [format "eco: shift before repair, hold %.3f ns" $hold_shift]
-if {$hold_shift < 0.0} {
+if {[worst_slack -min] < 0.0} {
     repair_timing -hold -hold_margin $hold_margin
 }
 
@@ -83,7 +72,7 @@ check_antennas -report_file $build/eco/antenna.rpt
 save_stage eco
 
 # ------------------------------------------------------------------------------
-# Shift-mode timing on extracted wires
+# Timing on extracted wires
 # ------------------------------------------------------------------------------
 
 define_process_corner -ext_model_index 0 X

@@ -25,9 +25,9 @@ write_verilog -remove_cells $fill_cells $build/finish/bayard_bf.v
 write_sdc $build/finish/bayard_bf.sdc
 
 # ------------------------------------------------------------------------------
-# Functional timing of the final layout
+# Timing of the final layout in every mode
 # ------------------------------------------------------------------------------
 
-read_extraction $build/eco/bayard_bf.spef
+read_modes {read_extraction $build/eco/bayard_bf.spef}
 report_stage_timing finish
 report_clock_arrivals finish

@@ -16,7 +16,7 @@ foreach {layer share} $layer_adjustment {
 file delete $build/groute/congestion.rpt
 global_route -congestion_report_file $build/groute/congestion.rpt -verbose
 
-estimate_parasitics -global_routing
+read_modes {estimate_parasitics -global_routing}
 report_stage_timing groute
 report_clock_arrivals groute
 

@@ -65,7 +65,7 @@ if {$view eq "spef"} {
 # timer has no such helper. Each call is evaluated here on the finished tree
 # with every corner's wires loaded, so that one register serves all corners,
 # and is written out as that register's clock pin.
-if {[regexp {^sdc-(func|shift)$} $view -> mode]} {
+if {[regexp {^sdc-(func|shift|capture)$} $view -> mode]} {
     read_views $model_corners
     read_db $db
     foreach corner [dict keys $model_corners] {
@@ -136,13 +136,13 @@ if {[regexp {^sdc-(func|shift)$} $view -> mode]} {
 # Each corner is written in a session of its own. With several corners
 # loaded, the fast model took the slow clock-to-output and hid hold misses.
 lassign [split $view -] mode corner
-if {![dict exists $model_corners $corner] || $mode ni {func shift}} {
+if {![dict exists $model_corners $corner] || $mode ni {func shift capture}} {
     error "handoff: no view $view"
 }
 read_views [dict create $corner [dict get $model_corners $corner]]
 read_db $db
 
-# Wires before constraints, as in sign-off, so that the shift mode's port
+# Wires before constraints, as in sign-off, so that the scan modes' port
 # budgets count from the extracted clock arrival. The copy of the mode's
 # constraints has no set_driving_cell, whose drive would otherwise be counted
 # into every arc of the model.

@@ -60,9 +60,12 @@ set rc_targets {}
 if {[llength $rc_corners] == 1 && [lindex $rc_corners 0] ni {slow typ fast}} {
     set rc_targets [list {} slow]
 } else {
+    # A test mode's scene, such as shift_fast, takes its corner's values.
     foreach rc_corner $rc_corners {
-        if {$rc_corner ni {slow typ fast}} { error "layer_rc: no values for corner $rc_corner" }
-        lappend rc_targets [list -corner $rc_corner] $rc_corner
+        if {![regexp {(?:^|_)(slow|typ|fast)$} $rc_corner -> column]} {
+            error "layer_rc: no values for corner $rc_corner"
+        }
+        lappend rc_targets [list -corner $rc_corner] $column
     }
 }
 

@@ -17,7 +17,7 @@ foreach {layer share} $layer_adjustment {
 }
 global_route
 
-estimate_parasitics -global_routing
+read_modes {estimate_parasitics -global_routing}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
