@@ -10,6 +10,9 @@ ABSTRACT_LEF      ?= $(BUILD)/handoff/bayard_bf.lef
 ABSTRACT_SDC      ?= $(wildcard constraints/*.sdc)
 ABSTRACT_DIR      ?= $(BUILD)/checks/abstract
 
+# Capture is new since release 1.0, and its port budgets are shift's.
+ABSTRACT_NEW_MODES = --new-mode bayard_bf_capture=bayard_bf_shift
+
 .PHONY: abstract-reference check-abstract
 
 # ------------------------------------------------------------------------------
@@ -49,5 +52,5 @@ abstract-reference:
 check-abstract: abstract-reference
 	@mkdir -p $(ABSTRACT_DIR)
 	@$(PYTHON) scripts/compare_abstract.py --reference-lef $(RELEASE_LEF) --lef $(ABSTRACT_LEF) \
-	    --reference-sdc $(RELEASE_DIR)/src/constraints/*.sdc --sdc $(ABSTRACT_SDC) \
+	    --reference-sdc $(RELEASE_DIR)/src/constraints/*.sdc --sdc $(ABSTRACT_SDC) $(ABSTRACT_NEW_MODES) \
 	    --report $(ABSTRACT_DIR)/report.txt

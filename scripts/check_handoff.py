@@ -15,7 +15,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-MODES = ("func", "shift")
+MODES = ("func", "shift", "capture")
 CORNERS = ("slow", "typ", "fast")
 STREAM_PORTS = ("fe_t", "host_t")
 BLOCKED_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1")
@@ -1185,7 +1185,7 @@ def main():
         return negative(args)
 
     handoff = Path(args.handoff)
-    views = ["bayard_bf.gds", "bayard_bf.lef", "bayard_bf.v", "bayard_bf_func.sdc", "bayard_bf_shift.sdc"]
+    views = ["bayard_bf.gds", "bayard_bf.lef", "bayard_bf.v"] + ["bayard_bf_%s.sdc" % mode for mode in MODES]
     views += ["bayard_bf_%s.spef" % corner for corner in CORNERS]
     views += ["bayard_bf_%s_%s.lib" % (mode, corner) for mode in MODES for corner in CORNERS]
     views += ["model_sdc/bayard_bf_%s.sdc" % mode for mode in MODES]

@@ -20,7 +20,7 @@ SKEW_DEF       = $(or $(DEF),$(firstword $(wildcard $(BUILD)/cts/bayard_bf.def) 
 SCAN_DEF       = $(or $(DEF),$(BUILD)/place/bayard_bf.def)
 SCAN_NETLIST   = $(or $(STITCHED),$(CHECK_DIR)/scan/bayard_bf_stitched.v)
 
-SKEW_RUNS      = slow-func slow-shift fast-func fast-shift
+SKEW_RUNS      = slow-func slow-shift slow-capture fast-func fast-shift fast-capture
 
 # The per-run clock targets are pattern rules, which make never applies to
 # phony targets, so they stay off the list.
@@ -43,7 +43,7 @@ check-floorplan:
 # Clock skew and insertion, one session a corner and mode
 # ------------------------------------------------------------------------------
 
-# Each run leaves its exit status, so that all four report before the verdict.
+# Each run leaves its exit status, so that all six report before the verdict.
 clock-skew: $(addprefix clock-skew-,$(SKEW_RUNS))
 	@for run in $(SKEW_RUNS); do \
 	    status=$$(cat $(CHECK_DIR)/skew/$$run.status 2>/dev/null || echo 2); \
@@ -76,6 +76,16 @@ scan-shift:
 	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --liberty $(CELL_LIBERTY) \
 	    --chain-report $(CHAIN_REPORT) --work $(CHECK_DIR)/scan --timeout $(CHECK_TIMEOUT) \
 	    --simulator "$(SIM_NETLIST)" --macro-models "$(SIM_SRAM_MODELS)"
+
+# ------------------------------------------------------------------------------
+# Routed stage
+# ------------------------------------------------------------------------------
+
+# Slack of every mode and corner at the routed stage, on its extraction, and
+# the router's DRC count. A miss fails unless signoff/pending lists it.
+.PHONY: check-route
+check-route:
+	@$(PYTHON) scripts/check_route.py --timing $(BUILD)/route/timing.rpt --drc $(BUILD)/route/drc.rpt
 
 # ------------------------------------------------------------------------------
 # Four-state reset

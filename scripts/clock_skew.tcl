@@ -6,8 +6,8 @@ source flow/settings.tcl
 
 set skew_limit 0.6
 set insertion_limit {core_clk 3.0 fe_clk 2.7 host_clk 2.7 scan_clk 2.7}
-set mode_clocks {func {core_clk fe_clk host_clk} shift {scan_clk}}
-set mode_sdc [dict create func $sdc_func shift $sdc_shift]
+set mode_clocks {func {core_clk fe_clk host_clk} shift {scan_clk} capture {scan_clk}}
+set mode_sdc [dict create func $sdc_func shift $sdc_shift capture $sdc_capture]
 
 proc arrival {pin} {
     set value [get_property $pin arrival_max_rise]
@@ -135,13 +135,13 @@ if {[file exists signoff/pending]} {
 
 set failed 0
 puts ""
-puts [format "%-9s %-6s %-6s %7s %8s %8s %8s %8s %10s %s" clock mode corner sinks no_time min_ns max_ns skew_ns insertion result]
+puts [format "%-9s %-7s %-6s %7s %8s %8s %8s %8s %10s %s" clock mode corner sinks no_time min_ns max_ns skew_ns insertion result]
 puts [string repeat - 90]
 foreach row $rows {
     lassign $row clock mode corner sinks missing early late skew limit pass
     set result [expr {$pass ? "ok" : "MISS"}]
     if {!$pass && "clock_${clock}_${mode}_${corner}" in $listed} { set result "MISS, listed" }
-    puts [format "%-9s %-6s %-6s %7d %8d %8.3f %8.3f %8.3f %10s %s" $clock $mode $corner $sinks $missing \
+    puts [format "%-9s %-7s %-6s %7d %8d %8.3f %8.3f %8.3f %10s %s" $clock $mode $corner $sinks $missing \
         $early $late $skew "<= $limit" $result]
     if {$result eq "MISS"} { incr failed }
 }

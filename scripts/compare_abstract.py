@@ -779,8 +779,13 @@ def bus_ranges(names):
     return " ".join(words + sorted(singles))
 
 
-def compare_sdc(pairs, reference_pins, new_pins, result):
+def compare_sdc(pairs, reference_pins, new_pins, result, new_modes=None):
+    new_modes = new_modes or {}
+    new_paths = {label: new_path for label, _, new_path in pairs if new_path}
     for label, old_path, new_path in pairs:
+        if old_path is None and new_path is not None and label in new_modes:
+            compare_new_mode(label, new_path, new_modes[label], new_paths, new_pins, result)
+            continue
         if old_path is None or new_path is None:
             side = "the new set" if old_path is None else "the reference"
             result.fail("constraints %s" % label, "only in %s" % side)
@@ -867,6 +872,41 @@ class Result:
               file=stream)
 
 
+# A mode that the reference lacks holds the budgets of a mode that it has:
+# every budget line (clocks, port delays, drivers and loads) must equal that
+# mode's, while the case analysis that tells the two modes apart may differ.
+def compare_new_mode(label, path, like, new_paths, pins, result):
+    if like not in new_paths:
+        raise CannotRun("no constraints %s to hold %s to" % (like, label))
+    readers = [SdcReader(path, pins), SdcReader(new_paths[like], pins)]
+    failures = 0
+    for reader in readers:
+        for line, query, pattern in reader.unmatched:
+            result.fail("constraints %s" % label, "line %d: %s %s matches nothing" % (line, query, pattern))
+            failures += 1
+    tables = []
+    for reader in readers:
+        table = {}
+        for key, value, line in reader.records:
+            if key[1] not in BUDGET_COMMANDS:
+                continue
+            table.setdefault(key, []).append(value)
+        tables.append(table)
+    if not tables[0]:
+        raise CannotRun("no budget lines in %s" % path)
+    for key in sorted(set(tables[0]) | set(tables[1])):
+        mine = " | ".join(sorted(tables[0].get(key, []))) or "none"
+        theirs = " | ".join(sorted(tables[1].get(key, []))) or "none"
+        if mine != theirs:
+            context, command, switches, kind, slot, item = key
+            where = " ".join(part for part in (context, command, switches, slot) if part)
+            result.fail("constraints %s" % label, "%s %s %s: %s in %s, %s here" % (
+                where, kind, item, theirs, like, mine))
+            failures += 1
+    result.row("port budgets %s" % label, "new mode", "as %s, %d entries" % (like, len(tables[0])),
+               not failures, "%d differ" % failures)
+
+
 def pair_files(reference, new):
     old_names = {Path(path).name: path for path in reference}
     new_names = {Path(path).name: path for path in new}
@@ -883,7 +923,15 @@ def main():
     parser.add_argument("--reference-sdc", nargs="+", required=True)
     parser.add_argument("--sdc", nargs="+", required=True)
     parser.add_argument("--report")
+    parser.add_argument("--new-mode", action="append", default=[], metavar="NAME=LIKE",
+                        help="constraints NAME, new in this release, hold the budgets of LIKE")
     args = parser.parse_args()
+    new_modes = {}
+    for entry in args.new_mode:
+        name, _, like = entry.partition("=")
+        if not name or not like:
+            parser.error("--new-mode wants NAME=LIKE, not %s" % entry)
+        new_modes[name] = like
 
     result = Result()
     try:
@@ -892,7 +940,7 @@ def main():
         compare_lef(reference, new, result)
         pins = [{name: pin["statements"]["DIRECTION"] for name, pin in lef.macro["pins"].items()
                  if pin["statements"]["USE"] not in SUPPLY_USES} for lef in (reference, new)]
-        compare_sdc(pair_files(args.reference_sdc, args.sdc), pins[0], pins[1], result)
+        compare_sdc(pair_files(args.reference_sdc, args.sdc), pins[0], pins[1], result, new_modes)
     except CannotRun as error:
         print("compare_abstract: cannot run: %s" % error)
         return 2
