@@ -62,10 +62,20 @@ repair_design -max_utilization 90
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
+# ------------------------------------------------------------------------------
+# Spare cells and legal placement
+# ------------------------------------------------------------------------------
+
+# Spares come after tie repair, which would otherwise give each of their
+# inputs a tie cell of its own.
+source flow/spares.tcl
+place_spares
+
 set_placement_padding -global -left $place_pad -right $place_pad
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+report_spares $build/place/spares.rpt
 
 estimate_parasitics -placement
 report_stage_timing place

@@ -103,6 +103,46 @@ set scan_skip       {(meta_q|_reset[./]stage_q)(\[\d+\])*(\$\S*)?$}
 set scan_buffer     sg13g2_buf_2
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Each group holds what one of the fixes from release 1.0 to 1.2 needed, so
+# that such a fix can be made in metal alone: an enable or reset term (NAND,
+# NOR, inverters, and-or), a mux select, a hold or drive buffer, one more
+# compare bit of a saturating count, and one more register bit with reset.
+# Instances are named spare_<group>_<cell>, so that an ECO finds them by that
+# pattern.
+set spare_prefix    spare
+set spare_pattern   {^spare_\d+_}
+set spare_kit {
+    nand2_0  sg13g2_nand2_1  tiehi_0
+    nand2_1  sg13g2_nand2_1  tiehi_0
+    nor2_0   sg13g2_nor2_1   tielo_0
+    nor2_1   sg13g2_nor2_1   tielo_0
+    inv_0    sg13g2_inv_1    tielo_0
+    inv_1    sg13g2_inv_1    tielo_0
+    mux2_0   sg13g2_mux2_1   tiehi_0
+    and_or_0 sg13g2_a21o_1   tielo_1
+    buf_0    sg13g2_buf_4    tiehi_0
+    flop_0   sg13g2_dfrbp_1  tielo_1
+}
+
+# Every input of a group is tied, eight loads at most to a tie cell, as the
+# kit's fanout limit allows. The flop is held in reset with its clock low, so
+# its state is known and no clock tree reaches it.
+set spare_ties {
+    tiehi_0 sg13g2_tiehi L_HI
+    tielo_0 sg13g2_tielo L_LO
+    tielo_1 sg13g2_tielo L_LO
+}
+
+# Groups stand on a grid of about spare_pitch um over the core, one a grid
+# cell where rows are free within it. Cells stand two sites apart, the
+# placement padding of both neighbours.
+set spare_pitch     205.0
+set spare_gap       [expr {2 * $place_pad}]
+
+# ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
 
