@@ -64,7 +64,7 @@ proc check_main {} {
     global env tech_lef cell_lef sram_lefs aspect_ratio utilization macro_halo \
         signal_layers scan_chains aspect_band utilization_band chain_count frozen_die_um frozen_die_band \
         frozen_utilization \
-        chain_max_flops clock_pins clock_pin_span forbidden_layer scan_exempt macro_plan
+        chain_max_flops clock_pins clock_pin_span forbidden_layer scan_exempt macro_plan spare_pattern
 
     # --------------------------------------------------------------------------
     # Inputs
@@ -365,6 +365,7 @@ proc check_main {} {
     set scan_flops {}
     set plain_flops {}
     set exempt_flops 0
+    set spare_flops 0
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {[string match sg13g2_sdf* $master]} {
@@ -372,6 +373,8 @@ proc check_main {} {
         } elseif {[regexp {^sg13g2_(df|dl[lh])} $master]} {
             if {[regexp $scan_exempt [plain_name $inst]]} {
                 incr exempt_flops
+            } elseif {[spare_flop $inst $spare_pattern]} {
+                incr spare_flops
             } else {
                 lappend plain_flops [plain_name $inst]
             }
@@ -379,6 +382,7 @@ proc check_main {} {
     }
     record scan_flops [dict size $scan_flops] "" 1
     record synchronizer_first_stages $exempt_flops "" 1
+    record spare_flops $spare_flops "fixed, clock tied" 1
     record other_plain_flops [llength $plain_flops] 0 [expr {![llength $plain_flops]}]
     foreach name [lrange $plain_flops 0 4] {
         record "  flop" $name "" 0
@@ -410,6 +414,27 @@ proc check_main {} {
         }
         record chained_flops $chained [dict size $scan_flops] [expr {$chained == [dict size $scan_flops]}]
     }
+}
+
+# ------------------------------------------------------------------------------
+# Spare flops
+# ------------------------------------------------------------------------------
+
+# A spare flop has a spare cell's name, is fixed, and has its clock pin on a
+# net that only a tie cell drives. A flop of that name on a clock stays a
+# plain flop.
+proc spare_flop {inst pattern} {
+    if {![regexp $pattern [plain_name $inst]]} { return 0 }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { return 0 }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} { return 0 }
+    set drivers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        if {![regexp {^sg13g2_tie(lo|hi)$} [[[$iterm getInst] getMaster] getName]]} { return 0 }
+        incr drivers
+    }
+    expr {$drivers == 1}
 }
 
 # ------------------------------------------------------------------------------
