@@ -12,6 +12,7 @@ foreach name {DESIGN NETLIST} {
 }
 set source_file $env(DESIGN)
 set drop_ports  [expr {[info exists env(DROP_PORTS)] ? $env(DROP_PORTS) : ""}]
+set drop_cells  [expr {[info exists env(DROP_CELLS)] ? $env(DROP_CELLS) : ""}]
 
 # ------------------------------------------------------------------------------
 # Design
@@ -49,6 +50,31 @@ foreach inst [$block getInsts] {
     }
 }
 puts "write_netlist: physical-only cells removed $removed"
+
+# ------------------------------------------------------------------------------
+# Dropped cells
+# ------------------------------------------------------------------------------
+
+# Cells whose plain names match DROP_CELLS go with the nets that they alone
+# held.
+set dropped_cells 0
+if {$drop_cells ne ""} {
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {![regexp $drop_cells [string map {\\ {}} [$inst getName]]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+        }
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+        incr dropped_cells
+    }
+    foreach net [dict values $nets] {
+        if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+    }
+}
+puts "write_netlist: cells dropped $dropped_cells"
 
 # ------------------------------------------------------------------------------
 # Dropped ports
