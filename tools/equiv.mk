@@ -31,6 +31,11 @@ EQUIV_LIBS    = $(EQUIV_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(EQUIV_CORNER).l
 # port is taken off the reference and off the copy of the netlist.
 EQUIV_DROP_PORTS = scan_out
 
+# The layout's spare cells have no partner in the RTL or the synthesized
+# netlist. Every netlist under proof is written without them, so that no
+# spare flop stands unpaired in a register-by-register proof.
+EQUIV_DROP_CELLS = ^spare_[0-9]+_
+
 # Tools
 EQUIV_REF_RUN     = gatesyn ref --top $(EQUIV_TOP) --threads $(EQUIV_THREADS) $(addprefix --lib ,$(EQUIV_LIBS)) \
                     $(addprefix --remove-port ,$(EQUIV_DROP_PORTS))
@@ -81,8 +86,9 @@ equiv:
 	if [ "$$design" -ot $(BUILD)/synth/bayard_bf.v ]; then \
 	    echo "equiv: note, $$design is older than $(BUILD)/synth/bayard_bf.v"; fi; \
 	\
-	DESIGN=$$design NETLIST=$$run/in/netlist.v DROP_PORTS="$(EQUIV_DROP_PORTS)" $(EQUIV_NETLIST_RUN) \
+	DESIGN=$$design NETLIST=$$run/in/netlist.v DROP_PORTS="$(EQUIV_DROP_PORTS)" DROP_CELLS='$(EQUIV_DROP_CELLS)' $(EQUIV_NETLIST_RUN) \
 	    > $$run/netlist.log 2>&1 || { tail -5 $$run/netlist.log; echo "equiv: FAIL, no netlist written"; exit 1; }; \
+	echo "equiv: $$(sed -n 's/^write_netlist: cells dropped //p' $$run/netlist.log) spare cells left out of $$design"; \
 	\
 	sed -e "s|@TOP@|$(EQUIV_TOP)|g" \
 	    -e "s|@LIBERTY@|$(call equiv_quoted,$(EQUIV_LIBS))|" \
@@ -123,10 +129,12 @@ equiv-split:
 	echo "equiv-split: $$design against $$golden in $$run"; \
 	start=$$(date +%s); \
 	\
-	DESIGN=$$golden NETLIST=$$run/in/golden.v DROP_PORTS="$(EQUIV_DROP_PORTS)" $(EQUIV_NETLIST_RUN) \
+	DESIGN=$$golden NETLIST=$$run/in/golden.v DROP_PORTS="$(EQUIV_DROP_PORTS)" DROP_CELLS='$(EQUIV_DROP_CELLS)' $(EQUIV_NETLIST_RUN) \
 	    > $$run/golden.log 2>&1 || { tail -5 $$run/golden.log; echo "equiv-split: FAIL, no synthesized netlist written"; exit 1; }; \
-	DESIGN=$$design NETLIST=$$run/in/netlist.v DROP_PORTS="$(EQUIV_DROP_PORTS)" $(EQUIV_NETLIST_RUN) \
+	echo "equiv-split: $$(sed -n 's/^write_netlist: cells dropped //p' $$run/golden.log) spare cells left out of $$golden"; \
+	DESIGN=$$design NETLIST=$$run/in/netlist.v DROP_PORTS="$(EQUIV_DROP_PORTS)" DROP_CELLS='$(EQUIV_DROP_CELLS)' $(EQUIV_NETLIST_RUN) \
 	    > $$run/netlist.log 2>&1 || { tail -5 $$run/netlist.log; echo "equiv-split: FAIL, no placed netlist written"; exit 1; }; \
+	echo "equiv-split: $$(sed -n 's/^write_netlist: cells dropped //p' $$run/netlist.log) spare cells left out of $$design"; \
 	if [ -n "$$EQUIV_SPLIT_EDIT" ]; then sed -i -e "$$EQUIV_SPLIT_EDIT" $$run/in/netlist.v; fi; \
 	\
 	sed -e "s|@TOP@|$(EQUIV_TOP)|g" \
@@ -163,10 +171,12 @@ equiv-layout:
 	echo "equiv-layout: $$design against $$golden in $$run"; \
 	start=$$(date +%s); \
 	\
-	DESIGN=$$golden NETLIST=$$run/in/golden.v $(EQUIV_NETLIST_RUN) > $$run/golden.log 2>&1 \
+	DESIGN=$$golden NETLIST=$$run/in/golden.v DROP_CELLS='$(EQUIV_DROP_CELLS)' $(EQUIV_NETLIST_RUN) > $$run/golden.log 2>&1 \
 	    || { tail -5 $$run/golden.log; echo "equiv-layout: FAIL, no placed netlist written"; exit 1; }; \
-	DESIGN=$$design NETLIST=$$run/in/netlist.v $(EQUIV_NETLIST_RUN) > $$run/netlist.log 2>&1 \
+	echo "equiv-layout: $$(sed -n 's/^write_netlist: cells dropped //p' $$run/golden.log) spare cells left out of $$golden"; \
+	DESIGN=$$design NETLIST=$$run/in/netlist.v DROP_CELLS='$(EQUIV_DROP_CELLS)' $(EQUIV_NETLIST_RUN) > $$run/netlist.log 2>&1 \
 	    || { tail -5 $$run/netlist.log; echo "equiv-layout: FAIL, no netlist written"; exit 1; }; \
+	echo "equiv-layout: $$(sed -n 's/^write_netlist: cells dropped //p' $$run/netlist.log) spare cells left out of $$design"; \
 	\
 	sed -e "s|@TOP@|$(EQUIV_TOP)|g" \
 	    -e "s|@LIBERTY@|$(call equiv_quoted,$(EQUIV_LIBS))|" \
