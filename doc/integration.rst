@@ -570,3 +570,39 @@ The following were not checked at hand-off.
   the same layout with no violation (run 12 record).
 - Timing with fill inside the block.
 - The IR drop at strap pitches other than 100 um and 200 um.
+
+12 Spare cells
+==============
+
+Spare cells let a later fix be made in metal alone, with only the metal and
+via layers above the contacts changed. The layout holds 90 groups of 13
+cells, placed fixed in the place stage after global placement, at legal
+sites clear of the macros, their halos and any blockage. Each group stands
+at the free row span nearest the centre of its cell in a 15 x 10 grid of
+200.2 x 214.7 um over the core. No standard cell lies farther than 228 um
+from a group's centre along x plus y. The cells of one group are listed
+below.
+
+.. table:: Cells of one spare group
+
+   ============ ================ ===== ===================================
+   Name         Cell             Count Inputs held by
+   ============ ================ ===== ===================================
+   nand2_0, 1   sg13g2_nand2_1   2     tiehi_0
+   nor2_0, 1    sg13g2_nor2_1    2     tielo_0
+   inv_0, 1     sg13g2_inv_1     2     tielo_0
+   mux2_0       sg13g2_mux2_1    1     tiehi_0
+   and_or_0     sg13g2_a21o_1    1     tielo_1
+   buf_0        sg13g2_buf_4     1     tiehi_0
+   flop_0       sg13g2_dfrbp_1   1     tielo_1, clock and reset included
+   tiehi_0      sg13g2_tiehi     1
+   tielo_0, 1   sg13g2_tielo     2
+   ============ ================ ===== ===================================
+
+Every instance is named spare_<group>_<name>, and its outputs are open. The
+flop is held in reset with its clock low, so it belongs to no clock tree and
+no scan chain. The 1,170 spare cells take 14,370 um2, about 1% of the
+placed cells, and raise the layout's utilization by about half a point. The
+equivalence proofs leave them out of every netlist, and the floorplan check
+counts the spare flops on their own. The place stage writes the centre of
+every group into its spare report.
