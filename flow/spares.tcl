@@ -122,10 +122,10 @@ proc spare_width {} {
     expr {$width + ($count - 1) * $spare_gap * $site}
 }
 
-# Groups on a grid of cells about spare_pitch wide over the core, each at the
-# free span nearest its cell's centre and inside that cell. Cells that lie
-# wholly in macros and their halos get none. The flop is left free of
-# dont_touch: the closing notes saw a dont_touch flop stop the tree builder.
+# Groups on a grid of about spare_pitch over the core, each at the free span
+# nearest the centre of its grid cell and inside that cell. A grid cell that
+# lies wholly in macros and their halos gets none. The flop is left free of
+# dont_touch, since the tree builder stops on a dont_touch flop.
 proc place_spares {} {
     global spare_pitch
     set block  [ord::get_db_block]
