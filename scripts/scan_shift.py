@@ -74,8 +74,9 @@ def read_liberty(path, wanted):
     return cells
 
 
-def verilog_expression(expression):
-    """Liberty Boolean expression as a parenthesized Verilog expression."""
+def parse_expression(expression):
+    """Liberty Boolean expression as a tree of tuples: ("not", a),
+    ("and", a, b), ("or", a, b), ("xor", a, b), a pin name, 0 or 1."""
     tokens = re.findall(r"\w+|[!'*&+|^()]", expression)
     position = 0
 
@@ -90,21 +91,20 @@ def verilog_expression(expression):
     def primary():
         token = take()
         if token == "!":
-            return "(~%s)" % primary()
+            return ("not", primary())
         if token == "(":
-            inner = either()
+            result = either()
             if take() != ")":
                 raise CannotRun("unbalanced expression %r" % expression)
-            result = "(%s)" % inner
         elif token in ("0", "1"):
-            result = "1'b" + token
+            result = int(token)
         elif re.fullmatch(r"\w+", token or ""):
             result = token
         else:
             raise CannotRun("cannot read expression %r" % expression)
         while peek() == "'":
             take()
-            result = "(~%s)" % result
+            result = ("not", result)
         return result
 
     def both():
@@ -112,21 +112,21 @@ def verilog_expression(expression):
         while peek() is not None and peek() not in ("+", "|", "^", ")"):
             if peek() in ("*", "&"):
                 take()
-            result = "(%s & %s)" % (result, primary())
+            result = ("and", result, primary())
         return result
 
     def exclusive():
         result = both()
         while peek() == "^":
             take()
-            result = "(%s ^ %s)" % (result, both())
+            result = ("xor", result, both())
         return result
 
     def either():
         result = exclusive()
         while peek() in ("+", "|"):
             take()
-            result = "(%s | %s)" % (result, exclusive())
+            result = ("or", result, exclusive())
         return result
 
     result = either()
@@ -135,10 +135,27 @@ def verilog_expression(expression):
     return result
 
 
+def verilog_expression(expression):
+    """Liberty Boolean expression as a parenthesized Verilog expression."""
+    operators = {"and": "&", "or": "|", "xor": "^"}
+
+    def text(tree):
+        if isinstance(tree, int):
+            return "1'b%d" % tree
+        if isinstance(tree, str):
+            return tree
+        if tree[0] == "not":
+            return "(~%s)" % text(tree[1])
+        return "(%s %s %s)" % (text(tree[1]), operators[tree[0]], text(tree[2]))
+
+    return text(parse_expression(expression))
+
+
 def cell_model(name, cell):
     """Verilog model of one cell. Flops and the clock gate update by
     nonblocking assignment, so a zero-delay clock tree of several depths
-    shifts without races."""
+    shifts without races. An unknown clock, clear or preset makes the state
+    unknown wherever the two outcomes differ."""
     ports = []
     lines = []
     for pin, (direction, _) in cell["pins"].items():
@@ -151,15 +168,29 @@ def cell_model(name, cell):
         state, inverse = ff["state"], ff["inverse"]
         clear = verilog_expression(ff["clear"]) if ff["clear"] else "1'b0"
         preset = verilog_expression(ff["preset"]) if ff["preset"] else "1'b0"
+        following = verilog_expression(ff["next"])
+        # The clock block keeps the usual shape of a flop with an
+        # asynchronous clear. An unknown clear or preset enters through the
+        # data and, between edges, through the two blocks after it.
         lines += [
             "  reg %s;" % state,
             "  wire %s = ~%s;" % (inverse, state),
             "  wire clear_on = %s;" % clear,
             "  wire preset_on = %s;" % preset,
-            "  always @(posedge %s or posedge clear_on or posedge preset_on)" % verilog_expression(ff["clock"]),
-            "    if (clear_on) %s <= 1'b0;" % state,
-            "    else if (preset_on) %s <= 1'b1;" % state,
-            "    else %s <= %s;" % (state, verilog_expression(ff["next"])),
+            "  wire clear_sure = clear_on === 1'b1;",
+            "  wire preset_sure = preset_on === 1'b1;",
+            "  wire clear_open = clear_on !== 1'b0 && !clear_sure;",
+            "  wire preset_open = preset_on !== 1'b0 && !preset_sure;",
+            "  wire data = (%s & ~clear_on) | preset_on;" % following,
+            "  always @(posedge %s or posedge clear_sure or posedge preset_sure)" % verilog_expression(ff["clock"]),
+            "    if (clear_sure) %s <= 1'b0;" % state,
+            "    else if (preset_sure) %s <= 1'b1;" % state,
+            "    else if (%s === 1'b1) %s <= data;" % (verilog_expression(ff["clock"]), state),
+            "    else if (data !== %s) %s <= 1'bx;" % (state, state),
+            "  always @(posedge clear_open)",
+            "    if (%s !== 1'b0) %s <= 1'bx;" % (state, state),
+            "  always @(posedge preset_open)",
+            "    if (%s !== 1'b1) %s <= 1'bx;" % (state, state),
         ]
     if cell["gate"]:
         if cell["gate"] != "latch_posedge_precontrol":
@@ -168,7 +199,8 @@ def cell_model(name, cell):
         lines += [
             "  reg int_GATE;",
             "  always @(CLK or %s)" % enable.replace(" | ", " or "),
-            "    if (!CLK) int_GATE <= %s;" % enable,
+            "    if (CLK === 1'b0) int_GATE <= %s;" % enable,
+            "    else if (CLK !== 1'b1 && int_GATE !== (%s)) int_GATE <= 1'bx;" % enable,
         ]
     for pin, (direction, function) in cell["pins"].items():
         if direction == "output":
@@ -176,6 +208,18 @@ def cell_model(name, cell):
                 raise CannotRun("output %s of %s has no function" % (pin, name))
             lines.append("  assign %s = %s;" % (pin, verilog_expression(function)))
     return "module %s (%s);\n%s\nendmodule\n" % (name, ", ".join(ports), "\n".join(lines))
+
+
+def write_cell_models(instances, cells, path):
+    models = []
+    for master in sorted({master for master, _, _ in instances}):
+        if master.startswith("RM_IHPSG13_"):
+            continue
+        if master not in cells:
+            raise CannotRun("cell %s is in neither the Liberty file nor the macros" % master)
+        models.append(cell_model(master, cells[master]))
+    path.write_text("`timescale 1ns/1ps\n" + "\n".join(models))
+    return path
 
 
 # ------------------------------------------------------------------------------
@@ -199,7 +243,11 @@ def read_netlist(path):
             continue
         connections = {}
         for pin, net in re.findall(r"\.(\w+)\s*\(\s*((?:\\\S+\s*)|[^()]*?)\s*\)", match.group(3)):
-            if net and not net.startswith("{"):
+            if net.startswith("{"):
+                bits = [plain(bit) for bit in net.strip("{} \n").split(",")]
+                for offset, bit in enumerate(bits):
+                    connections["%s[%d]" % (pin, len(bits) - 1 - offset)] = bit
+            elif net:
                 connections[pin] = plain(net)
         instances.append((match.group(1), plain(match.group(2)), connections))
     if not instances:
@@ -250,37 +298,40 @@ def chain_trace(instances, cells):
         return port
 
     def scan_loads(net):
-        found, queue, seen = [], [net], set()
+        found, queue, seen = [], [(net, False)], set()
         while queue:
-            net = queue.pop()
+            net, inverted = queue.pop()
             if net in seen:
                 continue
             seen.add(net)
             if re.fullmatch(r"scan_out\[\d+\]", net):
-                found.append(("port", net))
+                found.append(("port", net, inverted))
             for index, pin in loads.get(net, ()):
                 master, _, connections = instances[index]
                 if master.startswith("sg13g2_sdf") and pin == "SCD":
-                    found.append(("flop", index))
+                    found.append(("flop", index, inverted))
                 elif re.match(r"sg13g2_(buf|inv|dlygate\w+)_\d+$", master):
                     for out in ("X", "Y"):
                         if out in connections:
-                            queue.append(connections[out])
+                            queue.append((connections[out], inverted != (out == "Y")))
         return found
 
+    # Each chain lists its flops from scan_in on, each with whether the path
+    # into its SCD inverts, and whether the path out to scan_out does.
     chains = []
     for bit in range(CHAINS):
         net = "scan_in[%d]" % bit
-        length, clocks, end = 0, [], "open"
+        length, clocks, end, flops, inverted_out = 0, [], "open", [], False
         while True:
             found = scan_loads(net)
             if len(found) != 1:
                 end = "%d loads after %d" % (len(found), length)
                 break
-            kind, target = found[0]
+            kind, target, inverted = found[0]
             if kind == "port":
-                end = target
+                end, inverted_out = target, inverted
                 break
+            flops.append((target, inverted))
             length += 1
             master, _, connections = instances[target]
             clock = clock_port(connections.get("CLK", ""))
@@ -290,7 +341,8 @@ def chain_trace(instances, cells):
             if net is None or length > 100000:
                 end = "open after %d" % length
                 break
-        chains.append({"length": length, "clocks": clocks, "end": end})
+        chains.append({"length": length, "clocks": clocks, "end": end, "flops": flops,
+                       "inverted_out": inverted_out})
     scan_flops = sum(1 for master, _, _ in instances if master.startswith("sg13g2_sdf"))
     return chains, scan_flops
 
@@ -343,17 +395,8 @@ def main():
 
     # Cell models from the Liberty functions
     instances = read_netlist(args.netlist)
-    masters = {master for master, _, _ in instances}
-    cells = read_liberty(args.liberty, masters)
-    models = []
-    for master in sorted(masters):
-        if master.startswith("RM_IHPSG13_"):
-            continue
-        if master not in cells:
-            raise CannotRun("cell %s is in neither the Liberty file nor the macros" % master)
-        models.append(cell_model(master, cells[master]))
-    model_file = work / "cell_models.v"
-    model_file.write_text("`timescale 1ns/1ps\n" + "\n".join(models))
+    cells = read_liberty(args.liberty, {master for master, _, _ in instances})
+    model_file = write_cell_models(instances, cells, work / "cell_models.v")
 
     # Chains in the netlist
     chains, scan_flops = chain_trace(instances, cells)
