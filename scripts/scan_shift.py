@@ -8,6 +8,7 @@ import re
 import shlex
 import subprocess
 import sys
+import time
 from collections import defaultdict
 from pathlib import Path
 
@@ -374,28 +375,55 @@ def report_lengths(path):
 # Run
 # ------------------------------------------------------------------------------
 
-def main():
-    parser = argparse.ArgumentParser()
+def common_arguments(parser, bench):
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--chain-report")
-    parser.add_argument("--bench", default="scripts/scan_shift.sv")
+    parser.add_argument("--bench", default=bench)
     parser.add_argument("--work", required=True)
-    parser.add_argument("--simulator", required=True, help="simulator command and its options")
+    parser.add_argument("--simulator", help="simulator command and its options")
     parser.add_argument("--macro-models", default="", help="simulator words for the SRAM models")
     parser.add_argument("--timeout", type=int, default=3600)
-    args = parser.parse_args()
 
+
+def read_inputs(args):
+    """Work folder, netlist instances and their Liberty cells."""
     for path in (args.netlist, args.liberty, args.settings, args.bench):
         if not Path(path).is_file():
             raise CannotRun("cannot read %s" % path)
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
-
-    # Cell models from the Liberty functions
     instances = read_netlist(args.netlist)
     cells = read_liberty(args.liberty, {master for master, _, _ in instances})
+    return work, instances, cells
+
+
+def simulate(args, words, log_path, done):
+    """Simulator log text and wall seconds of one run of args.bench."""
+    if not args.simulator:
+        raise CannotRun("no simulator command given")
+    command = shlex.split(args.simulator) + shlex.split(args.macro_models) + [
+        "+incdir+%s" % Path(args.bench).parent, args.bench] + words
+    started = time.monotonic()
+    try:
+        with open(log_path, "w") as log:
+            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout)
+    except subprocess.TimeoutExpired:
+        raise CannotRun("simulation timed out after %d s, log %s" % (args.timeout, log_path))
+    except FileNotFoundError as error:
+        raise CannotRun("simulator not found: %s" % error)
+    output = Path(log_path).read_text()
+    if result.returncode != 0 or done not in output:
+        raise CannotRun("simulation failed (exit %d), log %s" % (result.returncode, log_path))
+    return output, time.monotonic() - started
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    common_arguments(parser, "scripts/scan_shift.sv")
+    args = parser.parse_args()
+    work, instances, cells = read_inputs(args)
     model_file = write_cell_models(instances, cells, work / "cell_models.v")
 
     # Chains in the netlist
@@ -407,21 +435,9 @@ def main():
     pattern = longest + 200
 
     # Shift simulation
-    command = shlex.split(args.simulator) + shlex.split(args.macro_models) + [
-        "--top", "scan_shift_tb", str(model_file), args.netlist, args.bench,
-        "+flush=%d" % flush, "+pattern=%d" % pattern,
-    ]
     log_path = work / "simulation.log"
-    try:
-        with open(log_path, "w") as log:
-            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout)
-    except subprocess.TimeoutExpired:
-        raise CannotRun("simulation timed out after %d s, log %s" % (args.timeout, log_path))
-    except FileNotFoundError as error:
-        raise CannotRun("simulator not found: %s" % error)
-    output = log_path.read_text()
-    if result.returncode != 0 or "scan_shift: done" not in output:
-        raise CannotRun("simulation failed (exit %d), log %s" % (result.returncode, log_path))
+    output, _ = simulate(args, ["--top", "scan_shift_tb", str(model_file), args.netlist,
+                                "+flush=%d" % flush, "+pattern=%d" % pattern], log_path, "scan_shift: done")
     measured = {}
     for match in re.finditer(r"scan_shift: chain (\d+) length (-?\d+) mismatches (\d+) unknown (\d+)", output):
         measured[int(match.group(1))] = tuple(int(value) for value in match.group(2, 3, 4))
