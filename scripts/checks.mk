@@ -24,9 +24,9 @@ SKEW_RUNS      = slow-func slow-shift fast-func fast-shift
 
 # The per-run clock targets are pattern rules, which make never applies to
 # phony targets, so they stay off the list.
-.PHONY: checks check-floorplan clock-skew scan-shift reset-x
+.PHONY: checks check-floorplan clock-skew scan-shift scan-capture scan-capture-negative reset-x
 
-checks: check-floorplan clock-skew scan-shift reset-x
+checks: check-floorplan clock-skew scan-shift scan-capture reset-x
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -76,6 +76,41 @@ scan-shift:
 	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --liberty $(CELL_LIBERTY) \
 	    --chain-report $(CHAIN_REPORT) --work $(CHECK_DIR)/scan --timeout $(CHECK_TIMEOUT) \
 	    --simulator "$(SIM_NETLIST)" --macro-models "$(SIM_SRAM_MODELS)"
+
+# ------------------------------------------------------------------------------
+# Scan capture
+# ------------------------------------------------------------------------------
+
+CAPTURE_NETLIST ?= $(BUILD)/finish/bayard_bf.v
+CAPTURE_SEED    ?= 1
+CAPTURE_DIR      = $(CHECK_DIR)/capture
+CAPTURE_RUN      = $(PYTHON) scripts/scan_capture.py --liberty $(CELL_LIBERTY) --chain-report $(CHAIN_REPORT) \
+                   --seed $(CAPTURE_SEED) --timeout $(CHECK_TIMEOUT)
+
+scan-capture:
+	@mkdir -p $(CAPTURE_DIR)
+	@$(CAPTURE_RUN) --netlist $(CAPTURE_NETLIST) --work $(CAPTURE_DIR) \
+	    --simulator "$(SIM_NETLIST)" --macro-models "$(SIM_SRAM_MODELS)"
+
+# A copy of the netlist leaves the RESET_B pin of one chain flop undriven
+# (OPEN_RESET_FLOP=, else the middle flop of chain 2). The target passes only
+# when the check fails on the copy with unexplained unknowns and names that
+# flop's reset.
+scan-capture-negative:
+	@mkdir -p $(CAPTURE_DIR)/negative
+	@$(CAPTURE_RUN) --netlist $(CAPTURE_NETLIST) --work $(CAPTURE_DIR)/negative \
+	    --open-reset $(CAPTURE_DIR)/negative/bayard_bf.v $(if $(OPEN_RESET_FLOP),--open-reset-flop '$(OPEN_RESET_FLOP)') \
+	    > $(CAPTURE_DIR)/negative/copy.log 2>&1 || { cat $(CAPTURE_DIR)/negative/copy.log; exit 2; }
+	@cat $(CAPTURE_DIR)/negative/copy.log
+	@flop=$$(sed -n 's/^scan_capture: RESET_B of \(.*\) left undriven in .*/\1/p' $(CAPTURE_DIR)/negative/copy.log); \
+	log=$(CAPTURE_DIR)/negative/check.log; \
+	$(CAPTURE_RUN) --netlist $(CAPTURE_DIR)/negative/bayard_bf.v --work $(CAPTURE_DIR)/negative \
+	    --simulator "$(SIM_NETLIST)" --macro-models "$(SIM_SRAM_MODELS)" > $$log 2>&1; \
+	status=$$?; cat $$log; \
+	if [ $$status -eq 1 ] && grep -q '^scan_capture: [0-9]* unexplained unknown' $$log \
+	    && grep '^scan_capture: reset unknown at 1 flops' $$log | grep -qF -- "$$flop"; then \
+	    echo "scan-capture-negative: PASS, the check failed on the undriven reset of $$flop"; \
+	else echo "scan-capture-negative: FAIL, the check exited $$status without naming $$flop"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Four-state reset
