@@ -33,7 +33,10 @@ report_scene_timing stdout
 if {[worst_slack -max] < 0.0} {
     repair_timing -setup -setup_margin 0.0
 }
-if {[worst_slack -min] < 0.0} {
+# Hold is mended up to the stage margin, not only where it fails: an SRAM
+# data pin came out of routing 0.009 ns above zero, less than the gap seen
+# between the flow's extraction and sign-off's.
+if {[worst_slack -min] < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin
 }
 
