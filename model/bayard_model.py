@@ -128,13 +128,23 @@ def delay(geometry, tx, n, b, e, tx_dist=None, rx_dist=None):
     return tau, pos >> 4, pos & 15
 
 
-def scale_sum(acc, out_shift):
+def round_sum(acc, out_shift):
     if out_shift:
         acc = (acc + (1 << (out_shift - 1))) >> out_shift
-    return saturate(acc)
+    return acc
+
+
+def scale_sum(acc, out_shift):
+    return saturate(round_sum(acc, out_shift))
 
 
 def beam_sum(geometry, tx, r, b, frames):
+    value_i, value_q, clipped = rounded_beam_sum(geometry, tx, r, b, frames)
+    return saturate(value_i), saturate(value_q), clipped
+
+
+def rounded_beam_sum(geometry, tx, r, b, frames):
+    """Beam sum after rounding and shifting, before the 16-bit limit."""
     n = geometry.start + r
     acc_i = 0
     acc_q = 0
@@ -156,7 +166,7 @@ def beam_sum(geometry, tx, r, b, frames):
         weight = geometry.apod[tx][e]
         acc_i += ir * weight
         acc_q += qr * weight
-    return scale_sum(acc_i, geometry.out_shift), scale_sum(acc_q, geometry.out_shift), clipped
+    return round_sum(acc_i, geometry.out_shift), round_sum(acc_q, geometry.out_shift), clipped
 
 
 def ping_sums(geometry, tx, frames):

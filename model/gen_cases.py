@@ -10,9 +10,9 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from bayard_model import (BEAMS, ELEMENTS, TRANSMITTERS, TYPE_FRAME, TYPE_GEOMETRY,
+from bayard_model import (BEAMS, ELEMENTS, PIXEL_MAX, TRANSMITTERS, TYPE_FRAME, TYPE_GEOMETRY,
                           TYPE_HEADER, TYPE_NULL, Geometry, StreamModel, frame_packet,
-                          geometry_packet, header_packet, null_packet)
+                          geometry_packet, header_packet, null_packet, rounded_beam_sum)
 
 ROOT      = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
@@ -50,6 +50,66 @@ def frame_pings(rng, number, count):
     for tx in range(TRANSMITTERS):
         packets += ping(rng, tx, number, count + 7)
     return packets
+
+
+LANE_WINDOW = (31744, PIXEL_MAX)
+
+
+def lane_limit_frame(rng, number):
+    """Frame whose transmitter-0 sums cross 31,744 and 32,767, the others adding 0.
+
+    With W = 33 the frame holds more than 1,024 pixel beats, which the edges
+    run sends with host_clk stopped after a core reset.
+    """
+    count = 33
+    out_shift = 12
+    weights = [round(160 + 95 * math.sin(math.pi * (e + 0.5) / ELEMENTS)) for e in range(ELEMENTS)]
+
+    # Transmitter 0 at -16 and the elements at 0 give tau = beam_sin / 1024,
+    # so that the fraction runs from 0 to 15 across the beams at tap 3 and
+    # each pixel lies between the levels of two neighbouring sample frames.
+    geometry = Geometry(
+        rx_pos=[0] * ELEMENTS,
+        tx_pos=[-16, 0, 0, 0],
+        beam_sin=[512 * b for b in range(BEAMS)],
+        apod=[weights] + [[0] * ELEMENTS for _ in range(TRANSMITTERS - 1)],
+        start=1000, count=count, phase_step=0, out_shift=out_shift)
+
+    def amplitude(level):
+        for value in range(2048):
+            rotated = (16 * value * 2047) >> 11
+            if (sum(weights) * rotated + (1 << (out_shift - 1))) >> out_shift >= level:
+                return value
+        raise SystemExit("lane limit frame: level %d out of reach" % level)
+
+    # I and Q alternate between levels below and above the window
+    low = [amplitude(31200 + 20 * rng.randint(-8, 8)) for _ in range(count + 7)]
+    high = [amplitude(33800 + 20 * rng.randint(-8, 8)) for _ in range(count + 7)]
+    frames = [[(low[f], high[f]) if f % 2 == 0 else (high[f], low[f])] * ELEMENTS
+              for f in range(count + 7)]
+
+    check_lane_window(geometry, frames)
+    packets = [geometry_packet(geometry), header_packet(0, number)]
+    packets += [frame_packet(frame) for frame in frames]
+    for tx in range(1, TRANSMITTERS):
+        packets += ping(rng, tx, number, count + 7)
+    return packets
+
+
+def check_lane_window(geometry, frames):
+    inside = [0, 0]
+    above  = [0, 0]
+    for r in range(geometry.count):
+        for b in range(BEAMS):
+            sums = rounded_beam_sum(geometry, 0, r, b, frames)[:2]
+            for part, value in enumerate(sums):
+                inside[part] += LANE_WINDOW[0] <= value <= LANE_WINDOW[1]
+                above[part]  += value > PIXEL_MAX
+    if min(inside + above) == 0:
+        raise SystemExit("lane limit frame: I and Q sums in %d..%d %s, above %d %s"
+                         % (LANE_WINDOW[0], LANE_WINDOW[1], inside, PIXEL_MAX, above))
+    print("lane limit frame: I and Q sums in %d..%d %s, above %d %s"
+          % (LANE_WINDOW[0], LANE_WINDOW[1], inside, PIXEL_MAX, above))
 
 
 # ==============================================================================
@@ -156,6 +216,8 @@ def case_edges():
     # Small positions with n = 0 to 4
     packets.append(geometry_packet(random_geometry(rng, 5, start=0, position=40, sine=32767)))
     packets += frame_pings(rng, 26, 5)
+
+    packets += lane_limit_frame(rng, 27)
     return packets
 
 
