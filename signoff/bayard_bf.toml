@@ -141,3 +141,15 @@ to     = ["u_clock_reset.u_fe_west_bridge.ack_q", "u_clock_reset.u_fe_west_bridg
           "u_clock_reset.u_core_east_bridge.ack_q", "u_clock_reset.u_core_east_bridge.request_q",
           "u_fe_parser.ready_q"]
 reason = "a domain's synchronized reset sets the other domain's flush request and clears its acknowledgement asynchronously; both are read only through two-flop synchronizers, and fe_tready, cleared by the core reset, is held low by the fe side until the flush is acknowledged, so its release never meets a changing input"
+
+# ------------------------------------------------------------------------------
+# Planted faults
+# ------------------------------------------------------------------------------
+
+[[fault]]
+patch = "tests/faults/lane_sum_limit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/east_bridge_hold.patch"
+fails = "bench"
