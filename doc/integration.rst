@@ -154,16 +154,18 @@ scan clock. They are listed below with the uncertainties that were signed off.
    core_clk  11.111 ns func     0.333 ns              0.050 ns             3.0 ns
    fe_clk    20.000 ns func     0.600 ns              0.050 ns             2.7 ns
    host_clk  13.333 ns func     0.400 ns              0.050 ns             2.7 ns
-   scan_clk  40.000 ns shift    1.200 ns              0.050 ns             2.7 ns
+   scan_clk  40.000 ns shift,   1.200 ns              0.050 ns             2.7 ns
+                       capture
    ========= ========= ======== ===================== ==================== =============
 
 Each functional clock passes a clock mux that selects scan_clk when scan_mode
-is high, so the three trees carry scan_clk in shift mode. core_clk then
+is high, so the three trees carry scan_clk in both test modes. core_clk then
 passes the root clock gate, and 12,196 rarely loaded core flops take it
 through register group gates below the tree, one for each enable in the RTL
 and split by the layout into 3,060 copies of at most four flops, whose test
 enable is scan_en (Bayard-BF clocks and resets, section 1). Functional mode holds
-scan_mode and scan_en low, and shift mode holds both high.
+scan_mode and scan_en low, shift mode holds both high, and capture mode holds
+scan_mode high and scan_en low.
 
 3.2 Insertion and skew
 ----------------------
@@ -363,8 +365,51 @@ Shift follows the steps below.
    least 20 ns before a rising edge, and sample scan_out[15:0] in the last
    20 ns before the next rising edge.
 
-Only shift is constrained and signed off. Capture with scan_en low in test
-mode has no constraints of its own (section 11).
+A stuck-at pattern is applied in three steps: load, capture and unload.
+
+#. Load. Hold scan_mode high and the three reset pins high, hold scan_en
+   high, and give 1,298 scan_clk pulses, the length of the longest chain,
+   while driving scan_in[15:0] as for shift. Chains 0 and 1 (403 and 410
+   flops) take their bits in the last cycles.
+#. Capture. With scan_clk low, drive scan_en low and let it settle. Give one
+   scan_clk pulse, then drive scan_en high again while scan_clk is low. The
+   root gate stays open, each register group gate follows its functional
+   enable, and every scan flop takes its functional input.
+#. Unload. With scan_en high, give 1,298 pulses and sample scan_out[15:0]
+   before each rising edge, as for shift. The next pattern is loaded in the
+   same pulses.
+
+Capture is constrained and signed off as a third mode, with the clock,
+uncertainties and port budgets of shift and scan_en held low. Its sign-off
+slacks equal shift's to within 0.1 ps at every corner, since the gates'
+checks at their enables and the flops' checks at their functional inputs
+hold whatever scan_en is (Bayard-BF clocks and resets, section 4). Capture is
+therefore run at the shift period of 40 ns or longer, not at speed.
+
+A capture cycle leaves some flops unknown, which the test must mask. The
+own capture check (``make scan-capture``) loads the chains of the final
+netlist with a seeded pattern, gives one capture pulse and unloads, and
+counts the flops whose value is unknown by source. The sources and the
+figures are listed below.
+
+.. table:: Unknown values after one capture
+
+   ============================== =============================================== =============
+   Source                         Flops that capture it                           Run 16
+   ============================== =============================================== =============
+   SRAM outputs not yet written   the read registers of the element buffer, the   @SRAMX@
+                                  output FIFO and the four banks
+   non-scan synchronizer stages   the 62 first stages left out of the chains      0
+   reset pins                     none while the pins are held high               0
+   any other source               none allowed                                    0
+   ============================== =============================================== =============
+
+Of the 18,985 chain flops, @CAPT@ took a new value and @HELD@ kept their loaded
+bit behind a closed group gate in that run. The check also computes each
+captured value from the cells' functions and the loaded pattern, and
+compares it with the simulation. The synchronizer first stages take known
+values while the chains shift, but a pattern generator should still treat
+them as unknown.
 
 9 Views
 =======
@@ -386,9 +431,10 @@ are never committed. They are listed below.
    bayard_bf_typ.spef,
    bayard_bf_fast.spef
    bayard_bf_func.sdc,                constraints of each mode as signed off, in plain SDC with the
-   bayard_bf_shift.sdc                mean-arrival reference written out
-   bayard_bf_MODE_CORNER.lib          timing model of mode func or shift at corner slow, typ or
-                                      fast, six in all
+   bayard_bf_shift.sdc,               mean-arrival reference written out
+   bayard_bf_capture.sdc
+   bayard_bf_MODE_CORNER.lib          timing model of mode func, shift or capture at corner slow,
+                                      typ or fast, nine in all
    ================================== ===============================================================
 
 ``make handoff`` finishes the layout and then writes the views into
@@ -402,10 +448,10 @@ block's derated paths, and their clock-to-output arcs take the derate at the
 SoC. On the run 09 layout this held within 2 ps on the two ports compared
 (host_tdata[15] and fe_tdata[6], slow corner); it was not repeated on run 11.
 
-The committed constraints of both modes count some port budgets from the
+The committed constraints of every mode count some port budgets from the
 register nearest the mean clock arrival, which the sign-off command's helper
 finds on the finished clock tree. Functional mode does so for core_clk_on and
-core_busy, and shift mode for every port. The SoC's timer has no such
+core_busy, and both scan modes for every port. The SoC's timer has no such
 helper, so the hand-off SDC holds its result in plain SDC. It is written from
 the finished layout with the extracted wires of all three corners loaded, so
 that one register serves every corner, and each delay names that register's
@@ -561,7 +607,6 @@ The following were not checked at hand-off.
 - The functional models' arcs of the scan ports and resets, which sign-off
   bounds by a maximum delay. The router leaves exceptions with -to or
   -through out of a model, so the scan outputs' bound is lost there.
-- Capture in test mode, which has no constraints.
 - The SPEF files net by net, beyond their header and C unit.
 - The GDS against the abstract, beyond both coming from the signed-off
   layout.
@@ -606,3 +651,13 @@ placed cells, and raise the layout's utilization by about half a point. The
 equivalence proofs leave them out of every netlist, and the floorplan check
 counts the spare flops on their own. The place stage writes the centre of
 every group into its spare report.
+
+A metal-only change uses these cells as follows. Only the metal and via
+layers above the contacts (Metal1 to Metal5 and Via1 to Via4) may change;
+the base layers, the contacts and every cell's place stay as they are. A
+spare's input is taken off its tie cell and joined to the new net, and its
+output is joined to the load, by wires alone. A spare flop that becomes a
+register bit takes its clock from a leaf of its domain's tree and its reset
+from that domain's reset net, and its clock pin is then balanced by hand.
+After such a change the layout is checked again in full, with the spare
+taken back out of the list that the equivalence proofs leave out.

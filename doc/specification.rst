@@ -182,8 +182,9 @@ synchronized) or on any pending control entry, frame or buffer emptying, and
 closes after eight cycles in which the core is idle and nothing is pending.
 
 Each domain has a two-flop reset synchronizer (``reset_sync``), asserted
-asynchronously and released on its own clock. In shift mode the
-synchronizers are bypassed, so each reset pin drives its flops directly.
+asynchronously and released on its own clock. In both test modes (shift
+and capture, section 4.2) the synchronizers are bypassed, so each reset pin
+drives its flops directly.
 
 4.1 Register group clock gates
 ------------------------------
@@ -259,6 +260,30 @@ the reason.
                                             left as plain crossing storage, which the
                                             crossing check lists by register name
    ================================= ====== ===================================================
+
+4.2 Test modes
+--------------
+
+The block has two test modes, selected by the pins listed below. scan_mode
+is held for a whole test. In both modes scan_clk clocks every flop, gate and
+macro through the three clock muxes, the root gate is open, and each reset
+pin drives its flops directly.
+
+.. table:: Test modes
+
+   ======= ========= ======= ====================================================
+   Mode    scan_mode scan_en Action of one scan_clk pulse
+   ======= ========= ======= ====================================================
+   shift   1         1       every scan flop takes its scan input, every group
+                             gate is open
+   capture 1         0       every scan flop takes its functional input, each
+                             group gate follows its functional enable
+   ======= ========= ======= ====================================================
+
+Both modes are constrained at a scan_clk period of 40 ns with the same port
+budgets, and signed off at every corner. The capture procedure and the
+sources of unknown values are given in the integration notes (Bayard-BF
+integration notes, section 8).
 
 5 Core boundary
 ===============
