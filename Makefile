@@ -9,7 +9,7 @@ RTL     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 SDC_FUNC    = constraints/bayard_bf_func.sdc
 SDC_SHIFT   = constraints/bayard_bf_shift.sdc
 SDC_CAPTURE = constraints/bayard_bf_capture.sdc
-SDC_MODES   = $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE)
+SDC_MODES   = $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) constraints/bayard_bf_scan_enable.sdc
 STAMP    = $(BUILD)/stamp
 
 export BUILD_DIR = $(BUILD)

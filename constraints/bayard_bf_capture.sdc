@@ -30,9 +30,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_mode]
 
 # Capture mode holds scan_en low, so every scan flop takes its functional
-# data input and every register group gate follows its functional enable:
-# the enable paths into the gates are timed here, with the gates' own
-# setup and hold checks, on scan_clk.
+# data input and every register group gate follows its functional enable.
+# The kit's checks at those inputs hold whatever scan_en is, so shift times
+# the same paths; scan_en's own edges are timed by the scan enable
+# constraints, which leave it free.
 set_case_analysis 0 [get_ports scan_en]
 
 # ------------------------------------------------------------------------------

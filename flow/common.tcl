@@ -235,7 +235,7 @@ proc report_clock_arrivals {stage} {
     file delete $file
     global test_modes
     foreach corner [sta::corners] {
-        if {[lindex [split [$corner name] _] 0] in [dict keys $test_modes]} continue
+        if {[regexp {^(.+)_(slow|typ|fast)$} [$corner name] -> mode] && $mode in [dict keys $test_modes]} continue
         foreach clock [all_clocks] {
             report_clock_latency -clock $clock -corner [$corner name] >> $file
         }

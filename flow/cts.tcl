@@ -145,8 +145,8 @@ legalize_trees $tree_built
 estimate_parasitics -placement
 report_windows "balanced again"
 
-# The last hold repair keeps functional, shift and capture timing at both
-# corners. A pin's arrival then reads the latest over every mode, so the
+# The last hold repair keeps functional and every scan mode's timing at
+# both corners. A pin's arrival then reads the latest over every mode, so the
 # trees are balanced before the scan modes are loaded.
 read_modes {estimate_parasitics -placement}
 repair_timing -hold -hold_margin $hold_margin

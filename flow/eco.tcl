@@ -24,10 +24,10 @@ global_route -start_incremental
 # Repair in every mode
 # ------------------------------------------------------------------------------
 
-# In both scan modes scan_clk clocks all three trees, so paths that cross
+# In the scan modes scan_clk clocks all three trees, so paths that cross
 # between clocks in functional mode become hold checks between trees, and
-# in capture the gate enables are timed on scan_clk too. All three modes
-# are repaired together, so that no buffer made for one breaks another.
+# scan_en's edges reach every test enable. All modes are repaired together,
+# so that no buffer made for one breaks another.
 puts "eco: before repair"
 report_scene_timing stdout
 if {[worst_slack -max] < 0.0} {

@@ -15,7 +15,10 @@ set srams     {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 set sdc_func  constraints/bayard_bf_func.sdc
 set sdc_shift constraints/bayard_bf_shift.sdc
 set sdc_capture constraints/bayard_bf_capture.sdc
-set test_modes [dict create shift $sdc_shift capture $sdc_capture]
+set sdc_scan_enable constraints/bayard_bf_scan_enable.sdc
+
+# The flow also repairs scan_en's own edges, which neither scan mode times.
+set test_modes [dict create shift $sdc_shift capture $sdc_capture scan_enable $sdc_scan_enable]
 
 set rc_file   flow/layer_rc.tcl
 

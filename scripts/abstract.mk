@@ -7,11 +7,14 @@ RELEASE_DIR        = $(abspath $(BUILD))/release-1.0
 RELEASE_LEF        = $(RELEASE_DIR)/bayard_bf.lef
 
 ABSTRACT_LEF      ?= $(BUILD)/handoff/bayard_bf.lef
-ABSTRACT_SDC      ?= $(wildcard constraints/*.sdc)
+# The modes handed off. The scan enable constraints serve the flow and an own
+# check only, and are no mode of the block.
+ABSTRACT_SDC      ?= constraints/bayard_bf_func.sdc constraints/bayard_bf_shift.sdc constraints/bayard_bf_capture.sdc
 ABSTRACT_DIR      ?= $(BUILD)/checks/abstract
 
-# Capture is new since release 1.0, and its port budgets are shift's.
-ABSTRACT_NEW_MODES = --new-mode bayard_bf_capture=bayard_bf_shift
+# Capture is new since release 1.0. Every line of it must equal shift's but
+# the case value of scan_en.
+ABSTRACT_NEW_MODES = --new-mode bayard_bf_capture=bayard_bf_shift --may-differ "set_case_analysis port scan_en"
 
 .PHONY: abstract-reference check-abstract
 
@@ -54,3 +57,16 @@ check-abstract: abstract-reference
 	@$(PYTHON) scripts/compare_abstract.py --reference-lef $(RELEASE_LEF) --lef $(ABSTRACT_LEF) \
 	    --reference-sdc $(RELEASE_DIR)/src/constraints/*.sdc --sdc $(ABSTRACT_SDC) $(ABSTRACT_NEW_MODES) \
 	    --report $(ABSTRACT_DIR)/report.txt
+
+# The comparison must fail on a copy of the constraints whose capture mode is
+# relaxed by false paths and a changed case value.
+.PHONY: check-abstract-negative
+check-abstract-negative: abstract-reference
+	@rm -rf $(ABSTRACT_DIR)/negative && mkdir -p $(ABSTRACT_DIR)/negative
+	@cp $(ABSTRACT_SDC) $(ABSTRACT_DIR)/negative/
+	@cat tests/cases/abstract/relaxed_capture.sdc >> $(ABSTRACT_DIR)/negative/bayard_bf_capture.sdc
+	@$(PYTHON) scripts/compare_abstract.py --reference-lef $(RELEASE_LEF) --lef $(ABSTRACT_LEF) \
+	    --reference-sdc $(RELEASE_DIR)/src/constraints/*.sdc --sdc $(ABSTRACT_DIR)/negative/*.sdc $(ABSTRACT_NEW_MODES) \
+	    > $(ABSTRACT_DIR)/negative/report.txt; status=$$?; grep '^compare_abstract' $(ABSTRACT_DIR)/negative/report.txt; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL constraints bayard_bf_capture' $(ABSTRACT_DIR)/negative/report.txt; then \
+	    echo "check-abstract-negative: PASS"; else echo "check-abstract-negative: FAIL, exit $$status"; exit 1; fi

@@ -24,9 +24,9 @@ SKEW_RUNS      = slow-func slow-shift slow-capture fast-func fast-shift fast-cap
 
 # The per-run clock targets are pattern rules, which make never applies to
 # phony targets, so they stay off the list.
-.PHONY: checks check-floorplan clock-skew scan-shift scan-capture scan-capture-negative reset-x
+.PHONY: checks check-floorplan clock-skew scan-enable scan-shift scan-capture scan-capture-negative reset-x
 
-checks: check-floorplan clock-skew scan-shift scan-capture reset-x
+checks: check-floorplan clock-skew scan-enable scan-shift scan-capture reset-x
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -78,6 +78,36 @@ scan-shift:
 	    --simulator "$(SIM_NETLIST)" --macro-models "$(SIM_SRAM_MODELS)"
 
 # ------------------------------------------------------------------------------
+# Scan enable
+# ------------------------------------------------------------------------------
+
+# scan_en's edges between shift and capture, at both corners, on the layout
+# and wires of the clock check.
+SCAN_ENABLE_CORNERS = slow fast
+
+.PHONY: scan-enable
+scan-enable:
+	@mkdir -p $(CHECK_DIR)/scan_enable
+	@status=0; for corner in $(SCAN_ENABLE_CORNERS); do \
+	    DEF=$(SKEW_DEF) CORNER=$$corner SPEF=$(SPEF) SPEF_DIR=$(SPEF_DIR) timeout $(CHECK_TIMEOUT) \
+	        $(CHECK_LAYOUT) scripts/scan_enable.tcl > $(CHECK_DIR)/scan_enable/$$corner.log 2>&1; \
+	    result=$$?; sed -n '/^check /,$$p' $(CHECK_DIR)/scan_enable/$$corner.log; \
+	    if [ $$result -gt 1 ]; then tail -5 $(CHECK_DIR)/scan_enable/$$corner.log; fi; \
+	    [ $$result -eq 0 ] || status=1; \
+	done; exit $$status
+
+# The check must fail where scan_en's hold uncertainty exceeds its slack.
+.PHONY: scan-enable-negative
+scan-enable-negative:
+	@mkdir -p $(CHECK_DIR)/scan_enable
+	@DEF=$(SKEW_DEF) CORNER=fast SPEF=$(SPEF) SPEF_DIR=$(SPEF_DIR) SCAN_ENABLE_SDC=tests/cases/scan_enable/late_hold.sdc \
+	    timeout $(CHECK_TIMEOUT) $(CHECK_LAYOUT) scripts/scan_enable.tcl > $(CHECK_DIR)/scan_enable/negative.log 2>&1; \
+	status=$$?; sed -n '/^check /,$$p' $(CHECK_DIR)/scan_enable/negative.log; \
+	if [ $$status -eq 1 ] && grep -q '^scan_enable: FAIL' $(CHECK_DIR)/scan_enable/negative.log; then \
+	    echo "scan-enable-negative: PASS, the check failed on a 0.5 ns hold uncertainty"; \
+	else echo "scan-enable-negative: FAIL, the check exited $$status"; exit 1; fi
+
+# ------------------------------------------------------------------------------
 # Routed stage
 # ------------------------------------------------------------------------------
 
@@ -86,6 +116,19 @@ scan-shift:
 .PHONY: check-route
 check-route:
 	@$(PYTHON) scripts/check_route.py --timing $(BUILD)/route/timing.rpt --drc $(BUILD)/route/drc.rpt
+
+# The check must fail on a stage table with one hold miss in capture, and on
+# a router report with one violation.
+.PHONY: check-route-negative
+check-route-negative:
+	@for case in "timing.rpt clean_drc.rpt" "$(BUILD)/route/timing.rpt drc.rpt"; do \
+	    set -- $$case; timing=$$1; drc=$$2; \
+	    [ -f $$timing ] || timing=tests/cases/check_route/$$timing; \
+	    $(PYTHON) scripts/check_route.py --timing $$timing --drc tests/cases/check_route/$$drc --pending /dev/null \
+	        > $(CHECK_DIR)/check_route_negative.log 2>&1; status=$$?; \
+	    tail -1 $(CHECK_DIR)/check_route_negative.log; \
+	    if [ $$status -ne 1 ]; then echo "check-route-negative: FAIL, exit $$status on $$timing and $$drc"; exit 1; fi; \
+	done; echo "check-route-negative: PASS"
 
 # ------------------------------------------------------------------------------
 # Scan capture

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/settings.tcl
+source scripts/load_layout.tcl
 
 set skew_limit 0.6
 set insertion_limit {core_clk 3.0 fe_clk 2.7 host_clk 2.7 scan_clk 2.7}
@@ -16,8 +17,7 @@ proc arrival {pin} {
 }
 
 proc measure {} {
-    global env tech_lef cell_lef sram_lefs kit srams hold_corners rc_file \
-        signal_layers clock_layers skew_limit insertion_limit mode_clocks mode_sdc rows
+    global env hold_corners skew_limit insertion_limit mode_clocks mode_sdc rows
 
     # --------------------------------------------------------------------------
     # Inputs
@@ -32,40 +32,8 @@ proc measure {} {
     if {![dict exists $mode_clocks $mode]} { error "no mode $mode" }
     if {![file readable $env(DEF)]} { error "cannot read $env(DEF)" }
 
-    lassign [dict get $hold_corners $corner] cell_views memory_views
-    read_lef $tech_lef
-    read_lef $cell_lef
-    foreach view $sram_lefs {
-        read_lef $view
-    }
-    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_views.lib
-    foreach sram $srams {
-        read_liberty $kit/sg13g2_sram/lib/${sram}_$memory_views.lib
-    }
-    read_def $env(DEF)
-
-    # The constraints set propagated clocks once the tree is marked built.
-    set ::clock_tree_built 1
-    read_sdc [dict get $mode_sdc $mode]
-    set_propagated_clock [all_clocks]
-
-    # SPEF_DIR names a folder of one extraction a corner, named after the
-    # corner's cell views, as the sign-off run writes them.
-    if {[info exists env(SPEF_DIR)] && $env(SPEF_DIR) ne ""} {
-        set spef $env(SPEF_DIR)/$cell_views.spef
-        if {![file readable $spef]} { error "cannot read $spef" }
-        read_spef $spef
-        set parasitics "SPEF $spef"
-    } elseif {[info exists env(SPEF)] && $env(SPEF) ne ""} {
-        read_spef $env(SPEF)
-        set parasitics "SPEF $env(SPEF)"
-    } else {
-        source $rc_file
-        set_routing_layers -signal $signal_layers -clock $clock_layers
-        estimate_parasitics -placement
-        set parasitics "placement estimate"
-    }
-    puts "clock_skew: $env(DEF), corner $corner ($cell_views, $memory_views), mode $mode, $parasitics"
+    set parasitics [load_layout $corner [dict get $mode_sdc $mode]]
+    puts "clock_skew: $env(DEF), corner $corner, mode $mode, $parasitics"
 
     # --------------------------------------------------------------------------
     # Sinks and arrivals

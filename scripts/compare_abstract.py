@@ -779,12 +779,17 @@ def bus_ranges(names):
     return " ".join(words + sorted(singles))
 
 
-def compare_sdc(pairs, reference_pins, new_pins, result, new_modes=None):
+# Values of one key on one side; a line with no value still counts.
+def shown(values):
+    return " | ".join(sorted(value or "(set)" for value in values)) or "none"
+
+
+def compare_sdc(pairs, reference_pins, new_pins, result, new_modes=None, may_differ=()):
     new_modes = new_modes or {}
     new_paths = {label: new_path for label, _, new_path in pairs if new_path}
     for label, old_path, new_path in pairs:
         if old_path is None and new_path is not None and label in new_modes:
-            compare_new_mode(label, new_path, new_modes[label], new_paths, new_pins, result)
+            compare_new_mode(label, new_path, new_modes[label], new_paths, new_pins, result, set(may_differ))
             continue
         if old_path is None or new_path is None:
             side = "the new set" if old_path is None else "the reference"
@@ -806,8 +811,8 @@ def compare_sdc(pairs, reference_pins, new_pins, result, new_modes=None):
                 table.setdefault(key, []).append((value, line))
         differences = {}
         for key in sorted(set(old_records) | set(new_records)):
-            old_values = " | ".join(sorted(value for value, _ in old_records.get(key, []))) or "none"
-            new_values = " | ".join(sorted(value for value, _ in new_records.get(key, []))) or "none"
+            old_values = shown(value for value, _ in old_records.get(key, []))
+            new_values = shown(value for value, _ in new_records.get(key, []))
             if old_values == new_values:
                 continue
             context, command, switches, kind, slot, item = key
@@ -872,10 +877,11 @@ class Result:
               file=stream)
 
 
-# A mode that the reference lacks holds the budgets of a mode that it has:
-# every budget line (clocks, port delays, drivers and loads) must equal that
-# mode's, while the case analysis that tells the two modes apart may differ.
-def compare_new_mode(label, path, like, new_paths, pins, result):
+# A mode that the reference lacks holds every line of a mode that it has,
+# commands without a port operand counted by name, except the lines that
+# the caller names as allowed to differ (such as the case analysis that tells
+# the two modes apart).
+def compare_new_mode(label, path, like, new_paths, pins, result, may_differ):
     if like not in new_paths:
         raise CannotRun("no constraints %s to hold %s to" % (like, label))
     readers = [SdcReader(path, pins), SdcReader(new_paths[like], pins)]
@@ -888,22 +894,29 @@ def compare_new_mode(label, path, like, new_paths, pins, result):
     for reader in readers:
         table = {}
         for key, value, line in reader.records:
-            if key[1] not in BUDGET_COMMANDS:
+            context, command, switches, kind, slot, item = key
+            if "%s %s %s" % (command, kind, item) in may_differ:
                 continue
             table.setdefault(key, []).append(value)
         tables.append(table)
     if not tables[0]:
-        raise CannotRun("no budget lines in %s" % path)
+        raise CannotRun("no lines with port operands in %s" % path)
     for key in sorted(set(tables[0]) | set(tables[1])):
-        mine = " | ".join(sorted(tables[0].get(key, []))) or "none"
-        theirs = " | ".join(sorted(tables[1].get(key, []))) or "none"
+        mine = shown(tables[0].get(key, []))
+        theirs = shown(tables[1].get(key, []))
         if mine != theirs:
             context, command, switches, kind, slot, item = key
             where = " ".join(part for part in (context, command, switches, slot) if part)
             result.fail("constraints %s" % label, "%s %s %s: %s in %s, %s here" % (
                 where, kind, item, theirs, like, mine))
             failures += 1
-    result.row("port budgets %s" % label, "new mode", "as %s, %d entries" % (like, len(tables[0])),
+    skipped = [dict(reader.skipped) for reader in readers]
+    for command in sorted(set(skipped[0]) | set(skipped[1])):
+        if skipped[0].get(command, 0) != skipped[1].get(command, 0):
+            result.fail("constraints %s" % label, "%s without port operand: %d in %s, %d here" % (
+                command, skipped[1].get(command, 0), like, skipped[0].get(command, 0)))
+            failures += 1
+    result.row("port budgets %s" % label, "new mode", "as %s, %d entries" % (like, sum(map(len, tables[0].values()))),
                not failures, "%d differ" % failures)
 
 
@@ -924,7 +937,9 @@ def main():
     parser.add_argument("--sdc", nargs="+", required=True)
     parser.add_argument("--report")
     parser.add_argument("--new-mode", action="append", default=[], metavar="NAME=LIKE",
-                        help="constraints NAME, new in this release, hold the budgets of LIKE")
+                        help="constraints NAME, new in this release, hold every line of LIKE")
+    parser.add_argument("--may-differ", action="append", default=[], metavar="COMMAND KIND ITEM",
+                        help="a line of a new mode that may differ from its model, such as 'set_case_analysis port scan_en'")
     args = parser.parse_args()
     new_modes = {}
     for entry in args.new_mode:
@@ -940,7 +955,7 @@ def main():
         compare_lef(reference, new, result)
         pins = [{name: pin["statements"]["DIRECTION"] for name, pin in lef.macro["pins"].items()
                  if pin["statements"]["USE"] not in SUPPLY_USES} for lef in (reference, new)]
-        compare_sdc(pair_files(args.reference_sdc, args.sdc), pins[0], pins[1], result, new_modes)
+        compare_sdc(pair_files(args.reference_sdc, args.sdc), pins[0], pins[1], result, new_modes, args.may_differ)
     except CannotRun as error:
         print("compare_abstract: cannot run: %s" % error)
         return 2
