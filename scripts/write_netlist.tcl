@@ -55,13 +55,73 @@ puts "write_netlist: physical-only cells removed $removed"
 # Dropped cells
 # ------------------------------------------------------------------------------
 
-# Cells whose plain names match DROP_CELLS go with the nets that they alone
-# held.
+# A cell whose plain name matches DROP_CELLS is left out only while unused,
+# with its outputs open and every input on a net that tie cells alone drive.
+# A tie cell is left out while its output reaches only inputs of such cells.
+# Any other match stops the run, since leaving out a spare that a metal
+# change put to use would take that change out of the proof.
+proc plain_name {inst} {
+    string map {\\ {}} [$inst getName]
+}
+
+proc tie_cell {inst} {
+    regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName]
+}
+
+# The first use found of a matching cell, or nothing
+proc cell_use {inst pattern} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+            if {$net eq "NULL"} continue
+            if {[llength [$net getBTerms]]} { return "output $pin drives a port on net [$net getName]" }
+            foreach other [$net getITerms] {
+                if {[$other getId] == [$iterm getId]} continue
+                set load [$other getInst]
+                set name [plain_name $load]
+                if {![tie_cell $inst]} { return "output $pin reaches $name on net [$net getName]" }
+                if {![$other isInputSignal] || ![regexp $pattern $name] || [tie_cell $load]} {
+                    return "output $pin reaches $name, not a spare input, on net [$net getName]"
+                }
+            }
+        } elseif {[$iterm isInputSignal]} {
+            if {$net eq "NULL"} { return "input $pin is open" }
+            if {[llength [$net getBTerms]]} { return "input $pin is on port net [$net getName]" }
+            set ties 0
+            foreach other [$net getITerms] {
+                if {![$other isOutputSignal]} continue
+                if {![tie_cell [$other getInst]]} {
+                    return "input $pin is on net [$net getName], driven by [plain_name [$other getInst]]"
+                }
+                incr ties
+            }
+            if {!$ties} { return "input $pin is on net [$net getName], which no tie cell drives" }
+        }
+    }
+    return ""
+}
+
 set dropped_cells 0
 if {$drop_cells ne ""} {
-    set nets {}
+    set matches {}
+    set used {}
     foreach inst [$block getInsts] {
-        if {![regexp $drop_cells [string map {\\ {}} [$inst getName]]]} continue
+        if {![regexp $drop_cells [plain_name $inst]]} continue
+        lappend matches $inst
+        set use [cell_use $inst $drop_cells]
+        if {$use ne ""} { lappend used "[plain_name $inst]: $use" }
+    }
+    if {[llength $used]} {
+        foreach line $used {
+            puts stderr "write_netlist: spare in use, $line"
+        }
+        puts stderr "write_netlist: [llength $used] cells matching DROP_CELLS are in use and cannot be left out"
+        exit 1
+    }
+
+    set nets {}
+    foreach inst $matches {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
