@@ -33,7 +33,8 @@ EQUIV_DROP_PORTS = scan_out
 
 # The layout's spare cells have no partner in the RTL or the synthesized
 # netlist. Every netlist under proof is written without them, so that no
-# spare flop stands unpaired in a register-by-register proof.
+# spare flop stands unpaired in a register-by-register proof. The netlist
+# writer stops on a matching cell that is in use.
 EQUIV_DROP_CELLS = ^spare_[0-9]+_
 
 # Tools
@@ -188,5 +189,33 @@ equiv-layout:
 	grep 'Verdict:' eqcheck.out || tail -5 eqcheck.out; \
 	if [ $$status -ne 0 ]; then echo "equiv-layout: FAIL, log $$run/eqcheck.out"; exit 1; fi; \
 	echo "equiv-layout: PASS"
+
+# ------------------------------------------------------------------------------
+# Spare in use
+# ------------------------------------------------------------------------------
+
+# A copy of the finished layout has one spare's output joined to a live net
+# (EQUIV_SPARE_CELL=, else spare_0_nand2_0). The target passes only when the
+# netlist writer stops on the copy and names that cell.
+EQUIV_SPARE_DIR    ?= $(abspath $(or $(realpath $(BUILD)),$(BUILD)))/equiv/spares
+EQUIV_SPARE_DESIGN ?= $(BUILD)/finish/bayard_bf.odb
+EQUIV_SPARE_CELL   ?= spare_0_nand2_0
+EQUIV_SPARE_EDIT    = laypnr -exit -no_splash -threads $(EQUIV_THREADS) scripts/spare_in_use.tcl
+
+.PHONY: equiv-spares-negative
+equiv-spares-negative:
+	@design=$(EQUIV_SPARE_DESIGN); dir=$(EQUIV_SPARE_DIR); \
+	test -s "$$design" || { echo "equiv-spares-negative: FAIL, no layout at $$design"; exit 2; }; \
+	mkdir -p $$dir; rm -f $$dir/bayard_bf.odb $$dir/netlist.v; \
+	DESIGN=$$design COPY=$$dir/bayard_bf.odb SPARE=$(EQUIV_SPARE_CELL) $(EQUIV_SPARE_EDIT) > $$dir/copy.log 2>&1 \
+	    || { tail -5 $$dir/copy.log; echo "equiv-spares-negative: FAIL, no copy written"; exit 2; }; \
+	grep '^spare_in_use: ' $$dir/copy.log; \
+	DESIGN=$$dir/bayard_bf.odb NETLIST=$$dir/netlist.v DROP_CELLS='$(EQUIV_DROP_CELLS)' $(EQUIV_NETLIST_RUN) \
+	    > $$dir/netlist.log 2>&1; status=$$?; \
+	grep '^write_netlist: ' $$dir/netlist.log; \
+	if [ $$status -eq 1 ] && grep -q '^write_netlist: spare in use, $(EQUIV_SPARE_CELL): output' $$dir/netlist.log \
+	    && [ ! -e $$dir/netlist.v ]; then \
+	    echo "equiv-spares-negative: PASS, the netlist writer stopped on $(EQUIV_SPARE_CELL)"; \
+	else echo "equiv-spares-negative: FAIL, the netlist writer exited $$status without naming $(EQUIV_SPARE_CELL)"; exit 1; fi
 
 .DEFAULT_GOAL := $(equiv_default_goal)
