@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/settings.tcl
+source flow/spares.tcl
 
 set aspect_band       0.1
 
@@ -21,6 +22,10 @@ set chain_max_flops   1650
 set clock_pins        {core_clk fe_clk host_clk scan_clk}
 set clock_pin_span    50.0
 set forbidden_layer   TopMetal2
+
+# Farthest a logic cell may stand from a spare group's centre, along x plus y
+# (integration notes, section 12)
+set spare_reach_limit 250.0
 
 # Synchronizer first stages stay plain flops: the meta_q stages of the data
 # synchronizers and the first stage of each reset synchronizer.
@@ -64,7 +69,8 @@ proc check_main {} {
     global env tech_lef cell_lef sram_lefs aspect_ratio utilization macro_halo \
         signal_layers scan_chains aspect_band utilization_band chain_count frozen_die_um frozen_die_band \
         frozen_utilization \
-        chain_max_flops clock_pins clock_pin_span forbidden_layer scan_exempt macro_plan spare_pattern
+        chain_max_flops clock_pins clock_pin_span forbidden_layer scan_exempt macro_plan spare_pattern \
+        spare_reach_limit
 
     # --------------------------------------------------------------------------
     # Inputs
@@ -389,6 +395,19 @@ proc check_main {} {
     }
 
     # --------------------------------------------------------------------------
+    # Spare groups
+    # --------------------------------------------------------------------------
+
+    set centres [spare_groups]
+    record spare_groups [dict size $centres] "one or more" [expr {[dict size $centres] > 0}]
+    if {[dict size $centres]} {
+        lassign [spare_reach $block $centres $spare_pattern] reach farthest cells
+        record spare_reach_um [format "%.1f" $reach] "<= $spare_reach_limit, $cells cells" \
+            [expr {$reach <= $spare_reach_limit}]
+        record "  farthest cell" $farthest "" [expr {$reach <= $spare_reach_limit}]
+    }
+
+    # --------------------------------------------------------------------------
     # Scan chains
     # --------------------------------------------------------------------------
 
@@ -435,6 +454,61 @@ proc spare_flop {inst pattern} {
         incr drivers
     }
     expr {$drivers == 1}
+}
+
+# ------------------------------------------------------------------------------
+# Spare group reach
+# ------------------------------------------------------------------------------
+
+# Worst distance along x plus y from a logic cell to the nearest group centre,
+# the cell at that distance and the number of cells measured. Fill, decap,
+# tap and antenna cells and the spares themselves are not measured.
+proc spare_reach {block centres pattern} {
+    global spare_pitch
+    set dbu [$block getDefUnits]
+    set bins {}
+    dict for {group centre} $centres {
+        lassign $centre x y
+        dict lappend bins [expr {int(floor($x / $spare_pitch))}],[expr {int(floor($y / $spare_pitch))}] $centre
+    }
+
+    set worst 0.0
+    set farthest ""
+    set cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller]} continue
+        if {[$master getType] in {CORE_ANTENNACELL CORE_WELLTAP ENDCAP}} continue
+        if {[regexp {^sg13g2_(fill|decap|antennanp)} [$master getName]]} continue
+        if {[regexp $pattern [plain_name $inst]]} continue
+        incr cells
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set bin_x [expr {int(floor($x / $spare_pitch))}]
+        set bin_y [expr {int(floor($y / $spare_pitch))}]
+        set near 1e9
+        for {set i -2} {$i <= 2} {incr i} {
+            for {set j -2} {$j <= 2} {incr j} {
+                set key [expr {$bin_x + $i}],[expr {$bin_y + $j}]
+                if {![dict exists $bins $key]} continue
+                foreach centre [dict get $bins $key] {
+                    set near [expr {min($near, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
+                }
+            }
+        }
+        # Beyond one pitch a group outside the searched bins may be nearer.
+        if {$near > $spare_pitch} {
+            dict for {group centre} $centres {
+                set near [expr {min($near, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
+            }
+        }
+        if {$near > $worst} {
+            set worst $near
+            set farthest [plain_name $inst]
+        }
+    }
+    list $worst $farthest $cells
 }
 
 # ------------------------------------------------------------------------------

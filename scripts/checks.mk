@@ -39,6 +39,24 @@ check-floorplan:
 	status=$$?; grep -v '^\[INFO' $(CHECK_DIR)/floorplan/check.log | sed -n '/^figure /,$$p'; \
 	if [ $$status -gt 1 ]; then tail -5 $(CHECK_DIR)/floorplan/check.log; fi; exit $$status
 
+# A DEF copy without the spare groups west of REACH_CUT_X um (else 500) must
+# fail the check on the groups' reach. The target passes only then.
+REACH_CUT_X ?= 500
+
+.PHONY: check-floorplan-negative
+check-floorplan-negative:
+	@dir=$(CHECK_DIR)/floorplan/negative; mkdir -p $$dir; rm -f $$dir/bayard_bf.def; \
+	DEF=$(FLOORPLAN_DEF) COPY=$$dir/bayard_bf.def BELOW_X=$(REACH_CUT_X) timeout $(CHECK_TIMEOUT) \
+	    $(CHECK_LAYOUT) scripts/spare_groups_removed.tcl > $$dir/copy.log 2>&1 \
+	    || { tail -5 $$dir/copy.log; echo "check-floorplan-negative: FAIL, no copy written"; exit 2; }; \
+	grep '^spare_groups_removed: ' $$dir/copy.log; \
+	DEF=$$dir/bayard_bf.def NETLIST=$(SYNTH_NETLIST) timeout $(CHECK_TIMEOUT) \
+	    $(CHECK_LAYOUT) scripts/check_floorplan.tcl > $$dir/check.log 2>&1; status=$$?; \
+	grep -E '^(spare_|  farthest cell|check_floorplan: )' $$dir/check.log; \
+	if [ $$status -eq 1 ] && grep -qE '^spare_reach_um .* MISS$$' $$dir/check.log; then \
+	    echo "check-floorplan-negative: PASS, the check failed on the reach of the remaining groups"; \
+	else echo "check-floorplan-negative: FAIL, the check exited $$status without a reach miss"; exit 1; fi
+
 # ------------------------------------------------------------------------------
 # Clock skew and insertion, one session a corner and mode
 # ------------------------------------------------------------------------------
