@@ -625,8 +625,10 @@ cells, placed fixed in the place stage after global placement, at legal
 sites clear of the macros, their halos and any blockage. Each group stands
 at the free row span nearest the centre of its cell in a 15 x 10 grid of
 200.2 x 214.7 um over the core. No standard cell lies farther than 228 um
-from a group's centre along x plus y. The cells of one group are listed
-below.
+from a group's centre along x plus y, 227.0 um after placement and 227.8 um
+in the finished layout. The floorplan check measures this reach on the
+layout that it reads and fails above 250 um. The cells of one group are
+listed below.
 
 .. table:: Cells of one spare group
 
@@ -648,9 +650,10 @@ Every instance is named spare_<group>_<name>, and its outputs are open. The
 flop is held in reset with its clock low, so it belongs to no clock tree and
 no scan chain. The 1,170 spare cells take 14,370 um2, about 1% of the
 placed cells, and raise the layout's utilization by about half a point. The
-equivalence proofs leave them out of every netlist, and the floorplan check
-counts the spare flops on their own. The place stage writes the centre of
-every group into its spare report.
+equivalence proofs leave them out of every netlist while they are unused,
+and stop on any spare whose output is joined or whose input is off its tie
+cell, naming it. The floorplan check counts the spare flops on their own.
+The place stage writes the centre of every group into its spare report.
 
 A metal-only change uses these cells as follows. Only the metal and via
 layers above the contacts (Metal1 to Metal5 and Via1 to Via4) may change;
