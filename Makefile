@@ -64,8 +64,10 @@ route:     $(BUILD)/route/bayard_bf.odb
 eco:       $(BUILD)/eco/bayard_bf.odb
 finish:    $(BUILD)/finish/bayard_bf.gds
 
+# A stage starts from an empty folder, so that no report of an earlier run
+# is left beside the new ones.
 $(BUILD)/%/bayard_bf.odb: $(STAMP)/%.sha256
-	@mkdir -p $(@D)
+	@rm -rf $(@D) && mkdir -p $(@D)
 	@start=$$(date +%s); \
 	$(PNR_RUN) -log $(@D)/$*.log flow/$*.tcl > /dev/null 2>&1 || (tail -30 $(@D)/$*.log; false); \
 	echo "$* $$(( $$(date +%s) - start )) s" > $(@D)/runtime.txt
