@@ -226,6 +226,22 @@ reading. Each stays listed until it is fixed or accepted with its reason.
         port net of scan_in[15] broke the Metal5 antenna rule   (run 15 sign-off)
         (ratio 1,057, at most 200), which repair could not
         mend
+   W20  mutants 1 of the ``--seed 2`` draw (a lane sum         the edges case gains frame 27, in which one
+        saturated at 31,743) and the east bridge hold without   transmitter alone drives lane sums into 31,744 to
+        its acknowledge term (W16) could not be caught by the   32,767 and above, and the edges run stops
+        locked bench                                            host_clk across a core reset and sends a frame
+                                                                of over 512 words meanwhile (interface section
+                                                                5.3). Both are planted as faults of the sign-off
+                                                                configuration and caught in every run; the
+                                                                ``--seed 2`` draw catches 29 of 30 (run 16)
+   W21  with four timing modes in one session, a clock pin's    the trees are balanced in functional mode, and
+        arrival reads the latest over all of them, so the       the scan modes are loaded for the last hold
+        tree stage measured its windows on scan_clk and put     repair of the tree stage and every later repair
+        in no pads after repair (core_clk window 2.204 to
+        2.668 ns on the flow's estimate)
+   W22  routing left an SRAM data pin at +0.009 ns of hold at   the ECO mends hold up to the 0.05 ns stage
+        the fast corner once the spares were in, less than      margin: 792 buffers, 1,695 nets routed again
+        the gap between the flow's extraction and sign-off's    with no router violation (run 16)
    ==== ======================================================= =================================================
 
 With the runs of W8 and W9 the sign-off command's own draw catches 29 of 30
@@ -316,3 +332,50 @@ scan_en, and all 18,985 scan flops are in chains. The RTL enables were
 proved equal to release 1.0's (``make -k equiv-release``), the equivalence
 chain carries the RTL to the finished netlist, and a copy with one gate
 copy wired to another enable failed the split proof.
+
+6 Review of release 1.3
+=======================
+
+The changes of release 1.3 (the capture mode and its flow and checks, the
+spare cells, the capture simulation and the new bench cases) were read by a
+reviewer who had no part in them, on the trial layout of run 16. Most
+findings were confirmed by a measurement on a copy of the database or of the
+constraints. They are listed below with their outcomes.
+
+.. table:: Findings on release 1.3
+
+   ==== ========== ================================================ ================================================
+   No.  Severity   Failing case                                     Outcome
+   ==== ========== ================================================ ================================================
+   R1   serious    scan_en was timed in no mode, since every mode   scan enable constraints free scan_en and budget
+                   holds it by case analysis, so its edges into     it like the other scan inputs; the flow repairs
+                   22,045 test enables had no check; hold read      them and make scan-enable holds them at both
+                   +0.018 ns at the fast corner                     corners
+   R2   moderate   the drop-in check compared only capture's        every line of capture is held to shift's but
+                   budget lines, so false paths added to capture    scan_en's case value; a line with no value had
+                   passed                                           counted as absent on both sides, in every mode,
+                                                                    and now counts; check-abstract-negative
+   R3   minor      capture times nothing that shift does not, but   comments corrected; R1 gives the scan modes the
+                   the constraint and ECO comments said otherwise   paths that differ
+   R4   moderate   the equivalence netlists dropped every cell      only spares with open outputs and tied inputs
+                   named as a spare, used or not                    are left out, and a used one stops the proof;
+                                                                    equiv-spares-negative
+   R5   minor      the spare groups' reach was measured at the      the floorplan check measures it on its DEF and
+                   place stage only, with no limit                  fails above 250 um; check-floorplan-negative
+   R6   minor      the routed-stage check had no committed          check-route-negative
+                   negative test
+   R7   minor      the ECO's margin made a large edit after         accepted: the router cleared its 282 first-pass
+                   routing (792 buffers)                            violations and the stage ends clean
+   R8   minor      the capture check's reset class could find       see the run 16 record
+                   nothing, it set no ceiling on unknowns, and it
+                   exempted spare flops by a loose name pattern
+   R9   minor      stage folders kept reports of earlier runs       every stage starts from an empty folder
+   R10  moderate   the trial run failed its record check:           capture brings both: run 15's own layout read
+                   exceptions 20 against 18, timed endpoints        20 and 126,000 with capture added and nothing
+                   126,000 against 84,003                           else changed; recorded again (run 16)
+   ==== ========== ================================================ ================================================
+
+The reviewer also confirmed by measurement that repair sees all three modes,
+that a hold repair made for capture alone cost no functional setup, that
+every spare input stands on its group's tie net with every output open, and
+that both planted bench faults fail the edges run at several seeds.
