@@ -163,25 +163,40 @@ scan-capture:
 	@$(CAPTURE_RUN) --netlist $(CAPTURE_NETLIST) --work $(CAPTURE_DIR) \
 	    --simulator "$(SIM_NETLIST)" --macro-models "$(SIM_SRAM_MODELS)"
 
-# A copy of the netlist leaves the RESET_B pin of one chain flop undriven
-# (OPEN_RESET_FLOP=, else the middle flop of chain 2). The target passes only
-# when the check fails on the copy with unexplained unknowns and names that
-# flop's reset.
-scan-capture-negative:
-	@mkdir -p $(CAPTURE_DIR)/negative
-	@$(CAPTURE_RUN) --netlist $(CAPTURE_NETLIST) --work $(CAPTURE_DIR)/negative \
-	    --open-reset $(CAPTURE_DIR)/negative/bayard_bf.v $(if $(OPEN_RESET_FLOP),--open-reset-flop '$(OPEN_RESET_FLOP)') \
-	    > $(CAPTURE_DIR)/negative/copy.log 2>&1 || { cat $(CAPTURE_DIR)/negative/copy.log; exit 2; }
-	@cat $(CAPTURE_DIR)/negative/copy.log
-	@flop=$$(sed -n 's/^scan_capture: RESET_B of \(.*\) left undriven in .*/\1/p' $(CAPTURE_DIR)/negative/copy.log); \
-	log=$(CAPTURE_DIR)/negative/check.log; \
-	$(CAPTURE_RUN) --netlist $(CAPTURE_DIR)/negative/bayard_bf.v --work $(CAPTURE_DIR)/negative \
-	    --simulator "$(SIM_NETLIST)" --macro-models "$(SIM_SRAM_MODELS)" > $$log 2>&1; \
-	status=$$?; cat $$log; \
-	if [ $$status -eq 1 ] && grep -q '^scan_capture: [0-9]* unexplained unknown' $$log \
-	    && grep '^scan_capture: reset unknown at 1 flops' $$log | grep -qF -- "$$flop"; then \
-	    echo "scan-capture-negative: PASS, the check failed on the undriven reset of $$flop"; \
-	else echo "scan-capture-negative: FAIL, the check exited $$status without naming $$flop"; exit 1; fi
+# Each bad copy of the netlist must fail the check with its own miss, which
+# names the changed flop where there is one.
+#   open-reset        RESET_B of one chain flop undriven (OPEN_RESET_FLOP=,
+#                     else the middle flop of chain 2), also unexplained unknowns
+#   live-spare-clock  the first spare flop clocked from a chain flop's clock net
+#   memory-enable     the largest register group gate enabled by an SRAM output bit
+NEGATIVE_CASES                 = open-reset live-spare-clock memory-enable
+NEGATIVE_OPTIONS_open-reset    = $(if $(OPEN_RESET_FLOP),--open-reset-flop '$(OPEN_RESET_FLOP)')
+NEGATIVE_MISS_open-reset       = reset unknown at 1 flops with every allowed source known: $$named
+NEGATIVE_ALSO_open-reset       = unexplained unknown
+NEGATIVE_MISS_live-spare-clock = 1 flops named as spare cells have a clock that no tie cell holds, first $$named
+NEGATIVE_MISS_memory-enable    = allowed unknowns exceed the ceiling of
+
+scan-capture-negative: $(addprefix scan-capture-negative-,$(NEGATIVE_CASES))
+	@for case in $(NEGATIVE_CASES); do \
+	    status=$$(cat $(CAPTURE_DIR)/negative/$$case/status 2>/dev/null || echo 2); \
+	    [ "$$status" = 0 ] || failed="$$failed $$case"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "scan-capture-negative: FAIL in$$failed"; exit 1; fi; \
+	echo "scan-capture-negative: PASS, each bad copy failed with its own miss"
+
+scan-capture-negative-%:
+	@dir=$(CAPTURE_DIR)/negative/$*; mkdir -p $$dir; rm -f $$dir/status; \
+	$(CAPTURE_RUN) --netlist $(CAPTURE_NETLIST) --work $$dir --$* $$dir/bayard_bf.v $(NEGATIVE_OPTIONS_$*) \
+	    > $$dir/copy.log 2>&1 || { cat $$dir/copy.log; echo 2 > $$dir/status; exit 0; }; \
+	cat $$dir/copy.log; \
+	named=$$(sed -n 's/^scan_capture: [A-Z_]* of \([^ ,]*\).*/\1/p' $$dir/copy.log); \
+	$(CAPTURE_RUN) --netlist $$dir/bayard_bf.v --work $$dir \
+	    --simulator "$(SIM_NETLIST)" --macro-models "$(SIM_SRAM_MODELS)" > $$dir/check.log 2>&1; \
+	status=$$?; cat $$dir/check.log; \
+	if [ $$status -eq 1 ] && grep -qF -- "$(NEGATIVE_MISS_$*)" $$dir/check.log \
+	    && grep -qF -- "$(NEGATIVE_ALSO_$*)" $$dir/check.log; then \
+	    echo 0 > $$dir/status; echo "scan-capture-negative-$*: PASS, the check failed on $$named"; \
+	else echo 1 > $$dir/status; echo "scan-capture-negative-$*: FAIL, the check exited $$status without that miss"; fi
 
 # ------------------------------------------------------------------------------
 # Four-state reset

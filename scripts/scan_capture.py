@@ -10,18 +10,21 @@ import sys
 from pathlib import Path
 
 from scan_shift import (CHAINS, OUTPUT_PINS_OF_MACROS, CannotRun, chain_trace, common_arguments,
-                        parse_expression, read_inputs, report_lengths, simulate, write_cell_models)
+                        parse_expression, plain, read_inputs, report_lengths, simulate, write_cell_models)
 
+# The reset pins are no source of unknowns: the bench holds them high from
+# load to unload, as the scan procedure does, so no run forces them.
 RESET_PINS = ("core_rst_n", "fe_rst_n", "host_rst_n")
-SOURCES = ("memory", "synchronizer", "reset")
+SOURCES = ("memory", "synchronizer")
 TITLES = {
     "memory":       "SRAM outputs",
     "synchronizer": "synchronizer first stages",
-    "reset":        "reset pins",
     "several":      "several allowed sources",
 }
-SPARE = re.compile(r"(^|[./])spare_")
 OPEN_RESET_NET = "capture_open_reset"
+BUFFER = re.compile(r"sg13g2_(buf|dlygate\w+)_\d+$")
+PASS_THROUGH = re.compile(r"sg13g2_(buf|inv|dlygate\w+)_\d+$")
+TIE = re.compile(r"sg13g2_tie(lo|hi)$")
 
 # Bench pins at the capture edge
 CAPTURE_PINS = dict(
@@ -36,7 +39,6 @@ RUNS = (
     ("none",          (),                 False),
     ("memory",        ("memory",),        False),
     ("synchronizer",  ("synchronizer",),  False),
-    ("reset",         ("reset",),         False),
     ("all",           SOURCES,            False),
     ("all, inverted", SOURCES,            True),
 )
@@ -98,12 +100,14 @@ class Netlist:
         self.cells = cells
         self.trees = {}
         self.drivers = {}
+        self.driver_count = {}
         for index, (master, _, connections) in enumerate(instances):
             pins = cells.get(master, {}).get("pins", {})
             for pin, net in connections.items():
                 macro_output = master not in cells and OUTPUT_PINS_OF_MACROS.search(pin)
                 if macro_output or pins.get(pin, ("",))[0] == "output":
                     self.drivers[net] = (index, pin)
+                    self.driver_count[net] = self.driver_count.get(net, 0) + 1
 
     def tree(self, text):
         if text not in self.trees:
@@ -163,6 +167,46 @@ class Netlist:
 
         return value
 
+    def source_behind(self, net, sources):
+        """Net of sources that drives net through buffers, inverters and
+        delay cells only, or None."""
+        for _ in range(64):
+            if net in sources:
+                return net
+            driver = self.drivers.get(net)
+            if driver is None:
+                return None
+            master, _, connections = self.instances[driver[0]]
+            if not PASS_THROUGH.match(master):
+                return None
+            net = connections.get("A")
+        return None
+
+    def buffered_from(self, net):
+        """Net before the buffers and delay cells that drive net."""
+        for _ in range(64):
+            driver = self.drivers.get(net)
+            if driver is None:
+                break
+            master, _, connections = self.instances[driver[0]]
+            if not BUFFER.match(master) or "A" not in connections:
+                break
+            net = connections["A"]
+        return net
+
+    def gate_before(self, net):
+        """Clock gate that drives net through buffers and delay cells, or None."""
+        driver = self.drivers.get(self.buffered_from(net))
+        if driver is None or not re.match(r"sg13g2_s?lgcp_", self.instances[driver[0]][0]):
+            return None
+        return driver[0]
+
+    def tied(self, net):
+        """True when a tie cell is the only driver of net."""
+        driver = self.drivers.get(net)
+        return (driver is not None and self.driver_count[net] == 1
+                and bool(TIE.match(self.instances[driver[0]][0])))
+
     def clock_edge(self, net, value):
         """1 when the capture pulse of scan_clk reaches net as a rising edge,
         0 when a closed clock gate stops it, None when unknown or when the
@@ -212,26 +256,43 @@ def vector_names(path):
     return set(re.findall(r"^\s*(?:input|output|wire)\s*\[\d+:\d+\]\s*(\w+)\s*;", text, re.M))
 
 
-def reference(net, vectors):
-    """Hierarchical Verilog name of a net of the top module."""
+def verilog_net(net, vectors):
+    """Verilog name of a net of the top module, escaped where it must be."""
     bit = re.fullmatch(r"(\w+)\[(\d+)\]", net)
     if re.fullmatch(r"[A-Za-z_]\w*", net) or (bit and bit.group(1) in vectors):
-        return "dut.%s" % net
-    return "dut.\\%s " % net
+        return net
+    return "\\%s " % net
 
 
-def write_open_reset_copy(source, target, flop):
-    text = Path(source).read_text()
-    start = re.search(r"\s\\?%s\s*\(" % re.escape(flop), text)
-    if not start:
-        raise CannotRun("no instance %s in %s" % (flop, source))
-    end = text.index(";", start.end())
-    statement = text[start.end():end]
-    changed, count = re.subn(r"\.RESET_B\s*\(\s*(\\\S+\s*|[^()]*?)\s*\)", ".RESET_B(%s)" % OPEN_RESET_NET, statement)
-    if count != 1:
-        raise CannotRun("instance %s has no RESET_B pin" % flop)
-    first_wire = text.index("\n wire ")
-    text = text[:first_wire] + "\n wire %s;" % OPEN_RESET_NET + text[first_wire:start.end()] + changed + text[end:]
+def reference(net, vectors):
+    """Hierarchical Verilog name of a net of the top module."""
+    return "dut.%s" % verilog_net(net, vectors)
+
+
+def write_rewired_copy(source, target, rewires, new_wire=None):
+    """Copy of the netlist with each (instance, pin, net) of rewires
+    connected as given, and new_wire declared when named."""
+    vectors = vector_names(source)
+    wanted = {}
+    for instance, pin, net in rewires:
+        wanted.setdefault(instance, []).append((pin, verilog_net(net, vectors)))
+    statements = Path(source).read_text().split(";")
+    for number, statement in enumerate(statements):
+        match = re.match(r"\s*\w+\s+(\\\S+|\w+)\s*\(", statement)
+        if not match or plain(match.group(1)) not in wanted:
+            continue
+        for pin, net in wanted.pop(plain(match.group(1))):
+            statement, count = re.subn(r"\.%s\s*\(\s*(\\\S+\s*|[^()]*?)\s*\)" % pin,
+                                       lambda _: ".%s(%s)" % (pin, net), statement)
+            if count != 1:
+                raise CannotRun("instance %s has no %s pin" % (plain(match.group(1)), pin))
+        statements[number] = statement
+    if wanted:
+        raise CannotRun("no instance %s in %s" % (min(wanted), source))
+    text = ";".join(statements)
+    if new_wire:
+        first_wire = text.index("\n wire ")
+        text = text[:first_wire] + "\n wire %s;" % new_wire + text[first_wire:]
     Path(target).parent.mkdir(parents=True, exist_ok=True)
     Path(target).write_text(text)
 
@@ -254,6 +315,12 @@ def main():
     parser.add_argument("--open-reset", metavar="COPY",
                         help="write a copy of the netlist with one flop's RESET_B on an undriven net, and stop")
     parser.add_argument("--open-reset-flop", help="that flop; the middle flop of chain 2 by default")
+    parser.add_argument("--live-spare-clock", metavar="COPY",
+                        help="write a copy of the netlist with the first spare flop's clock on a chain flop's "
+                             "clock net, and stop")
+    parser.add_argument("--memory-enable", metavar="COPY",
+                        help="write a copy of the netlist whose largest register group gate takes its "
+                             "enable from an SRAM output bit, and stop")
     args = parser.parse_args()
     work, instances, cells = read_inputs(args)
 
@@ -266,30 +333,86 @@ def main():
     if args.open_reset:
         chain = chains[2]["flops"]
         flop = args.open_reset_flop or instances[chain[len(chain) // 2][0]][1]
-        write_open_reset_copy(args.netlist, args.open_reset, flop)
+        write_rewired_copy(args.netlist, args.open_reset, [(flop, "RESET_B", OPEN_RESET_NET)], OPEN_RESET_NET)
         print("scan_capture: RESET_B of %s left undriven in %s" % (flop, args.open_reset))
         return 0
 
     exempt = re.compile(settings_value(args.settings, "scan_skip"))
+    spare_name = re.compile(settings_value(args.settings, "spare_pattern"))
+    netlist = Netlist(instances, cells)
     chained = {index for chain in chains for index, _ in chain["flops"]}
     flops = [index for index, (master, _, _) in enumerate(instances)
              if master in cells and cells[master]["ff"]]
     outside = [index for index in flops if index not in chained]
-    spares = [index for index in outside if SPARE.search(instances[index][1])]
+    spare_named = [index for index in outside if spare_name.search(instances[index][1])]
+    spares = [index for index in spare_named if netlist.tied(instances[index][2].get("CLK", ""))]
+    live_spares = [index for index in spare_named if index not in spares]
     synchronizers = [index for index in outside
-                     if index not in spares and exempt.search(instances[index][1])]
-    strays = [index for index in outside if index not in spares and index not in synchronizers]
+                     if index not in spare_named and exempt.search(instances[index][1])]
+    strays = [index for index in outside if index not in spare_named and index not in synchronizers]
     reported = report_lengths(args.chain_report)
     if reported and any(reported.get(bit) != chain["length"] for bit, chain in enumerate(chains)):
         raise CannotRun("chain lengths differ from the chain report %s" % args.chain_report)
 
+    # Bad copy with a spare flop on a live clock
+    if args.live_spare_clock:
+        if not spare_named:
+            raise CannotRun("no flop named as a spare cell in %s" % args.netlist)
+        spare = min(instances[index][1] for index in spare_named)
+        clock = instances[chains[2]["flops"][0][0]][2]["CLK"]
+        write_rewired_copy(args.netlist, args.live_spare_clock, [(spare, "CLK", clock)])
+        print("scan_capture: CLK of %s on %s in %s" % (spare, clock, args.live_spare_clock))
+        return 0
+
     # Nets of the allowed sources
-    netlist = Netlist(instances, cells)
     memory_nets = sorted(net for net, (index, _) in netlist.drivers.items()
                          if instances[index][0] not in cells)
     synchronizer_nets = sorted(net for index in synchronizers
                                for net in netlist.flop_outputs(index, None))
     forced_nets = memory_nets + synchronizer_nets
+
+    # Ceiling of allowed unknowns
+    # One capture pulse moves an allowed source's unknown one flop deep, into
+    # the chain flops whose functional input is a bit of that source. More
+    # unknowns mean that a source reaches further, through logic, a clock
+    # gate enable or a reset, and a pattern generator would mask that many
+    # more flops. The check fails above the count of those flops.
+    fed = {}
+    memory_set, synchronizer_set = set(memory_nets), set(synchronizer_nets)
+    for index in chained:
+        data = instances[index][2].get("D")
+        if data is None:
+            raise CannotRun("chain flop %s has no D pin" % instances[index][1])
+        if netlist.source_behind(data, memory_set):
+            fed[index] = "memory"
+        elif netlist.source_behind(data, synchronizer_set):
+            fed[index] = "synchronizer"
+    ceiling = len(fed)
+
+    # Bad copy with a group gate enabled by an SRAM bit
+    if args.memory_enable:
+        capture_value = netlist.evaluator(dict(CAPTURE_PINS))
+        groups = {}
+        for index in chained:
+            gate = netlist.gate_before(instances[index][2].get("CLK", ""))
+            if gate is None or "GATE" not in instances[gate][2]:
+                continue
+            if capture_value(instances[gate][2].get("SCE", "")) != 0:
+                continue
+            # A group gate and its clones share a name up to a numbered suffix.
+            group = re.sub(r"_\d+$", "", instances[gate][1])
+            gates, count = groups.get(group, (set(), 0))
+            groups[group] = (gates | {gate}, count + 1)
+        if not groups or not memory_nets:
+            raise CannotRun("no register group gate or no SRAM output in %s" % args.netlist)
+        group = max(groups, key=lambda name: groups[name][1])
+        gates, count = groups[group]
+        write_rewired_copy(args.netlist, args.memory_enable,
+                           [(instances[gate][1], "GATE", memory_nets[0]) for gate in sorted(gates)])
+        print("scan_capture: GATE of %s, %d cells before %d chain flops, on %s in %s"
+              % (group, len(gates), count, memory_nets[0], args.memory_enable))
+        return 0
+
     random_bits = random.Random(args.seed)
     forced_values = [random_bits.randint(0, 1) for _ in forced_nets]
 
@@ -314,16 +437,14 @@ def main():
              "localparam int FORCED = %d;" % max(len(forced_nets), 1),
              "logic forced_values [FORCED];",
              "",
-             "task apply_forces(input bit memory, input bit synchronizer, input bit reset);"]
+             "task apply_forces(input bit memory, input bit synchronizer);"]
     for source, nets, offset in (("memory", memory_nets, 0),
                                  ("synchronizer", synchronizer_nets, len(memory_nets))):
         lines.append("  if (%s) begin" % source)
         lines += ["    force %s = forced_values[%d];" % (reference(net, vectors), offset + number)
                   for number, net in enumerate(nets)]
         lines.append("  end")
-    lines.append("  if (reset) begin")
-    lines += ["    force dut.%s = 1'b1;" % pin for pin in RESET_PINS]
-    lines += ["  end", "endtask", ""]
+    lines += ["endtask", ""]
     (work / "capture_forces.svh").write_text("\n".join(lines))
     model_file = write_cell_models(instances, cells, work / "cell_models.v")
 
@@ -407,10 +528,15 @@ def main():
     # Verdict
     flops_in_chains = len(chained)
     known = sum(observed["none"][index] is not None for index in chained)
+    allowed = sum(unknown.values())
     rows = [("flops in chains", flops_in_chains),
             ("known after capture", known)]
     rows += [("unknown, from %s" % TITLES[source], unknown[source]) for source in TITLES]
-    rows += [("unexplained unknown", len(unexplained)),
+    rows += [("unknown, from reset pins", "none, the pins are held high"),
+             ("allowed unknown, ceiling", "%d, %d" % (allowed, ceiling)),
+             ("  chain flops fed by SRAM outputs", sum(kind == "memory" for kind in fed.values())),
+             ("  chain flops fed by synchronizers", sum(kind == "synchronizer" for kind in fed.values())),
+             ("unexplained unknown", len(unexplained)),
              ("capture from scan_clk, expected", captures),
              ("held by a closed clock gate, expected", holds),
              ("values checked, no source forced", "%d, %d differ" % (checked["none"], mismatched["none"])),
@@ -420,7 +546,8 @@ def main():
              ("flops with a reset unknown", len(undefined_reset)),
              ("non-scan flops, synchronizer", len(synchronizers)),
              ("non-scan flops, other", len(strays)),
-             ("spare flops", len(spares)),
+             ("spare flops, clock tied", len(spares)),
+             ("spare-named flops, clock live", len(live_spares)),
              ("pattern seed", args.seed),
              ("simulation time, %d runs" % len(RUNS), "%.1f s" % sum(seconds.values()))]
     print("scan_capture: %s" % args.netlist)
@@ -432,6 +559,9 @@ def main():
     if unexplained:
         misses.append("%d unexplained unknown, first %s" % (
             len(unexplained), " ".join(instances[index][1] for index in unexplained[:5])))
+    if allowed > ceiling:
+        misses.append("%d allowed unknowns exceed the ceiling of %d chain flops fed by an allowed source" % (
+            allowed, ceiling))
     if undefined_reset:
         misses.append("reset unknown at %d flops with every allowed source known: %s" % (
             len(undefined_reset), " ".join(undefined_reset[:5])))
@@ -441,6 +571,9 @@ def main():
     if strays:
         misses.append("%d non-scan flops are neither synchronizer stages nor spares, first %s" % (
             len(strays), instances[strays[0]][1]))
+    if live_spares:
+        misses.append("%d flops named as spare cells have a clock that no tie cell holds, first %s" % (
+            len(live_spares), instances[live_spares[0]][1]))
     for miss in misses:
         print("scan_capture: %s" % miss)
     if misses:

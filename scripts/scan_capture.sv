@@ -29,8 +29,7 @@ module scan_capture_tb;
     end
     $readmemh(pattern_file, pattern);
     if ($value$plusargs("force_values=%s", values_file)) $readmemb(values_file, forced_values);
-    apply_forces($test$plusargs("force_memory"), $test$plusargs("force_synchronizer"),
-                 $test$plusargs("force_reset"));
+    apply_forces($test$plusargs("force_memory"), $test$plusargs("force_synchronizer"));
 
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       #20 scan_in = pattern[cycle];
