@@ -400,7 +400,7 @@ figures are listed below.
    SRAM outputs not yet written   the read registers of the element buffer, the   @SRAMX@
                                   output FIFO and the four banks
    non-scan synchronizer stages   the 62 first stages left out of the chains      0
-   reset pins                     none while the pins are held high               0
+   reset pins                     none, the pins are held high throughout         0
    any other source               none allowed                                    0
    ============================== =============================================== =============
 
@@ -410,6 +410,16 @@ captured value from the cells' functions and the loaded pattern, and
 compares it with the simulation. The synchronizer first stages take known
 values while the chains shift, but a pattern generator should still treat
 them as unknown.
+
+One capture pulse moves an unknown from its source one flop deep. The check
+therefore allows no more unknown flops than there are chain flops whose
+functional input is an SRAM output bit or a synchronizer first stage, with at
+most buffers and inverters between. The final netlist has 418 and 62 such
+flops, so its ceiling is 480. An SRAM bit that reached a group gate's enable or a wide datapath
+would leave far more flops unknown, and the check fails on it. The reset pins
+are held high throughout the procedure, so they form no source class. A flop
+outside the chains passes as a spare only when its name follows the spare
+cell pattern and a tie cell holds its clock (section 12).
 
 9 Views
 =======
