@@ -279,14 +279,16 @@ the block's pin for an input, and the time that the SoC needs after the pin
 before its capturing edge for an output. In functional mode the scan ports
 and the reset pins have no clock. Their paths to and from the chain ends and
 the reset synchronizers are bounded by 11.111 ns, ignoring clock latency for
-the resets, and hold is not checked. scan_mode is static in both modes, and
-scan_en is static in functional mode.
+the resets, and hold is not checked. scan_mode is static in every mode, and
+scan_en is static in functional mode. In the scan modes every port is
+budgeted 20 ns against the mean scan_clk arrival, and scan_en's own edges
+are timed with the same budget by the scan enable constraints (section 8).
 
 6 Derates, corners and uncertainties
 ====================================
 
 The block was signed off with 5% derates on cell and net delays, 0.95 early
-and 1.05 late, in both modes, and with the clock uncertainties of section 3.1.
+and 1.05 late, in every mode, and with the clock uncertainties of section 3.1.
 The corners and their wires are listed below.
 
 .. table:: Corners
@@ -299,7 +301,7 @@ The corners and their wires are listed below.
    fast    fast_1p32V_m40C     fast_1p32V_m55C         nominal rules times 0.88
    ======= =================== ======================= ==========================
 
-Setup and hold are judged at every corner in both modes. The
+Setup and hold are judged at every corner in every mode. The
 kit's extraction rules are nominal only, so the slow and fast wires differ
 from the typical ones in capacitance alone.
 
@@ -324,7 +326,7 @@ listed below, and the effect of each reset is given in the interface document
    fe_tready                             low while fe_rst_n or core_rst_n is asserted, and
                                          until both domains have cleared their buffers
    host_tvalid                           low while host_rst_n is asserted
-   shift mode                            held high, since each reset pin then drives its
+   shift and capture modes               held high, since each reset pin then drives its
                                          flops directly, timed against scan_clk
    ===================================== ====================================================
 
@@ -371,8 +373,9 @@ A stuck-at pattern is applied in three steps: load, capture and unload.
    high, and give 1,298 scan_clk pulses, the length of the longest chain,
    while driving scan_in[15:0] as for shift. Chains 0 and 1 (403 and 410
    flops) take their bits in the last cycles.
-#. Capture. With scan_clk low, drive scan_en low and let it settle. Give one
-   scan_clk pulse, then drive scan_en high again while scan_clk is low. The
+#. Capture. Drive scan_en low, then give one scan_clk pulse, then drive
+   scan_en high again. Each change of scan_en must reach the pin at most
+   20 ns after a rising edge of scan_clk, as every other scan input. The
    root gate stays open, each register group gate follows its functional
    enable, and every scan flop takes its functional input.
 #. Unload. With scan_en high, give 1,298 pulses and sample scan_out[15:0]
@@ -380,7 +383,12 @@ A stuck-at pattern is applied in three steps: load, capture and unload.
    same pulses.
 
 Capture is constrained and signed off as a third mode, with the clock,
-uncertainties and port budgets of shift and scan_en held low. Its sign-off
+uncertainties and port budgets of shift and scan_en held low. Because both
+scan modes hold scan_en constant, its own edges are timed by a further set
+of constraints, which the flow repairs and an own check (``make
+scan-enable``) times on the sign-off extraction. In run 16 scan_en reaches
+its 22,045 test enables within 8.4 ns of the pin at the slow corner, with
++9.53 ns of setup there and +0.14 ns of hold at the fast corner. Its sign-off
 slacks equal shift's to within 0.1 ps at every corner, since the gates'
 checks at their enables and the flops' checks at their functional inputs
 hold whatever scan_en is (Bayard-BF clocks and resets, section 4). Capture is
@@ -397,14 +405,14 @@ figures are listed below.
    ============================== =============================================== =============
    Source                         Flops that capture it                           Run 16
    ============================== =============================================== =============
-   SRAM outputs not yet written   the read registers of the element buffer, the   @SRAMX@
+   SRAM outputs not yet written   the read registers of the element buffer, the   354
                                   output FIFO and the four banks
    non-scan synchronizer stages   the 62 first stages left out of the chains      0
    reset pins                     none, the pins are held high throughout         0
    any other source               none allowed                                    0
    ============================== =============================================== =============
 
-Of the 18,985 chain flops, @CAPT@ took a new value and @HELD@ kept their loaded
+Of the 18,985 chain flops, 13,250 took a new value and 5,735 kept their loaded
 bit behind a closed group gate in that run. The check also computes each
 captured value from the cells' functions and the loaded pattern, and
 compares it with the simulation. The synchronizer first stages take known
