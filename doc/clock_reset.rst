@@ -114,3 +114,10 @@ because the gates' setup and hold checks at their enables and the flops'
 checks at their functional inputs hold whatever scan_en is, and shift times
 them as well. Its sign-off slacks therefore equal shift's to within 0.1 ps
 at every corner, and the flow repairs all three modes together.
+
+Both scan modes hold scan_en by case analysis, so neither times its own
+edges. The scan enable constraints take capture's with scan_en free and
+budgeted like the other scan inputs, and the flow repairs them as a fourth
+set of scenes. They reach the 22,045 test enables of the scan flops and
+group gates, whose buffer tree takes 8.4 ns from the pin at the slow corner
+(run 16).

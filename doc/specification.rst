@@ -426,8 +426,14 @@ Release 1.2 has one gate for each enable in the RTL and splits the gates at
 the floorplan (section 4.1). Synthesis then gives 87,646 cells and
 1,588,999 um2 by the same report (87,636 by the sign-off command), the
 window 13,506 cells (15,665 in release 1.1) and the geometry tables 5,267
-(6,336), since fewer gates need fewer enable buffers. The split adds the 2,802 gate copies back, and
-the block is 110,606 cells as placed (run 15).
+(6,336), since fewer gates need fewer enable buffers. The split adds the
+2,802 gate copies back, and the block is 110,606 cells as placed (run 15).
+
+Release 1.3 keeps release 1.2's RTL and netlist and adds 90 groups of spare
+cells, 1,170 cells and 14,370 um2, for a later metal-only fix (Bayard-BF
+integration notes, section 12). With them, and with the hold buffers of the
+scan modes, the block is 112,453 cells as placed (run 16), 78.1% of the core
+with the macros.
 
 8 Floorplan
 ===========
