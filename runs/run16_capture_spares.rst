@@ -155,6 +155,27 @@ routed again, no router violation.
    exceptions                     18           20
    ============================== ============ ============ ==============
 
+Worst setup and hold by mode and corner are listed below, before (run 15's
+layout with capture added, the timing-only run of section 1) and after
+(run 16), both from the sign-off command.
+
+.. table:: Worst slack by mode and corner (ns)
+
+   ======== ====== ========== ========== ========== ==========
+   Mode     Corner Setup      Setup      Hold       Hold
+                   before     after      before     after
+   ======== ====== ========== ========== ========== ==========
+   func     slow   +0.756     +0.765     +0.251     +0.272
+   func     typ    +2.081     +2.109     +0.144     +0.162
+   func     fast   +2.772     +2.790     +0.075     +0.084
+   shift    slow   +8.510     +8.698     +0.251     +0.272
+   shift    typ    +12.456    +12.663    +0.144     +0.162
+   shift    fast   +14.671    +14.823    +0.075     +0.084
+   capture  slow   +8.510     +8.698     +0.251     +0.272
+   capture  typ    +12.456    +12.663    +0.144     +0.162
+   capture  fast   +14.671    +14.823    +0.075     +0.084
+   ======== ====== ========== ========== ========== ==========
+
 The capture figure of run 15 comes from the timing-only run of section 1.
 Capture brings the higher endpoint and exception counts: run 15's own layout
 read 126,003 and 20 with capture added and nothing else changed.
