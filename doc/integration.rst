@@ -14,11 +14,13 @@ IHP SG13G2 with ten SRAM macros and four beam lanes. Sample frames enter on a
 test ports sit on the north edge. The block is routed on Metal1 to Metal5,
 its supply pins are TopMetal1 straps, and TopMetal2 is left to the SoC.
 
-Releases 1.1 (run 14) and 1.2 (run 15) are drop-in replacements of release
-1.0 (run 11): their outline, pins, supply pins, obstructions and port budgets
-equal release 1.0's, which ``make check-abstract`` shows (section 9).
-Outline, pin and strap figures below therefore come from run 11 and hold for
-every release, while clock, power and timing figures are run 15's. The port behaviour is
+Releases 1.1 (run 14), 1.2 (run 15) and 1.3 (run 16) are drop-in
+replacements of release 1.0 (run 11): their outline, pins, supply pins,
+obstructions and port budgets equal release 1.0's, which ``make
+check-abstract`` shows (section 9). Outline, pin and strap figures below
+therefore come from run 11 and hold for every release, while clock, power,
+IR and timing figures are run 16's where so marked, and run 15's
+otherwise. The port behaviour is
 defined in the interface document (Bayard-BF interface), and the clocking in
 the clock and reset note (Bayard-BF clocks and resets).
 
@@ -102,7 +104,8 @@ The static drop at the two pitches is listed below.
    =========== =================== =================== ========================
    Pitch P     VDD drop            VSS drop            Run
    =========== =================== =================== ========================
-   100 um      0.18%               0.24%               run 15 sign-off
+   100 um      0.19%               0.24%               run 16 sign-off (1.3)
+   100 um      0.18%               0.24%               run 15 sign-off (1.2)
    100 um      0.17%               0.21%               run 14 sign-off (1.1)
    200 um      0.17%               0.21%               run 14, make ir-margin (1.1)
    100 um      0.260%              0.185%              run 11 sign-off (1.0)
@@ -114,28 +117,31 @@ current along the block and the worst drop lies in the cell rails west of
 the first strap (x = 26 um). A pitch above 200 um was not analysed and is
 usable only where its figure stays below 3%, less the share of the limit
 that the SoC's own grid takes. The 200 um pitch was analysed on the run 14
-layout, and not on run 15's, whose drop at 100 um is 0.03% higher.
+layout, and not on run 15's or run 16's, whose drop at 100 um is 0.03%
+higher.
 
-The block draws 83.07 mW at the workload run's activity, at the typical
-corner (run 15 sign-off), against 81.95 mW for release 1.1 (run 14) and
+The block draws 83.18 mW at the workload run's activity, at the typical
+corner (run 16 sign-off), against 83.07 mW for release 1.2 (run 15),
+81.95 mW for release 1.1 (run 14) and
 131.5 mW for release 1.0 (run 11). The
 parts are listed below; ``make power-breakdown`` gives them by unit as well.
 
 .. table:: Power at the workload, typical corner
 
-   ============================ ============ ============ ============
-   Kind                         Release 1.0  Release 1.1  Release 1.2
-   ============================ ============ ============ ============
-   flops                        71.0 mW      31.4 mW      31.2 mW
-   clock tree and gates         41.6 mW      31.9 mW      33.3 mW
-   other buffers and inverters  5.2 mW       5.3 mW       5.2 mW
-   logic                        12.3 mW      12.0 mW      12.0 mW
-   macros                       1.4 mW       1.4 mW       1.4 mW
-   total                        131.5 mW     82.0 mW      83.1 mW
-   ============================ ============ ============ ============
+   ============================ ============ ============ ============ ============
+   Kind                         Release 1.0  Release 1.1  Release 1.2  Release 1.3
+   ============================ ============ ============ ============ ============
+   flops                        71.0 mW      31.4 mW      31.2 mW      31.2 mW
+   clock tree and gates         41.6 mW      31.9 mW      33.3 mW      33.2 mW
+   other buffers and inverters  5.2 mW       5.3 mW       5.2 mW       5.4 mW
+   logic                        12.3 mW      12.0 mW      12.0 mW      12.1 mW
+   macros                       1.4 mW       1.4 mW       1.4 mW       1.4 mW
+   total                        131.5 mW     82.0 mW      83.1 mW      83.2 mW
+   ============================ ============ ============ ============ ============
 
 Release 1.2's trees carry 798 pads against release 1.1's 396, and take
-1.4 mW more.
+1.4 mW more. Release 1.3's spare cells add 0.4 uW of leakage, and its hold
+buffers for the scan modes about 0.2 mW of switching.
 
 3 Clocks
 ========
@@ -176,24 +182,27 @@ earliest arrivals and the skew over the sinks of each clock are listed below,
 with sign-off's mean arrival over the registers. Skew must stay within 0.6 ns
 at every corner.
 
-.. table:: Clock insertion and skew (run 15)
+.. table:: Clock insertion and skew (run 16)
 
-   ========= ===== ====== ======= =========== ========= ======= =================
-   Clock     Mode  Corner Sinks   Earliest ns Latest ns Skew ns Mean ns, sign-off
-   ========= ===== ====== ======= =========== ========= ======= =================
-   core_clk  func  slow   18,213  2.040       2.449     0.410   2.130
-   core_clk  func  typ    18,213                                1.361
-   core_clk  func  fast   18,213  0.878       1.088     0.210   0.922
-   fe_clk    func  slow   422     2.021       2.257     0.236   2.105
-   fe_clk    func  typ    422                                   1.317
-   fe_clk    func  fast   422     0.861       0.955     0.095   0.890
-   host_clk  func  slow   428     2.076       2.205     0.130   2.046
-   host_clk  func  typ    428                                   1.305
-   host_clk  func  fast   428     0.866       0.966     0.100   0.897
-   scan_clk  shift slow   19,063  2.194       2.624     0.429   2.289
-   scan_clk  shift typ    19,063                                1.456
-   scan_clk  shift fast   19,063  0.931       1.159     0.228   0.986
-   ========= ===== ====== ======= =========== ========= ======= =================
+   ========= ======= ====== ======= =========== ========= ======= =================
+   Clock     Mode    Corner Sinks   Earliest ns Latest ns Skew ns Mean ns, sign-off
+   ========= ======= ====== ======= =========== ========= ======= =================
+   core_clk  func    slow   18,213  2.032       2.460     0.428   2.147
+   core_clk  func    typ    18,213                                1.373
+   core_clk  func    fast   18,213  0.867       1.085     0.218   0.929
+   fe_clk    func    slow   422     2.003       2.237     0.235   2.095
+   fe_clk    func    typ    422                                   1.312
+   fe_clk    func    fast   422     0.862       0.951     0.088   0.887
+   host_clk  func    slow   428     2.075       2.201     0.126   2.043
+   host_clk  func    typ    428                                   1.301
+   host_clk  func    fast   428     0.867       0.962     0.096   0.892
+   scan_clk  shift,  slow   19,063  2.171       2.629     0.458   2.300
+             capture
+   scan_clk  shift,  typ    19,063                                1.464
+             capture
+   scan_clk  shift,  fast   19,063  0.931       1.155     0.223   0.991
+             capture
+   ========= ======= ====== ======= =========== ========= ======= =================
 
 The mean arrivals at the slow corner differ from release 1.1's (run 14:
 core_clk 2.085, fe_clk 2.206, host_clk 2.171 and scan_clk 2.238 ns) and from
@@ -203,7 +212,7 @@ of its tree, and the fe_clk and host_clk sinks to 0.13 ns before it. An
 SoC balanced to an earlier release takes the new figures, and the port
 budgets, which count from the block's clock pins or from its mean arrival,
 are otherwise unchanged. The earliest, latest and skew columns come from the
-own clock check on the run 15 layout with the sign-off run's extraction of each corner, which does
+own clock check on the run 16 layout with the sign-off run's extraction of each corner, which does
 not run at the typical corner; the mean is the sign-off run's, over the
 registers. The timing models carry the same insertion as their clock tree
 arcs.
@@ -477,11 +486,11 @@ clock pin as its reference pin. A comment above the delays gives the mean
 arrival at each corner. The SoC replaces the reference by its own if it
 wishes. The hand-off SDC reads no file, and calls no command but SDC's, as
 OpenSTA takes them, and a few Tcl commands that set and test variables. On
-the run 15 layout the core_clk reference is
-``u_core.u_geometry.g_apod_tx[0].g_apod[6].u_shadow.q[7]`` (mean arrival
-2.137, 1.365 and 0.924 ns at the slow, typical and fast corners by the
-router's extraction), and the scan_clk reference is
-``u_core.u_geometry.apod[1006]`` (2.299, 1.463 and 0.989 ns). The view check holds each within 50 ps and 3%
+the run 16 layout the core_clk reference is
+``u_core.g_lane[0].u_lane.u_sum.q[0]`` (mean arrival 2.154, 1.375 and 0.930
+ns at the slow, typical and fast corners by the router's extraction), and
+the scan_clk reference of both scan modes is ``u_core.u_sequencer.state[1]``
+(2.311, 1.471 and 0.994 ns). The view check holds each within 50 ps and 3%
 of sign-off's mean. The comparison with the committed constraints below was
 made on run 11's layout, with the references of that run.
 

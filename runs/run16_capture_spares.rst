@@ -194,6 +194,13 @@ with the spares left out, the hand-off views of three modes and the drop-in
 check. The trial run before it (commit ea08b51, before the scan enable
 constraints) failed only its record check.
 
+Release 1.3 is commit 63e8490. A fresh clone of it with an empty build
+folder ran ``make signoff SIGNOFF_FLAGS=--release`` in 2,524 s: "SIGNOFF PASS
+bayard_bf: 31 passed; not applicable: frozen, rebuilt, levels", the lock
+and the record (17 of 17) included, and every own check passed, among them
+the drop-in check against release 1.0 rebuilt from 9e38e85 (143 s). Its
+final DEF equals run 16's.
+
 An independent review of the changes found R1 to R10 (design review section
 6). The serious one, scan_en untimed in every mode, led to section 1's scan
 enable constraints.

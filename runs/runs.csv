@@ -31,3 +31,4 @@ run,design,stage,wns_core_ns,wns_fe_ns,wns_host_ns,tns_ns,hold_wns_ns,overflow_e
 15,rtl 88k split,signoff,0.756,,,0.000,0.075,,0,2141591,release 1.2 from a fresh clone of b9a8238: SIGNOFF PASS with --release; 30 checks; own checks; drop-in check and views pass; CI 829 s
 16a,rtl 88k split,signoff,0.764,,,0.000,0.083,,0,2163300,capture mode and spare cells: SIGNOFF PASS but record (exceptions 20 and 126000 endpoints against 18 and 84003); own checks pass; review found scan_en untimed
 16,rtl 88k split,signoff,0.765,,,0.000,0.084,,0,2163823,scan_en timed and repaired: SIGNOFF PASS with 30 checks at 2cd3138 with --record; faults caught; 83.18 mW; own checks pass
+16,rtl 88k split,signoff,0.765,,,0.000,0.084,,0,2163823,release 1.3 from a fresh clone of 63e8490: SIGNOFF PASS with --release; 31 checks; faults caught; own checks; drop-in check and views pass
