@@ -199,7 +199,8 @@ folder ran ``make signoff SIGNOFF_FLAGS=--release`` in 2,524 s: "SIGNOFF PASS
 bayard_bf: 31 passed; not applicable: frozen, rebuilt, levels", the lock
 and the record (17 of 17) included, and every own check passed, among them
 the drop-in check against release 1.0 rebuilt from 9e38e85 (143 s). Its
-final DEF equals run 16's.
+final DEF equals run 16's. CI (``.ci/run``) from a fresh clone of 63e8490
+passed in 878 s, the routed-stage check included.
 
 An independent review of the changes found R1 to R10 (design review section
 6). The serious one, scan_en untimed in every mode, led to section 1's scan

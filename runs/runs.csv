@@ -23,7 +23,7 @@ run,design,stage,wns_core_ns,wns_fe_ns,wns_host_ns,tns_ns,hold_wns_ns,overflow_e
 14,rtl 91k gated,cts,0.453,1.746,1.258,0.000,0.050,,,,3060 register group gates of four flops; gates clustered with their flops; wires correlated with sign-off
 14,rtl 91k gated,route,0.668,1.666,0.625,0.000,0.048,,0,,
 14,rtl 91k gated,signoff,0.686,,,0.000,0.085,,0,2136454,whole sign-off run at 1006cce: 29 passed and record renewed; 81.95 mW; own checks and drop-in check pass
-14,rtl 91k gated,signoff,0.686,,,0.000,0.085,,0,2136454,release 1.1 from a fresh clone of 4ed5ef6: SIGNOFF PASS with --release; 30 checks; own checks; drop-in check and views pass
+14,rtl 91k gated,signoff,0.686,,,0.000,0.085,,0,2136454,release 1.1 from a fresh clone of 4ed5ef6: SIGNOFF PASS with --release; 30 checks; own checks; drop-in check and views pass; CI 878 s
 15,rtl 88k split,route,0.621,1.708,0.741,0.000,0.081,,0,,gates split at the floorplan; scan_clk latest sink 2.736 ns on sign-off extraction (limit 2.7)
 15a,rtl 88k split,signoff,0.654,,,0.000,0.076,,0,2144779,pads counted at 0.20 ns: SIGNOFF PASS with 29 checks; scan_clk skew 0.508 ns; 83.19 mW
 15b,rtl 88k split,signoff,,,,,,,,,pads counted by the cell they drive: antenna fault on scan_in[15] (ratio 1057); run stopped
@@ -31,4 +31,4 @@ run,design,stage,wns_core_ns,wns_fe_ns,wns_host_ns,tns_ns,hold_wns_ns,overflow_e
 15,rtl 88k split,signoff,0.756,,,0.000,0.075,,0,2141591,release 1.2 from a fresh clone of b9a8238: SIGNOFF PASS with --release; 30 checks; own checks; drop-in check and views pass; CI 829 s
 16a,rtl 88k split,signoff,0.764,,,0.000,0.083,,0,2163300,capture mode and spare cells: SIGNOFF PASS but record (exceptions 20 and 126000 endpoints against 18 and 84003); own checks pass; review found scan_en untimed
 16,rtl 88k split,signoff,0.765,,,0.000,0.084,,0,2163823,scan_en timed and repaired: SIGNOFF PASS with 30 checks at 2cd3138 with --record; faults caught; 83.18 mW; own checks pass
-16,rtl 88k split,signoff,0.765,,,0.000,0.084,,0,2163823,release 1.3 from a fresh clone of 63e8490: SIGNOFF PASS with --release; 31 checks; faults caught; own checks; drop-in check and views pass
+16,rtl 88k split,signoff,0.765,,,0.000,0.084,,0,2163823,release 1.3 from a fresh clone of 63e8490: SIGNOFF PASS with --release; 31 checks; faults caught; own checks; drop-in check and views pass; CI 878 s
