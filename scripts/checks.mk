@@ -243,8 +243,12 @@ ir-margin: $(POWER_DEF)
 	    $(PYTHON) scripts/gen_power_sources.py --def $(POWER_DEF) --pitch $$pitch --out $$dir/power.toml || exit 2; \
 	    sed "s|signoff/bayard_bf.power.toml|$$dir/power.toml|" signoff/bayard_bf.toml > $$dir/bayard_bf.toml; \
 	    grep -q "$$dir/power.toml" $$dir/bayard_bf.toml || { echo "ir-margin: no power include to replace"; exit 2; }; \
-	    $(SIGNOFF) run $$dir/bayard_bf.toml --only ir --out $$dir/signoff > $$dir/signoff.log 2>&1; \
-	    echo "pitch $$pitch um: $$(grep -i 'ir' $$dir/signoff.log | grep -i 'drop\|%' | head -3 | tr '\n' ' ')"; \
+	    $(SIGNOFF) run $$dir/bayard_bf.toml --only ir --out $$dir/signoff > $$dir/signoff.log 2>&1 \
+	        || { tail -5 $$dir/signoff.log; echo "ir-margin: the run at $$pitch um failed"; exit 1; }; \
+	    $(PYTHON) -c 'import json, sys; items = json.load(open(sys.argv[1]))["checks"]["ir"]["items"]; \
+	        drops = [item["name"] + " " + item["text"].split(" (")[0] for item in items if item["name"].startswith("drop/")]; \
+	        assert drops, "no drop figures"; print("pitch " + sys.argv[2] + " um: " + "; ".join(drops))' \
+	        $$dir/signoff/report.json $$pitch || { echo "ir-margin: no drop figures at $$pitch um"; exit 2; }; \
 	done
 
 # ------------------------------------------------------------------------------
