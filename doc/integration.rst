@@ -105,6 +105,7 @@ The static drop at the two pitches is listed below.
    Pitch P     VDD drop            VSS drop            Run
    =========== =================== =================== ========================
    100 um      0.19%               0.24%               run 16 sign-off (1.3)
+   200 um      0.19%               0.25%               run 16, make ir-margin (1.3)
    100 um      0.18%               0.24%               run 15 sign-off (1.2)
    100 um      0.17%               0.21%               run 14 sign-off (1.1)
    200 um      0.17%               0.21%               run 14, make ir-margin (1.1)
@@ -117,8 +118,8 @@ current along the block and the worst drop lies in the cell rails west of
 the first strap (x = 26 um). A pitch above 200 um was not analysed and is
 usable only where its figure stays below 3%, less the share of the limit
 that the SoC's own grid takes. The 200 um pitch was analysed on the run 14
-layout, and not on run 15's or run 16's, whose drop at 100 um is 0.03%
-higher.
+layout and again on run 16's, where it reads 0.001 to 0.002 points above
+the 100 um figure.
 
 The block draws 83.18 mW at the workload run's activity, at the typical
 corner (run 16 sign-off), against 83.07 mW for release 1.2 (run 15),

@@ -206,7 +206,11 @@ An independent review of the changes found R1 to R10 (design review section
 6). The serious one, scan_en untimed in every mode, led to section 1's scan
 enable constraints.
 
-Not run on this layout: the kit's extra DRC rules (``make drc-extra``), the
-IR drop at a 200 um strap pitch, density. The flow's repair also reported
+``make ir-margin`` at a 200 um strap pitch gave 0.186% on VDD and 0.246% on
+VSS. Its summary line had printed nothing on this run, since it searched the
+log for lines that the sign-off command no longer prints; it now reads the
+figures from the run's report and fails when they are missing. Density was
+not run on this layout.``make drc-extra``
+ran the kit's extra rules on run 16's layout with no violation (4,587 s). The flow's repair also reported
 one reset net that switching neighbours could move by 0.73 of the supply;
 crosstalk is not part of the sign-off and was not analysed further.
