@@ -640,7 +640,7 @@ The following were not checked at hand-off.
   layout.
 - The kit's extra DRC rules inside the sign-off run, whose release bars
   leave them out above 10,000 cells. ``make drc-extra`` ran them alone on
-  the same layout with no violation (run 12 record).
+  the same layout with no violation (run 16 record).
 - Timing with fill inside the block.
 - The IR drop at strap pitches other than 100 um and 200 um.
 
