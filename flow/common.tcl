@@ -116,9 +116,50 @@ proc save_stage {stage} {
     write_def $build/$stage/bayard_bf.def
 }
 
+# Legal placement without padding, and the rows' occupancy with and without
+# place_pad sites on each side of every cell, in the log and in the stage's
+# legalize.rpt.
+proc legalize {{when ""}} {
+    global build place_pad stage_name
+    set_placement_padding -global -left 0 -right 0
+    detailed_placement
+    set block [ord::get_db_block]
+    set rows 0
+    foreach row [$block getRows] {
+        set box  [$row getBBox]
+        set rows [expr {$rows + [$box xMax] - [$box xMin]}]
+    }
+    set used 0
+    set padded 0
+    set cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller] || [$inst getPlacementStatus] eq "NONE"} continue
+        set site   [[$master getSite] getWidth]
+        set used   [expr {$used + [$master getWidth]}]
+        set padded [expr {$padded + [$master getWidth] + 2 * $place_pad * $site}]
+        incr cells
+    }
+    set line [format "legalize: %-24s %7d cells, rows %.1f%% full, %.1f%% with %d site of padding a side" \
+        $when $cells [expr {100.0 * $used / $rows}] [expr {100.0 * $padded / $rows}] $place_pad]
+    puts $line
+    if {[info exists stage_name]} {
+        file mkdir $build/$stage_name
+        set out [open $build/$stage_name/legalize.rpt a]
+        puts $out $line
+        close $out
+    }
+}
+
 # Instance names as written, without the escapes of the flat netlist.
 proc plain_name {inst} {
     string map {\\ {}} [$inst getName]
+}
+
+proc box_um {box} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+         [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
 }
 
 proc find_insts {master_pattern name_pattern} {

@@ -6,6 +6,7 @@ source flow/common.tcl
 source flow/cts_trees.tcl
 
 load_stage place $hold_corners
+set stage_name cts
 file mkdir $build/cts
 
 set block       [ord::get_db_block]
@@ -71,8 +72,7 @@ puts [format "cts: %d tree buffers, %d trunk nets" [llength $tree_built] $trunks
 set ::clock_tree_built 1
 read_sdc $sdc_func
 
-set_placement_padding -global -left $place_pad -right $place_pad
-detailed_placement
+legalize "trees built"
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
@@ -113,7 +113,7 @@ set pads    [balance_all $members $top]
 set tree_built [concat $tree_built $pads]
 puts [format "cts: %d pads" [llength $pads]]
 
-detailed_placement
+legalize "balanced"
 estimate_parasitics -placement
 report_windows "balanced"
 
@@ -129,7 +129,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin $setup_margin
-detailed_placement
+legalize "repaired"
 
 # Registers that repair moved away from their leaves are hooked to nearer
 # ones, and subtrees that came out early are padded again.
@@ -150,7 +150,7 @@ report_windows "balanced again"
 # trees are balanced before the scan modes are loaded.
 read_modes {estimate_parasitics -placement}
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+legalize "hold repaired, all modes"
 
 # Hold repair moves a few registers again.
 puts [format "cts: %d sinks moved to nearer leaves" [rehook_sinks $tree_built [concat $core_gate $group_gates]]]

@@ -483,6 +483,6 @@ proc inst_point {inst} {
 # Legalizes new and resized tree cells, which are fixed again after.
 proc legalize_trees {buffers} {
     foreach inst $buffers { $inst setPlacementStatus PLACED }
-    detailed_placement
+    legalize "trees"
     foreach inst $buffers { $inst setPlacementStatus FIRM }
 }

@@ -6,6 +6,7 @@ source flow/common.tcl
 
 set ::clock_tree_built 1
 load_stage route $hold_corners
+set stage_name eco
 file mkdir $build/eco
 read_modes {read_extraction $build/route/bayard_bf.spef}
 
@@ -44,7 +45,7 @@ if {[worst_slack -min] < $hold_margin} {
 # Routing of the changed nets
 # ------------------------------------------------------------------------------
 
-detailed_placement
+legalize "repaired"
 check_placement -verbose
 
 # Wires of every net on a new, moved or resized cell are taken out, so the

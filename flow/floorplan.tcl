@@ -10,8 +10,6 @@ read_verilog $build/synth/bayard_bf.v
 link_design bayard_bf
 read_sdc $sdc_func
 
-source flow/gate_split.tcl
-
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
@@ -19,13 +17,23 @@ set dbu   [$block getDefUnits]
 # Outline
 # ------------------------------------------------------------------------------
 
-set cell_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock]} {
-        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+proc cell_area {block} {
+    set dbu  [$block getDefUnits]
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+        }
     }
+    return $area
 }
+
+# Starting utilization counts the synthesized netlist, before the gate split
+# adds its copies.
+set synth_area [cell_area $block]
+source flow/gate_split.tcl
+set cell_area  [cell_area $block]
 
 set eb_master   [[ord::get_db] findMaster RM_IHPSG13_2P_512x32_c2_bm_bist]
 set bank_master [[ord::get_db] findMaster RM_IHPSG13_1P_2048x64_c2_bm_bist]
@@ -37,64 +45,55 @@ set bank_h [expr {[$bank_master getHeight] / double($dbu)}]
 set row_h  3.78
 set site_w 0.48
 
-# Macro origins on the site and row grid, so that every macro lies inside the
-# rows, from the core corners x0 y0 x1 y1. R0 has the pins to the south.
-proc snap {value step origin} {
-    expr {$origin + floor(($value - $origin) / $step + 1e-9) * $step}
-}
+source flow/macro_plan.tcl
 
-proc macro_plan {x0 y0 x1 y1} {
-    global eb_w eb_h bank_w bank_h pin_channel bank_gap site_w row_h
-    set ym           [expr {($y0 + $y1) / 2}]
-    set bank_x_outer [snap [expr {$x1 - $bank_w}] $site_w $x0]
-    set bank_x_inner [snap [expr {$bank_x_outer - $bank_gap - $bank_w}] $site_w $x0]
-    set bank_y_north [snap [expr {$y1 - $bank_h}] $row_h $y0]
-    set eb_y_3       [snap [expr {$y1 - $eb_h}] $row_h $y0]
-    set eb_y_2       [snap [expr {$eb_y_3 - $pin_channel - $eb_h}] $row_h $y0]
-    set eb_y_1       [snap [expr {$y0 + $eb_h + $pin_channel}] $row_h $y0]
-    set fifo_x       [snap [expr {$x1 - $eb_w}] $site_w $x0]
-    set fifo_y_hi    [snap [expr {$ym + $pin_channel / 2}] $row_h $y0]
-    set fifo_y_lo    [snap [expr {$ym - $pin_channel / 2 - $eb_h}] $row_h $y0]
-    list \
-        {u_element_buffer[./]u_mem_3[./]u_macro$} $x0           $eb_y_3       R0 $eb_w   $eb_h \
-        {u_element_buffer[./]u_mem_2[./]u_macro$} $x0           $eb_y_2       MX $eb_w   $eb_h \
-        {u_element_buffer[./]u_mem_1[./]u_macro$} $x0           $eb_y_1       R0 $eb_w   $eb_h \
-        {u_element_buffer[./]u_mem_0[./]u_macro$} $x0           $y0           MX $eb_w   $eb_h \
-        {u_core[./]u_bank_2[./]u_mem[./]u_macro$} $bank_x_inner $bank_y_north R0 $bank_w $bank_h \
-        {u_core[./]u_bank_3[./]u_mem[./]u_macro$} $bank_x_outer $bank_y_north R0 $bank_w $bank_h \
-        {u_core[./]u_bank_0[./]u_mem[./]u_macro$} $bank_x_inner $y0           MX $bank_w $bank_h \
-        {u_core[./]u_bank_1[./]u_mem[./]u_macro$} $bank_x_outer $y0           MX $bank_w $bank_h \
-        {u_output_fifo[./]u_mem_hi[./]u_macro$}   $fifo_x       $fifo_y_hi    R0 $eb_w   $eb_h \
-        {u_output_fifo[./]u_mem_lo[./]u_macro$}   $fifo_x       $fifo_y_lo    MX $eb_w   $eb_h
-}
-
-# Area that the macros and their halos, clipped to the core, take from it.
-# Halos overlap in pairs at most.
-proc blocked_area {x0 y0 x1 y1} {
-    global macro_halo
-    set boxes {}
-    foreach {pattern x y orient w h} [macro_plan $x0 $y0 $x1 $y1] {
-        lappend boxes [list [expr {max($x - $macro_halo, $x0)}] [expr {max($y - $macro_halo, $y0)}] \
-            [expr {min($x + $w + $macro_halo, $x1)}] [expr {min($y + $h + $macro_halo, $y1)}]]
-    }
-    set area 0.0
-    for {set i 0} {$i < [llength $boxes]} {incr i} {
-        lassign [lindex $boxes $i] ax0 ay0 ax1 ay1
-        set area [expr {$area + ($ax1 - $ax0) * ($ay1 - $ay0)}]
-        for {set j [expr {$i + 1}]} {$j < [llength $boxes]} {incr j} {
-            lassign [lindex $boxes $j] bx0 by0 bx1 by1
-            set area [expr {$area - max(0.0, min($ax1, $bx1) - max($ax0, $bx0)) * max(0.0, min($ay1, $by1) - max($ay0, $by0))}]
-        }
-    }
-    return $area
-}
-
-# Outline as frozen. The core keeps the margins of the frozen floorplan: a
-# ring of 20.16 um on the sides and five rows at the top and bottom.
-lassign $die_size die_w die_h
+# The core keeps a ring of core_margin um on the sides and five rows at the
+# top and bottom.
 set margin_y [expr {5 * $row_h}]
+
+proc start_utilization {core_w core_h} {
+    global synth_area core_margin margin_y
+    set x0 $core_margin
+    set y0 $margin_y
+    expr {$synth_area / ($core_w * $core_h - [blocked_area $x0 $y0 [expr {$x0 + $core_w}] [expr {$y0 + $core_h}]])}
+}
+
+# Outline that the netlist asks for: for each core height in whole rows, the
+# width in whole sites nearest the target utilization, and of these the one
+# whose die comes nearest the aspect ratio without passing it.
+proc derive_outline {} {
+    global synth_area utilization aspect_ratio core_margin margin_y row_h site_w
+    set best {}
+    set least_h [expr {sqrt($synth_area / $utilization / $aspect_ratio)}]
+    for {set rows [expr {int($least_h / $row_h)}]} {$rows < int(2.0 * $least_h / $row_h)} {incr rows} {
+        set core_h [expr {$rows * $row_h}]
+        set core_w [expr {$aspect_ratio * $core_h}]
+        for {set pass 0} {$pass < 4} {incr pass} {
+            set blocked [blocked_area $core_margin $margin_y [expr {$core_margin + $core_w}] [expr {$margin_y + $core_h}]]
+            set core_w [expr {round(($synth_area / $utilization + $blocked) / $core_h / $site_w) * $site_w}]
+        }
+        set die_w  [expr {$core_w + 2 * $core_margin}]
+        set die_h  [expr {$core_h + 2 * $margin_y}]
+        set aspect [expr {$die_w / $die_h}]
+        if {$aspect > $aspect_ratio + 1e-9} continue
+        return [list $die_w $die_h $core_w $core_h $aspect [start_utilization $core_w $core_h]]
+    }
+    error "floorplan: no outline reaches [expr {100 * $utilization}]% at an aspect of $aspect_ratio"
+}
+
+# The outline is a setting, fixed once derived; the derivation is reported
+# beside it, and an outline outside the utilization band stops the stage.
+lassign [derive_outline] derived_die_w derived_die_h derived_core_w derived_core_h derived_aspect derived_util
+puts [format "floorplan: the netlist asks for a die of %.2f x %.2f um (aspect %.3f, %.2f%%)" \
+    $derived_die_w $derived_die_h $derived_aspect [expr {100 * $derived_util}]]
+lassign $die_size die_w die_h
 set core_w   [expr {$die_w - 2 * $core_margin}]
 set core_h   [expr {$die_h - 2 * $margin_y}]
+set start_util [start_utilization $core_w $core_h]
+if {abs($start_util - $utilization) > $utilization_band + 1e-9} {
+    error [format "floorplan: the outline %.2f x %.2f um starts at %.2f%%; the netlist asks for %.2f x %.2f um" \
+        $die_w $die_h [expr {100 * $start_util}] $derived_die_w $derived_die_h]
+}
 
 # Least core: a logic column of 400 um between the element buffers and the
 # banks, and the output FIFO pair with its halos between the bank rows.
@@ -171,7 +170,46 @@ foreach inst $placed {
     $inst setPlacementStatus FIRM
 }
 
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+# Rows are cut at each macro's keep-out. cut_rows takes one halo for every
+# macro, and the output FIFO's edge that faces a bank keeps a smaller one.
+set keepouts {}
+foreach inst $placed {
+    lappend keepouts [macro_keepout [plain_name $inst] [$inst getOrient] [box_um [$inst getBBox]]]
+}
+set least_row [expr {round($min_row_width * $dbu)}]
+foreach row [$block getRows] {
+    set box   [$row getBBox]
+    set spans [list [list [$box xMin] [$box xMax]]]
+    foreach keepout $keepouts {
+        lassign [lmap value $keepout {expr {round($value * $dbu)}}] kx0 ky0 kx1 ky1
+        if {$ky1 <= [$box yMin] || $ky0 >= [$box yMax]} continue
+        set cut {}
+        foreach span $spans {
+            lassign $span sx0 sx1
+            if {$kx1 <= $sx0 || $kx0 >= $sx1} { lappend cut $span; continue }
+            if {$kx0 > $sx0} { lappend cut [list $sx0 $kx0] }
+            if {$kx1 < $sx1} { lappend cut [list $kx1 $sx1] }
+        }
+        set spans $cut
+    }
+    if {[llength $spans] == 1 && [lindex $spans 0] eq [list [$box xMin] [$box xMax]]} continue
+
+    set site    [$row getSite]
+    set pitch   [$site getWidth]
+    set name    [$row getName]
+    set orient  [$row getOrient]
+    set y       [$box yMin]
+    set x_start [$box xMin]
+    odb::dbRow_destroy $row
+    set part 0
+    foreach span $spans {
+        lassign $span sx0 sx1
+        set sx0 [expr {$x_start + (($sx0 - $x_start + $pitch - 1) / $pitch) * $pitch}]
+        set count [expr {($sx1 - $sx0) / $pitch}]
+        if {$count * $pitch < $least_row} continue
+        odb::dbRow_create $block ${name}_[incr part] $site $sx0 $y $orient HORIZONTAL $count $pitch
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Pins
@@ -217,11 +255,16 @@ source flow/scan_swap.tcl
 
 save_stage floorplan
 
-set out [open $build/floorplan/floorplan.rpt w]
-puts $out [format "die_um          %.2f x %.2f" $die_w $die_h]
-puts $out [format "core_um         %.2f x %.2f" $core_w $core_h]
-puts $out [format "cell_area_um2   %.0f" $cell_area]
 set blocked [blocked_area $x0 $y0 $x1 $y1]
-puts $out [format "macro_halo_um2  %.0f" $blocked]
-puts $out [format "utilization     %.3f of the core less macros and halos, before scan" [expr {$cell_area / ($core_w * $core_h - $blocked)}]]
+set free    [expr {$core_w * $core_h - $blocked}]
+set out [open $build/floorplan/floorplan.rpt w]
+puts $out [format "die_um              %.2f x %.2f, aspect %.3f" $die_w $die_h [expr {$die_w / $die_h}]]
+puts $out [format "core_um             %.2f x %.2f" $core_w $core_h]
+puts $out [format "derived_die_um      %.2f x %.2f, aspect %.3f, %.2f%%" $derived_die_w $derived_die_h $derived_aspect [expr {100 * $derived_util}]]
+puts $out [format "synth_area_um2      %.0f" $synth_area]
+puts $out [format "split_area_um2      %.0f" $cell_area]
+puts $out [format "keepout_area_um2    %.0f" $blocked]
+puts $out [format "free_core_um2       %.0f" $free]
+puts $out [format "start_utilization   %.2f%% synthesized, %.2f%% after the gate split" \
+    [expr {100 * $synth_area / $free}] [expr {100 * $cell_area / $free}]]
 close $out

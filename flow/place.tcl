@@ -5,6 +5,7 @@
 source flow/common.tcl
 
 load_stage pdn
+set stage_name place
 file mkdir $build/place
 
 # ------------------------------------------------------------------------------
@@ -71,8 +72,7 @@ repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 source flow/spares.tcl
 place_spares
 
-set_placement_padding -global -left $place_pad -right $place_pad
-detailed_placement
+legalize "after spares"
 optimize_mirroring
 check_placement -verbose
 report_spares $build/place/spares.rpt

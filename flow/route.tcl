@@ -6,6 +6,7 @@ source flow/common.tcl
 
 set ::clock_tree_built 1
 load_stage groute $hold_corners
+set stage_name route
 file mkdir $build/route
 
 # ------------------------------------------------------------------------------
@@ -20,7 +21,7 @@ global_route
 read_modes {estimate_parasitics -global_routing}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+legalize "repaired"
 check_placement -verbose
 global_route -congestion_report_file $build/route/congestion.rpt
 

@@ -43,17 +43,24 @@ set dont_use {
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# The outline was fixed at the RTL freeze from that netlist's area at 62%
-# starting utilization and a 1.4:1 aspect ratio (specification, section 8),
-# and the SoC has placed it, so it is a setting now. Later netlists start
-# below that utilization.
-set die_size        {3043.2 2184.84}
-set aspect_ratio    1.4
-set utilization     0.62
-set core_margin     20.16
-set macro_halo      40.0
-set pin_channel     200.0
-set bank_gap        80.0
+# Release 2.0 has its own outline: the synthesized netlist at 62% starting
+# utilization over the core less the macros and their keep-outs, at an
+# aspect of 1.40 or less (specification, section 8). The floorplan stage
+# derives it again and stops if this one leaves the band.
+set die_size         {2948.16 2109.24}
+set aspect_ratio     1.40
+set utilization      0.62
+set utilization_band 0.005
+set core_margin      20.16
+set macro_halo       40.0
+set pin_channel      200.0
+set bank_gap         80.0
+set min_row_width    5.0
+
+# The output FIFO's pinless edge faces the outer bank's pin edge across a
+# strip of about 90 um that holds that bank's capture flops.
+set fifo_pattern     {u_output_fifo[./]u_mem_(hi|lo)[./]u_macro$}
+set fifo_bank_halo   10.0
 
 set site            CoreSite
 
