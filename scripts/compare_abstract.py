@@ -318,6 +318,234 @@ def compare_lef(reference, new, result):
 
 
 # ------------------------------------------------------------------------------
+# LEF on a new outline
+# ------------------------------------------------------------------------------
+
+SUPPLY_LAYER = "TopMetal1"
+SOC_LAYER = "TopMetal2"
+
+
+def bounds(shapes):
+    points = [shape[2] for shape in shapes if len(shape) == 3]
+    if not points:
+        return None
+    return (min(min(point[0::2]) for point in points), min(min(point[1::2]) for point in points),
+            max(max(point[0::2]) for point in points), max(max(point[1::2]) for point in points))
+
+
+# A pin's side and twice its centre along that side, in database steps.
+def pin_place(shapes, size):
+    box = bounds(shapes)
+    if box is None:
+        return "none", None
+    x1, y1, x2, y2 = box
+    width, height = size
+    for edge, touches, centre in (("west", x1 == 0, y1 + y2), ("east", x2 == width, y1 + y2),
+                                  ("south", y1 == 0, x1 + x2), ("north", y2 == height, x1 + x2)):
+        if touches:
+            return edge, centre
+    return "inside", None
+
+
+# The pin's shapes taken to its own lower left corner, so that a pin moved
+# along its side compares equal and a resized or reshaped one does not.
+def pin_form(shapes):
+    box = bounds(shapes)
+    form = []
+    for shape in shapes:
+        if len(shape) == 3:
+            offset = [box[0] if index % 2 == 0 else box[1] for index in range(len(shape[2]))]
+            form.append((shape[0], shape[1], tuple(value - base for value, base in zip(shape[2], offset))))
+        elif shape[0] == "VIA":
+            form.append(("VIA", shape[1].split()[-1]))
+        else:
+            form.append(shape)
+    return sorted(form)
+
+
+def base_layer(layer_key):
+    return layer_key.split()[0]
+
+
+def strap_kinds(shapes):
+    kinds = set()
+    for shape in shapes:
+        if len(shape) == 3 and shape[1] == "RECT":
+            x1, y1, x2, y2 = shape[2]
+            kinds.add((shape[0], "vertical" if y2 - y1 > x2 - x1 else "horizontal", min(x2 - x1, y2 - y1)))
+        else:
+            kinds.add(shape[:2])
+    return kinds
+
+
+def strap_text(shapes):
+    boxes = rectangles(shapes)
+    if not boxes:
+        return "%d shapes, no RECT" % len(shapes)
+    widths = sorted({min(box[2][2] - box[2][0], box[2][3] - box[2][1]) for box in boxes})
+    lengths = sorted({max(box[2][2] - box[2][0], box[2][3] - box[2][1]) for box in boxes})
+    length_text = micron(lengths[0]) if len(lengths) == 1 else "%s to %s" % (micron(lengths[0]), micron(lengths[-1]))
+    return "%d straps %s x %s" % (len(boxes), "/".join(micron(width) for width in widths), length_text)
+
+
+def signed(value, scale=SCALE):
+    text = micron(value, scale)
+    return text if text.startswith("-") or text == "0" else "+" + text
+
+
+def span_text(values, scale=SCALE):
+    low, high = min(values), max(values)
+    return signed(low, scale) if low == high else "%s to %s" % (signed(low, scale), signed(high, scale))
+
+
+def compare_lef_outline(reference, new, result):
+    old_macro, new_macro = reference.macro, new.macro
+    if reference.units != new.units:
+        result.info("abstract", "database units %d -> %d" % (reference.units, new.units))
+
+    # Outline and macro statements
+    old_size = old_macro["statements"]["SIZE"][0]
+    new_size = new_macro["statements"]["SIZE"][0]
+    size_text = [" x ".join(micron(value) for value in size) for size in (old_size, new_size)]
+    result.row("die size (um)", size_text[0], size_text[1], True, "", "new outline, width %s, height %s" % (
+        signed(new_size[0] - old_size[0]), signed(new_size[1] - old_size[1])))
+    if old_macro["name"] != new_macro["name"]:
+        result.fail("macro", "name %s -> %s" % (old_macro["name"], new_macro["name"]))
+    for keyword in sorted((set(old_macro["statements"]) | set(new_macro["statements"])) - {"SIZE"}):
+        old_value = old_macro["statements"].get(keyword)
+        new_value = new_macro["statements"].get(keyword)
+        if old_value != new_value:
+            result.fail("macro", "%s %s -> %s" % (keyword, old_value, new_value))
+
+    # Ports, directions and uses
+    old_pins, new_pins = old_macro["pins"], new_macro["pins"]
+    for name in sorted(set(old_pins) - set(new_pins)):
+        result.fail("pin %s" % name, "removed (was on %s)" % pin_place(old_pins[name]["shapes"], old_size)[0])
+    for name in sorted(set(new_pins) - set(old_pins)):
+        result.fail("pin %s" % name, "added on %s" % pin_place(new_pins[name]["shapes"], new_size)[0])
+    common = sorted(set(old_pins) & set(new_pins))
+    failed = set()
+    for name in common:
+        old, new = old_pins[name], new_pins[name]
+        for keyword in sorted(set(old["statements"]) | set(new["statements"])):
+            if old["statements"].get(keyword) != new["statements"].get(keyword):
+                result.fail("pin %s" % name, "%s %s -> %s" % (
+                    keyword, old["statements"].get(keyword), new["statements"].get(keyword)))
+                failed.add(name)
+        if old["ports"] != new["ports"]:
+            result.fail("pin %s" % name, "%d ports -> %d" % (old["ports"], new["ports"]))
+            failed.add(name)
+        if shape_layers(old["shapes"]) != shape_layers(new["shapes"]):
+            result.fail("pin %s" % name, "on another layer, %s -> %s" % (
+                " ".join(shape_layers(old["shapes"])) or "none", " ".join(shape_layers(new["shapes"])) or "none"))
+            failed.add(name)
+        # Antenna areas follow the routing inside the block, so a change is
+        # listed but does not fail the comparison.
+        if old["antenna"] != new["antenna"]:
+            gone = [line for line in old["antenna"] if line not in new["antenna"]]
+            came = [line for line in new["antenna"] if line not in old["antenna"]]
+            result.info("antenna %s" % name, "%s -> %s" % ("; ".join(gone) or "-", "; ".join(came) or "-"))
+    signal = [name for name in common if old_pins[name]["statements"]["USE"] not in SUPPLY_USES]
+    supply = [name for name in common if old_pins[name]["statements"]["USE"] in SUPPLY_USES]
+
+    # Signal pins: same form, same side
+    places = {}
+    for name in signal:
+        old, new = old_pins[name], new_pins[name]
+        if shape_layers(old["shapes"]) == shape_layers(new["shapes"]) and \
+                pin_form(old["shapes"]) != pin_form(new["shapes"]):
+            result.fail("pin %s" % name, "resized, %s -> %s" % (
+                shape_text(pin_form(old["shapes"])), shape_text(pin_form(new["shapes"]))))
+            failed.add(name)
+        old_place = pin_place(old["shapes"], old_size)
+        new_place = pin_place(new["shapes"], new_size)
+        if old_place[0] != new_place[0]:
+            result.fail("pin %s" % name, "side %s -> %s" % (old_place[0], new_place[0]))
+            failed.add(name)
+        elif old_place[1] is not None:
+            places.setdefault(old_place[0], []).append((name, old_place[1], new_place[1]))
+    count = [len([1 for pin in pins.values() if pin["statements"]["USE"] not in SUPPLY_USES])
+             for pins in (old_pins, new_pins)]
+    result.row("signal pins", count[0], count[1], not failed - set(supply), "%d differ" % len(failed - set(supply)))
+
+    # Order along each side, and how far the side's pins moved
+    for edge in ("north", "east", "south", "west"):
+        if edge not in places:
+            continue
+        pins = places[edge]
+        along = "x" if edge in ("north", "south") else "y"
+        old_order = [name for name, _, _ in sorted(pins, key=lambda pin: (pin[1], pin[0]))]
+        new_order = [name for name, _, _ in sorted(pins, key=lambda pin: (pin[2], pin[0]))]
+        moves = [new_centre - old_centre for _, old_centre, new_centre in pins]
+        edge_move = {"north": new_size[1] - old_size[1], "east": new_size[0] - old_size[0]}.get(edge, 0)
+        old_span = "%d at %s %s to %s" % (len(pins), along, micron(min(pin[1] for pin in pins), SCALE * 2),
+                                          micron(max(pin[1] for pin in pins), SCALE * 2))
+        new_span = "%d at %s %s to %s" % (len(pins), along, micron(min(pin[2] for pin in pins), SCALE * 2),
+                                          micron(max(pin[2] for pin in pins), SCALE * 2))
+        moved = "moved %s um along, edge %s um" % (span_text(moves, SCALE * 2), signed(edge_move))
+        result.row("pins %s" % edge, old_span, new_span, old_order == new_order,
+                   "order, " + moved, "same order, " + moved)
+        if old_order != new_order:
+            places_differ = [index for index in range(len(pins)) if old_order[index] != new_order[index]]
+            first = places_differ[0]
+            result.fail("pins %s" % edge, "order differs at %d places, first at place %d: %s in the reference, %s "
+                        "in the new abstract" % (len(places_differ), first + 1, old_order[first], new_order[first]))
+
+    # Supply pins: TopMetal1 straps of the same widths
+    for name in supply:
+        old, new = old_pins[name], new_pins[name]
+        layers = sorted({base_layer(shape[0]) for shape in new["shapes"] if len(shape) == 3})
+        if layers != [SUPPLY_LAYER]:
+            result.fail("supply pin %s" % name, "on %s, %s only allowed" % (" ".join(layers) or "none", SUPPLY_LAYER))
+            failed.add(name)
+        elif strap_kinds(old["shapes"]) != strap_kinds(new["shapes"]):
+            result.fail("supply pin %s" % name, "straps %s -> %s" % (
+                strap_text(old["shapes"]), strap_text(new["shapes"])))
+            failed.add(name)
+        result.row("supply %s" % name, strap_text(old["shapes"]), strap_text(new["shapes"]), name not in failed,
+                   "differ", "same layer and widths")
+    count = [len([1 for pin in pins.values() if pin["statements"]["USE"] in SUPPLY_USES])
+             for pins in (old_pins, new_pins)]
+    supply_failed = len(failed & set(supply))
+    result.row("supply pins", count[0], count[1], not supply_failed, "%d differ" % supply_failed)
+
+    # Obstructions follow the outline but keep their layers
+    old_obs, new_obs = old_macro["obstructions"], new_macro["obstructions"]
+    result.row("obstruction layers", " ".join(shape_layers(old_obs)), " ".join(shape_layers(new_obs)),
+               shape_layers(old_obs) == shape_layers(new_obs), "layers differ", "same layers")
+    if shape_layers(old_obs) != shape_layers(new_obs):
+        result.fail("obstruction", "layers %s -> %s" % (" ".join(shape_layers(old_obs)) or "none",
+                                                        " ".join(shape_layers(new_obs)) or "none"))
+    other = [{shape for shape in obs if len(shape) != 3} for obs in (old_obs, new_obs)]
+    for shape in sorted(other[0] ^ other[1]):
+        result.fail("obstruction", "%s only in %s" % (" ".join(shape), "reference" if shape in other[0] else "new"))
+
+    # TopMetal2 belongs to the SoC, and every shape lies inside the outline
+    owners = [("pin %s" % name, pin["shapes"]) for name, pin in sorted(new_pins.items())] + \
+        [("obstruction", new_obs)]
+    soc_count = outside_count = 0
+    for label, shapes in owners:
+        shapes = sorted(shape for shape in shapes if len(shape) == 3)
+        soc = [shape for shape in shapes if base_layer(shape[0]) == SOC_LAYER]
+        outside = [shape for shape in shapes if min(shape[2][0::2]) < 0 or min(shape[2][1::2]) < 0 or
+                   max(shape[2][0::2]) > new_size[0] or max(shape[2][1::2]) > new_size[1]]
+        if soc:
+            result.fail(SOC_LAYER, "%s, %s" % (label, shape_text(soc)))
+        if outside:
+            result.fail("outline", "%s outside, %s" % (label, shape_text(outside)))
+        soc_count += len(soc)
+        outside_count += len(outside)
+    old_soc = len([1 for shapes in [pin["shapes"] for pin in old_pins.values()] + [old_obs] for shape in shapes
+                   if len(shape) == 3 and base_layer(shape[0]) == SOC_LAYER])
+    result.row("%s shapes" % SOC_LAYER, old_soc, soc_count, not soc_count, "present", "none")
+    result.row("shapes outside the outline", "-", outside_count, not outside_count, "present", "none")
+
+    antenna = [len([1 for pin in macro["pins"].values() if pin["antenna"]]) for macro in (old_macro, new_macro)]
+    changed = len([1 for line in result.infos if line[0].startswith("antenna ")])
+    result.row("pins with antenna values", antenna[0], antenna[1], True, "", "info, %d differ" % changed)
+
+
+# ------------------------------------------------------------------------------
 # Tcl words of the SDC
 # ------------------------------------------------------------------------------
 
@@ -936,6 +1164,8 @@ def main():
     parser.add_argument("--reference-sdc", nargs="+", required=True)
     parser.add_argument("--sdc", nargs="+", required=True)
     parser.add_argument("--report")
+    parser.add_argument("--new-outline", action="store_true",
+                        help="outline and pin positions may change, sides, order, forms and layers may not")
     parser.add_argument("--new-mode", action="append", default=[], metavar="NAME=LIKE",
                         help="constraints NAME, new in this release, hold every line of LIKE")
     parser.add_argument("--may-differ", action="append", default=[], metavar="COMMAND KIND ITEM",
@@ -952,7 +1182,10 @@ def main():
     try:
         reference = Lef(args.reference_lef)
         new = Lef(args.lef)
-        compare_lef(reference, new, result)
+        if args.new_outline:
+            compare_lef_outline(reference, new, result)
+        else:
+            compare_lef(reference, new, result)
         pins = [{name: pin["statements"]["DIRECTION"] for name, pin in lef.macro["pins"].items()
                  if pin["statements"]["USE"] not in SUPPLY_USES} for lef in (reference, new)]
         compare_sdc(pair_files(args.reference_sdc, args.sdc), pins[0], pins[1], result, new_modes, args.may_differ)
@@ -962,6 +1195,8 @@ def main():
 
     inputs = [("reference", args.reference_lef)] + [("", path) for path in args.reference_sdc] + \
         [("new", args.lef)] + [("", path) for path in args.sdc]
+    if args.new_outline:
+        inputs.append(("comparison", "new outline, pins may move along their sides"))
     result.write(sys.stdout, inputs)
     if args.report:
         Path(args.report).parent.mkdir(parents=True, exist_ok=True)
