@@ -1,9 +1,9 @@
 # ==============================================================================
-# abstract.mk: abstract and port budgets held to release 1.0
+# abstract.mk: abstract and port budgets held to release 1.3
 # ==============================================================================
 
-RELEASE_REFERENCE ?= 9e38e85
-RELEASE_DIR        = $(abspath $(BUILD))/release-1.0
+RELEASE_REFERENCE ?= 63e8490
+RELEASE_DIR        = $(abspath $(BUILD))/release-reference
 RELEASE_LEF        = $(RELEASE_DIR)/bayard_bf.lef
 
 ABSTRACT_LEF      ?= $(BUILD)/handoff/bayard_bf.lef
@@ -12,14 +12,18 @@ ABSTRACT_LEF      ?= $(BUILD)/handoff/bayard_bf.lef
 ABSTRACT_SDC      ?= constraints/bayard_bf_func.sdc constraints/bayard_bf_shift.sdc constraints/bayard_bf_capture.sdc
 ABSTRACT_DIR      ?= $(BUILD)/checks/abstract
 
-# Capture is new since release 1.0. Every line of it must equal shift's but
-# the case value of scan_en.
-ABSTRACT_NEW_MODES = --new-mode bayard_bf_capture=bayard_bf_shift --may-differ "set_case_analysis port scan_en"
+# Release 2.0 puts the same netlist on a smaller outline, so its pins may move
+# along their sides. ABSTRACT_OUTLINE= gives the drop-in comparison instead,
+# in which outline and pins must equal the reference's.
+ABSTRACT_OUTLINE  ?= --new-outline
+
+ABSTRACT_COMPARE   = $(PYTHON) scripts/compare_abstract.py --reference-lef $(RELEASE_LEF) \
+                     --reference-sdc $(addprefix $(RELEASE_DIR)/src/constraints/,$(notdir $(ABSTRACT_SDC)))
 
 .PHONY: abstract-reference check-abstract
 
 # ------------------------------------------------------------------------------
-# Release 1.0 abstract
+# Release abstract
 # ------------------------------------------------------------------------------
 
 # The release tree is taken from git and laid out by its own make, up to its
@@ -54,19 +58,52 @@ abstract-reference:
 
 check-abstract: abstract-reference
 	@mkdir -p $(ABSTRACT_DIR)
-	@$(PYTHON) scripts/compare_abstract.py --reference-lef $(RELEASE_LEF) --lef $(ABSTRACT_LEF) \
-	    --reference-sdc $(RELEASE_DIR)/src/constraints/*.sdc --sdc $(ABSTRACT_SDC) $(ABSTRACT_NEW_MODES) \
+	@$(ABSTRACT_COMPARE) $(ABSTRACT_OUTLINE) --lef $(ABSTRACT_LEF) --sdc $(ABSTRACT_SDC) \
 	    --report $(ABSTRACT_DIR)/report.txt
 
-# The comparison must fail on a copy of the constraints whose capture mode is
-# relaxed by false paths and a changed case value.
+# ------------------------------------------------------------------------------
+# Negative cases
+# ------------------------------------------------------------------------------
+
+# The faults are planted in a copy of the release abstract on a smaller
+# outline, with each pin moved along its side in proportion. That copy must
+# pass, or the faults would prove nothing. Each case names its changes and the
+# report line that it must fail with. The capture constraints, relaxed by
+# false paths and a changed case value, must fail as well.
+ABSTRACT_NEGATIVE     = $(ABSTRACT_DIR)/negative
+ABSTRACT_CASES        = tests/cases/abstract/outline_faults.txt
+ABSTRACT_TEST_OUTLINE = 2944 2112
+
 .PHONY: check-abstract-negative
 check-abstract-negative: abstract-reference
-	@rm -rf $(ABSTRACT_DIR)/negative && mkdir -p $(ABSTRACT_DIR)/negative
-	@cp $(ABSTRACT_SDC) $(ABSTRACT_DIR)/negative/
-	@cat tests/cases/abstract/relaxed_capture.sdc >> $(ABSTRACT_DIR)/negative/bayard_bf_capture.sdc
-	@$(PYTHON) scripts/compare_abstract.py --reference-lef $(RELEASE_LEF) --lef $(ABSTRACT_LEF) \
-	    --reference-sdc $(RELEASE_DIR)/src/constraints/*.sdc --sdc $(ABSTRACT_DIR)/negative/*.sdc $(ABSTRACT_NEW_MODES) \
-	    > $(ABSTRACT_DIR)/negative/report.txt; status=$$?; grep '^compare_abstract' $(ABSTRACT_DIR)/negative/report.txt; \
-	if [ $$status -eq 1 ] && grep -q '^FAIL constraints bayard_bf_capture' $(ABSTRACT_DIR)/negative/report.txt; then \
-	    echo "check-abstract-negative: PASS"; else echo "check-abstract-negative: FAIL, exit $$status"; exit 1; fi
+	@rm -rf $(ABSTRACT_NEGATIVE) && mkdir -p $(ABSTRACT_NEGATIVE)/sdc
+	@$(PYTHON) scripts/abstract_variant.py $(RELEASE_LEF) --outline $(ABSTRACT_TEST_OUTLINE) \
+	    -o $(ABSTRACT_NEGATIVE)/outline.lef || exit 2
+	@$(ABSTRACT_COMPARE) --new-outline --lef $(ABSTRACT_NEGATIVE)/outline.lef --sdc $(ABSTRACT_SDC) \
+	    > $(ABSTRACT_NEGATIVE)/outline.txt; status=$$?; \
+	if [ $$status -ne 0 ]; then \
+	    grep '^FAIL\|^compare_abstract' $(ABSTRACT_NEGATIVE)/outline.txt; \
+	    echo "check-abstract-negative: FAIL, the abstract on a new outline does not pass (exit $$status)"; exit 2; fi; \
+	grep -E '^(die size|pins (north|east|south|west))' $(ABSTRACT_NEGATIVE)/outline.txt; echo "outline: passes"
+
+	@set -f; sed -e '/^#/d' -e '/^ *$$/d' $(ABSTRACT_CASES) | { status=0; \
+	while IFS='|' read -r name changes comparison expected; do \
+	    name=$$(echo $$name); expected=$$(echo $$expected); \
+	    $(PYTHON) scripts/abstract_variant.py $(ABSTRACT_NEGATIVE)/outline.lef $$changes \
+	        -o $(ABSTRACT_NEGATIVE)/$$name.lef || exit 2; \
+	    $(ABSTRACT_COMPARE) $$comparison --lef $(ABSTRACT_NEGATIVE)/$$name.lef --sdc $(ABSTRACT_SDC) \
+	        > $(ABSTRACT_NEGATIVE)/$$name.txt; result=$$?; \
+	    if [ $$result -eq 1 ] && grep -qF -- "$$expected" $(ABSTRACT_NEGATIVE)/$$name.txt; then \
+	        echo "$$name: fails with '$$expected'"; \
+	    else \
+	        echo "$$name: exit $$result, no line '$$expected'"; status=1; fi; \
+	done; exit $$status; } || { echo "check-abstract-negative: FAIL"; exit 1; }
+
+	@cp $(ABSTRACT_SDC) $(ABSTRACT_NEGATIVE)/sdc/
+	@cat tests/cases/abstract/relaxed_capture.sdc >> $(ABSTRACT_NEGATIVE)/sdc/bayard_bf_capture.sdc
+	@$(ABSTRACT_COMPARE) --new-outline --lef $(ABSTRACT_NEGATIVE)/outline.lef --sdc $(ABSTRACT_NEGATIVE)/sdc/*.sdc \
+	    > $(ABSTRACT_NEGATIVE)/relaxed_capture.txt; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL constraints bayard_bf_capture' $(ABSTRACT_NEGATIVE)/relaxed_capture.txt; then \
+	    echo "relaxed_capture: fails with 'FAIL constraints bayard_bf_capture'"; \
+	else echo "relaxed_capture: exit $$status"; echo "check-abstract-negative: FAIL"; exit 1; fi
+	@echo "check-abstract-negative: PASS"
