@@ -89,7 +89,7 @@ signoff-early: $(BUILD)/place/bayard_bf.odb
 # Every stage to GDS, the whole sign-off run, then the own checks on the final
 # layout with the sign-off run's extraction of each corner, the three
 # equivalence proofs from the RTL to the finished netlist, the hand-off views,
-# the abstract against release 1.0's and the power breakdown.
+# the abstract against release 1.3's and the power breakdown.
 SIGNOFF_OUT ?= $(BUILD)/signoff-full
 
 # SIGNOFF_FLAGS= adds options to the run, such as --release or --record.

@@ -575,19 +575,51 @@ sign-off helper, an SDC that calls the helper's procedure) and passes only
 when each fails.
 
 ``make check-abstract`` holds the abstract and the port budgets to release
-1.0's. It rebuilds the release 1.0 abstract from its commit (9e38e85) with
-that commit's own flow, then compares the die size, each pin's direction,
-use, layer and rectangles, the supply straps and the obstructions on each
-layer, which must be equal. Antenna areas follow the routing inside the
-block and are listed without failing the check. The port budgets of both
-modes are compared as parsed constraints, one entry for each port: clocks
-and their uncertainty, input and output delays, loads, drivers, and every
-other constraint that names a port. Constraints that name only clocks, such
-as the crossings inside the block, are not compared, nor is the clock
-insertion, which section 3.2 gives. The check fails on any difference and
-on an input that it cannot read. It failed on a pin moved by one track, a
-pin on another layer, a changed size and a changed output delay, and passed
-on runs 14 and 15.
+1.3's, which it rebuilds from its commit (63e8490) with that commit's own
+flow. Release 2.0 carries the same netlist on a smaller outline, so the
+outline and the pin positions may change, and the rest must hold as listed
+below.
+
+.. table:: Abstract check on a new outline
+
+   ==================== ==========================================================
+   Item                 Held to release 1.3
+   ==================== ==========================================================
+   pins                 same names, directions, uses and number of ports
+   signal pins          same layers and shapes, moved as a whole, on the same
+                        side and in the same order along it
+   supply pins          TopMetal1 only, straps of the same widths and direction
+   obstructions         same layers, shapes free to follow the outline
+   TopMetal2            no shape, neither pin nor obstruction
+   outline              holds every shape
+   macro statements     equal, except the size
+   antenna areas        listed only
+   ==================== ==========================================================
+
+The report gives both outlines and, for each side, the range of the pins'
+moves along it and the move of the side itself. ``ABSTRACT_OUTLINE=`` turns
+the check back into the drop-in comparison of the releases up to 1.3, in
+which the die size, each pin's rectangles, the supply straps and the
+obstructions must be equal as well. That comparison failed on a pin moved by
+one track, a pin on another layer, a changed size and a changed output delay,
+and passed on runs 14 and 15.
+
+The port budgets of the three handed-off modes (func, shift and capture) are
+compared with release 1.3's files of the same names as parsed constraints,
+one entry for each port: clocks and their uncertainty, input and output
+delays, loads, drivers, and every other constraint that names a port.
+Constraints that name only clocks, such as the crossings inside the block,
+are not compared, nor is the clock insertion, which section 3.2 gives. The
+check fails on any difference and on an input that it cannot read.
+
+``make check-abstract-negative`` moves release 1.3's abstract to a 2944 um by
+2112 um outline, each pin along its side in proportion, and this copy must
+pass. It then plants one fault at a time in the copy (a pin moved to another
+side, two neighbouring pins swapped, a pin and an obstruction on TopMetal2, a
+supply pin on Metal5, a pin made deeper, and the new outline under the
+drop-in comparison), relaxes the capture constraints, and passes only when
+each fails with its own report line. Release 1.3's abstract held to itself
+passes. No release 2.0 abstract has been checked.
 
 10 Density and fill
 ===================
