@@ -15,7 +15,7 @@ STAMP    = $(BUILD)/stamp
 export BUILD_DIR = $(BUILD)
 export PDK_ROOT
 
-.PHONY: all synth floorplan pdn place cts groute route eco finish signoff signoff-early handoff pictures layout-picture tree-picture clean FORCE
+.PHONY: all synth floorplan pdn place cts groute route eco finish signoff signoff-early handoff pictures layout-picture tree-picture congestion-picture clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -150,6 +150,9 @@ layout-picture: $(BUILD)/finish/bayard_bf.gds
 
 tree-picture: $(BUILD)/finish/bayard_bf.gds
 	PICTURE_STAGE=finish PICTURE_TREE=core_clk timeout 900 env $(VIEWER_RUN) flow/picture.tcl
+
+congestion-picture: $(BUILD)/groute/bayard_bf.odb
+	PICTURE_STAGE=groute PICTURE_CONGESTION=1 timeout 1800 env $(VIEWER_RUN) flow/picture.tcl
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/groute \

@@ -379,3 +379,44 @@ The reviewer also confirmed by measurement that repair sees all three modes,
 that a hold repair made for capture alone cost no functional setup, that
 every spare input stands on its group's tie net with every output open, and
 that both planted bench faults fail the edges run at several seeds.
+
+7 Review of the release 2.0 plan
+================================
+
+Release 2.0 puts release 1.3's netlist on its own outline at 62% starting
+utilization (specification, section 8). The plan for it was reviewed before
+the layout work, by working the outline, the macro plan and the flow's
+legalization through with the release 1.3 figures. The findings are listed
+below with the check or run that covers each.
+
+.. table:: Findings on the release 2.0 plan
+
+   ==== ========== ================================================ ================================================ ======================================= ========
+   No.  Severity   Failing case                                     Fix                                              Test or run                             State
+   ==== ========== ================================================ ================================================ ======================================= ========
+   A1   serious    at the derived core each output FIFO macro       the FIFO's pinless edge toward the bank keeps a  check-floorplan counts the rows of each  closed
+                   stands about 90 um from the outer bank whose     10 um keep-out with its own row cut; the aspect  strip and fails below 10; run 17
+                   pins face it, so 40 um halos on both leave 2 to  stays at or below 1.40:1
+                   4 rows for that bank's capture flops
+   A2   serious    legalization with one site of padding on each   no padding at legalization; padding spreads      every stage's legalize.rpt; run 17
+                   side of every cell asks for about 101% of the    cells in global placement only; each
+                   rows, so the tree stage cannot legalize          legalization reports its row occupancy with
+                                                                    and without padding
+   A3   moderate   the floorplan stage summed the area after the    the outline is derived from the synthesized      floorplan.rpt, check-floorplan; run 17
+                   gate split (86,400 um2 more), which at "62%"     netlist's area; both figures are reported
+                   gives a 6.40 mm2 die, over the 6.3 mm2 limit
+   A4   minor      the plan counted on fewer hold buffers in a      lever removed: hold repair is expected to add    run 17 record (hold buffers)
+                   smaller die, but fast-corner hold is set by the  cells as before
+                   macros' own hold times, the shared clock
+                   windows and the scan paths between trees
+   A5   moderate   the plan put the fe pins at the mouth of a west  the fe pins stay between the element-buffer     flow/pins.tcl; check-abstract holds
+                   element-buffer channel, about 1,440 um from the  pairs at mid-height, where the parser sits      side and order; run 17 record
+                   far pair, and the abstract check compares only
+                   sides and order
+   ==== ========== ================================================ ================================================ ======================================= ========
+
+The reviewer also checked the outline at 61.9% on the row and site grid
+against the die limit over the utilization band and an aspect range of 1.35
+to 1.45, the fit of the macro plan, the spare grid's reach, the north pins in
+the narrower column, and the regenerated supply feed points, and found them
+sound.

@@ -8,6 +8,12 @@ proc snap {value step origin} {
     expr {$origin + floor(($value - $origin) / $step + 1e-9) * $step}
 }
 
+proc snap_up {value step origin} {
+    expr {$origin + ceil(($value - $origin) / $step - 1e-9) * $step}
+}
+
+# Each output FIFO macro is snapped toward the channel between them, so that
+# the strips between them and the outer banks keep whole rows.
 proc macro_plan {x0 y0 x1 y1} {
     global eb_w eb_h bank_w bank_h pin_channel bank_gap site_w row_h
     set ym           [expr {($y0 + $y1) / 2}]
@@ -19,7 +25,7 @@ proc macro_plan {x0 y0 x1 y1} {
     set eb_y_1       [snap [expr {$y0 + $eb_h + $pin_channel}] $row_h $y0]
     set fifo_x       [snap [expr {$x1 - $eb_w}] $site_w $x0]
     set fifo_y_hi    [snap [expr {$ym + $pin_channel / 2}] $row_h $y0]
-    set fifo_y_lo    [snap [expr {$ym - $pin_channel / 2 - $eb_h}] $row_h $y0]
+    set fifo_y_lo    [snap_up [expr {$ym - $pin_channel / 2 - $eb_h}] $row_h $y0]
     list \
         {u_element_buffer[./]u_mem_3[./]u_macro$} $x0           $eb_y_3       R0 $eb_w   $eb_h \
         {u_element_buffer[./]u_mem_2[./]u_macro$} $x0           $eb_y_2       MX $eb_w   $eb_h \

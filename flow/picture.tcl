@@ -47,4 +47,18 @@ if {[info exists ::env(PICTURE_TREE)]} {
     exit
 }
 
+# Routing congestion of the global routes, redrawn from the stage's placement
+# with the flow's layer adjustments, over the cells and macros.
+if {[info exists ::env(PICTURE_CONGESTION)]} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    foreach {layer share} $layer_adjustment {
+        set_global_routing_layer_adjustment $layer $share
+    }
+    global_route -allow_congestion
+    gui::set_heatmap Routing rebuild
+    lappend options -display_option [list "Heat Maps/Routing Congestion" true]
+    save_image -width $width {*}$options $build/$stage/congestion.png
+    exit
+}
+
 save_image -width $width {*}$options $build/$stage/$stage.png
