@@ -195,34 +195,29 @@ proc spare_groups {} {
     return $centres
 }
 
-# Spare cells, their area, the group grid and the farthest standard cell from
-# the centre of its nearest group, along x plus y.
-proc report_spares {file} {
-    global spare_prefix spare_pitch
-    set block   [ord::get_db_block]
-    set dbu     [$block getDefUnits]
-    set centres [spare_groups]
-    if {![dict size $centres]} { error "spares: no spare groups in the layout" }
-
-    set bins {}
+# Worst distance along x plus y from a logic cell to the nearest group centre,
+# the cell at that distance and the number of cells measured. Fill, decap,
+# tap and antenna cells and the spares themselves are not measured.
+proc spare_reach {centres} {
+    global spare_pitch spare_pattern
+    set block [ord::get_db_block]
+    set dbu   [$block getDefUnits]
+    set bins  {}
     dict for {group centre} $centres {
         lassign $centre x y
         dict lappend bins [expr {int(floor($x / $spare_pitch))}],[expr {int(floor($y / $spare_pitch))}] $centre
     }
 
-    set spare_cells 0
-    set spare_area 0.0
-    set cells 0
     set worst 0.0
-    set worst_cell ""
+    set farthest ""
+    set cells 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master isFiller]} continue
-        if {[string match "${spare_prefix}_*" [$inst getName]]} {
-            incr spare_cells
-            set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
-            continue
-        }
+        if {[$master getType] in {CORE_ANTENNACELL CORE_WELLTAP ENDCAP}} continue
+        if {[regexp {^sg13g2_(fill|decap|antennanp)} [$master getName]]} continue
+        set name [string map {\\ {}} [$inst getName]]
+        if {[regexp $spare_pattern $name]} continue
         incr cells
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
@@ -247,9 +242,30 @@ proc report_spares {file} {
         }
         if {$near > $worst} {
             set worst $near
-            set worst_cell [string map {\\ {}} [$inst getName]]
+            set farthest $name
         }
     }
+    list $worst $farthest $cells
+}
+
+# Spare cells, their area, the group grid and the farthest logic cell from
+# the centre of its nearest group.
+proc report_spares {file} {
+    global spare_prefix spare_pattern
+    set block   [ord::get_db_block]
+    set dbu     [$block getDefUnits]
+    set centres [spare_groups]
+    if {![dict size $centres]} { error "spares: no spare groups in the layout" }
+
+    set spare_cells 0
+    set spare_area 0.0
+    foreach inst [$block getInsts] {
+        if {![regexp $spare_pattern [$inst getName]]} continue
+        set master [$inst getMaster]
+        incr spare_cells
+        set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    }
+    lassign [spare_reach $centres] worst worst_cell cells
 
     set out [open $file w]
     puts $out [format "%-22s %d" spare_groups [dict size $centres]]

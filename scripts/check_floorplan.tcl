@@ -401,7 +401,7 @@ proc check_main {} {
     set centres [spare_groups]
     record spare_groups [dict size $centres] "one or more" [expr {[dict size $centres] > 0}]
     if {[dict size $centres]} {
-        lassign [spare_reach $block $centres $spare_pattern] reach farthest cells
+        lassign [spare_reach $centres] reach farthest cells
         record spare_reach_um [format "%.1f" $reach] "<= $spare_reach_limit, $cells cells" \
             [expr {$reach <= $spare_reach_limit}]
         record "  farthest cell" $farthest "" [expr {$reach <= $spare_reach_limit}]
@@ -454,61 +454,6 @@ proc spare_flop {inst pattern} {
         incr drivers
     }
     expr {$drivers == 1}
-}
-
-# ------------------------------------------------------------------------------
-# Spare group reach
-# ------------------------------------------------------------------------------
-
-# Worst distance along x plus y from a logic cell to the nearest group centre,
-# the cell at that distance and the number of cells measured. Fill, decap,
-# tap and antenna cells and the spares themselves are not measured.
-proc spare_reach {block centres pattern} {
-    global spare_pitch
-    set dbu [$block getDefUnits]
-    set bins {}
-    dict for {group centre} $centres {
-        lassign $centre x y
-        dict lappend bins [expr {int(floor($x / $spare_pitch))}],[expr {int(floor($y / $spare_pitch))}] $centre
-    }
-
-    set worst 0.0
-    set farthest ""
-    set cells 0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [$master isFiller]} continue
-        if {[$master getType] in {CORE_ANTENNACELL CORE_WELLTAP ENDCAP}} continue
-        if {[regexp {^sg13g2_(fill|decap|antennanp)} [$master getName]]} continue
-        if {[regexp $pattern [plain_name $inst]]} continue
-        incr cells
-        set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        set bin_x [expr {int(floor($x / $spare_pitch))}]
-        set bin_y [expr {int(floor($y / $spare_pitch))}]
-        set near 1e9
-        for {set i -2} {$i <= 2} {incr i} {
-            for {set j -2} {$j <= 2} {incr j} {
-                set key [expr {$bin_x + $i}],[expr {$bin_y + $j}]
-                if {![dict exists $bins $key]} continue
-                foreach centre [dict get $bins $key] {
-                    set near [expr {min($near, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
-                }
-            }
-        }
-        # Beyond one pitch a group outside the searched bins may be nearer.
-        if {$near > $spare_pitch} {
-            dict for {group centre} $centres {
-                set near [expr {min($near, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
-            }
-        }
-        if {$near > $worst} {
-            set worst $near
-            set farthest [plain_name $inst]
-        }
-    }
-    list $worst $farthest $cells
 }
 
 # ------------------------------------------------------------------------------
