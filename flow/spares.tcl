@@ -2,12 +2,14 @@
 # spares.tcl: spare cell groups for metal-only changes
 # ==============================================================================
 
+source flow/macro_plan.tcl
+
 # ------------------------------------------------------------------------------
 # Free row spans
 # ------------------------------------------------------------------------------
 
 # Row segments as {x0 x1 y orient} in dbu. The floorplan cut the rows at the
-# macros' halos, so a span inside one segment is clear of them.
+# macros' keep-outs, so a span inside one segment is clear of them.
 proc spare_rows {} {
     set rows {}
     foreach row [[ord::get_db_block] getRows] {
@@ -18,17 +20,17 @@ proc spare_rows {} {
 }
 
 # Boxes that no group may cover: fixed standard cells, placement blockages
-# and the macros with their halos, in dbu
+# and the macros with their keep-outs, in dbu
 proc spare_obstacles {} {
-    global macro_halo
     set block [ord::get_db_block]
-    set halo  [expr {round($macro_halo * [$block getDefUnits])}]
+    set dbu   [$block getDefUnits]
     set boxes {}
     foreach inst [$block getInsts] {
         set box [$inst getBBox]
         if {[[$inst getMaster] isBlock]} {
-            lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+            set macro [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+            set keepout [macro_keepout [string map {\\ {}} [$inst getName]] [$inst getOrient] $macro]
+            lappend boxes [lmap value $keepout {expr {round($value * $dbu)}}]
         } elseif {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
             lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
