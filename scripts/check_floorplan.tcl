@@ -3,19 +3,9 @@
 # ==============================================================================
 
 source flow/settings.tcl
+source flow/macro_plan.tcl
 source flow/spares.tcl
 
-set aspect_band       0.1
-
-# Outline fixed at RTL freeze (specification, section 8)
-set frozen_die_um     {3043.2 2184.84}
-set frozen_die_band   0.5
-set utilization_band  0.05
-
-# Starting utilization of the netlist that fixed the outline, the RTL freeze
-# at commit dd6a846 (specification, section 8). Later netlists have their
-# own figure recorded beside it.
-set frozen_utilization 0.618
 set chain_count       16
 # 22,400 core flops over fourteen chains, with one chain each for fe and host
 set chain_max_flops   1650
@@ -27,22 +17,16 @@ set forbidden_layer   TopMetal2
 # (integration notes, section 12)
 set spare_reach_limit 250.0
 
+# Rows that the strip between an output FIFO macro and the outer bank whose
+# pins face it must hold, for that bank's capture flops
+set strip_min_rows    10
+
 # Synchronizer first stages stay plain flops: the meta_q stages of the data
 # synchronizers and the first stage of each reset synchronizer.
 set scan_exempt {(meta_q|_reset[./]stage_q)(\[\d+\])*(\$\S*)?$}
 
-set macro_plan {
-    {u_element_buffer[./]u_mem_0[./]u_macro$} MX
-    {u_element_buffer[./]u_mem_1[./]u_macro$} R0
-    {u_element_buffer[./]u_mem_2[./]u_macro$} MX
-    {u_element_buffer[./]u_mem_3[./]u_macro$} R0
-    {u_core[./]u_bank_0[./]u_mem[./]u_macro$} MX
-    {u_core[./]u_bank_1[./]u_mem[./]u_macro$} MX
-    {u_core[./]u_bank_2[./]u_mem[./]u_macro$} R0
-    {u_core[./]u_bank_3[./]u_mem[./]u_macro$} R0
-    {u_output_fifo[./]u_mem_hi[./]u_macro$}   R0
-    {u_output_fifo[./]u_mem_lo[./]u_macro$}   MX
-}
+set eb_macro   RM_IHPSG13_2P_512x32_c2_bm_bist
+set bank_macro RM_IHPSG13_1P_2048x64_c2_bm_bist
 
 set rows {}
 proc record {figure value target pass} {
@@ -65,12 +49,54 @@ proc box_um {box dbu} {
          [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
 }
 
+# Standard-cell area of a DEF's components in um2, and its die as
+# {x0 y0 x1 y1} in dbu, read as text so that a second layout needs no second
+# database. Macros and fill cells are not counted.
+proc def_cell_area {file db} {
+    set in [open $file r]
+    set units ""
+    set die {}
+    set declared -1
+    set listed 0
+    set area 0.0
+    set section ""
+    while {[gets $in line] >= 0} {
+        if {$section eq ""} {
+            if {[regexp {^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;} $line -> units]} continue
+            if {[regexp {^\s*DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;} $line -> x0 y0 x1 y1]} {
+                set die [list $x0 $y0 $x1 $y1]
+                continue
+            }
+            if {[regexp {^\s*COMPONENTS\s+(\d+)\s*;} $line -> declared]} { set section components }
+            continue
+        }
+        if {[regexp {^\s*END\s+COMPONENTS} $line]} break
+        if {[regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master_name]} {
+            set master [$db findMaster $master_name]
+            if {$master eq "NULL"} {
+                close $in
+                error "$file: component $name of $master_name has no LEF view"
+            }
+            incr listed
+            if {[$master isBlock] || [$master isFiller]} continue
+            set area [expr {$area + [$master getWidth] * [$master getHeight] / double($units) / $units}]
+        } elseif {![regexp {^\s*(\+.*)?$} $line]} {
+            close $in
+            error "$file: unparsed line in COMPONENTS: [string range $line 0 79]"
+        }
+    }
+    close $in
+    if {$units eq "" || ![llength $die]} { error "$file: no UNITS or DIEAREA before COMPONENTS" }
+    if {$declared < 0} { error "$file: no COMPONENTS section" }
+    if {$listed != $declared} { error "$file: $listed of $declared components read" }
+    list $area $die $units
+}
+
 proc check_main {} {
-    global env tech_lef cell_lef sram_lefs aspect_ratio utilization macro_halo \
-        signal_layers scan_chains aspect_band utilization_band chain_count frozen_die_um frozen_die_band \
-        frozen_utilization \
-        chain_max_flops clock_pins clock_pin_span forbidden_layer scan_exempt macro_plan spare_pattern \
-        spare_reach_limit
+    global env tech_lef cell_lef sram_lefs die_size aspect_ratio utilization utilization_band \
+        fifo_pattern pin_channel bank_gap eb_w eb_h bank_w bank_h site_w row_h eb_macro bank_macro \
+        signal_layers scan_chains chain_count chain_max_flops clock_pins clock_pin_span forbidden_layer \
+        scan_exempt spare_pattern spare_reach_limit strip_min_rows
 
     # --------------------------------------------------------------------------
     # Inputs
@@ -107,29 +133,40 @@ proc check_main {} {
     # Outline
     # --------------------------------------------------------------------------
 
+    set die_box [$block getDieArea]
+    lassign $die_size want_w want_h
+    record die_um [format "%.2f x %.2f" $die_w $die_h] [format "%.2f x %.2f" $want_w $want_h] \
+        [expr {[$die_box dx] == round($want_w * $dbu) && [$die_box dy] == round($want_h * $dbu)}]
+    record core_um [format "%.2f x %.2f" $core_w $core_h] "" 1
     set aspect [expr {$die_w / $die_h}]
-    lassign $frozen_die_um frozen_w frozen_h
-    record die_um [format "%.1f x %.1f" $die_w $die_h] \
-        [format "%.1f x %.1f +- %.1f" $frozen_w $frozen_h $frozen_die_band] \
-        [expr {abs($die_w - $frozen_w) <= $frozen_die_band && abs($die_h - $frozen_h) <= $frozen_die_band}]
-    record core_um [format "%.1f x %.1f" $core_w $core_h] "" 1
-    record aspect_ratio [format "%.3f" $aspect] \
-        [format "%.2f to %.2f" [expr {$aspect_ratio - $aspect_band}] [expr {$aspect_ratio + $aspect_band}]] \
-        [expr {abs($aspect - $aspect_ratio) <= $aspect_band + 1e-9}]
+    record aspect_ratio [format "%.3f" $aspect] [format "<= %.2f" $aspect_ratio] \
+        [expr {$aspect <= $aspect_ratio + 1e-9}]
 
     # --------------------------------------------------------------------------
-    # Macros
+    # Macros and keep-outs
     # --------------------------------------------------------------------------
 
     set macros {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} { lappend macros $inst }
     }
-    record macros [llength $macros] [expr {[llength $macro_plan] / 2}] \
-        [expr {[llength $macros] == [llength $macro_plan] / 2}]
 
-    set halos {}
-    foreach {pattern orient} $macro_plan {
+    # The plan is taken for its patterns and orientations, at the DEF's core.
+    foreach {variable master_name} [list eb $eb_macro bank $bank_macro] {
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL"} { error "no LEF view of $master_name" }
+        set ${variable}_w [expr {[$master getWidth] / double($dbu)}]
+        set ${variable}_h [expr {[$master getHeight] / double($dbu)}]
+    }
+    set site   [[lindex [$block getRows] 0] getSite]
+    set site_w [expr {[$site getWidth] / double($dbu)}]
+    set row_h  [expr {[$site getHeight] / double($dbu)}]
+    set plan   [macro_plan $core_x0 $core_y0 $core_x1 $core_y1]
+    record macros [llength $macros] [expr {[llength $plan] / 6}] [expr {[llength $macros] == [llength $plan] / 6}]
+
+    # Each found macro as {label orient box keep-out}
+    set placed {}
+    foreach {pattern x y orient w h} $plan {
         set found {}
         foreach inst $macros {
             if {[regexp $pattern [plain_name $inst]]} { lappend found $inst }
@@ -144,44 +181,118 @@ proc check_main {} {
         lassign $box x0 y0 x1 y1
         set overhang [expr {max(0.0, $core_x0 - $x0, $core_y0 - $y0, $x1 - $core_x1, $y1 - $core_y1)}]
         if {$overhang < 0.001} { set overhang 0.0 }
-        set placed [expr {[$inst getPlacementStatus] in {PLACED FIRM LOCKED COVER}}]
+        set located [expr {[$inst getPlacementStatus] in {PLACED FIRM LOCKED COVER}}]
         set actual [$inst getOrient]
         set where [expr {$overhang > 0.0 ? [format "%.2f um outside core" $overhang] : "inside core"}]
         record "$label" "$actual, $where" "$orient, inside core" \
-            [expr {$placed && $overhang == 0.0 && $actual eq $orient}]
-        lappend halos [list $label $inst [list [expr {$x0 - $macro_halo}] [expr {$y0 - $macro_halo}] \
-            [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}]]]
+            [expr {$located && $overhang == 0.0 && $actual eq $orient}]
+        if {[catch {macro_keepout [plain_name $inst] $actual $box} keepout]} {
+            record "keep-out $label" $keepout "" 0
+            continue
+        }
+        lappend placed [list $label $actual $box $keepout]
     }
 
-    # Standard cells in any halo, counted once a macro
+    # Standard cells in any keep-out, counted once a macro
     set intruders {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} continue
         if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} continue
         set box [box_um [$inst getBBox] $dbu]
-        foreach halo $halos {
-            if {[overlap $box [lindex $halo 2]] > 0.0} {
-                dict incr intruders [lindex $halo 0]
+        foreach macro $placed {
+            if {[overlap $box [lindex $macro 3]] > 0.0} {
+                dict incr intruders [lindex $macro 0]
             }
         }
     }
-    set worst 0
-    foreach halo $halos {
-        set count [expr {[dict exists $intruders [lindex $halo 0]] ? [dict get $intruders [lindex $halo 0]] : 0}]
-        set worst [expr {max($worst, $count)}]
-        if {$count > 0} {
-            record "halo [lindex $halo 0]" "$count cells" "0 cells" 0
+    foreach macro $placed {
+        set label [lindex $macro 0]
+        if {[dict exists $intruders $label]} {
+            record "keep-out $label" "[dict get $intruders $label] cells" "0 cells" 0
         }
     }
-    record halo_cells [expr {[dict size $intruders] ? [::tcl::mathop::+ {*}[dict values $intruders]] : 0}] \
-        "0 in $macro_halo um" [expr {$worst == 0}]
+    set count [expr {[dict size $intruders] ? [::tcl::mathop::+ {*}[dict values $intruders]] : 0}]
+    record keepout_cells $count "0 in keep-outs" [expr {$count == 0}]
+
+    # --------------------------------------------------------------------------
+    # Strips between the output FIFO and the banks
+    # --------------------------------------------------------------------------
+
+    # Each FIFO macro's pinless edge, the one with the smaller keep-out, faces
+    # the pin edge of the nearest macro across it, an outer bank in the plan.
+    # R0 has the pins to the south and MX to the north. A strip's row counts
+    # where the row lies wholly between the two keep-outs and covers the
+    # FIFO's x span within the core.
+    set row_spans {}
+    foreach row [$block getRows] {
+        dict lappend row_spans [[$row getBBox] yMin] [list [[$row getBBox] xMin] [[$row getBBox] xMax]]
+    }
+    set row_dbu [$site getHeight]
+    set planned_fifos 0
+    foreach {pattern x y orient w h} $plan {
+        if {[regexp $fifo_pattern [regsub -all {\[\./\]} [string trimright $pattern {$}] .]]} { incr planned_fifos }
+    }
+    set fifos 0
+    foreach fifo $placed {
+        lassign $fifo label orient box keepout
+        if {![regexp $fifo_pattern $label]} continue
+        incr fifos
+        lassign $box fx0 fy0 fx1 fy1
+        lassign [macro_halos $label $orient] west south east north
+        set side [expr {$north < $south ? "north" : "south"}]
+        set facing {}
+        set gap 1e9
+        foreach other $placed {
+            lassign $other other_label other_orient other_box
+            lassign $other_box ox0 oy0 ox1 oy1
+            if {$other_label eq $label || $ox1 <= $fx0 || $ox0 >= $fx1} continue
+            set distance [expr {$side eq "north" ? $oy0 - $fy1 : $fy0 - $oy1}]
+            if {$distance >= 0 && $distance < $gap} {
+                set gap $distance
+                set facing $other
+            }
+        }
+        if {![llength $facing]} {
+            record "strip_rows $label" "no macro to the $side" ">= $strip_min_rows" 0
+            continue
+        }
+        lassign $facing bank_label bank_orient bank_box bank_keepout
+        set pins [expr {$bank_orient eq "R0" ? "south" : $bank_orient eq "MX" ? "north" : "none"}]
+        if {$pins ne [expr {$side eq "north" ? "south" : "north"}]} {
+            record "strip_rows $label" "$bank_label in $bank_orient, pins not facing" ">= $strip_min_rows" 0
+            continue
+        }
+        if {$side eq "north"} {
+            set strip_y0 [lindex $keepout 3]
+            set strip_y1 [lindex $bank_keepout 1]
+        } else {
+            set strip_y0 [lindex $bank_keepout 3]
+            set strip_y1 [lindex $keepout 1]
+        }
+        set x0 [expr {round(max($fx0, $core_x0) * $dbu)}]
+        set x1 [expr {round(min($fx1, $core_x1) * $dbu)}]
+        set count 0
+        dict for {y spans} $row_spans {
+            if {$y < round($strip_y0 * $dbu) || $y + $row_dbu > round($strip_y1 * $dbu)} continue
+            set reach $x0
+            foreach span [lsort -integer -index 0 $spans] {
+                lassign $span sx0 sx1
+                if {$sx0 <= $reach} { set reach [expr {max($reach, $sx1)}] }
+            }
+            if {$reach >= $x1} { incr count }
+        }
+        record "strip_rows $label" [format "%d in y %.2f to %.2f" $count $strip_y0 $strip_y1] \
+            ">= $strip_min_rows" [expr {$count >= $strip_min_rows}]
+        record "  facing macro" "$bank_label, $bank_orient" "" 1
+    }
+    record fifo_strips $fifos $planned_fifos [expr {$planned_fifos > 0 && $fifos == $planned_fifos}]
 
     # --------------------------------------------------------------------------
     # Starting utilization
     # --------------------------------------------------------------------------
 
     # Standard-cell area of the synthesized netlist, counted from its instance
-    # lines, over the core less the macros and their halos clipped to it.
+    # lines, over the core less the macros and their keep-outs clipped to it.
     set counts {}
     set file [open $env(NETLIST) r]
     while {[gets $file line] >= 0} {
@@ -201,41 +312,47 @@ proc check_main {} {
         incr synth_cells $count
     }
 
-    set blocked 0.0
     set clipped {}
-    foreach halo $halos {
-        lassign [lindex $halo 2] x0 y0 x1 y1
-        lappend clipped [list [expr {max($x0, $core_x0)}] [expr {max($y0, $core_y0)}] \
-            [expr {min($x1, $core_x1)}] [expr {min($y1, $core_y1)}]]
+    foreach macro $placed {
+        lassign $macro label orient box
+        lappend clipped [macro_keepout $label $orient $box $core]
     }
-    for {set i 0} {$i < [llength $clipped]} {incr i} {
-        set blocked [expr {$blocked + [overlap [lindex $clipped $i] [lindex $clipped $i]]}]
-        for {set j [expr {$i + 1}]} {$j < [llength $clipped]} {incr j} {
-            set blocked [expr {$blocked - [overlap [lindex $clipped $i] [lindex $clipped $j]]}]
-        }
-    }
+    set blocked   [boxes_area $clipped]
     set free_area [expr {$core_w * $core_h - $blocked}]
     set start_util [expr {$cell_area / $free_area}]
     record synth_cells $synth_cells "" 1
     record synth_cell_area_um2 [format "%.0f" $cell_area] "" 1
+    record keepout_area_um2 [format "%.0f" $blocked] "" 1
     record free_core_area_um2 [format "%.0f" $free_area] "" 1
-    record frozen_start_utilization_pct [format "%.1f" [expr {100.0 * $frozen_utilization}]] \
-        [format "%.0f to %.0f" [expr {100.0 * ($utilization - $utilization_band)}] [expr {100.0 * ($utilization + $utilization_band)}]] \
-        [expr {abs($frozen_utilization - $utilization) <= $utilization_band + 1e-9}]
+    record start_utilization_pct [format "%.2f" [expr {100.0 * $start_util}]] \
+        [format "%.1f +- %.1f" [expr {100.0 * $utilization}] [expr {100.0 * $utilization_band}]] \
+        [expr {abs($start_util - $utilization) <= $utilization_band + 1e-9}]
 
-    # The clock gates that replaced the window's and geometry tables' hold
-    # multiplexers took the netlist below the band in the frozen outline.
-    record start_utilization_pct [format "%.1f" [expr {100.0 * $start_util}]] \
-        "recorded, frozen outline" [expr {$start_util <= $frozen_utilization + $utilization_band}]
+    # Recorded only: the place stage's cells, with the split gates, scan flops,
+    # spares and port buffers, and the cells of the DEF given, over the same
+    # free core.
+    if {[info exists env(PLACE_DEF)] && $env(PLACE_DEF) ne ""} {
+        set place_def $env(PLACE_DEF)
+    } else {
+        set place_def [file join [file dirname [file dirname $env(DEF)]] place bayard_bf.def]
+    }
+    if {![file readable $place_def]} { error "cannot read the place stage's DEF $place_def" }
+    lassign [def_cell_area $place_def $db] place_area place_die place_units
+    set scale [expr {double($dbu) / $place_units}]
+    set place_die [lmap value $place_die {expr {round($value * $scale)}}]
+    set own_die [list [$die_box xMin] [$die_box yMin] [$die_box xMax] [$die_box yMax]]
+    if {$place_die ne $own_die} {
+        record place_def_die "differs" "equal to the DEF's" 0
+    }
+    record place_start_utilization_pct [format "%.2f" [expr {100.0 * $place_area / $free_area}]] "recorded" 1
 
-    # Placed standard-cell area, after scan and buffering, for reference
-    set placed_area 0.0
+    set layout_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master isFiller]} continue
-        set placed_area [expr {$placed_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+        set layout_area [expr {$layout_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
     }
-    record layout_utilization_pct [format "%.1f" [expr {100.0 * $placed_area / $free_area}]] "" 1
+    record layout_fill_pct [format "%.2f" [expr {100.0 * $layout_area / $free_area}]] "recorded" 1
 
     # --------------------------------------------------------------------------
     # Pins
@@ -589,16 +706,16 @@ if {[file exists signoff/pending]} {
 
 set failed 0
 puts ""
-puts [format "%-34s %-44s %-26s %s" figure value target result]
-puts [string repeat - 112]
+puts [format "%-42s %-44s %-26s %s" figure value target result]
+puts [string repeat - 120]
 foreach row $rows {
     lassign $row figure value target result
     set key floorplan_[string map {" " _} $figure]
     if {$result ne "ok" && $key in $listed} { set result "MISS, listed" }
-    puts [format "%-34s %-44s %-26s %s" $figure $value $target $result]
+    puts [format "%-42s %-44s %-26s %s" $figure $value $target $result]
     if {$result eq "MISS"} { incr failed }
 }
-puts [string repeat - 112]
+puts [string repeat - 120]
 if {$failed} {
     puts "check_floorplan: FAIL, $failed misses in $::env(DEF)"
     exit 1

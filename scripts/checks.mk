@@ -32,9 +32,11 @@ checks: check-floorplan clock-skew scan-enable scan-shift scan-capture reset-x
 # Floorplan
 # ------------------------------------------------------------------------------
 
+# The place stage's DEF is read for the utilization at placement start:
+# PLACE_DEF= names it, else it is taken from place/ beside the DEF's folder.
 check-floorplan:
 	@mkdir -p $(CHECK_DIR)/floorplan
-	@DEF=$(FLOORPLAN_DEF) NETLIST=$(SYNTH_NETLIST) timeout $(CHECK_TIMEOUT) \
+	@DEF=$(FLOORPLAN_DEF) NETLIST=$(SYNTH_NETLIST) PLACE_DEF=$(PLACE_DEF) timeout $(CHECK_TIMEOUT) \
 	    $(CHECK_LAYOUT) scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan/check.log 2>&1; \
 	status=$$?; grep -v '^\[INFO' $(CHECK_DIR)/floorplan/check.log | sed -n '/^figure /,$$p'; \
 	if [ $$status -gt 1 ]; then tail -5 $(CHECK_DIR)/floorplan/check.log; fi; exit $$status
@@ -50,8 +52,8 @@ check-floorplan-negative:
 	    $(CHECK_LAYOUT) scripts/spare_groups_removed.tcl > $$dir/copy.log 2>&1 \
 	    || { tail -5 $$dir/copy.log; echo "check-floorplan-negative: FAIL, no copy written"; exit 2; }; \
 	grep '^spare_groups_removed: ' $$dir/copy.log; \
-	DEF=$$dir/bayard_bf.def NETLIST=$(SYNTH_NETLIST) timeout $(CHECK_TIMEOUT) \
-	    $(CHECK_LAYOUT) scripts/check_floorplan.tcl > $$dir/check.log 2>&1; status=$$?; \
+	DEF=$$dir/bayard_bf.def NETLIST=$(SYNTH_NETLIST) PLACE_DEF=$(or $(PLACE_DEF),$(dir $(FLOORPLAN_DEF))../place/bayard_bf.def) \
+	    timeout $(CHECK_TIMEOUT) $(CHECK_LAYOUT) scripts/check_floorplan.tcl > $$dir/check.log 2>&1; status=$$?; \
 	grep -E '^(spare_|  farthest cell|check_floorplan: )' $$dir/check.log; \
 	if [ $$status -eq 1 ] && grep -qE '^spare_reach_um .* MISS$$' $$dir/check.log; then \
 	    echo "check-floorplan-negative: PASS, the check failed on the reach of the remaining groups"; \
