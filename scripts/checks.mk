@@ -59,6 +59,30 @@ check-floorplan-negative:
 	    echo "check-floorplan-negative: PASS, the check failed on the reach of the remaining groups"; \
 	else echo "check-floorplan-negative: FAIL, the check exited $$status without a reach miss"; exit 1; fi
 
+# Release 1.3's finished layout, on its own outline, with its synthesized
+# netlist must fail on the figures that the case lists: the die and starting
+# utilization (about 53% of the new keep-outs' free core). The release tree
+# comes from abstract-reference.
+RELEASE_LAYOUT = $(RELEASE_DIR)/build
+OUTLINE_CASE   = tests/cases/check_floorplan/release_outline.txt
+
+.PHONY: check-floorplan-outline-negative
+check-floorplan-outline-negative: abstract-reference
+	@dir=$(CHECK_DIR)/floorplan/outline; mkdir -p $$dir; \
+	DEF=$(RELEASE_LAYOUT)/finish/bayard_bf.def NETLIST=$(RELEASE_LAYOUT)/synth/bayard_bf.v \
+	    PLACE_DEF=$(RELEASE_LAYOUT)/place/bayard_bf.def timeout $(CHECK_TIMEOUT) \
+	    $(CHECK_LAYOUT) scripts/check_floorplan.tcl > $$dir/check.log 2>&1; status=$$?; \
+	if [ $$status -gt 1 ]; then tail -5 $$dir/check.log; fi; \
+	figures=$$(sed -e '/^#/d' -e '/^ *$$/d' $(OUTLINE_CASE)); \
+	[ -n "$$figures" ] || { echo "check-floorplan-outline-negative: no figures in $(OUTLINE_CASE)"; exit 2; }; \
+	missed=0; for figure in $$figures; do \
+	    grep -E "^$$figure " $$dir/check.log; \
+	    grep -qE "^$$figure .* MISS$$" $$dir/check.log || missed=1; \
+	done; grep '^check_floorplan: ' $$dir/check.log; \
+	if [ $$status -eq 1 ] && [ $$missed -eq 0 ]; then \
+	    echo "check-floorplan-outline-negative: PASS, the check failed on release 1.3's die and utilization"; \
+	else echo "check-floorplan-outline-negative: FAIL, the check exited $$status without every listed miss"; exit 1; fi
+
 # ------------------------------------------------------------------------------
 # Clock skew and insertion, one session a corner and mode
 # ------------------------------------------------------------------------------
