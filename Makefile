@@ -163,6 +163,7 @@ include scripts/checks.mk
 include scripts/abstract.mk
 include scripts/bench.mk
 include scripts/power.mk
+include scripts/noise.mk
 include tools/equiv.mk
 include tools/equiv_release.mk
 

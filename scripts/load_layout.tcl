@@ -5,8 +5,9 @@
 # Reads the views of one corner, the DEF, one mode's constraints and the
 # wires: SPEF_DIR names a folder of one extraction a corner, named after the
 # corner's cell views as the sign-off run writes them, SPEF one file, and
-# otherwise the placement is estimated. Returns what gave the wires.
-proc load_layout {corner sdc} {
+# otherwise the placement is estimated. Options for the SPEF reader may
+# follow. Returns what gave the wires.
+proc load_layout {corner sdc args} {
     global env tech_lef cell_lef sram_lefs kit srams hold_corners rc_file signal_layers clock_layers
 
     if {![dict exists $hold_corners $corner]} { error "no corner $corner in the flow settings" }
@@ -31,11 +32,11 @@ proc load_layout {corner sdc} {
     if {[info exists env(SPEF_DIR)] && $env(SPEF_DIR) ne ""} {
         set spef $env(SPEF_DIR)/$cell_views.spef
         if {![file readable $spef]} { error "cannot read $spef" }
-        read_spef $spef
+        read_spef {*}$args $spef
         return "SPEF $spef"
     }
     if {[info exists env(SPEF)] && $env(SPEF) ne ""} {
-        read_spef $env(SPEF)
+        read_spef {*}$args $env(SPEF)
         return "SPEF $env(SPEF)"
     }
     source $rc_file
