@@ -39,7 +39,7 @@ $(eval $(call content_stamp,pdn,flow/pdn.tcl $(FLOW_COMMON),$(BUILD)/floorplan/b
 $(eval $(call content_stamp,place,flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(FLOW_COMMON) $(SDC_FUNC),$(BUILD)/pdn/bayard_bf.odb))
 $(eval $(call content_stamp,cts,flow/cts.tcl flow/cts_trees.tcl $(FLOW_COMMON) $(SDC_MODES),$(BUILD)/place/bayard_bf.odb))
 $(eval $(call content_stamp,groute,flow/groute.tcl $(FLOW_COMMON) $(SDC_MODES),$(BUILD)/cts/bayard_bf.odb))
-$(eval $(call content_stamp,route,flow/route.tcl $(FLOW_COMMON) $(SDC_MODES),$(BUILD)/groute/bayard_bf.odb))
+$(eval $(call content_stamp,route,flow/route.tcl flow/noise.tcl $(FLOW_COMMON) $(SDC_MODES),$(BUILD)/groute/bayard_bf.odb))
 $(eval $(call content_stamp,eco,flow/eco.tcl $(FLOW_COMMON) $(SDC_MODES),$(BUILD)/route/bayard_bf.odb))
 $(eval $(call content_stamp,finish,flow/finish.tcl $(FLOW_COMMON) $(SDC_MODES),$(BUILD)/eco/bayard_bf.odb))
 

@@ -7,6 +7,7 @@ source flow/common.tcl
 set ::clock_tree_built 1
 load_stage groute $hold_corners
 file mkdir $build/route
+source flow/noise.tcl; guard_reset_nets
 
 # ------------------------------------------------------------------------------
 # Global routes and last repair on them
