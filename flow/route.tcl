@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 load_stage groute $hold_corners
 set stage_name route
 file mkdir $build/route
+source flow/noise.tcl; guard_reset_nets
 
 # ------------------------------------------------------------------------------
 # Global routes and last repair on them
