@@ -2,8 +2,6 @@
 # spares.tcl: spare cell groups for metal-only changes
 # ==============================================================================
 
-source flow/macro_plan.tcl
-
 # ------------------------------------------------------------------------------
 # Free row spans
 # ------------------------------------------------------------------------------
@@ -20,17 +18,19 @@ proc spare_rows {} {
 }
 
 # Boxes that no group may cover: fixed standard cells, placement blockages
-# and the macros with their keep-outs, in dbu
+# and the macros with the full halo on every edge, in dbu. The rows within
+# the halo of an output FIFO's bank-facing edge hold that bank's capture
+# flops, and no group takes them.
 proc spare_obstacles {} {
+    global macro_halo
     set block [ord::get_db_block]
-    set dbu   [$block getDefUnits]
+    set halo  [expr {round($macro_halo * [$block getDefUnits])}]
     set boxes {}
     foreach inst [$block getInsts] {
         set box [$inst getBBox]
         if {[[$inst getMaster] isBlock]} {
-            set macro [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
-            set keepout [macro_keepout [string map {\\ {}} [$inst getName]] [$inst getOrient] $macro]
-            lappend boxes [lmap value $keepout {expr {round($value * $dbu)}}]
+            lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
         } elseif {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
             lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
