@@ -11,6 +11,12 @@ set noise_hold_time   0.060
 set noise_space_span  200
 set noise_space_rule  reset_space
 
+# A gate or register at the head of a reset net longer than noise_gate_span
+# um drives it through a buffer beside it. The kit's strongest multiplexer
+# still left the host reset bypass's 80 um net, well within the time above,
+# the net that the router's repair found most exposed to its neighbours.
+set noise_gate_span   20
+
 # ------------------------------------------------------------------------------
 # Library cells
 # ------------------------------------------------------------------------------
@@ -163,7 +169,7 @@ proc noise_hold_cell {cells present load} {
 # again for area. A gate or flop that cannot hold the net even so gets a
 # buffer behind it. Long nets get the rule of double spacing.
 proc guard_reset_nets {} {
-    global noise_hold_time noise_space_span noise_space_rule tree_wire_cap
+    global noise_hold_time noise_space_span noise_space_rule noise_gate_span tree_wire_cap
     create_ndr -name $noise_space_rule -spacing *2 -width *1
     set buffers {}
     foreach cell [get_lib_cells */*] {
@@ -198,16 +204,18 @@ proc guard_reset_nets {} {
                 set drive [lindex $choice 1]
                 incr resized
             }
-            if {1000.0 * $noise_hold_time >= $drive * $load} continue
+            if {1000.0 * $noise_hold_time >= $drive * $load && $span <= $noise_gate_span} continue
             if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} continue
             if {![llength [get_lib_pins -quiet [get_full_name $cell]/* -filter "direction == input"]]} continue
             set buffer [noise_hold_cell $buffers $drive $load]
             if {![llength $buffer]} continue
             lassign [$inst getLocation] x y
             set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+            set driver [get_cells [$inst getName]]
+            unset_dont_touch $driver
             set added [insert_buffer -buffer_cell [lindex $buffer 0] -net [$net getName] \
                 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name reset_hold]
-            set_dont_touch $added
+            set_dont_touch [concat $driver $added]
             incr buffered
         }
     }
