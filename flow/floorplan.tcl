@@ -252,6 +252,7 @@ foreach {clock pattern} {core_clk {u_core_mux[./]u_cell$} fe_clk {u_fe_mux[./]u_
 }
 
 source flow/scan_swap.tcl
+set scan_area [cell_area $block]
 
 save_stage floorplan
 
@@ -265,6 +266,7 @@ puts $out [format "synth_area_um2      %.0f" $synth_area]
 puts $out [format "split_area_um2      %.0f" $cell_area]
 puts $out [format "keepout_area_um2    %.0f" $blocked]
 puts $out [format "free_core_um2       %.0f" $free]
-puts $out [format "start_utilization   %.2f%% synthesized, %.2f%% after the gate split" \
-    [expr {100 * $synth_area / $free}] [expr {100 * $cell_area / $free}]]
+puts $out [format "scan_area_um2       %.0f" $scan_area]
+puts $out [format "start_utilization   %.2f%% synthesized, %.2f%% after the gate split, %.2f%% with the scan flops" \
+    [expr {100 * $synth_area / $free}] [expr {100 * $cell_area / $free}] [expr {100 * $scan_area / $free}]]
 close $out
