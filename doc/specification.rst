@@ -458,55 +458,76 @@ north.
    u_output_fifo.u_mem_lo         MX          east edge, below the host channel
    ============================== =========== ============================================
 
-The fe pins sit on the west edge between the element-buffer pairs, the host
-pins on the east edge at the mouth of the output-FIFO channel, and clocks,
-resets and test ports on the north edge with the four clock pins together.
-Macros keep a 40 um halo and sit on the row grid, inside the rows. The macro
-placer aligns their x origins with the routing tracks.
+The fe pins sit on the west edge between the element-buffer pairs at
+mid-height, where the parser is, the host pins on the east edge at the mouth
+of the output-FIFO channel, and clocks, resets and test ports on the north
+edge in the middle of the centre column, with the four clock pins together.
+The floorplan script places each pin group by query from the placed macros,
+in the order, layers and shapes of release 1.3, and the scan data groups
+keep release 1.3's distances from the clock group. Macros sit on the row
+grid, inside the rows, and the macro placer aligns their x origins with the
+routing tracks.
 
-The outline was derived from the synthesized area of the frozen RTL and fixed
-with it. Starting utilization is the synthesized standard-cell area over the
-core less the macros and their halos, clipped to the core. The derivation is
-listed below. The SoC has placed the block since, so the floorplan script
-takes the die as a setting, and every signal pin from a table written from
-release 1.0's layout (scripts/pin_table.py), so that a later netlist keeps
-the abstract.
+Each macro keeps a 40 um halo, with one exception. The pinless edge of each
+output-FIFO macro faces the pin edge of an outer bank across a strip of
+about 90 um that holds that bank's DOUT capture flops, its address and clock
+logic. With 40 um on both sides of the strip it would keep two to four rows,
+so that FIFO edge keeps 10 um. The floorplan script cuts the rows at each
+macro's keep-out itself, since the placer's own row cut takes one halo for
+every macro, and each FIFO macro is snapped to the row grid toward the
+channel between the two, so that each strip keeps 10 rows.
 
-.. table:: Outline at RTL freeze
+Release 2.0 has its own outline, derived from the synthesized netlist.
+Starting utilization is the synthesized standard-cell area, before the gate
+split, the scan flops and the spares, over the core less the macros and
+their keep-outs clipped to the core. For each core height in whole rows the
+floorplan script takes the width in whole sites nearest 62%, and of these
+the outline whose die is nearest 1.40:1 without passing it. Above about
+1.42:1 the strips between the output FIFO and the banks would close. The
+outline is then a setting, and the floorplan stage stops if it leaves 62%
+by more than half a point. The derivation is listed below (floorplan report
+of run 17).
 
-   ========================================= ==================
-   Figure                                    Value
-   ========================================= ==================
-   synthesized standard-cell area            1,820,010 um2
-   starting utilization                      62%
-   free core needed                          2,935,500 um2
-   macros and clipped halos                  3,502,700 um2
-   core at 1.40:1                            3002.9 x 2147.0 um
-   die, with 20.16 um and 18.9 um margins    3043.2 x 2184.8 um
-   starting utilization as built             61.8%
-   ========================================= ==================
+.. table:: Outline of release 2.0
 
-The floorplan check holds the frozen netlist's 61.8% to the band of 57 to
-67%. Release 1.1's netlist is 7.5% smaller in area, since clock gates took
-the place of hold multiplexers, and starts at 57.1% in the same outline,
-with 72.6% of the free core filled after the layout (run 14). Release 1.2's
-synthesized netlist, before its gates are split, starts at 54.0%, and
-72.7% of the free core is filled after the layout (run 15).
+   ============================================== ==================================
+   Figure                                         Value
+   ============================================== ==================================
+   synthesized standard-cell area                 1,589,511 um2
+   starting utilization                           62%
+   free core needed                               2,563,727 um2
+   macros and their keep-outs, clipped to core    3,459,706 um2
+   core, 548 rows by 6,058 sites                  2907.84 x 2071.44 um
+   die, with 20.16 um and 18.9 um margins         2948.16 x 2109.24 um, 6,218,366 um2
+   aspect of the die                              1.398
+   starting utilization as built                  62.00%
+   with the 2,802 gate copies                     65.37%
+   ============================================== ==================================
 
-The middle band between the bank rows is 894 um high and holds the output
-FIFO pair with its 200 um channel, the bank logic and part of the lanes. The
-centre column between the element buffers and the inner banks is 668 um
-wide and holds the window, geometry tables and the rest of the lanes. The
-element-buffer channels hold the parser side of each pair. Signals route on
-Metal1 to Metal5, the block's supply pins are vertical TopMetal1 straps, and
-TopMetal2 stays empty. Earlier outlines (runs 06 to 09, eight lanes) were
-3431.5 um by 2460.8 um at 51.5%.
+The scan flops, the spares and the placement's buffers and tie cells then
+fill about 80% of the free core after the place stage, and the finished
+layout about 86% (run 17). Release 1.3's outline, 3043.2 x 2184.8 um
+(6.649 mm2), was fixed at the RTL freeze of release 1.0 and gave its smaller
+netlist 54.0%; it stays buildable from release 1.3's commit.
 
-The die is 6.65 mm2, above the 5.9 mm2 that the requirements estimate from
+The middle band between the bank rows is 817 um high and holds the output
+FIFO pair with its 196 um channel, the strips of 10 rows toward the outer
+banks, the bank logic and part of the lanes. The centre column between the
+element buffers and the inner banks is 573 um wide and holds the window,
+geometry tables and the rest of the lanes. The element-buffer channels hold
+the parser side of each pair. Signals route on Metal1 to Metal5, the block's
+supply pins are vertical TopMetal1 straps, and TopMetal2 stays empty.
+
+The die is 6.22 mm2, above the 5.9 mm2 that the requirements estimate from
 1.8 mm2 of cells. The two-port macros are 0.151 mm2 each rather than 0.12
-(0.19 mm2 more), and the 40 um halos take 0.63 mm2 of the core. The halos are
-kept at 40 um, since 40 um channels between stacked macros of this kit are
-known to fail global routing.
+(0.19 mm2 more), and the keep-outs take about 0.58 mm2 of the core. The
+40 um halos stay, since 40 um channels between stacked macros of this kit
+are known to fail global routing.
+
+Placement spreads the cells with one site of padding on each side in
+global placement only. Legal placement runs without padding, since with it
+the finished layout would ask for about 103% of the rows, and each
+legalization reports the rows' occupancy with and without padding.
 
 9 Verification
 ==============
