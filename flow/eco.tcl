@@ -29,6 +29,11 @@ global_route -start_incremental
 # between clocks in functional mode become hold checks between trees, and
 # scan_en's edges reach every test enable. All modes are repaired together,
 # so that no buffer made for one breaks another.
+# Sign-off's extraction read one window tap's net at 308 fF against its
+# flop's 300 fF limit where this extraction read it under, so capacitance and
+# slew are repaired with a margin on the routed wires.
+repair_design -cap_margin 10 -slew_margin 10
+
 puts "eco: before repair"
 report_scene_timing stdout
 if {[worst_slack -max] < 0.0} {

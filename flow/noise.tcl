@@ -36,15 +36,26 @@ proc noise_drive {cell} {
     return $drive
 }
 
+# Delay cells stand where hold repair put them, and the flow's dont-use
+# cells nowhere, so neither is a choice for a driver.
+proc noise_kept_out {name} {
+    global dont_use
+    if {[string match sg13g2_dlygate* $name]} { return 1 }
+    foreach pattern $dont_use {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+
 # Cells of the same pins and function, by drive resistance in kOhm, without
-# the flow's dont-use cells.
+# delay cells and the flow's dont-use cells.
 proc noise_equivalents {master} {
     global noise_equivalents dont_use
     if {![info exists noise_equivalents]} {
         set library [get_name [get_property [noise_library_cell $master] library]]
         foreach cell [get_lib_cells $library/*] {
             set name [get_name $cell]
-            if {[lsearch -glob $dont_use $name] >= 0} continue
+            if {[noise_kept_out $name]} continue
             set key {}
             foreach pin [get_lib_pins -quiet $library/$name/*] {
                 set direction [get_property $pin direction]
@@ -112,6 +123,9 @@ proc noise_reset_nets {} {
             if {$cell eq "" || [get_property $cell is_sequential]} continue
             foreach input [$inst getITerms] {
                 if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+                # A multiplexer's select chooses the reset source and carries
+                # no reset itself (scan_mode at the bypass multiplexers).
+                if {[string match sg13g2_mux* [[$inst getMaster] getName]] && [string match S* [[$input getMTerm] getName]]} continue
                 lappend queue [$input getNet]
             }
         }
@@ -194,6 +208,7 @@ proc guard_reset_nets {} {
             set inst [$iterm getInst]
             if {[$inst isDoNotTouch]} continue
             set master [[$inst getMaster] getName]
+            if {[noise_kept_out $master]} continue
             set cell [noise_library_cell $master]
             if {$cell eq ""} continue
             set drive [noise_drive $cell]

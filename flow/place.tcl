@@ -14,6 +14,16 @@ file mkdir $build/place
 
 buffer_ports -inputs -outputs
 
+# scan_clk is no clock in the functional constraints, so it gets a port
+# buffer like a data input. As a buf_1 it put 0.15 ns on every scan_clk sink
+# ahead of the three clock multiplexers.
+foreach iterm [[[[ord::get_db_block] findBTerm scan_clk] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+    set_dont_touch [get_cells [$inst getName]]
+}
+
 # ------------------------------------------------------------------------------
 # First placement and scan chains
 # ------------------------------------------------------------------------------

@@ -190,13 +190,15 @@ set tree_leaf         7
 # the slow corner, and tree_pad_delay_16 ahead of a buf_16 (measured on the
 # finished layout of run 15). After repair, a sink over tree_reach um from its
 # leaf moves to a nearer one. A subtree whose sinks all come within tree_tail
-# ns of the latest core_clk sink as built takes the next larger cell.
+# ns of the latest core_clk sink as built takes the next larger cell. On the
+# release 2.0 outline the latest branches ran to the north-east bank strip on
+# buf_8 leaves, which a tail of 0.15 ns did not reach.
 set tree_pad_cell     sg13g2_buf_4
 set tree_pad_delay    0.14
 set tree_pad_delay_16 0.19
 set tree_balance      0.25
 set tree_side_drop    0.13
-set tree_tail         0.15
+set tree_tail         0.30
 set tree_reach        100
 
 # ------------------------------------------------------------------------------

@@ -18,9 +18,10 @@ proc spare_rows {} {
 }
 
 # Boxes that no group may cover: fixed standard cells, placement blockages
-# and the macros with the full halo on every edge, in dbu. The rows within
-# the halo of an output FIFO's bank-facing edge hold that bank's capture
-# flops, and no group takes them.
+# and the macros with the full halo on every edge, in dbu. Within 40 um of an
+# output FIFO's bank-facing edge the strip rows stay free for that bank's
+# capture flops; the two or three rows beyond take the nearest groups, since
+# without them cells east of the centre column are over 400 um from a group.
 proc spare_obstacles {} {
     global macro_halo
     set block [ord::get_db_block]
