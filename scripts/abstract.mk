@@ -12,9 +12,10 @@ ABSTRACT_LEF      ?= $(BUILD)/handoff/bayard_bf.lef
 ABSTRACT_SDC      ?= constraints/bayard_bf_func.sdc constraints/bayard_bf_shift.sdc constraints/bayard_bf_capture.sdc
 ABSTRACT_DIR      ?= $(BUILD)/checks/abstract
 
-# Release 2.0 puts the same netlist on a smaller outline, so its pins may move
-# along their sides. ABSTRACT_OUTLINE= gives the drop-in comparison instead,
-# in which outline and pins must equal the reference's.
+# Release 2.0 puts the same netlist on a smaller outline, so each side's pins
+# may shift along it together, keeping release 1.3's gaps to one routing
+# track. ABSTRACT_OUTLINE= gives the drop-in comparison instead, in which
+# outline and pins must equal the reference's.
 ABSTRACT_OUTLINE  ?= --new-outline
 
 ABSTRACT_COMPARE   = $(PYTHON) scripts/compare_abstract.py --reference-lef $(RELEASE_LEF) \
@@ -66,10 +67,10 @@ check-abstract: abstract-reference
 # ------------------------------------------------------------------------------
 
 # The faults are planted in a copy of the release abstract on a smaller
-# outline, with each pin moved along its side in proportion. That copy must
-# pass, or the faults would prove nothing. Each case names its changes and the
-# report line that it must fail with. The capture constraints, relaxed by
-# false paths and a changed case value, must fail as well.
+# outline, with each side's pins shifted together in proportion. That copy
+# must pass, or the faults would prove nothing. Each case names its changes
+# and the report line that it must fail with. The capture constraints,
+# relaxed by false paths and a changed case value, must fail as well.
 ABSTRACT_NEGATIVE     = $(ABSTRACT_DIR)/negative
 ABSTRACT_CASES        = tests/cases/abstract/outline_faults.txt
 ABSTRACT_TEST_OUTLINE = 2944 2112

@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import fnmatch
 import re
 import sys
 from decimal import Decimal, ROUND_HALF_EVEN
@@ -127,16 +128,21 @@ def shift(rects, dx, dy):
 # Changes
 # ------------------------------------------------------------------------------
 
-# Signal pins keep their side and move along it in proportion to the new
-# length of the side. Supply straps keep their width and their margins to the
-# outline, and obstructions are scaled with it.
+# Each side's signal pins keep their side and their gaps, shifted together so
+# that the middle of their span moves in proportion to the new length of the
+# side. Supply straps keep their width and their margins to the outline, and
+# obstructions are scaled with it.
 def new_outline(abstract, width, height):
     old_width, old_height = abstract.size
     new_size = (width, height)
     sides = {name: abstract.side(name) for name in abstract.uses if abstract.uses[name] not in SUPPLY_USES}
-    for name, side in sides.items():
-        rects = abstract.pin_rects(name)
-        x, y = abstract.centre(name)
+    for side in ("north", "east", "south", "west"):
+        names = [name for name in sides if sides[name] == side]
+        if not names:
+            continue
+        rects = [rect for name in names for rect in abstract.pin_rects(name)]
+        x1, y1, x2, y2 = bounds(rects)
+        x, y = (x1 + x2) // 2, (y1 + y2) // 2
         dx = on_grid(Decimal(x) * width / old_width) - x if side in ("north", "south") else 0
         dy = on_grid(Decimal(y) * height / old_height) - y if side in ("west", "east") else 0
         dx += width - old_width if side == "east" else 0
@@ -167,6 +173,24 @@ def move_to_side(abstract, name, edge):
     dx, dy = {"west": (-x1, height // 2 - y), "east": (width - x2, height // 2 - y),
               "south": (width // 2 - x, -y1), "north": (width // 2 - x, height - y2)}[edge]
     shift(rects, on_grid(dx), on_grid(dy))
+
+
+# Pins named exactly, or else by a shell pattern, move together along their
+# side: toward east on the north and south sides, up on the west and east.
+def along(abstract, pattern, distance):
+    names = [pattern] if pattern in abstract.uses else \
+        sorted(name for name in abstract.uses if fnmatch.fnmatchcase(name, pattern))
+    if not names:
+        fail("no pin matches %s" % pattern)
+    for name in names:
+        side = abstract.side(name)
+        if side == "inside":
+            fail("pin %s is on no side" % name)
+        rects = abstract.pin_rects(name)
+        shift(rects, distance if side in ("north", "south") else 0, distance if side in ("west", "east") else 0)
+        if abstract.side(name) != side or min(bounds(rects)) < 0 or \
+                bounds(rects)[2] > abstract.size[0] or bounds(rects)[3] > abstract.size[1]:
+            fail("pin %s leaves its side" % name)
 
 
 def swap(abstract, first, second):
@@ -210,6 +234,7 @@ def main():
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--outline", nargs=2, metavar=("WIDTH", "HEIGHT"), help="new outline in um")
     parser.add_argument("--side", nargs=2, action="append", default=[], metavar=("PIN", "EDGE"))
+    parser.add_argument("--along", nargs=2, action="append", default=[], metavar=("PINS", "UM"))
     parser.add_argument("--swap", nargs=2, action="append", default=[], metavar=("PIN", "PIN"))
     parser.add_argument("--layer", nargs=2, action="append", default=[], metavar=("PIN", "LAYER"))
     parser.add_argument("--grow", nargs=2, action="append", default=[], metavar=("PIN", "UM"))
@@ -225,6 +250,8 @@ def main():
         if edge not in ("north", "east", "south", "west"):
             fail("no side %s" % edge)
         move_to_side(abstract, name, edge)
+    for pattern, distance in args.along:
+        along(abstract, pattern, on_grid(nanometres(distance)))
     for first, second in args.swap:
         swap(abstract, first, second)
     for name, depth in args.grow:

@@ -324,6 +324,10 @@ def compare_lef(reference, new, result):
 SUPPLY_LAYER = "TopMetal1"
 SOC_LAYER = "TopMetal2"
 
+# Routing track pitch along each side, in database steps: 0.48 um across for
+# the north and south pins, 0.42 um up for the west and east ones.
+TRACK = {"x": 4800, "y": 4200}
+
 
 def bounds(shapes):
     points = [shape[2] for shape in shapes if len(shape) == 3]
@@ -468,28 +472,57 @@ def compare_lef_outline(reference, new, result):
              for pins in (old_pins, new_pins)]
     result.row("signal pins", count[0], count[1], not failed - set(supply), "%d differ" % len(failed - set(supply)))
 
-    # Order along each side, and how far the side's pins moved
+    # Order along each side, and one common shift of the whole side. The
+    # gaps between neighbours, within a group and between groups, stay those
+    # of the reference to one routing track.
     for edge in ("north", "east", "south", "west"):
         if edge not in places:
             continue
-        pins = places[edge]
+        pins = sorted(places[edge], key=lambda pin: (pin[1], pin[0]))
         along = "x" if edge in ("north", "south") else "y"
-        old_order = [name for name, _, _ in sorted(pins, key=lambda pin: (pin[1], pin[0]))]
+        track = TRACK[along] * 2
+        old_order = [name for name, _, _ in pins]
         new_order = [name for name, _, _ in sorted(pins, key=lambda pin: (pin[2], pin[0]))]
         moves = [new_centre - old_centre for _, old_centre, new_centre in pins]
         edge_move = {"north": new_size[1] - old_size[1], "east": new_size[0] - old_size[0]}.get(edge, 0)
-        old_span = "%d at %s %s to %s" % (len(pins), along, micron(min(pin[1] for pin in pins), SCALE * 2),
-                                          micron(max(pin[1] for pin in pins), SCALE * 2))
+        old_span = "%d at %s %s to %s" % (len(pins), along, micron(pins[0][1], SCALE * 2),
+                                          micron(pins[-1][1], SCALE * 2))
         new_span = "%d at %s %s to %s" % (len(pins), along, micron(min(pin[2] for pin in pins), SCALE * 2),
                                           micron(max(pin[2] for pin in pins), SCALE * 2))
         moved = "moved %s um along, edge %s um" % (span_text(moves, SCALE * 2), signed(edge_move))
-        result.row("pins %s" % edge, old_span, new_span, old_order == new_order,
-                   "order, " + moved, "same order, " + moved)
+        common = max(moves) - min(moves) <= track
+        result.row("pins %s" % edge, old_span, new_span, old_order == new_order and common,
+                   ("order, " if old_order != new_order else "") + ("" if common else "spacing, ") + moved,
+                   "same order and gaps, " + moved)
         if old_order != new_order:
             places_differ = [index for index in range(len(pins)) if old_order[index] != new_order[index]]
             first = places_differ[0]
             result.fail("pins %s" % edge, "order differs at %d places, first at place %d: %s in the reference, %s "
                         "in the new abstract" % (len(places_differ), first + 1, old_order[first], new_order[first]))
+        if common:
+            continue
+        result.fail("pins %s" % edge, "not one common shift, moved %s um along, one track is %s um" % (
+            span_text(moves, SCALE * 2), micron(track, SCALE * 2)))
+        for index in range(1, len(pins)):
+            (first, old_first, new_first), (second, old_second, new_second) = pins[index - 1], pins[index]
+            if abs((new_second - new_first) - (old_second - old_first)) > track:
+                result.fail("pins %s" % edge, "gap %s to %s %s -> %s um" % (
+                    first, second, micron(old_second - old_first, SCALE * 2),
+                    micron(new_second - new_first, SCALE * 2)))
+        # Runs of neighbours that left the side's median shift
+        shift = sorted(moves)[(len(moves) - 1) // 2]
+        runs = []
+        for index, ((name, _, _), move) in enumerate(zip(pins, moves)):
+            if abs(move - shift) <= track:
+                continue
+            if runs and runs[-1][-1][0] == index - 1 and abs(runs[-1][-1][2] - move) <= track:
+                runs[-1].append((index, name, move))
+            else:
+                runs.append([(index, name, move)])
+        for run in runs:
+            names = run[0][1] if len(run) == 1 else "%s to %s (%d pins)" % (run[0][1], run[-1][1], len(run))
+            result.fail("pins %s" % edge, "%s moved %s um along, the side %s um" % (
+                names, span_text([move for _, _, move in run], SCALE * 2), signed(shift, SCALE * 2)))
 
     # Supply pins: TopMetal1 straps of the same widths
     for name in supply:
@@ -1165,7 +1198,8 @@ def main():
     parser.add_argument("--sdc", nargs="+", required=True)
     parser.add_argument("--report")
     parser.add_argument("--new-outline", action="store_true",
-                        help="outline and pin positions may change, sides, order, forms and layers may not")
+                        help="outline may change and each side's pins may shift along it together, "
+                             "gaps, sides, order, forms and layers may not")
     parser.add_argument("--new-mode", action="append", default=[], metavar="NAME=LIKE",
                         help="constraints NAME, new in this release, hold every line of LIKE")
     parser.add_argument("--may-differ", action="append", default=[], metavar="COMMAND KIND ITEM",
@@ -1196,7 +1230,7 @@ def main():
     inputs = [("reference", args.reference_lef)] + [("", path) for path in args.reference_sdc] + \
         [("new", args.lef)] + [("", path) for path in args.sdc]
     if args.new_outline:
-        inputs.append(("comparison", "new outline, pins may move along their sides"))
+        inputs.append(("comparison", "new outline, each side's pins may shift along it together"))
     result.write(sys.stdout, inputs)
     if args.report:
         Path(args.report).parent.mkdir(parents=True, exist_ok=True)
