@@ -51,38 +51,9 @@ source flow/macro_plan.tcl
 # top and bottom.
 set margin_y [expr {5 * $row_h}]
 
-proc start_utilization {core_w core_h} {
-    global synth_area core_margin margin_y
-    set x0 $core_margin
-    set y0 $margin_y
-    expr {$synth_area / ($core_w * $core_h - [blocked_area $x0 $y0 [expr {$x0 + $core_w}] [expr {$y0 + $core_h}]])}
-}
-
-# Outline that the netlist asks for: for each core height in whole rows, the
-# width in whole sites nearest the target utilization, and of these the one
-# whose die comes nearest the aspect ratio without passing it.
-proc derive_outline {} {
-    global synth_area utilization aspect_ratio core_margin margin_y row_h site_w
-    set best {}
-    set least_h [expr {sqrt($synth_area / $utilization / $aspect_ratio)}]
-    for {set rows [expr {int($least_h / $row_h)}]} {$rows < int(2.0 * $least_h / $row_h)} {incr rows} {
-        set core_h [expr {$rows * $row_h}]
-        set core_w [expr {$aspect_ratio * $core_h}]
-        for {set pass 0} {$pass < 4} {incr pass} {
-            set blocked [blocked_area $core_margin $margin_y [expr {$core_margin + $core_w}] [expr {$margin_y + $core_h}]]
-            set core_w [expr {round(($synth_area / $utilization + $blocked) / $core_h / $site_w) * $site_w}]
-        }
-        set die_w  [expr {$core_w + 2 * $core_margin}]
-        set die_h  [expr {$core_h + 2 * $margin_y}]
-        set aspect [expr {$die_w / $die_h}]
-        if {$aspect > $aspect_ratio + 1e-9} continue
-        return [list $die_w $die_h $core_w $core_h $aspect [start_utilization $core_w $core_h]]
-    }
-    error "floorplan: no outline reaches [expr {100 * $utilization}]% at an aspect of $aspect_ratio"
-}
-
 # The outline is a setting, fixed once derived; the derivation is reported
-# beside it, and an outline outside the utilization band stops the stage.
+# beside it, and an outline outside the utilization band or off the derived
+# die by more than one database unit stops the stage.
 lassign [derive_outline] derived_die_w derived_die_h derived_core_w derived_core_h derived_aspect derived_util
 puts [format "floorplan: the netlist asks for a die of %.2f x %.2f um (aspect %.3f, %.2f%%)" \
     $derived_die_w $derived_die_h $derived_aspect [expr {100 * $derived_util}]]
@@ -93,6 +64,12 @@ set start_util [start_utilization $core_w $core_h]
 if {abs($start_util - $utilization) > $utilization_band + 1e-9} {
     error [format "floorplan: the outline %.2f x %.2f um starts at %.2f%%; the netlist asks for %.2f x %.2f um" \
         $die_w $die_h [expr {100 * $start_util}] $derived_die_w $derived_die_h]
+}
+set off_w [expr {abs(round($die_w * $dbu) - round($derived_die_w * $dbu))}]
+set off_h [expr {abs(round($die_h * $dbu) - round($derived_die_h * $dbu))}]
+if {$off_w > 1 || $off_h > 1} {
+    error [format "floorplan: die_size %.2f x %.2f um is not the derived outline %.2f x %.2f um" \
+        $die_w $die_h $derived_die_w $derived_die_h]
 }
 
 # Least core: a logic column of 400 um between the element buffers and the
