@@ -13,6 +13,13 @@ set clock_pins        {core_clk fe_clk host_clk scan_clk}
 set clock_pin_span    50.0
 set forbidden_layer   TopMetal2
 
+# Routing tracks of the pin layers: Metal2 across the north edge, Metal3 up
+# the west and east edges. A group's centre stays within two tracks of its
+# anchor between the macros.
+set track_across      0.48
+set track_up          0.42
+set anchor_tracks     2
+
 # Farthest a logic cell may stand from a spare group's centre, along x plus y
 # (integration notes, section 12)
 set spare_reach_limit 250.0
@@ -42,6 +49,16 @@ proc overlap {a b} {
     lassign $a ax0 ay0 ax1 ay1
     lassign $b bx0 by0 bx1 by1
     expr {max(0.0, min($ax1, $bx1) - max($ax0, $bx0)) * max(0.0, min($ay1, $by1) - max($ay0, $by0))}
+}
+
+# Box in um of the one macro whose name matches the pattern
+proc macro_box {macros pattern dbu} {
+    set found {}
+    foreach inst $macros {
+        if {[regexp $pattern [plain_name $inst]]} { lappend found $inst }
+    }
+    if {[llength $found] != 1} { error "[llength $found] macros match $pattern" }
+    box_um [[lindex $found 0] getBBox] $dbu
 }
 
 proc box_um {box dbu} {
@@ -96,7 +113,8 @@ proc check_main {} {
     global env tech_lef cell_lef sram_lefs die_size aspect_ratio utilization utilization_band \
         fifo_pattern pin_channel bank_gap eb_w eb_h bank_w bank_h site_w row_h eb_macro bank_macro \
         signal_layers scan_chains chain_count chain_max_flops clock_pins clock_pin_span forbidden_layer \
-        scan_exempt spare_pattern spare_reach_limit strip_min_rows
+        scan_exempt spare_pattern spare_reach_limit strip_min_rows \
+        track_across track_up anchor_tracks
 
     # --------------------------------------------------------------------------
     # Inputs
@@ -366,6 +384,8 @@ proc check_main {} {
     set misplaced {}
     set high_pins {}
     set clock_x {}
+    set north_x {}
+    set group_along {}
     set edge_count {west 0 east 0 north 0 south 0}
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
@@ -407,6 +427,14 @@ proc check_main {} {
             if {$edge ne "inside"} { dict incr edge_count $edge }
             if {$edge ne $wanted} { lappend misplaced "$name ($edge)" }
             if {$name in $clock_pins} { lappend clock_x [expr {($x0 + $x1) / 2}] }
+            if {$edge eq "north"} { lappend north_x $x0 $x1 }
+            if {$wanted eq "west"} {
+                dict lappend group_along fe [expr {($y0 + $y1) / 2}]
+            } elseif {$wanted eq "east"} {
+                dict lappend group_along host [expr {($y0 + $y1) / 2}]
+            } elseif {$wanted eq "north" && ![regexp {^scan_(in|out)\[} $name]} {
+                dict lappend group_along north [expr {($x0 + $x1) / 2}]
+            }
         }
     }
     record pins_west [dict get $edge_count west] "fe_*" 1
@@ -418,16 +446,47 @@ proc check_main {} {
     }
     record pins_above_$top_name [llength $high_pins] 0 [expr {![llength $high_pins]}]
 
-    # The four clock pins stand together in the middle third of the north edge
+    # The four clock pins stand together
     if {[llength $clock_x] != [llength $clock_pins]} {
         record clock_pins "[llength $clock_x] of [llength $clock_pins]" "all north" 0
     } else {
         set span [expr {[::tcl::mathfunc::max {*}$clock_x] - [::tcl::mathfunc::min {*}$clock_x]}]
-        set centre [expr {([::tcl::mathfunc::max {*}$clock_x] + [::tcl::mathfunc::min {*}$clock_x]) / 2}]
-        set offset [expr {$centre - ($die_x0 + $die_x1) / 2}]
         record clock_pin_span_um [format "%.1f" $span] "<= $clock_pin_span" [expr {$span <= $clock_pin_span}]
-        record clock_pin_offset_um [format "%.1f" $offset] [format "|x| <= %.0f" [expr {$die_w / 6}]] \
-            [expr {abs($offset) <= $die_w / 6}]
+    }
+
+    # Each group centred where its logic meets the edge, from the macros in
+    # the DEF: fe between the west element buffer pairs, host on the output
+    # FIFO channel, and the clock, reset and test group in the centre column
+    # between u_mem_3 and u_bank_2, which holds the whole north side.
+    set mem_1   [macro_box $macros {u_element_buffer[./]u_mem_1[./]u_macro$} $dbu]
+    set mem_2   [macro_box $macros {u_element_buffer[./]u_mem_2[./]u_macro$} $dbu]
+    set mem_3   [macro_box $macros {u_element_buffer[./]u_mem_3[./]u_macro$} $dbu]
+    set bank_2  [macro_box $macros {u_core[./]u_bank_2[./]u_mem[./]u_macro$} $dbu]
+    set fifo_lo [macro_box $macros {u_output_fifo[./]u_mem_lo[./]u_macro$} $dbu]
+    set fifo_hi [macro_box $macros {u_output_fifo[./]u_mem_hi[./]u_macro$} $dbu]
+    set column  [list [lindex $mem_3 2] [lindex $bank_2 0]]
+    foreach {group along anchor track} [list \
+        fe    y [expr {([lindex $mem_1 3] + [lindex $mem_2 1]) / 2}]     $track_up \
+        host  y [expr {([lindex $fifo_lo 3] + [lindex $fifo_hi 1]) / 2}] $track_up \
+        north x [expr {([lindex $column 0] + [lindex $column 1]) / 2}]   $track_across] {
+        set limit [expr {$anchor_tracks * $track}]
+        if {![dict exists $group_along $group]} {
+            record ${group}_pin_centre_um "no pins" [format "%s %.2f +- %.2f" $along $anchor $limit] 0
+            continue
+        }
+        set centres [dict get $group_along $group]
+        set centre [expr {([::tcl::mathfunc::min {*}$centres] + [::tcl::mathfunc::max {*}$centres]) / 2}]
+        record ${group}_pin_centre_um [format "%s %.2f, %d pins" $along $centre [llength $centres]] \
+            [format "%s %.2f +- %.2f" $along $anchor $limit] [expr {abs($centre - $anchor) <= $limit + 1e-6}]
+    }
+    if {![llength $north_x]} {
+        record north_pins_in_column "no pins" "" 0
+    } else {
+        set west_end [::tcl::mathfunc::min {*}$north_x]
+        set east_end [::tcl::mathfunc::max {*}$north_x]
+        record north_pins_in_column [format "x %.2f to %.2f" $west_end $east_end] \
+            [format "x %.2f to %.2f" {*}$column] \
+            [expr {$west_end >= [lindex $column 0] - 1e-6 && $east_end <= [lindex $column 1] + 1e-6}]
     }
 
     # --------------------------------------------------------------------------

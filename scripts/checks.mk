@@ -59,6 +59,25 @@ check-floorplan-negative:
 	    echo "check-floorplan-negative: PASS, the check failed on the reach of the remaining groups"; \
 	else echo "check-floorplan-negative: FAIL, the check exited $$status without a reach miss"; exit 1; fi
 
+# A DEF copy with the fe group moved FE_SHIFT um up the west edge must fail
+# the check on that group's centre, which stays within two tracks of the
+# middle between the west element buffer pairs.
+FE_SHIFT ?= 40
+
+.PHONY: check-floorplan-pins-negative
+check-floorplan-pins-negative:
+	@dir=$(CHECK_DIR)/floorplan/pins; mkdir -p $$dir; rm -f $$dir/bayard_bf.def; \
+	DEF=$(FLOORPLAN_DEF) COPY=$$dir/bayard_bf.def PINS='^fe_t' ALONG=$(FE_SHIFT) timeout $(CHECK_TIMEOUT) \
+	    $(CHECK_LAYOUT) scripts/floorplan_variant.tcl > $$dir/copy.log 2>&1 \
+	    || { tail -5 $$dir/copy.log; echo "check-floorplan-pins-negative: FAIL, no copy written"; exit 2; }; \
+	grep '^floorplan_variant: ' $$dir/copy.log; \
+	DEF=$$dir/bayard_bf.def NETLIST=$(SYNTH_NETLIST) PLACE_DEF=$(or $(PLACE_DEF),$(dir $(FLOORPLAN_DEF))../place/bayard_bf.def) \
+	    timeout $(CHECK_TIMEOUT) $(CHECK_LAYOUT) scripts/check_floorplan.tcl > $$dir/check.log 2>&1; status=$$?; \
+	grep -E '^(fe_pin_centre_um|check_floorplan: )' $$dir/check.log; \
+	if [ $$status -eq 1 ] && grep -qE '^fe_pin_centre_um .* MISS$$' $$dir/check.log; then \
+	    echo "check-floorplan-pins-negative: PASS, the check failed on the fe group's centre"; \
+	else echo "check-floorplan-pins-negative: FAIL, the check exited $$status without an fe centre miss"; exit 1; fi
+
 # Release 1.3's finished layout, on its own outline, with its synthesized
 # netlist must fail on the figures that the case lists: the die and starting
 # utilization (about 53% of the new keep-outs' free core). The release tree
