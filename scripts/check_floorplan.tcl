@@ -6,6 +6,11 @@ source flow/settings.tcl
 source flow/macro_plan.tcl
 source flow/spares.tcl
 
+# A negative case may set other settings, such as die_size
+if {[info exists env(SETTINGS_OVERRIDE)] && $env(SETTINGS_OVERRIDE) ne ""} {
+    source $env(SETTINGS_OVERRIDE)
+}
+
 set chain_count       16
 # 22,400 core flops over fourteen chains, with one chain each for fe and host
 set chain_max_flops   1650
@@ -113,7 +118,7 @@ proc check_main {} {
     global env tech_lef cell_lef sram_lefs die_size aspect_ratio utilization utilization_band \
         fifo_pattern pin_channel bank_gap eb_w eb_h bank_w bank_h site_w row_h eb_macro bank_macro \
         signal_layers scan_chains chain_count chain_max_flops clock_pins clock_pin_span forbidden_layer \
-        scan_exempt spare_pattern spare_reach_limit strip_min_rows \
+        scan_exempt spare_pattern spare_reach_limit strip_min_rows synth_area core_margin margin_y \
         track_across track_up anchor_tracks
 
     # --------------------------------------------------------------------------
@@ -345,6 +350,28 @@ proc check_main {} {
     record start_utilization_pct [format "%.2f" [expr {100.0 * $start_util}]] \
         [format "%.1f +- %.1f" [expr {100.0 * $utilization}] [expr {100.0 * $utilization_band}]] \
         [expr {abs($start_util - $utilization) <= $utilization_band + 1e-9}]
+
+    # The floorplan stage's derivation from the same cell area, with its
+    # margins of core_margin on the sides and five rows at top and bottom.
+    # The die and the core must equal it to one database unit.
+    set synth_area $cell_area
+    set margin_y   [expr {5 * $row_h}]
+    lassign [derive_outline] derived_die_w derived_die_h derived_core_w derived_core_h derived_aspect derived_util
+    foreach {figure box want} [list \
+        die_derived_um  [$block getDieArea]  [list 0 0 $derived_die_w $derived_die_h] \
+        core_derived_um [$block getCoreArea] [list $core_margin $margin_y \
+            [expr {$core_margin + $derived_core_w}] [expr {$margin_y + $derived_core_h}]]] {
+        set have [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set off 0
+        foreach value $have wanted $want {
+            set off [expr {max($off, abs($value - round($wanted * $dbu)))}]
+        }
+        lassign $want x0 y0 x1 y1
+        record $figure [format "%.2f x %.2f at %.2f %.2f" [expr {[$box dx] / double($dbu)}] [expr {[$box dy] / double($dbu)}] \
+            [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+            [format "%.2f x %.2f at %.2f %.2f" [expr {$x1 - $x0}] [expr {$y1 - $y0}] $x0 $y0] [expr {$off <= 1}]
+    }
+    record derived_start_utilization_pct [format "%.2f, aspect %.3f" [expr {100.0 * $derived_util}] $derived_aspect] "" 1
 
     # Recorded only: the place stage's cells, with the split gates, scan flops,
     # spares and port buffers, and the cells of the DEF given, over the same

@@ -78,10 +78,30 @@ check-floorplan-pins-negative:
 	    echo "check-floorplan-pins-negative: PASS, the check failed on the fe group's centre"; \
 	else echo "check-floorplan-pins-negative: FAIL, the check exited $$status without an fe centre miss"; exit 1; fi
 
+# A DEF copy with the die grown by one row at the north, with die_size set to
+# match, has a die inside the utilization band that is not the derived one.
+# The copy serves as its own place stage's DEF, and the check must fail on
+# the derived die alone.
+.PHONY: check-floorplan-derived-negative
+check-floorplan-derived-negative:
+	@dir=$(CHECK_DIR)/floorplan/derived; mkdir -p $$dir; rm -f $$dir/bayard_bf.def $$dir/bayard_bf_settings.tcl; \
+	DEF=$(FLOORPLAN_DEF) COPY=$$dir/bayard_bf.def GROW_ROWS=1 timeout $(CHECK_TIMEOUT) \
+	    $(CHECK_LAYOUT) scripts/floorplan_variant.tcl > $$dir/copy.log 2>&1 \
+	    || { tail -5 $$dir/copy.log; echo "check-floorplan-derived-negative: FAIL, no copy written"; exit 2; }; \
+	grep '^floorplan_variant: ' $$dir/copy.log; \
+	DEF=$$dir/bayard_bf.def NETLIST=$(SYNTH_NETLIST) PLACE_DEF=$$dir/bayard_bf.def \
+	    SETTINGS_OVERRIDE=$$dir/bayard_bf_settings.tcl timeout $(CHECK_TIMEOUT) \
+	    $(CHECK_LAYOUT) scripts/check_floorplan.tcl > $$dir/check.log 2>&1; status=$$?; \
+	grep -E '^(die_um|die_derived_um|start_utilization_pct|check_floorplan: )' $$dir/check.log; \
+	if [ $$status -eq 1 ] && grep -qE '^die_derived_um .* MISS$$' $$dir/check.log \
+	        && grep -qE '^die_um .* ok$$' $$dir/check.log && [ $$(grep -c ' MISS$$' $$dir/check.log) -eq 1 ]; then \
+	    echo "check-floorplan-derived-negative: PASS, the check failed on the derived die alone"; \
+	else echo "check-floorplan-derived-negative: FAIL, the check exited $$status without that miss"; exit 1; fi
+
 # Release 1.3's finished layout, on its own outline, with its synthesized
-# netlist must fail on the figures that the case lists: the die and starting
-# utilization (about 53% of the new keep-outs' free core). The release tree
-# comes from abstract-reference.
+# netlist must fail on the figures that the case lists: the die, the derived
+# die and starting utilization (about 53% of the new keep-outs' free core).
+# The release tree comes from abstract-reference.
 RELEASE_LAYOUT = $(RELEASE_DIR)/build
 OUTLINE_CASE   = tests/cases/check_floorplan/release_outline.txt
 
