@@ -464,7 +464,11 @@ of the output-FIFO channel, and clocks, resets and test ports on the north
 edge in the middle of the centre column, with the four clock pins together.
 The floorplan script places each pin group by query from the placed macros,
 in the order, layers and shapes of release 1.3, and the scan data groups
-keep release 1.3's distances from the clock group. Macros sit on the row
+keep release 1.3's distances from the clock group. The floorplan check
+holds the centre of the fe, host and north clock groups within two routing
+tracks of these anchors, and the whole north side inside the centre column.
+Each side's pins thus keep release 1.3's gaps and differ from it by one
+common shift along the side. Macros sit on the row
 grid, inside the rows, and the macro placer aligns their x origins with the
 routing tracks.
 
@@ -485,8 +489,10 @@ floorplan script takes the width in whole sites nearest 62%, and of these
 the outline whose die is nearest 1.40:1 without passing it. Above about
 1.42:1 the strips between the output FIFO and the banks would close. The
 outline is then a setting, and the floorplan stage stops if it leaves 62%
-by more than half a point. The derivation is listed below (floorplan report
-of run 17).
+by more than half a point or differs from the derived die by more than one
+database unit. The floorplan check derives the outline again from the
+synthesized netlist and holds the layout's die and core to it. The
+derivation is listed below (floorplan report of run 17).
 
 .. table:: Outline of release 2.0
 
