@@ -6,23 +6,41 @@
 Bayard-BF integration notes
 ===============================
 
-Bayard-BF is the receive beamformer of a diver-held imaging sonar, handed to
-chip integration as release 1.0. It is one hardened block, ``bayard_bf``, in
-IHP SG13G2 with ten SRAM macros and four beam lanes. Sample frames enter on a
-16-bit AXI4-Stream at fe_clk on the west edge, and image frames leave on a
-32-bit AXI4-Stream at host_clk on the east edge. Clocks, resets, status and
-test ports sit on the north edge. The block is routed on Metal1 to Metal5,
-its supply pins are TopMetal1 straps, and TopMetal2 is left to the SoC.
+Bayard-BF is the receive beamformer of a diver-held imaging sonar. It is one
+hardened block, ``bayard_bf``, in IHP SG13G2 with ten SRAM macros and four
+beam lanes. Sample frames enter on a 16-bit AXI4-Stream at fe_clk on the west
+edge, and image frames leave on a 32-bit AXI4-Stream at host_clk on the east
+edge. Clocks, resets, status and test ports sit on the north edge. The block
+is routed on Metal1 to Metal5, its supply pins are TopMetal1 straps, and
+TopMetal2 is left to the SoC.
 
-Releases 1.1 (run 14), 1.2 (run 15) and 1.3 (run 16) are drop-in
-replacements of release 1.0 (run 11): their outline, pins, supply pins,
-obstructions and port budgets equal release 1.0's, which ``make
-check-abstract`` shows (section 9). Outline, pin and strap figures below
-therefore come from run 11 and hold for every release, while clock, power,
-IR and timing figures are run 16's where so marked, and run 15's
-otherwise. The port behaviour is
-defined in the interface document (Bayard-BF interface), and the clocking in
-the clock and reset note (Bayard-BF clocks and resets).
+These notes describe release 2.0 (run 17), a derivative of release 1.3 on its
+own, smaller outline at 62% starting utilization. The SoC takes it as a new
+block, not as a drop-in replacement. What changes and what stays for the SoC
+is listed below; ``make check-abstract`` holds the release 2.0 abstract and
+constraints to release 1.3's (section 9).
+
+.. table:: Release 2.0 against release 1.3
+
+   ============================================ ===================================================
+   Changes                                      Stays as in release 1.3
+   ============================================ ===================================================
+   outline, 2948.16 x 2109.24 um (3043.20 x     function, RTL and netlist; ports, directions,
+   2184.84 um)                                  layers, pin shapes, sides and order along each side
+   pin positions: each side's pins move         the gaps between neighbouring pins and groups
+   together (section 1)
+   supply straps: 29 of each net (30), 75.6 um  supply pins on TopMetal1 at a 100 um pitch per net,
+   shorter                                      TopMetal2 empty
+   IR-drop feed points, from the new straps     the IR-drop limit and the SoC strap pitch assumed
+   clock insertion and mean arrivals (section   the modes, constraints and port budgets of every
+   3.2)                                         mode, the SDC and the Liberty arcs
+   ============================================ ===================================================
+
+Releases 1.1 (run 14), 1.2 (run 15) and 1.3 (run 16) were drop-in
+replacements of release 1.0 (run 11), on its outline. They stay buildable
+from their commits. Figures below are run 17's unless marked. The port
+behaviour is defined in the interface document (Bayard-BF interface), and
+the clocking in the clock and reset note (Bayard-BF clocks and resets).
 
 1 Outline and pins
 ==================
@@ -33,16 +51,16 @@ below.
 
 .. table:: Outline
 
-   ====================== ===================================== =========
-   Figure                 Value                                 Run
-   ====================== ===================================== =========
-   die                    3043.20 um by 2184.84 um              run 11
-   core                   3002.88 um by 2147.04 um, at (20.16,  run 11
-                          18.90) um
-   signal routing         Metal1 to Metal5
-   supply pins            TopMetal1, vertical straps
-   left to the SoC        TopMetal2, over the whole block
-   ====================== ===================================== =========
+   ====================== ===================================== ===================================
+   Figure                 Release 2.0 (run 17)                  Releases 1.0 to 1.3 (run 11)
+   ====================== ===================================== ===================================
+   die                    2948.16 um by 2109.24 um              3043.20 um by 2184.84 um
+   core                   2907.84 um by 2071.44 um, at (20.16,  3002.88 um by 2147.04 um, at (20.16,
+                          18.90) um                             18.90) um
+   signal routing         Metal1 to Metal5                      same
+   supply pins            TopMetal1, vertical straps            same
+   left to the SoC        TopMetal2, over the whole block       same
+   ====================== ===================================== ===================================
 
 Every signal pin is one rectangle on the die edge, on Metal2 at the north
 edge and on Metal3 at the west and east edges, and carries its antenna areas
@@ -52,24 +70,27 @@ north edge and from south to north on the west and east edges.
 
 .. table:: Signal pins by edge
 
-   ====== ====== ============================================================ ==================
-   Edge   Layer  Pins, in order along the edge                                Centres (run 11)
-   ====== ====== ============================================================ ==================
-   north  Metal2 scan_in[15] to scan_in[0]                                    x 974.4-988.8 um
-   north  Metal2 core_clk, fe_clk, host_clk, scan_clk, core_rst_n,            x 1059.8-1069.4 um
+   ====== ====== ============================================================ ===================== ==================
+   Edge   Layer  Pins, in order along the edge                                Centres, release 2.0  Release 1.3
+   ====== ====== ============================================================ ===================== ==================
+   north  Metal2 scan_in[15] to scan_in[0]                                    x 902.4-916.8 um      x 974.4-988.8 um
+   north  Metal2 core_clk, fe_clk, host_clk, scan_clk, core_rst_n,            x 987.8-997.4 um      x 1059.8-1069.4 um
                  fe_rst_n, host_rst_n, core_clk_on, core_busy, scan_mode,
                  scan_en
-   north  Metal2 scan_out[0] to scan_out[15]                                  x 1229.8-1244.2 um
-   west   Metal3 fe_tdata[15] to fe_tdata[0], fe_tvalid, fe_tlast, fe_tready  y 1136.5-1151.6 um
-   east   Metal3 host_tdata[31] to host_tdata[0], host_tvalid, host_tlast,    y 1091.2-1120.6 um
+   north  Metal2 scan_out[0] to scan_out[15]                                  x 1157.8-1172.2 um    x 1229.8-1244.2 um
+   west   Metal3 fe_tdata[15] to fe_tdata[0], fe_tvalid, fe_tlast, fe_tready  y 1043.7-1058.8 um    y 1136.5-1151.6 um
+   east   Metal3 host_tdata[31] to host_tdata[0], host_tvalid, host_tlast,    y 1040.3-1069.7 um    y 1091.2-1120.6 um
                  host_tuser, host_tready
-   ====== ====== ============================================================ ==================
+   ====== ====== ============================================================ ===================== ==================
 
-The north groups lie in the free span between the west element buffers and
-the inner accumulator banks, with the clocks and resets within 45 um of its
-middle and the scan groups from 50 um to at most 260 um on either side. The
-fe group lies within 60 um and the host group within 50 um of the core's
-middle height. The check of the views prints the span of each group.
+Pitches and the gaps between groups equal release 1.3's, so each side's
+pins have moved together: the north side 72.0 um west, the west side
+92.8 um and the east side 50.8 um down. The clock and reset group is centred
+in the column between the west element buffers and the inner accumulator
+banks (992.4 um), and the scan groups keep 71.0 um and 160.3 um from it. The
+fe group is centred between the west element-buffer pairs (1051.1 um) and
+the host group on the output-FIFO channel (1054.9 um). The floorplan check
+holds each group to these anchors within two tracks.
 
 2 Supply
 ========
@@ -84,13 +105,14 @@ alternate 50 um apart, as listed below.
    ===== ========= ======================= ==================== ===============
    Pin   Layer     Strap centres (x)       Extent (y)           Straps
    ===== ========= ======================= ==================== ===============
-   VDD   TopMetal1 95.16 um + 100 um k     18.68 to 2166.16 um  30 (run 11)
-   VSS   TopMetal1 45.16 um + 100 um k     18.68 to 2166.16 um  30 (run 11)
+   VDD   TopMetal1 95.16 um + 100 um k     18.68 to 2090.56 um  29 (run 17)
+   VSS   TopMetal1 45.16 um + 100 um k     18.68 to 2090.56 um  29 (run 17)
    ===== ========= ======================= ==================== ===============
 
 The strap positions follow from the flow's grid settings and were read from
-the run 11 layout, and the check of the views holds the abstract's straps to
-the final DEF.
+the run 17 layout, and the check of the views holds the abstract's straps to
+the final DEF. Releases 1.0 to 1.3 had 30 straps of each net, from 18.68 to
+2166.16 um.
 
 The SoC feeds the block from horizontal TopMetal2 straps that cross the
 TopMetal1 straps, with a TopVia2 array at each crossing of the same net. The

@@ -166,9 +166,14 @@ set hold_margin       0.05
 # groups spanning over tree_wide um branch in four before they are reached,
 # and a gap over tree_gap um between sinks splits a group. Cells are picked
 # by load in fF, input capacitances are in fF, wire capacitance in fF/um.
+# On the release 2.0 outline the strips between the output FIFO and the
+# outer banks, about 690 um long and 40 um high, were reached by one wide
+# star each and held the latest sinks; branching groups over 600 um in four,
+# three levels deep, took the latest core_clk sink as built from 2.59 to
+# 2.40 ns.
 set tree_step         700
-set tree_wide         1000
-set tree_wide_levels  2
+set tree_wide         600
+set tree_wide_levels  3
 set tree_gap          150
 set tree_halo         20
 set tree_cells        {25 sg13g2_buf_4 70 sg13g2_buf_8 1e9 sg13g2_buf_16}
