@@ -51,25 +51,26 @@ trunks run on Metal4 and Metal5, and every core_clk sink is padded into one
 window at the end of the core_clk tree, through the group gates. The fe_clk
 and host_clk sinks are padded into the same window 0.13 ns lower, so that
 scan_clk, which drives all three trees, keeps its skew and its insertion
-limit. The arrivals on the routed layout of run 15 (release 1.2), with the
-sign-off run's extraction of each corner, are listed below (earliest to
-latest register or macro clock pin, from the clock pin).
+limit. Groups wider than 600 um branch in four, three levels deep, before
+they are reached. The arrivals on the routed layout of run 17 (release 2.0),
+with the sign-off run's extraction of each corner, are listed below
+(earliest to latest register or macro clock pin, from the clock pin).
 
-.. table:: Clock arrivals, run 15
+.. table:: Clock arrivals, run 17
 
    ========= ===== ============== ======== ============== ========
    Clock     Mode  Slow corner    Skew     Fast corner    Skew
    ========= ===== ============== ======== ============== ========
-   core_clk  func  2.040-2.449 ns 0.410 ns 0.878-1.088 ns 0.210 ns
-   fe_clk    func  2.021-2.257 ns 0.236 ns 0.861-0.955 ns 0.095 ns
-   host_clk  func  2.076-2.205 ns 0.130 ns 0.866-0.966 ns 0.100 ns
-   scan_clk  shift 2.194-2.624 ns 0.429 ns 0.931-1.159 ns 0.228 ns
+   core_clk  func  1.913-2.362 ns 0.450 ns 0.832-1.081 ns 0.249 ns
+   fe_clk    func  1.888-2.070 ns 0.182 ns 0.804-0.880 ns 0.076 ns
+   host_clk  func  1.944-2.141 ns 0.197 ns 0.813-0.949 ns 0.136 ns
+   scan_clk  shift 2.000-2.476 ns 0.476 ns 0.854-1.131 ns 0.277 ns
    ========= ===== ============== ======== ============== ========
 
 Skew is held to 0.6 ns over every sink of a clock at both corners. The
-latest core_clk and scan_clk arrivals are within 0.05 ns of release 1.1's
-(run 14), and fe_clk and host_clk end 0.09 to 0.12 ns earlier, so an SoC
-balanced to an earlier release takes the new figures.
+latest core_clk and scan_clk arrivals are 0.10 and 0.15 ns earlier than
+release 1.3's (run 16: 2.460 and 2.629 ns at the slow corner), so an SoC
+takes the new figures with the new block.
 
 2 Resets
 ========
@@ -83,6 +84,15 @@ missed while another clock is stopped. The effect of each reset at the ports
 is given in the interface document (Bayard-BF interface, section 5). In shift
 mode the synchronizers are bypassed, each reset pin drives its flops
 directly, and recovery and removal are timed against scan_clk.
+
+A glitch that a switching neighbour couples onto a reset net can clear
+flops, so the reset nets are held against their neighbours. Every driver of
+a reset net is sized to hold it within 60 ps, a bypass multiplexer or
+synchronizer that heads a net over 20 um drives it through a buffer beside
+it, and nets over 200 um have double spacing. The same holds for the tie
+nets at the reset pins of registers without a reset. On run 17 the worst
+estimate is 0.23 of the supply on a reset net and 0.12 on a tie net
+(runs/run17_outline.rst, section 3); crosstalk is not part of the sign-off.
 
 3 Crossings
 ===========

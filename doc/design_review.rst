@@ -420,3 +420,45 @@ against the die limit over the utilization band and an aspect range of 1.35
 to 1.45, the fit of the macro plan, the spare grid's reach, the north pins in
 the narrower column, and the regenerated supply feed points, and found them
 sound.
+
+8 Review of release 2.0
+=======================
+
+The release 2.0 changes (outline derivation, keep-outs and row cut, pins by
+query, legalization without padding, the reset net guard, the shared spare
+search and the checks) were read by a reviewer who had no part in them, on
+the layout of the second trial run (run 17b). Each finding was shown on that
+layout or on a copy of a check's input. They are listed below with their
+outcomes.
+
+.. table:: Findings on release 2.0
+
+   ==== ========== ================================================ ================================================
+   No.  Severity   Failing case                                     Outcome
+   ==== ========== ================================================ ================================================
+   B1   moderate   six spare groups (78 cells) stand in the two     kept on purpose and written down: within 40 um
+                   output FIFO strips, where a comment said none    of the FIFO the rows stay free; the groups take
+                   would, and the strips end 99% to 100% full       2.4% of each strip's rows, and without them
+                                                                    1,954 cells lie over 250 um from a group
+   B2   moderate   no check held a pin's place along its side: fe   check-abstract holds each side's pins to one
+                   pins moved 716 um, a group moved 880 um and one  common shift within a track; check-floorplan
+                   pin pulled 800 um out of its group all passed    holds each group to its anchor between the
+                                                                    macros within two tracks; both have negative
+                                                                    cases
+   B3   moderate   another outline inside the utilization band,     the floorplan stage stops, and the check fails,
+                   the aspect and the strip rows (2852 x 2185 um)   unless the die equals the one derived from the
+                   passed every check                               synthesized netlist to one dbu;
+                                                                    check-floorplan-derived-negative
+   B4   minor      the reset net guard swapped a hold delay cell    delay cells and dont-use patterns are no choice
+                   for a plain buffer, which hold repair then       for a driver, and the guard stops at
+                   padded again, matched dont-use entries as plain  multiplexer selects
+                   names, and spaced scan_mode as a reset net
+   ==== ========== ================================================ ================================================
+
+The reviewer also confirmed the starting utilization to the specification's
+definition in the stage and the check, the rows against every keep-out and
+the ten rows of each strip, the pins' sides, layers, shapes, order and gaps
+against release 1.3's layout, the rows' occupancy reports against the DEFs,
+that the guard touches no clock tree cell, spare or synchronizer first stage
+and keeps the scan chains whole, and every supply feed point on a strap of
+its own net.

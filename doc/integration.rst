@@ -126,6 +126,7 @@ The static drop at the two pitches is listed below.
    =========== =================== =================== ========================
    Pitch P     VDD drop            VSS drop            Run
    =========== =================== =================== ========================
+   100 um      0.24%               0.23%               run 17 sign-off (2.0)
    100 um      0.19%               0.24%               run 16 sign-off (1.3)
    200 um      0.19%               0.25%               run 16, make ir-margin (1.3)
    100 um      0.18%               0.24%               run 15 sign-off (1.2)
@@ -143,24 +144,25 @@ that the SoC's own grid takes. The 200 um pitch was analysed on the run 14
 layout and again on run 16's, where it reads 0.001 to 0.002 points above
 the 100 um figure.
 
-The block draws 83.18 mW at the workload run's activity, at the typical
-corner (run 16 sign-off), against 83.07 mW for release 1.2 (run 15),
+The block draws 82.86 mW at the workload run's activity, at the typical
+corner (run 17 sign-off), against 83.18 mW for release 1.3 (run 16),
+83.07 mW for release 1.2 (run 15),
 81.95 mW for release 1.1 (run 14) and
 131.5 mW for release 1.0 (run 11). The
 parts are listed below; ``make power-breakdown`` gives them by unit as well.
 
 .. table:: Power at the workload, typical corner
 
-   ============================ ============ ============ ============ ============
-   Kind                         Release 1.0  Release 1.1  Release 1.2  Release 1.3
-   ============================ ============ ============ ============ ============
-   flops                        71.0 mW      31.4 mW      31.2 mW      31.2 mW
-   clock tree and gates         41.6 mW      31.9 mW      33.3 mW      33.2 mW
-   other buffers and inverters  5.2 mW       5.3 mW       5.2 mW       5.4 mW
-   logic                        12.3 mW      12.0 mW      12.0 mW      12.1 mW
-   macros                       1.4 mW       1.4 mW       1.4 mW       1.4 mW
-   total                        131.5 mW     82.0 mW      83.1 mW      83.2 mW
-   ============================ ============ ============ ============ ============
+   ============================ ============ ============ ============ ============ ============
+   Kind                         Release 1.0  Release 1.1  Release 1.2  Release 1.3  Release 2.0
+   ============================ ============ ============ ============ ============ ============
+   flops                        71.0 mW      31.4 mW      31.2 mW      31.2 mW      31.2 mW
+   clock tree and gates         41.6 mW      31.9 mW      33.3 mW      33.2 mW      33.0 mW
+   other buffers and inverters  5.2 mW       5.3 mW       5.2 mW       5.4 mW       5.4 mW
+   logic                        12.3 mW      12.0 mW      12.0 mW      12.1 mW      11.9 mW
+   macros                       1.4 mW       1.4 mW       1.4 mW       1.4 mW       1.4 mW
+   total                        131.5 mW     82.0 mW      83.1 mW      83.2 mW      82.9 mW
+   ============================ ============ ============ ============ ============ ============
 
 Release 1.2's trees carry 798 pads against release 1.1's 396, and take
 1.4 mW more. Release 1.3's spare cells add 0.4 uW of leakage, and its hold
@@ -205,40 +207,39 @@ earliest arrivals and the skew over the sinks of each clock are listed below,
 with sign-off's mean arrival over the registers. Skew must stay within 0.6 ns
 at every corner.
 
-.. table:: Clock insertion and skew (run 16)
+.. table:: Clock insertion and skew (run 17)
 
    ========= ======= ====== ======= =========== ========= ======= =================
    Clock     Mode    Corner Sinks   Earliest ns Latest ns Skew ns Mean ns, sign-off
    ========= ======= ====== ======= =========== ========= ======= =================
-   core_clk  func    slow   18,213  2.032       2.460     0.428   2.147
-   core_clk  func    typ    18,213                                1.373
-   core_clk  func    fast   18,213  0.867       1.085     0.218   0.929
-   fe_clk    func    slow   422     2.003       2.237     0.235   2.095
-   fe_clk    func    typ    422                                   1.312
-   fe_clk    func    fast   422     0.862       0.951     0.088   0.887
-   host_clk  func    slow   428     2.075       2.201     0.126   2.043
-   host_clk  func    typ    428                                   1.301
-   host_clk  func    fast   428     0.867       0.962     0.096   0.892
-   scan_clk  shift,  slow   19,063  2.171       2.629     0.458   2.300
+   core_clk  func    slow   18,213  1.913       2.362     0.450   2.051
+   core_clk  func    typ    18,213                                1.319
+   core_clk  func    fast   18,213  0.832       1.081     0.249   0.902
+   fe_clk    func    slow   422     1.888       2.070     0.182   1.944
+   fe_clk    func    typ    422                                   1.218
+   fe_clk    func    fast   422     0.804       0.880     0.076   0.825
+   host_clk  func    slow   428     1.944       2.141     0.197   1.930
+   host_clk  func    typ    428                                   1.233
+   host_clk  func    fast   428     0.813       0.949     0.136   0.850
+   scan_clk  shift,  slow   19,063  2.000       2.476     0.476   2.153
              capture
-   scan_clk  shift,  typ    19,063                                1.464
+   scan_clk  shift,  typ    19,063                                1.379
              capture
-   scan_clk  shift,  fast   19,063  0.931       1.155     0.223   0.991
+   scan_clk  shift,  fast   19,063  0.854       1.131     0.277   0.946
              capture
    ========= ======= ====== ======= =========== ========= ======= =================
 
-The mean arrivals at the slow corner differ from release 1.1's (run 14:
-core_clk 2.085, fe_clk 2.206, host_clk 2.171 and scan_clk 2.238 ns) and from
-release 1.0's (run 11: 1.974, 2.091, 2.088 and 2.130 ns), since the gated
-flops sit one gate below the tree, the core_clk sinks are padded to the end
-of its tree, and the fe_clk and host_clk sinks to 0.13 ns before it. An
-SoC balanced to an earlier release takes the new figures, and the port
-budgets, which count from the block's clock pins or from its mean arrival,
-are otherwise unchanged. The earliest, latest and skew columns come from the
-own clock check on the run 16 layout with the sign-off run's extraction of each corner, which does
-not run at the typical corner; the mean is the sign-off run's, over the
-registers. The timing models carry the same insertion as their clock tree
-arcs.
+The mean arrivals at the slow corner are about 0.1 to 0.2 ns earlier than
+release 1.3's (run 16: core_clk 2.147, fe_clk 2.095, host_clk 2.043 and
+scan_clk 2.300 ns). The trees of release 2.0 branch wide groups three levels
+deep, which brought the latest core_clk sink from 2.52 to 2.36 ns, and
+scan_clk's port buffer is stronger. The SoC balances release 2.0 to these
+figures; the port budgets count from the block's clock pins or from its mean
+arrival and are otherwise release 1.3's. The earliest, latest and skew
+columns come from the own clock check on the run 17 layout with the sign-off
+run's extraction of each corner, which does not run at the typical corner;
+the mean is the sign-off run's, over the registers. The timing models carry
+the same insertion as their clock tree arcs.
 
 3.3 Clock stops
 ---------------
@@ -418,9 +419,10 @@ Capture is constrained and signed off as a third mode, with the clock,
 uncertainties and port budgets of shift and scan_en held low. Because both
 scan modes hold scan_en constant, its own edges are timed by a further set
 of constraints, which the flow repairs and an own check (``make
-scan-enable``) times on the sign-off extraction. In run 16 scan_en reaches
-its 22,045 test enables within 8.4 ns of the pin at the slow corner, with
-+9.53 ns of setup there and +0.14 ns of hold at the fast corner. Its sign-off
+scan-enable``) times on the sign-off extraction. In run 17 scan_en reaches
+its 22,045 test enables within 10.2 ns of the pin at the slow corner (8.4 ns
+in run 16), with +7.18 ns of setup there and +0.05 ns of hold at the fast
+corner. Its sign-off
 slacks equal shift's to within 0.1 ps at every corner, since the gates'
 checks at their enables and the flops' checks at their functional inputs
 hold whatever scan_en is (Bayard-BF clocks and resets, section 4). Capture is
@@ -694,7 +696,7 @@ The following were not checked at hand-off.
   layout.
 - The kit's extra DRC rules inside the sign-off run, whose release bars
   leave them out above 10,000 cells. ``make drc-extra`` ran them alone on
-  the same layout with no violation (run 16 record).
+  run 16's layout with no violation (run 16 record). DRC_EXTRA_INTEGRATION
 - Timing with fill inside the block.
 - The IR drop at strap pitches other than 100 um and 200 um.
 
@@ -702,15 +704,17 @@ The following were not checked at hand-off.
 ==============
 
 Spare cells let a later fix be made in metal alone, with only the metal and
-via layers above the contacts changed. The layout holds 90 groups of 13
-cells, placed fixed in the place stage after global placement, at legal
-sites clear of the macros, their halos and any blockage. Each group stands
-at the free row span nearest the centre of its cell in a 15 x 10 grid of
-200.2 x 214.7 um over the core. No standard cell lies farther than 228 um
-from a group's centre along x plus y, 227.0 um after placement and 227.8 um
-in the finished layout. The floorplan check measures this reach on the
-layout that it reads and fails above 250 um. The cells of one group are
-listed below.
+via layers above the contacts changed. The layout holds 80 groups of 13
+cells (90 in release 1.3), placed fixed in the place stage after global
+placement, at legal sites clear of the macros, their 40 um halos and any
+blockage. Each group stands at the free row span nearest the centre of its
+cell in a grid of about 205 um over the core. No standard cell lies farther
+than 206 um from a group's centre along x plus y in the finished layout
+(run 17). Six groups stand in the strips between the output FIFO and the
+outer banks, beyond 40 um from the FIFO, since without them cells east of
+the centre column would lie over 400 um from a group. The floorplan check
+measures the reach on the layout that it reads and fails above 250 um. The
+cells of one group are listed below.
 
 .. table:: Cells of one spare group
 
@@ -730,7 +734,7 @@ listed below.
 
 Every instance is named spare_<group>_<name>, and its outputs are open. The
 flop is held in reset with its clock low, so it belongs to no clock tree and
-no scan chain. The 1,170 spare cells take 14,370 um2, about 1% of the
+no scan chain. The 1,040 spare cells take 12,773 um2, about 1% of the
 placed cells, and raise the layout's utilization by about half a point. The
 equivalence proofs leave them out of every netlist while they are unused,
 and stop on any spare whose output is joined or whose input is off its tie

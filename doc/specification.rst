@@ -435,6 +435,12 @@ integration notes, section 12). With them, and with the hold buffers of the
 scan modes, the block is 112,453 cells as placed (run 16), 78.1% of the core
 with the macros.
 
+Release 2.0 keeps release 1.3's netlist on its own outline (section 8). Its
+spare grid holds 80 groups (1,040 cells) on the smaller core, its reset net
+guard sizes 3,689 drivers and adds 4 buffers, and hold repair adds 1,962
+buffers against release 1.3's 2,607, so the block is 111,068 cells as placed
+(run 17), 84.2% of the core with the macros.
+
 8 Floorplan
 ===========
 
@@ -532,7 +538,7 @@ are known to fail global routing.
 
 Placement spreads the cells with one site of padding on each side in
 global placement only. Legal placement runs without padding, since with it
-the finished layout would ask for about 103% of the rows, and each
+the finished layout would ask for about 102% of the rows, and each
 legalization reports the rows' occupancy with and without padding.
 
 9 Verification

@@ -32,3 +32,7 @@ run,design,stage,wns_core_ns,wns_fe_ns,wns_host_ns,tns_ns,hold_wns_ns,overflow_e
 16a,rtl 88k split,signoff,0.764,,,0.000,0.083,,0,2163300,capture mode and spare cells: SIGNOFF PASS but record (exceptions 20 and 126000 endpoints against 18 and 84003); own checks pass; review found scan_en untimed
 16,rtl 88k split,signoff,0.765,,,0.000,0.084,,0,2163823,scan_en timed and repaired: SIGNOFF PASS with 30 checks at 2cd3138 with --record; faults caught; 83.18 mW; own checks pass
 16,rtl 88k split,signoff,0.765,,,0.000,0.084,,0,2163823,release 1.3 from a fresh clone of 63e8490: SIGNOFF PASS with --release; 31 checks; faults caught; own checks; drop-in check and views pass; CI 878 s
+17a,rtl 88k 2.0 outline,signoff,0.687,,,0.000,0.059,12,0,2150200,release 2.0 outline at 62%: SIGNOFF FAIL on the record check only; 9 rows in the south FIFO strip
+17b,rtl 88k 2.0 outline,signoff,0.689,,,0.000,0.061,5,0,2214900,FIFO snapped to its channel and reset net guard: SIGNOFF FAIL on one pin's capacitance (308 fF) and record; scan_clk latest sink 2.713 ns
+17c,rtl 88k 2.0 outline,signoff,0.753,,,0.000,0.059,,0,2208116,capacitance margin and scan_clk buffer: SIGNOFF PASS with 30 checks at c0deccb; own checks pass; core_clk latest sink 2.523 ns over the 2.50 goal
+17,rtl 88k 2.0 outline,signoff,0.645,,,0.000,0.060,8,0,2201203,trees branch wide groups three levels deep: SIGNOFF PASS with 30 checks at 438b5cc with --record; faults caught; 82.86 mW; own checks pass
