@@ -190,7 +190,6 @@ reset net guard's stronger drivers on the tie nets.
                    checks, every own check passed; recorded
    ===== ========= ==================================================================
 
-RELEASE_PARAGRAPH
-
 Not run on this layout: density (no fill, fails as before) and a circuit
-simulation of the crosstalk estimates. DRC_EXTRA_RUN
+simulation of the crosstalk estimates. The kit's extra DRC rules and the IR
+drop at a 200 um strap pitch ran on run 16's layout only.
