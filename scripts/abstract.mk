@@ -5,6 +5,8 @@
 RELEASE_REFERENCE ?= 63e8490
 RELEASE_DIR        = $(abspath $(BUILD))/release-reference
 RELEASE_LEF        = $(RELEASE_DIR)/bayard_bf.lef
+RELEASE_MODEL_DIR  = $(RELEASE_DIR)/models
+RELEASE_MODELS     = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),bayard_bf_$(mode)_$(corner).lib))
 
 ABSTRACT_LEF      ?= $(BUILD)/handoff/bayard_bf.lef
 # The modes handed off. The scan enable constraints serve the flow and an own
@@ -28,9 +30,10 @@ ABSTRACT_COMPARE   = $(PYTHON) scripts/compare_abstract.py --reference-lef $(REL
 # ------------------------------------------------------------------------------
 
 # The release tree is taken from git and laid out by its own make, up to its
-# hand-off views. Its timing models are left out, since only the abstract is
-# compared. The tree is unpacked and laid out again only when the commit
-# changes, and its abstract is copied out only after its make succeeded.
+# hand-off views. The tree is unpacked and laid out again only when the
+# commit changes, and its abstract and timing models are copied out only
+# after its make succeeded. A tree laid out before the models were compared
+# has its views written again from its finished layout, with no stage rebuilt.
 abstract-reference:
 	@git rev-parse -q --verify '$(RELEASE_REFERENCE)^{commit}' > /dev/null || { \
 	    echo "abstract-reference: commit $(RELEASE_REFERENCE) is not in this clone"; \
@@ -46,12 +49,28 @@ abstract-reference:
 	fi
 	@if [ ! -s $(RELEASE_LEF) ]; then \
 	    start=$$(date +%s); \
+	    rm -rf $(RELEASE_MODEL_DIR); \
 	    $(MAKE) --no-print-directory -C $(RELEASE_DIR)/src BUILD=$(RELEASE_DIR)/build THREADS=$(THREADS) \
-	        handoff HANDOFF_MODELS= > $(RELEASE_DIR)/build.log 2>&1 || { tail -20 $(RELEASE_DIR)/build.log; exit 2; }; \
+	        handoff > $(RELEASE_DIR)/build.log 2>&1 || { tail -20 $(RELEASE_DIR)/build.log; exit 2; }; \
 	    cp $(RELEASE_DIR)/build/handoff/bayard_bf.lef $(RELEASE_LEF) || exit 2; \
 	    echo "abstract-reference: built in $$(( $$(date +%s) - start )) s"; \
 	fi
-	@echo "abstract-reference: $(RELEASE_LEF) from $(RELEASE_REFERENCE)"
+	@missing=; for model in $(RELEASE_MODELS); do test -s $(RELEASE_MODEL_DIR)/$$model || missing=1; done; \
+	if [ -n "$$missing" ]; then \
+	    start=$$(date +%s); \
+	    written=1; for model in $(RELEASE_MODELS); do test -s $(RELEASE_DIR)/build/handoff/$$model || written=; done; \
+	    if [ -z "$$written" ]; then \
+	        $(MAKE) --no-print-directory -C $(RELEASE_DIR)/src BUILD=$(RELEASE_DIR)/build THREADS=$(THREADS) \
+	            handoff-views > $(RELEASE_DIR)/views.log 2>&1 || { tail -20 $(RELEASE_DIR)/views.log; exit 2; }; \
+	        cmp -s $(RELEASE_DIR)/build/handoff/bayard_bf.lef $(RELEASE_LEF) || { \
+	            echo "abstract-reference: the views written again hold another abstract than $(RELEASE_LEF)"; \
+	            exit 2; }; \
+	    fi; \
+	    mkdir -p $(RELEASE_MODEL_DIR) && \
+	    cp $(addprefix $(RELEASE_DIR)/build/handoff/,$(RELEASE_MODELS)) $(RELEASE_MODEL_DIR)/ || exit 2; \
+	    echo "abstract-reference: timing models in $$(( $$(date +%s) - start )) s"; \
+	fi
+	@echo "abstract-reference: $(RELEASE_LEF) and $(words $(RELEASE_MODELS)) timing models from $(RELEASE_REFERENCE)"
 
 # ------------------------------------------------------------------------------
 # Comparison
