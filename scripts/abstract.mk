@@ -23,6 +23,11 @@ ABSTRACT_OUTLINE  ?= --new-outline
 ABSTRACT_COMPARE   = $(PYTHON) scripts/compare_abstract.py --reference-lef $(RELEASE_LEF) \
                      --reference-sdc $(addprefix $(RELEASE_DIR)/src/constraints/,$(notdir $(ABSTRACT_SDC)))
 
+# The timing models of every mode and corner, held to release 1.3's arcs
+ABSTRACT_MODEL_DIR ?= $(BUILD)/handoff
+LIBERTY_COMPARE    = $(PYTHON) scripts/compare_liberty.py --reference-dir $(RELEASE_MODEL_DIR) \
+                     --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS)
+
 .PHONY: abstract-reference check-abstract
 
 # ------------------------------------------------------------------------------
@@ -78,8 +83,12 @@ abstract-reference:
 
 check-abstract: abstract-reference
 	@mkdir -p $(ABSTRACT_DIR)
-	@$(ABSTRACT_COMPARE) $(ABSTRACT_OUTLINE) --lef $(ABSTRACT_LEF) --sdc $(ABSTRACT_SDC) \
-	    --report $(ABSTRACT_DIR)/report.txt
+	@status=0; \
+	$(ABSTRACT_COMPARE) $(ABSTRACT_OUTLINE) --lef $(ABSTRACT_LEF) --sdc $(ABSTRACT_SDC) \
+	    --report $(ABSTRACT_DIR)/report.txt || status=$$?; \
+	$(LIBERTY_COMPARE) --dir $(ABSTRACT_MODEL_DIR) --report $(ABSTRACT_DIR)/liberty.txt || { \
+	    result=$$?; [ $$result -gt $$status ] && status=$$result; }; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Negative cases
@@ -90,8 +99,12 @@ check-abstract: abstract-reference
 # must pass, or the faults would prove nothing. Each case names its changes
 # and the report line that it must fail with. The capture constraints,
 # relaxed by false paths and a changed case value, must fail as well.
+# Release 1.3's timing models must pass against themselves, and each copy of
+# them with one fault planted must fail with its exit code and report line.
 ABSTRACT_NEGATIVE     = $(ABSTRACT_DIR)/negative
 ABSTRACT_CASES        = tests/cases/abstract/outline_faults.txt
+LIBERTY_CASES         = tests/cases/abstract/liberty_faults.txt
+LIBERTY_NEGATIVE      = $(ABSTRACT_NEGATIVE)/models
 ABSTRACT_TEST_OUTLINE = 2944 2112
 
 .PHONY: check-abstract-negative
@@ -126,4 +139,26 @@ check-abstract-negative: abstract-reference
 	if [ $$status -eq 1 ] && grep -q '^FAIL constraints bayard_bf_capture' $(ABSTRACT_NEGATIVE)/relaxed_capture.txt; then \
 	    echo "relaxed_capture: fails with 'FAIL constraints bayard_bf_capture'"; \
 	else echo "relaxed_capture: exit $$status"; echo "check-abstract-negative: FAIL"; exit 1; fi
+
+	@mkdir -p $(LIBERTY_NEGATIVE)/unchanged
+	@cp $(addprefix $(RELEASE_MODEL_DIR)/,$(RELEASE_MODELS)) $(LIBERTY_NEGATIVE)/unchanged/ || exit 2
+	@$(LIBERTY_COMPARE) --dir $(LIBERTY_NEGATIVE)/unchanged > $(LIBERTY_NEGATIVE)/unchanged.txt; status=$$?; \
+	if [ $$status -ne 0 ]; then \
+	    grep '^FAIL\|cannot run' $(LIBERTY_NEGATIVE)/unchanged.txt; \
+	    echo "check-abstract-negative: FAIL, release 1.3's timing models do not pass against themselves (exit $$status)"; \
+	    exit 2; fi; \
+	echo "models: release 1.3's pass against themselves"
+
+	@set -f; sed -e '/^#/d' -e '/^ *$$/d' $(LIBERTY_CASES) | { status=0; \
+	while IFS='|' read -r name model changes code expected; do \
+	    name=$$(echo $$name); model=$$(echo $$model); code=$$(echo $$code); expected=$$(echo $$expected); \
+	    cp -r $(LIBERTY_NEGATIVE)/unchanged $(LIBERTY_NEGATIVE)/$$name || exit 2; \
+	    $(PYTHON) scripts/liberty_variant.py $(RELEASE_MODEL_DIR)/$$model.lib $$changes \
+	        -o $(LIBERTY_NEGATIVE)/$$name/$$model.lib || exit 2; \
+	    $(LIBERTY_COMPARE) --dir $(LIBERTY_NEGATIVE)/$$name > $(LIBERTY_NEGATIVE)/$$name.txt; result=$$?; \
+	    if [ $$result -eq $$code ] && grep -qF -- "$$expected" $(LIBERTY_NEGATIVE)/$$name.txt; then \
+	        echo "$$name: exit $$result with '$$expected'"; \
+	    else \
+	        echo "$$name: exit $$result, no line '$$expected'"; status=1; fi; \
+	done; exit $$status; } || { echo "check-abstract-negative: FAIL"; exit 1; }
 	@echo "check-abstract-negative: PASS"
