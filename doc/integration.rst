@@ -17,8 +17,8 @@ TopMetal2 is left to the SoC.
 These notes describe release 2.0 (run 17), a derivative of release 1.3 on its
 own, smaller outline at 62% starting utilization. The SoC takes it as a new
 block, not as a drop-in replacement. What changes and what stays for the SoC
-is listed below; ``make check-abstract`` holds the release 2.0 abstract and
-constraints to release 1.3's (section 9).
+is listed below; ``make check-abstract`` holds the release 2.0 abstract,
+constraints and timing model arcs to release 1.3's (section 9).
 
 .. table:: Release 2.0 against release 1.3
 
@@ -636,6 +636,32 @@ Constraints that name only clocks, such as the crossings inside the block,
 are not compared, nor is the clock insertion, which section 3.2 gives. The
 check fails on any difference and on an input that it cannot read.
 
+The nine timing models (three modes at three corners) are held to the models
+of the same names that release 1.3's tree writes from its finished layout.
+Each model is read as Liberty groups and attributes, and a model that is
+missing or cannot be read fails the check. The items listed below must be
+equal. Tables and capacitances follow the outline and are not compared, but
+the report gives each model's arc count and its largest change of a pin
+capacitance.
+
+.. table:: Timing model check
+
+   ==================== ==========================================================
+   Item                 Held to release 1.3
+   ==================== ==========================================================
+   library and cell     same names
+   conditions           nominal process, voltage and temperature, supply
+                        voltages and units
+   pins                 same names, buses and widths, directions, and the clock
+                        flag of every input
+   arcs                 for each pin, the same number of arcs of each related
+                        pin, timing type, timing sense, when and sdf_cond
+   ==================== ==========================================================
+
+The early and late groups of one arc differ only in their sdf_cond, so the
+arcs are counted with it, and a lost early group fails as well. Other pin
+attributes that a library defines for itself are listed, not compared.
+
 ``make check-abstract-negative`` moves release 1.3's abstract to a 2944 um by
 2112 um outline, each pin along its side in proportion, and this copy must
 pass. It then plants one fault at a time in the copy (a pin moved to another
@@ -643,7 +669,28 @@ side, two neighbouring pins swapped, a pin and an obstruction on TopMetal2, a
 supply pin on Metal5, a pin made deeper, and the new outline under the
 drop-in comparison), relaxes the capture constraints, and passes only when
 each fails with its own report line. Release 1.3's abstract held to itself
-passes. No release 2.0 abstract has been checked.
+passes. Release 1.3's timing models held to themselves must pass, and copies
+with one fault must fail: a setup arc removed, the early group of a
+clock-to-output arc removed, a hold arc's timing type changed, and a model cut
+short, which cannot be read.
+
+On the finished release 2.0 layout's views (2948.16 x 2109.24 um) the
+abstract, the port budgets and all nine models pass. The models hold 177 arcs
+in func and 188 in shift and capture, as release 1.3's do. The model changes
+listed below are not arcs, so the check passes them.
+
+.. table:: Timing model changes from release 1.3
+
+   ================================ ===================== =====================
+   Item                             Release 1.3           Release 2.0
+   ================================ ===================== =====================
+   scan_out[15] port buffer         buf_1                 buf_4
+   scan_out[15] capacitance, typ    0.0129 pF             0.2346 pF
+   scan_out[15] max_capacitance     0.3 pF                1.2 pF
+   scan_out[5] to [9] same_signal   absent                =scan_out[10] (func
+                                                          and capture models)
+   ================================ ===================== =====================
+
 
 10 Density and fill
 ===================
