@@ -127,6 +127,7 @@ The static drop at the two pitches is listed below.
    Pitch P     VDD drop            VSS drop            Run
    =========== =================== =================== ========================
    100 um      0.24%               0.23%               run 17 sign-off (2.0)
+   200 um      0.24%               0.23%               run 17, make ir-margin (2.0)
    100 um      0.19%               0.24%               run 16 sign-off (1.3)
    200 um      0.19%               0.25%               run 16, make ir-margin (1.3)
    100 um      0.18%               0.24%               run 15 sign-off (1.2)

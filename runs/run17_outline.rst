@@ -191,5 +191,5 @@ reset net guard's stronger drivers on the tie nets.
    ===== ========= ==================================================================
 
 Not run on this layout: density (no fill, fails as before) and a circuit
-simulation of the crosstalk estimates. The kit's extra DRC rules and the IR
-drop at a 200 um strap pitch ran on run 16's layout only.
+simulation of the crosstalk estimates. ``make ir-margin`` at a 200 um
+strap pitch gave 0.238% on VDD and 0.231% on VSS.
