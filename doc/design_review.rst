@@ -226,7 +226,7 @@ reading. Each stays listed until it is fixed or accepted with its reason.
         port net of scan_in[15] broke the Metal5 antenna rule   (run 15 sign-off)
         (ratio 1,057, at most 200), which repair could not
         mend
-   W20  mutants 1 of the ``--seed 2`` draw (a lane sum         the edges case gains frame 27, in which one
+   W20  mutants 1 of the ``--seed 2`` draw (a lane sum          the edges case gains frame 27, in which one
         saturated at 31,743) and the east bridge hold without   transmitter alone drives lane sums into 31,744 to
         its acknowledge term (W16) could not be caught by the   32,767 and above, and the edges run stops
         locked bench                                            host_clk across a core reset and sends a frame
@@ -398,21 +398,21 @@ below with the check or run that covers each.
                    stands about 90 um from the outer bank whose     10 um keep-out with its own row cut; the aspect  strip and fails below 10; run 17
                    pins face it, so 40 um halos on both leave 2 to  stays at or below 1.40:1
                    4 rows for that bank's capture flops
-   A2   serious    legalization with one site of padding on each   no padding at legalization; padding spreads      every stage's legalize.rpt; run 17
-                   side of every cell asks for about 101% of the    cells in global placement only; each
+   A2   serious    legalization with one site of padding on each    no padding at legalization; padding spreads      every stage's legalize.rpt; run 17      closed
+                   side of every cell asks for about 101% of the    cells in global placement only; each             (102.2% with padding, 86.4% without)
                    rows, so the tree stage cannot legalize          legalization reports its row occupancy with
                                                                     and without padding
-   A3   moderate   the floorplan stage summed the area after the    the outline is derived from the synthesized      floorplan.rpt, check-floorplan; run 17
-                   gate split (86,400 um2 more), which at "62%"     netlist's area; both figures are reported
+   A3   moderate   the floorplan stage summed the area after the    the outline is derived from the synthesized      floorplan.rpt, check-floorplan and      closed
+                   gate split (86,400 um2 more), which at "62%"     netlist's area; both figures are reported        its derived-negative; run 17
                    gives a 6.40 mm2 die, over the 6.3 mm2 limit
-   A4   minor      the plan counted on fewer hold buffers in a      lever removed: hold repair is expected to add    run 17 record (hold buffers)
-                   smaller die, but fast-corner hold is set by the  cells as before
-                   macros' own hold times, the shared clock
+   A4   minor      the plan counted on fewer hold buffers in a      lever removed: hold repair is expected to add    run 17: 1,962 hold buffers against      closed
+                   smaller die, but fast-corner hold is set by the  cells as before                                  run 16's 2,607, since the trees are
+                   macros' own hold times, the shared clock                                                          earlier and shorter
                    windows and the scan paths between trees
-   A5   moderate   the plan put the fe pins at the mouth of a west  the fe pins stay between the element-buffer     flow/pins.tcl; check-abstract holds
-                   element-buffer channel, about 1,440 um from the  pairs at mid-height, where the parser sits      side and order; run 17 record
-                   far pair, and the abstract check compares only
-                   sides and order
+   A5   moderate   the plan put the fe pins at the mouth of a       the fe pins stay between the element-buffer      check-floorplan holds each pin group    closed
+                   west element-buffer channel, about 1,440 um      pairs at mid-height, where the parser sits       to its anchor; check-floorplan-pins-
+                   from the far pair, and the abstract check                                                         negative; run 17
+                   compares only sides and order
    ==== ========== ================================================ ================================================ ======================================= ========
 
 The reviewer also checked the outline at 61.9% on the row and site grid
