@@ -190,6 +190,23 @@ reset net guard's stronger drivers on the tie nets.
                    checks, every own check passed; recorded
    ===== ========= ==================================================================
 
+Release 2.0 is commit 7e6e160. A fresh clone of it with an empty build
+folder ran ``make signoff SIGNOFF_FLAGS=--release`` in 3,586 s, beside CI
+and the extra DRC rules: "SIGNOFF PASS bayard_bf: 31 passed; not applicable:
+frozen, rebuilt, levels", the lock, the record (17 of 17) and the faults
+included, and every own check passed, among them the abstract check against
+release 1.3 rebuilt from 63e8490 (504 s). Its DEF equals run 17's. The
+timing-model arc check, added after the release commit, passed on the
+release run's nine models (177 arcs in func, 188 in shift and capture, as in
+release 1.3). CI (``.ci/run``) from a fresh clone of 1d46f6c passed in
+1,148 s, with the flow routed in detail on the new outline.
+
+scan_out[15]'s port buffer was placed beside its chain's last flop in the
+north-east strip, about 2.3 mm from its pin, where release 1.3 had it near
+the pin. Its output wire (0.2 pF) shows as the pin's capacitance in the
+timing models, and shift and capture meet their budgets on it; it was found
+after the release and is listed as open.
+
 Not run on this layout: density (no fill, fails as before) and a circuit
 simulation of the crosstalk estimates. ``make ir-margin`` at a 200 um
 strap pitch gave 0.238% on VDD and 0.231% on VSS.

@@ -36,3 +36,4 @@ run,design,stage,wns_core_ns,wns_fe_ns,wns_host_ns,tns_ns,hold_wns_ns,overflow_e
 17b,rtl 88k 2.0 outline,signoff,0.689,,,0.000,0.061,5,0,2214900,FIFO snapped to its channel and reset net guard: SIGNOFF FAIL on one pin's capacitance (308 fF) and record; scan_clk latest sink 2.713 ns
 17c,rtl 88k 2.0 outline,signoff,0.753,,,0.000,0.059,,0,2208116,capacitance margin and scan_clk buffer: SIGNOFF PASS with 30 checks at c0deccb; own checks pass; core_clk latest sink 2.523 ns over the 2.50 goal
 17,rtl 88k 2.0 outline,signoff,0.645,,,0.000,0.060,8,0,2201203,trees branch wide groups three levels deep: SIGNOFF PASS with 30 checks at 438b5cc with --record; faults caught; 82.86 mW; own checks pass
+17,rtl 88k 2.0 outline,signoff,0.645,,,0.000,0.060,8,0,2201203,release 2.0 from a fresh clone of 7e6e160: SIGNOFF PASS with --release; 31 checks; faults caught; own checks and abstract check against 1.3 pass; DEF equal to run 17's; CI 1148 s
