@@ -744,7 +744,7 @@ The following were not checked at hand-off.
   layout.
 - The kit's extra DRC rules inside the sign-off run, whose release bars
   leave them out above 10,000 cells. ``make drc-extra`` ran them alone on
-  run 16's layout with no violation (run 16 record); they were not run on run 17's layout.
+  run 17's layout with no violation (4,514 s, run 17 record).
 - Timing with fill inside the block.
 - The IR drop at strap pitches other than 100 um and 200 um.
 

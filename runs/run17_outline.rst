@@ -209,4 +209,5 @@ after the release and is listed as open.
 
 Not run on this layout: density (no fill, fails as before) and a circuit
 simulation of the crosstalk estimates. ``make ir-margin`` at a 200 um
-strap pitch gave 0.238% on VDD and 0.231% on VSS.
+strap pitch gave 0.238% on VDD and 0.231% on VSS, and ``make drc-extra``
+ran the kit's extra rules on run 17's layout with no violation (4,514 s).
