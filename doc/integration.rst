@@ -138,11 +138,13 @@ The static drop at the two pitches is listed below.
    =========== =================== =================== ========================
 
 The drop hardly depends on the pitch, since the TopMetal1 straps spread the
-current along the block and the worst drop lies in the cell rails west of
-the first strap (x = 26 um). A pitch above 200 um was not analysed and is
-usable only where its figure stays below 3%, less the share of the limit
-that the SoC's own grid takes. The 200 um pitch was analysed on the run 14
-layout and again on run 16's, where it reads 0.001 to 0.002 points above
+current along the block and the worst drop lies in the cell rails between
+two straps. On run 17 it lies in the centre column near its north end
+(x = 1128 um for VDD, 1225 um for VSS), where releases 1.0 to 1.3 had it
+west of the first strap (x = 26 um). A pitch above 200 um was not analysed
+and is usable only where its figure stays below 3%, less the share of the
+limit that the SoC's own grid takes. The 200 um pitch was analysed on the
+run 14, run 16 and run 17 layouts, where it reads within 0.002 points of
 the 100 um figure.
 
 The block draws 82.86 mW at the workload run's activity, at the typical
@@ -512,11 +514,11 @@ clock pin as its reference pin. A comment above the delays gives the mean
 arrival at each corner. The SoC replaces the reference by its own if it
 wishes. The hand-off SDC reads no file, and calls no command but SDC's, as
 OpenSTA takes them, and a few Tcl commands that set and test variables. On
-the run 16 layout the core_clk reference is
-``u_core.g_lane[0].u_lane.u_sum.q[0]`` (mean arrival 2.154, 1.375 and 0.930
-ns at the slow, typical and fast corners by the router's extraction), and
-the scan_clk reference of both scan modes is ``u_core.u_sequencer.state[1]``
-(2.311, 1.471 and 0.994 ns). The view check holds each within 50 ps and 3%
+the run 17 layout the core_clk reference is
+``u_core.u_geometry.rx_pos[414]`` (mean arrival 2.061, 1.324 and 0.904 ns
+at the slow, typical and fast corners by the router's extraction), and the
+scan_clk reference of both scan modes is
+``u_core.g_lane[0].u_lane.u_sum.q[4]`` (2.162, 1.384 and 0.948 ns). The view check holds each within 50 ps and 3%
 of sign-off's mean. The comparison with the committed constraints below was
 made on run 11's layout, with the references of that run.
 
