@@ -144,7 +144,7 @@ two straps. On run 17 it lies in the centre column near its north end
 west of the first strap (x = 26 um). A pitch above 200 um was not analysed
 and is usable only where its figure stays below 3%, less the share of the
 limit that the SoC's own grid takes. The 200 um pitch was analysed on the
-run 14, run 16 and run 17 layouts, where it reads within 0.002 points of
+run 14, run 16 and run 17 layouts, where it reads within 0.003 points of
 the 100 um figure.
 
 The block draws 82.86 mW at the workload run's activity, at the typical
