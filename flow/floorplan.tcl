@@ -192,12 +192,8 @@ foreach row [$block getRows] {
 # Pins
 # ------------------------------------------------------------------------------
 
-# The SoC has placed and wired the block with release 1.0's pins, so every
-# signal pin stands where that release put it. There the north pins stood in
-# the free span between the west element buffers and the inner banks with
-# the clocks at its middle, the front-end stream on the west edge between the
-# element buffer pairs, and the host stream on the east edge at the mouth of
-# the output FIFO channel.
+# Pin groups are placed from the macros just placed, with release 1.3's
+# sides, order and gaps.
 source flow/pins.tcl
 
 # ------------------------------------------------------------------------------
