@@ -199,7 +199,8 @@ release 1.3 rebuilt from 63e8490 (504 s). Its DEF equals run 17's. The
 timing-model arc check, added after the release commit, passed on the
 release run's nine models (177 arcs in func, 188 in shift and capture, as in
 release 1.3). CI (``.ci/run``) from a fresh clone of 1d46f6c passed in
-1,148 s, with the flow routed in detail on the new outline.
+1,148 s, and from one of d0d02be in 1,011 s, with the flow routed in detail
+on the new outline.
 
 scan_out[15]'s port buffer was placed beside its chain's last flop in the
 north-east strip, about 2.3 mm from its pin, where release 1.3 had it near
