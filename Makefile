@@ -169,6 +169,7 @@ include scripts/power.mk
 include scripts/noise.mk
 include tools/equiv.mk
 include tools/equiv_release.mk
+include eco/eco.mk
 
 .PHONY: ci cases
 cases:
