@@ -42,3 +42,43 @@ $(ECO_SYNTH)/bayard_bf.v: $(STAMP)/eco_synth.sha256
 	$(SYNTH_RUN) $(@D) $(SDC_FUNC) $(ECO_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false); \
 	echo "eco_synth $$(( $$(date +%s) - start )) s" > $(@D)/runtime.txt
 	@cat $(@D)/cells_by_unit.rpt
+
+# ------------------------------------------------------------------------------
+# Metal-only ECO on release 2.0's routed layout
+# ------------------------------------------------------------------------------
+
+ECO_OUT    = $(BUILD)/metal_eco
+ECO_FLOW   = flow/metal_eco.tcl flow/metal_eco_route.tcl flow/metal_eco_finish.tcl flow/eco_wires.py eco/settings.tcl
+ECO_BASE   = $(BUILD)/finish/bayard_bf.def
+ECO_SHA256 = $(shell sed -n 's/^set eco_base_sha256 *//p' eco/settings.tcl)
+
+.PHONY: metal-eco eco-base
+
+$(eval $(call content_stamp,metal_eco,$(ECO_FLOW) flow/merge_gds.py $(FLOW_COMMON) $(SDC_MODES),$(ECO_BASE)))
+
+# Release 2.0's routed DEF must be run 17's, byte for byte.
+eco-base: $(ECO_BASE)
+	@echo "$(ECO_SHA256)  $(ECO_BASE)" | sha256sum --check --status \
+	    || { echo "eco-base: FAIL, $(ECO_BASE) is not release 2.0's routed DEF ($(ECO_SHA256))"; exit 1; }
+	@echo "eco-base: $(ECO_BASE) equals release 2.0's routed DEF"
+
+# Join the spares, trim and route the changed nets in a scratch layout that
+# holds every other wire, splice the routes in, compare with the base, then
+# the database, netlist, extraction, timing and GDS.
+metal-eco: $(ECO_OUT)/bayard_bf.gds
+$(ECO_OUT)/bayard_bf.gds: $(STAMP)/metal_eco.sha256
+	@$(MAKE) --no-print-directory eco-base
+	@rm -rf $(ECO_OUT) && mkdir -p $(ECO_OUT)
+	@set -e; start=$$(date +%s); \
+	$(PNR_RUN) -log $(ECO_OUT)/connect.log flow/metal_eco.tcl > /dev/null 2>&1 || (tail -20 $(ECO_OUT)/connect.log; false); \
+	python3 flow/eco_wires.py trim $(ECO_OUT)/eco_jobs.txt $(ECO_OUT)/connected.def $(ECO_OUT)/trimmed.def $(ECO_OUT)/trim.rpt; \
+	$(PNR_RUN) -log $(ECO_OUT)/route.log flow/metal_eco_route.tcl > /dev/null 2>&1 || (tail -20 $(ECO_OUT)/route.log; false); \
+	test ! -s $(ECO_OUT)/route_drc.rpt || { echo "metal-eco: router violations in $(ECO_OUT)/route_drc.rpt"; false; }; \
+	python3 flow/eco_wires.py splice $(ECO_OUT)/eco_jobs.txt $(ECO_OUT)/trimmed.def $(ECO_OUT)/routed_nets.def \
+	    $(ECO_OUT)/bayard_bf.def $(ECO_OUT)/splice.rpt; \
+	python3 flow/eco_wires.py compare $(ECO_OUT)/eco_jobs.txt $(ECO_BASE) $(ECO_OUT)/bayard_bf.def $(ECO_OUT)/compare.rpt; \
+	$(PNR_RUN) -log $(ECO_OUT)/finish.log flow/metal_eco_finish.tcl > /dev/null 2>&1 || (tail -20 $(ECO_OUT)/finish.log; false); \
+	MERGE_STAGE=metal_eco $(KLAYOUT_PYTHON) flow/merge_gds.py > $(ECO_OUT)/merge_gds.log 2>&1 || (tail -10 $(ECO_OUT)/merge_gds.log; false); \
+	echo "metal_eco $$(( $$(date +%s) - start )) s" > $(ECO_OUT)/runtime.txt
+	@cat $(ECO_OUT)/runtime.txt
+	@sed -n '1,3p' $(ECO_OUT)/compare.rpt

@@ -13,8 +13,9 @@ kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 design = "bayard_bf"
 srams = ["RM_IHPSG13_1P_2048x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"]
 
-def_file = os.path.join(build, "finish", design + ".def")
-gds_file = os.path.join(build, "finish", design + ".gds")
+stage = os.environ.get("MERGE_STAGE", "finish")
+def_file = os.path.join(build, stage, design + ".def")
+gds_file = os.path.join(build, stage, design + ".gds")
 
 
 def view(kind, name):
