@@ -42,10 +42,22 @@ set eco_next_group  spare_35
 set eco_desc_group  spare_50
 set eco_port_group  spare_79
 
+# Every spare that the ECO puts to use. Checks and the netlist writer keep
+# these and still stop on any other spare in use.
+set eco_cells {
+    spare_35_nor2_0 spare_35_inv_0 spare_35_inv_1 spare_35_and_or_0
+    spare_35_mux2_0 spare_35_flop_0 spare_50_and_or_0 spare_79_buf_0
+}
+
 # The new flop and its scan mux: a scan cell of a core_clk chain, its select
-# on scan_en.
+# on scan_en, its A1 input the chain's previous bit.
 set eco_scan_cells {
     {mux spare_35_mux2_0 flop spare_35_flop_0}
+}
+
+# The RTL register that each new flop implements, for the proofs
+set eco_registers {
+    spare_35_flop_0 u_core.u_sequencer.tables_applied
 }
 
 # ------------------------------------------------------------------------------

@@ -310,11 +310,16 @@ if {$scan_mux ne "${next_group}_mux2_0" || $scan_flop ne "${next_group}_flop_0"}
     error "metal_eco: scan cell $scan_mux, $scan_flop is not the next-state group's"
 }
 
-foreach name {nand2_0 nor2_0 inv_0 inv_1 and_or_0 mux2_0 flop_0} {
+foreach name {nor2_0 inv_0 inv_1 and_or_0 mux2_0 flop_0} {
     set cell($name) [inst_of ${next_group}_$name]
 }
 set cell(desc_and_or) [inst_of ${desc_group}_and_or_0]
 set cell(repeater)    [inst_of ${port_group}_buf_0]
+
+set used [lsort [lmap name [array names cell] {$cell($name) getName}]]
+if {$used ne [lsort $eco_cells]} {
+    error "metal_eco: cells used $used, settings name [lsort $eco_cells]"
+}
 
 # Spares are dont_touch against the flow's repairs; the used ones are opened
 # for their new pins and closed again at the end.
