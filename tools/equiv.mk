@@ -11,6 +11,7 @@ EQUIV_THREADS ?= 4
 EQUIV_WALL_S  ?= 1800
 EQUIV_TOP      = bayard_bf
 EQUIV_LAYOUTS  = floorplan pdn place cts groute route eco finish
+EQUIV_SYNTH   ?= $(BUILD)/synth/bayard_bf.v
 
 equiv_empty :=
 equiv_space := $(equiv_empty) $(equiv_empty)
@@ -82,10 +83,10 @@ equiv:
 	$(EQUIV_STAGES_RUN) \
 	    "set stages_dir $$run/in/stages; set argv [list $$run/synth $(SDC_FUNC) $(EQUIV_RTL)]" \
 	    'source tools/synth.tcl' > $$run/synth.log 2>&1 || { tail -5 $$run/synth.log; echo "equiv: FAIL, no stages"; exit 1; }; \
-	cmp -s $$run/synth/bayard_bf.v $(BUILD)/synth/bayard_bf.v || \
-	    echo "equiv: note, $(BUILD)/synth/bayard_bf.v is not the netlist of the current RTL, so the stages may not fit"; \
-	if [ "$$design" -ot $(BUILD)/synth/bayard_bf.v ]; then \
-	    echo "equiv: note, $$design is older than $(BUILD)/synth/bayard_bf.v"; fi; \
+	cmp -s $$run/synth/bayard_bf.v $(EQUIV_SYNTH) || \
+	    echo "equiv: note, $(EQUIV_SYNTH) is not the netlist of the current RTL, so the stages may not fit"; \
+	if [ "$$design" -ot $(EQUIV_SYNTH) ]; then \
+	    echo "equiv: note, $$design is older than $(EQUIV_SYNTH)"; fi; \
 	\
 	DESIGN=$$design NETLIST=$$run/in/netlist.v DROP_PORTS="$(EQUIV_DROP_PORTS)" DROP_CELLS='$(EQUIV_DROP_CELLS)' $(EQUIV_NETLIST_RUN) \
 	    > $$run/netlist.log 2>&1 || { tail -5 $$run/netlist.log; echo "equiv: FAIL, no netlist written"; exit 1; }; \
