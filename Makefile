@@ -170,6 +170,7 @@ include scripts/noise.mk
 include tools/equiv.mk
 include tools/equiv_release.mk
 include eco/eco.mk
+include tools/equiv_eco.mk
 
 .PHONY: ci cases
 cases:
