@@ -82,3 +82,25 @@ $(ECO_OUT)/bayard_bf.gds: $(STAMP)/metal_eco.sha256
 	echo "metal_eco $$(( $$(date +%s) - start )) s" > $(ECO_OUT)/runtime.txt
 	@cat $(ECO_OUT)/runtime.txt
 	@sed -n '1,3p' $(ECO_OUT)/compare.rpt
+
+# ------------------------------------------------------------------------------
+# New paths of the ECO
+# ------------------------------------------------------------------------------
+
+# Setup at the slow corner and hold at the fast one, in func and shift, on
+# the sign-off run's extraction (ECO_SPEF_DIR=), with the five worst paths
+# of each. A listed path that the timer does not find fails.
+SIGNOFF_ECO_OUT ?= $(BUILD)/signoff-eco
+ECO_SPEF_DIR    ?= $(SIGNOFF_ECO_OUT)/parasitics
+ECO_PATHS_DIR    = $(CHECK_DIR)/eco_paths
+
+.PHONY: eco-paths
+eco-paths:
+	@mkdir -p $(ECO_PATHS_DIR)
+	@status=0; for run in func-slow func-fast shift-slow shift-fast; do \
+	    mode=$${run%-*}; corner=$${run#*-}; \
+	    DEF=$(ECO_OUT)/bayard_bf.def SPEF_DIR=$(ECO_SPEF_DIR) CORNER=$$corner MODE=$$mode \
+	        REPORT=$(ECO_PATHS_DIR)/$$run.rpt timeout $(CHECK_TIMEOUT) $(CHECK_LAYOUT) scripts/eco_paths.tcl \
+	        > $(ECO_PATHS_DIR)/$$run.log 2>&1 || { tail -3 $(ECO_PATHS_DIR)/$$run.log; status=1; }; \
+	    cat $(ECO_PATHS_DIR)/$$run.rpt; \
+	done; exit $$status
