@@ -18,16 +18,18 @@ set eco_base_sha256 0e727f597e68bb52b488980157aafaa4190136e0e5ec6ac80ed0c603fecf
 # combinational nets unnamed, so each is given with the cell that drives it,
 # which the stage checks. The equivalence proofs of the ECO's netlist against
 # the patched RTL confirm each choice.
-#   header_write  ANDs the sequencer's ping start with transmitter 3; it sets
-#                 frame_open and selects the header fields of desc_data
-#   copy_enable   GATE of the geometry copy gates (copy && shadow_valid),
-#                 the copy nearest the new flop
-#   host_flush    core_east_flush, the D input of the sequencer's host_flush_q
-#   desc_bit_26   desc_data[26] into the four descriptor entries' load gates
+#   header_write_n  !header_write, the buffered copy that loads the header's
+#                   type bit (desc_data[32]); header_write itself drives
+#                   eight loads already, the kit's fanout limit
+#   host_flush      core_east_flush, the D input of the sequencer's
+#                   host_flush_q
+#   desc_bit_26     desc_data[26] into the four descriptor entries' load gates
+# copy_enable is the GATE net of the geometry copy gate nearest the new flop
+# with room for one more load.
 set eco_joined {
-    header_write  _1558_               sg13g2_inv_1
-    host_flush    net15906             sg13g2_inv_1
-    desc_bit_26   u_output_fifo._0192_ sg13g2_nor2_1
+    header_write_n  _1559_               sg13g2_buf_1
+    host_flush      net15906             sg13g2_inv_1
+    desc_bit_26     u_output_fifo._0192_ sg13g2_nor2_1
 }
 set eco_copy_gate  {^u_core\.u_geometry\.u_copy_gate\.u_cell(_\d+)?$}
 
@@ -39,14 +41,14 @@ set eco_copy_gate  {^u_core\.u_geometry\.u_copy_gate\.u_cell(_\d+)?$}
 # stops if the pick differs from the names below, which the scan and
 # floorplan checks and the netlist writer read.
 set eco_next_group  spare_35
-set eco_desc_group  spare_50
+set eco_desc_group  spare_36
 set eco_port_group  spare_79
 
 # Every spare that the ECO puts to use. Checks and the netlist writer keep
 # these and still stop on any other spare in use.
 set eco_cells {
-    spare_35_nor2_0 spare_35_inv_0 spare_35_inv_1 spare_35_and_or_0
-    spare_35_mux2_0 spare_35_flop_0 spare_50_and_or_0 spare_79_buf_0
+    spare_35_nor2_0 spare_35_inv_0 spare_35_and_or_0 spare_35_mux2_0 spare_35_flop_0
+    spare_36_inv_1 spare_36_and_or_0 spare_79_buf_0
 }
 
 # The new flop and its scan mux: a scan cell of a core_clk chain, its select

@@ -148,7 +148,9 @@ proc pin_open {iterm boxes} {
     return 0
 }
 
-# Spare group nearest a point whose pins for the given cells are all open
+# Spare group nearest a point whose pins for the given cells are all open.
+# A cell given as a|b is the first of those whose pins are open. Returns the
+# group and the cells picked.
 proc nearest_group {point exclude pins} {
     set candidates {}
     foreach inst [$::block getInsts] {
@@ -160,17 +162,23 @@ proc nearest_group {point exclude pins} {
         set group [lindex $candidate 1]
         set boxes [expr {[dict exists $::blockers $group] ? [dict get $::blockers $group] : {}}]
         set closed {}
-        set checked {}
-        foreach {cell names} $pins {
-            set inst [inst_of ${group}_$cell]
-            foreach name $names {
-                lappend checked [$inst findITerm $name]
+        set picked {}
+        foreach {choices names} $pins {
+            set shut {}
+            foreach cell [split $choices |] {
+                set inst [inst_of ${group}_$cell]
+                set shut {}
+                foreach name $names {
+                    if {![pin_open [$inst findITerm $name] $boxes]} { lappend shut $cell/$name }
+                }
+                if {![llength $shut]} {
+                    lappend picked $cell
+                    break
+                }
             }
+            lappend closed {*}$shut
         }
-        foreach iterm $checked {
-            if {![pin_open $iterm $boxes]} { lappend closed [regsub "^${group}_" [[$iterm getInst] getName] {}]/[[$iterm getMTerm] getName] }
-        }
-        if {![llength $closed]} { return $group }
+        if {![llength $closed]} { return [list $group $picked] }
         puts "metal_eco: $group passed over, Metal2 over [join $closed {, }]"
     }
     error "metal_eco: no spare group with open pins"
@@ -211,6 +219,19 @@ proc clock_port {iterm} {
         }
     }
     return ""
+}
+
+# Loads of a net, and the room left under the kit's fanout limit
+proc loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
+    }
+    return $count
+}
+
+proc room {net} {
+    return [expr {$::max_fanout - [loads $net]}]
 }
 
 # Every unused spare input is tied. A used one leaves its tie net first.
@@ -277,10 +298,10 @@ foreach iterm $desc_loads {
 }
 set desc_point [list [expr {$sum_x / 4}] [expr {$sum_y / 4}]]
 set blockers [group_blockers]
-set desc_group [nearest_group $desc_point {} {and_or_0 {A1 A2 B1 X}}]
+lassign [nearest_group $desc_point {} {inv_0|inv_1 {A Y} and_or_0 {A1 A2 B1 X}}] desc_group desc_cells
 
 # The next-state group between header_write, host_flush and the bit-26 gate
-set points [list [centre [[driver $joined(header_write)] getInst]] \
+set points [list [centre [[driver $joined(header_write_n)] getInst]] \
                  [centre [[driver $joined(host_flush)] getInst]] \
                  [centre [inst_of ${desc_group}_and_or_0]]]
 set sum_x 0
@@ -290,8 +311,8 @@ foreach point $points {
     incr sum_y [lindex $point 1]
 }
 set next_point [list [expr {$sum_x / 3}] [expr {$sum_y / 3}]]
-set next_group [nearest_group $next_point [list $desc_group] \
-    {nor2_0 {A B Y} inv_0 {A Y} inv_1 {A Y} and_or_0 {A1 A2 B1 X} mux2_0 {A0 A1 S X} flop_0 {D CLK RESET_B Q}}]
+lassign [nearest_group $next_point [list $desc_group] \
+    {nor2_0 {A B Y} inv_0 {A Y} and_or_0 {A1 A2 B1 X} mux2_0 {A0 A1 S X} flop_0 {D CLK RESET_B Q}}] next_group
 
 # The repeater nearest the port's pin
 set port_term [$block findBTerm $eco_port]
@@ -299,7 +320,7 @@ if {$port_term eq "NULL"} { error "metal_eco: no port $eco_port" }
 set port_box [$port_term getBBox]
 set port_point [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
 set best_distance 1e18
-set port_group [nearest_group $port_point [list $desc_group $next_group] {buf_0 {A X}}]
+set port_group [lindex [nearest_group $port_point [list $desc_group $next_group] {buf_0 {A X}}] 0]
 
 puts "metal_eco: groups next $next_group, bit 26 $desc_group, repeater $port_group"
 foreach {found named} [list $next_group $eco_next_group $desc_group $eco_desc_group $port_group $eco_port_group] {
@@ -310,9 +331,10 @@ if {$scan_mux ne "${next_group}_mux2_0" || $scan_flop ne "${next_group}_flop_0"}
     error "metal_eco: scan cell $scan_mux, $scan_flop is not the next-state group's"
 }
 
-foreach name {nor2_0 inv_0 inv_1 and_or_0 mux2_0 flop_0} {
+foreach name {nor2_0 inv_0 and_or_0 mux2_0 flop_0} {
     set cell($name) [inst_of ${next_group}_$name]
 }
+set cell(desc_inv)    [inst_of ${desc_group}_[lindex $desc_cells 0]]
 set cell(desc_and_or) [inst_of ${desc_group}_and_or_0]
 set cell(repeater)    [inst_of ${port_group}_buf_0]
 
@@ -350,6 +372,7 @@ foreach inst [$block getInsts] {
     if {[$inst findITerm CLK] eq "NULL" || [$inst findITerm RESET_B] eq "NULL"} continue
     if {[tree_root [$inst findITerm CLK]] ne $clock_root} continue
     if {[tree_root [$inst findITerm RESET_B]] ne $reset_root} continue
+    if {[room [[$inst findITerm CLK] getNet]] < 1 || [room [[$inst findITerm RESET_B] getNet]] < 1} continue
     set d [distance [centre $inst] $flop_point]
     if {$d < $best_distance} {
         set clock_flop $inst
@@ -369,6 +392,7 @@ foreach inst [$block getInsts] {
     if {[clock_port [$inst findITerm CLK]] ne "core_clk"} continue
     set scan_input [$inst findITerm SCD]
     if {[$scan_input getNet] eq "NULL"} continue
+    if {[room [$scan_input getNet]] < 1 || [room [[$inst findITerm SCE] getNet]] < 1} continue
     set d [distance [centre $inst] $flop_point]
     if {$d < $best_distance} {
         set chain_flop $inst
@@ -387,7 +411,6 @@ puts "metal_eco: chain flop [$chain_flop getName] ([um $best_distance] um), scan
 # next = copy_enable | host_flush | tables_applied & !header_write
 #   nor2_0    !(copy_enable | host_flush)
 #   inv_0     copy_enable | host_flush
-#   inv_1     !header_write
 #   and_or_0  tables_applied & !header_write | inv_0
 #   mux2_0    scan_en ? chain input : next
 #   flop_0    tables_applied
@@ -395,6 +418,7 @@ puts "metal_eco: chain flop [$chain_flop getName] ([um $best_distance] um), scan
 set copy_best 1e18
 foreach inst [$block getInsts] {
     if {![regexp $eco_copy_gate [$inst getName]]} continue
+    if {[room [[$inst findITerm GATE] getNet]] < 1} continue
     set d [distance [centre $inst] [centre $cell(nor2_0)]]
     if {$d < $copy_best} {
         set copy_gate $inst
@@ -407,7 +431,7 @@ puts "metal_eco: copy_enable from [$copy_gate getName] net [$joined(copy_enable)
 set tables_applied [new_net eco_tables_applied]
 set set_n          [new_net eco_tables_set_n]
 set set_term       [new_net eco_tables_set]
-set header_n       [new_net eco_header_write_n]
+set header_write   [new_net eco_header_write]
 set next_state     [new_net eco_tables_next]
 set flop_input     [new_net eco_tables_d]
 set desc_bit       [new_net eco_desc_bit_26]
@@ -417,10 +441,8 @@ join_pin $cell(nor2_0)   B  $joined(host_flush)
 [$cell(nor2_0) findITerm Y] connect $set_n
 join_pin $cell(inv_0)    A  $set_n
 [$cell(inv_0) findITerm Y] connect $set_term
-join_pin $cell(inv_1)    A  $joined(header_write)
-[$cell(inv_1) findITerm Y] connect $header_n
 join_pin $cell(and_or_0) A1 $tables_applied
-join_pin $cell(and_or_0) A2 $header_n
+join_pin $cell(and_or_0) A2 $joined(header_write_n)
 join_pin $cell(and_or_0) B1 $set_term
 [$cell(and_or_0) findITerm X] connect $next_state
 join_pin $cell(mux2_0)   A0 $next_state
@@ -442,14 +464,17 @@ lappend changes [list [$chain_flop getName] SCD [$tables_applied getName]]
 # desc_data[26]
 # ------------------------------------------------------------------------------
 
-# desc_data[26] | header_write & tables_applied into the four entries
+# desc_data[26] | header_write & tables_applied into the four entries, with
+# header_write from the group's own inverter
 foreach iterm $desc_loads {
     $iterm disconnect
     $iterm connect $desc_bit
     lappend changes [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$desc_bit getName]]
 }
 join_pin $cell(desc_and_or) A1 $tables_applied
-join_pin $cell(desc_and_or) A2 $joined(header_write)
+join_pin $cell(desc_inv)    A  $joined(header_write_n)
+[$cell(desc_inv) findITerm Y] connect $header_write
+join_pin $cell(desc_and_or) A2 $header_write
 join_pin $cell(desc_and_or) B1 $joined(desc_bit_26)
 [$cell(desc_and_or) findITerm X] connect $desc_bit
 
@@ -474,6 +499,15 @@ $port_far  setDoNotTouch $port_touch
 
 foreach name [array names cell] {
     $cell($name) setDoNotTouch 1
+}
+
+# No net past the kit's fanout limit
+foreach name [array names cell] {
+    foreach iterm [$cell($name) getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {[loads $net] > $max_fanout} { error "metal_eco: net [$net getName] has [loads $net] loads" }
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -538,13 +572,13 @@ foreach name [concat $new_nets [list [$joined(desc_bit_26) getName] [$port_net g
     lappend whole $name
 }
 
-set new_pins [list [$cell(nor2_0) getName] [$cell(inv_1) getName] [$cell(desc_and_or) getName] \
+set new_pins [list [$cell(nor2_0) getName] [$cell(and_or_0) getName] [$cell(desc_inv) getName] \
                    [$cell(mux2_0) getName] [$cell(flop_0) getName]]
 foreach {role net load} [list \
         copy_enable  $joined(copy_enable)  [$cell(nor2_0) findITerm A] \
         host_flush   $joined(host_flush)   [$cell(nor2_0) findITerm B] \
-        header_write $joined(header_write) [$cell(inv_1) findITerm A] \
-        header_write $joined(header_write) [$cell(desc_and_or) findITerm A2] \
+        header_write $joined(header_write_n) [$cell(and_or_0) findITerm A2] \
+        header_write $joined(header_write_n) [$cell(desc_inv) findITerm A] \
         scan_enable  $scan_enable          [$cell(mux2_0) findITerm S] \
         clock        $clock_net            [$cell(flop_0) findITerm CLK] \
         reset        $reset_net            [$cell(flop_0) findITerm RESET_B] \

@@ -86,6 +86,9 @@ foreach stub $eco_stubs {
             set wire_shape [odb::dbShape]
             $shape_iterator begin $wire
             while {[$shape_iterator next $wire_shape]} {
+                # A patch is no node of the wire, so extraction would not see
+                # a stub joined on it.
+                if {[$shape_iterator isPatch]} continue
                 if {[$wire_shape isVia] || [[$wire_shape getTechLayer] getName] ni $layers} continue
                 set x0 [$wire_shape xMin]
                 set y0 [$wire_shape yMin]

@@ -46,11 +46,14 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# The ECO reroutes its 9 new nets, 3 split nets, 1 tie net and 9 nets that
-# gain a load (22 at the trial of 2.1, run 18).
+# Nets whose wires change: 8 new nets, 3 nets split (desc_data[26], the scan
+# chain's bit ahead of the new flop, scan_out[15]), 6 tie nets cut back from
+# the spare pins put to use, and 6 nets that gain a load (copy_enable,
+# host_flush, header_write's buffered inverse, a clock leaf, a reset leaf and
+# a scan_en leaf). 23 at the trial of run 18.
 [[goal]]
 figure = "nets_rerouted"
-max    = 22
+max    = 23
 
 # ------------------------------------------------------------------------------
 # Planted faults
