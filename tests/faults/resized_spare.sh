@@ -1,8 +1,9 @@
 #!/bin/sh
 # deliberate test bug: one spare that the ECO uses, resized in place
-# (sg13g2_a21o_1 to sg13g2_a21o_2 at the same origin), must fail [frozen].
+# (an a21o_1 to an a21o_2 at the same origin), must fail [frozen].
 set -e
 def=build/metal_eco/bayard_bf.def
-grep -q '^    - spare_50_and_or_0 sg13g2_a21o_1 ' $def
-sed -i 's/^    - spare_50_and_or_0 sg13g2_a21o_1 /    - spare_50_and_or_0 sg13g2_a21o_2 /' $def
-grep -q '^    - spare_50_and_or_0 sg13g2_a21o_2 ' $def
+cell=$(tr -s ' \t' '\n\n' < eco/settings.tcl | grep -m1 '^spare_[0-9]*_and_or_0$')
+grep -q "^    - $cell sg13g2_a21o_1 " $def
+sed -i "s/^    - $cell sg13g2_a21o_1 /    - $cell sg13g2_a21o_2 /" $def
+grep -q "^    - $cell sg13g2_a21o_2 " $def
