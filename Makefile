@@ -105,6 +105,7 @@ signoff: $(BUILD)/finish/bayard_bf.gds
 	$(MAKE) handoff-views check-handoff || status=1; \
 	$(MAKE) check-abstract || status=1; \
 	$(MAKE) power-breakdown SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
+	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

@@ -13,6 +13,7 @@ ECO_SYNTH    = $(BUILD)/eco_synth
 ECO_PATCHES  = $(sort $(wildcard eco/*.patch))
 ECO_SOURCES  = $(RTL) $(wildcard tb/*.sv tb/*.f) $(wildcard model/*.py) $(shell find tests/cases -type f | sort)
 ECO_RTL      = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+SIGNOFF_ECO_OUT ?= $(BUILD)/signoff-eco
 
 .PHONY: eco-src eco-synth
 
@@ -84,13 +85,32 @@ $(ECO_OUT)/bayard_bf.gds: $(STAMP)/metal_eco.sha256
 	@sed -n '1,3p' $(ECO_OUT)/compare.rpt
 
 # ------------------------------------------------------------------------------
+# Sign-off of the ECO
+# ------------------------------------------------------------------------------
+
+# Release 2.1: the metal-only ECO on release 2.0's routed layout, its own
+# sign-off run, the own checks on its layout with that run's extraction, the
+# proofs from the patched RTL to its netlist, its new paths, and its views
+# held to release 2.0's.
+
+.PHONY: signoff-eco
+signoff-eco: $(ECO_OUT)/bayard_bf.gds $(ECO_SRC)/applied $(ECO_SYNTH)/bayard_bf.v
+	$(SIGNOFF) run signoff/bayard_bf_eco.toml --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_FLAGS); status=$$?; \
+	$(MAKE) checks-eco SPEF_DIR=$(SIGNOFF_ECO_OUT)/parasitics || status=1; \
+	$(MAKE) equiv-eco || status=1; \
+	$(MAKE) eco-paths ECO_SPEF_DIR=$(SIGNOFF_ECO_OUT)/parasitics || status=1; \
+	$(MAKE) handoff-eco || status=1; \
+	$(MAKE) power-breakdown SIGNOFF_OUT=$(SIGNOFF_ECO_OUT) POWER_NETLIST=$(ECO_OUT)/bayard_bf.v \
+	    POWER_SYNTH_NETLIST=$(ECO_SYNTH)/bayard_bf.v CHECK_DIR=$(BUILD)/checks/eco || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # New paths of the ECO
 # ------------------------------------------------------------------------------
 
 # Setup at the slow corner and hold at the fast one, in func and shift, on
 # the sign-off run's extraction (ECO_SPEF_DIR=), with the five worst paths
 # of each. A listed path that the timer does not find fails.
-SIGNOFF_ECO_OUT ?= $(BUILD)/signoff-eco
 ECO_SPEF_DIR    ?= $(SIGNOFF_ECO_OUT)/parasitics
 ECO_PATHS_DIR    = $(CHECK_DIR)/eco_paths
 
