@@ -111,29 +111,34 @@ signoff: $(BUILD)/finish/bayard_bf.gds
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-HANDOFF         = $(BUILD)/handoff
-HANDOFF_MODES   = func shift capture
-HANDOFF_CORNERS = slow typ fast
-HANDOFF_MODELS  = $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)-,$(HANDOFF_CORNERS)))
-HANDOFF_LAYOUT  = $(BUILD)/finish/bayard_bf.odb $(BUILD)/finish/bayard_bf.gds $(BUILD)/finish/bayard_bf.v
+# HANDOFF_STAGE= and HANDOFF= write the views of another stage's layout
+# (metal_eco for release 2.1) into another folder.
+HANDOFF_STAGE   ?= finish
+HANDOFF         ?= $(BUILD)/handoff
+HANDOFF_MODES    = func shift capture
+HANDOFF_CORNERS  = slow typ fast
+HANDOFF_MODELS   = $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)-,$(HANDOFF_CORNERS)))
+HANDOFF_SOURCE   = $(BUILD)/$(HANDOFF_STAGE)
+HANDOFF_LAYOUT   = $(addprefix $(HANDOFF_SOURCE)/bayard_bf.,odb gds v)
 
 .PHONY: handoff-views
 
 handoff: $(BUILD)/finish/bayard_bf.gds
 	@$(MAKE) --no-print-directory handoff-views
 
-# Views of the finished layout as it stands: no stage is rebuilt here, so the
-# views can be written from a finish folder made elsewhere.
+# Views of the layout as it stands: no stage is rebuilt here, so the views
+# can be written from a finish folder made elsewhere.
 handoff-views:
 	@for file in $(HANDOFF_LAYOUT) $(SDC_MODES); do \
 	    test -s $$file || { echo "handoff: $$file is missing"; exit 2; }; \
 	done
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/model_sdc $(HANDOFF)/logs
-	@cp $(BUILD)/finish/bayard_bf.gds $(BUILD)/finish/bayard_bf.v $(HANDOFF)/
+	@cp $(HANDOFF_SOURCE)/bayard_bf.gds $(HANDOFF_SOURCE)/bayard_bf.v $(HANDOFF)/
 	@for view in lef spef $(addprefix sdc-,$(HANDOFF_MODES)) $(HANDOFF_MODELS); do \
 	    start=$$(date +%s); \
-	    HANDOFF_VIEW=$$view $(PNR_RUN) -log $(HANDOFF)/logs/$$view.log flow/handoff.tcl > /dev/null 2>&1 \
+	    HANDOFF_VIEW=$$view HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_DIR=$(HANDOFF) \
+	    $(PNR_RUN) -log $(HANDOFF)/logs/$$view.log flow/handoff.tcl > /dev/null 2>&1 \
 	        || { tail -20 $(HANDOFF)/logs/$$view.log; exit 1; }; \
 	    echo "$$view $$(( $$(date +%s) - start )) s" | tee -a $(HANDOFF)/runtime.txt; \
 	done

@@ -4,9 +4,12 @@
 
 source flow/common.tcl
 
-set view $::env(HANDOFF_VIEW)
-set out  $build/handoff
-set db   $build/finish/bayard_bf.odb
+# The views of release 2.0 come from the finished layout. Another stage
+# (metal_eco for release 2.1) is written into a folder of its own.
+set view  $::env(HANDOFF_VIEW)
+set stage [expr {[info exists ::env(HANDOFF_STAGE)] ? $::env(HANDOFF_STAGE) : "finish"}]
+set out   [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "$build/handoff"}]
+set db    $build/$stage/bayard_bf.odb
 
 # ------------------------------------------------------------------------------
 # Abstract

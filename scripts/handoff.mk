@@ -2,12 +2,12 @@
 # handoff.mk: checks of the hand-off views
 # ==============================================================================
 
-# The views are held to the final layout and to the sign-off run that passed
-# it; HANDOFF_SIGNOFF= names another run folder.
+# The views are held to the layout of their stage and to the sign-off run
+# that passed it. HANDOFF_SIGNOFF= names another run folder.
 HANDOFF_CHECK_DIR ?= $(CHECK_DIR)/handoff
 HANDOFF_SIGNOFF   ?= $(SIGNOFF_OUT)
 HANDOFF_CHECK      = $(PYTHON) scripts/check_handoff.py --handoff $(HANDOFF) \
-    --def $(BUILD)/finish/bayard_bf.def --netlist $(BUILD)/finish/bayard_bf.v --signoff $(HANDOFF_SIGNOFF) \
+    --def $(HANDOFF_SOURCE)/bayard_bf.def --netlist $(HANDOFF_SOURCE)/bayard_bf.v --signoff $(HANDOFF_SIGNOFF) \
     --timer "$(CHECK_TIMING)" --cell-liberty '$(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_{corner}.lib'
 
 .PHONY: check-handoff check-handoff-negative
