@@ -220,6 +220,22 @@ def grow(abstract, name, depth):
         rect.box[index] += depth if side in ("south", "west") else -depth
 
 
+# One antenna figure of a pin scaled, such as ANTENNAPARTIALMETALAREA on Metal3
+def scale_antenna(abstract, name, figure, layer, factor):
+    inside = False
+    for index, line in enumerate(abstract.lines):
+        words = line.split()
+        if words[:2] == ["PIN", name]:
+            inside = True
+        elif inside and words[:2] == ["END", name]:
+            break
+        elif inside and words[:1] == [figure] and words[2:4] == ["LAYER", layer]:
+            value = Decimal(words[1]) * Decimal(factor)
+            abstract.lines[index] = line.replace(words[1], format(value.normalize(), "f"), 1)
+            return
+    fail("pin %s has no %s on %s" % (name, figure, layer))
+
+
 def add_obstruction(abstract, layer):
     if abstract.obs_end is None:
         fail("no OBS")
@@ -239,6 +255,7 @@ def main():
     parser.add_argument("--layer", nargs=2, action="append", default=[], metavar=("PIN", "LAYER"))
     parser.add_argument("--grow", nargs=2, action="append", default=[], metavar=("PIN", "UM"))
     parser.add_argument("--obstruction", action="append", default=[], metavar="LAYER")
+    parser.add_argument("--antenna", nargs=4, action="append", default=[], metavar=("PIN", "FIGURE", "LAYER", "FACTOR"))
     args = parser.parse_args()
 
     if not Path(args.lef).is_file():
@@ -260,6 +277,8 @@ def main():
         change_layer(abstract, name, layer)
     for layer in args.obstruction:
         add_obstruction(abstract, layer)
+    for name, figure, layer, factor in args.antenna:
+        scale_antenna(abstract, name, figure, layer, factor)
     abstract.write(args.output)
 
 

@@ -9,6 +9,8 @@ import sys
 from decimal import Decimal, InvalidOperation
 from pathlib import Path
 
+from release_differences import ListError, entry_text, match, read_expected
+
 
 class CannotRun(Exception):
     pass
@@ -579,6 +581,62 @@ def compare_lef_outline(reference, new, result):
 
 
 # ------------------------------------------------------------------------------
+# Antenna figures against a list of expected differences
+# ------------------------------------------------------------------------------
+
+# Figures of one pin by statement and layer. Statements after ANTENNAMODEL
+# belong to that oxide, and the first oxide is named by its statement alone.
+def antenna_figures(name, pin):
+    figures = {}
+    oxide = "OXIDE1"
+    for line in pin["antenna"]:
+        words = line.split()
+        if words[0] == "ANTENNAMODEL":
+            if len(words) != 2:
+                raise CannotRun("pin %s: unparsed %s" % (name, line))
+            oxide = words[1]
+            continue
+        layer = "-"
+        if "LAYER" in words:
+            at = words.index("LAYER")
+            if at != len(words) - 2:
+                raise CannotRun("pin %s: unparsed %s" % (name, line))
+            layer = words[at + 1]
+            words = words[:at]
+        if len(words) < 2:
+            raise CannotRun("pin %s: %s without a value" % (name, line))
+        figure = words[0] if oxide == "OXIDE1" else "%s/%s" % (words[0], oxide)
+        figures.setdefault((figure, layer), []).append(" ".join(words[1:]))
+    return {key: ", ".join(values) for key, values in figures.items()}
+
+
+def compare_expected(reference, new, listed, result):
+    old_pins, new_pins = reference.macro["pins"], new.macro["pins"]
+    found = {}
+    for name in sorted(set(old_pins) & set(new_pins)):
+        old = antenna_figures(name, old_pins[name])
+        figures = antenna_figures(name, new_pins[name])
+        for figure, layer in sorted(set(old) | set(figures)):
+            before, after = old.get((figure, layer)), figures.get((figure, layer))
+            if before == after:
+                continue
+            change = "added" if before is None else "removed" if after is None else "changed"
+            found[("lef", name, figure, layer, change)] = "%s -> %s" % (before or "-", after or "-")
+    expected, unexpected, missing = match(listed, "lef", found)
+    for key in expected:
+        result.info("expected %s" % entry_text(key), found[key])
+    for key in unexpected:
+        figure = " ".join(word for word in key[2:] if word != "-")
+        result.fail("antenna %s" % key[1], "%s, %s, not listed" % (figure, found[key]))
+    for key in missing:
+        result.fail("expected difference missing", entry_text(key))
+    listed_count = len([entry for entry in listed if entry[0] == "lef"])
+    result.row("expected differences", "%d listed" % listed_count, "%d found" % len(found),
+               not unexpected and not missing, "%d not listed, %d missing" % (len(unexpected), len(missing)),
+               "exactly as listed")
+
+
+# ------------------------------------------------------------------------------
 # Tcl words of the SDC
 # ------------------------------------------------------------------------------
 
@@ -1102,6 +1160,25 @@ def compare_sdc(pairs, reference_pins, new_pins, result, new_modes=None, may_dif
                 result.info("constraints %s" % label, "%s: sources %s, not followed" % (side, sourced))
 
 
+# Hand-off constraints of a release that keeps its modes must match the
+# reference's line for line.
+def compare_identical_sdc(pairs, result):
+    for label, old_path, new_path in pairs:
+        if old_path is None or new_path is None:
+            continue
+        old_lines = read_text(old_path).splitlines()
+        new_lines = read_text(new_path).splitlines()
+        differ = [index for index in range(max(len(old_lines), len(new_lines)))
+                  if index >= len(old_lines) or index >= len(new_lines) or old_lines[index] != new_lines[index]]
+        result.row("constraints %s" % label, "%d lines" % len(old_lines), "%d lines" % len(new_lines),
+                   not differ, "%d lines differ" % len(differ), "identical")
+        if differ:
+            first = differ[0]
+            result.fail("constraints %s" % label, "not identical, first at line %d: %s -> %s" % (
+                first + 1, old_lines[first].strip() if first < len(old_lines) else "end of file",
+                new_lines[first].strip() if first < len(new_lines) else "end of file"))
+
+
 # ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
@@ -1204,6 +1281,11 @@ def main():
                         help="constraints NAME, new in this release, hold every line of LIKE")
     parser.add_argument("--may-differ", action="append", default=[], metavar="COMMAND KIND ITEM",
                         help="a line of a new mode that may differ from its model, such as 'set_case_analysis port scan_en'")
+    parser.add_argument("--expected", metavar="FILE",
+                        help="list of the antenna figures that differ; any other difference and any listed one "
+                             "not found fail")
+    parser.add_argument("--identical-sdc", action="store_true",
+                        help="each constraint file must match the reference's line for line")
     args = parser.parse_args()
     new_modes = {}
     for entry in args.new_mode:
@@ -1220,10 +1302,15 @@ def main():
             compare_lef_outline(reference, new, result)
         else:
             compare_lef(reference, new, result)
+        if args.expected:
+            compare_expected(reference, new, read_expected(args.expected), result)
         pins = [{name: pin["statements"]["DIRECTION"] for name, pin in lef.macro["pins"].items()
                  if pin["statements"]["USE"] not in SUPPLY_USES} for lef in (reference, new)]
-        compare_sdc(pair_files(args.reference_sdc, args.sdc), pins[0], pins[1], result, new_modes, args.may_differ)
-    except CannotRun as error:
+        pairs = pair_files(args.reference_sdc, args.sdc)
+        compare_sdc(pairs, pins[0], pins[1], result, new_modes, args.may_differ)
+        if args.identical_sdc:
+            compare_identical_sdc(pairs, result)
+    except (CannotRun, ListError) as error:
         print("compare_abstract: cannot run: %s" % error)
         return 2
 
@@ -1231,6 +1318,8 @@ def main():
         [("new", args.lef)] + [("", path) for path in args.sdc]
     if args.new_outline:
         inputs.append(("comparison", "new outline, each side's pins may shift along it together"))
+    if args.expected:
+        inputs.append(("expected", args.expected))
     result.write(sys.stdout, inputs)
     if args.report:
         Path(args.report).parent.mkdir(parents=True, exist_ok=True)

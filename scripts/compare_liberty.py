@@ -9,6 +9,8 @@ import sys
 from collections import Counter
 from pathlib import Path
 
+from release_differences import ListError, entry_text, match, read_expected
+
 
 class CannotRun(Exception):
     pass
@@ -161,7 +163,7 @@ def number(text, where):
 
 
 class Pin:
-    def __init__(self, kind, direction, clock, width, capacitance, arcs, others):
+    def __init__(self, kind, direction, clock, width, capacitance, arcs, others, group):
         self.kind = kind
         self.direction = direction
         self.clock = clock
@@ -169,6 +171,7 @@ class Pin:
         self.capacitance = capacitance
         self.arcs = arcs
         self.others = others
+        self.group = group
 
 
 # An arc is keyed by what a timer matches it on. The early and late groups of
@@ -236,6 +239,8 @@ class Model:
         self.defined = {values[0] for values in library.complex_values("define")
                         if len(values) == 3 and values[1] == "pin"}
 
+        self.templates = {" ".join(group.names): group for group in library.children("lu_table_template")}
+
         types = {}
         for group in library.children("type"):
             types[" ".join(group.names)] = (group.value("bit_from"), group.value("bit_to"))
@@ -284,7 +289,7 @@ class Model:
         for name in group.names:
             if name in self.pins:
                 raise CannotRun("%s line %d: pin %s given twice" % (self.path, group.line, name))
-            self.pins[name] = Pin(kind, direction, clock == "true", width, capacitance, arcs, others)
+            self.pins[name] = Pin(kind, direction, clock == "true", width, capacitance, arcs, others, group)
 
     def arc_count(self):
         return sum(sum(pin.arcs.values()) for pin in self.pins.values())
@@ -364,6 +369,126 @@ def summary_line(label, reference, new, failures, largest):
         label, "FAIL" if failures else "PASS", len(new.pins), new.arc_count(), reference.arc_count(), capacitance)
 
 
+# ------------------------------------------------------------------------------
+# Capacitance against a list of expected differences
+# ------------------------------------------------------------------------------
+
+# A pin's capacitance differs when one of its capacitance attributes is
+# present on one side only, or moves by more than the tolerance. Smaller
+# moves are listed as notes.
+def capacitance_differences(reference, new, tolerance):
+    found = {}
+    small = []
+    for name in sorted(set(reference.pins) & set(new.pins)):
+        old, pin = reference.pins[name].capacitance, new.pins[name].capacitance
+        if set(old) != set(pin):
+            change = "added" if set(pin) > set(old) else "removed" if set(old) > set(pin) else "changed"
+            found[("liberty", name, "capacitance", "-", change)] = "attributes %s -> %s" % (
+                " ".join(sorted(old)) or "none", " ".join(sorted(pin)) or "none")
+            continue
+        change = largest_change(reference.pins[name], new.pins[name])
+        if change is None or change[3] == 0:
+            continue
+        text = "%s %.6g -> %.6g %s" % (change[0], change[1], change[2], new.capacitance_unit)
+        if abs(change[3]) > tolerance:
+            found[("liberty", name, "capacitance", "-", "changed")] = text
+        else:
+            small.append((name, text))
+    return found, small
+
+
+def compare_expected(label, reference, new, listed, tolerance):
+    found, small = capacitance_differences(reference, new, tolerance)
+    expected, unexpected, missing = match(listed, "liberty", found)
+    failures = ["FAIL %s: pin %s capacitance %s, %s, not listed" % (label, key[1], key[4], found[key])
+                for key in unexpected]
+    failures += ["FAIL %s: expected difference missing: %s" % (label, entry_text(key)) for key in missing]
+    notes = ["info %s: expected %s: %s" % (label, entry_text(key), found[key]) for key in expected]
+    notes += ["info %s: pin %s %s, within %g %s" % (label, name, text, tolerance, new.capacitance_unit)
+              for name, text in small]
+    return failures, notes
+
+
+# ------------------------------------------------------------------------------
+# Delay of one output pin's arcs
+# ------------------------------------------------------------------------------
+
+def table_values(group, template, path):
+    rows = group.complex_values("values")
+    if len(rows) != 1:
+        raise CannotRun("%s line %d: %s without one values attribute" % (path, group.line, group.kind))
+    table = [[number(value, "%s line %d" % (path, group.line)) for value in row.split(",")] for row in rows[0]]
+    axes = []
+    for index in ("index_1", "index_2"):
+        given = group.complex_values(index) or (template.complex_values(index) if template else [])
+        if given:
+            axes.append([number(value, "%s line %d" % (path, group.line)) for value in given[0][0].split(",")])
+    variables = [template.value(name) for name in ("variable_1", "variable_2")] if template else []
+    variables = [variable for variable in variables if variable]
+    if len(axes) != len(variables) or not axes:
+        raise CannotRun("%s line %d: %s table without its axes" % (path, group.line, group.kind))
+    return variables, axes, table
+
+
+def interpolate(points, values, at):
+    if len(points) == 1:
+        return values[0]
+    index = 0
+    while index < len(points) - 2 and at > points[index + 1]:
+        index += 1
+    low, high = points[index], points[index + 1]
+    return values[index] + (values[index + 1] - values[index]) * (at - low) / (high - low)
+
+
+# Delay at the smallest clock transition of the table. The load axis counts
+# the pin's own capacitance, so an external load is read at the pin's
+# capacitance plus that load.
+def arc_delay(model, pin, group, table_name, load):
+    tables = group.children(table_name)
+    if len(tables) != 1:
+        return None
+    table = tables[0]
+    template = model.templates.get(" ".join(table.names))
+    variables, axes, values = table_values(table, template, model.path)
+    if variables in (["total_output_net_capacitance"], ["input_net_transition", "total_output_net_capacitance"]):
+        capacitance, row = axes[-1], values[0]
+    elif variables == ["total_output_net_capacitance", "input_net_transition"]:
+        capacitance, row = axes[0], [line[0] for line in values]
+    else:
+        raise CannotRun("%s line %d: %s over %s is not read" % (model.path, table.line, table_name,
+                                                                 " and ".join(variables)))
+    if len(row) != len(capacitance):
+        raise CannotRun("%s line %d: %s table does not fit its axes" % (model.path, table.line, table_name))
+    return interpolate(capacitance, row, pin.capacitance.get("capacitance", 0.0) + load)
+
+
+def pin_report(label, reference, new, name, loads):
+    lines = []
+    old, pin = reference.pins.get(name), new.pins.get(name)
+    if old is None or pin is None:
+        return ["%-14s %-50s missing in the %s" % (label, name, "reference" if old is None else "new model")]
+    before, after = old.capacitance.get("capacitance"), pin.capacitance.get("capacitance")
+    lines.append("%-14s %-50s %s -> %s %s" % (label, "capacitance", before, after, new.capacitance_unit))
+    old_arcs = {}
+    for group in old.group.children("timing"):
+        old_arcs.setdefault(arc_key(group), []).append(group)
+    seen = {}
+    for group in pin.group.children("timing"):
+        key = arc_key(group)
+        at = seen[key] = seen.get(key, -1) + 1
+        reference_group = old_arcs.get(key, [])[at] if at < len(old_arcs.get(key, [])) else None
+        for table_name in ("cell_rise", "cell_fall"):
+            figures = []
+            for load in loads:
+                value = arc_delay(new, pin, group, table_name, load)
+                base = arc_delay(reference, old, reference_group, table_name, load) if reference_group else None
+                figures.append("%g %s: %s -> %s" % (load, new.capacitance_unit,
+                                                    "-" if base is None else "%.3f" % base,
+                                                    "-" if value is None else "%.3f" % value))
+            lines.append("%-14s %-50s %s" % (label, "%s %s" % (arc_text(key), table_name), ", ".join(figures)))
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the arcs of timing models with a reference release's.")
     parser.add_argument("--reference-dir", required=True)
@@ -372,10 +497,29 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--cell", default="bayard_bf")
     parser.add_argument("--report")
+    parser.add_argument("--expected", metavar="FILE",
+                        help="list of the pins whose capacitance differs; any other pin's capacitance moved by "
+                             "more than the tolerance, and any listed one not found in every model, fail")
+    parser.add_argument("--tolerance", type=float, default=0.0, metavar="PF",
+                        help="capacitance move of a pin that is not counted as a difference")
+    parser.add_argument("--pin", action="append", default=[], metavar="NAME",
+                        help="list this output pin's capacitance and delays, reference against new")
+    parser.add_argument("--loads", nargs="+", type=float, default=[0.0, 0.1], metavar="PF",
+                        help="external loads at which the pin's delays are listed")
     args = parser.parse_args()
 
-    lines = ["reference  %s" % args.reference_dir, "new        %s" % args.dir, ""]
+    lines = ["reference  %s" % args.reference_dir, "new        %s" % args.dir]
+    try:
+        listed = read_expected(args.expected) if args.expected else None
+    except ListError as error:
+        print("compare_liberty: cannot run: %s" % error)
+        return 2
+    if args.expected:
+        lines.append("expected   %s, capacitance moves up to %g counted as none" % (args.expected, args.tolerance))
+    lines.append("")
     details = []
+    pin_lines = {pin: [] for pin in args.pin}
+    time_unit = "the models' time unit"
     failures = 0
     unread = 0
     for mode in args.modes:
@@ -385,15 +529,26 @@ def main():
             try:
                 reference = Model(Path(args.reference_dir) / name)
                 new = Model(Path(args.dir) / name)
+                found, notes, pins, largest = compare(label, reference, new)
+                if listed is not None:
+                    listed_failures, listed_notes = compare_expected(label, reference, new, listed, args.tolerance)
+                    found += listed_failures
+                    notes += listed_notes
+                for pin in args.pin:
+                    pin_lines[pin] += pin_report(label, reference, new, pin, args.loads)
             except CannotRun as error:
                 lines.append("%-14s cannot run: %s" % (label, error))
                 unread += 1
                 continue
-            found, notes, pins, largest = compare(label, reference, new)
+            time_unit = re.sub(r"^1(?=[a-z]+$)", "", new.conditions["time_unit"] or "?")
             lines.append(summary_line(label, reference, new, found, largest))
             lines.extend(found + notes)
             failures += len(found)
             details.append((label, new.capacitance_unit, pins))
+    for pin in args.pin:
+        lines += ["", "pin %s, reference -> new: delays in %s at the smallest clock transition, for each external load"
+                  % (pin, time_unit)]
+        lines += pin_lines[pin]
 
     if unread:
         verdict = "compare_liberty: cannot run, %d models unread" % unread

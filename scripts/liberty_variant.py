@@ -32,7 +32,8 @@ def find_arc(root, pin_name, timing_type, index):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write a timing model with one arc removed or retyped.")
+    parser = argparse.ArgumentParser(
+        description="Write a timing model with one arc removed or retyped, or one pin's capacitance moved.")
     parser.add_argument("model")
     parser.add_argument("-o", "--output", required=True)
     change = parser.add_mutually_exclusive_group(required=True)
@@ -40,6 +41,8 @@ def main():
                         help="remove the INDEX-th timing group of PIN with this timing_type")
     change.add_argument("--timing-type", nargs=4, metavar=("PIN", "TYPE", "INDEX", "NEW"),
                         help="give the INDEX-th timing group of PIN with this timing_type another one")
+    change.add_argument("--capacitance", nargs=2, metavar=("PIN", "PF"),
+                        help="add PF to each capacitance attribute of PIN")
     change.add_argument("--truncate", type=int, metavar="LINES", help="keep only the first LINES lines")
     args = parser.parse_args()
 
@@ -64,6 +67,22 @@ def main():
             lines[line], count = re.subn(r"(timing_type\s*:\s*)%s\b" % timing_type, r"\g<1>" + new_type, lines[line])
             if count != 1:
                 raise CannotRun("line %d holds no timing_type %s" % (line + 1, timing_type))
+        elif args.capacitance:
+            name, delta = args.capacitance
+            pin = find_pin(root, name)
+            if pin is None:
+                raise CannotRun("no pin %s" % name)
+            changed = 0
+            for attribute in ("capacitance", "rise_capacitance", "fall_capacitance"):
+                line = pin.value_line(attribute)
+                if line is None:
+                    continue
+                value = float(pin.value(attribute)) + float(delta)
+                lines[line - 1], count = re.subn(r"(\b%s\s*:\s*)[-+\d.eE]+" % attribute,
+                                                 r"\g<1>%.6g" % value, lines[line - 1])
+                changed += count
+            if not changed:
+                raise CannotRun("pin %s has no capacitance" % name)
         else:
             lines = lines[:args.truncate]
     except CannotRun as error:
