@@ -175,6 +175,7 @@ include scripts/noise.mk
 include tools/equiv.mk
 include tools/equiv_release.mk
 include eco/eco.mk
+include eco/handoff.mk
 
 .PHONY: ci cases
 cases:
