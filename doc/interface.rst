@@ -225,7 +225,7 @@ and one trailer beat. The beat formats are given below.
    ======== ============ ============ ==============================================
    Beat     host_tuser   host_tlast   host_tdata
    ======== ============ ============ ==============================================
-   header   1            0            {6'b0, W[9:0], frame_number[15:0]}
+   header   1            0            {5'b0, tables_applied, W[9:0], frame_number[15:0]}
    pixel    0            0            {Q[15:0], I[15:0]}
    trailer  0            1            {pixel_beats[15:0], 8'b0, flags[7:0]}
    ======== ============ ============ ==============================================
@@ -234,6 +234,16 @@ Pixels are sent in range-cell order, with beams ascending within a cell.
 pixel_beats is the number of pixel beats sent since the header, which is
 ``32 W`` for a frame that no reset cut. The header of a frame is written when
 its transmitter-3 ping starts, and the trailer after its last pixel.
+
+Header bit 26, tables_applied, tells the host which frame is the first one
+computed with a new table set. It is set in a header when a table set has
+been copied to the active set since the previous header was written (or
+since the last core reset, which clears it), and in the first header after
+every host reset, because a header that carried it may have been discarded
+with the descriptor FIFO. A frame whose transmitter-0 ping copied tables and
+which a reset or an out-of-order header ended before its header passes the
+bit on to the next header. The bit is 0 in releases up to 2.0 and is given
+from release 2.1 on. Header bits 31:27 are 0.
 
 4.3 Flags
 ---------

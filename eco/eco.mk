@@ -99,7 +99,7 @@ signoff-eco: $(ECO_OUT)/bayard_bf.gds $(ECO_SRC)/applied $(ECO_SYNTH)/bayard_bf.
 	$(MAKE) checks-eco SPEF_DIR=$(SIGNOFF_ECO_OUT)/parasitics || status=1; \
 	$(MAKE) equiv-eco || status=1; \
 	$(MAKE) eco-paths ECO_SPEF_DIR=$(SIGNOFF_ECO_OUT)/parasitics || status=1; \
-	$(MAKE) handoff-eco || status=1; \
+	$(MAKE) handoff-eco-views check-handoff-eco check-abstract-eco || status=1; \
 	$(MAKE) power-breakdown SIGNOFF_OUT=$(SIGNOFF_ECO_OUT) POWER_NETLIST=$(ECO_OUT)/bayard_bf.v \
 	    POWER_SYNTH_NETLIST=$(ECO_SYNTH)/bayard_bf.v CHECK_DIR=$(BUILD)/checks/eco || status=1; \
 	exit $$status
