@@ -132,23 +132,23 @@ eco-paths:
 # A copy of the base DEF with one coordinate moved must fail the base check,
 # and a copy of the ECO's DEF with one wire of a held net moved must fail the
 # comparison with the base.
-ECO_NEGATIVE = $(CHECK_DIR)/eco_negative
+ECO_STAGE_NEGATIVE = $(CHECK_DIR)/metal_eco_negative
 
 .PHONY: metal-eco-negative
 metal-eco-negative:
-	@mkdir -p $(ECO_NEGATIVE)
+	@mkdir -p $(ECO_STAGE_NEGATIVE)
 	@sed '0,/^    - FILLER_0_1512 sg13g2_fill_8 + SOURCE DIST + PLACED ( 745920 /s//    - FILLER_0_1512 sg13g2_fill_8 + SOURCE DIST + PLACED ( 745440 /' \
-	    $(ECO_BASE) > $(ECO_NEGATIVE)/base.def
-	@cmp -s $(ECO_BASE) $(ECO_NEGATIVE)/base.def && { echo "metal-eco-negative: FAIL, the base copy is unchanged"; exit 2; } || true
-	@$(MAKE) --no-print-directory eco-base ECO_BASE=$(ECO_NEGATIVE)/base.def > $(ECO_NEGATIVE)/base.log 2>&1; status=$$?; \
-	cat $(ECO_NEGATIVE)/base.log; \
+	    $(ECO_BASE) > $(ECO_STAGE_NEGATIVE)/base.def
+	@cmp -s $(ECO_BASE) $(ECO_STAGE_NEGATIVE)/base.def && { echo "metal-eco-negative: FAIL, the base copy is unchanged"; exit 2; } || true
+	@$(MAKE) --no-print-directory eco-base ECO_BASE=$(ECO_STAGE_NEGATIVE)/base.def > $(ECO_STAGE_NEGATIVE)/base.log 2>&1; status=$$?; \
+	cat $(ECO_STAGE_NEGATIVE)/base.log; \
 	if [ $$status -eq 0 ]; then echo "metal-eco-negative: FAIL, a moved filler passed the base check"; exit 1; fi
 	@awk '/^    - _0001_ /{net=1} net && /NEW Metal5/ && !done {sub(/NEW Metal5 \( 2726880 /, "NEW Metal5 ( 2726400 "); done=1} {print}' \
-	    $(ECO_OUT)/bayard_bf.def > $(ECO_NEGATIVE)/eco.def
-	@cmp -s $(ECO_OUT)/bayard_bf.def $(ECO_NEGATIVE)/eco.def && { echo "metal-eco-negative: FAIL, the ECO copy is unchanged"; exit 2; } || true
-	@cp $(ECO_OUT)/eco_whole.txt $(ECO_NEGATIVE)/eco_whole.txt
-	@python3 flow/eco_wires.py compare $(ECO_OUT)/eco_jobs.txt $(ECO_BASE) $(ECO_NEGATIVE)/eco.def $(ECO_NEGATIVE)/compare.rpt \
-	    > $(ECO_NEGATIVE)/compare.log 2>&1; status=$$?; cat $(ECO_NEGATIVE)/compare.log; \
-	if [ $$status -ne 0 ] && grep -q '^  net _0001_ changed but is not the ECO' $(ECO_NEGATIVE)/compare.rpt; then \
+	    $(ECO_OUT)/bayard_bf.def > $(ECO_STAGE_NEGATIVE)/eco.def
+	@cmp -s $(ECO_OUT)/bayard_bf.def $(ECO_STAGE_NEGATIVE)/eco.def && { echo "metal-eco-negative: FAIL, the ECO copy is unchanged"; exit 2; } || true
+	@cp $(ECO_OUT)/eco_whole.txt $(ECO_STAGE_NEGATIVE)/eco_whole.txt
+	@python3 flow/eco_wires.py compare $(ECO_OUT)/eco_jobs.txt $(ECO_BASE) $(ECO_STAGE_NEGATIVE)/eco.def $(ECO_STAGE_NEGATIVE)/compare.rpt \
+	    > $(ECO_STAGE_NEGATIVE)/compare.log 2>&1; status=$$?; cat $(ECO_STAGE_NEGATIVE)/compare.log; \
+	if [ $$status -ne 0 ] && grep -q '^  net _0001_ changed but is not the ECO' $(ECO_STAGE_NEGATIVE)/compare.rpt; then \
 	    echo "metal-eco-negative: PASS, both checks failed on their bad copies"; \
 	else echo "metal-eco-negative: FAIL, the comparison exited $$status without naming _0001_"; exit 1; fi
