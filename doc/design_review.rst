@@ -462,3 +462,44 @@ against release 1.3's layout, the rows' occupancy reports against the DEFs,
 that the guard touches no clock tree cell, spare or synchronizer first stage
 and keeps the scan chains whole, and every supply feed point on a strap of
 its own net.
+
+9 Review of the release 2.1 plan
+================================
+
+Release 2.1 gives header bit 26 the meaning tables applied and puts a
+repeater on scan_out[15], both in metal on release 2.0's spare cells
+(specification, section 10). The plan was reviewed before the work, by
+working resets, the bench's expectations, the own checks and the sign-off's
+frozen check through it. The findings are listed below with the check or
+run that covers each.
+
+.. table:: Findings on the release 2.1 plan
+
+   ==== ========== ================================================ ================================================ ======================================= ========
+   No.  Severity   Failing case                                     Fix                                              Test or run                             State
+   ==== ========== ================================================ ================================================ ======================================= ========
+   D1   serious    a copy sets the bit, the transmitter-3 header    the next state also takes the host-reset flush;  bench: a header carrying the bit waits  closed
+                   carrying it is written and the bit cleared;      desc_free is 0 during the flush, so it never     with host_tready low, and with host_clk
+                   the host holds host_tready low and resets the    meets a header write; the interface says the     stopped, then a host reset, and bit 26
+                   host domain, which empties the descriptor FIFO   bit is set in the first header after a host      is 1 in the first header after the
+                   and loses that header, so every later header     reset                                            reset trailer; ``make
+                   carries 0                                                                                         eco-bench-negative`` fails the bench on
+                                                                                                                     an RTL without the flush term
+   D2   serious    the own scan shift, scan capture and floorplan   the ECO's scan cell (its mux2 and dfrbp) is      ``make checks-eco`` on run 18's layout; closed
+                   checks follow chains only through the kit's      named once in the ECO's settings; the checks     the negative cases (select on another
+                   scan flops and fail on every spare in use, and   take the mux as the flop's scan input where its  net, data inputs swapped) fail
+                   the netlist writer stops on a spare in use       select is on scan_en and it drives only that
+                                                                    flop, and still fail on any unlisted spare
+   D3   minor      after each fe or core reset the bench re-sends   the bench derives the expected bit from what it  every bench run, the acceptance run     closed
+                   the last geometry packet, whose copy sets the    drove (each complete geometry packet sent ahead  included, compares bit 26 on every
+                   bit in a frame that the reset-free model gives   of a transmitter-0 header and each host reset    header
+                   0; masking the bit near resets would hide D1     set it, each header received clears it)
+   D4   minor      the plan called 2.1 a drop-in with an identical  2.1 keeps 2.0's footprint, pins, layers and      ``make check-abstract-eco`` and its     closed
+                   abstract, but the repeater changes scan_out[15]  supply pins; scan_out[15]'s antenna figures,     negative cases; integration notes,
+                   antenna figures, and a core chain grows from     the timing models, the shift count (1,299) and   section 0
+                   1,298 to 1,299 flops                             the patterns change
+   D5   minor      [frozen] exceptions for the spares used would    no exception; base layers, ports, pins, pin      the frozen check and goals of every     closed
+                   excuse a resize of those cells, and the 2.0      order and outline kept; a goal of no cell        sign-off run; the planted resize of one
+                   eco stage repairs by sizing, so an a21o_1        resized; no sizing or buffering repair in the    used spare fails the frozen check in
+                   swapped for an a21o_2 would pass as metal-only   ECO script                                       every run
+   ==== ========== ================================================ ================================================ ======================================= ========

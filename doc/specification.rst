@@ -587,3 +587,74 @@ unit benches' figures are those of ``make unit`` at commit f2d6f32.
                                                    test=stall              cycles and for 1,000 cycles
    sustained throughput                            test=workload           351,341 range cells/s (goal 350,000)
    =============================================== ======================= ===============================================
+
+10 Release 2.1
+==============
+
+10.1 Tables applied
+-------------------
+
+Release 2.1 gives header bit 26 the meaning *tables applied* (interface,
+section 4.2). The sequencer holds it in one register, cleared by the core
+reset, with the next state below, where copy_enable is ``copy &&
+shadow_valid``, the enable of the geometry copy gate, and host_flush is the
+sequencer's host-reset flush input (the top's core_east_flush).
+
+``tables_applied <= copy_enable | host_flush | (tables_applied & !header_write)``
+
+A copy happens only when a transmitter-0 ping starts, a header is written
+only when a transmitter-3 ping starts, and desc_free is 0 while the flush is
+high, so a set and a clear never meet in one cycle. desc_data[26] takes the
+register on a header and pixel_beats[10] on a trailer, as before, and passes
+through the descriptor flops of the output FIFO, which already carry bit 26
+for trailers, so no new crossing is made. The change is a patch of the RTL
+(``eco/rtl.patch``), which ``make eco-src`` applies to a copy of rtl/ with
+the bench, model and cases of release 2.1 (``eco/verification.patch``).
+
+10.2 Metal-only change
+----------------------
+
+Release 2.1 is made in metal on release 2.0's routed layout, as on a chip
+whose base layers are already made. ``make metal-eco`` first checks that the
+base DEF equals run 17's, then joins the new logic to spare cells, routes the
+changed nets and writes the DEF, GDS, netlist and SPEF of release 2.1. It
+does no sizing or buffering repair. The logic is mapped by hand onto the
+spare cell types as listed below, and the groups are picked by query: the
+nearest group to the pins that the logic joins whose pins a Via1 can reach
+past the wires above them.
+
+.. table:: Spare cells used by release 2.1
+
+   ==================== ================ =============================================
+   Cell                 Type             Function
+   ==================== ================ =============================================
+   spare_35_nor2_0      sg13g2_nor2_1    !(copy_enable | host_flush)
+   spare_35_inv_0       sg13g2_inv_1     copy_enable | host_flush
+   spare_35_and_or_0    sg13g2_a21o_1    next state, tables_applied & !header_write |
+                                         copy_enable | host_flush
+   spare_35_mux2_0      sg13g2_mux2_1    scan input: scan_en ? chain bit : next state
+   spare_35_flop_0      sg13g2_dfrbp_1   tables_applied, on a core_clk leaf of the
+                                         sequencer's tree, reset by the core reset
+   spare_36_inv_1       sg13g2_inv_1     header_write from its buffered inverse
+   spare_36_and_or_0    sg13g2_a21o_1    desc_data[26] | header_write & tables_applied
+   spare_79_buf_0       sg13g2_buf_4     scan_out[15] repeater beside the pin
+   ==================== ================ =============================================
+
+Each net that the logic reads keeps its wires and gains a stub from the new
+pin to its nearest wire on Metal2 or Metal3. The fan-out limit of eight
+binds: header_write already drives eight loads, so the logic reads its
+buffered inverse, and the clock, reset, scan_en and copy-enable nets are
+chosen with room for one more load. A net that the change splits keeps the
+part of its wires that joins the pins it keeps (desc_data[26], the chain bit
+ahead of the new flop, scan_out[15] and the tie nets of the spares put to
+use), and new nets are routed whole. The routes are made in a scratch layout
+that holds every other wire as an obstruction, on Metal1 to Metal3 only,
+and spliced into the layout; the stage then compares the result with the
+base DEF and stops if any other net or any other section changed.
+
+The new flop is a scan cell of the core_clk chain that holds
+u_core.u_geometry.apod[729]: its mux takes the chain's previous bit on A1
+and its output drives that flop's scan input, so that chain has 1,299 flops
+against 1,298. scan_out[15]'s wire is cut at its Metal2 to Metal3 via beside
+the pin. The port buffer keeps the 2.3 mm wire, the repeater joins its end,
+and a new 147 um wire runs from the repeater to the pin.

@@ -629,6 +629,11 @@ foreach name [lsort [array names cell]] {
             set d [distance [centre $inst] [centre [$other getInst]]]
             if {$d < $nearest} { set nearest $d }
         }
+        foreach bterm [$net getBTerms] {
+            lassign [bbox_of $bterm] x0 y0 x1 y1
+            set d [distance [centre $inst] [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]]
+            if {$d < $nearest} { set nearest $d }
+        }
     }
     lassign [centre $inst] x y
     puts $report [format "  %-22s %-16s %8s %8s %8s" [$inst getName] [[$inst getMaster] getName] [um $x] [um $y] [um $nearest]]
