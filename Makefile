@@ -185,7 +185,8 @@ cases:
 
 # The RTL proof of a netlist after the tree stage ends undecided, so CI proves
 # the placed, scan-stitched netlist against the RTL and the routed one against
-# the placed one.
+# the placed one. Release 2.1's bench runs on the patched RTL, and its ECO is
+# made on the finished layout and proved against the patched RTL's synthesis.
 ci:
 	$(SIGNOFF) run signoff/bayard_bf.toml --only lock,design,bench,mutants,coverage
 	$(MAKE) bench-lanes
@@ -199,4 +200,8 @@ ci:
 	$(MAKE) equiv EQUIV_DESIGN=$(BUILD)/synth/bayard_bf.v
 	$(MAKE) equiv-split
 	$(MAKE) equiv-layout EQUIV_DESIGN=$(BUILD)/route/bayard_bf.odb
+	$(MAKE) eco-src
+	$(SIGNOFF) run signoff/bayard_bf_eco.toml --only lock,design,bench
+	$(MAKE) metal-eco
+	$(MAKE) equiv-eco
 

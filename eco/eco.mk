@@ -127,6 +127,10 @@ ECO_SHA256 = $(shell sed -n 's/^set eco_base_sha256 *//p' eco/settings.tcl)
 
 $(eval $(call content_stamp,metal_eco,$(ECO_FLOW) flow/merge_gds.py $(FLOW_COMMON) $(SDC_MODES),$(ECO_BASE)))
 
+# The finish stage writes its DEF beside its database.
+$(ECO_BASE): $(BUILD)/finish/bayard_bf.odb
+	@test -s $@
+
 # Release 2.0's routed DEF must be run 17's, byte for byte.
 eco-base: $(ECO_BASE)
 	@echo "$(ECO_SHA256)  $(ECO_BASE)" | sha256sum --check --status \
