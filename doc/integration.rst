@@ -14,6 +14,38 @@ edge. Clocks, resets, status and test ports sit on the north edge. The block
 is routed on Metal1 to Metal5, its supply pins are TopMetal1 straps, and
 TopMetal2 is left to the SoC.
 
+Release 2.1 (run 18) is release 2.0 with one functional change and one
+electrical repair, both made in metal on release 2.0's spare cells: header
+bit 26 of the east stream becomes *tables applied* (interface, section 4.2),
+and a repeater stands between scan_out[15]'s port buffer and its pin. It
+replaces release 2.0 on the same footprint. What changes for the SoC is
+listed below; ``make check-abstract-eco`` holds the abstract, constraints
+and timing-model arcs to release 2.0's and lists exactly the expected
+differences.
+
+.. table:: Release 2.1 against release 2.0
+
+   ============================================ ===================================================
+   Changes                                      Stays as in release 2.0
+   ============================================ ===================================================
+   header bit 26 (tables applied) for the host  every other bit of every east and west beat
+   software; bits 31:27 stay 0
+   the core_clk chain that holds the new flop   the other 15 chains; scan ports, modes and the
+   has 1,299 flops, so a load or unload takes   shift procedure (section 8)
+   1,299 scan_clk pulses, and the patterns are
+   written again
+   scan_out[15]: a buf_4 beside the pin drives  footprint, outline, pins, layers, supply pins,
+   it; its capacitance in the timing models     grid and base layers (cells, fill, Metal4 and
+   falls from 0.263 to 0.026 pF (slow), and its above unchanged)
+   output arcs are 0.12 to 0.40 ns later
+   scan_out[15]'s antenna figures in the LEF    the SDC of every mode, the port budgets and every
+                                                other arc of the timing models
+   new timing models, netlist, SPEF and GDS     the power and IR figures within the record's 2%
+   ============================================ ===================================================
+
+The rest of these notes describe release 2.0 (run 17) unless marked; a
+release 2.1 figure, where it differs, is given with run 18.
+
 These notes describe release 2.0 (run 17), a derivative of release 1.3 on its
 own, smaller outline at 62% starting utilization. The SoC takes it as a new
 block, not as a drop-in replacement. What changes and what stays for the SoC
@@ -390,7 +422,10 @@ chains. The chains are listed below.
    ========= ========== ================ =================
 
 The counts come from the chain report of run 11, 18,985 scan flops in all.
-The longest chain, 1,298 flops, sets the number of shift cycles.
+The longest chain, 1,298 flops, sets the number of shift cycles. In release
+2.1 the core_clk chain that holds u_core.u_geometry.apod[729] takes the new
+flop and has 1,299 flops, 18,986 in all, so a load or unload there takes
+1,299 pulses.
 
 Shift follows the steps below.
 
@@ -406,7 +441,8 @@ Shift follows the steps below.
 A stuck-at pattern is applied in three steps: load, capture and unload.
 
 #. Load. Hold scan_mode high and the three reset pins high, hold scan_en
-   high, and give 1,298 scan_clk pulses, the length of the longest chain,
+   high, and give 1,298 scan_clk pulses (1,299 in release 2.1), the length
+   of the longest chain,
    while driving scan_in[15:0] as for shift. Chains 0 and 1 (403 and 410
    flops) take their bits in the last cycles.
 #. Capture. Drive scan_en low, then give one scan_clk pulse, then drive
@@ -414,7 +450,8 @@ A stuck-at pattern is applied in three steps: load, capture and unload.
    20 ns after a rising edge of scan_clk, as every other scan input. The
    root gate stays open, each register group gate follows its functional
    enable, and every scan flop takes its functional input.
-#. Unload. With scan_en high, give 1,298 pulses and sample scan_out[15:0]
+#. Unload. With scan_en high, give 1,298 pulses (1,299 in release 2.1) and
+   sample scan_out[15:0]
    before each rising edge, as for shift. The next pattern is loaded in the
    same pulses.
 
