@@ -5,6 +5,7 @@
 source flow/settings.tcl
 source flow/macro_plan.tcl
 source flow/spares.tcl
+source scripts/scan_trace.tcl
 
 # A negative case may set other settings, such as die_size
 if {[info exists env(SETTINGS_OVERRIDE)] && $env(SETTINGS_OVERRIDE) ne ""} {
@@ -44,10 +45,6 @@ set rows {}
 proc record {figure value target pass} {
     global rows
     lappend rows [list $figure $value $target [expr {$pass ? "ok" : "MISS"}]]
-}
-
-proc plain_name {inst} {
-    string map {\\ {}} [$inst getName]
 }
 
 proc overlap {a b} {
@@ -119,7 +116,7 @@ proc check_main {} {
         fifo_pattern pin_channel bank_gap eb_w eb_h bank_w bank_h site_w row_h eb_macro bank_macro \
         signal_layers scan_chains chain_count chain_max_flops clock_pins clock_pin_span forbidden_layer \
         scan_exempt spare_pattern spare_reach_limit strip_min_rows synth_area core_margin margin_y \
-        track_across track_up anchor_tracks
+        track_across track_up anchor_tracks eco_misses
 
     # --------------------------------------------------------------------------
     # Inputs
@@ -135,6 +132,9 @@ proc check_main {} {
         read_lef $view
     }
     read_def $env(DEF)
+    if {[info exists env(ECO_SETTINGS)] && $env(ECO_SETTINGS) ne ""} {
+        eco_read $env(ECO_SETTINGS)
+    }
 
     set db    [ord::get_db]
     set tech  [$db getTech]
@@ -571,6 +571,9 @@ proc check_main {} {
     # Scan flops
     # --------------------------------------------------------------------------
 
+    # The flop of an ECO scan cell that passes its role check is a chain flop.
+    eco_scan_check $block
+    set eco_flops [eco_scan_flops]
     set scan_flops {}
     set plain_flops {}
     set exempt_flops 0
@@ -579,6 +582,8 @@ proc check_main {} {
         set master [[$inst getMaster] getName]
         if {[string match sg13g2_sdf* $master]} {
             dict set scan_flops $inst 1
+        } elseif {$inst in $eco_flops} {
+            continue
         } elseif {[regexp {^sg13g2_(df|dl[lh])} $master]} {
             if {[regexp $scan_exempt [plain_name $inst]]} {
                 incr exempt_flops
@@ -590,6 +595,10 @@ proc check_main {} {
         }
     }
     record scan_flops [dict size $scan_flops] "" 1
+    if {$::eco_given} {
+        set listed [llength $::eco_settings::eco_scan_cells]
+        record eco_scan_flops [llength $eco_flops] "$listed listed" [expr {[llength $eco_flops] == $listed}]
+    }
     record synchronizer_first_stages $exempt_flops "" 1
     record spare_flops $spare_flops "fixed, clock tied" 1
     record other_plain_flops [llength $plain_flops] 0 [expr {![llength $plain_flops]}]
@@ -610,11 +619,38 @@ proc check_main {} {
         record "  farthest cell" $farthest "" [expr {$reach <= $spare_reach_limit}]
     }
 
+    # With the ECO's settings every spare in use must be listed, and every
+    # listed one in use.
+    if {$::eco_given} {
+        set listed_used 0
+        set unused {}
+        set unlisted {}
+        foreach inst [$block getInsts] {
+            set name [plain_name $inst]
+            if {![regexp $spare_pattern $name]} continue
+            set use [cell_use $inst $spare_pattern]
+            if {[eco_listed $name]} {
+                if {$use ne ""} { incr listed_used } else { lappend unused $name }
+            } elseif {$use ne ""} {
+                lappend unlisted "$name: $use"
+            }
+        }
+        set listed [llength $::eco_settings::eco_cells]
+        record eco_spares_in_use $listed_used "$listed listed" [expr {$listed_used == $listed}]
+        foreach name [lrange $unused 0 4] {
+            record "  spare" "$name listed, not in use" "" 0
+        }
+        record spares_in_use_unlisted [llength $unlisted] 0 [expr {![llength $unlisted]}]
+        foreach item [lrange $unlisted 0 4] {
+            record "  spare" $item "" 0
+        }
+    }
+
     # --------------------------------------------------------------------------
     # Scan chains
     # --------------------------------------------------------------------------
 
-    set stitched 0
+    set stitched [llength $eco_flops]
     dict for {inst _} $scan_flops {
         if {[[$inst findITerm SCD] getNet] ne "NULL"} { incr stitched }
     }
@@ -627,14 +663,23 @@ proc check_main {} {
         }
         record chains_planned [dict size $expected_bits] $chain_count [expr {[dict size $expected_bits] == $chain_count}]
         set chained 0
+        set chain_flops {}
         foreach bit [lsort -integer [dict keys $expected_bits]] {
-            lassign [trace_chain $block $bit] length clocks end
+            lassign [trace_chain $block $bit] length clocks end flops
             set chained [expr {$chained + $length}]
+            lappend chain_flops {*}$flops
             set wanted [dict get $expected_bits $bit]
             set pass [expr {$end eq "scan_out\[$bit\]" && $length <= $chain_max_flops && $clocks eq [list $wanted]}]
             record "chain $bit" "$length flops, [join $clocks +], to $end" "<= $chain_max_flops, $wanted" $pass
         }
-        record chained_flops $chained [dict size $scan_flops] [expr {$chained == [dict size $scan_flops]}]
+        set expected [expr {[dict size $scan_flops] + [llength $eco_flops]}]
+        record chained_flops $chained $expected [expr {$chained == $expected}]
+        eco_unchained $chain_flops
+    }
+
+    # Misses of the ECO's scan cells, from the role check and the trace
+    foreach miss $eco_misses {
+        record "  eco" $miss "" 0
     }
 }
 
@@ -657,117 +702,6 @@ proc spare_flop {inst pattern} {
         incr drivers
     }
     expr {$drivers == 1}
-}
-
-# ------------------------------------------------------------------------------
-# Chain tracing
-# ------------------------------------------------------------------------------
-
-# Loads of a net through buffers, inverters and hold delay cells: scan inputs
-# (SCD) of scan flops and scan output ports.
-proc scan_loads {net} {
-    set found {}
-    set queue [list $net]
-    set seen {}
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        if {[dict exists $seen $net]} continue
-        dict set seen $net 1
-        foreach bterm [$net getBTerms] {
-            if {[string match "scan_out\\\[*" [$bterm getName]]} { lappend found [list port [$bterm getName]] }
-        }
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            set pin [[$iterm getMTerm] getName]
-            if {[string match sg13g2_sdf* $master] && $pin eq "SCD"} {
-                lappend found [list flop $inst]
-            } elseif {[regexp {^sg13g2_(buf|inv|dlygate\w+)_\d+$} $master]} {
-                foreach out [$inst getITerms] {
-                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
-                }
-            }
-        }
-    }
-    return $found
-}
-
-# The clock port behind a clock pin, through buffers, inverters, the clock
-# muxes' functional input A0 and the clock gates.
-proc clock_port {iterm} {
-    global clock_of_net
-    set visited {}
-    set port ""
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} break
-        if {[info exists clock_of_net($net)]} {
-            set port $clock_of_net($net)
-            break
-        }
-        lappend visited $net
-        set step [clock_port_step $net]
-        if {[llength $step] == 2} {
-            set iterm [lindex $step 1]
-            continue
-        }
-        set port $step
-        break
-    }
-    foreach net $visited { set clock_of_net($net) $port }
-    return $port
-}
-
-# One step up a clock net: the input port that drives it, or {"" ITERM}
-# with the input pin of the cell that drives it.
-proc clock_port_step {net} {
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-    }
-    set driver ""
-    foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} { set driver $other }
-    }
-    if {$driver eq ""} { return "" }
-    set inst [$driver getInst]
-    switch -regexp [[$inst getMaster] getName] {
-        {^sg13g2_mux2_}      { return [list "" [$inst findITerm A0]] }
-        {^sg13g2_s?lgcp_}    { return [list "" [$inst findITerm CLK]] }
-        {^sg13g2_(buf|inv)_} { return [list "" [$inst findITerm A]] }
-        default              { return "" }
-    }
-}
-
-proc trace_chain {block bit} {
-    set bterm [$block findBTerm "scan_in\[$bit\]"]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { return [list 0 {} "no scan_in\[$bit\]"] }
-    set net [$bterm getNet]
-    set length 0
-    set clocks {}
-    set end "open"
-    while {1} {
-        set loads [scan_loads $net]
-        if {[llength $loads] != 1} {
-            set names [lmap load $loads { expr {[lindex $load 0] eq "port" ? [lindex $load 1] : [plain_name [lindex $load 1]]} }]
-            set end "[llength $loads] loads after $length: [join [lrange $names 0 1] {, }]"
-            break
-        }
-        lassign [lindex $loads 0] kind target
-        if {$kind eq "port"} {
-            set end $target
-            break
-        }
-        incr length
-        set clock [clock_port [$target findITerm CLK]]
-        if {$clock ni $clocks} { lappend clocks $clock }
-        set net [[$target findITerm Q] getNet]
-        if {$net eq "NULL" || $length > 100000} {
-            set end "open after $length"
-            break
-        }
-    }
-    return [list $length $clocks $end]
 }
 
 # ------------------------------------------------------------------------------

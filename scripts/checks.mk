@@ -22,6 +22,12 @@ SCAN_NETLIST   = $(or $(STITCHED),$(CHECK_DIR)/scan/bayard_bf_stitched.v)
 
 SKEW_RUNS      = slow-func slow-shift slow-capture fast-func fast-shift fast-capture
 
+# ECO_SETTINGS= names the settings of a metal-only ECO. The floorplan, scan
+# shift and scan capture checks then take its listed scan cells as chain
+# flops and its listed spares as in use.
+ECO_SETTINGS  ?=
+ECO_OPTION     = $(if $(ECO_SETTINGS),--eco-settings $(ECO_SETTINGS))
+
 # The per-run clock targets are pattern rules, which make never applies to
 # phony targets, so they stay off the list.
 .PHONY: checks check-floorplan clock-skew scan-enable scan-shift scan-capture scan-capture-negative reset-x
@@ -36,7 +42,7 @@ checks: check-floorplan clock-skew scan-enable scan-shift scan-capture reset-x
 # PLACE_DEF= names it, else it is taken from place/ beside the DEF's folder.
 check-floorplan:
 	@mkdir -p $(CHECK_DIR)/floorplan
-	@DEF=$(FLOORPLAN_DEF) NETLIST=$(SYNTH_NETLIST) PLACE_DEF=$(PLACE_DEF) timeout $(CHECK_TIMEOUT) \
+	@DEF=$(FLOORPLAN_DEF) NETLIST=$(SYNTH_NETLIST) PLACE_DEF=$(PLACE_DEF) ECO_SETTINGS=$(ECO_SETTINGS) timeout $(CHECK_TIMEOUT) \
 	    $(CHECK_LAYOUT) scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan/check.log 2>&1; \
 	status=$$?; grep -v '^\[INFO' $(CHECK_DIR)/floorplan/check.log | sed -n '/^figure /,$$p'; \
 	if [ $$status -gt 1 ]; then tail -5 $(CHECK_DIR)/floorplan/check.log; fi; exit $$status
@@ -53,7 +59,7 @@ check-floorplan-negative:
 	    || { tail -5 $$dir/copy.log; echo "check-floorplan-negative: FAIL, no copy written"; exit 2; }; \
 	grep '^spare_groups_removed: ' $$dir/copy.log; \
 	DEF=$$dir/bayard_bf.def NETLIST=$(SYNTH_NETLIST) PLACE_DEF=$(or $(PLACE_DEF),$(dir $(FLOORPLAN_DEF))../place/bayard_bf.def) \
-	    timeout $(CHECK_TIMEOUT) $(CHECK_LAYOUT) scripts/check_floorplan.tcl > $$dir/check.log 2>&1; status=$$?; \
+	    ECO_SETTINGS=$(ECO_SETTINGS) timeout $(CHECK_TIMEOUT) $(CHECK_LAYOUT) scripts/check_floorplan.tcl > $$dir/check.log 2>&1; status=$$?; \
 	grep -E '^(spare_|  farthest cell|check_floorplan: )' $$dir/check.log; \
 	if [ $$status -eq 1 ] && grep -qE '^spare_reach_um .* MISS$$' $$dir/check.log; then \
 	    echo "check-floorplan-negative: PASS, the check failed on the reach of the remaining groups"; \
@@ -158,7 +164,7 @@ scan-shift:
 	fi
 	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --liberty $(CELL_LIBERTY) \
 	    --chain-report $(CHAIN_REPORT) --work $(CHECK_DIR)/scan --timeout $(CHECK_TIMEOUT) \
-	    --simulator "$(SIM_NETLIST)" --macro-models "$(SIM_SRAM_MODELS)"
+	    --simulator "$(SIM_NETLIST)" --macro-models "$(SIM_SRAM_MODELS)" $(ECO_OPTION)
 
 # ------------------------------------------------------------------------------
 # Scan enable
@@ -221,7 +227,7 @@ CAPTURE_NETLIST ?= $(BUILD)/finish/bayard_bf.v
 CAPTURE_SEED    ?= 1
 CAPTURE_DIR      = $(CHECK_DIR)/capture
 CAPTURE_RUN      = $(PYTHON) scripts/scan_capture.py --liberty $(CELL_LIBERTY) --chain-report $(CHAIN_REPORT) \
-                   --seed $(CAPTURE_SEED) --timeout $(CHECK_TIMEOUT)
+                   --seed $(CAPTURE_SEED) --timeout $(CHECK_TIMEOUT) $(ECO_OPTION)
 
 scan-capture:
 	@mkdir -p $(CAPTURE_DIR)

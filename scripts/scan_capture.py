@@ -9,7 +9,7 @@ import re
 import sys
 from pathlib import Path
 
-from scan_shift import (CHAINS, OUTPUT_PINS_OF_MACROS, CannotRun, chain_trace, common_arguments,
+from scan_shift import (CHAINS, OUTPUT_PINS_OF_MACROS, CannotRun, chain_trace, common_arguments, eco_lines,
                         parse_expression, plain, read_inputs, report_lengths, simulate, write_cell_models)
 
 # The reset pins are no source of unknowns: the bench holds them high from
@@ -322,10 +322,16 @@ def main():
                         help="write a copy of the netlist whose largest register group gate takes its "
                              "enable from an SRAM output bit, and stop")
     args = parser.parse_args()
-    work, instances, cells = read_inputs(args)
+    work, instances, cells, eco = read_inputs(args)
 
     # Chains and flops
-    chains, _ = chain_trace(instances, cells)
+    chains, _, eco_misses = chain_trace(instances, cells, eco)
+    if eco:
+        for line in eco_lines(eco, chains, instances) + eco_misses:
+            print("scan_capture: %s" % line)
+        if eco_misses:
+            print("scan_capture: FAIL, %s, with no capture simulated" % args.netlist)
+            return 1
     for bit, chain in enumerate(chains):
         if chain["end"] != "scan_out[%d]" % bit:
             raise CannotRun("chain %d ends at %s, not at scan_out[%d]" % (bit, chain["end"], bit))

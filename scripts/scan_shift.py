@@ -256,7 +256,8 @@ def read_netlist(path):
     return instances
 
 
-def chain_trace(instances, cells):
+def connectivity(instances, cells):
+    """Driver and loads of each net, as (instance index, pin)."""
     drivers = {}
     loads = defaultdict(list)
     for index, (master, _, connections) in enumerate(instances):
@@ -267,6 +268,16 @@ def chain_trace(instances, cells):
                 drivers[net] = (index, pin)
             else:
                 loads[net].append((index, pin))
+    return drivers, loads
+
+
+def chain_trace(instances, cells, eco=None):
+    """Chains from each scan_in bit, the number of scan flops, and the misses
+    of the ECO's scan cells when eco (from read_eco_settings) is given."""
+    drivers, loads = connectivity(instances, cells)
+    scan_inputs, listed_muxes, misses = (eco_scan_inputs(eco, instances, cells, drivers, loads) if eco
+                                         else ({}, set(), []))
+    reached = []
 
     clock_of_net = {}
 
@@ -309,7 +320,12 @@ def chain_trace(instances, cells):
                 found.append(("port", net, inverted))
             for index, pin in loads.get(net, ()):
                 master, _, connections = instances[index]
-                if master.startswith("sg13g2_sdf") and pin == "SCD":
+                if index in listed_muxes:
+                    if (index, pin) in scan_inputs:
+                        found.append(("flop", scan_inputs[(index, pin)], inverted))
+                    elif pin != "A1":
+                        reached.append((index, pin))
+                elif master.startswith("sg13g2_sdf") and pin == "SCD":
                     found.append(("flop", index, inverted))
                 elif re.match(r"sg13g2_(buf|inv|dlygate\w+)_\d+$", master):
                     for out in ("X", "Y"):
@@ -325,6 +341,11 @@ def chain_trace(instances, cells):
         length, clocks, end, flops, inverted_out = 0, [], "open", [], False
         while True:
             found = scan_loads(net)
+            for index, pin in reached:
+                misses.append("chain %d reaches %s at %s, its %s input, after %d flops; the scan data must enter "
+                              "at A1" % (bit, instances[index][1], pin,
+                                         "select" if pin == "S" else "functional", length))
+            reached.clear()
             if len(found) != 1:
                 end = "%d loads after %d" % (len(found), length)
                 break
@@ -345,7 +366,155 @@ def chain_trace(instances, cells):
         chains.append({"length": length, "clocks": clocks, "end": end, "flops": flops,
                        "inverted_out": inverted_out})
     scan_flops = sum(1 for master, _, _ in instances if master.startswith("sg13g2_sdf"))
-    return chains, scan_flops
+
+    # An accepted scan cell's flop counts as a scan flop and must be chained.
+    chained = {index for chain in chains for index, _ in chain["flops"]}
+    for flop in sorted(set(scan_inputs.values())):
+        scan_flops += 1
+        if flop not in chained:
+            misses.append("scan cell flop %s is in no chain" % instances[flop][1])
+    return chains, scan_flops, misses
+
+
+# ------------------------------------------------------------------------------
+# ECO scan cells
+# ------------------------------------------------------------------------------
+
+def tcl_words(text):
+    """Words of a Tcl list, with the braces of grouped words taken off."""
+    words, word, depth, grouped = [], "", 0, False
+    for character in text:
+        if depth == 0 and character.isspace():
+            if word or grouped:
+                words.append(word)
+            word, grouped = "", False
+            continue
+        if character == "{":
+            depth += 1
+            if depth == 1:
+                grouped = True
+                continue
+        elif character == "}":
+            depth -= 1
+            if depth < 0:
+                raise CannotRun("unbalanced braces in %r" % text)
+            if depth == 0:
+                continue
+        word += character
+    if depth:
+        raise CannotRun("unbalanced braces in %r" % text)
+    if word or grouped:
+        words.append(word)
+    return words
+
+
+def tcl_setting(text, name, path):
+    match = re.search(r"^set %s\s+\{" % name, text, re.M)
+    if not match:
+        raise CannotRun("no %s in %s" % (name, path))
+    depth = 1
+    for position in range(match.end(), len(text)):
+        if text[position] == "{":
+            depth += 1
+        elif text[position] == "}":
+            depth -= 1
+            if depth == 0:
+                return tcl_words(text[match.end():position])
+    raise CannotRun("unbalanced braces in %s of %s" % (name, path))
+
+
+def read_eco_settings(path):
+    """Spares that the ECO uses, its scan cells as (mux, flop) and the RTL
+    register of each new flop, from the ECO's settings."""
+    if not Path(path).is_file():
+        raise CannotRun("cannot read %s" % path)
+    text = Path(path).read_text()
+    scan_cells = []
+    for entry in tcl_setting(text, "eco_scan_cells", path):
+        words = tcl_words(entry)
+        roles = dict(zip(words[0::2], words[1::2]))
+        if len(words) != 4 or sorted(roles) != ["flop", "mux"]:
+            raise CannotRun("scan cell %r of %s is not {mux NAME flop NAME}" % (entry, path))
+        scan_cells.append((roles["mux"], roles["flop"]))
+    registers = tcl_setting(text, "eco_registers", path)
+    if len(registers) % 2:
+        raise CannotRun("eco_registers of %s is not a list of flop and register pairs" % path)
+    return {"path": path, "cells": tcl_setting(text, "eco_cells", path), "scan_cells": scan_cells,
+            "registers": dict(zip(registers[0::2], registers[1::2]))}
+
+
+SCAN_ENABLE = "scan_en"
+
+
+def scan_enable_origin(net, instances, drivers, inputs):
+    """Empty when scan_en drives net through buffers, delay cells and an even
+    number of inverters, else where the net comes from instead."""
+    inverted = False
+    for _ in range(256):
+        if net == SCAN_ENABLE:
+            return "scan_en inverted" if inverted else ""
+        if re.sub(r"\[\d+\]$", "", net) in inputs:
+            return "net %s, from port %s" % (net, net)
+        if net not in drivers:
+            return "net %s, which no cell in the netlist drives" % net
+        master, name, connections = instances[drivers[net][0]]
+        if not re.match(r"sg13g2_(buf|inv|dlygate\w+)_\d+$", master) or "A" not in connections:
+            return "net %s, driven by %s (%s)" % (net, name, master)
+        inverted ^= master.startswith("sg13g2_inv_")
+        net = connections["A"]
+    return "net %s, over 256 stages from any port" % net
+
+
+def eco_scan_inputs(eco, instances, cells, drivers, loads):
+    """Scan input pins of the ECO's scan flops, {(mux index, "A1"): flop
+    index}, for each listed scan cell that passes its role check, the
+    indices of the listed muxes, and a miss for each check that fails. The
+    mux must take its select from scan_en and drive the flop's D alone. The
+    trace then holds it to the scan data on A1."""
+    index_of = {name: index for index, (_, name, _) in enumerate(instances)}
+    accepted, listed, misses = {}, set(), []
+    for mux, flop in eco["scan_cells"]:
+        problems = []
+        for name in (mux, flop):
+            if name not in eco["cells"]:
+                problems.append("%s is not among the ECO's cells" % name)
+            if name not in index_of:
+                problems.append("no cell %s in the netlist" % name)
+        if problems:
+            misses += ["scan cell %s: %s" % (mux, problem) for problem in problems]
+            continue
+        mux_index, flop_index = index_of[mux], index_of[flop]
+        listed.add(mux_index)
+        mux_master, _, mux_pins = instances[mux_index]
+        flop_master, _, flop_pins = instances[flop_index]
+        if not mux_master.startswith("sg13g2_mux2_"):
+            problems.append("%s is a %s, not a 2:1 mux" % (mux, mux_master))
+        cell = cells.get(flop_master, {})
+        if not cell.get("ff") or flop_master.startswith("sg13g2_sdf"):
+            problems.append("%s is a %s, not a flop without a scan input" % (flop, flop_master))
+        missing = [pin for pin in ("A0", "A1", "S", "X") if pin not in mux_pins]
+        missing += [pin for pin in ("D", "CLK", "Q") if pin not in flop_pins]
+        if missing:
+            problems.append("pins %s open" % " ".join(missing))
+        if not problems:
+            output = mux_pins["X"]
+            others = [(instances[index][1], pin) for index, pin in loads.get(output, ())
+                      if (index, pin) != (flop_index, "D")]
+            if flop_pins["D"] != output:
+                problems.append("D of %s is on %s, not on X of %s" % (flop, flop_pins["D"], mux))
+            elif others or re.fullmatch(r"scan_out\[\d+\]", output):
+                problems.append("X drives %s besides D of %s" % (
+                    ", ".join("%s/%s" % other for other in others[:3]) or output, flop))
+            origin = scan_enable_origin(mux_pins["S"], instances, drivers, eco.get("inputs", set()))
+            if origin:
+                problems.append("select S on %s, not on the scan_en tree" % origin)
+            if mux_pins["A0"] == mux_pins["A1"]:
+                problems.append("A0 and A1 both on %s" % mux_pins["A0"])
+        if problems:
+            misses += ["scan cell %s: %s" % (mux, problem) for problem in problems]
+        else:
+            accepted[(mux_index, "A1")] = flop_index
+    return accepted, listed, misses
 
 
 def planned_domains(settings):
@@ -385,18 +554,40 @@ def common_arguments(parser, bench):
     parser.add_argument("--simulator", help="simulator command and its options")
     parser.add_argument("--macro-models", default="", help="simulator words for the SRAM models")
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--eco-settings", help="settings of a metal-only ECO, whose scan cells are learned")
 
 
 def read_inputs(args):
-    """Work folder, netlist instances and their Liberty cells."""
+    """Work folder, netlist instances, their Liberty cells and the ECO's
+    settings, or None."""
     for path in (args.netlist, args.liberty, args.settings, args.bench):
         if not Path(path).is_file():
             raise CannotRun("cannot read %s" % path)
+    eco = read_eco_settings(args.eco_settings) if args.eco_settings else None
+    if eco:
+        eco["inputs"] = set(re.findall(r"^\s*input\s+(?:\[\d+:\d+\]\s*)?(\w+)\s*;",
+                                       Path(args.netlist).read_text(), re.M))
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     instances = read_netlist(args.netlist)
     cells = read_liberty(args.liberty, {master for master, _, _ in instances})
-    return work, instances, cells
+    return work, instances, cells, eco
+
+
+def eco_lines(eco, chains, instances):
+    """Where each listed scan cell stands in the chains, for the log."""
+    place = {}
+    for bit, chain in enumerate(chains):
+        for position, (index, _) in enumerate(chain["flops"]):
+            place[instances[index][1]] = (bit, position + 1, chain["length"])
+    lines = ["ECO settings %s, scan cells listed %d, spares listed %d" % (
+        eco["path"], len(eco["scan_cells"]), len(eco["cells"]))]
+    for mux, flop in eco["scan_cells"]:
+        if flop in place:
+            lines.append("scan cell %s and %s, chain %d, flop %d of %d" % ((mux, flop) + place[flop]))
+        else:
+            lines.append("scan cell %s and %s, in no chain" % (mux, flop))
+    return lines
 
 
 def simulate(args, words, log_path, done):
@@ -423,11 +614,17 @@ def main():
     parser = argparse.ArgumentParser()
     common_arguments(parser, "scripts/scan_shift.sv")
     args = parser.parse_args()
-    work, instances, cells = read_inputs(args)
+    work, instances, cells, eco = read_inputs(args)
     model_file = write_cell_models(instances, cells, work / "cell_models.v")
 
     # Chains in the netlist
-    chains, scan_flops = chain_trace(instances, cells)
+    chains, scan_flops, eco_misses = chain_trace(instances, cells, eco)
+    if eco:
+        for line in eco_lines(eco, chains, instances) + eco_misses:
+            print("scan_shift: %s" % line)
+        if eco_misses:
+            print("scan_shift: FAIL, %s, with no shift simulated" % args.netlist)
+            return 1
     domains = planned_domains(args.settings)
     reported = report_lengths(args.chain_report)
     longest = max(chain["length"] for chain in chains)
