@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/settings.tcl
+source scripts/scan_trace.tcl
 
 foreach name {DESIGN NETLIST} {
     if {![info exists env($name)]} {
@@ -13,6 +14,11 @@ foreach name {DESIGN NETLIST} {
 set source_file $env(DESIGN)
 set drop_ports  [expr {[info exists env(DROP_PORTS)] ? $env(DROP_PORTS) : ""}]
 set drop_cells  [expr {[info exists env(DROP_CELLS)] ? $env(DROP_CELLS) : ""}]
+set eco_file    [expr {[info exists env(ECO_SETTINGS)] ? $env(ECO_SETTINGS) : ""}]
+if {$eco_file ne "" && [catch {eco_read $eco_file} message]} {
+    puts stderr "write_netlist: $message"
+    exit 2
+}
 
 # ------------------------------------------------------------------------------
 # Design
@@ -34,6 +40,19 @@ if {[file extension $source_file] eq ".odb"} {
     }
 }
 set block [ord::get_db_block]
+
+# A netlist without spares, such as synthesis writes, is written as it is:
+# the ECO's settings hold for layouts alone.
+if {$eco_given} {
+    set spares 0
+    foreach inst [$block getInsts] {
+        if {[regexp $spare_pattern [plain_name $inst]]} { incr spares }
+    }
+    if {!$spares} {
+        puts "write_netlist: no spare cells in $source_file, so the ECO's settings do not apply"
+        set eco_given 0
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Physical-only cells
@@ -59,55 +78,30 @@ puts "write_netlist: physical-only cells removed $removed"
 # with its outputs open and every input on a net that tie cells alone drive.
 # A tie cell is left out while its output reaches only inputs of such cells.
 # Any other match stops the run, since leaving out a spare that a metal
-# change put to use would take that change out of the proof.
-proc plain_name {inst} {
-    string map {\\ {}} [$inst getName]
-}
-
-proc tie_cell {inst} {
-    regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName]
-}
-
-# The first use found of a matching cell, or nothing
-proc cell_use {inst pattern} {
+# change put to use would take that change out of the proof. The spares that
+# the ECO's settings list stay in, with any tie cell that still holds one of
+# their inputs.
+proc holds_listed {inst} {
     foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        set pin [[$iterm getMTerm] getName]
-        if {[$iterm isOutputSignal]} {
-            if {$net eq "NULL"} continue
-            if {[llength [$net getBTerms]]} { return "output $pin drives a port on net [$net getName]" }
-            foreach other [$net getITerms] {
-                if {[$other getId] == [$iterm getId]} continue
-                set load [$other getInst]
-                set name [plain_name $load]
-                if {![tie_cell $inst]} { return "output $pin reaches $name on net [$net getName]" }
-                if {![$other isInputSignal] || ![regexp $pattern $name] || [tie_cell $load]} {
-                    return "output $pin reaches $name, not a spare input, on net [$net getName]"
-                }
-            }
-        } elseif {[$iterm isInputSignal]} {
-            if {$net eq "NULL"} { return "input $pin is open" }
-            if {[llength [$net getBTerms]]} { return "input $pin is on port net [$net getName]" }
-            set ties 0
-            foreach other [$net getITerms] {
-                if {![$other isOutputSignal]} continue
-                if {![tie_cell [$other getInst]]} {
-                    return "input $pin is on net [$net getName], driven by [plain_name [$other getInst]]"
-                }
-                incr ties
-            }
-            if {!$ties} { return "input $pin is on net [$net getName], which no tie cell drives" }
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isInputSignal] && [eco_listed [plain_name [$other getInst]]]} { return 1 }
         }
     }
-    return ""
+    return 0
 }
 
 set dropped_cells 0
+set kept_cells 0
 if {$drop_cells ne ""} {
     set matches {}
     set used {}
     foreach inst [$block getInsts] {
         if {![regexp $drop_cells [plain_name $inst]]} continue
+        if {[eco_listed [plain_name $inst]] || ([tie_cell $inst] && [holds_listed $inst])} {
+            incr kept_cells
+            continue
+        }
         lappend matches $inst
         set use [cell_use $inst $drop_cells]
         if {$use ne ""} { lappend used "[plain_name $inst]: $use" }
@@ -135,6 +129,64 @@ if {$drop_cells ne ""} {
     }
 }
 puts "write_netlist: cells dropped $dropped_cells"
+
+# ------------------------------------------------------------------------------
+# ECO scan cells and registers
+# ------------------------------------------------------------------------------
+
+# The scan cells must pass their role check before the netlist goes to a
+# proof. Each new flop then takes the name that synthesis of the patched RTL
+# gives its register, read from REGISTER_NETLIST (else the ECO's synthesized
+# netlist), so that a register-by-register proof pairs the two.
+if {$eco_given} {
+    puts "write_netlist: ECO cells kept $kept_cells"
+    eco_scan_check $block
+    set chain_flops {}
+    dict for {clock bits} $scan_chains {
+        foreach bit $bits {
+            lappend chain_flops {*}[lindex [trace_chain $block $bit] 3]
+        }
+    }
+    eco_unchained $chain_flops
+    if {[llength $eco_misses]} {
+        foreach miss $eco_misses {
+            puts stderr "write_netlist: $miss"
+        }
+        puts stderr "write_netlist: [llength $eco_misses] scan cell checks failed"
+        exit 1
+    }
+
+    set register_file [expr {[info exists env(REGISTER_NETLIST)] ? $env(REGISTER_NETLIST) : "$build/eco_synth/bayard_bf.v"}]
+    if {[llength $eco_settings::eco_registers]} {
+        if {![file readable $register_file]} {
+            puts stderr "write_netlist: cannot read $register_file for the register names"
+            exit 2
+        }
+        set file [open $register_file r]
+        set text [read $file]
+        close $file
+    }
+    foreach {flop register} $eco_settings::eco_registers {
+        set inst [$block findInst $flop]
+        if {$inst eq "NULL" || ![eco_listed $flop]} {
+            puts stderr "write_netlist: register flop $flop is not a listed cell of the layout"
+            exit 1
+        }
+        set quoted [regsub -all {[][\\.$^*+?(){}|]} $register {\\&}]
+        set names [lsort -unique [regexp -all -inline "\\\\$quoted\\\$_\\w+_(?=\\s)" $text]]
+        if {[llength $names] != 1} {
+            puts stderr "write_netlist: [llength $names] instances of register $register in $register_file"
+            exit 1
+        }
+        set name [string range [lindex $names 0] 1 end]
+        if {[$block findInst $name] ne "NULL"} {
+            puts stderr "write_netlist: $name is already taken"
+            exit 1
+        }
+        $inst rename $name
+        puts "write_netlist: $flop renamed $name"
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Dropped ports
