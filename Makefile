@@ -171,6 +171,7 @@ include tools/equiv.mk
 include tools/equiv_release.mk
 include eco/eco.mk
 include tools/equiv_eco.mk
+include scripts/checks_eco.mk
 
 .PHONY: ci cases
 cases:

@@ -74,5 +74,9 @@ $output connect $live
 puts "spare_in_use: $env(SPARE) [[$output getMTerm] getName] joined to [$live getName]"
 
 file mkdir [file dirname $env(COPY)]
-write_db $env(COPY)
+if {[file extension $env(COPY)] eq ".def"} {
+    write_def $env(COPY)
+} else {
+    write_db $env(COPY)
+}
 exit 0
