@@ -11,24 +11,29 @@
 ECO_SRC      = $(BUILD)/eco_src
 ECO_SYNTH    = $(BUILD)/eco_synth
 ECO_PATCHES  = $(sort $(wildcard eco/*.patch))
-ECO_SOURCES  = $(RTL) $(wildcard tb/*.sv tb/*.f) $(wildcard model/*.py) $(shell find tests/cases -type f | sort)
+ECO_SOURCES  = $(RTL) $(wildcard tb/*.sv tb/*.f tb/*.rst) $(wildcard model/*.py model/*.rst) \
+               $(shell find tests/cases tests/unit/model -type f | sort)
 ECO_RTL      = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+SIGNOFF_ECO_OUT ?= $(BUILD)/signoff-eco
 
 .PHONY: eco-src eco-synth
 
 $(eval $(call content_stamp,eco_src,$(ECO_PATCHES) eco/eco.mk $(ECO_SOURCES),))
 
-# The copy: rtl/, tb/, model/ and tests/cases/ as committed, then every patch
-# of eco/ in name order.
+# The copy: rtl/, tb/, model/, tests/cases/ and the model's unit test as
+# committed, then every patch of eco/ in name order. The cases are then
+# written again by the patched model, into the copy.
 eco-src: $(ECO_SRC)/applied
 $(ECO_SRC)/applied: $(STAMP)/eco_src.sha256
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests/unit
 	@cp -r rtl tb model $(ECO_SRC)/
 	@cp -r tests/cases $(ECO_SRC)/tests/
+	@cp -r tests/unit/model $(ECO_SRC)/tests/unit/
 	@for patch in $(ECO_PATCHES); do \
 	    patch -s -p1 -d $(ECO_SRC) < $$patch || { echo "eco-src: $$patch does not apply"; exit 1; }; \
 	done
 	@find $(ECO_SRC) -name '*.orig' -o -name '*.rej' | grep . && { echo "eco-src: patch leftovers"; exit 1; } || true
+	@python3 $(ECO_SRC)/model/gen_cases.py > $(ECO_SRC)/cases.log 2>&1 || { cat $(ECO_SRC)/cases.log; exit 1; }
 	@echo "$(ECO_PATCHES)" > $@
 
 # The patched RTL synthesized on its own, with the same script and
@@ -44,6 +49,72 @@ $(ECO_SYNTH)/bayard_bf.v: $(STAMP)/eco_synth.sha256
 	@cat $(@D)/cells_by_unit.rpt
 
 # ------------------------------------------------------------------------------
+# Bench and model test of the copy
+# ------------------------------------------------------------------------------
+
+ECO_BENCH     = $(BUILD)/eco_bench
+ECO_TB        = $(ECO_SRC)/tb/axis_check.sv $(ECO_SRC)/tb/bayard_tb.sv
+ECO_CASES     = +cases=$(ECO_SRC)/tests/cases
+ECO_PLUSARGS  = python3 -c 'import json; print("\n".join(json.load(open("eco/design.json"))["bench"]["plusargs"]))'
+
+.PHONY: eco-bench eco-bench-negative eco-unit
+
+# The bench of the copy on an RTL folder: $(call eco_bench_build,FOLDER,RTL FOLDER)
+define eco_bench_build
+	@mkdir -p $(1)
+	@verilator $(BENCH_FLAGS) -o bench --Mdir $(1) -I$(2) $(patsubst $(ECO_SRC)/rtl/%,$(2)/%,$(ECO_RTL)) \
+	    $(MACRO_MODELS) $(KIT_MODELS) $(ECO_TB) > $(1)/build.log 2>&1 || (tail -20 $(1)/build.log; false)
+endef
+
+$(ECO_BENCH)/lanes4/bench: $(ECO_SRC)/applied
+	$(call eco_bench_build,$(@D),$(ECO_SRC)/rtl)
+
+eco-bench: $(ECO_BENCH)/lanes4/bench
+	@$(ECO_PLUSARGS) | sed 's|$$| $(ECO_CASES)|' > $(ECO_BENCH)/lanes4/runs.txt
+	$(call bench_runs,$<,$(ECO_BENCH)/lanes4,)
+
+eco-unit: $(ECO_SRC)/applied
+	python3 $(ECO_SRC)/tests/unit/model/test_model.py
+
+# ------------------------------------------------------------------------------
+# Negative runs
+# ------------------------------------------------------------------------------
+
+# Each run of eco/negative_runs.txt must end in BENCH FAIL with its message,
+# on release 2.0's RTL, on the copy, or on the copy with one fault.
+ECO_NEGATIVE = $(BUILD)/eco_negative
+ECO_FAULTS   = $(basename $(notdir $(wildcard eco/faults/*.patch)))
+
+$(ECO_NEGATIVE)/release_20/bench: $(ECO_SRC)/applied $(RTL)
+	$(call eco_bench_build,$(@D),rtl)
+
+$(ECO_NEGATIVE)/%/bench: eco/faults/%.patch $(ECO_SRC)/applied
+	@rm -rf $(@D) && mkdir -p $(@D)/src
+	@cp -r $(ECO_SRC)/rtl $(@D)/src/
+	@patch -s -p1 -d $(@D)/src < $< || { echo "eco-bench-negative: $< does not apply"; exit 1; }
+	$(call eco_bench_build,$(@D),$(@D)/src/rtl)
+
+eco-bench-negative: eco/negative_runs.txt $(ECO_BENCH)/lanes4/bench \
+                    $(foreach variant,release_20 $(ECO_FAULTS),$(ECO_NEGATIVE)/$(variant)/bench)
+	@status=0; runs=0; \
+	while IFS='|' read -r variant args message; do \
+	    variant=$$(echo $$variant); \
+	    case "$$variant" in ''|'#'*) continue;; esac; \
+	    args=$$(echo $$args); message=$$(echo "$$message" | sed 's/^ *//; s/ *$$//'); \
+	    bench=$(ECO_NEGATIVE)/$$variant/bench; \
+	    [ "$$variant" = copy ] && bench=$(ECO_BENCH)/lanes4/bench; \
+	    log=$(ECO_NEGATIVE)/$$variant$$(echo " $$args" | sed 's/ +/_/g; s/[^A-Za-z0-9_=.-]/_/g').log; \
+	    $$bench $$args $(ECO_CASES) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    result=$$(grep -m1 '^BENCH \|%Error' $$log); runs=$$((runs + 1)); \
+	    if echo "$$result" | grep -q '^BENCH FAIL' && echo "$$result" | grep -qF -- "$$message"; then \
+	        echo "pass: $$variant $$args fails as expected: $$result"; \
+	    else \
+	        echo "FAIL: $$variant $$args ended with: $${result:-no verdict, log $$log}"; status=1; \
+	    fi; \
+	done < eco/negative_runs.txt; \
+	[ $$runs -gt 0 ] || { echo "FAIL: eco/negative_runs.txt lists no run"; status=1; }; \
+	exit $$status
+
 # Metal-only ECO on release 2.0's routed layout
 # ------------------------------------------------------------------------------
 
@@ -84,13 +155,32 @@ $(ECO_OUT)/bayard_bf.gds: $(STAMP)/metal_eco.sha256
 	@sed -n '1,3p' $(ECO_OUT)/compare.rpt
 
 # ------------------------------------------------------------------------------
+# Sign-off of the ECO
+# ------------------------------------------------------------------------------
+
+# Release 2.1: the metal-only ECO on release 2.0's routed layout, its own
+# sign-off run, the own checks on its layout with that run's extraction, the
+# proofs from the patched RTL to its netlist, its new paths, and its views
+# held to release 2.0's.
+
+.PHONY: signoff-eco
+signoff-eco: $(ECO_OUT)/bayard_bf.gds $(ECO_SRC)/applied $(ECO_SYNTH)/bayard_bf.v
+	$(SIGNOFF) run signoff/bayard_bf_eco.toml --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_FLAGS); status=$$?; \
+	$(MAKE) checks-eco SPEF_DIR=$(SIGNOFF_ECO_OUT)/parasitics || status=1; \
+	$(MAKE) equiv-eco || status=1; \
+	$(MAKE) eco-paths ECO_SPEF_DIR=$(SIGNOFF_ECO_OUT)/parasitics || status=1; \
+	$(MAKE) handoff-eco-views check-handoff-eco check-abstract-eco || status=1; \
+	$(MAKE) power-breakdown SIGNOFF_OUT=$(SIGNOFF_ECO_OUT) POWER_NETLIST=$(ECO_OUT)/bayard_bf.v \
+	    POWER_SYNTH_NETLIST=$(ECO_SYNTH)/bayard_bf.v CHECK_DIR=$(BUILD)/checks/eco || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # New paths of the ECO
 # ------------------------------------------------------------------------------
 
 # Setup at the slow corner and hold at the fast one, in func and shift, on
 # the sign-off run's extraction (ECO_SPEF_DIR=), with the five worst paths
 # of each. A listed path that the timer does not find fails.
-SIGNOFF_ECO_OUT ?= $(BUILD)/signoff-eco
 ECO_SPEF_DIR    ?= $(SIGNOFF_ECO_OUT)/parasitics
 ECO_PATHS_DIR    = $(CHECK_DIR)/eco_paths
 
@@ -112,23 +202,23 @@ eco-paths:
 # A copy of the base DEF with one coordinate moved must fail the base check,
 # and a copy of the ECO's DEF with one wire of a held net moved must fail the
 # comparison with the base.
-ECO_NEGATIVE = $(CHECK_DIR)/eco_negative
+ECO_STAGE_NEGATIVE = $(CHECK_DIR)/metal_eco_negative
 
 .PHONY: metal-eco-negative
 metal-eco-negative:
-	@mkdir -p $(ECO_NEGATIVE)
+	@mkdir -p $(ECO_STAGE_NEGATIVE)
 	@sed '0,/^    - FILLER_0_1512 sg13g2_fill_8 + SOURCE DIST + PLACED ( 745920 /s//    - FILLER_0_1512 sg13g2_fill_8 + SOURCE DIST + PLACED ( 745440 /' \
-	    $(ECO_BASE) > $(ECO_NEGATIVE)/base.def
-	@cmp -s $(ECO_BASE) $(ECO_NEGATIVE)/base.def && { echo "metal-eco-negative: FAIL, the base copy is unchanged"; exit 2; } || true
-	@$(MAKE) --no-print-directory eco-base ECO_BASE=$(ECO_NEGATIVE)/base.def > $(ECO_NEGATIVE)/base.log 2>&1; status=$$?; \
-	cat $(ECO_NEGATIVE)/base.log; \
+	    $(ECO_BASE) > $(ECO_STAGE_NEGATIVE)/base.def
+	@cmp -s $(ECO_BASE) $(ECO_STAGE_NEGATIVE)/base.def && { echo "metal-eco-negative: FAIL, the base copy is unchanged"; exit 2; } || true
+	@$(MAKE) --no-print-directory eco-base ECO_BASE=$(ECO_STAGE_NEGATIVE)/base.def > $(ECO_STAGE_NEGATIVE)/base.log 2>&1; status=$$?; \
+	cat $(ECO_STAGE_NEGATIVE)/base.log; \
 	if [ $$status -eq 0 ]; then echo "metal-eco-negative: FAIL, a moved filler passed the base check"; exit 1; fi
 	@awk '/^    - _0001_ /{net=1} net && /NEW Metal5/ && !done {sub(/NEW Metal5 \( 2726880 /, "NEW Metal5 ( 2726400 "); done=1} {print}' \
-	    $(ECO_OUT)/bayard_bf.def > $(ECO_NEGATIVE)/eco.def
-	@cmp -s $(ECO_OUT)/bayard_bf.def $(ECO_NEGATIVE)/eco.def && { echo "metal-eco-negative: FAIL, the ECO copy is unchanged"; exit 2; } || true
-	@cp $(ECO_OUT)/eco_whole.txt $(ECO_NEGATIVE)/eco_whole.txt
-	@python3 flow/eco_wires.py compare $(ECO_OUT)/eco_jobs.txt $(ECO_BASE) $(ECO_NEGATIVE)/eco.def $(ECO_NEGATIVE)/compare.rpt \
-	    > $(ECO_NEGATIVE)/compare.log 2>&1; status=$$?; cat $(ECO_NEGATIVE)/compare.log; \
-	if [ $$status -ne 0 ] && grep -q '^  net _0001_ changed but is not the ECO' $(ECO_NEGATIVE)/compare.rpt; then \
+	    $(ECO_OUT)/bayard_bf.def > $(ECO_STAGE_NEGATIVE)/eco.def
+	@cmp -s $(ECO_OUT)/bayard_bf.def $(ECO_STAGE_NEGATIVE)/eco.def && { echo "metal-eco-negative: FAIL, the ECO copy is unchanged"; exit 2; } || true
+	@cp $(ECO_OUT)/eco_whole.txt $(ECO_STAGE_NEGATIVE)/eco_whole.txt
+	@python3 flow/eco_wires.py compare $(ECO_OUT)/eco_jobs.txt $(ECO_BASE) $(ECO_STAGE_NEGATIVE)/eco.def $(ECO_STAGE_NEGATIVE)/compare.rpt \
+	    > $(ECO_STAGE_NEGATIVE)/compare.log 2>&1; status=$$?; cat $(ECO_STAGE_NEGATIVE)/compare.log; \
+	if [ $$status -ne 0 ] && grep -q '^  net _0001_ changed but is not the ECO' $(ECO_STAGE_NEGATIVE)/compare.rpt; then \
 	    echo "metal-eco-negative: PASS, both checks failed on their bad copies"; \
 	else echo "metal-eco-negative: FAIL, the comparison exited $$status without naming _0001_"; exit 1; fi
