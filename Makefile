@@ -178,6 +178,7 @@ include tools/equiv_release.mk
 include eco/eco.mk
 include tools/equiv_eco.mk
 include eco/handoff.mk
+include scripts/checks_eco.mk
 
 .PHONY: ci cases
 cases:
