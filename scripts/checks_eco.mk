@@ -36,11 +36,13 @@ eco-chain-report:
 # Checks
 # ------------------------------------------------------------------------------
 
-# Each check reports before the verdict, as in make checks.
+# Each check reports before the verdict, as in make checks. The clock and
+# scan_en checks read SPEF_DIR= (the ECO sign-off run's extraction), and the
+# reset check the patched RTL.
 checks-eco: eco-chain-report
-	@status=0; for check in check-floorplan scan-shift scan-capture; do \
+	@status=0; for check in check-floorplan scan-shift scan-capture clock-skew scan-enable reset-x; do \
 	    start=$$(date +%s); \
-	    $(MAKE) --no-print-directory $$check $(ECO_CHECK_SETTINGS) || { status=1; failed="$$failed $$check"; }; \
+	    $(MAKE) --no-print-directory $$check $(ECO_CHECK_SETTINGS) RTL='$(ECO_RTL)' || { status=1; failed="$$failed $$check"; }; \
 	    echo "$$check $$(( $$(date +%s) - start )) s" | tee -a $(ECO_CHECK_DIR)/runtime.txt; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "checks-eco: FAIL in$$failed"; exit 1; fi; echo "checks-eco: PASS"
