@@ -226,3 +226,14 @@ metal-eco-negative:
 	if [ $$status -ne 0 ] && grep -q '^  net _0001_ changed but is not the ECO' $(ECO_STAGE_NEGATIVE)/compare.rpt; then \
 	    echo "metal-eco-negative: PASS, both checks failed on their bad copies"; \
 	else echo "metal-eco-negative: FAIL, the comparison exited $$status without naming _0001_"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+# The rerouted nets over the cells around the new logic (x0 y0 x1 y1 in um)
+ECO_PICTURE_AREA ?= 1900 880 2300 1200
+
+.PHONY: eco-picture
+eco-picture: $(ECO_OUT)/bayard_bf.gds
+	PICTURE_STAGE=metal_eco PICTURE_ECO="$(ECO_PICTURE_AREA)" timeout 900 env $(VIEWER_RUN) flow/picture.tcl
