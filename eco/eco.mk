@@ -56,7 +56,7 @@ ECO_TB        = $(ECO_SRC)/tb/axis_check.sv $(ECO_SRC)/tb/bayard_tb.sv
 ECO_CASES     = +cases=$(ECO_SRC)/tests/cases
 ECO_PLUSARGS  = python3 -c 'import json; print("\n".join(json.load(open("eco/design.json"))["bench"]["plusargs"]))'
 
-.PHONY: eco-bench eco-bench-negative eco-unit
+.PHONY: eco-bench eco-bench-lanes eco-bench-negative eco-unit
 
 # The bench of the copy on an RTL folder: $(call eco_bench_build,FOLDER,RTL FOLDER)
 define eco_bench_build
@@ -71,6 +71,20 @@ $(ECO_BENCH)/lanes4/bench: $(ECO_SRC)/applied
 eco-bench: $(ECO_BENCH)/lanes4/bench
 	@$(ECO_PLUSARGS) | sed 's|$$| $(ECO_CASES)|' > $(ECO_BENCH)/lanes4/runs.txt
 	$(call bench_runs,$<,$(ECO_BENCH)/lanes4,)
+
+# Every run at eight lanes, from a copy of the patched top
+$(ECO_BENCH)/lanes8/bayard_bf.sv: $(ECO_SRC)/applied
+	@mkdir -p $(@D)
+	@sed 's/parameter int LANES = 4/parameter int LANES = 8/' $(ECO_SRC)/rtl/bayard_bf.sv > $@
+	@grep -q 'parameter int LANES = 8' $@
+
+$(ECO_BENCH)/lanes8/bench: $(ECO_BENCH)/lanes8/bayard_bf.sv
+	@verilator $(BENCH_FLAGS) -o bench --Mdir $(@D) -I$(ECO_SRC)/rtl $(filter-out $(ECO_SRC)/rtl/bayard_bf.sv,$(ECO_RTL)) $< \
+	    $(MACRO_MODELS) $(KIT_MODELS) $(ECO_TB) > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; false)
+
+eco-bench-lanes: $(ECO_BENCH)/lanes8/bench
+	@$(ECO_PLUSARGS) | sed 's|$$| $(ECO_CASES)|' > $(ECO_BENCH)/lanes8/runs.txt
+	$(call bench_runs,$<,$(ECO_BENCH)/lanes8, at LANES = 8)
 
 eco-unit: $(ECO_SRC)/applied
 	python3 $(ECO_SRC)/tests/unit/model/test_model.py

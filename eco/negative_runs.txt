@@ -19,3 +19,5 @@ copy            | +test=resets +seed=9 +inject=tables_ready_high     | frame 112
 copy            | +test=resets +seed=9 +inject=tables_clock_running  | frame 114, written with host_clk stopped, left the block before the host reset
 copy            | +test=resets +seed=9 +frames=20                    | the case has no 16 frames of W = 1
 copy            | +test=handshake +seed=2 +cases=tests/cases         | by the bench's rule and 0 in east.hex
+copy            | +test=accept +seed=3 +inject=gate_held_open        | cycles after core_busy fell in the idle gap after west beat
+copy            | +test=accept +seed=3 +inject=resume_late           | core resumed more than 16 core cycles after core_clk_on rose

@@ -168,16 +168,34 @@
  After the initial reset and after every fe or core reset, the first frame
  that starts afterwards may also carry the ping-long and dropped flags.
  Frames with no header after a reset are flagged as long by interface section
-@@ -160,7 +183,7 @@
+@@ -140,9 +163,10 @@
+ The plusarg ``+inject`` corrupts the bench's own view and never the design.
+ ``+inject=gate_held_open`` reads core_clk_on as always high, and
+ ``+inject=resume_late`` delays the core_busy seen by the resume check by 20
+-cycles. ``make bench-negative`` runs the accept run with each and passes only
+-when the first ends in ``BENCH FAIL`` with the idle-gap message and the second
+-with the resume message. These runs are not in the sign-off list.
++cycles. ``make eco-bench-negative`` runs the accept run with each, among the
++runs of ``eco/negative_runs.txt``, and passes only when the first ends in
++``BENCH FAIL`` with the idle-gap message and the second with the resume
++message. These runs are not in the sign-off list.
+ 
+ 2.3 Scan clocks
+ ---------------
+@@ -160,9 +184,9 @@
  ======
  
  The runs are listed below with their core cycles at the built size of four
 -lanes. All twelve take about 43 s together on one core (build excluded), and
-+lanes. All twelve take about 52 s together on one core (build excluded), and
- ``make bench`` runs the same list, from the design description, in
- ``build/bench/lanes4``.
+-``make bench`` runs the same list, from the design description, in
+-``build/bench/lanes4``.
++lanes. All twelve take about 54 s together on one core (build excluded), and
++``make eco-bench`` runs the same list, from the release 2.1 design
++description, in ``build/eco_bench/lanes4``.
  
-@@ -178,9 +201,11 @@
+ .. table:: Runs
+ 
+@@ -178,9 +202,11 @@
     accept           accept     frames 100 to 105 at W = 4, fe_clk stopped       46,000       section 3.2
                                 after every ping until the gate closes, ping
                                 headers with gaps, host_clk stalls, 12 resets
@@ -191,7 +209,7 @@
     edges            edges      W = 1 and 2, saturation, clipping; frame 27 at   98,000       every beat; frame 27 untouched by the core
                                 W = 33 with lane sums from 31,744 up, sent                    reset and exact once host_clk runs again,
                                 after a core reset with host_clk stopped                      section 3.4
-@@ -194,12 +219,14 @@
+@@ -194,12 +220,14 @@
                                 full-rate front end
     core_reset_emit  basic      core reset while host_tready is low during       28,000       host_tvalid held, frame 11 closed by a cut
                                 frame 11                                                      trailer with pixel_beats as seen
@@ -209,6 +227,18 @@
     zero_tail        basic      fe_clk stopped at the edge that takes the last   43,000       each frame completes while fe_clk is stopped
                                 beat of every ping, for 15 to 25 us; fe_tvalid                after its transmitter-3 ping; the frame header
                                 low after each transmitter-3 ping header and                  and every cell whose eight taps have arrived
+@@ -229,9 +257,8 @@
+ The SRAM models of the kit run with their timing checks off, because the
+ design is simulated without delays.
+ 
+-``make bench-lanes`` builds a copy of the top with LANES = 8 in
+-``build/bench/lanes8`` and runs every run of the list there (about 35 s), and
+-checks that LANES = 6 stops elaboration.
++``make eco-bench-lanes`` builds a copy of the patched top with LANES = 8 in
++``build/eco_bench/lanes8`` and runs every run of the list there (about 40 s).
+ 
+ 3.1 Throughput
+ --------------
 @@ -317,7 +344,46 @@
  ``frame 27 sent with host_clk stopped across a core reset after 704 pixel
  beats``, with the time host_clk stood still.
