@@ -237,13 +237,16 @@ its transmitter-3 ping starts, and the trailer after its last pixel.
 
 Header bit 26, tables_applied, tells the host which frame is the first one
 computed with a new table set. It is set in a header when a table set has
-been copied to the active set since the previous header was written (or
-since the last core reset, which clears it), and in the first header after
-every host reset, because a header that carried it may have been discarded
-with the descriptor FIFO. A frame whose transmitter-0 ping copied tables and
-which a reset or an out-of-order header ended before its header passes the
-bit on to the next header. The bit is 0 in releases up to 2.0 and is given
-from release 2.1 on. Header bits 31:27 are 0.
+been copied to the active set since the previous header was written, and in
+the first header after every host reset, because a header that carried it
+may have been discarded with the descriptor FIFO. A copy takes place when a
+transmitter-0 ping starts while a complete shadow set waits (section 4.1). A
+frame whose transmitter-0 ping copied a table set and which an fe reset or
+an out-of-order header ended before its header was written passes the bit on
+to the next header. A core reset clears the bit with the tables, and no ping
+starts after it until a table set has been copied, so the first header after
+a core reset carries the bit as well. The bit is 0 in releases up to 2.0 and
+is given from release 2.1 on. Header bits 31:27 are 0.
 
 4.3 Flags
 ---------
