@@ -37,3 +37,7 @@ run,design,stage,wns_core_ns,wns_fe_ns,wns_host_ns,tns_ns,hold_wns_ns,overflow_e
 17c,rtl 88k 2.0 outline,signoff,0.753,,,0.000,0.059,,0,2208116,capacitance margin and scan_clk buffer: SIGNOFF PASS with 30 checks at c0deccb; own checks pass; core_clk latest sink 2.523 ns over the 2.50 goal
 17,rtl 88k 2.0 outline,signoff,0.645,,,0.000,0.060,8,0,2201203,trees branch wide groups three levels deep: SIGNOFF PASS with 30 checks at 438b5cc with --record; faults caught; 82.86 mW; own checks pass
 17,rtl 88k 2.0 outline,signoff,0.645,,,0.000,0.060,8,0,2201203,release 2.0 from a fresh clone of 7e6e160: SIGNOFF PASS with --release; 31 checks; faults caught; own checks and abstract check against 1.3 pass; DEF equal to run 17's; CI 1148 s
+18a,rtl 88k 2.1 metal ECO,eco route,,,,,,,44,2201203,nearest spare groups with split and tie nets routed whole: 44 router violations at spare pins under held Metal2
+18b,rtl 88k 2.1 metal ECO,eco route,,,,,,,6,2201203,groups with open pins: 6 violations at a chain flop's pin and a tie wire over a spare pin
+18c,rtl 88k 2.1 metal ECO,signoff trial,0.645,,,0.000,0.060,,0,2201203,trimmed split nets and stubs on wires: router clean; sign-off trial fails on an open chain net (stub on a patch) and fan-out 10 and 9
+18,rtl 88k 2.1 metal ECO,signoff,0.645,,,0.000,0.060,,0,2201203,release 2.1 metal-only ECO: SIGNOFF PASS bayard_bf_eco with 31 checks and --record; frozen 13 of 13; 23 nets rerouted on Metal1 to Metal3; resize fault caught
