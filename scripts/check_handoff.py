@@ -7,6 +7,7 @@ import argparse
 import difflib
 import functools
 import hashlib
+import os
 import json
 import re
 import shlex
@@ -657,10 +658,15 @@ def check_models(results, args, ports, report, corners, plain):
 def check_files(results, args, report):
     handoff = Path(args.handoff)
     inputs = report.get("inputs", {})
-    def_hash = [digest for path, digest in inputs.items() if path.endswith("/" + Path(args.def_file).name)]
+    # The run may read other layouts too (the ECO's start for [frozen]), so
+    # the DEF and GDS are the ones beside the DEF given.
+    layout_dir = os.path.normpath(os.path.dirname(args.def_file))
+    def_hash = [digest for path, digest in inputs.items()
+                if os.path.normpath(path) == os.path.normpath(args.def_file)]
     results.record("sign-off layout", "DEF %s" % sha256(args.def_file)[:12], "signed off %s" % (
         def_hash[0][:12] if def_hash else "none"), len(def_hash) == 1 and def_hash[0] == sha256(args.def_file))
-    gds_hash = [digest for path, digest in inputs.items() if path.endswith("/bayard_bf.gds")]
+    gds_hash = [digest for path, digest in inputs.items()
+                if os.path.normpath(path) == os.path.join(layout_dir, "bayard_bf.gds")]
     results.record("gds", "%s" % sha256(handoff / "bayard_bf.gds")[:12], "signed off %s" % (
         gds_hash[0][:12] if gds_hash else "none"), len(gds_hash) == 1 and gds_hash[0] == sha256(handoff / "bayard_bf.gds"))
     netlist = Path(args.netlist)
