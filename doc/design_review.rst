@@ -496,7 +496,7 @@ run that covers each.
                    0; masking the bit near resets would hide D1     set it, each header received clears it)
    D4   minor      the plan called 2.1 a drop-in with an identical  2.1 keeps 2.0's footprint, pins, layers and      ``make check-abstract-eco`` and its     closed
                    abstract, but the repeater changes scan_out[15]  supply pins; scan_out[15]'s antenna figures,     negative cases; integration notes,
-                   antenna figures, and a core chain grows from     the timing models, the shift count (1,299) and   section 0
+                   antenna figures, and a core chain grows from     the timing models, the shift count (1,299) and   introduction and section 8
                    1,298 to 1,299 flops                             the patterns change
    D5   minor      [frozen] exceptions for the spares used would    no exception; base layers, ports, pins, pin      the frozen check and goals of every     closed
                    excuse a resize of those cells, and the 2.0      order and outline kept; a goal of no cell        sign-off run; the planted resize of one
