@@ -187,6 +187,7 @@ signoff-eco: $(ECO_OUT)/bayard_bf.gds $(ECO_SRC)/applied $(ECO_SYNTH)/bayard_bf.
 	$(MAKE) checks-eco SPEF_DIR=$(SIGNOFF_ECO_OUT)/parasitics || status=1; \
 	$(MAKE) equiv-eco || status=1; \
 	$(MAKE) eco-paths ECO_SPEF_DIR=$(SIGNOFF_ECO_OUT)/parasitics || status=1; \
+	$(MAKE) eco-gds-compare || status=1; \
 	$(MAKE) handoff-eco-views check-handoff-eco check-abstract-eco || status=1; \
 	$(MAKE) power-breakdown SIGNOFF_OUT=$(SIGNOFF_ECO_OUT) POWER_NETLIST=$(ECO_OUT)/bayard_bf.v \
 	    POWER_SYNTH_NETLIST=$(ECO_SYNTH)/bayard_bf.v CHECK_DIR=$(BUILD)/checks/eco || status=1; \
@@ -234,12 +235,50 @@ metal-eco-negative:
 	@awk '/^    - _0001_ /{net=1} net && /NEW Metal5/ && !done {sub(/NEW Metal5 \( 2726880 /, "NEW Metal5 ( 2726400 "); done=1} {print}' \
 	    $(ECO_OUT)/bayard_bf.def > $(ECO_STAGE_NEGATIVE)/eco.def
 	@cmp -s $(ECO_OUT)/bayard_bf.def $(ECO_STAGE_NEGATIVE)/eco.def && { echo "metal-eco-negative: FAIL, the ECO copy is unchanged"; exit 2; } || true
-	@cp $(ECO_OUT)/eco_whole.txt $(ECO_STAGE_NEGATIVE)/eco_whole.txt
+	@cp $(ECO_OUT)/eco_whole.txt $(ECO_OUT)/trim.rpt $(ECO_STAGE_NEGATIVE)/
 	@python3 flow/eco_wires.py compare $(ECO_OUT)/eco_jobs.txt $(ECO_BASE) $(ECO_STAGE_NEGATIVE)/eco.def $(ECO_STAGE_NEGATIVE)/compare.rpt \
 	    > $(ECO_STAGE_NEGATIVE)/compare.log 2>&1; status=$$?; cat $(ECO_STAGE_NEGATIVE)/compare.log; \
 	if [ $$status -ne 0 ] && grep -q '^  net _0001_ changed but is not the ECO' $(ECO_STAGE_NEGATIVE)/compare.rpt; then \
-	    echo "metal-eco-negative: PASS, both checks failed on their bad copies"; \
+	    echo "held net: the comparison failed as it must"; \
 	else echo "metal-eco-negative: FAIL, the comparison exited $$status without naming _0001_"; exit 1; fi
+	@stub=$$(awk -F'\t' '$$1 == "stub" {print $$2; exit}' $(ECO_OUT)/eco_jobs.txt); \
+	awk -v net="$$stub" '$$1 == "-" {inside = ($$2 == net)} inside && /^      NEW Metal/ && !/;$$/ && !done {done = 1; next} {print}' \
+	    $(ECO_OUT)/bayard_bf.def > $(ECO_STAGE_NEGATIVE)/stub.def; \
+	python3 flow/eco_wires.py compare $(ECO_OUT)/eco_jobs.txt $(ECO_BASE) $(ECO_STAGE_NEGATIVE)/stub.def \
+	    $(ECO_STAGE_NEGATIVE)/stub.rpt > $(ECO_STAGE_NEGATIVE)/stub.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^  stub net $$stub lost 1 of its wires" $(ECO_STAGE_NEGATIVE)/stub.rpt; then \
+	    echo "stub net $$stub: the comparison failed as it must"; \
+	else echo "metal-eco-negative: FAIL, a wire taken from stub net $$stub passed (exit $$status)"; exit 1; fi
+
+# Bad inputs of the trim step, each of which must stop it with its own
+# message: a pin that left a split net placed on the wire it keeps, one
+# segment taken from the middle of that wire, and its routing made FIXED.
+ECO_SPLIT_NET = $(shell sed -n 's/^ *desc_bit_26 *\([^ ]*\) .*/\1/p' eco/settings.tcl)
+
+.PHONY: eco-trim-negative
+eco-trim-negative:
+	@mkdir -p $(ECO_STAGE_NEGATIVE)/trim
+	@test -n "$(ECO_SPLIT_NET)" || { echo "eco-trim-negative: no desc_bit_26 net in eco/settings.tcl"; exit 2; }
+	@status=0; net='$(ECO_SPLIT_NET)'; dir=$(ECO_STAGE_NEGATIVE)/trim; \
+	cp $(ECO_OUT)/eco_jobs.txt $$dir/left.txt; \
+	awk -v net="$$net" '$$1 == "-" && $$2 == net {inside = 1; next} inside && /NEW Metal3 \(/ {print; exit}' \
+	    $(ECO_OUT)/connected.def | sed 's/.*Metal3 ( \([0-9]*\) \([0-9]*\) ).*/\1 \2/' \
+	    | { read x y; printf 'left\tBAD/A\tMetal3\t%s\t%s\t%s\t%s\t%s\n' $$((x - 50)) $$((y - 50)) $$((x + 50)) $$((y + 50)) "$$net"; } \
+	    >> $$dir/left.txt; \
+	awk -v net="$$net" '$$1 == "-" {inside = ($$2 == net)} inside && /NEW Metal3 \( 2231040 1064280 \)/ {next} {print}' \
+	    $(ECO_OUT)/connected.def > $$dir/open.def; \
+	awk -v net="$$net" '$$1 == "-" {inside = ($$2 == net)} inside {sub(/\+ ROUTED /, "+ FIXED ")} {print}' \
+	    $(ECO_OUT)/connected.def > $$dir/fixed.def; \
+	for case in "left $$dir/left.txt $(ECO_OUT)/connected.def touch BAD/A" \
+	            "open $(ECO_OUT)/eco_jobs.txt $$dir/open.def do not join" \
+	            "fixed $(ECO_OUT)/eco_jobs.txt $$dir/fixed.def is not handled"; do \
+	    set -- $$case; name=$$1; jobs=$$2; def=$$3; shift 3; message="$$*"; \
+	    cmp -s $$def $(ECO_OUT)/connected.def && [ $$name != left ] && { echo "$$name: the copy is unchanged"; status=2; continue; }; \
+	    python3 flow/eco_wires.py trim $$jobs $$def $$dir/$$name.trimmed.def $$dir/$$name.rpt > $$dir/$$name.log 2>&1; result=$$?; \
+	    if [ $$result -eq 2 ] && grep -q -- "$$message" $$dir/$$name.log; then echo "$$name: $$(cat $$dir/$$name.log)"; \
+	    else echo "$$name: exit $$result, no '$$message'"; status=1; fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "eco-trim-negative: FAIL"; exit $$status; fi; echo "eco-trim-negative: PASS"
 
 # ------------------------------------------------------------------------------
 # Picture
@@ -251,3 +290,29 @@ ECO_PICTURE_AREA ?= 1900 880 2300 1200
 .PHONY: eco-picture
 eco-picture: $(ECO_OUT)/bayard_bf.gds
 	PICTURE_STAGE=metal_eco PICTURE_ECO="$(ECO_PICTURE_AREA)" timeout 900 env $(VIEWER_RUN) flow/picture.tcl
+
+# ------------------------------------------------------------------------------
+# GDS held to release 2.0's
+# ------------------------------------------------------------------------------
+
+# Release 2.1's GDS against release 2.0's: cells, their places and
+# definitions, and every layer but Metal1 to Metal3, Via1 and Via2 equal. The
+# negative case adds one box on Metal4 to a copy, which must fail.
+ECO_GDS_CHANGEABLE = 8/0 10/0 30/0 19/0 29/0
+ECO_GDS_DIR        = $(CHECK_DIR)/eco_gds
+
+.PHONY: eco-gds-compare eco-gds-compare-negative
+eco-gds-compare: $(ECO_OUT)/bayard_bf.gds
+	@mkdir -p $(ECO_GDS_DIR)
+	@$(KLAYOUT_PYTHON) scripts/compare_gds.py --base $(BUILD)/finish/bayard_bf.gds --new $(ECO_OUT)/bayard_bf.gds \
+	    --changeable $(ECO_GDS_CHANGEABLE) --report $(ECO_GDS_DIR)/report.txt | tail -1
+
+eco-gds-compare-negative: $(ECO_OUT)/bayard_bf.gds
+	@mkdir -p $(ECO_GDS_DIR)/negative
+	@$(KLAYOUT_PYTHON) scripts/compare_gds.py --new $(ECO_OUT)/bayard_bf.gds --plant 50/0 --copy $(ECO_GDS_DIR)/negative/metal4.gds
+	@$(KLAYOUT_PYTHON) scripts/compare_gds.py --base $(BUILD)/finish/bayard_bf.gds --new $(ECO_GDS_DIR)/negative/metal4.gds \
+	    --changeable $(ECO_GDS_CHANGEABLE) --report $(ECO_GDS_DIR)/negative/report.txt > /dev/null; status=$$?; \
+	grep '^MISS' $(ECO_GDS_DIR)/negative/report.txt; \
+	if [ $$status -eq 1 ] && grep -q '^MISS layer 50/0 changed' $(ECO_GDS_DIR)/negative/report.txt; then \
+	    echo "eco-gds-compare-negative: PASS, the box on Metal4 failed the comparison"; \
+	else echo "eco-gds-compare-negative: FAIL, exit $$status"; exit 1; fi

@@ -66,8 +66,8 @@ set eco_registers {
 # scan_out[15] repeater
 # ------------------------------------------------------------------------------
 
-# The port's wire is cut at its Metal2 to Metal3 via next to the pin: the pin
-# keeps the Metal2 end, the rest stays with the port buffer.
+# The port's wire is cut at its Metal2 to Metal3 via next to the pin: the
+# port buffer keeps the rest, and the repeater's new wire reaches the pin.
 set eco_port      {scan_out[15]}
 set eco_port_cut  {Via2_YX 1172160 2105880}
 

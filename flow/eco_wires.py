@@ -42,7 +42,7 @@ def via_layers(name):
 # ------------------------------------------------------------------------------
 
 def read_jobs(path):
-    jobs = {"whole": [], "cut": [], "break": [], "stub": [], "pin": {}, "left": {}}
+    jobs = {"whole": [], "cut": [], "break": [], "stub": [], "pin": {}, "left": {}, "width": {}, "via": {}}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.rstrip("\n").split("\t")
@@ -57,6 +57,11 @@ def read_jobs(path):
                 jobs["break"].append((fields[1], fields[2], int(fields[3]), int(fields[4])))
             elif kind == "stub" and len(fields) == 6:
                 jobs["stub"].append(tuple(fields[1:]))
+            elif kind == "width" and len(fields) == 3:
+                jobs["width"][fields[1]] = int(fields[2])
+            elif kind == "via" and len(fields) == 7:
+                jobs["via"].setdefault(fields[1], []).append(
+                    (fields[2], tuple(int(value) for value in fields[3:7])))
             elif kind in ("pin", "left") and len(fields) == 8:
                 jobs[kind].setdefault(fields[1], []).append(
                     (fields[2], tuple(int(value) for value in fields[3:7]), fields[7]))
@@ -105,6 +110,10 @@ def net_parts(lines):
     if not text.endswith(";"):
         raise CannotRun("net does not end with ';': %s" % text[:80])
     text = text[:-1]
+    # Routing that the ECO's steps do not handle stops them.
+    unhandled = re.search(r"\+ (FIXED|COVER|SHIELD|NOSHIELD)\b|NONDEFAULTRULE|TAPER", text)
+    if unhandled:
+        raise CannotRun("%s in net %s is not handled" % (unhandled.group(0), text.split()[1]))
     match = re.search(r"\+ ROUTED ", text)
     if not match:
         return text, []
@@ -134,6 +143,8 @@ def parse_element(text):
         chunk = rest[position:]
         match = POINT.match(chunk)
         if match:
+            if match.group(3) is not None:
+                raise CannotRun("an extension value is not handled: %r" % text)
             x, y = match.group(1), match.group(2)
             if x == "*":
                 x = previous[0]
@@ -200,26 +211,57 @@ def on_segment(node, a, b):
     return False
 
 
-class Graph:
-    """Union of the nodes that each element joins, for connectivity."""
+def element_shapes(element, jobs):
+    """Rectangles (layer, box) of an element: segments with their half
+    width beyond each end, patches, and the via's own boxes."""
+    shapes = []
+    layer = element["layer"]
+    points = element["points"]
+    if len(points) > 1:
+        if layer not in jobs["width"]:
+            raise CannotRun("no wire width of %s" % layer)
+        half = jobs["width"][layer] // 2
+        for (x0, y0), (x1, y1) in zip(points, points[1:]):
+            shapes.append((layer, (min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half)))
+    if element["rect"] is not None:
+        x, y = points[0]
+        dx0, dy0, dx1, dy1 = element["rect"]
+        shapes.append((layer, (x + dx0, y + dy0, x + dx1, y + dy1)))
+    if element["via"]:
+        if element["via"] not in jobs["via"]:
+            raise CannotRun("no geometry of via %s" % element["via"])
+        x, y = points[-1]
+        for via_layer, (a0, b0, a1, b1) in jobs["via"][element["via"]]:
+            shapes.append((via_layer, (x + a0, y + b0, x + a1, y + b1)))
+    return shapes
 
-    def __init__(self, elements):
-        self.elements = elements
-        self.nodes = set()
-        for element in elements:
-            self.nodes.update(element_nodes(element))
-        self.parent = {}
-        for node in self.nodes:
-            self.parent[node] = node
 
-    def find(self, node):
-        while self.parent[node] != node:
-            self.parent[node] = self.parent[self.parent[node]]
-            node = self.parent[node]
+def overlaps(shape, other):
+    (layer, (a0, b0, a1, b1)), (other_layer, (c0, d0, c1, d1)) = shape, other
+    return layer == other_layer and a0 <= c1 and c0 <= a1 and b0 <= d1 and d0 <= b1
+
+
+def joined(elements, part, groups):
+    """Whether the kept elements join every terminal group in one piece."""
+    parent = {}
+
+    def find(node):
+        parent.setdefault(node, node)
+        while parent[node] != node:
+            parent[node] = parent[parent[node]]
+            node = parent[node]
         return node
 
-    def join(self, a, b):
-        self.parent[self.find(a)] = self.find(b)
+    kept = [elements[index] for index in sorted(part)]
+    for a, b, _ in wire_edges(kept):
+        parent[find(a)] = find(b)
+    roots = set()
+    for group in groups:
+        reached = {find(node) for node in group if node in parent}
+        if not reached:
+            return False
+        roots |= reached
+    return len(roots) == 1
 
 
 def in_box(node, layer, box, margin=0):
@@ -318,11 +360,6 @@ def net_lines(head, elements):
     return lines
 
 
-def head_with_property(head):
-    """Connections and + USE of a net, without routing."""
-    return head
-
-
 # ------------------------------------------------------------------------------
 # Trim
 # ------------------------------------------------------------------------------
@@ -360,15 +397,21 @@ def trim(jobs_path, source, target, report_path):
                 if not group and len(terminals) > 1:
                     raise CannotRun("net %s: no wire reaches %s" % (old, terminal))
             part = steiner_part(elements, groups)
-            # A kept wire on a pin that left would join it to this net.
-            crossing = [terminal for terminal, shapes in jobs["left"].items()
-                        if any(net == old for _, _, net in shapes)
-                        and any(in_box(node, layer, box) for index in part
-                                for node in element_nodes(elements[index]) for layer, box, _ in shapes)]
-            if crossing:
+            # A kept wire on a pin that left the net, or on a pin that joined
+            # it later, would short that pin to this wire.
+            left = [(terminal, shapes) for terminal, shapes in jobs["left"].items()
+                    if any(net == old for _, _, net in shapes)]
+            crossing = sorted({terminal for terminal, pin_shapes in left for index in part
+                               for shape in element_shapes(elements[index], jobs)
+                               for layer, box, _ in pin_shapes if overlaps(shape, (layer, box))})
+            if crossing and re.match(r"spare_\d+_tie", old):
                 report.append("%s: wires pass over %s, routed whole" % (old, ", ".join(crossing)))
                 whole.append(owner)
                 part = set()
+            elif crossing:
+                raise CannotRun("net %s: the wires kept for %s touch %s" % (old, owner, ", ".join(crossing)))
+            if part and not joined(elements, part, groups):
+                raise CannotRun("net %s: the wires kept for %s do not join all of %s" % (old, owner, ", ".join(terminals)))
             if part & kept:
                 raise CannotRun("net %s: owners share wires" % old)
             kept |= part
@@ -447,15 +490,11 @@ def splice(jobs_path, trimmed, routed, target, report_path):
             handle.writelines(nets[name])
         handle.writelines(after)
 
-    layers = defaultdict(int)
     with open(report_path, "w") as handle:
         handle.write("Wire elements added\n")
         for name, elements in added.items():
             for element in elements:
                 handle.write("  %s  %s\n" % (name, element["text"]))
-                layers[element["layer"]] += 1
-                if element["via"]:
-                    layers[element["via"].split("_")[0]] += 1
 
 
 # ------------------------------------------------------------------------------
@@ -537,6 +576,50 @@ def compare(jobs_path, base, final, report_path):
     for name in base_order:
         if name not in final_nets:
             misses.append("net %s removed" % name)
+
+    # Each ECO net changed only as its job allows: a net that only gains a
+    # stub keeps every wire it had, and a split net loses exactly the wires
+    # that the trim step reported removed.
+    with open(os.path.join(os.path.dirname(final), "eco_whole.txt")) as handle:
+        whole = {line.strip() for line in handle if line.strip()}
+    cut_owners = defaultdict(set)
+    for old, owner, _ in jobs["cut"]:
+        cut_owners[old].add(owner)
+    owners = set().union(*cut_owners.values()) if cut_owners else set()
+    trimmed = defaultdict(lambda: defaultdict(int))
+    with open(os.path.join(os.path.dirname(final), "trim.rpt")) as handle:
+        listed = False
+        for line in handle:
+            if line.startswith("Wire elements removed"):
+                listed = True
+                continue
+            if listed and line.strip():
+                name, text = line.strip().split("  ", 1)
+                trimmed[name][text] += 1
+
+    def texts(nets, names):
+        count = defaultdict(int)
+        for name in names:
+            if name in nets:
+                for element in net_parts(nets[name])[1]:
+                    count[element["text"]] += 1
+        return count
+
+    for name in {stub[0] for stub in jobs["stub"]} - set(cut_owners) - owners - whole:
+        kept = texts(final_nets, [name])
+        lost = [text for text, count in texts(base_nets, [name]).items() if kept[text] < count]
+        if lost:
+            misses.append("stub net %s lost %d of its wires, first %s" % (name, len(lost), lost[0]))
+    for old, names in cut_owners.items():
+        if old in whole or names & whole:
+            continue
+        kept = texts(final_nets, {old} | names)
+        gone = defaultdict(int)
+        for text, count in texts(base_nets, [old]).items():
+            if kept[text] < count:
+                gone[text] = count - kept[text]
+        if dict(gone) != dict(trimmed[old]):
+            misses.append("split net %s lost other wires than the trim step removed" % old)
 
     # Masks follow the shapes, whichever net owns them: a wire handed to a
     # new net changes none.

@@ -49,20 +49,6 @@ proc joined_net {name master} {
     return $net
 }
 
-# Pin of a net nearest a point: {iterm distance}
-proc nearest_pin {net point} {
-    set best ""
-    set best_distance 1e18
-    foreach iterm [$net getITerms] {
-        set d [distance [centre [$iterm getInst]] $point]
-        if {$d < $best_distance} {
-            set best $iterm
-            set best_distance $d
-        }
-    }
-    return [list $best $best_distance]
-}
-
 # Other nets' Metal2 over each spare group, from their wires. A via onto a
 # spare pin needs its Metal2 pad clear of them.
 proc group_blockers {} {
@@ -266,7 +252,6 @@ proc um {dbu_value} {
 set changes  {}
 set new_nets {}
 set tie_nets {}
-set split_nets {}
 set stubs    {}
 set spares   {}
 
@@ -319,7 +304,6 @@ set port_term [$block findBTerm $eco_port]
 if {$port_term eq "NULL"} { error "metal_eco: no port $eco_port" }
 set port_box [$port_term getBBox]
 set port_point [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
-set best_distance 1e18
 set port_group [lindex [nearest_group $port_point [list $desc_group $next_group] {buf_0 {A X}}] 0]
 
 puts "metal_eco: groups next $next_group, bit 26 $desc_group, repeater $port_group"
@@ -382,7 +366,6 @@ foreach inst [$block getInsts] {
 set clock_net [[$clock_flop findITerm CLK] getNet]
 set reset_net [[$clock_flop findITerm RESET_B] getNet]
 puts "metal_eco: clock and reset from [$clock_flop getName] ([um $best_distance] um), root $clock_root, reset root $reset_root"
-# ([um $best_distance] um), root $clock_root, reset root $reset_root"
 
 # The new flop goes into the core_clk chain ahead of the chain flop nearest
 # it, whose scan input it then drives.
@@ -403,6 +386,11 @@ set chain_input [$chain_flop findITerm SCD]
 set chain_net   [$chain_input getNet]
 set scan_enable [[$chain_flop findITerm SCE] getNet]
 puts "metal_eco: chain flop [$chain_flop getName] ([um $best_distance] um), scan input net [$chain_net getName], scan_en net [$scan_enable getName]"
+
+# Pins of the nets that the change splits, before it
+foreach net [list $joined(desc_bit_26) $chain_net [$port_term getNet]] {
+    set before([$net getName]) [concat [$net getITerms] [$net getBTerms]]
+}
 
 # ------------------------------------------------------------------------------
 # tables_applied
@@ -482,8 +470,9 @@ join_pin $cell(desc_and_or) B1 $joined(desc_bit_26)
 # scan_out[15] repeater
 # ------------------------------------------------------------------------------
 
-# The port keeps its net and the pin's end of the wire; the port buffer's
-# side of the wire moves to a new net in the DEF step.
+# The port keeps its net, which the repeater now drives; the port buffer's
+# side of the wire moves to a new net in the DEF step, and the short end at
+# the pin goes with the cut via.
 set port_net  [$port_term getNet]
 set port_touch [$port_net isDoNotTouch]
 $port_net setDoNotTouch 0
@@ -519,7 +508,7 @@ foreach name [array names cell] {
 # keeps its wires and gets a stub from the new pin to its nearest old pin or
 # to the end left at a cut. New nets are routed whole.
 proc terminal {object} {
-    if {[$object getObjectType] eq "dbBTerm"} { return PIN/[$object getName] }
+    if {[string match *_p_odb__dbBTerm $object]} { return PIN/[$object getName] }
     return [[$object getInst] getName]/[[$object getMTerm] getName]
 }
 
@@ -554,12 +543,7 @@ lappend cuts [list [$chain_net getName] [$chain_net getName] {*}[lmap iterm $cha
 foreach name $tie_nets {
     set net [$block findNet $name]
     lappend cuts [list $name $name {*}[lmap iterm [$net getITerms] {terminal $iterm}]]
-    foreach iterm $departed($name) {
-        foreach geometry [$iterm getGeometries] {
-            lassign $geometry layer rect
-            lappend jobs [list left [terminal $iterm] [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] $name]
-        }
-    }
+    set before($name) [concat [$net getITerms] $departed($name)]
 }
 
 foreach cut $cuts {
@@ -595,6 +579,51 @@ foreach {role net load} [list \
 lappend stubs [list [$port_far getName] [$cell(repeater) getName] A $anchor signal]
 foreach stub $stubs {
     lappend jobs [list stub {*}$stub]
+}
+
+# Shapes of every pin that a cut's kept wires must not touch: the pins that
+# left the net, and those that joined it or the net taking the wires
+proc pin_shapes {object} {
+    set shapes {}
+    if {[string match *_p_odb__dbBTerm $object]} {
+        foreach bpin [$object getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    } else {
+        foreach geometry [$object getGeometries] {
+            lassign $geometry layer rect
+            lappend shapes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+    }
+    return $shapes
+}
+
+foreach cut $cuts {
+    set old   [lindex $cut 0]
+    set owner [$block findNet [lindex $cut 1]]
+    set kept  [lrange $cut 2 end]
+    set seen  {}
+    foreach object [concat $before($old) [[$block findNet $old] getITerms] [[$block findNet $old] getBTerms] \
+                           [$owner getITerms] [$owner getBTerms]] {
+        set name [terminal $object]
+        if {$name in $kept || $name in $seen} continue
+        lappend seen $name
+        foreach shape [pin_shapes $object] {
+            lappend jobs [list left $name {*}$shape $old]
+        }
+    }
+}
+
+# Wire widths and via boxes, for the shapes of the wires kept
+foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} { lappend jobs [list width [$layer getName] [$layer getWidth]] }
+}
+foreach via [concat [[[ord::get_db] getTech] getVias] [$block getVias]] {
+    foreach box [$via getBoxes] {
+        lappend jobs [list via [$via getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
 }
 
 # Pin shapes of every pin that a cut keeps
@@ -646,7 +675,7 @@ puts $report "\nNets routed whole"
 foreach name $whole { puts $report "  $name" }
 puts $report "\nWires split: net, net taking the part, pins it joins"
 foreach cut $cuts { puts $report "  [join $cut {  }]" }
-puts $report "\nStubs: net, new pin, joined at"
+puts $report "\nStubs: net, new pin, nearest old pin (the route joins the net's wire nearest the new pin)"
 foreach stub $stubs { puts $report "  [join $stub {  }]" }
 close $report
 

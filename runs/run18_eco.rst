@@ -38,8 +38,8 @@ on the new logic.
 ========================
 
 The stage picks each group by query: the nearest group to the pins that it
-joins whose pins a Via1 can reach past the held Metal2 above them, and whose
-nets have room under the kit's fan-out limit of eight. The cells used and
+joins whose pins a Via1 can reach past the held Metal2 above them. The nets
+it joins are chosen with room under the kit's fan-out limit of eight. The cells used and
 their distance to the nearest pin each joins are listed below (from
 ``build/metal_eco/eco_connect.rpt``).
 
@@ -84,7 +84,7 @@ The sign-off run's frozen check against run 17's DEF passed 13 of 13 items
 TopMetal1, TopMetal2, Via3, Via4, TopVia1 and TopVia2 unchanged), with
 cells_added, cells_removed, cells_moved and cells_resized 0 and
 nets_rerouted 23, within its goals. The planted fault that resizes
-spare_36_and_or_0 to an a21o_2 in a copy failed that check, as it must.
+spare_35_and_or_0 to an a21o_2 in a copy failed that check, as it must.
 Metal1 to Metal3 grew by 2.9 um, 797 um and 823 um; Metal4 and Metal5 are
 unchanged to the micron.
 
