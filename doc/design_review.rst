@@ -503,3 +503,55 @@ run that covers each.
                    eco stage repairs by sizing, so an a21o_1        resized; no sizing or buffering repair in the    used spare fails the frozen check in
                    swapped for an a21o_2 would pass as metal-only   ECO script                                       every run
    ==== ========== ================================================ ================================================ ======================================= ========
+
+10 Review of release 2.1
+========================
+
+The release 2.1 ECO stage, its sign-off configuration and its documents
+were read by a reviewer who had no part in them, on run 18's layout. Each
+finding was shown with a probe on a copy of the stage's inputs or outputs.
+None changes run 18's layout; the guards were made stricter after the
+release commit, and the stage gives the same DEF with them. They are
+listed below with their outcomes.
+
+.. table:: Findings on release 2.1
+
+   ==== ========== ================================================ ================================================
+   No.  Severity   Failing case                                     Outcome
+   ==== ========== ================================================ ================================================
+   E1   moderate   the stage's comparison allowed any change to     the comparison holds each net that gains a stub
+                   the ECO's own nets: a Metal2 segment taken from  to every wire it had, and each split net to
+                   copy_enable passed                               exactly the wires that the trim step removed;
+                                                                    metal-eco-negative takes one wire from a stub
+                                                                    net and must fail
+   E2   moderate   the check for kept wires on pins that left a     every split net is checked, on the wires' real
+                   net looked at wire ends only, and only on tie    shapes, against each pin that left it or joined
+                   nets: a segment across a departed pin, or a via  it or the net taking its wires; a tie net
+                   on a departed driver, was kept                   crossing one is routed whole, any other stops
+                                                                    the stage; eco-trim-negative
+   E3   moderate   a wire joined to its trunk by overlap alone was  the kept wires must join all the pins they keep
+                   pruned away, leaving two pins unwired            in one piece, or the stage stops;
+                                                                    eco-trim-negative takes a segment from the
+                                                                    middle of a kept wire
+   E4   minor      FIXED, COVER and SHIELD routing and non-default  routing that the steps do not handle stops them;
+                   rules in an edited net passed unread             eco-trim-negative makes a split net FIXED
+   E5   minor      the run record named the wrong resized spare     corrected: the planted fault resizes
+                                                                    spare_35_and_or_0
+   E6   minor      comments said the pin keeps its Metal2 end,      corrected; dead code removed
+                   the stub report's join point and the fan-out
+                   wording were wrong, and some code was dead
+   E7   minor      nothing compared the 2.1 GDS with 2.0's          ``make eco-gds-compare``: cells, their places
+                                                                    and definitions, and every layer but Metal1 to
+                                                                    Metal3, Via1 and Via2 equal on run 18's GDS
+                                                                    (24 s); its negative case adds one Metal4 box
+   ==== ========== ================================================ ================================================
+
+The reviewer also traced the joined nets in the ECO's netlist (host_flush
+through two inverters from its synchronizer, copy_enable as the copy gate's
+enable, scan_en with positive polarity, the core reset after the test-mode
+bypass, and the clock from the same core clock gate as the sequencer's
+state register), confirmed that the new flop's clock runs whenever a copy,
+a flush or a header write can happen, that the frozen check has no
+exception and catches the planted resize, that every stub forms one
+connected network in both extractions, and that the run record's figures
+match the reports.
