@@ -197,6 +197,22 @@ scan_en and four-state reset) passed, as did ``make eco-scan-negative``,
 ``make eco-spare-negative``, ``make metal-eco-negative``, ``make
 check-abstract-eco`` and its negative cases.
 
+The release run from a fresh checkout of fb500c7 (``make signoff
+SIGNOFF_FLAGS=--release``, 5,546 s) signed off both configurations; the
+ECO's part of its report read:
+
+::
+
+   PASS  slack        63 of 63 items passed, 271 s
+   PASS  equiv        6 of 6 items passed, 331 s
+   PASS  frozen       13 of 13 items passed, 535 s
+   PASS  lvs          11 of 11 items passed, 1380 s
+   PASS  drc          3 of 3 items passed, 1554 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 227 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS bayard_bf_eco: 32 passed; not applicable: rebuilt, levels
+
 6 Not checked
 =============
 
