@@ -249,6 +249,7 @@ class StreamModel:
 
         self.frame_number   = None
         self.frame_cells    = 0
+        self.tables_applied = False
         self.image          = None
         self.after_tx3      = None
         self.next_uncertain = False
@@ -352,8 +353,12 @@ class StreamModel:
     def _header(self, tx, number, seq):
         self.processed_seq = seq
         self.ping_ran[seq] = False
+        # A copy empties the shadow set, so a later ping with transmitter 0
+        # copies nothing until the next complete geometry packet
         if tx == 0 and self.shadow is not None:
             self.active = self.shadow
+            self.shadow = None
+            self.tables_applied = True
         if self.active is None:
             return
 
@@ -375,7 +380,8 @@ class StreamModel:
                       self.frame_cells * BEAMS + 2, 0]
             self.records.append(record)
             self.after_tx3 = record
-            self.beats.append((1, 0, (self.frame_cells << 16) | self.frame_number))
+            self.beats.append((1, 0, (self.tables_applied << 26) | (self.frame_cells << 16) | self.frame_number))
+            self.tables_applied = False
 
     def _finish_ping(self):
         ping = self.ping

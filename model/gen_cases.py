@@ -338,6 +338,28 @@ def case_errors():
         packets.append(([TYPE_GEOMETRY] + [rng.randint(0, 0xFFFF) for _ in range(299)])[:beats])
         packets += ping(rng, 1, number, frames) + ping(rng, 2, number, frames) + ping(rng, 3, number, frames)
         packets += frame_pings(rng, number + 1, count)
+
+    # Tables applied (header bit 26). A set sent during a frame waits for the
+    # next transmitter-0 ping, and of two sets between headers only the later
+    # is copied. Each set has its own W, so a wrong copy shows in the header.
+    packets.append(geometry_packet(random_geometry(rng, 1)))
+    packets += frame_pings(rng, 62, 1)
+    packets += ping(rng, 0, 63, 8) + ping(rng, 1, 63, 8)
+    packets.append(geometry_packet(random_geometry(rng, 2)))
+    packets += ping(rng, 2, 63, 8) + ping(rng, 3, 63, 8)
+    packets.append(geometry_packet(random_geometry(rng, 1)))
+    packets += frame_pings(rng, 64, 1)
+    packets += frame_pings(rng, 65, 1)
+
+    # A copy in a frame that an out-of-order header ends, by transmitter 3
+    # and by transmitter 0, is reported with the next header
+    packets.append(geometry_packet(random_geometry(rng, 2)))
+    packets += ping(rng, 0, 93, 9) + ping(rng, 1, 93, 9) + ping(rng, 3, 93, 9)
+    packets += frame_pings(rng, 66, 2)
+    packets.append(geometry_packet(random_geometry(rng, 1)))
+    packets += ping(rng, 0, 94, 8) + ping(rng, 1, 94, 8)
+    packets += frame_pings(rng, 67, 1)
+    packets += frame_pings(rng, 68, 1)
     return packets
 
 
@@ -351,6 +373,15 @@ def case_accept():
         packets.append(null_packet())
         packets.append(geometry_packet(random_geometry(rng, count, out_shift=11)))
         packets += frame_pings(rng, 100 + index, count)
+
+    # Frames of W = 1 for the resets around a table copy and a header write.
+    # Every second frame brings its own table set and the others share it,
+    # so that only a reset decides their header bit 26.
+    for index in range(16):
+        packets.append(null_packet())
+        if index in (0, 2, 4, 6, 8):
+            packets.append(geometry_packet(random_geometry(rng, 1, out_shift=11)))
+        packets += frame_pings(rng, 112 + index, 1)
     return packets
 
 

@@ -167,7 +167,7 @@ class Stream(unittest.TestCase):
         model, frames = run(self.start + frame(5, 1))
         beats = model.east_beats()
         self.assertEqual(len(beats), 34)
-        self.assertEqual(beats[0], (1, 0, (1 << 16) | 5))
+        self.assertEqual(beats[0], (1, 0, (1 << 26) | (1 << 16) | 5))
         self.assertEqual(beats[-1], (0, 1, 32 << 16))
         # Each ping gives (25584, -12800) and the sum saturates at the second
         self.assertEqual(frames[0][2], [(32767, -32768)] * 32)
@@ -290,6 +290,61 @@ class Stream(unittest.TestCase):
         model, frames = run(self.start + block + frame(2, 1) + frame(3, 1))
         self.assertEqual([entry[4] for entry in frames], [0, bm.FLAG_DROPPED, 0])
         self.assertEqual(model.uncertain_frames(), [1, 2])
+
+
+
+# ==============================================================================
+# Header bit 26, tables applied
+# ==============================================================================
+
+def applied(packets):
+    """(frame number, W, bit 26) of every header."""
+    model = bm.StreamModel()
+    model.feed(packets)
+    return [(data & 0xFFFF, (data >> 16) & 0x3FF, data >> 26 & 1)
+            for user, _, data in model.east_beats() if user]
+
+
+class TablesApplied(unittest.TestCase):
+
+    def setUp(self):
+        self.start = [bm.null_packet(), bm.geometry_packet(flat_geometry())]
+        self.wide = bm.geometry_packet(flat_geometry(count=2))
+
+    def test_copy_and_clear(self):
+        packets = self.start + frame(1, 1) + frame(2, 1) + [self.wide] + frame(3, 2) + frame(4, 2)
+        self.assertEqual(applied(packets), [(1, 1, 1), (2, 1, 0), (3, 2, 1), (4, 2, 0)])
+
+    def test_set_during_frame(self):
+        for at in (1, 9, 18, 27, 30):
+            block = frame(2, 1)
+            block.insert(at, self.wide)
+            packets = self.start + frame(1, 1) + block + frame(3, 2)
+            self.assertEqual(applied(packets), [(1, 1, 1), (2, 1, 0), (3, 2, 1)], at)
+
+    def test_two_sets_between_headers(self):
+        packets = self.start + frame(1, 1) + [self.wide] + self.start[1:] + frame(2, 1) + frame(3, 1)
+        self.assertEqual(applied(packets), [(1, 1, 1), (2, 1, 1), (3, 1, 0)])
+
+    def test_copy_in_frame_cut_short(self):
+        for ending in (ping(3, 7, 8), ping(2, 7, 8)):
+            packets = self.start + frame(1, 1) + [self.wide] + ping(0, 7, 9) + ping(1, 7, 9) + ending
+            packets += frame(2, 2) + frame(3, 2)
+            self.assertEqual(applied(packets), [(1, 1, 1), (2, 2, 1), (3, 2, 0)])
+
+    def test_copy_in_frame_restarted(self):
+        packets = self.start + frame(1, 1) + [self.wide] + ping(0, 7, 9) + ping(1, 7, 9)
+        packets += frame(2, 2) + frame(3, 2)
+        self.assertEqual(applied(packets), [(1, 1, 1), (2, 2, 1), (3, 2, 0)])
+
+    def test_bad_set_copies_nothing(self):
+        for packet in (self.wide[:100], self.wide + [0], [bm.TYPE_GEOMETRY]):
+            packets = self.start + frame(1, 1) + [self.wide, packet] + frame(2, 1)
+            self.assertEqual(applied(packets), [(1, 1, 1), (2, 1, 0)], len(packet))
+
+    def test_frame_without_tables(self):
+        packets = [bm.null_packet()] + frame(1, 1) + self.start[1:] + frame(2, 1) + frame(3, 1)
+        self.assertEqual(applied(packets), [(2, 1, 1), (3, 1, 0)])
 
 
 if __name__ == "__main__":
