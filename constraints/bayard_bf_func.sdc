@@ -6,11 +6,23 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name core_clk -period 11.111 [get_ports core_clk]
+# The core period is set per configuration: 10.000 ns for the 100 MHz speed
+# grade, which the layout is made for, and 11.111 ns for 90 MHz. The setup
+# uncertainty is 3% of it, and every bound below that follows the core period
+# is taken from it.
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+} else {
+    set core_period 10.000
+}
+set core_setup_margin [format %.3f [expr {0.03 * $core_period}]]
+set core_half_period  [expr {ceil(500.0 * $core_period) / 1000.0}]
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name fe_clk   -period 20.000 [get_ports fe_clk]
 create_clock -name host_clk -period 13.333 [get_ports host_clk]
 
-set_clock_uncertainty -setup 0.333 [get_clocks core_clk]
+set_clock_uncertainty -setup $core_setup_margin [get_clocks core_clk]
 set_clock_uncertainty -hold  0.050 [get_clocks core_clk]
 set_clock_uncertainty -setup 0.600 [get_clocks fe_clk]
 set_clock_uncertainty -hold  0.050 [get_clocks fe_clk]
@@ -83,7 +95,7 @@ source /opt/signoff/sdc.tcl
 
 set status_outputs [get_ports {core_clk_on core_busy}]
 set status_clock   [at_mean_arrival core_clk]
-set_output_delay {*}$status_clock -max 5.556 $status_outputs
+set_output_delay {*}$status_clock -max $core_half_period $status_outputs
 set_output_delay {*}$status_clock -min 0.000 $status_outputs
 
 # ------------------------------------------------------------------------------
@@ -95,8 +107,8 @@ set_output_delay {*}$status_clock -min 0.000 $status_outputs
 # from the chain ends are bounded by one core period, and hold is not checked.
 set scan_inputs  [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_max_delay 11.111 -from $scan_inputs
-set_max_delay 11.111 -to $scan_outputs
+set_max_delay $core_period -from $scan_inputs
+set_max_delay $core_period -to $scan_outputs
 set_false_path -hold -from $scan_inputs
 set_false_path -hold -to $scan_outputs
 
@@ -109,7 +121,7 @@ set_false_path -hold -to $scan_outputs
 # pin is bounded by one core period to the synchronizer flops it clears, and
 # hold is not checked.
 set reset_pins [get_ports {core_rst_n fe_rst_n host_rst_n}]
-set_max_delay 11.111 -ignore_clock_latency -from $reset_pins
+set_max_delay $core_period -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
 
 # ------------------------------------------------------------------------------
@@ -120,12 +132,12 @@ set_false_path -hold -from $reset_pins
 # flags and the wake toggle, each into a two-flop synchronizer, and through
 # FIFO words that those pointers qualify. The paths are bounded by the core
 # period, the shorter of the two, and hold is not checked.
-set_max_delay 11.111 -ignore_clock_latency -from [get_clocks fe_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fe_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fe_clk] -to [get_clocks core_clk]
 
 # The core returns pointers and reset acknowledgements to the fe domain
 # through two-flop synchronizers. Bounded by the core period, no hold check.
-set_max_delay 11.111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fe_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fe_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fe_clk]
 
 # ------------------------------------------------------------------------------
@@ -135,10 +147,10 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fe_clk]
 # The output FIFO and descriptor FIFO pass Gray-coded pointers and reset flags
 # into two-flop synchronizers on host_clk, and FIFO words that the pointers
 # qualify. Bounded by the core period, the shorter of the two, no hold check.
-set_max_delay 11.111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks host_clk]
 
 # The host returns its read pointers and reset acknowledgements to the core
 # through two-flop synchronizers. Bounded by the core period, no hold check.
-set_max_delay 11.111 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks host_clk] -to [get_clocks core_clk]
