@@ -36,7 +36,7 @@ FLOW_COMMON = flow/settings.tcl flow/common.tcl flow/layer_rc.tcl
 $(eval $(call content_stamp,synth,$(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,))
 $(eval $(call content_stamp,floorplan,flow/floorplan.tcl flow/macro_plan.tcl flow/pins.tcl flow/scan_swap.tcl $(FLOW_COMMON) $(SDC_FUNC),$(BUILD)/synth/bayard_bf.v))
 $(eval $(call content_stamp,pdn,flow/pdn.tcl $(FLOW_COMMON),$(BUILD)/floorplan/bayard_bf.odb))
-$(eval $(call content_stamp,place,flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(FLOW_COMMON) $(SDC_FUNC),$(BUILD)/pdn/bayard_bf.odb))
+$(eval $(call content_stamp,place,flow/place.tcl flow/port_buffers.tcl flow/tie_cells.tcl flow/scan_stitch.tcl flow/spares.tcl $(FLOW_COMMON) $(SDC_FUNC),$(BUILD)/pdn/bayard_bf.odb))
 $(eval $(call content_stamp,cts,flow/cts.tcl flow/cts_trees.tcl $(FLOW_COMMON) $(SDC_MODES),$(BUILD)/place/bayard_bf.odb))
 $(eval $(call content_stamp,groute,flow/groute.tcl $(FLOW_COMMON) $(SDC_MODES),$(BUILD)/cts/bayard_bf.odb))
 $(eval $(call content_stamp,route,flow/route.tcl flow/noise.tcl $(FLOW_COMMON) $(SDC_MODES),$(BUILD)/groute/bayard_bf.odb))

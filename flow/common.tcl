@@ -266,6 +266,92 @@ proc report_stage_timing {stage} {
     }
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/$stage/electrical.rpt
     report_design_area > $build/$stage/area.rpt
+    report_path_classes $stage
+}
+
+# Setup endpoints of the functional mode at the slow corner within
+# class_slack ns of failing, grouped by start and end unit, with their count,
+# worst slack, logic depth (cells other than buffers and inverters), cells
+# and the share of wire delay in the data path.
+set class_slack 0.5
+
+proc path_unit {pin} {
+    set name [get_full_name $pin]
+    if {[get_property $pin is_port]} { return port }
+    set parts [split [regsub {/[^/]*$} $name {}] .]
+    if {[llength $parts] == 1} { return (top) }
+    if {[lindex $parts 0] eq "u_core" && [llength $parts] > 2} {
+        return [regsub {\[\d+\]} u_core.[lindex $parts 1] {[*]}]
+    }
+    return [lindex $parts 0]
+}
+
+proc report_path_classes {stage} {
+    global build class_slack
+    set limit  $class_slack
+    set scenes {}
+    foreach scene [get_scenes] {
+        if {[get_name $scene] eq "slow"} { set scenes [list -scenes slow] }
+    }
+    set classes {}
+    set paths [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 \
+        -slack_max $limit -sort_by_slack {*}$scenes]
+    foreach path $paths {
+        set points [get_property $path points]
+        set start  [get_property [lindex $points 0] pin]
+        set end    [get_property [lindex $points end] pin]
+
+        # Cells and wires along the data path: an arc into an output pin is a
+        # cell, an arc into an input pin a wire.
+        set cells 0
+        set logic 0
+        set wire  0.0
+        set total 0.0
+        set previous [get_property [lindex $points 0] arrival]
+        foreach point [lrange $points 1 end] {
+            set pin     [get_property $point pin]
+            set arrival [get_property $point arrival]
+            set step    [expr {$arrival - $previous}]
+            set previous $arrival
+            set total [expr {$total + $step}]
+            if {[get_property $pin direction] eq "output"} {
+                incr cells
+                set master [get_property [get_cells -of_objects $pin] ref_name]
+                if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} { incr logic }
+            } else {
+                set wire [expr {$wire + $step}]
+            }
+        }
+        set key "[get_name [get_property $path endpoint_clock]] [path_unit $start] -> [path_unit $end]"
+        if {![dict exists $classes $key]} {
+            dict set classes $key [list 0 1e30 0 0 0.0 0.0 [get_full_name $start] [get_full_name $end]]
+        }
+        lassign [dict get $classes $key] count worst depth most_cells wires sums first_start first_end
+        set slack [get_property $path slack]
+        if {$slack < $worst} {
+            set worst $slack
+            set first_start [get_full_name $start]
+            set first_end   [get_full_name $end]
+        }
+        dict set classes $key [list [incr count] $worst [expr {max($depth, $logic)}] [expr {max($most_cells, $cells)}] \
+            [expr {$wires + $wire}] [expr {$sums + $total}] $first_start $first_end]
+    }
+
+    set out [open $build/$stage/classes.rpt w]
+    puts $out "stage $stage, slow corner, functional mode, core period [get_property [get_clocks core_clk] period] ns"
+    puts $out "endpoints with setup slack below $limit ns: [llength $paths]"
+    puts $out [format "%-9s %-34s %-34s %6s %8s %6s %6s %6s" clock start_unit end_unit count worst_ns logic cells wire%]
+    set rows {}
+    dict for {key value} $classes {
+        lappend rows [concat $key $value]
+    }
+    foreach row [lsort -real -index 5 $rows] {
+        lassign $row clock start arrow end count worst depth cells wires sums first_start first_end
+        set share [expr {$sums > 0 ? 100.0 * $wires / $sums : 0.0}]
+        puts $out [format "%-9s %-34s %-34s %6d %8.3f %6d %6d %6.1f" $clock $start $end $count $worst $depth $cells $share]
+        puts $out "          worst: $first_start -> $first_end"
+    }
+    close $out
 }
 
 # Clock latency of each clock at each corner, with the derates: the earliest

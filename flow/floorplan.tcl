@@ -51,26 +51,14 @@ source flow/macro_plan.tcl
 # top and bottom.
 set margin_y [expr {5 * $row_h}]
 
-# The outline is a setting, fixed once derived; the derivation is reported
-# beside it, and an outline outside the utilization band or off the derived
-# die by more than one database unit stops the stage.
-lassign [derive_outline] derived_die_w derived_die_h derived_core_w derived_core_h derived_aspect derived_util
-puts [format "floorplan: the netlist asks for a die of %.2f x %.2f um (aspect %.3f, %.2f%%)" \
-    $derived_die_w $derived_die_h $derived_aspect [expr {100 * $derived_util}]]
+# Release 3.0 keeps release 2.0's outline, so the die is the setting and the
+# netlist's starting utilization on it is only reported.
 lassign $die_size die_w die_h
-set core_w   [expr {$die_w - 2 * $core_margin}]
-set core_h   [expr {$die_h - 2 * $margin_y}]
+set core_w     [expr {$die_w - 2 * $core_margin}]
+set core_h     [expr {$die_h - 2 * $margin_y}]
 set start_util [start_utilization $core_w $core_h]
-if {abs($start_util - $utilization) > $utilization_band + 1e-9} {
-    error [format "floorplan: the outline %.2f x %.2f um starts at %.2f%%; the netlist asks for %.2f x %.2f um" \
-        $die_w $die_h [expr {100 * $start_util}] $derived_die_w $derived_die_h]
-}
-set off_w [expr {abs(round($die_w * $dbu) - round($derived_die_w * $dbu))}]
-set off_h [expr {abs(round($die_h * $dbu) - round($derived_die_h * $dbu))}]
-if {$off_w > 1 || $off_h > 1} {
-    error [format "floorplan: die_size %.2f x %.2f um is not the derived outline %.2f x %.2f um" \
-        $die_w $die_h $derived_die_w $derived_die_h]
-}
+puts [format "floorplan: the netlist starts at %.2f%% on the %.2f x %.2f um outline" \
+    [expr {100 * $start_util}] $die_w $die_h]
 
 # Least core: a logic column of 400 um between the element buffers and the
 # banks, and the output FIFO pair with its halos between the bank rows.
@@ -234,7 +222,6 @@ set free    [expr {$core_w * $core_h - $blocked}]
 set out [open $build/floorplan/floorplan.rpt w]
 puts $out [format "die_um              %.2f x %.2f, aspect %.3f" $die_w $die_h [expr {$die_w / $die_h}]]
 puts $out [format "core_um             %.2f x %.2f" $core_w $core_h]
-puts $out [format "derived_die_um      %.2f x %.2f, aspect %.3f, %.2f%%" $derived_die_w $derived_die_h $derived_aspect [expr {100 * $derived_util}]]
 puts $out [format "synth_area_um2      %.0f" $synth_area]
 puts $out [format "split_area_um2      %.0f" $cell_area]
 puts $out [format "keepout_area_um2    %.0f" $blocked]

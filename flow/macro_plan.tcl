@@ -108,26 +108,3 @@ proc start_utilization {core_w core_h} {
     set y0 $margin_y
     expr {$synth_area / ($core_w * $core_h - [blocked_area $x0 $y0 [expr {$x0 + $core_w}] [expr {$y0 + $core_h}]])}
 }
-
-# Outline that the netlist asks for: for each core height in whole rows, the
-# width in whole sites nearest the target utilization, and of these the one
-# whose die comes nearest the aspect ratio without passing it.
-proc derive_outline {} {
-    global synth_area utilization aspect_ratio core_margin margin_y row_h site_w
-    set best {}
-    set least_h [expr {sqrt($synth_area / $utilization / $aspect_ratio)}]
-    for {set rows [expr {int($least_h / $row_h)}]} {$rows < int(2.0 * $least_h / $row_h)} {incr rows} {
-        set core_h [expr {$rows * $row_h}]
-        set core_w [expr {$aspect_ratio * $core_h}]
-        for {set pass 0} {$pass < 4} {incr pass} {
-            set blocked [blocked_area $core_margin $margin_y [expr {$core_margin + $core_w}] [expr {$margin_y + $core_h}]]
-            set core_w [expr {round(($synth_area / $utilization + $blocked) / $core_h / $site_w) * $site_w}]
-        }
-        set die_w  [expr {$core_w + 2 * $core_margin}]
-        set die_h  [expr {$core_h + 2 * $margin_y}]
-        set aspect [expr {$die_w / $die_h}]
-        if {$aspect > $aspect_ratio + 1e-9} continue
-        return [list $die_w $die_h $core_w $core_h $aspect [start_utilization $core_w $core_h]]
-    }
-    error "floorplan: no outline reaches [expr {100 * $utilization}]% at an aspect of $aspect_ratio"
-}

@@ -24,6 +24,14 @@ foreach iterm [[[[ord::get_db_block] findBTerm scan_clk] getNet] getITerms] {
     set_dont_touch [get_cells [$inst getName]]
 }
 
+# buffer_ports leaves out the inputs under case analysis, scan_mode and
+# scan_en, so each gets its buffer here.
+foreach port {scan_mode scan_en} {
+    insert_buffer -net $port -buffer_cell sg13g2_buf_4 -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+
+source flow/port_buffers.tcl
+
 # ------------------------------------------------------------------------------
 # First placement and scan chains
 # ------------------------------------------------------------------------------
@@ -47,6 +55,11 @@ puts "place: $clusters gate clusters"
 global_placement -density $place_density -pad_left $place_pad -pad_right $place_pad
 source flow/scan_stitch.tcl
 
+# Tie nets are split before the timing-driven placement, whose repair
+# would otherwise build buffer trees on them, and again after repair.
+source flow/tie_cells.tcl
+spread_tie_cells placed
+
 # Sign-off wants a buffer at every port that switches, and timing repair
 # would otherwise take some of them out again.
 foreach bterm [[ord::get_db_block] getBTerms] {
@@ -55,6 +68,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     set loads [$net getITerms]
     if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         $net setDoNotTouch 1
+        set_dont_touch [get_cells [[[lindex $loads 0] getInst] getName]]
     }
 }
 
@@ -64,21 +78,17 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 
 global_placement -incremental -timing_driven -routability_driven -density $place_density \
     -pad_left $place_pad -pad_right $place_pad
-foreach inst [find_insts sg13g2_buf_* {^scan_in_buffer_\d+$}] {
-    $inst setPlacementStatus PLACED
-}
 
 estimate_parasitics -placement
 repair_design -max_utilization 90
-repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
-repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+spread_tie_cells repaired
 
 # ------------------------------------------------------------------------------
 # Spare cells and legal placement
 # ------------------------------------------------------------------------------
 
-# Spares come after tie repair, which would otherwise give each of their
-# inputs a tie cell of its own.
+# Spares come after the tie cells are spread, which would otherwise take
+# their tied inputs too.
 source flow/spares.tcl
 place_spares
 

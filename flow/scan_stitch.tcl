@@ -107,19 +107,13 @@ dict for {clock bits} $scan_chains {
         }
 
         # Each scan input reaches its chain through a buffer of its own, as
-        # every other input port has one. The buffer stands at its pin, held
-        # there through the next global placement: beside the first flop it
-        # left up to 1,800 um of port wire on its input, which broke the
-        # antenna rule on Metal5, and the port net is held from repair.
-        set buffer [odb::dbInst_create $block [$db findMaster $scan_buffer] "scan_in_buffer_$bit"]
+        # every other input port has one, fixed beside its pin like theirs.
+        set buffer [odb::dbInst_create $block [$db findMaster $port_buffer_cell] "scan_in_buffer_$bit"]
         set previous [odb::dbNet_create $block "scan_in_buffered_$bit"]
         set in_net [port_net $block "scan_in\[$bit\]"]
         [$buffer findITerm A] connect $in_net
         [$buffer findITerm X] connect $previous
-        set pin_box [[lindex [[lindex [$in_net getBTerms] 0] getBPins] 0] getBBox]
-        set pin_y [expr {min([$pin_box yMin], [[$block getCoreArea] yMax] - [[$buffer getMaster] getHeight])}]
-        $buffer setLocation [$pin_box xMin] $pin_y
-        $buffer setPlacementStatus FIRM
+        fix_port_buffer [lindex [$in_net getBTerms] 0] $buffer
 
         set length 0.0
         set last_xy {}
@@ -134,17 +128,18 @@ dict for {clock bits} $scan_chains {
             incr stitched
         }
 
-        # The RTL ties scan_out low: its drivers give way to a buffer from
-        # the last flop of the chain, placed beside that flop.
+        # The RTL ties scan_out low: the port's buffer, fixed beside its pin,
+        # takes the last flop of the chain instead.
         set out_net [port_net $block "scan_out\[$bit\]"]
+        set buffer {}
         foreach iterm [$out_net getITerms] {
-            if {[$iterm isOutputSignal]} { $iterm disconnect }
+            if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
         }
-        set buffer [odb::dbInst_create $block [$db findMaster $scan_buffer] "scan_out_buffer_$bit"]
+        if {$buffer eq "" || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+            error "scan_stitch: scan_out\[$bit\] has no port buffer"
+        }
+        [$buffer findITerm A] disconnect
         [$buffer findITerm A] connect $previous
-        [$buffer findITerm X] connect $out_net
-        $buffer setLocation {*}$last_xy
-        $buffer setPlacementStatus PLACED
 
         puts $report [format "%-6d %-9s %6d %12.0f" $bit $clock [llength $order] $length]
     }

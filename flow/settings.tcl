@@ -43,14 +43,11 @@ set dont_use {
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Release 2.0 has its own outline: the synthesized netlist at 62% starting
-# utilization over the core less the macros and their keep-outs, at an
-# aspect of 1.40 or less (specification, section 8). The floorplan stage
-# derives it again and stops if this one leaves the band.
+# Release 2.0's outline, kept by release 3.0: the clock-gated netlist of
+# release 2.0 at 62% starting utilization over the core less the macros and
+# their keep-outs, at an aspect of 1.40 or less (specification, section 8).
 set die_size         {2948.16 2109.24}
 set aspect_ratio     1.40
-set utilization      0.62
-set utilization_band 0.005
 set core_margin      20.16
 set macro_halo       40.0
 set pin_channel      200.0
@@ -112,7 +109,6 @@ set scan_swap       {
     sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
 }
 set scan_skip       {(meta_q|_reset[./]stage_q)(\[\d+\])*(\$\S*)?$}
-set scan_buffer     sg13g2_buf_2
 
 # ------------------------------------------------------------------------------
 # Spare cells

@@ -30,6 +30,12 @@ set anchor_tracks     2
 # (integration notes, section 12)
 set spare_reach_limit 250.0
 
+# Farthest a port's buffer may stand from its pin, along x plus y from the
+# pin's centre to the buffer pin on the port's net, and farthest a tie cell
+# from the standard-cell inputs it holds (specification, section 8)
+set port_buffer_reach 50.0
+set tie_reach_limit   50.0
+
 # Rows that the strip between an output FIFO macro and the outer bank whose
 # pins face it must hold, for that bank's capture flops
 set strip_min_rows    10
@@ -112,10 +118,10 @@ proc def_cell_area {file db} {
 }
 
 proc check_main {} {
-    global env tech_lef cell_lef sram_lefs die_size aspect_ratio utilization utilization_band \
+    global env tech_lef cell_lef sram_lefs die_size aspect_ratio \
         fifo_pattern pin_channel bank_gap eb_w eb_h bank_w bank_h site_w row_h eb_macro bank_macro \
         signal_layers scan_chains chain_count chain_max_flops clock_pins clock_pin_span forbidden_layer \
-        scan_exempt spare_pattern spare_reach_limit strip_min_rows synth_area core_margin margin_y \
+        scan_exempt spare_pattern spare_reach_limit strip_min_rows port_buffer_reach tie_reach_limit synth_area core_margin margin_y \
         track_across track_up anchor_tracks eco_misses
 
     # --------------------------------------------------------------------------
@@ -347,31 +353,7 @@ proc check_main {} {
     record synth_cell_area_um2 [format "%.0f" $cell_area] "" 1
     record keepout_area_um2 [format "%.0f" $blocked] "" 1
     record free_core_area_um2 [format "%.0f" $free_area] "" 1
-    record start_utilization_pct [format "%.2f" [expr {100.0 * $start_util}]] \
-        [format "%.1f +- %.1f" [expr {100.0 * $utilization}] [expr {100.0 * $utilization_band}]] \
-        [expr {abs($start_util - $utilization) <= $utilization_band + 1e-9}]
-
-    # The floorplan stage's derivation from the same cell area, with its
-    # margins of core_margin on the sides and five rows at top and bottom.
-    # The die and the core must equal it to one database unit.
-    set synth_area $cell_area
-    set margin_y   [expr {5 * $row_h}]
-    lassign [derive_outline] derived_die_w derived_die_h derived_core_w derived_core_h derived_aspect derived_util
-    foreach {figure box want} [list \
-        die_derived_um  [$block getDieArea]  [list 0 0 $derived_die_w $derived_die_h] \
-        core_derived_um [$block getCoreArea] [list $core_margin $margin_y \
-            [expr {$core_margin + $derived_core_w}] [expr {$margin_y + $derived_core_h}]]] {
-        set have [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        set off 0
-        foreach value $have wanted $want {
-            set off [expr {max($off, abs($value - round($wanted * $dbu)))}]
-        }
-        lassign $want x0 y0 x1 y1
-        record $figure [format "%.2f x %.2f at %.2f %.2f" [expr {[$box dx] / double($dbu)}] [expr {[$box dy] / double($dbu)}] \
-            [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-            [format "%.2f x %.2f at %.2f %.2f" [expr {$x1 - $x0}] [expr {$y1 - $y0}] $x0 $y0] [expr {$off <= 1}]
-    }
-    record derived_start_utilization_pct [format "%.2f, aspect %.3f" [expr {100.0 * $derived_util}] $derived_aspect] "" 1
+    record start_utilization_pct [format "%.2f" [expr {100.0 * $start_util}]] "recorded" 1
 
     # Recorded only: the place stage's cells, with the split gates, scan flops,
     # spares and port buffers, and the cells of the DEF given, over the same
@@ -514,6 +496,81 @@ proc check_main {} {
         record north_pins_in_column [format "x %.2f to %.2f" $west_end $east_end] \
             [format "x %.2f to %.2f" {*}$column] \
             [expr {$west_end >= [lindex $column 0] - 1e-6 && $east_end <= [lindex $column 1] + 1e-6}]
+    }
+
+    # --------------------------------------------------------------------------
+    # Port buffers and tie cells
+    # --------------------------------------------------------------------------
+
+    # Every signal port but the three functional clocks, which enter their
+    # clock multiplexers, has one buffer as its only cell.
+    set unbuffered {}
+    set far {}
+    set farthest 0.0
+    set buffered 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set net  [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set iterms [$net getITerms]
+        if {$name in {core_clk fe_clk host_clk}} continue
+        if {[llength $iterms] != 1 || ![string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+            lappend unbuffered $name
+            continue
+        }
+        lassign [box_um [[lindex [$bterm getBPins] 0] getBBox] $dbu] px0 py0 px1 py1
+        lassign [box_um [[lindex $iterms 0] getBBox] $dbu] bx0 by0 bx1 by1
+        set distance [expr {abs(($px0 + $px1 - $bx0 - $bx1) / 2.0) + abs(($py0 + $py1 - $by0 - $by1) / 2.0)}]
+        set farthest [expr {max($farthest, $distance)}]
+        if {$distance > $port_buffer_reach} { lappend far [format "%s %.1f um" $name $distance] }
+        incr buffered
+    }
+    record port_buffers $buffered "one a signal port" [expr {![llength $unbuffered]}]
+    foreach item [lrange $unbuffered 0 9] {
+        record "  port without buffer" $item "" 0
+    }
+    record port_buffer_farthest_um [format "%.1f" $farthest] "<= $port_buffer_reach" [expr {![llength $far]}]
+    foreach item [lrange [lsort -real -decreasing -index 1 $far] 0 9] {
+        record "  port buffer" $item "" 0
+    }
+
+    # Tie cells outside the spare groups: loads, reach to standard-cell
+    # inputs, and no buffer or inverter behind one.
+    set ties 0
+    set tie_inputs 0
+    set tie_farthest 0.0
+    set tie_far {}
+    set tie_buffers {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName]]} continue
+        if {[regexp $spare_pattern [$inst getName]]} continue
+        incr ties
+        lassign [box_um [$inst getBBox] $dbu] tx0 ty0 tx1 ty1
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            foreach iterm [[$output getNet] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                incr tie_inputs
+                set load [$iterm getInst]
+                if {[regexp {^sg13g2_(buf|inv)_} [[$load getMaster] getName]]} {
+                    lappend tie_buffers [$load getName]
+                }
+                if {[[$load getMaster] isBlock]} continue
+                lassign [box_um [$iterm getBBox] $dbu] lx0 ly0 lx1 ly1
+                set distance [expr {abs(($tx0 + $tx1 - $lx0 - $lx1) / 2.0) + abs(($ty0 + $ty1 - $ly0 - $ly1) / 2.0)}]
+                set tie_farthest [expr {max($tie_farthest, $distance)}]
+                if {$distance > $tie_reach_limit} { lappend tie_far [format "%s %.1f um" [$inst getName] $distance] }
+            }
+        }
+    }
+    record tie_cells [format "%d holding %d inputs" $ties $tie_inputs] "recorded" 1
+    record tie_farthest_um [format "%.1f" $tie_farthest] "<= $tie_reach_limit" [expr {![llength $tie_far]}]
+    foreach item [lrange $tie_far 0 9] {
+        record "  tie cell" $item "" 0
+    }
+    record tie_buffers [llength $tie_buffers] 0 [expr {![llength $tie_buffers]}]
+    foreach item [lrange $tie_buffers 0 9] {
+        record "  buffer behind a tie cell" $item "" 0
     }
 
     # --------------------------------------------------------------------------

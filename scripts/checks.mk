@@ -84,29 +84,42 @@ check-floorplan-pins-negative:
 	    echo "check-floorplan-pins-negative: PASS, the check failed on the fe group's centre"; \
 	else echo "check-floorplan-pins-negative: FAIL, the check exited $$status without an fe centre miss"; exit 1; fi
 
-# A DEF copy with the die grown by one row at the north, with die_size set to
-# match, has a die inside the utilization band that is not the derived one.
-# The copy serves as its own place stage's DEF, and the check must fail on
-# the derived die alone.
-.PHONY: check-floorplan-derived-negative
-check-floorplan-derived-negative:
-	@dir=$(CHECK_DIR)/floorplan/derived; mkdir -p $$dir; rm -f $$dir/bayard_bf.def $$dir/bayard_bf_settings.tcl; \
+# A DEF copy with the die grown by one row at the north must fail the check
+# on the die alone, which is held to release 2.0's outline. The copy serves
+# as its own place stage's DEF.
+.PHONY: check-floorplan-die-negative
+check-floorplan-die-negative:
+	@dir=$(CHECK_DIR)/floorplan/die; mkdir -p $$dir; rm -f $$dir/bayard_bf.def $$dir/bayard_bf_settings.tcl; \
 	DEF=$(FLOORPLAN_DEF) COPY=$$dir/bayard_bf.def GROW_ROWS=1 timeout $(CHECK_TIMEOUT) \
 	    $(CHECK_LAYOUT) scripts/floorplan_variant.tcl > $$dir/copy.log 2>&1 \
-	    || { tail -5 $$dir/copy.log; echo "check-floorplan-derived-negative: FAIL, no copy written"; exit 2; }; \
+	    || { tail -5 $$dir/copy.log; echo "check-floorplan-die-negative: FAIL, no copy written"; exit 2; }; \
 	grep '^floorplan_variant: ' $$dir/copy.log; \
 	DEF=$$dir/bayard_bf.def NETLIST=$(SYNTH_NETLIST) PLACE_DEF=$$dir/bayard_bf.def \
-	    SETTINGS_OVERRIDE=$$dir/bayard_bf_settings.tcl timeout $(CHECK_TIMEOUT) \
-	    $(CHECK_LAYOUT) scripts/check_floorplan.tcl > $$dir/check.log 2>&1; status=$$?; \
-	grep -E '^(die_um|die_derived_um|start_utilization_pct|check_floorplan: )' $$dir/check.log; \
-	if [ $$status -eq 1 ] && grep -qE '^die_derived_um .* MISS$$' $$dir/check.log \
-	        && grep -qE '^die_um .* ok$$' $$dir/check.log && [ $$(grep -c ' MISS$$' $$dir/check.log) -eq 1 ]; then \
-	    echo "check-floorplan-derived-negative: PASS, the check failed on the derived die alone"; \
-	else echo "check-floorplan-derived-negative: FAIL, the check exited $$status without that miss"; exit 1; fi
+	    timeout $(CHECK_TIMEOUT) $(CHECK_LAYOUT) scripts/check_floorplan.tcl > $$dir/check.log 2>&1; status=$$?; \
+	grep -E '^(die_um|start_utilization_pct|check_floorplan: )' $$dir/check.log; \
+	if [ $$status -eq 1 ] && grep -qE '^die_um .* MISS$$' $$dir/check.log && [ $$(grep -c ' MISS$$' $$dir/check.log) -eq 1 ]; then \
+	    echo "check-floorplan-die-negative: PASS, the check failed on the die alone"; \
+	else echo "check-floorplan-die-negative: FAIL, the check exited $$status without that miss alone"; exit 1; fi
+
+# A DEF copy with one port buffer moved 200 um into the core must fail the
+# check on that buffer's distance to its pin alone.
+.PHONY: check-floorplan-port-negative
+check-floorplan-port-negative:
+	@dir=$(CHECK_DIR)/floorplan/port; mkdir -p $$dir; rm -f $$dir/bayard_bf.def; \
+	DEF=$(FLOORPLAN_DEF) COPY=$$dir/bayard_bf.def MOVE_PORT_BUFFER=host_tvalid timeout $(CHECK_TIMEOUT) \
+	    $(CHECK_LAYOUT) scripts/floorplan_variant.tcl > $$dir/copy.log 2>&1 \
+	    || { tail -5 $$dir/copy.log; echo "check-floorplan-port-negative: FAIL, no copy written"; exit 2; }; \
+	grep '^floorplan_variant: ' $$dir/copy.log; \
+	DEF=$$dir/bayard_bf.def NETLIST=$(SYNTH_NETLIST) PLACE_DEF=$(or $(PLACE_DEF),$(dir $(FLOORPLAN_DEF))../place/bayard_bf.def) \
+	    timeout $(CHECK_TIMEOUT) $(CHECK_LAYOUT) scripts/check_floorplan.tcl > $$dir/check.log 2>&1; status=$$?; \
+	grep -E '^(port_buffer|  port buffer|check_floorplan: )' $$dir/check.log; \
+	if [ $$status -eq 1 ] && grep -qE '^  port buffer +host_tvalid .* MISS$$' $$dir/check.log \
+	        && [ $$(grep -c ' MISS$$' $$dir/check.log) -eq 2 ]; then \
+	    echo "check-floorplan-port-negative: PASS, the check failed on the moved port buffer alone"; \
+	else echo "check-floorplan-port-negative: FAIL, the check exited $$status without that miss alone"; exit 1; fi
 
 # Release 1.3's finished layout, on its own outline, with its synthesized
-# netlist must fail on the figures that the case lists: the die, the derived
-# die and starting utilization (about 53% of the new keep-outs' free core).
+# netlist must fail on the figures that the case lists: the die.
 # The release tree comes from abstract-reference.
 RELEASE_LAYOUT = $(RELEASE_DIR)/build
 OUTLINE_CASE   = tests/cases/check_floorplan/release_outline.txt
@@ -125,7 +138,7 @@ check-floorplan-outline-negative: abstract-reference
 	    grep -qE "^$$figure .* MISS$$" $$dir/check.log || missed=1; \
 	done; grep '^check_floorplan: ' $$dir/check.log; \
 	if [ $$status -eq 1 ] && [ $$missed -eq 0 ]; then \
-	    echo "check-floorplan-outline-negative: PASS, the check failed on release 1.3's die and utilization"; \
+	    echo "check-floorplan-outline-negative: PASS, the check failed on release 1.3's die"; \
 	else echo "check-floorplan-outline-negative: FAIL, the check exited $$status without every listed miss"; exit 1; fi
 
 # ------------------------------------------------------------------------------

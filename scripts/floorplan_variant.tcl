@@ -1,5 +1,5 @@
 # ==============================================================================
-# floorplan_variant.tcl: DEF copy with pins moved or the die grown
+# floorplan_variant.tcl: DEF copy with pins, die or a port buffer changed
 # ==============================================================================
 
 source flow/settings.tcl
@@ -13,8 +13,9 @@ foreach name {DEF COPY} {
 set pins      [expr {[info exists env(PINS)] ? $env(PINS) : ""}]
 set along     [expr {[info exists env(ALONG)] ? $env(ALONG) : 0}]
 set grow_rows [expr {[info exists env(GROW_ROWS)] ? $env(GROW_ROWS) : 0}]
-if {$pins eq "" && $grow_rows == 0} {
-    puts stderr "floorplan_variant: neither PINS with ALONG nor GROW_ROWS is set"
+set port_move [expr {[info exists env(MOVE_PORT_BUFFER)] ? $env(MOVE_PORT_BUFFER) : ""}]
+if {$pins eq "" && $grow_rows == 0 && $port_move eq ""} {
+    puts stderr "floorplan_variant: none of PINS with ALONG, GROW_ROWS or MOVE_PORT_BUFFER is set"
     exit 2
 }
 
@@ -98,6 +99,33 @@ if {$grow_rows != 0} {
     puts $out "set die_size {$size}"
     close $out
     puts "floorplan_variant: die grown by $grow_rows rows to $size um"
+}
+
+# ------------------------------------------------------------------------------
+# Port buffer moved into the core
+# ------------------------------------------------------------------------------
+
+# The buffer on the named port's net moves 200 um toward the die's centre
+# along x, or along y for a pin on the north or south edge.
+if {$port_move ne ""} {
+    set bterm [$block findBTerm $port_move]
+    if {$bterm eq "NULL"} { puts stderr "floorplan_variant: no port $port_move"; exit 2 }
+    set iterms [[$bterm getNet] getITerms]
+    if {[llength $iterms] != 1} { puts stderr "floorplan_variant: $port_move has no single port buffer"; exit 2 }
+    set buffer [[lindex $iterms 0] getInst]
+    lassign [$buffer getLocation] x y
+    set step [expr {round(200.0 * $dbu)}]
+    switch -- [side $bterm $die] {
+        west  { set x [expr {$x + $step}] }
+        east  { set x [expr {$x - $step}] }
+        north { set y [expr {$y - $step}] }
+        south { set y [expr {$y + $step}] }
+        default { puts stderr "floorplan_variant: $port_move is on no edge"; exit 2 }
+    }
+    $buffer setPlacementStatus PLACED
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus FIRM
+    puts "floorplan_variant: buffer [$buffer getName] of $port_move moved 200 um into the core"
 }
 
 write_def $env(COPY)

@@ -1,0 +1,173 @@
+# ==============================================================================
+# tie_cells.tcl: one tie cell for a few nearby tied inputs
+# ==============================================================================
+
+# Synthesis leaves a few tie cells, one of them holding the reset pins of
+# every register without a reset (about 15,000). Each tie net is split into
+# nets of at most tie_loads inputs whose pins lie within tie_reach um
+# (Manhattan) of the group's first pin, each with its own tie cell at their
+# centre, so that no tie net needs a
+# buffer and the route stage's guard has none to strengthen. The split is
+# made after the first placement and again after repair, which joins tie
+# nets whose loads a neighbour could serve.
+set tie_loads 8
+set tie_reach 25.0
+
+proc spread_tie_cells {when} {
+    global tie_loads tie_reach
+    set block [ord::get_db_block]
+    set dbu   [$block getDefUnits]
+    set reach [expr {round($tie_reach * $dbu)}]
+
+    set ties {}
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} continue
+        if {[regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName] -> level]} {
+            lappend ties [list $inst $level]
+        }
+    }
+
+    # A buffer or inverter that a tie cell drives gives way to a tie cell of
+    # its output's level, repeated down a chain.
+    set queue $ties
+    set ties {}
+    set absorbed 0
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lappend ties $entry
+        lassign $entry tie level
+        set net [[$tie findITerm [expr {$level eq "hi" ? "L_HI" : "L_LO"}]] getNet]
+        if {$net eq "NULL"} continue
+        set stages {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [$inst isDoNotTouch]} continue
+            if {[regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName] -> kind]} {
+                lappend stages [list $inst $kind]
+            }
+        }
+        foreach stage $stages {
+            lassign $stage inst kind
+            set output NULL
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+            }
+            set output_level [expr {$kind eq "buf" ? $level : ($level eq "hi" ? "lo" : "hi")}]
+            lassign [$inst getLocation] x y
+            odb::dbInst_destroy $inst
+            incr absorbed
+            if {$output eq "NULL"} continue
+            set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tie$output_level] \
+                tie_${output_level}_${when}_stage_$absorbed]
+            [$cell findITerm [expr {$output_level eq "hi" ? "L_HI" : "L_LO"}]] connect $output
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+            lappend queue [list $cell $output_level]
+        }
+    }
+
+    # Inputs of every tie net of one level, pooled, by grid square of
+    # tie_reach, each with its pin's centre
+    set created 0
+    set inputs 0
+    foreach level {hi lo} {
+        set master [[ord::get_db] findMaster sg13g2_tie$level]
+        set pin    [expr {$level eq "hi" ? "L_HI" : "L_LO"}]
+        set squares {}
+        set loads {}
+        set macro_pins {}
+        foreach entry $ties {
+            lassign $entry tie tie_level
+            if {$tie_level ne $level} continue
+            set net [[$tie findITerm $pin] getNet]
+            odb::dbInst_destroy $tie
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                if {[[$iterm getInst] getPlacementStatus] eq "NONE"} {
+                    error "tie_cells: [[$iterm getInst] getName] is not placed"
+                }
+                set box [$iterm getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+                # A macro's pin lies behind its keep-out, so it gets a tie
+                # cell of its own, as repair would make it.
+                if {[[[$iterm getInst] getMaster] isBlock]} {
+                    lappend macro_pins [list $x $y $iterm]
+                    continue
+                }
+                dict lappend squares "[expr {$x / $reach}] [expr {$y / $reach}]" [llength $loads]
+                lappend loads [list $x $y $iterm]
+            }
+            foreach iterm [$net getITerms] {
+                $iterm disconnect
+            }
+            odb::dbNet_destroy $net
+        }
+
+        foreach member $macro_pins {
+            lassign $member x y iterm
+            set name tie_${level}_${when}_[incr created]
+            set cell [odb::dbInst_create $block $master $name]
+            set tied [odb::dbNet_create $block ${name}_net]
+            [$cell findITerm $pin] connect $tied
+            $iterm connect $tied
+            incr inputs
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+        }
+
+        # Groups: from each free pin in order of y and x, its nearest free
+        # pins within the reach, up to tie_loads in all.
+        set order {}
+        set index 0
+        foreach load $loads {
+            lappend order [list [lindex $load 0] [lindex $load 1] $index]
+            incr index
+        }
+        set taken {}
+        foreach seed [lsort -integer -index 0 [lsort -integer -index 1 $order]] {
+            lassign $seed x0 y0 first
+            if {[dict exists $taken $first]} continue
+            set near {}
+            set gx [expr {$x0 / $reach}]
+            set gy [expr {$y0 / $reach}]
+            foreach dx {-1 0 1} {
+                foreach dy {-1 0 1} {
+                    set key "[expr {$gx + $dx}] [expr {$gy + $dy}]"
+                    if {![dict exists $squares $key]} continue
+                    foreach other [dict get $squares $key] {
+                        if {$other == $first || [dict exists $taken $other]} continue
+                        lassign [lindex $loads $other] x y
+                        set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+                        if {$distance <= $reach} { lappend near [list $distance $other] }
+                    }
+                }
+            }
+            set group [list $first]
+            foreach pair [lrange [lsort -integer -index 0 $near] 0 [expr {$tie_loads - 2}]] {
+                lappend group [lindex $pair 1]
+            }
+            set sx 0
+            set sy 0
+            foreach member $group {
+                dict set taken $member 1
+                lassign [lindex $loads $member] x y
+                incr sx $x
+                incr sy $y
+            }
+            set name tie_${level}_${when}_[incr created]
+            set cell [odb::dbInst_create $block $master $name]
+            set tied [odb::dbNet_create $block ${name}_net]
+            [$cell findITerm $pin] connect $tied
+            foreach member $group {
+                [lindex $loads $member 2] connect $tied
+                incr inputs
+            }
+            $cell setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+            $cell setPlacementStatus PLACED
+        }
+    }
+    puts "tie_cells: $when, [llength $ties] tie cells replaced by $created, holding $inputs inputs; $absorbed buffers or inverters behind tie cells removed"
+}
