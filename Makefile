@@ -191,6 +191,7 @@ cases:
 ci:
 	$(SIGNOFF) run signoff/bayard_bf.toml --only lock,design,bench,mutants,coverage
 	$(MAKE) bench-lanes
+	$(MAKE) bench-extra
 	$(MAKE) bench-negative
 	$(MAKE) unit
 	$(MAKE) route

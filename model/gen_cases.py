@@ -440,6 +440,47 @@ def case_degenerate():
     return packets
 
 
+# Null beats between a transmitter-0 header and the table set behind it. The
+# core decides on the header before offset 0 reaches it when idle, and long
+# after offset 12 when busy.
+HEADER_GEOMETRY_OFFSETS = range(13)
+
+# 8 us of null beats, more than the work left after a frame of W = 2 at four
+# lanes, so that the root gate is closed when the next header arrives
+IDLE_NULLS = 400
+
+
+def case_header_geometry():
+    """A table set right behind every transmitter-0 header, at each offset.
+
+    Each header must copy the set that waits for it (sent behind the previous
+    header, or just ahead of this one) before the core reads the set behind
+    it. The header follows an idle gap (gate closed), a table set after an
+    idle gap (gate open, core idle) or the previous frame's last sample frame
+    (core busy). W alternates between 1 and 2, so a lost copy shows in the
+    header and the pixel count.
+    """
+    rng = random.Random(8)
+    width = 1
+    number = 300
+    packets = [null_packet(), geometry_packet(random_geometry(rng, width))]
+    for offset in HEADER_GEOMETRY_OFFSETS:
+        for gate in ("closed", "loading", "busy"):
+            if gate != "busy":
+                packets += [null_packet()] * IDLE_NULLS
+            if gate == "loading":
+                packets.append(geometry_packet(random_geometry(rng, width)))
+            packets.append(header_packet(0, number))
+            packets += [null_packet()] * offset
+            packets.append(geometry_packet(random_geometry(rng, 3 - width)))
+            packets += [frame_packet(random_frame(rng)) for _ in range(width + 7)]
+            for tx in range(1, TRANSMITTERS):
+                packets += ping(rng, tx, number, width + 7)
+            number += 1
+            width = 3 - width
+    return packets
+
+
 CASES = [
     ("workload", case_workload),
     ("basic",    case_basic),
@@ -448,6 +489,7 @@ CASES = [
     ("accept",   case_accept),
     ("stall",    case_stall),
     ("degenerate", case_degenerate),
+    ("header_geometry", case_header_geometry),
 ]
 
 
@@ -489,7 +531,7 @@ def main():
         if selected and name not in selected:
             continue
         model = write_case(name, build())
-        print("%-10s %3d frames, %6d east beats, uncertain %s"
+        print("%-15s %3d frames, %6d east beats, uncertain %s"
               % (name, len(model.frames()), len(model.east_beats()), model.uncertain_frames()))
 
 

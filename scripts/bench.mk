@@ -18,12 +18,18 @@ BENCH_SOURCES = tb/bayard_tb.sv tb/axis_check.sv $(KIT_MODELS)
 # The sign-off runs, one plusargs entry a line
 BENCH_PLUSARGS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
 
-# Each run of the list on one bench; the log is named after the test
+# Runs beyond the sign-off's list, which its design check holds to twelve
+BENCH_EXTRA = printf '%s\n' '+test=errors +case=header_geometry +seed=13'
+
+# Each run of the list on one bench; the log is named after the test and case
 define bench_runs
 	@mkdir -p $(2)
+	@test -s $(2)/runs.txt || { echo "FAIL: $(2)/runs.txt lists no run"; exit 1; }
 	@start=$$(date +%s%N); status=0; \
 	while read -r args; do \
 	    name=$$(echo "$$args" | sed -n 's/.*+test=\([a-z_0-9]*\).*/\1/p'); \
+	    case=$$(echo "$$args" | sed -n 's/.*+case=\([a-z_0-9]*\).*/\1/p'); \
+	    [ -z "$$case" ] || name=$$name-$$case; \
 	    $(1) $$args +period_ns=$(BENCH_PERIOD) > $(2)/$$name.log 2>&1; \
 	    if grep -v '^- ' $(2)/$$name.log | tail -1 | grep -q '^BENCH PASS' \
 	            && ! grep -q 'BENCH FAIL\|%Error' $(2)/$$name.log; then \
@@ -36,7 +42,7 @@ define bench_runs
 	exit $$status
 endef
 
-.PHONY: bench bench-lanes bench-negative lanes-elaboration
+.PHONY: bench bench-extra bench-lanes bench-negative lanes-elaboration
 
 # ------------------------------------------------------------------------------
 # Bench at the built size
@@ -48,8 +54,14 @@ $(BENCH_DIR)/lanes4/bench: $(RTL) $(BENCH_SOURCES)
 	    -f tb/files.f > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; false)
 
 bench: $(BENCH_DIR)/lanes4/bench
-	@$(BENCH_PLUSARGS) > $(BENCH_DIR)/lanes4/runs.txt
+	@{ $(BENCH_PLUSARGS) && $(BENCH_EXTRA); } > $(BENCH_DIR)/lanes4/runs.txt
 	$(call bench_runs,$<,$(BENCH_DIR)/lanes4,)
+
+# The extra runs alone, for CI, whose sign-off run covers the rest
+bench-extra: $(BENCH_DIR)/lanes4/bench
+	@mkdir -p $(BENCH_DIR)/lanes4/extra
+	@$(BENCH_EXTRA) > $(BENCH_DIR)/lanes4/extra/runs.txt
+	$(call bench_runs,$<,$(BENCH_DIR)/lanes4/extra,)
 
 # ------------------------------------------------------------------------------
 # Eight lanes, and a value that must stop elaboration
@@ -66,9 +78,9 @@ $(BENCH_DIR)/lanes8/bench: $(BENCH_DIR)/lanes8/bayard_bf.sv $(RTL) $(BENCH_SOURC
 	verilator $(BENCH_FLAGS) -o bench --Mdir $(@D) -Irtl $(filter-out rtl/bayard_bf.sv,$(RTL)) $< \
 	    $(MACRO_MODELS) $(KIT_MODELS) -f tb/files.f > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; false)
 
-# Every sign-off run fits at eight lanes, which take half the core cycles.
+# Every run fits at eight lanes, which take half the core cycles.
 bench-lanes: $(BENCH_DIR)/lanes8/bench lanes-elaboration
-	@$(BENCH_PLUSARGS) > $(BENCH_DIR)/lanes8/runs.txt
+	@{ $(BENCH_PLUSARGS) && $(BENCH_EXTRA); } > $(BENCH_DIR)/lanes8/runs.txt
 	$(call bench_runs,$<,$(BENCH_DIR)/lanes8, at LANES = 8)
 
 lanes-elaboration:
@@ -125,4 +137,8 @@ unit:
 	    grep -v '^verilator\|^  ||' $(UNIT_DIR)-$$bench.log \
 	        | grep -i '^tb_.* seed\|^lane:\|^PASS\|^FAIL\|passed\|failed\|LANES' | head -40; \
 	done; \
+	mkdir -p $(dir $(UNIT_DIR)); \
+	python3 tests/unit/model/test_model.py > $(UNIT_DIR)-model.log 2>&1 \
+	    || { echo "unit model: FAIL, log $(UNIT_DIR)-model.log"; status=1; }; \
+	grep '^Ran \|^OK\|^FAILED' $(UNIT_DIR)-model.log | sed 's/^/model: /'; \
 	exit $$status

@@ -12,6 +12,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(os.path.a
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import bayard_model as bm
+import gen_cases
 
 
 # ==============================================================================
@@ -345,6 +346,52 @@ class TablesApplied(unittest.TestCase):
     def test_frame_without_tables(self):
         packets = [bm.null_packet()] + frame(1, 1) + self.start[1:] + frame(2, 1) + frame(3, 1)
         self.assertEqual(applied(packets), [(2, 1, 1), (3, 1, 0)])
+
+
+# ==============================================================================
+# Table set behind a transmitter-0 header
+# ==============================================================================
+
+def gate_before(packets, index):
+    """How the stream leads up to the header at index: idle gap, table set after a gap, or sample frame."""
+    nulls = 0
+    while packets[index - 1 - nulls] == bm.null_packet():
+        nulls += 1
+    if nulls == gen_cases.IDLE_NULLS:
+        return "closed"
+    if nulls == 0 and packets[index - 1][0] == bm.TYPE_GEOMETRY:
+        return "loading" if gate_before(packets, index - 1) == "closed" else "other"
+    if nulls == 0 and packets[index - 1][0] == bm.TYPE_FRAME:
+        return "busy"
+    return "other"
+
+
+class HeaderGeometryCase(unittest.TestCase):
+
+    @classmethod
+    def setUpClass(cls):
+        cls.packets = gen_cases.case_header_geometry()
+        cls.headers = applied(cls.packets)
+
+    def test_every_header_copies(self):
+        offsets = gen_cases.HEADER_GEOMETRY_OFFSETS
+        self.assertEqual(len(self.headers), 3 * len(offsets))
+        self.assertTrue(all(bit for _, _, bit in self.headers))
+        widths = [width for _, width, _ in self.headers]
+        self.assertTrue(all(width != later for width, later in zip(widths, widths[1:])))
+
+    def test_offsets_and_gates(self):
+        found = []
+        for index, packet in enumerate(self.packets):
+            if len(packet) == 3 and packet == bm.header_packet(0, packet[2]):
+                behind = index + 1
+                while self.packets[behind] == bm.null_packet():
+                    behind += 1
+                self.assertEqual(len(self.packets[behind]), bm.GEOMETRY_BEATS)
+                found.append((behind - index - 1, gate_before(self.packets, index)))
+        expected = [(offset, gate) for offset in gen_cases.HEADER_GEOMETRY_OFFSETS
+                    for gate in ("closed", "loading", "busy")]
+        self.assertEqual(found, expected)
 
 
 if __name__ == "__main__":
