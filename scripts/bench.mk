@@ -94,28 +94,37 @@ lanes-elaboration:
 	@echo "pass: LANES = 6 stops elaboration"
 
 # ------------------------------------------------------------------------------
-# Status checks seen to fail
+# Runs that must fail
 # ------------------------------------------------------------------------------
 
-# Each run corrupts the bench's own view of a status port and must end in
-# BENCH FAIL with the message of the check that it aims at.
-NEGATIVE_RUNS = gate_held_open:core_clk_on.*idle.gap.after.west.beat \
-                resume_late:core.resumed.more.than.16.core.cycles
+# Each run of the list must end in BENCH FAIL with its message, on the RTL as
+# it stands or on a copy with one fault of tests/faults/bench. A fault in the
+# model writes the copy's cases again.
+NEGATIVE_DIR    = $(BENCH_DIR)/negative
+NEGATIVE_LIST   = tests/cases/bench_negative/runs.txt
+NEGATIVE_FAULTS = $(basename $(notdir $(wildcard tests/faults/bench/*.patch)))
 
-bench-negative: $(BENCH_DIR)/lanes4/bench
-	@status=0; set -f; \
-	for entry in $(NEGATIVE_RUNS); do \
-	    fault=$${entry%%:*}; message=$${entry#*:}; \
-	    $< +test=accept +seed=3 +inject=$$fault +period_ns=$(BENCH_PERIOD) \
-	        > $(BENCH_DIR)/lanes4/inject_$$fault.log 2>&1; \
-	    result=$$(grep -v '^- ' $(BENCH_DIR)/lanes4/inject_$$fault.log | tail -1); \
-	    if echo "$$result" | grep -q "^BENCH FAIL $$message"; then \
-	        echo "pass: +inject=$$fault fails as expected: $$result"; \
-	    else \
-	        echo "FAIL: +inject=$$fault ended with: $$result"; status=1; \
-	    fi; \
-	done; \
-	exit $$status
+$(NEGATIVE_DIR)/%/bench: tests/faults/bench/%.patch $(BENCH_DIR)/lanes4/bench $(RTL) $(BENCH_SOURCES) \
+                         $(wildcard model/*.py)
+	@echo "bench-negative: bench with $(notdir $<)"
+	@rm -rf $(@D) && mkdir -p $(@D)/src/tests
+	@cp -r rtl model $(@D)/src/
+	@cp -r tests/cases $(@D)/src/tests/
+	@patch -s -p1 -F0 --no-backup-if-mismatch -d $(@D)/src < $< \
+	    || { echo "bench-negative: $< does not apply"; exit 1; }
+	@if grep -q '^+++ b/model/' $<; then \
+	    python3 $(@D)/src/model/gen_cases.py > $(@D)/cases.log 2>&1 || { cat $(@D)/cases.log; exit 1; }; \
+	fi
+	@if grep -q '^+++ b/rtl/' $<; then \
+	    verilator $(BENCH_FLAGS) -o bench --Mdir $(@D) -I$(@D)/src/rtl $(patsubst rtl/%,$(@D)/src/rtl/%,$(RTL)) \
+	        $(MACRO_MODELS) $(KIT_MODELS) -f tb/files.f > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }; \
+	else \
+	    ln -s $(abspath $(BENCH_DIR)/lanes4/bench) $@; \
+	fi
+
+bench-negative: $(BENCH_DIR)/lanes4/bench $(foreach fault,$(NEGATIVE_FAULTS),$(NEGATIVE_DIR)/$(fault)/bench)
+	@python3 scripts/bench_negative.py --list $(NEGATIVE_LIST) --faults tests/faults/bench \
+	    --folder $(NEGATIVE_DIR) --bench $(BENCH_DIR)/lanes4/bench --period $(BENCH_PERIOD)
 
 # ------------------------------------------------------------------------------
 # Unit benches
