@@ -6,8 +6,9 @@
 import json
 import sys
 
-FLAG_CUT     = 0x01
-FLAG_DROPPED = 0x20
+FLAG_CUT       = 0x01
+FLAG_DROPPED   = 0x20
+TABLES_APPLIED = 1 << 26
 
 
 def split_frames(beats):
@@ -39,8 +40,11 @@ def model_frames(segment):
 
 
 def compare_frame(name, got, want, allow, errors):
-    if got["header"] != want["header"]:
-        errors.append("%s: header %08x, expected %08x" % (name, got["header"], want["header"]))
+    # The first header after a host flush carries bit 26, which the model
+    # without resets does not give
+    header = want["header"] | (TABLES_APPLIED if got.get("after_host") else 0)
+    if got["header"] != header:
+        errors.append("%s: header %08x, expected %08x" % (name, got["header"], header))
         return
     trailer = got["trailer"]
     if trailer is None:
@@ -74,6 +78,8 @@ def main():
     beats = []
     part = 0
     host_cut = [False]
+    host_due = False
+    after_host = []
     starts = []
     cycles = 0
     credit = 0
@@ -88,7 +94,11 @@ def main():
                 host_cut.append(False)
             elif words[0] == "HOST":
                 host_cut[-1] = True
+                host_due = True
             elif words[0] in ("H", "P", "T"):
+                if words[0] == "H":
+                    after_host.append(host_due)
+                    host_due = False
                 beats.append((words[0], int(words[1], 16), part))
             elif words[0] == "I":
                 ignored.append(int(words[1], 16))
@@ -102,6 +112,9 @@ def main():
     errors = []
     segments = expected["segments"]
     all_frames = split_frames(beats)
+    headers = iter(after_host)
+    for frame in all_frames:
+        frame["after_host"] = frame["header"] is not None and next(headers)
     for frame in all_frames:
         if frame["header"] is None:
             errors.append("%s: trailer %08x with no frame open" % (name, frame["trailer"]))
