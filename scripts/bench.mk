@@ -18,12 +18,18 @@ BENCH_SOURCES = tb/bayard_tb.sv tb/axis_check.sv $(KIT_MODELS)
 # The sign-off runs, one plusargs entry a line
 BENCH_PLUSARGS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
 
-# Each run of the list on one bench; the log is named after the test
+# Runs beyond the sign-off's list, which its design check holds to twelve
+BENCH_EXTRA = printf '%s\n' '+test=errors +case=header_geometry +seed=13'
+
+# Each run of the list on one bench; the log is named after the test and case
 define bench_runs
 	@mkdir -p $(2)
+	@test -s $(2)/runs.txt || { echo "FAIL: $(2)/runs.txt lists no run"; exit 1; }
 	@start=$$(date +%s%N); status=0; \
 	while read -r args; do \
 	    name=$$(echo "$$args" | sed -n 's/.*+test=\([a-z_0-9]*\).*/\1/p'); \
+	    case=$$(echo "$$args" | sed -n 's/.*+case=\([a-z_0-9]*\).*/\1/p'); \
+	    [ -z "$$case" ] || name=$$name-$$case; \
 	    $(1) $$args +period_ns=$(BENCH_PERIOD) > $(2)/$$name.log 2>&1; \
 	    if grep -v '^- ' $(2)/$$name.log | tail -1 | grep -q '^BENCH PASS' \
 	            && ! grep -q 'BENCH FAIL\|%Error' $(2)/$$name.log; then \
@@ -36,7 +42,7 @@ define bench_runs
 	exit $$status
 endef
 
-.PHONY: bench bench-lanes bench-negative lanes-elaboration
+.PHONY: bench bench-extra bench-lanes bench-negative lanes-elaboration
 
 # ------------------------------------------------------------------------------
 # Bench at the built size
@@ -48,8 +54,14 @@ $(BENCH_DIR)/lanes4/bench: $(RTL) $(BENCH_SOURCES)
 	    -f tb/files.f > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; false)
 
 bench: $(BENCH_DIR)/lanes4/bench
-	@$(BENCH_PLUSARGS) > $(BENCH_DIR)/lanes4/runs.txt
+	@{ $(BENCH_PLUSARGS) && $(BENCH_EXTRA); } > $(BENCH_DIR)/lanes4/runs.txt
 	$(call bench_runs,$<,$(BENCH_DIR)/lanes4,)
+
+# The extra runs alone, for CI, whose sign-off run covers the rest
+bench-extra: $(BENCH_DIR)/lanes4/bench
+	@mkdir -p $(BENCH_DIR)/lanes4/extra
+	@$(BENCH_EXTRA) > $(BENCH_DIR)/lanes4/extra/runs.txt
+	$(call bench_runs,$<,$(BENCH_DIR)/lanes4/extra,)
 
 # ------------------------------------------------------------------------------
 # Eight lanes, and a value that must stop elaboration
@@ -66,9 +78,9 @@ $(BENCH_DIR)/lanes8/bench: $(BENCH_DIR)/lanes8/bayard_bf.sv $(RTL) $(BENCH_SOURC
 	verilator $(BENCH_FLAGS) -o bench --Mdir $(@D) -Irtl $(filter-out rtl/bayard_bf.sv,$(RTL)) $< \
 	    $(MACRO_MODELS) $(KIT_MODELS) -f tb/files.f > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; false)
 
-# Every sign-off run fits at eight lanes, which take half the core cycles.
+# Every run fits at eight lanes, which take half the core cycles.
 bench-lanes: $(BENCH_DIR)/lanes8/bench lanes-elaboration
-	@$(BENCH_PLUSARGS) > $(BENCH_DIR)/lanes8/runs.txt
+	@{ $(BENCH_PLUSARGS) && $(BENCH_EXTRA); } > $(BENCH_DIR)/lanes8/runs.txt
 	$(call bench_runs,$<,$(BENCH_DIR)/lanes8, at LANES = 8)
 
 lanes-elaboration:
@@ -82,28 +94,37 @@ lanes-elaboration:
 	@echo "pass: LANES = 6 stops elaboration"
 
 # ------------------------------------------------------------------------------
-# Status checks seen to fail
+# Runs that must fail
 # ------------------------------------------------------------------------------
 
-# Each run corrupts the bench's own view of a status port and must end in
-# BENCH FAIL with the message of the check that it aims at.
-NEGATIVE_RUNS = gate_held_open:core_clk_on.*idle.gap.after.west.beat \
-                resume_late:core.resumed.more.than.16.core.cycles
+# Each run of the list must end in BENCH FAIL with its message, on the RTL as
+# it stands or on a copy with one fault of tests/faults/bench. A fault in the
+# model writes the copy's cases again.
+NEGATIVE_DIR    = $(BENCH_DIR)/negative
+NEGATIVE_LIST   = tests/cases/bench_negative/runs.txt
+NEGATIVE_FAULTS = $(basename $(notdir $(wildcard tests/faults/bench/*.patch)))
 
-bench-negative: $(BENCH_DIR)/lanes4/bench
-	@status=0; set -f; \
-	for entry in $(NEGATIVE_RUNS); do \
-	    fault=$${entry%%:*}; message=$${entry#*:}; \
-	    $< +test=accept +seed=3 +inject=$$fault +period_ns=$(BENCH_PERIOD) \
-	        > $(BENCH_DIR)/lanes4/inject_$$fault.log 2>&1; \
-	    result=$$(grep -v '^- ' $(BENCH_DIR)/lanes4/inject_$$fault.log | tail -1); \
-	    if echo "$$result" | grep -q "^BENCH FAIL $$message"; then \
-	        echo "pass: +inject=$$fault fails as expected: $$result"; \
-	    else \
-	        echo "FAIL: +inject=$$fault ended with: $$result"; status=1; \
-	    fi; \
-	done; \
-	exit $$status
+$(NEGATIVE_DIR)/%/bench: tests/faults/bench/%.patch $(BENCH_DIR)/lanes4/bench $(RTL) $(BENCH_SOURCES) \
+                         $(wildcard model/*.py)
+	@echo "bench-negative: bench with $(notdir $<)"
+	@rm -rf $(@D) && mkdir -p $(@D)/src/tests
+	@cp -r rtl model $(@D)/src/
+	@cp -r tests/cases $(@D)/src/tests/
+	@patch -s -p1 -F0 --no-backup-if-mismatch -d $(@D)/src < $< \
+	    || { echo "bench-negative: $< does not apply"; exit 1; }
+	@if grep -q '^+++ b/model/' $<; then \
+	    python3 $(@D)/src/model/gen_cases.py > $(@D)/cases.log 2>&1 || { cat $(@D)/cases.log; exit 1; }; \
+	fi
+	@if grep -q '^+++ b/rtl/' $<; then \
+	    verilator $(BENCH_FLAGS) -o bench --Mdir $(@D) -I$(@D)/src/rtl $(patsubst rtl/%,$(@D)/src/rtl/%,$(RTL)) \
+	        $(MACRO_MODELS) $(KIT_MODELS) -f tb/files.f > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }; \
+	else \
+	    ln -s $(abspath $(BENCH_DIR)/lanes4/bench) $@; \
+	fi
+
+bench-negative: $(BENCH_DIR)/lanes4/bench $(foreach fault,$(NEGATIVE_FAULTS),$(NEGATIVE_DIR)/$(fault)/bench)
+	@python3 scripts/bench_negative.py --list $(NEGATIVE_LIST) --faults tests/faults/bench \
+	    --folder $(NEGATIVE_DIR) --bench $(BENCH_DIR)/lanes4/bench --period $(BENCH_PERIOD)
 
 # ------------------------------------------------------------------------------
 # Unit benches
@@ -125,4 +146,8 @@ unit:
 	    grep -v '^verilator\|^  ||' $(UNIT_DIR)-$$bench.log \
 	        | grep -i '^tb_.* seed\|^lane:\|^PASS\|^FAIL\|passed\|failed\|LANES' | head -40; \
 	done; \
+	mkdir -p $(dir $(UNIT_DIR)); \
+	python3 tests/unit/model/test_model.py > $(UNIT_DIR)-model.log 2>&1 \
+	    || { echo "unit model: FAIL, log $(UNIT_DIR)-model.log"; status=1; }; \
+	grep '^Ran \|^OK\|^FAILED' $(UNIT_DIR)-model.log | sed 's/^/model: /'; \
 	exit $$status
