@@ -132,16 +132,42 @@ cycle and are merged into one update. On transmitter 0 the pair is written
 without a read. On transmitters 1 and 2 it is read, added with saturation and
 written back. On transmitter 3 it is read, added and emitted, with no write.
 The timeline from the cycle in which the sums are registered and paired
-(cycle 0) is: read issued at edge 1, read data captured at the macro pins at
-edge 2, the 16-bit add and select registered at edge 3, write or emission at
-edge 4. Bank k's emitted word enters the output FIFO at edge 4 + k from a
-small emission register, so the words of one round enter in beam order. Each
-word is touched once a ping and rounds are 32 cycles apart, so no two updates
-of one word are in flight.
+(cycle 0) is given in the table below.
+
+.. table:: Bank timeline
+
+   ====== ==========================================================
+   Edge   Event
+   ====== ==========================================================
+   0      pair and address registered
+   1      macro samples the read
+   2      macro idle (no read or write of the bank)
+   3      read data captured in ``u_stored``
+   4      16-bit saturating add and select registered in ``u_result``
+   5      word written (transmitters 0 to 2), or bank 0's word into the
+          output FIFO (transmitter 3)
+   ====== ==========================================================
+
+The macro's clock-to-output (9.0 ns, 9.45 ns derated) does not fit in the
+10 ns core cycle, so the read is a two-cycle multicycle path from the macro
+to ``u_core.u_bank_k.u_stored`` in functional mode. Assertions in
+``accum_bank`` check in every simulation run that the capture register loads
+exactly two cycles after each read and at no other time, and that the macro
+is neither read nor written at the edge between.
+
+Bank k's emitted word enters the output FIFO at edge 5 + k from a small
+emission register, so the words of one round enter in beam order. The write
+at edge 5 is within the seven cycles that the requirements allow. Each word
+is touched once a ping and rounds are 32 cycles apart, so no two updates of
+one word are in flight. Updates of one bank must also be at least five
+cycles apart, so that the pair register holds until the add and the next
+read cannot meet the previous write.
 
 The sequencer starts a round of a transmitter-3 ping only when the output FIFO
 has room for every word in flight, counting the emission register, and starts
-a transmitter-3 ping only with two descriptor entries free.
+a transmitter-3 ping only with two descriptor entries free. A round's words
+count from the start of the round until they leave the emission register, so
+the count follows the bank's depth without a constant of its own.
 
 3 Crossings
 ===========

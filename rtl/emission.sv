@@ -17,8 +17,8 @@ module emission (
   output logic        active
 );
 
-  // Bank k's word enters the emission register at edge 3 + k, so the FIFO
-  // takes it at edge 4 + k. Bank 0 is taken from its adder ahead of the bank's
+  // Bank k's word enters the emission register at edge 4 + k, so the FIFO
+  // takes it at edge 5 + k. Bank 0 is taken from its adder ahead of the bank's
   // own result register to make its slot one edge earlier than bank 1's.
   logic       bank2_late;
   logic [1:0] bank3_late;
