@@ -36,7 +36,7 @@ define bench_runs
 	exit $$status
 endef
 
-.PHONY: bench bench-lanes bench-negative lanes-elaboration
+.PHONY: bench bench-lanes bench-negative bench-multicycle-negative lanes-elaboration
 
 # ------------------------------------------------------------------------------
 # Bench at the built size
@@ -104,6 +104,45 @@ bench-negative: $(BENCH_DIR)/lanes4/bench
 	    fi; \
 	done; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Two-cycle bank read seen to fail
+# ------------------------------------------------------------------------------
+
+# The bench is built on a copy of the RTL whose bank capture loads one edge
+# early. The kit's macro model updates its output at the access edge, so the
+# pixels still match and only the bank's read assertions can stop the run. The
+# run goes on past the first errors so that each of the three is seen to fire.
+MULTICYCLE_DIR    = $(BENCH_DIR)/multicycle_negative
+MULTICYCLE_PATCH  = tests/faults/bank_capture_early.patch
+MULTICYCLE_CHECKS = not.captured.two.cycles.after \
+                    capture.without.an.access \
+                    accessed.between.a.read.and.its.capture
+
+bench-multicycle-negative:
+	@rm -rf $(MULTICYCLE_DIR) && mkdir -p $(MULTICYCLE_DIR)
+	@cp -r rtl $(MULTICYCLE_DIR)/rtl
+	@patch -s -p1 -d $(MULTICYCLE_DIR) < $(MULTICYCLE_PATCH)
+	@grep -q 'stored_load = read_stage\[1\]' $(MULTICYCLE_DIR)/rtl/accum_bank.sv \
+	    || { echo "FAIL: $(MULTICYCLE_PATCH) did not apply"; exit 1; }
+	@verilator $(BENCH_FLAGS) -o bench --Mdir $(MULTICYCLE_DIR) -I$(MULTICYCLE_DIR)/rtl \
+	    $(patsubst rtl/%,$(MULTICYCLE_DIR)/rtl/%,$(RTL)) $(MACRO_MODELS) $(KIT_MODELS) -f tb/files.f \
+	    > $(MULTICYCLE_DIR)/build.log 2>&1 || { tail -20 $(MULTICYCLE_DIR)/build.log; echo "FAIL: bench build"; exit 1; }
+	@$(MULTICYCLE_DIR)/bench +test=workload +seed=1 +period_ns=$(BENCH_PERIOD) +verilator+error+limit+30 \
+	    > $(MULTICYCLE_DIR)/workload.log 2>&1; \
+	log=$(MULTICYCLE_DIR)/workload.log; \
+	first=$$(grep -m1 'BENCH FAIL\|%Error' $$log); \
+	if grep -v '^- ' $$log | tail -1 | grep -q '^BENCH PASS' && [ -z "$$first" ]; then \
+	    echo "FAIL: early capture passed the workload run"; exit 1; \
+	fi; \
+	if ! echo "$$first" | grep -q 'Assertion failed in bayard_tb.dut.u_core.u_bank_.: bank '; then \
+	    echo "FAIL: early capture stopped for another reason: $${first:-$$(tail -1 $$log)}"; exit 1; \
+	fi; \
+	for check in $(MULTICYCLE_CHECKS); do \
+	    grep -q "Assertion failed in bayard_tb.dut.u_core.u_bank_.: bank .*$$check" $$log \
+	        || { echo "FAIL: early capture did not fire the check '$$check'"; exit 1; }; \
+	    echo "pass: early capture fires $$(grep -m1 "Assertion failed.*$$check" $$log | sed 's/.*Assertion failed in //')"; \
+	done
 
 # ------------------------------------------------------------------------------
 # Unit benches
