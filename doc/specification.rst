@@ -153,7 +153,10 @@ The macro's clock-to-output (9.0 ns, 9.45 ns derated) does not fit in the
 to ``u_core.u_bank_k.u_stored`` in functional mode. Assertions in
 ``accum_bank`` check in every simulation run that the capture register loads
 exactly two cycles after each read and at no other time, and that the macro
-is neither read nor written at the edge between.
+is neither read nor written at the edge between. The pixels alone cannot
+show a capture at the wrong edge in simulation, because the kit's macro model
+updates its output at the access edge and holds it through writes, so only
+these assertions catch it.
 
 Bank k's emitted word enters the output FIFO at edge 5 + k from a small
 emission register, so the words of one round enter in beam order. The write
