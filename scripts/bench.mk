@@ -135,7 +135,11 @@ bench-multicycle-negative:
 	if grep -v '^- ' $$log | tail -1 | grep -q '^BENCH PASS' && [ -z "$$first" ]; then \
 	    echo "FAIL: early capture passed the workload run"; exit 1; \
 	fi; \
-	if ! echo "$$first" | grep -q 'Assertion failed in bayard_tb.dut.u_core.u_bank_.: bank '; then \
+	known=0; \
+	for check in $(MULTICYCLE_CHECKS); do \
+	    echo "$$first" | grep -q "Assertion failed in bayard_tb.dut.u_core.u_bank_.: bank .*$$check" && known=1; \
+	done; \
+	if [ $$known = 0 ]; then \
 	    echo "FAIL: early capture stopped for another reason: $${first:-$$(tail -1 $$log)}"; exit 1; \
 	fi; \
 	for check in $(MULTICYCLE_CHECKS); do \
