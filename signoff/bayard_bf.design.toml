@@ -1,27 +1,11 @@
 # ==============================================================================
-# bayard_bf.design.toml: modes, ports, scan and crossings of bayard_bf
+# bayard_bf.design.toml: macros, scan and crossings of bayard_bf
 # ==============================================================================
 
-# Shared by the sign-off of release 2.0's layout and of the metal-only ECO
-# on it, which keep the same ports, modes, clocks and crossings.
-
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/bayard_bf_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/bayard_bf_shift.sdc"]
-
-# Scan capture: scan_mode high and scan_en low, one scan_clk pulse between
-# a chain load and an unload.
-[[mode]]
-name = "capture"
-sdc  = ["constraints/bayard_bf_capture.sdc"]
+# Shared by the 90 MHz and 100 MHz configurations of release 3.0, which sign
+# off one layout with the same macros, scan, crossings and exclusions. The
+# modes and the status ports follow the core period, so each configuration
+# has its own modes file.
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -32,19 +16,6 @@ name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-# ------------------------------------------------------------------------------
-# Status ports
-# ------------------------------------------------------------------------------
-
-# core_clk_on and core_busy go to the SoC's clock controller on core_clk, which
-# is given half the core period, counted from the mean clock arrival.
-[[timing.port]]
-name      = ["core_clk_on", "core_busy"]
-modes     = ["func"]
-output_ns = [0.0, 5.556]
-driver    = "sg13g2_buf_4"
-load_ff   = 30
 
 # ------------------------------------------------------------------------------
 # Scan

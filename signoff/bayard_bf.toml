@@ -1,8 +1,9 @@
 # ==============================================================================
-# bayard_bf.toml: Bayard-BF sign-off configuration
+# bayard_bf.toml: Bayard-BF sign-off configuration, 90 MHz
 # ==============================================================================
 
-include = ["signoff/bayard_bf.limits.toml", "signoff/bayard_bf.power.toml", "signoff/bayard_bf.design.toml"]
+include = ["signoff/bayard_bf.limits.toml", "signoff/bayard_bf.power.toml", "signoff/bayard_bf.design.toml",
+           "signoff/bayard_bf.modes.toml"]
 design  = "design.json"
 
 # Sign-off tools need up to three times their usual time on a layout of this
@@ -21,10 +22,6 @@ gds   = "$build/finish/bayard_bf.gds"
 # Planted faults
 # ------------------------------------------------------------------------------
 
-[[fault]]
-patch = "tests/faults/lane_sum_limit.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/east_bridge_hold.patch"
-fails = "bench"
+# The planted faults patch the RTL and are caught by the bench, which this
+# configuration runs as the speed grade does, at a longer core period. They
+# are planted in the speed grade's configuration alone.
