@@ -12,11 +12,15 @@ MACRO_MODELS = $(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
 BENCH_FLAGS  = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
                --x-initial unique --x-assign unique --top-module bayard_tb -j 4
-BENCH_PERIOD = 11.111
 BENCH_SOURCES = tb/bayard_tb.sv tb/axis_check.sv $(KIT_MODELS)
 
-# The sign-off runs, one plusargs entry a line
-BENCH_PLUSARGS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+# Core period and runs of one configuration's design file, by default the
+# speed grade's (BENCH_DESIGN=design.json for 90 MHz)
+BENCH_DESIGN  ?= design_100.json
+BENCH_PERIOD   = $(or $(shell python3 -c 'import json; clocks = json.load(open("$(BENCH_DESIGN)"))["clocks"]; \
+                     print(next(clock["period_ns"] for clock in clocks if clock["port"] == "core_clk"))'), \
+                     $(error no core_clk period in $(BENCH_DESIGN)))
+BENCH_PLUSARGS = python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))'
 
 # Each run of the list on one bench; the log is named after the test
 define bench_runs
