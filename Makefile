@@ -86,18 +86,22 @@ $(BUILD)/finish/bayard_bf.gds: $(BUILD)/finish/bayard_bf.odb flow/merge_gds.py
 signoff-early: $(BUILD)/place/bayard_bf.odb
 	$(SIGNOFF) run signoff/bayard_bf.toml --early $(BUILD)/place/bayard_bf.def
 
-# Every stage to GDS, the whole sign-off run, then the own checks on the final
-# layout with the sign-off run's extraction of each corner, the three
+# Every stage to GDS, the whole sign-off run of the 100 MHz speed grade and
+# then of the 90 MHz configuration on the same layout, then the own checks on
+# the final layout with the speed grade's extraction of each corner, the three
 # equivalence proofs from the RTL to the finished netlist, the hand-off views,
 # the abstract against release 1.3's and the power breakdown.
-SIGNOFF_OUT ?= $(BUILD)/signoff-full
+SIGNOFF_OUT    ?= $(BUILD)/signoff-100
+SIGNOFF_OUT_90 ?= $(BUILD)/signoff-90
 
-# SIGNOFF_FLAGS= adds options to the run, such as --release or --record.
-# The hand-off views are built and held to the layout and to this run.
+# SIGNOFF_FLAGS= adds options to both runs, such as --release or --record.
+# The hand-off views are built and held to the layout and to the speed
+# grade's run.
 SIGNOFF_FLAGS ?=
 
 signoff: $(BUILD)/finish/bayard_bf.gds
-	$(SIGNOFF) run signoff/bayard_bf.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
+	$(SIGNOFF) run signoff/bayard_bf_100.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
+	$(SIGNOFF) run signoff/bayard_bf.toml --out $(SIGNOFF_OUT_90) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks DEF=$(BUILD)/finish/bayard_bf.def SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) equiv EQUIV_DESIGN=$(BUILD)/synth/bayard_bf.v || status=1; \
 	$(MAKE) equiv-split || status=1; \
@@ -188,8 +192,12 @@ cases:
 # the placed, scan-stitched netlist against the RTL and the routed one against
 # the placed one. Release 2.1's bench runs on the patched RTL, and its ECO is
 # made on the finished layout and proved against the patched RTL's synthesis.
+# Mutants and coverage are judged once, on the speed grade that the layout is
+# made for, to keep CI short. The 90 MHz configuration's bench check runs
+# every run at its own period.
 ci:
-	$(SIGNOFF) run signoff/bayard_bf.toml --only lock,design,bench,mutants,coverage
+	$(SIGNOFF) run signoff/bayard_bf_100.toml --only lock,design,bench,mutants,coverage
+	$(SIGNOFF) run signoff/bayard_bf.toml --only lock,design,bench
 	$(MAKE) bench-lanes
 	$(MAKE) bench-negative
 	$(MAKE) unit
