@@ -99,6 +99,21 @@ set_output_delay {*}$status_clock -max $core_half_period $status_outputs
 set_output_delay {*}$status_clock -min 0.000 $status_outputs
 
 # ------------------------------------------------------------------------------
+# Image bank reads, core_clk
+# ------------------------------------------------------------------------------
+
+# Each bank reads its macro over two cycles: the capture register u_stored
+# loads at the second edge after the access, and the macro is not enabled at
+# the edge between, so DOUT holds. Setup is timed to the second edge and hold
+# to the launching one. The assertions in accum_bank check the load and the
+# idle edge in every bench run. The scan modes time the path in one scan_clk
+# cycle and have no exception.
+set bank_macros  [get_cells {u_core.u_bank_*.u_mem.u_macro}]
+set bank_capture [get_cells {u_core.u_bank_*.u_stored.q*}]
+set_multicycle_path 2 -setup -from $bank_macros -to $bank_capture
+set_multicycle_path 1 -hold  -from $bank_macros -to $bank_capture
+
+# ------------------------------------------------------------------------------
 # Scan data ports
 # ------------------------------------------------------------------------------
 
