@@ -84,7 +84,7 @@ $(BUILD)/finish/bayard_bf.gds: $(BUILD)/finish/bayard_bf.odb flow/merge_gds.py
 # ------------------------------------------------------------------------------
 
 signoff-early: $(BUILD)/place/bayard_bf.odb
-	$(SIGNOFF) run signoff/bayard_bf.toml --early $(BUILD)/place/bayard_bf.def
+	$(SIGNOFF) run signoff/bayard_bf_100.toml --early $(BUILD)/place/bayard_bf.def
 
 # Every stage to GDS, the whole sign-off run of the 100 MHz speed grade and
 # then of the 90 MHz configuration on the same layout, then the own checks on
@@ -109,7 +109,6 @@ signoff: $(BUILD)/finish/bayard_bf.gds
 	$(MAKE) handoff-views check-handoff || status=1; \
 	$(MAKE) check-abstract || status=1; \
 	$(MAKE) power-breakdown SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
-	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -117,7 +116,7 @@ signoff: $(BUILD)/finish/bayard_bf.gds
 # ------------------------------------------------------------------------------
 
 # HANDOFF_STAGE= and HANDOFF= write the views of another stage's layout
-# (metal_eco for release 2.1) into another folder.
+# into another folder.
 HANDOFF_STAGE   ?= finish
 HANDOFF         ?= $(BUILD)/handoff
 HANDOFF_MODES    = func shift capture
@@ -179,10 +178,6 @@ include scripts/power.mk
 include scripts/noise.mk
 include tools/equiv.mk
 include tools/equiv_release.mk
-include eco/eco.mk
-include tools/equiv_eco.mk
-include eco/handoff.mk
-include scripts/checks_eco.mk
 
 .PHONY: ci cases
 cases:
@@ -190,8 +185,7 @@ cases:
 
 # The RTL proof of a netlist after the tree stage ends undecided, so CI proves
 # the placed, scan-stitched netlist against the RTL and the routed one against
-# the placed one. Release 2.1's bench runs on the patched RTL, and its ECO is
-# made on the finished layout and proved against the patched RTL's synthesis.
+# the placed one.
 # Mutants and coverage are judged once, on the speed grade that the layout is
 # made for, to keep CI short. The 90 MHz configuration's bench check runs
 # every run at its own period.
@@ -201,6 +195,7 @@ ci:
 	$(MAKE) bench-lanes
 	$(MAKE) bench-extra
 	$(MAKE) bench-negative
+	$(MAKE) bench-multicycle-negative
 	$(MAKE) unit
 	$(MAKE) route
 	$(MAKE) check-route
@@ -210,8 +205,4 @@ ci:
 	$(MAKE) equiv EQUIV_DESIGN=$(BUILD)/synth/bayard_bf.v
 	$(MAKE) equiv-split
 	$(MAKE) equiv-layout EQUIV_DESIGN=$(BUILD)/route/bayard_bf.odb
-	$(MAKE) eco-src
-	$(SIGNOFF) run signoff/bayard_bf_eco.toml --only lock,design,bench
-	$(MAKE) metal-eco
-	$(MAKE) equiv-eco
 

@@ -4,8 +4,8 @@
 
 source flow/common.tcl
 
-# The views of release 2.0 come from the finished layout. Another stage
-# (metal_eco for release 2.1) is written into a folder of its own.
+# The views come from the finished layout. Another stage's views are
+# written into a folder of their own.
 set view  $::env(HANDOFF_VIEW)
 set stage [expr {[info exists ::env(HANDOFF_STAGE)] ? $::env(HANDOFF_STAGE) : "finish"}]
 set out   [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "$build/handoff"}]

@@ -61,31 +61,4 @@ if {[info exists ::env(PICTURE_CONGESTION)]} {
     exit
 }
 
-# The ECO's rerouted nets alone, over the cells of an area given in um: the
-# nets listed by the stage's comparison are drawn as clock nets, every other
-# as a hidden signal net.
-if {[info exists ::env(PICTURE_ECO)]} {
-    set report [open $build/metal_eco/compare.rpt r]
-    set listed 0
-    set changed {}
-    while {[gets $report line] >= 0} {
-        if {$line eq "Nets rerouted"} { set listed 1; continue }
-        if {$line eq "Faults"} { set listed 0 }
-        if {$listed && [string trim $line] ne ""} { lappend changed [string trim $line] }
-    }
-    close $report
-    if {![llength $changed]} { error "picture: no rerouted net in metal_eco/compare.rpt" }
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {SIGNAL CLOCK}} {
-            $net setSigType [expr {[$net getName] in $changed ? "CLOCK" : "SIGNAL"}]
-        }
-    }
-    set options {}
-    foreach control {"Nets/Power" "Nets/Ground" "Nets/Signal" "Instances/Physical/*"} {
-        lappend options -display_option [list $control false]
-    }
-    save_image -width $width -area $::env(PICTURE_ECO) {*}$options $build/$stage/eco_area.png
-    exit
-}
-
 save_image -width $width {*}$options $build/$stage/$stage.png
