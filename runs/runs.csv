@@ -42,3 +42,5 @@ run,design,stage,wns_core_ns,wns_fe_ns,wns_host_ns,tns_ns,hold_wns_ns,overflow_e
 18c,rtl 88k 2.1 metal ECO,signoff trial,0.645,,,0.000,0.060,,0,2201203,trimmed split nets and stubs on wires: router clean; sign-off trial fails on an open chain net (stub on a patch) and fan-out 10 and 9
 18,rtl 88k 2.1 metal ECO,signoff,0.645,,,0.000,0.060,,0,2201203,release 2.1 metal-only ECO: SIGNOFF PASS bayard_bf_eco with 31 checks and --record; frozen 13 of 13; 23 nets rerouted on Metal1 to Metal3; resize fault caught
 18,rtl 88k 2.1 metal ECO,signoff,0.645,,,0.000,0.060,,0,2201203,release 2.1 from a fresh clone of fb500c7: SIGNOFF PASS bayard_bf (31) and bayard_bf_eco (32) with --release in 5546 s; own checks of both pass; DEFs equal to runs 17 and 18
+19a,rtl 88k 3.0 at 100 MHz,place trial,-0.205,,,,,,,,release 2.1 RTL at 10 ns on the 2.0 flow: only the 256 bank reads fail at placement (-0.118 to -0.205 ns); lane class +0.250 with 49 levels
+19b,rtl 88k 3.0 at 100 MHz,routed trial,-0.422,,,,,11,0,,port buffers and tie cells of 3.0: 457 endpoints fail at global route (-0.908 lane rotation); routed and repaired only the bank reads fail (-0.422); lanes +0.099
