@@ -109,6 +109,7 @@ signoff: $(BUILD)/finish/bayard_bf.gds
 	$(MAKE) handoff-views check-handoff || status=1; \
 	$(MAKE) check-abstract || status=1; \
 	$(MAKE) power-breakdown SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
+	$(MAKE) power-breakdown SIGNOFF_OUT=$(SIGNOFF_OUT_90) POWER_DIR=$(BUILD)/checks/power-90 POWER_LIMIT_MW=90 || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

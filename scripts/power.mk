@@ -4,7 +4,7 @@
 
 BUILD         ?= build
 CHECK_DIR     ?= $(BUILD)/checks
-SIGNOFF_OUT   ?= $(BUILD)/signoff-full
+SIGNOFF_OUT   ?= $(BUILD)/signoff-100
 PYTHON        ?= python3
 KIT_REF       ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
@@ -13,6 +13,10 @@ KIT_REF       ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 POWER_NETLIST       ?= $(BUILD)/finish/bayard_bf.v
 POWER_SYNTH_NETLIST ?= $(BUILD)/synth/bayard_bf.v
 POWER_DIR           ?= $(CHECK_DIR)/power
+
+# POWER_LIMIT_MW= fails the breakdown on a workload power above it: the 90 mW
+# of the specification holds at 90 MHz, and the speed grade's is recorded.
+POWER_LIMIT_MW      ?=
 
 POWER_LIBERTY       ?= $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 POWER_MACRO_LIBERTY ?= \
@@ -27,4 +31,4 @@ power-breakdown:
 	@$(PYTHON) scripts/power_breakdown.py --signoff $(SIGNOFF_OUT) \
 	    --netlist $(POWER_NETLIST) --synth-netlist $(POWER_SYNTH_NETLIST) \
 	    $(addprefix --liberty ,$(POWER_LIBERTY)) $(addprefix --macro-liberty ,$(POWER_MACRO_LIBERTY)) \
-	    --test-clock scan_clk --out $(POWER_DIR)
+	    --test-clock scan_clk --out $(POWER_DIR) $(if $(POWER_LIMIT_MW),--limit-mw $(POWER_LIMIT_MW))

@@ -935,6 +935,28 @@ def gate_ports(clock, netlist, gate, memos):
     return {port for port, memo in memos.items() if memo.get(net)}
 
 
+# ------------------------------------------------------------------------------
+# Energy per range cell and the power bound
+# ------------------------------------------------------------------------------
+
+def energy(arguments, report):
+    figures = Path(arguments.signoff) / "report.json"
+    if not figures.is_file():
+        raise CannotRun("cannot read %s" % figures)
+    values = json.loads(figures.read_text()).get("figures", {})
+    power = values.get("power_mw")
+    rate = values.get("bench_range_cells_per_s")
+    if power is None or not rate:
+        raise CannotRun("%s gives no power_mw or bench_range_cells_per_s" % figures)
+    line = "workload power %.2f mW at %.0f range cells/s: %.1f nJ per range cell" % (power, rate, power * 1e6 / rate)
+    over = arguments.limit_mw is not None and power > arguments.limit_mw
+    if arguments.limit_mw is not None:
+        line += ", bound %.1f mW: %s" % (arguments.limit_mw, "MISS" if over else "ok")
+    print("power: " + line)
+    report.write("\n" + line + "\n")
+    return over
+
+
 def main():
     parser = argparse.ArgumentParser(description="Power and cells of a sign-off run by unit and kind")
     parser.add_argument("--signoff", required=True)
@@ -947,6 +969,8 @@ def main():
     parser.add_argument("--top", type=int, default=20)
     parser.add_argument("--top-enables", type=int, default=40)
     parser.add_argument("--top-registers", type=int, default=40)
+    parser.add_argument("--limit-mw", type=float,
+                        help="fail if the sign-off run's workload power is above this")
     arguments = parser.parse_args()
 
     out = Path(arguments.out)
@@ -961,12 +985,13 @@ def main():
             netlist, clock = breakdown(arguments, cells, report, out)
             buffered_nets(arguments, cells, report, out)
             load_rates(arguments, cells, netlist, clock, report, out)
+            over = energy(arguments, report)
     except CannotRun as error:
         (out / "power_breakdown.txt").unlink(missing_ok=True)
         print("power-breakdown: FAIL, %s" % error)
         return 1
     print("power-breakdown: written to %s" % (out / "power_breakdown.txt"))
-    return 0
+    return 1 if over else 0
 
 
 if __name__ == "__main__":
