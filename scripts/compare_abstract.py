@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import math
 import re
 import sys
 from decimal import Decimal, InvalidOperation
@@ -776,6 +777,163 @@ def pattern_match(pattern, names, regexp=False, nocase=False):
 
 
 # ------------------------------------------------------------------------------
+# Tcl expressions of the SDC
+# ------------------------------------------------------------------------------
+
+# A value that the file alone cannot give, such as a variable that the flow
+# sets before it reads the constraints.
+class Undecided(Exception):
+    pass
+
+
+EXPRESSION_TOKEN = re.compile(r"""
+      (?P<space>\s+)
+    | (?P<number>(?:\d+\.?\d*|\.\d+)(?:[eE][-+]?\d+)?)
+    | (?P<variable>\$(?:\{[^}]*\}|(?:::)?[A-Za-z0-9_]+(?:::[A-Za-z0-9_]+)*(?:\([A-Za-z0-9_]+\))?))
+    | (?P<command>\[)
+    | (?P<function>[a-z]+(?=\s*\())
+    | (?P<operator>\|\||&&|==|!=|<=|>=|[-+*/%<>!(),])
+    """, re.X)
+
+FUNCTIONS = {
+    "abs":    abs,
+    "ceil":   lambda value: float(math.ceil(value)),
+    "double": float,
+    "floor":  lambda value: float(math.floor(value)),
+    "int":    lambda value: int(value),
+    "max":    max,
+    "min":    min,
+    "round":  lambda value: int(math.floor(value + 0.5)) if value >= 0 else -int(math.floor(-value + 0.5)),
+}
+
+LEVELS = (("||",), ("&&",), ("==", "!="), ("<", ">", "<=", ">="), ("+", "-"), ("*", "/", "%"))
+
+
+def tcl_number(text):
+    try:
+        return int(text)
+    except ValueError:
+        pass
+    try:
+        return float(text)
+    except ValueError:
+        raise Undecided("%s is not a number" % text)
+
+
+def tcl_text(value):
+    if isinstance(value, bool):
+        return "1" if value else "0"
+    if isinstance(value, float):
+        text = repr(value)
+        return text if "." in text or "e" in text or "n" in text else text + ".0"
+    return str(value)
+
+
+# The operands are read lazily, so that the right side of && and || is
+# never read when the left side decides.
+class Expression:
+    def __init__(self, reader, line, text):
+        self.reader = reader
+        self.line = line
+        self.text = text
+        self.tokens = []
+        at = 0
+        while at < len(text):
+            match = EXPRESSION_TOKEN.match(text, at)
+            if not match:
+                reader.fail(line, "unparsed expression %s" % text)
+            if match.lastgroup == "command":
+                end = TclSource(text, reader.path, line).closing("[", "]", at)
+                self.tokens.append(("command", text[at + 1:end]))
+                at = end + 1
+                continue
+            if match.lastgroup != "space":
+                self.tokens.append((match.lastgroup, match.group()))
+            at = match.end()
+        self.at = 0
+        tree = self.parse(0)
+        if self.at != len(self.tokens):
+            reader.fail(line, "unparsed expression %s" % text)
+        self.tree = tree
+
+    def peek(self):
+        return self.tokens[self.at] if self.at < len(self.tokens) else (None, None)
+
+    def expect(self, text):
+        if self.peek()[1] != text:
+            self.reader.fail(self.line, "unparsed expression %s" % self.text)
+        self.at += 1
+
+    def parse(self, level):
+        if level == len(LEVELS):
+            return self.unary()
+        tree = self.parse(level + 1)
+        while self.peek()[0] == "operator" and self.peek()[1] in LEVELS[level]:
+            operator = self.peek()[1]
+            self.at += 1
+            tree = ("binary", operator, tree, self.parse(level + 1))
+        return tree
+
+    def unary(self):
+        kind, text = self.peek()
+        self.at += 1
+        if kind == "operator" and text in ("-", "+", "!"):
+            return ("unary", text, self.unary())
+        if kind == "operator" and text == "(":
+            tree = self.parse(0)
+            self.expect(")")
+            return tree
+        if kind == "function":
+            if text not in FUNCTIONS:
+                self.reader.fail(self.line, "function %s in %s is not read" % (text, self.text))
+            self.expect("(")
+            operands = [self.parse(0)]
+            while self.peek()[1] == ",":
+                self.at += 1
+                operands.append(self.parse(0))
+            self.expect(")")
+            return ("function", text, operands)
+        if kind in ("number", "variable", "command"):
+            return (kind, text)
+        self.reader.fail(self.line, "unparsed expression %s" % self.text)
+
+    def value(self, tree=None):
+        tree = self.tree if tree is None else tree
+        kind = tree[0]
+        if kind == "number":
+            return tcl_number(tree[1])
+        if kind == "variable":
+            return tcl_number(self.reader.variable(self.line, tree[1][1:]))
+        if kind == "command":
+            result = self.reader.evaluate(self.line, tree[1], decide=True)
+            if not isinstance(result, str):
+                raise Undecided("[%s] is not a value" % tree[1])
+            return tcl_number(result)
+        if kind == "function":
+            return FUNCTIONS[tree[1]](*[self.value(operand) for operand in tree[2]])
+        if kind == "unary":
+            operand = self.value(tree[2])
+            return int(not operand) if tree[1] == "!" else -operand if tree[1] == "-" else operand
+        operator, left = tree[1], self.value(tree[2])
+        if operator == "&&":
+            return int(bool(left) and bool(self.value(tree[3])))
+        if operator == "||":
+            return int(bool(left) or bool(self.value(tree[3])))
+        right = self.value(tree[3])
+        if operator in ("/", "%") and right == 0:
+            self.reader.fail(self.line, "division by zero in %s" % self.text)
+        if operator == "/" and isinstance(left, int) and isinstance(right, int):
+            return left // right
+        if operator == "%":
+            return left % right
+        return {"==": lambda: int(left == right), "!=": lambda: int(left != right),
+                "<": lambda: int(left < right), ">": lambda: int(left > right),
+                "<=": lambda: int(left <= right), ">=": lambda: int(left >= right),
+                "+": lambda: left + right, "-": lambda: left - right,
+                "*": lambda: left * right, "/": lambda: left / right}[operator]()
+
+
+# ------------------------------------------------------------------------------
 # SDC port budgets
 # ------------------------------------------------------------------------------
 
@@ -842,18 +1000,50 @@ SPLIT_SWITCHES = (("-max", "-min"), ("-setup", "-hold"))
 QUERIES = ("get_ports", "get_clocks", "all_inputs", "all_outputs", "all_clocks")
 
 
+PATH_OPTIONS = ("-from", "-rise_from", "-fall_from", "-through", "-rise_through", "-fall_through",
+                "-to", "-rise_to", "-fall_to")
+
+
+# The ends of an exception as one word, start>end, with the objects of each
+# end joined by commas and any end but -from and -to named (through:u_a>u_b).
+def path_text(options):
+    ends = {"from": [], "to": []}
+    through = []
+    for option in PATH_OPTIONS:
+        for key, value in options:
+            if key != option:
+                continue
+            query = re.fullmatch(r"\[\w+ (.*)\]", value)
+            text = ",".join((query.group(1) if query else value).replace("{", " ").replace("}", " ").split())
+            if option in ("-from", "-to"):
+                ends[option[1:]].append(text)
+            elif option.endswith("from") or option.endswith("to"):
+                ends["from" if option.endswith("from") else "to"].append("%s:%s" % (option[1:], text))
+            else:
+                through.append("%s:%s" % (option[1:], text))
+    return ">".join([",".join(ends["from"])] + through + [",".join(ends["to"])])
+
+
 class SdcReader:
-    def __init__(self, path, pins):
+    def __init__(self, path, pins, every_command=False):
         self.path = path
         self.pins = pins
+        self.every_command = every_command
         self.variables = {}
+        # The SoC's timer reads the views without the flow's environment, so
+        # a line that tests for an environment variable takes its default.
+        self.environment = {}
         self.clocks = []
         self.records = []
         self.skipped = {}
         self.sourced = []
         self.unmatched = []
+        self.reference_pins = {}
         source = TclSource(read_text(path), path)
         self.run(source.commands(), "")
+        for (context, clock), pins in sorted(self.reference_pins.items()):
+            for pin, line in sorted(pins.items()):
+                self.records.append(((context, "reference_pin", "", "clock", "", clock), pin, line))
 
     def fail(self, line, message):
         raise CannotRun("%s line %d: %s" % (self.path, line, message))
@@ -875,16 +1065,17 @@ class SdcReader:
                     parts.append(content[position + 1:position + 2])
                     position += 2
                 elif char == "$":
-                    match = re.match(r"\$(?:\{([^}]*)\}|((?:::)?[A-Za-z0-9_]+(?:::[A-Za-z0-9_]+)*))",
-                                     content[position:])
+                    match = re.match(r"\$(?:\{([^}]*)\}|((?:::)?[A-Za-z0-9_]+(?:::[A-Za-z0-9_]+)*)"
+                                     r"(\([A-Za-z0-9_]+\))?)", content[position:])
                     if not match:
                         self.fail(line, "unparsed variable in %s" % content)
-                    name = (match.group(1) or match.group(2)).lstrip(":")
+                    name = match.group(1) or match.group(2) + (match.group(3) or "")
                     if content[position + match.end():].startswith("("):
-                        self.fail(line, "array variable %s" % name)
-                    if name not in self.variables:
-                        self.fail(line, "variable %s is not set" % name)
-                    parts.append(self.variables[name])
+                        self.fail(line, "array variable %s" % name.lstrip(":"))
+                    try:
+                        parts.append(self.variable(line, name))
+                    except Undecided:
+                        self.fail(line, "variable %s is not set" % name.lstrip(":"))
                     position += match.end()
                 elif char == "[":
                     end = TclSource(content, self.path, line).closing("[", "]", position)
@@ -909,17 +1100,82 @@ class SdcReader:
             values.extend(self.substitute(line, word))
         return values
 
-    def evaluate(self, line, text):
+    # A variable of the file, or one of the environment. Any other is set
+    # by whoever reads the file, if at all.
+    def variable(self, line, name):
+        name = name.strip("{}").lstrip(":")
+        array = re.fullmatch(r"env\(([A-Za-z0-9_]+)\)", name)
+        if array:
+            if array.group(1) not in self.environment:
+                raise Undecided("env(%s) is not set" % array.group(1))
+            return self.environment[array.group(1)]
+        if "(" in name:
+            self.fail(line, "array variable %s" % name)
+        if name not in self.variables:
+            raise Undecided("%s is not set" % name)
+        return self.variables[name]
+
+    # Queries give objects, and expr, format and info exists give values.
+    # Any other command, or one of those that the file alone cannot decide,
+    # is kept as its text, or stops a condition that needs it.
+    def evaluate(self, line, text, decide=False):
         commands = TclSource(text, self.path, line).commands()
         if len(commands) != 1:
             self.fail(line, "unparsed command substitution [%s]" % text)
         words = commands[0][1]
         name = words[0][2]
-        if name not in QUERIES:
-            plain = " ".join(content if kind == "bare" else "{%s}" % content for _, kind, content, _ in words)
-            return Opaque("[%s]" % re.sub(r"\s+", " ", plain))
-        arguments = self.arguments(line, words[1:])
-        return self.query(line, name, arguments)
+        if name in QUERIES:
+            arguments = self.arguments(line, words[1:])
+            return self.query(line, name, arguments)
+        try:
+            if name == "expr":
+                return self.expression(line, words[1:])
+            if name == "format":
+                return self.format(line, words[1:])
+            if name == "info" and len(words) == 3 and words[1][2] == "exists":
+                try:
+                    self.variable(line, words[2][2])
+                except Undecided:
+                    if re.fullmatch(r"(::)?env\(\w+\)", words[2][2]):
+                        return "0"
+                    raise
+                return "1"
+            if decide:
+                raise Undecided("[%s] is not read" % text)
+        except Undecided:
+            if decide:
+                raise
+        plain = " ".join(content if kind == "bare" else "{%s}" % content for _, kind, content, _ in words)
+        return Opaque("[%s]" % re.sub(r"\s+", " ", plain))
+
+    def expression(self, line, words):
+        if len(words) == 1 and words[0][1] == "brace":
+            text = words[0][2]
+        else:
+            values = self.arguments(line, words)
+            if not all(isinstance(value, str) for value in values):
+                raise Undecided("expr of objects")
+            text = " ".join(values)
+        return tcl_text(Expression(self, line, text).value())
+
+    def format(self, line, words):
+        values = self.arguments(line, words)
+        if not values or not all(isinstance(value, str) for value in values):
+            raise Undecided("format of objects")
+        specifiers = re.findall(r"%[-+ #0]*\d*(?:\.\d+)?([A-Za-z%])", values[0])
+        operands = []
+        for conversion, value in zip([spec for spec in specifiers if spec != "%"], values[1:]):
+            if conversion in "di":
+                operands.append(int(tcl_number(value)))
+            elif conversion in "eEfgG":
+                operands.append(float(tcl_number(value)))
+            elif conversion == "s":
+                operands.append(value)
+            else:
+                self.fail(line, "format %%%s is not read" % conversion)
+        if len(operands) != len(values) - 1 or len(operands) != len([spec for spec in specifiers if spec != "%"]):
+            self.fail(line, "format %s does not fit its values" % values[0])
+        return values[0] % tuple(operands)
 
     def query(self, line, name, arguments):
         flags = {argument for argument in arguments if isinstance(argument, str) and argument.startswith("-")}
@@ -1006,6 +1262,18 @@ class SdcReader:
                 positional.append(self.canonical(argument))
             at += 1
 
+        # A budget counted from a register's clock pin keeps the register
+        # apart, one entry for each clock, so that a new layout's choice of
+        # register is one difference and not one for every port.
+        if self.every_command:
+            clock = dict(options).get("-clock", "-")
+            for index, (option, value) in enumerate(options):
+                query = re.fullmatch(r"\[get_pins \{?([^{}\s]+)\}?\]", value)
+                if option == "-reference_pin" and query:
+                    pins = self.reference_pins.setdefault((context, clock), {})
+                    pins.setdefault(query.group(1), line)
+                    options[index] = (option, "{register}")
+
         # Clocks known to get_clocks and all_clocks
         if name == "create_clock":
             clock_name = dict(options).get("-name")
@@ -1017,7 +1285,7 @@ class SdcReader:
             self.clocks.append((clock_name, ports[0] if ports else None))
 
         has_ports = any(group.kind == "port" for _, group in objects)
-        if name not in BUDGET_COMMANDS and not has_ports:
+        if name not in BUDGET_COMMANDS and not has_ports and not self.every_command:
             self.skipped[name] = self.skipped.get(name, 0) + 1
             return
         # One entry a port, or a clock where no port is named
@@ -1032,6 +1300,9 @@ class SdcReader:
             slot, group = other_groups[0]
             rest = other_groups[1:]
             targets = [(group.kind, slot, item) for item in group.names]
+        elif self.every_command and path_text(options) != ">":
+            rest = []
+            targets = [("path", "", path_text(options))]
         else:
             rest = []
             targets = [("-", "", "-")]
@@ -1054,26 +1325,38 @@ class SdcReader:
             return "{}"
         return number(value) or " ".join(tcl_list(value, self.path))
 
+    # A chain whose conditions the file decides runs its one branch. Any
+    # other runs every branch, each under its condition as context.
     def branches(self, line, words, context):
+        chain = []
         at = 1
         while at < len(words):
             if words[at][2] in ("elseif", "then") and words[at][1] == "bare":
                 at += 1
                 continue
             if words[at][2] == "else" and words[at][1] == "bare":
-                condition = "else"
+                condition = None
                 at += 1
             else:
-                condition = "if {%s}" % re.sub(r"\s+", " ", words[at][2].strip())
+                condition = words[at][2]
                 at += 1
                 if at < len(words) and words[at][2] == "then":
                     at += 1
             if at >= len(words) or words[at][1] != "brace":
                 self.fail(line, "unparsed if")
-            body = TclSource(words[at][2], self.path, words[at][3])
-            self.run(body.commands(), (context + " " + condition).strip())
+            chain.append((condition, TclSource(words[at][2], self.path, words[at][3])))
             at += 1
-
+        try:
+            for condition, body in chain:
+                if condition is None or Expression(self, line, condition).value():
+                    self.run(body.commands(), context)
+                    break
+            return
+        except Undecided:
+            pass
+        for condition, body in chain:
+            label = "else" if condition is None else "if {%s}" % re.sub(r"\s+", " ", condition.strip())
+            self.run(body.commands(), (context + " " + label).strip())
 
 def bus_ranges(names):
     buses = {}
@@ -1103,9 +1386,39 @@ def shown(values):
     return " | ".join(sorted(value or "(set)" for value in values)) or "none"
 
 
-def compare_sdc(pairs, reference_pins, new_pins, result, new_modes=None, may_differ=()):
+# A difference of one record as an entry of a list of expected differences:
+# sdc, the port, clock or path (- for none), the command with its switches
+# and its object's option joined by slashes, the constraint file's name and
+# the change.
+def sdc_entry(label, key, old_values, new_values):
+    context, command, switches, kind, slot, item = key
+    figure = "/".join([command] + switches.split() + ([slot] if slot else []))
+    change = "added" if old_values == "none" else "removed" if new_values == "none" else "changed"
+    return ("sdc", item if kind != "-" else "-", figure, label, change)
+
+
+# Differences of one file, one report line for every group of objects whose
+# values changed alike.
+def difference_lines(differences):
+    merged = {}
+    for (kind, context, command, switches, slot, old_values, new_values), (items, lines) in differences.items():
+        key = (kind, context, command, slot, old_values, new_values, tuple(items))
+        merged.setdefault(key, [[], lines])[0].append(switches)
+    texts = []
+    for (kind, context, command, slot, old_values, new_values, items), (switches, lines) in merged.items():
+        switches = " or ".join(switches)
+        where = " ".join(part for part in (context, command, switches, slot) if part)
+        objects = "" if kind == "-" else " %s %s" % (kind + ("s" if len(items) > 1 else ""), bus_ranges(items))
+        texts.append("%s%s: %s -> %s (line %s)" % (where, objects, old_values, new_values,
+                                                     ",".join(map(str, sorted(lines)))))
+    return texts
+
+
+def compare_sdc(pairs, reference_pins, new_pins, result, new_modes=None, may_differ=(), every_command=False,
+                listed=None):
     new_modes = new_modes or {}
     new_paths = {label: new_path for label, _, new_path in pairs if new_path}
+    found = {}
     for label, old_path, new_path in pairs:
         if old_path is None and new_path is not None and label in new_modes:
             compare_new_mode(label, new_path, new_modes[label], new_paths, new_pins, result, set(may_differ))
@@ -1116,8 +1429,8 @@ def compare_sdc(pairs, reference_pins, new_pins, result, new_modes=None, may_dif
             result.row("port budgets %s" % label, "-" if old_path is None else "file",
                        "-" if new_path is None else "file", False)
             continue
-        old = SdcReader(old_path, reference_pins)
-        new = SdcReader(new_path, new_pins)
+        old = SdcReader(old_path, reference_pins, every_command)
+        new = SdcReader(new_path, new_pins, every_command)
         failures = 0
         for reader, side in ((old, "reference"), (new, "new")):
             for line, query, pattern in reader.unmatched:
@@ -1129,6 +1442,7 @@ def compare_sdc(pairs, reference_pins, new_pins, result, new_modes=None, may_dif
             for key, value, line in records:
                 table.setdefault(key, []).append((value, line))
         differences = {}
+        expected = {}
         for key in sorted(set(old_records) | set(new_records)):
             old_values = shown(value for value, _ in old_records.get(key, []))
             new_values = shown(value for value, _ in new_records.get(key, []))
@@ -1136,28 +1450,41 @@ def compare_sdc(pairs, reference_pins, new_pins, result, new_modes=None, may_dif
                 continue
             context, command, switches, kind, slot, item = key
             lines = {line for _, line in new_records.get(key, []) or old_records.get(key, [])}
-            group = differences.setdefault((kind, context, command, switches, slot, old_values, new_values),
-                                           [[], set()])
+            table = differences
+            if listed is not None:
+                entry = sdc_entry(label, key, old_values, new_values)
+                found.setdefault(entry, []).append(key)
+                if entry in listed:
+                    table = expected
+            group = table.setdefault((kind, context, command, switches, slot, old_values, new_values), [[], set()])
             group[0].append(item)
             group[1] |= lines
-        merged = {}
-        for (kind, context, command, switches, slot, old_values, new_values), (items, lines) in differences.items():
-            key = (kind, context, command, slot, old_values, new_values, tuple(items))
-            merged.setdefault(key, [[], lines])[0].append(switches)
-        for (kind, context, command, slot, old_values, new_values, items), (switches, lines) in merged.items():
-            switches = " or ".join(switches)
-            where = " ".join(part for part in (context, command, switches, slot) if part)
-            objects = "" if kind == "-" else " %s %s" % (kind + ("s" if len(items) > 1 else ""), bus_ranges(items))
-            result.fail("constraints %s" % label, "%s%s: %s -> %s (line %s)" % (
-                where, objects, old_values, new_values, ",".join(map(str, sorted(lines)))))
-        failures += len(merged)
-        result.row("port budgets %s" % label, "%d entries" % len(old.records), "%d entries" % len(new.records),
-                   not failures, "%d differ" % failures)
+        texts = difference_lines(differences)
+        for text in texts:
+            result.fail("constraints %s" % label, text + (", not listed" if listed is not None else ""))
+        for text in difference_lines(expected):
+            result.info("expected constraints %s" % label, text)
+        failures += len(texts)
+        title = "sdc %s" % label if every_command else "port budgets %s" % label
+        result.row(title, "%d entries" % len(old.records), "%d entries" % len(new.records),
+                   not failures, "%d differ" % failures,
+                   "same" if not expected else "%d differ as listed" % len(difference_lines(expected)))
         for reader, side in ((old, "reference"), (new, "new")):
-            skipped = ", ".join("%s %d" % item for item in sorted(reader.skipped.items()))
-            result.info("constraints %s" % label, "%s: not compared (no port operand): %s" % (side, skipped or "none"))
+            if not every_command:
+                skipped = ", ".join("%s %d" % item for item in sorted(reader.skipped.items()))
+                result.info("constraints %s" % label, "%s: not compared (no port operand): %s" % (
+                    side, skipped or "none"))
             for sourced in reader.sourced:
                 result.info("constraints %s" % label, "%s: sources %s, not followed" % (side, sourced))
+    if listed is not None:
+        listed = {entry for entry in listed if entry[0] == "sdc"}
+        missing = sorted(listed - set(found))
+        for entry in missing:
+            result.fail("expected difference missing", entry_text(entry))
+        unlisted = [entry for entry in found if entry not in listed]
+        result.row("expected constraint changes", "%d listed" % len(listed),
+                   "%d found" % len(set(found) & listed), not unlisted and not missing,
+                   "%d not listed, %d missing" % (len(unlisted), len(missing)), "exactly as listed")
 
 
 # Hand-off constraints of a release that keeps its modes must match the
@@ -1286,6 +1613,11 @@ def main():
                              "not found fail")
     parser.add_argument("--identical-sdc", action="store_true",
                         help="each constraint file must match the reference's line for line")
+    parser.add_argument("--every-command", action="store_true",
+                        help="compare every constraint, not only those with a port operand")
+    parser.add_argument("--expected-constraints", metavar="FILE",
+                        help="list of the constraints that differ; any other difference and any listed one "
+                             "not found fail")
     args = parser.parse_args()
     new_modes = {}
     for entry in args.new_mode:
@@ -1307,7 +1639,8 @@ def main():
         pins = [{name: pin["statements"]["DIRECTION"] for name, pin in lef.macro["pins"].items()
                  if pin["statements"]["USE"] not in SUPPLY_USES} for lef in (reference, new)]
         pairs = pair_files(args.reference_sdc, args.sdc)
-        compare_sdc(pairs, pins[0], pins[1], result, new_modes, args.may_differ)
+        listed = read_expected(args.expected_constraints) if args.expected_constraints else None
+        compare_sdc(pairs, pins[0], pins[1], result, new_modes, args.may_differ, args.every_command, listed)
         if args.identical_sdc:
             compare_identical_sdc(pairs, result)
     except (CannotRun, ListError) as error:
@@ -1320,6 +1653,10 @@ def main():
         inputs.append(("comparison", "new outline, each side's pins may shift along it together"))
     if args.expected:
         inputs.append(("expected", args.expected))
+    if args.every_command:
+        inputs.append(("constraints", "every command compared"))
+    if args.expected_constraints:
+        inputs.append(("expected", args.expected_constraints))
     result.write(sys.stdout, inputs)
     if args.report:
         Path(args.report).parent.mkdir(parents=True, exist_ok=True)

@@ -2,9 +2,10 @@
 # release_differences.py: listed differences between two releases' views
 # ==============================================================================
 
+import re
 from pathlib import Path
 
-VIEWS = ("lef", "liberty")
+VIEWS = ("lef", "liberty", "sdc")
 CHANGES = ("changed", "added", "removed")
 
 
@@ -12,7 +13,18 @@ class ListError(Exception):
     pass
 
 
+# A bus range in the pin column, scan_in[0:15], stands for each of its bits.
+def expand(name):
+    bus = re.fullmatch(r"(.*)\[(\d+):(\d+)\]", name)
+    if not bus:
+        return [name]
+    low, high = sorted((int(bus.group(2)), int(bus.group(3))))
+    return ["%s[%d]" % (bus.group(1), index) for index in range(low, high + 1)]
+
+
 # One difference a line: view, pin, figure, layer ("-" for none) and change.
+# The constraints (sdc) give the port, clock or path, the command and its
+# switches joined by slashes, and the constraint file's name.
 def read_expected(path):
     path = Path(path)
     if not path.is_file():
@@ -24,10 +36,11 @@ def read_expected(path):
             continue
         if len(words) != 5 or words[0] not in VIEWS or words[4] not in CHANGES:
             raise ListError("%s line %d: not 'view pin figure layer change': %s" % (path, number, line.strip()))
-        entry = tuple(words)
-        if entry in entries:
-            raise ListError("%s line %d: listed twice: %s" % (path, number, line.strip()))
-        entries.add(entry)
+        for pin in expand(words[1]):
+            entry = (words[0], pin) + tuple(words[2:])
+            if entry in entries:
+                raise ListError("%s line %d: listed twice: %s" % (path, number, line.strip()))
+            entries.add(entry)
     return entries
 
 
