@@ -462,6 +462,87 @@ def arc_delay(model, pin, group, table_name, load):
     return interpolate(capacitance, row, pin.capacitance.get("capacitance", 0.0) + load)
 
 
+# ------------------------------------------------------------------------------
+# Moves of the arcs
+# ------------------------------------------------------------------------------
+
+ARC_TABLES = ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint")
+TRANSITIONS = ("input_net_transition", "related_pin_transition", "constrained_pin_transition")
+
+
+# A table's value at zero transition on every transition axis and with no
+# external load. The load axis counts the pin's own capacitance, so it is
+# read there, and tables whose axes start at another pin capacitance still
+# compare.
+def table_point(model, pin, table):
+    if " ".join(table.names) == "scalar":
+        rows = table.complex_values("values")
+        if len(rows) != 1 or len(rows[0]) != 1:
+            raise CannotRun("%s line %d: scalar %s without one value" % (model.path, table.line, table.kind))
+        return number(rows[0][0], "%s line %d" % (model.path, table.line))
+    template = model.templates.get(" ".join(table.names))
+    if template is None:
+        raise CannotRun("%s line %d: template %s is not defined" % (model.path, table.line, " ".join(table.names)))
+    variables, axes, values = table_values(table, template, model.path)
+    points = []
+    for variable in variables:
+        if variable in TRANSITIONS:
+            points.append(0.0)
+        elif variable == "total_output_net_capacitance":
+            points.append(pin.capacitance.get("capacitance", 0.0))
+        else:
+            raise CannotRun("%s line %d: %s over %s is not read" % (model.path, table.line, table.kind, variable))
+    if len(axes) == 1:
+        if len(values) != 1 or len(values[0]) != len(axes[0]):
+            raise CannotRun("%s line %d: %s table does not fit its axes" % (model.path, table.line, table.kind))
+        return interpolate(axes[0], values[0], points[0])
+    if len(values) != len(axes[0]) or any(len(row) != len(axes[1]) for row in values):
+        raise CannotRun("%s line %d: %s table does not fit its axes" % (model.path, table.line, table.kind))
+    column = [interpolate(axes[1], row, points[1]) for row in values]
+    return interpolate(axes[0], column, points[0])
+
+
+# Each arc that both models hold, its tables read at one point, and the move
+# of the table that moved most: (pin, arc, table, reference, new, move).
+def arc_moves(reference, new):
+    moves = []
+    for name in sorted(set(reference.pins) & set(new.pins)):
+        old, pin = reference.pins[name], new.pins[name]
+        old_groups = {}
+        for group in old.group.children("timing"):
+            old_groups.setdefault(arc_key(group), []).append(group)
+        seen = {}
+        for group in pin.group.children("timing"):
+            key = arc_key(group)
+            at = seen[key] = seen.get(key, -1) + 1
+            if at >= len(old_groups.get(key, [])):
+                continue
+            base = old_groups[key][at]
+            largest = None
+            for table_name in ARC_TABLES:
+                tables, base_tables = group.children(table_name), base.children(table_name)
+                if len(tables) != len(base_tables):
+                    raise CannotRun("%s line %d: pin %s arc %s has %d %s tables, the reference %d" % (
+                        new.path, group.line, name, arc_text(key), len(tables), table_name, len(base_tables)))
+                if len(tables) != 1:
+                    continue
+                before = table_point(reference, old, base_tables[0])
+                after = table_point(new, pin, tables[0])
+                if largest is None or abs(after - before) > abs(largest[5]):
+                    largest = (name, key, table_name, before, after, after - before)
+            if largest is None:
+                raise CannotRun("%s line %d: pin %s arc %s has no delay or constraint table" % (
+                    new.path, group.line, name, arc_text(key)))
+            moves.append(largest)
+    return sorted(moves, key=lambda move: (-abs(move[5]), move[0], move[1]))
+
+
+def move_line(label, move, unit):
+    name, key, table_name, before, after, change = move
+    return "%-14s %+9.3f %s  %-16s %-48s %-15s %.3f -> %.3f" % (
+        label, change, unit, name, arc_text(key), table_name, before, after)
+
+
 def pin_report(label, reference, new, name, loads):
     lines = []
     old, pin = reference.pins.get(name), new.pins.get(name)
@@ -506,6 +587,12 @@ def main():
                         help="list this output pin's capacitance and delays, reference against new")
     parser.add_argument("--loads", nargs="+", type=float, default=[0.0, 0.1], metavar="PF",
                         help="external loads at which the pin's delays are listed")
+    parser.add_argument("--arc-changes", action="store_true",
+                        help="list each arc's move, read at zero transition and no external load")
+    parser.add_argument("--shown", type=int, default=5, metavar="COUNT",
+                        help="largest arc moves of each model listed on the terminal, all of them in the report")
+    parser.add_argument("--resolution", type=float, default=0.001, metavar="TIME",
+                        help="arc move counted as none, in the models' time unit")
     args = parser.parse_args()
 
     lines = ["reference  %s" % args.reference_dir, "new        %s" % args.dir]
@@ -518,6 +605,7 @@ def main():
         lines.append("expected   %s, capacitance moves up to %g counted as none" % (args.expected, args.tolerance))
     lines.append("")
     details = []
+    moves = []
     pin_lines = {pin: [] for pin in args.pin}
     time_unit = "the models' time unit"
     failures = 0
@@ -536,6 +624,8 @@ def main():
                     notes += listed_notes
                 for pin in args.pin:
                     pin_lines[pin] += pin_report(label, reference, new, pin, args.loads)
+                if args.arc_changes:
+                    moves.append((label, arc_moves(reference, new)))
             except CannotRun as error:
                 lines.append("%-14s cannot run: %s" % (label, error))
                 unread += 1
@@ -549,6 +639,17 @@ def main():
         lines += ["", "pin %s, reference -> new: delays in %s at the smallest clock transition, for each external load"
                   % (pin, time_unit)]
         lines += pin_lines[pin]
+    move_lines = []
+    if args.arc_changes:
+        lines += ["", "arc moves, new - reference, in %s at zero transition and no external load, "
+                  "the table that moved most" % time_unit]
+        for label, found in moves:
+            moved = [move for move in found if abs(move[5]) > args.resolution]
+            smaller = len([move for move in moved if move[5] < 0])
+            lines.append("%-14s %d of %d arcs moved by more than %g, %d smaller, %d larger" % (
+                label, len(moved), len(found), args.resolution, smaller, len(moved) - smaller))
+            lines += [move_line(label, move, time_unit) for move in moved[:args.shown]]
+            move_lines += [move_line(label, move, time_unit) for move in found] + [""]
 
     if unread:
         verdict = "compare_liberty: cannot run, %d models unread" % unread
@@ -559,7 +660,7 @@ def main():
     print("\n".join(lines + [verdict]))
 
     if args.report:
-        report = lines + [""]
+        report = lines + [""] + move_lines
         for label, unit, pins in details:
             report.append("%-14s %-24s %-7s %5s %5s  %s" % (label, "pin", "dir", "arcs", "ref", "capacitance change"))
             for name, direction, old_arcs, arcs, change in pins:
