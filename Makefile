@@ -90,7 +90,7 @@ signoff-early: $(BUILD)/place/bayard_bf.odb
 # then of the 90 MHz configuration on the same layout, then the own checks on
 # the final layout with the speed grade's extraction of each corner, the three
 # equivalence proofs from the RTL to the finished netlist, the hand-off views,
-# the abstract against release 1.3's and the power breakdown.
+# the views against release 2.1's and the power breakdown.
 SIGNOFF_OUT    ?= $(BUILD)/signoff-100
 SIGNOFF_OUT_90 ?= $(BUILD)/signoff-90
 

@@ -14,14 +14,46 @@ edge. Clocks, resets, status and test ports sit on the north edge. The block
 is routed on Metal1 to Metal5, its supply pins are TopMetal1 straps, and
 TopMetal2 is left to the SoC.
 
+Release 3.0 is the block's 100 MHz speed grade: core_clk runs at 10.000 ns,
+and release 2.1's function is part of the RTL. It is a new netlist and a new
+layout on release 2.0's outline, pins and supply pins, so the SoC takes it
+in place of release 2.1 on the same footprint, with new constraints and
+views. What changes for the SoC and what stays is listed below. ``make
+check-abstract`` holds the release 3.0 abstract, constraints and timing
+model arcs to release 2.1's (section 9), and section 13 gives the figures.
+
+.. table:: Release 3.0 against release 2.1
+
+   ============================================ ===================================================
+   Changes                                      Stays as in release 2.1
+   ============================================ ===================================================
+   core_clk period 10.000 ns (11.111), setup    fe_clk, host_clk and scan_clk, with their periods
+   uncertainty 0.300 ns (0.333)                 and uncertainties
+   the bounds that follow the core period:      every stream port budget, the shift and capture
+   scan_in, scan_out, the reset pins and the    budgets, the derates, drivers and loads
+   four crossings at 10.000 ns (11.111), and
+   core_clk_on and core_busy at 5.000 ns
+   (5.556)
+   a multicycle of two for setup and one for    the modes func, shift and capture, and the values
+   hold from each image bank macro to its       that select them
+   capture register, in functional mode
+   new netlist: chain lengths, the reference    16 chains, the scan ports and the shift and
+   registers of the SDC and the scan patterns   capture procedure
+   new timing models, with release 2.1's arcs   outline, footprint, pins (names, sides, order,
+   and no other, moved as in section 13.3       layers, shapes and places), supply pins, and
+                                                TopMetal2 left to the SoC
+   power, IR drop and clock insertion of the    the IR-drop limit and the SoC strap pitch assumed
+   new layout (section 13.5)
+   ============================================ ===================================================
+
 Release 2.1 (run 18) is release 2.0 with one functional change and one
 electrical repair, both made in metal on release 2.0's spare cells: header
 bit 26 of the east stream becomes *tables applied* (interface, section 4.2),
 and a repeater stands between scan_out[15]'s port buffer and its pin. It
 replaces release 2.0 on the same footprint. What changes for the SoC is
-listed below; ``make check-abstract-eco`` holds the abstract, constraints
-and timing-model arcs to release 2.0's and lists exactly the expected
-differences.
+listed below. At its commit (fb500c7), ``make check-abstract-eco`` holds the
+abstract, constraints and timing-model arcs to release 2.0's and lists
+exactly the expected differences.
 
 .. table:: Release 2.1 against release 2.0
 
@@ -49,8 +81,8 @@ release 2.1 figure, where it differs, is given with run 18.
 These notes describe release 2.0 (run 17), a derivative of release 1.3 on its
 own, smaller outline at 62% starting utilization. The SoC takes it as a new
 block, not as a drop-in replacement. What changes and what stays for the SoC
-is listed below; ``make check-abstract`` holds the release 2.0 abstract,
-constraints and timing model arcs to release 1.3's (section 9).
+is listed below. Release 2.0's abstract, constraints and timing model arcs
+were held to release 1.3's on the new outline (section 9).
 
 .. table:: Release 2.0 against release 1.3
 
@@ -638,56 +670,51 @@ shorter, a Liberty syntax error, a missing SPEF, an SDC that sources the
 sign-off helper, an SDC that calls the helper's procedure) and passes only
 when each fails.
 
-``make check-abstract`` holds the abstract and the port budgets to release
-1.3's, which it rebuilds from its commit (63e8490) with that commit's own
-flow. Release 2.0 carries the same netlist on a smaller outline, so the
-outline and the pin positions may change, and the rest must hold as listed
-below.
+``make check-abstract`` holds the views to release 2.1's, which it rebuilds
+from its commit (fb500c7) with that commit's own make: the layout flow, the
+metal-only ECO stage and the views of its layout (``metal-eco`` and
+``handoff-eco-views``). The abstract, the three hand-off SDC files and the
+nine timing models of both releases are compared. Release 3.0 keeps release
+2.1's footprint, so the abstract comparison is a drop-in one, and the items
+listed below must hold.
 
-.. table:: Abstract check on a new outline
+.. table:: Abstract check
 
    ==================== ==========================================================
-   Item                 Held to release 1.3
+   Item                 Held to release 2.1
    ==================== ==========================================================
-   pins                 same names, directions, uses and number of ports
-   signal pins          same layers and shapes, moved as a whole, on the same
-                        side and in the same order along it
-   supply pins          TopMetal1 only, straps of the same widths and direction
-   obstructions         same layers, shapes free to follow the outline
-   TopMetal2            no shape, neither pin nor obstruction
-   outline              holds every shape
-   macro statements     equal, except the size
+   outline              the same die size
+   signal pins          same names, directions, uses and number of ports, and
+                        the same rectangles on the same layers, so the same
+                        sides, order and places
+   supply pins          the same TopMetal1 straps
+   obstructions         the same layers and shapes
+   macro statements     equal
    antenna areas        listed only
    ==================== ==========================================================
 
-The report gives both outlines and, for each side, the range of the pins'
-moves along it and the move of the side itself. ``ABSTRACT_OUTLINE=`` turns
-the check back into the drop-in comparison of the releases up to 1.3, in
-which the die size, each pin's rectangles, the supply straps and the
-obstructions must be equal as well. That comparison failed on a pin moved by
-one track, a pin on another layer, a changed size and a changed output delay,
-and passed on runs 14 and 15.
+The hand-off SDC of each mode is read as Tcl with its variables, ``expr``
+and ``format`` evaluated, and every command is compared, one entry for each
+port, clock or exception. An exception is keyed by its ends (from and to),
+and the register that a mean-arrival budget counts from is one entry for
+each clock, apart from the budgets that name it. A test for an environment
+variable takes its default, as in a timer that runs without the flow's
+environment. The differences must be exactly those listed, with their
+reasons, in ``tests/cases/abstract/constraints_expected.txt``. Any other
+difference fails, and so does a listed one that is not found. Section 13.1
+gives the list. ``ABSTRACT_OUTLINE=--new-outline`` lets each side's pins
+shift together along a new outline, keeping their sides, order, gaps,
+forms and layers, as release 2.0's check against release 1.3 did.
 
-The port budgets of the three handed-off modes (func, shift and capture) are
-compared with release 1.3's files of the same names as parsed constraints,
-one entry for each port: clocks and their uncertainty, input and output
-delays, loads, drivers, and every other constraint that names a port.
-Constraints that name only clocks, such as the crossings inside the block,
-are not compared, nor is the clock insertion, which section 3.2 gives. The
-check fails on any difference and on an input that it cannot read.
-
-The nine timing models (three modes at three corners) are held to the models
-of the same names that release 1.3's tree writes from its finished layout.
-Each model is read as Liberty groups and attributes, and a model that is
-missing or cannot be read fails the check. The items listed below must be
-equal. Tables and capacitances follow the outline and are not compared, but
-the report gives each model's arc count and its largest change of a pin
-capacitance.
+The nine timing models (three modes at three corners) are held to release
+2.1's models of the same names. Each model is read as Liberty groups and
+attributes, and a model that is missing or cannot be read fails the check.
+The items listed below must be equal.
 
 .. table:: Timing model check
 
    ==================== ==========================================================
-   Item                 Held to release 1.3
+   Item                 Held to release 2.1
    ==================== ==========================================================
    library and cell     same names
    conditions           nominal process, voltage and temperature, supply
@@ -699,37 +726,42 @@ capacitance.
    ==================== ==========================================================
 
 The early and late groups of one arc differ only in their sdf_cond, so the
-arcs are counted with it, and a lost early group fails as well. Other pin
-attributes that a library defines for itself are listed, not compared.
+arcs are counted with it, and a lost early group fails as well. An arc that
+is missing or new fails. Other pin attributes that a library defines for
+itself are listed, not compared. Tables and capacitances follow the layout
+and are not held, but the report gives each model's largest change of a pin
+capacitance and the move of every arc. Each table of an arc is read at zero
+transition and with no external load, and the table that moved most gives
+the arc's move. The largest moves are listed in section 13.3.
 
-``make check-abstract-negative`` moves release 1.3's abstract to a 2944 um by
-2112 um outline, each pin along its side in proportion, and this copy must
-pass. It then plants one fault at a time in the copy (a pin moved to another
-side, two neighbouring pins swapped, a pin and an obstruction on TopMetal2, a
-supply pin on Metal5, a pin made deeper, and the new outline under the
-drop-in comparison), relaxes the capture constraints, and passes only when
-each fails with its own report line. Release 1.3's abstract held to itself
-passes. Release 1.3's timing models held to themselves must pass, and copies
-with one fault must fail: a setup arc removed, the early group of a
-clock-to-output arc removed, a hold arc's timing type changed, and a model cut
-short, which cannot be read.
+``make check-abstract-negative`` first requires release 3.0's views to pass.
+It then plants one fault at a time in copies of them, and passes only when
+each copy fails with its own report line. The abstract's faults are a pin
+moved to another side, two neighbouring pins swapped, a pin and an
+obstruction on TopMetal2, a supply pin on Metal5, a pin made deeper and a
+pin moved by one track. Release 2.1's abstract on a 2944 um by 2112 um
+outline, each pin moved along its side in proportion, must pass the
+new-outline comparison and then fail it with the faults of that comparison,
+and fail the drop-in one. The constraint faults are fe_clk's setup
+uncertainty changed, the capture constraints relaxed by false paths and a
+changed case value, the bank read's setup multicycle removed, and the core
+period kept at 11.111 ns, the last two being listed differences that are
+no longer found. The model faults are a setup arc removed, the early group
+of a clock-to-output arc removed, a hold arc's timing type changed, and a
+model cut short, which cannot be read.
 
-On the finished release 2.0 layout's views (2948.16 x 2109.24 um) the
-abstract, the port budgets and all nine models pass. The models hold 177 arcs
-in func and 188 in shift and capture, as release 1.3's do. The model changes
-listed below are not arcs, so the check passes them.
+On the views of the layout of commit fa59280 (section 13) the abstract,
+the constraints with their 48 listed entries and all nine models pass, and
+``make check-abstract-negative`` passes. Release 2.1's views were rebuilt
+from fb500c7 in 676 s on two threads, and the ECO stage's own check found
+its base DEF equal to run 17's.
 
-.. table:: Timing model changes from release 1.3
-
-   ================================ ===================== =====================
-   Item                             Release 1.3           Release 2.0
-   ================================ ===================== =====================
-   scan_out[15] port buffer         buf_1                 buf_4
-   scan_out[15] capacitance, typ    0.0129 pF             0.2346 pF
-   scan_out[15] max_capacitance     0.3 pF                1.2 pF
-   scan_out[5] to [9] same_signal   absent                =scan_out[10] (func
-                                                          and capture models)
-   ================================ ===================== =====================
+Release 2.0 was held to release 1.3's views (commit 63e8490) by the
+new-outline comparison, with the port budgets alone compared, and passed on
+run 17's views with 177 arcs in func and 188 in shift and capture, as
+release 1.3's. scan_out[15]'s port buffer (buf_1 to buf_4, 0.0129 to
+0.2346 pF at the typical corner) and the same_signal attribute of
+scan_out[5] to [9] were its model changes.
 
 
 10 Density and fill
@@ -837,3 +869,162 @@ register bit takes its clock from a leaf of its domain's tree and its reset
 from that domain's reset net, and its clock pin is then balanced by hand.
 After such a change the layout is checked again in full, with the spare
 taken back out of the list that the equivalence proofs leave out.
+
+13 Release 3.0
+==============
+
+Release 3.0 is a new netlist and layout on release 2.0's outline, pins and
+supply pins, made for a core_clk period of 10.000 ns. The figures below
+differ from release 2.1's. Those of the views and the chains come from the
+layout of commit fa59280, built for ``make check-abstract`` (``make
+finish``, ``make handoff-views``), and not from a release run.
+
+13.1 Clocks and constraints
+---------------------------
+
+The functional constraints set the core period once, 10.000 ns for the
+speed grade, and derive from it the setup uncertainty (3% of the period),
+the status outputs' budget (half the period, rounded up to the picosecond)
+and every bound that follows the period. fe_clk, host_clk and scan_clk, the
+stream port budgets, the scan modes and the derates stay as in release 2.1.
+The constraints of the hand-off SDC that differ from release 2.1's are
+listed below, and ``make check-abstract`` fails on any other difference.
+
+.. table:: Constraints changed from release 2.1
+
+   ====================== ========================================== =========== ===========
+   Constraint             Objects                                    Release 2.1 Release 3.0
+   ====================== ========================================== =========== ===========
+   period                 core_clk                                   11.111 ns   10.000 ns
+   setup uncertainty      core_clk                                   0.333 ns    0.300 ns
+   output delay, max      core_clk_on, core_busy                     5.556 ns    5.000 ns
+   maximum delay          from scan_in[15:0]                         11.111 ns   10.000 ns
+   maximum delay          to scan_out[15:0]                          11.111 ns   10.000 ns
+   maximum delay, clock   from core_rst_n, fe_rst_n, host_rst_n      11.111 ns   10.000 ns
+   latency ignored
+   maximum delay, clock   fe_clk to core_clk, core_clk to fe_clk,    11.111 ns   10.000 ns
+   latency ignored        core_clk to host_clk, host_clk to core_clk
+   multicycle, setup      u_core.u_bank_*.u_mem.u_macro to           none        2 cycles
+   multicycle, hold       u_core.u_bank_*.u_stored.q*                none        1 cycle
+   reference register     core_clk, func (section 9)                 see below   see below
+   reference register     scan_clk, shift and capture                see below   see below
+   ====================== ========================================== =========== ===========
+
+The reference registers of the mean-arrival budgets are those of the new
+layout's trees. In functional mode it is
+``u_core.u_bank_2.u_stored.q[14]`` (release 2.1:
+``u_core.u_geometry.rx_pos[414]``), at a mean core_clk arrival of 2.038,
+1.306 and 0.889 ns at the slow, typical and fast corners by the router's
+extraction. In both scan modes it is
+``u_core.u_window.g_group[0].g_tap[7].g_bit[21].tap_bits[5]`` (release 2.1:
+``u_core.g_lane[0].u_lane.u_sum.q[4]``), at 2.142, 1.369 and 0.935 ns. The
+budgets that count from them are unchanged, except the status outputs'.
+
+The hand-off SDC of functional mode takes the core period from the
+environment variable CORE_PERIOD where it is set, and 10.000 ns otherwise,
+so the SoC's timer must read it with CORE_PERIOD unset or at 10.000. The
+90 MHz configuration (11.111 ns) serves the block's own second sign-off run
+and is not handed off.
+
+13.2 Bank read multicycle
+-------------------------
+
+Each of the four image banks reads its SRAM macro over two core_clk cycles.
+The macro's clock-to-output (9.0 ns, 9.45 ns derated) does not fit in one
+10 ns cycle, so the capture register ``u_stored`` loads the read data at the
+second edge after the access, and the macro is neither read nor written at
+the edge between, so its output holds (Bayard-BF specification, section
+2.4). The path from each macro to its 64 capture flops, 256 endpoints in
+all, is a multicycle of two cycles for setup and one for hold in functional
+mode, so hold is checked at the launching edge. The scan modes time the
+path in one scan_clk cycle of 40 ns and have no exception.
+
+The multicycle is proved in simulation. Three assertions in the bank check
+in every bench run that ``u_stored`` loads exactly two cycles after each
+read and at no other time, and that the macro is idle at the edge between.
+``make bench-multicycle-negative`` runs the bench on a copy of the RTL whose
+capture loads one edge early and passes only when each of the three
+assertions fires. The path lies inside the block, so the timing models hold
+no part of it. A timer that reads the block's netlist and SPEF must apply
+the multicycle from the hand-off SDC.
+
+13.3 Timing models
+------------------
+
+The nine timing models keep release 2.1's pins and arcs, 177 in func and 188
+in shift and capture, and add none. Every arc moved, as the layout is new.
+The largest moves are listed below, as release 3.0 less release 2.1 at zero
+transition and no external load, with the stream and status outputs'
+clock-to-output arcs apart. Shift and capture agree within 1 ps.
+
+.. table:: Largest arc moves from release 2.1
+
+   =================== ========== ========================= ========================= ==============================
+   Mode, corner        Arcs moved Largest increase, ns      Largest decrease, ns      Stream and status outputs, ns
+   =================== ========== ========================= ========================= ==============================
+   func slow           177 of 177 +4.302 fe_clk period      -1.855 fe_tdata[0] setup  +0.375 core_busy, -0.133
+   func typ            176 of 177 +2.668 fe_clk period      -1.166 fe_tdata[1] setup  +0.227 host_tdata[27], -0.084
+   func fast           176 of 177 +1.758 fe_clk period      -0.800 fe_tdata[6] setup  +0.154 host_tdata[27], -0.059
+   shift, capture slow 188 of 188 +2.433 fe_tdata[13] setup -2.038 core_rst_n setup   +0.374 core_busy, -0.134
+   shift, capture typ  188 of 188 +1.388 fe_tdata[13] setup -1.214 core_rst_n setup   +0.226 host_tdata[27], -0.085
+   shift, capture fast 188 of 188 +1.008 scan_clk period    -0.799 fe_tdata[6] setup  +0.154 host_tdata[27], -0.060
+   =================== ========== ========================= ========================= ==============================
+
+The last column gives the largest increase and the largest decrease of
+those arcs, the decrease being host_tdata[19]'s in every row. The minimum
+period arcs of the clocks are listed below at the slow corner, with each
+clock's period.
+
+.. table:: Minimum period arcs, slow corner
+
+   ========= ============== =========== =========== =========
+   Clock     Mode           Release 2.1 Release 3.0 Period
+   ========= ============== =========== =========== =========
+   core_clk  func           10.505 ns   8.973 ns    10.000 ns
+   fe_clk    func           8.190 ns    12.491 ns   20.000 ns
+   host_clk  func           9.394 ns    8.372 ns    13.333 ns
+   scan_clk  shift, capture 11.372 ns   13.092 ns   40.000 ns
+   ========= ============== =========== =========== =========
+
+The stream inputs' setup arcs move both ways by up to 2.4 ns at the slow
+corner. The largest, fe_tdata[13]'s 9.257 ns, leaves 1.143 ns of the 10.4 ns
+that its 9.000 ns budget and fe_clk's 0.600 ns uncertainty leave of the
+period, as read from the model before the SoC's derates. The clock tree
+arcs move by less than 0.07 ns. The pin capacitance of fe_tdata[12] falls
+from 0.138 to 0.008 pF and that of scan_out[1] from 0.197 to 0.003 pF
+(slow), as the place stage now fixes the port buffers beside their pins.
+The report of ``make check-abstract`` lists every arc's move and every
+pin's capacitance change.
+
+13.4 Scan
+---------
+
+The block keeps its 16 chains, scan ports and procedure (section 8), but the
+netlist is new, so the chain lengths and the order of the flops change, and
+the patterns must be generated again from release 3.0's netlist. The chains
+are listed below, from the chain report of the place stage.
+
+.. table:: Scan chains of release 3.0
+
+   ========= ========== ================ =================
+   Chain     Clock      Flops            Length um
+   ========= ========== ================ =================
+   0         fe_clk     403              13,013
+   1         host_clk   410              11,017
+   2 to 14   core_clk   1,302 each       11,087 to 57,015
+   15        core_clk   1,303            34,944
+   ========= ========== ================ =================
+
+The chains hold 19,042 flops in all (release 2.1: 18,986). A load or
+unload takes 1,303 scan_clk pulses, the length of chain 15.
+
+13.5 Power, IR drop and clock insertion
+---------------------------------------
+
+Release 3.0's power at the workload, its static IR drop and its clock
+insertion and skew come from its release run and are not given here.
+``make signoff`` gives the sign-off power and IR drop of the speed grade
+and the own clock check's insertion and skew at each corner, ``make
+power-breakdown`` the power by unit and kind, and ``make ir-margin`` the
+drop at a 200 um SoC strap pitch. The SoC balances its clock roots to the
+insertion of that run, not to release 2.1's.
