@@ -82,10 +82,24 @@ if {[regexp {^sdc-(func|shift|capture)$} $view -> mode]} {
     set lines [split [read -nonewline $input] "\n"]
     close $input
 
+    # The core period is a variable of the committed constraints; the view
+    # holds the value that the views were written for, so that no outside
+    # variable of the SoC's timer can change it.
     set written {}
     set references {}
     set after_source 0
+    set skip_block 0
     foreach line $lines {
+        if {$skip_block} {
+            if {[regexp {^\s*\}\s*$} $line]} { set skip_block 0 }
+            continue
+        }
+        if {[regexp {^(\s*)if \{\[info exists ::env\(CORE_PERIOD\)\]\} \{\s*$} $line -> indent]} {
+            set period [format %.3f [get_property [get_clocks core_clk] period]]
+            lappend written "${indent}set core_period $period"
+            set skip_block 1
+            continue
+        }
         if {$after_source && [string trim $line] eq ""} {
             set after_source 0
             continue
