@@ -180,7 +180,7 @@ bench-multicycle-negative:
 # The periphery benches run each seed from its own random start state, with
 # the resets at their minimum length around every cycle of a transfer.
 UNIT_DIR   = $(abspath $(BUILD))/unit
-UNIT_MAKES = periphery:BUILD lane:BUILD core:WORK gating:BUILD
+UNIT_MAKES = periphery:BUILD lane:BUILD core:WORK gating:BUILD geometry:BUILD
 
 .PHONY: unit
 
