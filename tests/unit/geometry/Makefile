@@ -19,7 +19,7 @@ SIM_FLAGS := --binary --timing --assert -j 4 --timescale 1ns/1ps \
 SEEDS   ?= 1 2 3 4
 PERIODS ?= 10.0 11.111
 
-.PHONY: test clean
+.PHONY: test negative clean
 
 test: $(BUILD)/obj/Vtb_geometry
 	@failed=; \
@@ -41,6 +41,31 @@ $(BUILD)/obj/Vtb_geometry: tb_geometry.sv $(SOURCES)
 	mkdir -p $(BUILD)
 	verilator $(SIM_FLAGS) --top-module tb_geometry --Mdir $(BUILD)/obj $(SOURCES) tb_geometry.sv \
 	  > $(BUILD)/build.log 2>&1 || (tail -30 $(BUILD)/build.log; exit 1)
+
+# On a copy of the RTL with the apodization gate-enable fault, every seed at
+# both periods must fail on apod[2][2]. It fails when a run passes or stops
+# for another reason.
+FAULT     = $(ROOT)/tests/faults/geometry_apod_enable.patch
+FAULT_RTL = $(BUILD)/negative/rtl
+
+negative:
+	@rm -rf $(BUILD)/negative && mkdir -p $(BUILD)/negative
+	@cp -r $(ROOT)/rtl $(FAULT_RTL)
+	@patch -s -p1 -F0 -d $(BUILD)/negative < $(FAULT) || { echo "negative: $(FAULT) does not apply"; exit 1; }
+	@$(MAKE) --no-print-directory test RTL=$(FAULT_RTL) BUILD=$(BUILD)/negative > $(BUILD)/negative/test.log 2>&1; \
+	status=0; \
+	for period in $(PERIODS); do \
+	  for seed in $(SEEDS); do \
+	    log=$(BUILD)/negative/seed$$seed-$$period.log; \
+	    if grep -q '^tb_geometry PASSED' $$log || ! grep -q 'ERROR apod\[2\]\[2\]' $$log \
+	        || grep 'ERROR' $$log | grep -qv 'ERROR apod\[2\]\[2\]'; then \
+	      echo "negative seed $$seed at $$period ns: FAIL, $$(grep -m1 'ERROR\|PASSED\|%Error' $$log)"; status=1; \
+	    else \
+	      echo "negative seed $$seed at $$period ns: pass, $$(grep -m1 'ERROR' $$log | sed 's/^[0-9]* //')"; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)
