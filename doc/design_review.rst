@@ -555,3 +555,71 @@ a flush or a header write can happen, that the frozen check has no
 exception and catches the planted resize, that every stub forms one
 connected network in both extractions, and that the run record's figures
 match the reports.
+
+11 Review of the release 3.0 plan
+=================================
+
+Release 3.0 adds a 100 MHz speed grade beside the 90 MHz configuration. Both
+are signed off from one RTL and one layout on release 2.0's outline, and each
+image bank reads its macro over two core cycles (specification, section 2.4).
+The plan was reviewed before the work, by working the bench, the timing
+modes, the hand-off views, the floorplan and the power budget through at both
+core periods. The findings are listed below with the check or run that covers
+each.
+
+.. table:: Findings on the release 3.0 plan
+
+   ==== ========== ================================================ ================================================ ======================================= ========
+   No.  Severity   Failing case                                     Fix                                              Test or run                             State
+   ==== ========== ================================================ ================================================ ======================================= ========
+   S1   serious    a speed grade sharing the design file runs the   a design file for each configuration             the bench of each configuration with    closed
+                   bench at 11.111 ns and misses its goal of        (design_100.json at 10 ns), modes of its own     the two-cycle read: 390,370 range
+                   389,000 range cells/s; modes with no period      whose functional SDC takes CORE_PERIOD, and a    cells/s and 49,435 acceptance cycles at
+                   variable and a status budget in one shared file  status budget of its own                         10 ns, 351,338 and 45,845 at 11.111 ns
+                   cannot serve two configurations                  (signoff/bayard_bf_100.modes.toml,
+                                                                    signoff/bayard_bf.modes.toml)
+   S2   serious    a bank capture at the first edge after the       assertions in accum_bank that u_stored loads     make bench-multicycle-negative: on a    closed
+                   access in place of the second passes simulation, exactly two cycles after an access, with no      copy whose capture enable comes one
+                   equivalence and the multicycle timing check      macro access at the edge between; the multicycle cycle early
+                   alike                                            is set in the functional mode only               (tests/faults/bank_capture_early.patch)
+                                                                                                                     all three assertions must fire
+   S3   serious    the SDC comparison of the hand-off views would   these four are expected differences of the       check-abstract against release          open
+                   fail the 100 MHz views on the period, the        comparison; the integration notes name the       2.1's views
+                   uncertainty, the bounds that follow the period   bank-read exception
+                   and the multicycle
+   S4   moderate   a designed clock offset at the capture registers no offset is used; the two-cycle read of S2 is   as S2                                   closed
+                   cannot close the bank read at 10 ns              the design
+   S5   moderate   the floorplan stage derived the outline again at the stage keeps release 2.0's die and reports    check-floorplan and                     closed
+                   62% from the 3.0 netlist, which no longer gives  the starting utilization (62.19% for the         check-floorplan-die-negative
+                   release 2.0's die, and would stop                synthesized 3.0 netlist); the floorplan check
+                                                                    holds the die to that outline
+   S6   moderate   at 100 MHz the workload's power exceeds the      the 90 mW bound holds in the 90 MHz              power figures of run record 19          open
+                   90 mW bound, which was set at 90 MHz             configuration; the 100 MHz configuration aims at
+                                                                    236 nJ per range cell
+   S7   minor      the plan did not state the recovery check in the recovery in the functional mode is a full-cycle  sign-off timing of both configurations; open
+                   functional mode, the acceptance cycles at the    check; acceptance cycles recorded for both       the acceptance figures of S1;
+                   new period, the cause of the global-route        configurations, each under 50,000; the           run record 19
+                   overflow or CI's time                            global-route overflow removed at its cause; CI's
+                                                                    time recorded
+   ==== ========== ================================================ ================================================ ======================================= ========
+
+Rows S1, S2, S4 and S5 were closed by runs on the RTL and scripts of commit
+91d0a73. ``make bench`` gave the figures of S1 with each configuration's
+design file, and every run of both lists, the header_geometry run included,
+also passed at eight lanes (``make bench-lanes``). The negative run of S2
+(``make bench-multicycle-negative``) saw each of the three read assertions
+fire. ``make place`` kept release 2.0's die (2948.16 x 2109.24 um) at a
+starting utilization of 62.19% for the synthesized netlist,
+``check-floorplan`` passed on that placement, and
+``check-floorplan-die-negative`` failed the check on the die alone. The
+sign-off timing named in S7 was not run for this review. S3, S6 and S7 stay
+open until check-abstract, the power figures and the global-route fix are
+recorded in run record 19.
+
+The geometry-packet finding of the plan review is settled. It asked whether,
+at the shorter period, the core could read a table set sent right behind a
+transmitter-0 header before that header's copy. The case
+tests/cases/header_geometry (``make bench-extra``) passes at 10 ns and
+11.111 ns, at four and eight lanes, and the sequencer decides a
+transmitter-0 ping in one core cycle, so the suspected race does not occur
+(Bayard-BF top testbench, section 4.6).
