@@ -593,12 +593,12 @@ each.
                    62% from the 3.0 netlist, which no longer gives  the starting utilization (62.19% for the         check-floorplan-die-negative
                    release 2.0's die, and would stop                synthesized 3.0 netlist); the floorplan check
                                                                     holds the die to that outline
-   S6   moderate   at 100 MHz the workload's power exceeds the      the 90 mW bound holds in the 90 MHz              power figures of run record 19          open
+   S6   moderate   at 100 MHz the workload's power exceeds the      the 90 mW bound holds in the 90 MHz              power figures of run record 20          open
                    90 mW bound, which was set at 90 MHz             configuration; the 100 MHz configuration aims at
                                                                     236 nJ per range cell
    S7   minor      the plan did not state the recovery check in the recovery in the functional mode is a full-cycle  sign-off timing of both configurations; open
                    functional mode, the acceptance cycles at the    check; acceptance cycles recorded for both       the acceptance figures of S1;
-                   new period, the cause of the global-route        configurations, each under 50,000; the           run record 19
+                   new period, the cause of the global-route        configurations, each under 50,000; the           run record 20
                    overflow or CI's time                            global-route overflow removed at its cause; CI's
                                                                     time recorded
    ==== ========== ================================================ ================================================ ======================================= ========
@@ -614,7 +614,7 @@ starting utilization of 62.19% for the synthesized netlist,
 ``check-floorplan-die-negative`` failed the check on the die alone. The
 sign-off timing named in S7 was not run for this review. S3, S6 and S7 stay
 open until check-abstract, the power figures and the global-route fix are
-recorded in run record 19.
+recorded in run record 20.
 
 The geometry-packet finding of the plan review is settled. It asked whether,
 at the shorter period, the core could read a table set sent right behind a
