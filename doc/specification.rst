@@ -516,7 +516,7 @@ macro's keep-out itself, since the placer's own row cut takes one halo for
 every macro, and each FIFO macro is snapped to the row grid toward the
 channel between the two, so that each strip keeps 10 rows.
 
-Release 2.0 has its own outline, derived from the synthesized netlist.
+Release 2.0 had its own outline, derived from the synthesized netlist.
 Starting utilization is the synthesized standard-cell area, before the gate
 split, the scan flops and the spares, over the core less the macros and
 their keep-outs clipped to the core. For each core height in whole rows the
@@ -564,6 +564,29 @@ The die is 6.22 mm2, above the 5.9 mm2 that the requirements estimate from
 (0.19 mm2 more), and the keep-outs take about 0.58 mm2 of the core. The
 40 um halos stay, since 40 um channels between stacked macros of this kit
 are known to fail global routing.
+
+Release 3.0 keeps release 2.0's outline, macro plan, pins, supply pins and
+spare grid, so the die is a setting again. The floorplan stage no longer
+derives it and only reports the starting utilization of the netlist on it,
+62.19% for release 3.0's synthesized netlist, and the floorplan check holds
+the die to the setting.
+
+Each signal port but the three functional clocks, which enter their clock
+multiplexers, has one buffer (sg13g2_buf_4) as the only cell on its net. The
+place stage fixes it in the free row span nearest the pin before the first
+placement, so that a port's capacitance in the timing models is that
+buffer's pin and a long wire lies on the logic's side. The scan chain ends
+take these buffers. Each port buffer's pin must lie within 50 um of its port
+pin, along x plus y.
+
+Each tied input is held by a tie cell of its own group: at most 8 inputs
+whose pins lie within 25 um of the group's first pin, along x plus y, with
+the tie cell at their centre. A macro's tied pin lies behind its keep-out
+and gets a tie cell of its own. The place stage makes the groups after the
+first placement and again after repair, and any buffer or inverter that a
+tie cell drives gives way to a tie cell, so no tie net carries a buffer.
+The floorplan check holds every tie cell within 50 um of the standard-cell
+inputs it holds.
 
 Placement spreads the cells with one site of padding on each side in
 global placement only. Legal placement runs without padding, since with it
@@ -616,6 +639,18 @@ unit benches' figures are those of ``make unit`` at commit f2d6f32.
                                                    test=stall              cycles and for 1,000 cycles
    sustained throughput                            test=workload           351,341 range cells/s (goal 350,000)
    =============================================== ======================= ===============================================
+
+Release 3.0's bench runs each configuration at its own core period, taken
+from its design file: 10.0 ns for the 100 MHz speed grade (``make bench``)
+and 11.111 ns for 90 MHz (``make bench BENCH_DESIGN=design.json``). With
+the two-cycle bank read the acceptance run takes 49,435 core cycles at
+10.0 ns and 45,845 at 11.111 ns, and the workload forms 390,370 and 351,338
+range cells/s against goals of 389,000 and 350,000 (commit 91d0a73). The
+case ``header_geometry`` sends a geometry packet 0 to 12 beats behind every
+transmitter-0 header, with the core idle and the root gate closed, idle with
+the gate open, and busy (``make bench-extra``, tb/README.rst). It passes at
+both periods and both lane counts: the sequencer decides a transmitter-0
+ping in one core cycle, so no packet is taken while it decides.
 
 10 Release 2.1
 ==============
@@ -687,3 +722,27 @@ and its output drives that flop's scan input, so that chain has 1,299 flops
 against 1,298. scan_out[15]'s wire is cut at its Metal2 to Metal3 via beside
 the pin. The port buffer keeps the 2.3 mm wire, the repeater joins its end,
 and a new 147 um wire runs from the repeater to the pin.
+
+Release 3.0 folds this change into the RTL, the model and the bench, and
+is laid out anew (section 11).
+
+11 Release 3.0
+==============
+
+Release 3.0 is the block signed off with core_clk at 100 MHz (10.000 ns,
+setup uncertainty 0.300 ns), with release 2.1's function in the RTL, on
+release 2.0's outline, pins and supply pins. fe_clk, host_clk, scan_clk,
+the port budgets and the modes are unchanged. The functional constraints
+take the core period from the variable CORE_PERIOD (10.000 ns by default,
+for the layout), and the setup uncertainty (3%), the status outputs' budget
+(half the period), the bounds on the scan ports, the reset pins and the
+four crossings follow it. Two sign-off configurations judge the one layout,
+each with its own design file and modes: the speed grade's, with its own
+locked limits, and the specification's 90 MHz configuration.
+
+The bank read is a two-cycle read (section 2.4) with a multicycle of two
+for setup and one for hold in the functional mode only; a trial of release
+2.1's RTL at 10 ns showed the bank reads as the one class of paths that the
+layout could not close (run 19). The port buffers and tie cells are placed
+as section 8 gives, which removes release 2.0's long scan_out[15] port wire
+and its tie-net buffer trees at their cause.
