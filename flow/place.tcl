@@ -33,39 +33,6 @@ foreach port {scan_mode scan_en} {
 source flow/port_buffers.tcl
 
 # ------------------------------------------------------------------------------
-# Room for the nets that cross the edge macros
-# ------------------------------------------------------------------------------
-
-# Global routing filled the die margin beside these macros past capacity at
-# their corners, since about twice as many nets would take it as it holds.
-# With the margin closed and the strip kept free, global routing ended with
-# no edge over capacity, against 6 edges before (one track each).
-source flow/macro_plan.tcl
-set block [ord::get_db_block]
-set dbu   [$block getDefUnits]
-lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
-lassign [box_um [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
-set crossing_blockages {}
-foreach pattern $crossing_macros {
-    set inst [lindex [find_insts RM_IHPSG13_* $pattern] 0]
-    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-    lassign [macro_keepout [plain_name $inst] [$inst getOrient] [list $x0 $y0 $x1 $y1]] kx0 ky0 kx1 ky1
-    if {$x0 - $core_x0 < $core_x1 - $x1} {
-        set margin [list $die_x0 $y0 $x0 $y1]
-        set strip  [list $kx1 $ky0 [expr {$kx1 + $crossing_strip}] $ky1]
-    } else {
-        set margin [list $x1 $y0 $die_x1 $y1]
-        set strip  [list [expr {$kx0 - $crossing_strip}] $ky0 $kx0 $ky1]
-    }
-    lassign [lmap value $margin {expr {round($value * $dbu)}}] mx0 my0 mx1 my1
-    foreach layer {Metal2 Metal3 Metal4 Metal5} {
-        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $mx0 $my0 $mx1 $my1
-    }
-    lassign [lmap value $strip {expr {round($value * $dbu)}}] sx0 sy0 sx1 sy1
-    lappend crossing_blockages [odb::dbBlockage_create $block $sx0 $sy0 $sx1 $sy1]
-}
-
-# ------------------------------------------------------------------------------
 # First placement and scan chains
 # ------------------------------------------------------------------------------
 
@@ -119,12 +86,6 @@ spread_tie_cells repaired
 # ------------------------------------------------------------------------------
 # Spare cells and legal placement
 # ------------------------------------------------------------------------------
-
-# The strips only steer global placement. The spare groups count every
-# blockage as taken, and keep their places without them.
-foreach blockage $crossing_blockages {
-    odb::dbBlockage_destroy $blockage
-}
 
 # Spares come after the tie cells are spread, which would otherwise take
 # their tied inputs too.

@@ -95,21 +95,6 @@ set max_fanout      8
 set signal_layers   Metal2-Metal5
 set clock_layers    Metal3-Metal5
 
-# Macros on the core's west or east edge with logic on both long sides. A
-# net that crosses one passes an end of it, since it blocks Metal2 to Metal4.
-# About 190 nets crossed element buffer 2 in global routing, against some 50
-# tracks in the 20-um die margin and 105 in the 40-um keep-out at the layer
-# adjustments. The die margin beside each is closed to routing, and
-# crossing_strip um beyond the inner keep-out stay free of cells in global
-# placement, some 225 tracks more.
-set crossing_macros {
-    {u_element_buffer[./]u_mem_1[./]u_macro$}
-    {u_element_buffer[./]u_mem_2[./]u_macro$}
-    {u_output_fifo[./]u_mem_lo[./]u_macro$}
-    {u_output_fifo[./]u_mem_hi[./]u_macro$}
-}
-set crossing_strip  90.0
-
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
