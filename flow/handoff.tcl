@@ -82,9 +82,10 @@ if {[regexp {^sdc-(func|shift|capture)$} $view -> mode]} {
     set lines [split [read -nonewline $input] "\n"]
     close $input
 
-    # The core period is a variable of the committed constraints; the view
-    # holds the value that the views were written for, so that no outside
-    # variable of the SoC's timer can change it.
+    # The core period is a variable of the committed constraints, and the
+    # bounds that follow it are computed. The view holds their values for
+    # the period that the views were written for, as plain SDC.
+    set resolved {}
     set written {}
     set references {}
     set after_source 0
@@ -94,11 +95,19 @@ if {[regexp {^sdc-(func|shift|capture)$} $view -> mode]} {
             if {[regexp {^\s*\}\s*$} $line]} { set skip_block 0 }
             continue
         }
-        if {[regexp {^(\s*)if \{\[info exists ::env\(CORE_PERIOD\)\]\} \{\s*$} $line -> indent]} {
-            set period [format %.3f [get_property [get_clocks core_clk] period]]
-            lappend written "${indent}set core_period $period"
+        if {[regexp {^\s*if \{\[info exists ::env\(CORE_PERIOD\)\]\} \{\s*$} $line]} {
+            namespace eval ::view_period [list variable core_period [format %.3f [get_property [get_clocks core_clk] period]]]
+            dict set resolved core_period [set ::view_period::core_period]
             set skip_block 1
             continue
+        }
+        if {[regexp {^\s*set\s+(core_\w+)\s+(.+)$} $line -> name value] && [dict exists $resolved core_period]} {
+            namespace eval ::view_period [list variable $name]
+            dict set resolved $name [namespace eval ::view_period "set $name $value"]
+            continue
+        }
+        dict for {name value} $resolved {
+            set line [string map [list "\$$name" $value] $line]
         }
         if {$after_source && [string trim $line] eq ""} {
             set after_source 0
