@@ -85,30 +85,15 @@ if {[regexp {^sdc-(func|shift|capture)$} $view -> mode]} {
     # The core period is a variable of the committed constraints, and the
     # bounds that follow it are computed. The view holds their values for
     # the period that the views were written for, as plain SDC.
-    set resolved {}
+    source scripts/resolve_period.tcl
+    if {[lsearch -regexp $lines {CORE_PERIOD}] >= 0} {
+        set lines [resolve_core_period $lines [get_property [get_clocks core_clk] period]]
+    }
+
     set written {}
     set references {}
     set after_source 0
-    set skip_block 0
     foreach line $lines {
-        if {$skip_block} {
-            if {[regexp {^\s*\}\s*$} $line]} { set skip_block 0 }
-            continue
-        }
-        if {[regexp {^\s*if \{\[info exists ::env\(CORE_PERIOD\)\]\} \{\s*$} $line]} {
-            namespace eval ::view_period [list variable core_period [format %.3f [get_property [get_clocks core_clk] period]]]
-            dict set resolved core_period [set ::view_period::core_period]
-            set skip_block 1
-            continue
-        }
-        if {[regexp {^\s*set\s+(core_\w+)\s+(.+)$} $line -> name value] && [dict exists $resolved core_period]} {
-            namespace eval ::view_period [list variable $name]
-            dict set resolved $name [namespace eval ::view_period "set $name $value"]
-            continue
-        }
-        dict for {name value} $resolved {
-            set line [string map [list "\$$name" $value] $line]
-        }
         if {$after_source && [string trim $line] eq ""} {
             set after_source 0
             continue

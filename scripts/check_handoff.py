@@ -838,6 +838,25 @@ def parse_script(text, at=0, close=None, first_line=1):
         commands.append(Command(line, words))
 
 
+def read_sdc_resolved(path, figures):
+    """The constraints that sign-off read, with the core period variable
+    written out for the period of the sign-off run, as the views hold it."""
+    text = read_text(path)
+    if "CORE_PERIOD" not in text:
+        return read_sdc(path)
+    period = figures.get("period_core_clk_ns")
+    if period is None:
+        raise CannotRun("report.json gives no period_core_clk_ns for %s" % path)
+    done = subprocess.run(["tclsh", "scripts/resolve_period.tcl", "%.3f" % period], input=text,
+                          capture_output=True, text=True)
+    if done.returncode != 0:
+        raise CannotRun("resolve_period.tcl on %s: %s" % (path, done.stderr.strip()))
+    try:
+        return parse_script(done.stdout)[0]
+    except TclSyntax as problem:
+        raise CannotRun("%s written out: %s" % (path, problem))
+
+
 def read_sdc(path):
     try:
         return parse_script(read_text(path))[0]
@@ -995,7 +1014,7 @@ def check_constraints(results, handoff, report, corners):
             raise CannotRun("cannot read %s, the constraints that sign-off read" % source)
         results.record("sdc %s source" % mode, "%s %s" % (source, sha256(source)[:12]), "signed off %s" % digest[:12],
                        sha256(source) == digest)
-        expected = written_out(read_sdc(source))
+        expected = written_out(read_sdc_resolved(source, figures))
         found, references = with_placeholders(read_sdc(mine))
         ours = [tuple(words) for _, words in found]
         theirs = [tuple(words) for _, words in expected]
