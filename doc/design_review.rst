@@ -583,7 +583,7 @@ each.
                    equivalence and the multicycle timing check      macro access at the edge between; the multicycle cycle early
                    alike                                            is set in the functional mode only               (tests/faults/bank_capture_early.patch)
                                                                                                                      all three assertions must fire
-   S3   serious    the SDC comparison of the hand-off views would   these four are expected differences of the       check-abstract against release          open
+   S3   serious    the SDC comparison of the hand-off views would   these four are expected differences of the       check-abstract against release          closed
                    fail the 100 MHz views on the period, the        comparison; the integration notes name the       2.1's views
                    uncertainty, the bounds that follow the period   bank-read exception
                    and the multicycle
@@ -593,7 +593,7 @@ each.
                    62% from the 3.0 netlist, which no longer gives  the starting utilization (62.19% for the         check-floorplan-die-negative
                    release 2.0's die, and would stop                synthesized 3.0 netlist); the floorplan check
                                                                     holds the die to that outline
-   S6   moderate   at 100 MHz the workload's power exceeds the      the 90 mW bound holds in the 90 MHz              power figures of run record 20          open
+   S6   moderate   at 100 MHz the workload's power exceeds the      the 90 mW bound holds in the 90 MHz              power figures of run record 20          closed
                    90 mW bound, which was set at 90 MHz             configuration; the 100 MHz configuration aims at
                                                                     236 nJ per range cell
    S7   minor      the plan did not state the recovery check in the recovery in the functional mode is a full-cycle  sign-off timing of both configurations; open
@@ -615,6 +615,14 @@ starting utilization of 62.19% for the synthesized netlist,
 sign-off timing named in S7 was not run for this review. S3, S6 and S7 stay
 open until check-abstract, the power figures and the global-route fix are
 recorded in run record 20.
+
+Run 20 (runs/run20_release30.rst) closes S3 and S6: ``make check-abstract``
+holds the 100 MHz views to release 2.1's with exactly the listed constraint
+changes, and the workload takes 81.51 mW at 90 MHz (bound 90 mW) and
+90.12 mW at 100 MHz, 230.9 nJ per range cell against the aim of 236 nJ. Of
+S7, recovery in the functional mode reads +5.339 ns at 100 MHz and the
+acceptance cycles are those of S1; global routing still ends with 15 edges
+over capacity, with nine trials recorded in run 20, so S7 stays open.
 
 The geometry-packet finding of the plan review is settled. It asked whether,
 at the shorter period, the core could read a table set sent right behind a

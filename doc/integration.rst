@@ -877,7 +877,8 @@ Release 3.0 is a new netlist and layout on release 2.0's outline, pins and
 supply pins, made for a core_clk period of 10.000 ns. The figures below
 differ from release 2.1's. Those of the views and the chains come from the
 layout of commit fa59280, built for ``make check-abstract`` (``make
-finish``, ``make handoff-views``), and not from a release run.
+finish``, ``make handoff-views``); the layout of run 20 gives the same
+chains and passes the same check.
 
 13.1 Clocks and constraints
 ---------------------------
@@ -1021,10 +1022,30 @@ unload takes 1,303 scan_clk pulses, the length of chain 15.
 13.5 Power, IR drop and clock insertion
 ---------------------------------------
 
-Release 3.0's power at the workload, its static IR drop and its clock
-insertion and skew come from its release run and are not given here.
-``make signoff`` gives the sign-off power and IR drop of the speed grade
-and the own clock check's insertion and skew at each corner, ``make
-power-breakdown`` the power by unit and kind, and ``make ir-margin`` the
-drop at a 200 um SoC strap pitch. The SoC balances its clock roots to the
-insertion of that run, not to release 2.1's.
+Release 3.0's figures below are those of run 20 (``make signoff
+SIGNOFF_FLAGS=--record``), whose layout the release run rebuilds. The power
+is the sign-off's at the workload, at the typical corner.
+
+.. table:: Power, IR drop and clock insertion of release 3.0
+
+   ================================== ================ ================ ================
+   Figure                             100 MHz          90 MHz           Release 2.1
+   ================================== ================ ================ ================
+   power, workload                    90.12 mW         81.51 mW         82.86 mW
+   clock tree share of it             35.14 mW         31.80 mW         32.99 mW
+   energy per range cell              230.9 nJ         232.0 nJ         235.8 nJ
+   IR drop, VDD and VSS worst         0.245%           0.220%           0.239%
+   core_clk, earliest and latest sink 1.884, 2.337 ns (slow); 0.830, 1.046 ns (fast)
+   scan_clk, earliest and latest sink 1.969, 2.451 ns (slow); 0.865, 1.096 ns (fast)
+   fe_clk, earliest and latest sink   1.857, 2.091 ns (slow); 0.825, 0.889 ns (fast)
+   host_clk, earliest and latest sink 1.950, 2.188 ns (slow); 0.816, 0.969 ns (fast)
+   ================================== ================ ================ ================
+
+The 90 mW bound of the specification holds at 90 MHz, and ``make signoff``
+fails above it (``power-breakdown`` with POWER_LIMIT_MW=90). At 100 MHz the
+block takes 90.12 mW, 7.3 mW more than release 2.1, and 2% less energy per
+range cell; the four lanes take 30.5 mW and the clock trees 35.1 mW. At
+90 MHz the layout takes 1.35 mW less than release 2.1, with 27,000 um2 less
+cell area, most of it the tie-net buffers and guard drivers that it no
+longer has. The SoC balances its clock roots to this insertion, not to
+release 2.1's.

@@ -44,3 +44,4 @@ run,design,stage,wns_core_ns,wns_fe_ns,wns_host_ns,tns_ns,hold_wns_ns,overflow_e
 18,rtl 88k 2.1 metal ECO,signoff,0.645,,,0.000,0.060,,0,2201203,release 2.1 from a fresh clone of fb500c7: SIGNOFF PASS bayard_bf (31) and bayard_bf_eco (32) with --release in 5546 s; own checks of both pass; DEFs equal to runs 17 and 18
 19a,rtl 88k 3.0 at 100 MHz,place trial,-0.205,,,,,,,,release 2.1 RTL at 10 ns on the 2.0 flow: only the 256 bank reads fail at placement (-0.118 to -0.205 ns); lane class +0.250 with 49 levels
 19b,rtl 88k 3.0 at 100 MHz,routed trial,-0.422,,,,,11,0,,port buffers and tie cells of 3.0: 457 endpoints fail at global route (-0.908 lane rotation); routed and repaired only the bank reads fail (-0.422); lanes +0.099
+20,rtl 88k 3.0 at 100 MHz,signoff,0.569,,,0.000,0.087,15,0,2174235,release 3.0 with --record: SIGNOFF PASS bayard_bf_100 (30) and bayard_bf (29) on one layout; two-cycle bank read; port buffers at pins; 5520 tie cells without buffers; 90.12 mW at 100 MHz and 81.51 mW at 90 MHz; check-handoff failed on the variable period (fixed in d7a458d)
