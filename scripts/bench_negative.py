@@ -24,18 +24,29 @@ class CannotRun(Exception):
 # Run list
 # ==============================================================================
 
-def read_runs(path, faults):
+def read_runs(path, faults, period):
     if not path.is_file():
         raise CannotRun("%s cannot be read" % path)
     runs = []
+    kept_for_other_periods = set()
     for number, line in enumerate(path.read_text().splitlines(), 1):
         text = line.strip()
         if not text or text.startswith("#"):
             continue
         fields = [field.strip() for field in text.split("|")]
-        if len(fields) != 3 or not all(fields):
-            raise CannotRun("%s line %d is not VARIANT | PLUSARGS | MESSAGE" % (path, number))
-        variant, plusargs, message = fields
+        if len(fields) not in (3, 4) or not all(fields):
+            raise CannotRun("%s line %d is not VARIANT | PLUSARGS | MESSAGE [| PERIOD]" % (path, number))
+        variant, plusargs, message = fields[:3]
+        if len(fields) == 4:
+            try:
+                only = float(fields[3])
+            except ValueError:
+                raise CannotRun("%s line %d: period %s is no number" % (path, number, fields[3]))
+            if variant != "rtl" and variant not in faults:
+                raise CannotRun("%s line %d names %s, which has no fault patch" % (path, number, variant))
+            if abs(only - float(period)) > 1e-6:
+                kept_for_other_periods.add(variant)
+                continue
         if variant != "rtl" and variant not in faults:
             raise CannotRun("%s line %d names %s, which has no fault patch" % (path, number, variant))
         if re.search(r"\+(cases|period_ns)=", plusargs):
@@ -43,7 +54,7 @@ def read_runs(path, faults):
         runs.append((variant, plusargs, message))
     if not runs:
         raise CannotRun("%s lists no run" % path)
-    unused = sorted(set(faults) - {run[0] for run in runs})
+    unused = sorted(set(faults) - {run[0] for run in runs} - kept_for_other_periods)
     if unused:
         raise CannotRun("no run for fault %s" % ", ".join(unused))
     return runs
@@ -106,7 +117,7 @@ def main():
 
     try:
         faults = sorted(patch.stem for patch in options.faults.glob("*.patch"))
-        runs = read_runs(options.list, faults)
+        runs = read_runs(options.list, faults, options.period)
     except CannotRun as error:
         print("bench-negative: FAIL, %s" % error)
         return 1
