@@ -1035,11 +1035,22 @@ is the sign-off's at the workload, at the typical corner.
    clock tree share of it             35.14 mW         31.80 mW         32.99 mW
    energy per range cell              230.9 nJ         232.0 nJ         235.8 nJ
    IR drop, VDD and VSS worst         0.245%           0.220%           0.239%
-   core_clk, earliest and latest sink 1.884, 2.337 ns (slow); 0.830, 1.046 ns (fast)
-   scan_clk, earliest and latest sink 1.969, 2.451 ns (slow); 0.865, 1.096 ns (fast)
-   fe_clk, earliest and latest sink   1.857, 2.091 ns (slow); 0.825, 0.889 ns (fast)
-   host_clk, earliest and latest sink 1.950, 2.188 ns (slow); 0.816, 0.969 ns (fast)
    ================================== ================ ================ ================
+
+The clock insertion of the one layout, earliest and latest register or
+macro clock pin by the own clock check on the sign-off extraction, is
+listed below.
+
+.. table:: Clock insertion of release 3.0
+
+   ========== ==================== ====================
+   Clock      Slow corner (ns)     Fast corner (ns)
+   ========== ==================== ====================
+   core_clk   1.884 to 2.337       0.830 to 1.046
+   fe_clk     1.857 to 2.091       0.825 to 0.889
+   host_clk   1.950 to 2.188       0.816 to 0.969
+   scan_clk   1.969 to 2.451       0.865 to 1.096
+   ========== ==================== ====================
 
 The 90 mW bound of the specification holds at 90 MHz, and ``make signoff``
 fails above it (``power-breakdown`` with POWER_LIMIT_MW=90). At 100 MHz the
