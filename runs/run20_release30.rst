@@ -161,3 +161,21 @@ check-abstract-negative ran in another build folder of commit 0c9a509, not
 in run 20; check-handoff-negative passed on run 20's layout after commit
 d7a458d. The
 release run from a fresh checkout is recorded in the README.
+
+6 Release run
+=============
+
+A fresh clone of c5f1329 with an empty build folder ran ``make signoff
+SIGNOFF_FLAGS=--release`` in 4,143 s on 15 cores, beside a CI run. Its DEF
+equals run 20's (sha256 decd842a...).
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS bayard_bf_100: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS bayard_bf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   check_handoff: PASS, build/handoff against build/finish/bayard_bf.def and build/signoff-100
+   expected constraint changes  48 listed   48 found   exactly as listed
+   compare_abstract: PASS
+   compare_liberty: PASS
+   power: workload power 81.51 mW at 351338 range cells/s: 232.0 nJ per range cell, bound 90.0 mW: ok

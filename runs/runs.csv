@@ -45,3 +45,4 @@ run,design,stage,wns_core_ns,wns_fe_ns,wns_host_ns,tns_ns,hold_wns_ns,overflow_e
 19a,rtl 88k 3.0 at 100 MHz,place trial,-0.205,,,,,,,,release 2.1 RTL at 10 ns on the 2.0 flow: only the 256 bank reads fail at placement (-0.118 to -0.205 ns); lane class +0.250 with 49 levels
 19b,rtl 88k 3.0 at 100 MHz,routed trial,-0.422,,,,,11,0,,port buffers and tie cells of 3.0: 457 endpoints fail at global route (-0.908 lane rotation); routed and repaired only the bank reads fail (-0.422); lanes +0.099
 20,rtl 88k 3.0 at 100 MHz,signoff,0.569,,,0.000,0.087,15,0,2174235,release 3.0 with --record: SIGNOFF PASS bayard_bf_100 (30) and bayard_bf (29) on one layout; two-cycle bank read; port buffers at pins; 5520 tie cells without buffers; 90.12 mW at 100 MHz and 81.51 mW at 90 MHz; check-handoff failed on the variable period (fixed in d7a458d)
+20,rtl 88k 3.0 at 100 MHz,signoff,0.569,,,0.000,0.087,15,0,2174235,release 3.0 from a fresh clone of c5f1329: SIGNOFF PASS bayard_bf_100 (31) and bayard_bf (30) with --release in 4143 s; own checks pass; DEF equal to run 20; CI 1266 s at fb099be
