@@ -198,6 +198,7 @@ ci:
 	$(MAKE) bench-negative
 	$(MAKE) bench-multicycle-negative
 	$(MAKE) unit
+	$(MAKE) unit-negative
 	$(MAKE) route
 	$(MAKE) check-route
 	$(MAKE) check-power-sources

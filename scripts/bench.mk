@@ -180,9 +180,9 @@ bench-multicycle-negative:
 # The periphery benches run each seed from its own random start state, with
 # the resets at their minimum length around every cycle of a transfer.
 UNIT_DIR   = $(abspath $(BUILD))/unit
-UNIT_MAKES = periphery:BUILD lane:BUILD core:WORK gating:BUILD geometry:BUILD
+UNIT_MAKES = periphery:BUILD lane:BUILD core:WORK gating:BUILD geometry:BUILD bank:BUILD
 
-.PHONY: unit
+.PHONY: unit unit-negative
 
 unit:
 	@status=0; \
@@ -197,4 +197,19 @@ unit:
 	python3 tests/unit/model/test_model.py > $(UNIT_DIR)-model.log 2>&1 \
 	    || { echo "unit model: FAIL, log $(UNIT_DIR)-model.log"; status=1; }; \
 	grep '^Ran \|^OK\|^FAILED' $(UNIT_DIR)-model.log | sed 's/^/model: /'; \
+	exit $$status
+
+# The geometry and bank benches on copies of the RTL with their planted
+# faults, each of which must stop every seed at both periods on its own check
+UNIT_NEGATIVE = geometry bank
+
+unit-negative:
+	@mkdir -p $(UNIT_DIR)
+	@status=0; \
+	for bench in $(UNIT_NEGATIVE); do \
+	    log=$(UNIT_DIR)-$$bench-negative.log; \
+	    $(MAKE) --no-print-directory -C tests/unit/$$bench negative BUILD=$(UNIT_DIR)/$$bench > $$log 2>&1 \
+	        || { echo "unit-negative $$bench: FAIL, log $$log"; status=1; }; \
+	    grep '^negative' $$log | sed "s/^/$$bench: /"; \
+	done; \
 	exit $$status
