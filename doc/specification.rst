@@ -153,10 +153,11 @@ The macro's clock-to-output (9.0 ns, 9.45 ns derated) does not fit in the
 to ``u_core.u_bank_k.u_stored`` in functional mode. Assertions in
 ``accum_bank`` check in every simulation run that the capture register loads
 exactly two cycles after each read and at no other time, and that the macro
-is neither read nor written at the edge between. The pixels alone cannot
-show a capture at the wrong edge in simulation, because the kit's macro model
-updates its output at the access edge and holds it through writes, so only
-these assertions catch it.
+is neither read nor written at the edge between. The pixels of the full
+testbench cannot show a capture at the wrong edge, because the kit's macro
+model updates its output at the access edge and holds it through writes.
+These assertions catch it there, and the bank's unit bench catches it by its
+words (section 9).
 
 Bank k's emitted word enters the output FIFO at edge 5 + k from a small
 emission register, so the words of one round enter in beam order. The write
@@ -605,6 +606,16 @@ reference, the core against the model, and the crossings, parser and host
 port. Own checks cover the floorplan and scan targets, clock skew and
 insertion per domain, a scan shift through every chain and a four-state
 reset simulation.
+
+The bank's unit bench (``tests/unit/bank``) drives one accum_bank through its
+ports with random overwrites, adds and emissions, updates five cycles apart
+and adds to a word six cycles after its write. Every written and emitted word
+is compared with a reference of section 2.4. The bench's macro model shows a
+random poison word in the cycle after each access and after every write, and
+the stored word only from the second edge after a read. A capture one edge
+early or an inverted capture enable therefore fails every seed at both
+periods on the words alone, with the assertions off (``make unit-negative``),
+while both pass the same bench with the kit's model.
 
 Each acceptance sentence of the requirements is mapped below to the run that
 shows it, with the figures of the bench at commit 1489662 (``make bench``,
