@@ -203,7 +203,7 @@ module tb_bank;
     repeat (cycles) drive(1'b0, 1'($urandom), 1'($urandom), 11'($urandom), {$urandom, $urandom});
   endtask
 
-  // Mostly full-range fields, some small ones and some at the limits
+  // Mostly small fields, some full-range ones and a few at the limits
   function automatic logic [63:0] random_pair();
     int choice;
     for (int field = 0; field < 4; field++) begin
