@@ -13,9 +13,13 @@ proc snap_up {value step origin} {
 }
 
 # Each output FIFO macro is snapped toward the channel between them, so that
-# the strips between them and the outer banks keep whole rows.
+# the strips between them and the outer banks keep whole rows. The pair
+# stands fifo_cut um west of the core's east edge and the element buffers
+# eb_cut um east of its west edge, for the nets that pass them.
+# Element buffers 2 and 1 turn their pins toward the core band, so each
+# channel between a pair holds the pins of one macro only.
 proc macro_plan {x0 y0 x1 y1} {
-    global eb_w eb_h bank_w bank_h pin_channel bank_gap site_w row_h
+    global eb_w eb_h bank_w bank_h pin_channel bank_gap site_w row_h fifo_cut eb_cut
     set ym           [expr {($y0 + $y1) / 2}]
     set bank_x_outer [snap [expr {$x1 - $bank_w}] $site_w $x0]
     set bank_x_inner [snap [expr {$bank_x_outer - $bank_gap - $bank_w}] $site_w $x0]
@@ -23,14 +27,15 @@ proc macro_plan {x0 y0 x1 y1} {
     set eb_y_3       [snap [expr {$y1 - $eb_h}] $row_h $y0]
     set eb_y_2       [snap [expr {$eb_y_3 - $pin_channel - $eb_h}] $row_h $y0]
     set eb_y_1       [snap [expr {$y0 + $eb_h + $pin_channel}] $row_h $y0]
-    set fifo_x       [snap [expr {$x1 - $eb_w}] $site_w $x0]
+    set eb_x         [snap [expr {$x0 + $eb_cut}] $site_w $x0]
+    set fifo_x       [snap [expr {$x1 - $fifo_cut - $eb_w}] $site_w $x0]
     set fifo_y_hi    [snap [expr {$ym + $pin_channel / 2}] $row_h $y0]
     set fifo_y_lo    [snap_up [expr {$ym - $pin_channel / 2 - $eb_h}] $row_h $y0]
     list \
-        {u_element_buffer[./]u_mem_3[./]u_macro$} $x0           $eb_y_3       R0 $eb_w   $eb_h \
-        {u_element_buffer[./]u_mem_2[./]u_macro$} $x0           $eb_y_2       MX $eb_w   $eb_h \
-        {u_element_buffer[./]u_mem_1[./]u_macro$} $x0           $eb_y_1       R0 $eb_w   $eb_h \
-        {u_element_buffer[./]u_mem_0[./]u_macro$} $x0           $y0           MX $eb_w   $eb_h \
+        {u_element_buffer[./]u_mem_3[./]u_macro$} $eb_x         $eb_y_3       R0 $eb_w   $eb_h \
+        {u_element_buffer[./]u_mem_2[./]u_macro$} $eb_x         $eb_y_2       R0 $eb_w   $eb_h \
+        {u_element_buffer[./]u_mem_1[./]u_macro$} $eb_x         $eb_y_1       MX $eb_w   $eb_h \
+        {u_element_buffer[./]u_mem_0[./]u_macro$} $eb_x         $y0           MX $eb_w   $eb_h \
         {u_core[./]u_bank_2[./]u_mem[./]u_macro$} $bank_x_inner $bank_y_north R0 $bank_w $bank_h \
         {u_core[./]u_bank_3[./]u_mem[./]u_macro$} $bank_x_outer $bank_y_north R0 $bank_w $bank_h \
         {u_core[./]u_bank_0[./]u_mem[./]u_macro$} $bank_x_inner $y0           MX $bank_w $bank_h \

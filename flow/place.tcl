@@ -52,7 +52,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "place: $clusters gate clusters"
 
-global_placement -density $place_density -pad_left $place_pad -pad_right $place_pad
+global_placement -density $place_density -pad_left $place_pad -pad_right $place_pad -random_seed $place_seed
 source flow/scan_stitch.tcl
 
 # Tie nets are split before the timing-driven placement, whose repair
@@ -77,7 +77,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # ------------------------------------------------------------------------------
 
 global_placement -incremental -timing_driven -routability_driven -density $place_density \
-    -pad_left $place_pad -pad_right $place_pad
+    -pad_left $place_pad -pad_right $place_pad -random_seed $place_seed
 
 estimate_parasitics -placement
 repair_design -max_utilization 90

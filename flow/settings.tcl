@@ -59,6 +59,13 @@ set min_row_width    5.0
 set fifo_pattern     {u_output_fifo[./]u_mem_(hi|lo)[./]u_macro$}
 set fifo_bank_halo   10.0
 
+# The output FIFO pair stands fifo_cut west of the core's east edge and the
+# element buffers eb_cut east of its west edge, so that the cuts beside them,
+# inside their keep-outs and with the die margin, hold the nets that pass
+# them (specification, floorplan section).
+set fifo_cut         40.0
+set eb_cut           40.0
+
 set site            CoreSite
 
 # A register group gate drives at most this many flops, about 30 fF, since
@@ -91,6 +98,9 @@ set stack_columns   2
 
 set place_density   0.65
 set place_pad       1
+
+# Placer seed; trials of a floorplan run the placement under other seeds.
+set place_seed      [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 1}]
 set max_fanout      8
 set signal_layers   Metal2-Metal5
 set clock_layers    Metal3-Metal5

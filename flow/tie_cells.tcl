@@ -10,8 +10,24 @@
 # buffer and the route stage's guard has none to strengthen. The split is
 # made after the first placement and again after repair, which joins tie
 # nets whose loads a neighbour could serve.
+source flow/macro_plan.tcl
+
 set tie_loads 8
 set tie_reach 25.0
+
+proc make_macro_tie {block master pin level when index group y} {
+    set name tie_${level}_${when}_$index
+    set cell [odb::dbInst_create $block $master $name]
+    set tied [odb::dbNet_create $block ${name}_net]
+    [$cell findITerm $pin] connect $tied
+    set sx 0
+    foreach member $group {
+        [lindex $member 2] connect $tied
+        incr sx [lindex $member 0]
+    }
+    $cell setLocation [expr {$sx / [llength $group]}] $y
+    $cell setPlacementStatus PLACED
+}
 
 proc spread_tie_cells {when} {
     global tie_loads tie_reach
@@ -106,16 +122,37 @@ proc spread_tie_cells {when} {
             odb::dbNet_destroy $net
         }
 
+        # A macro's tied pins share tie cells along its pin edge, up to
+        # tie_loads pins within tie_reach of the group's first, each tie cell
+        # at the group's centre on the far side of the keep-out, so that the
+        # pin-access band in front of the edge holds no cell.
+        set edges {}
         foreach member $macro_pins {
             lassign $member x y iterm
-            set name tie_${level}_${when}_[incr created]
-            set cell [odb::dbInst_create $block $master $name]
-            set tied [odb::dbNet_create $block ${name}_net]
-            [$cell findITerm $pin] connect $tied
-            $iterm connect $tied
-            incr inputs
-            $cell setLocation $x $y
-            $cell setPlacementStatus PLACED
+            set inst [$iterm getInst]
+            set box  [$inst getBBox]
+            set side [expr {abs($y - [$box yMin]) < abs($y - [$box yMax]) ? "south" : "north"}]
+            dict lappend edges "[$inst getName] $side" $member
+        }
+        dict for {key members} $edges {
+            lassign $key name side
+            set inst [$block findInst $name]
+            set box  [$inst getBBox]
+            lassign [macro_halos [plain_name $inst] [$inst getOrient]] west south east north
+            set y_tie [expr {$side eq "south" ? [$box yMin] - round(($south + 2.0) * $dbu) : [$box yMax] + round(($north + 2.0) * $dbu)}]
+            set group {}
+            foreach member [lsort -integer -index 0 $members] {
+                if {[llength $group] == $tie_loads || ([llength $group] && [lindex $member 0] - [lindex $group 0 0] > $reach)} {
+                    make_macro_tie $block $master $pin $level $when [incr created] $group $y_tie
+                    incr inputs [llength $group]
+                    set group {}
+                }
+                lappend group $member
+            }
+            if {[llength $group]} {
+                make_macro_tie $block $master $pin $level $when [incr created] $group $y_tie
+                incr inputs [llength $group]
+            }
         }
 
         # Groups: from each free pin in order of y and x, its nearest free
