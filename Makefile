@@ -15,7 +15,7 @@ STAMP    = $(BUILD)/stamp
 export BUILD_DIR = $(BUILD)
 export PDK_ROOT
 
-.PHONY: all synth floorplan pdn place cts groute route eco finish signoff signoff-early handoff pictures layout-picture tree-picture congestion-picture clean FORCE
+.PHONY: all synth floorplan pdn place cts groute route eco fill finish signoff signoff-early handoff pictures layout-picture tree-picture congestion-picture clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -41,7 +41,8 @@ $(eval $(call content_stamp,cts,flow/cts.tcl flow/cts_trees.tcl $(FLOW_COMMON) $
 $(eval $(call content_stamp,groute,flow/groute.tcl $(FLOW_COMMON) $(SDC_MODES),$(BUILD)/cts/bayard_bf.odb))
 $(eval $(call content_stamp,route,flow/route.tcl flow/noise.tcl $(FLOW_COMMON) $(SDC_MODES),$(BUILD)/groute/bayard_bf.odb))
 $(eval $(call content_stamp,eco,flow/eco.tcl $(FLOW_COMMON) $(SDC_MODES),$(BUILD)/route/bayard_bf.odb))
-$(eval $(call content_stamp,finish,flow/finish.tcl $(FLOW_COMMON) $(SDC_MODES),$(BUILD)/eco/bayard_bf.odb))
+$(eval $(call content_stamp,fill,flow/fill.tcl $(FLOW_COMMON),$(BUILD)/eco/bayard_bf.odb))
+$(eval $(call content_stamp,finish,flow/finish.tcl $(FLOW_COMMON) $(SDC_MODES),$(BUILD)/fill/bayard_bf.odb))
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -62,6 +63,7 @@ cts:       $(BUILD)/cts/bayard_bf.odb
 groute:    $(BUILD)/groute/bayard_bf.odb
 route:     $(BUILD)/route/bayard_bf.odb
 eco:       $(BUILD)/eco/bayard_bf.odb
+fill:      $(BUILD)/fill/bayard_bf.odb
 finish:    $(BUILD)/finish/bayard_bf.gds
 
 # A stage starts from an empty folder, so that no report of an earlier run
@@ -87,22 +89,27 @@ signoff-early: $(BUILD)/place/bayard_bf.odb
 	$(SIGNOFF) run signoff/bayard_bf_100.toml --early $(BUILD)/place/bayard_bf.def
 
 # Every stage to GDS, the whole sign-off run of the 100 MHz speed grade and
-# then of the 90 MHz configuration on the same layout, then the own checks on
-# the final layout with the speed grade's extraction of each corner, the three
-# equivalence proofs from the RTL to the finished netlist, the hand-off views,
-# the views against release 2.1's and the power breakdown.
+# then of the 90 MHz configuration on the same filled layout, with the fill
+# configuration's DRC run (density and extra rules) beside them, then the own
+# checks on the final layout with the speed grade's extraction of each
+# corner, the three equivalence proofs from the RTL to the finished netlist,
+# the hand-off views, the views against release 3.0's and the power
+# breakdown.
 SIGNOFF_OUT    ?= $(BUILD)/signoff-100
 SIGNOFF_OUT_90 ?= $(BUILD)/signoff-90
 
-# SIGNOFF_FLAGS= adds options to both runs, such as --release or --record.
-# The hand-off views are built and held to the layout and to the speed
-# grade's run.
+# SIGNOFF_FLAGS= adds options to both sign-off runs, such as --release or
+# --record. The hand-off views are built and held to the layout and to the
+# speed grade's run.
 SIGNOFF_FLAGS ?=
 
 signoff: $(BUILD)/finish/bayard_bf.gds
+	@rm -rf $(DRC_EXTRA_DIR)
+	$(MAKE) drc-extra > $(BUILD)/drc_extra.log 2>&1 & fill_run=$$!; \
 	$(SIGNOFF) run signoff/bayard_bf_100.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
 	$(SIGNOFF) run signoff/bayard_bf.toml --out $(SIGNOFF_OUT_90) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks DEF=$(BUILD)/finish/bayard_bf.def SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) check-fill-negative || status=1; \
 	$(MAKE) equiv EQUIV_DESIGN=$(BUILD)/synth/bayard_bf.v || status=1; \
 	$(MAKE) equiv-split || status=1; \
 	$(MAKE) equiv-layout EQUIV_DESIGN=$(BUILD)/finish/bayard_bf.v || status=1; \
@@ -110,6 +117,8 @@ signoff: $(BUILD)/finish/bayard_bf.gds
 	$(MAKE) check-abstract || status=1; \
 	$(MAKE) power-breakdown SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
 	$(MAKE) power-breakdown SIGNOFF_OUT=$(SIGNOFF_OUT_90) POWER_DIR=$(BUILD)/checks/power-90 POWER_LIMIT_MW=90 || status=1; \
+	wait $$fill_run || status=1; \
+	cat $(BUILD)/drc_extra.log; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -166,7 +175,7 @@ congestion-picture: $(BUILD)/groute/bayard_bf.odb
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/groute \
-	    $(BUILD)/route $(BUILD)/eco $(BUILD)/finish $(BUILD)/handoff $(STAMP)
+	    $(BUILD)/route $(BUILD)/eco $(BUILD)/fill $(BUILD)/finish $(BUILD)/handoff $(STAMP)
 
 # ------------------------------------------------------------------------------
 # Own checks, bench runs and the CI sequence

@@ -1,18 +1,13 @@
 # ==============================================================================
-# finish.tcl: fill cells, final database, DEF and netlist
+# finish.tcl: final database, DEF and netlist
 # ==============================================================================
 
 source flow/common.tcl
 
 set ::clock_tree_built 1
-load_stage eco $hold_corners
+load_stage fill $hold_corners
 file mkdir $build/finish
 
-# ------------------------------------------------------------------------------
-# Fill
-# ------------------------------------------------------------------------------
-
-filler_placement $fill_cells
 global_connect
 check_placement -verbose
 

@@ -71,5 +71,59 @@ for index in top.each_child_cell():
 if empty:
     sys.exit("merge_gds: no layout for " + " ".join(sorted(empty)[:20]))
 
+# The reader puts the DEF's fill into a cell of its own, which is flattened
+# into the top cell like the fill drawn below.
+for instance in list(top.each_inst()):
+    if instance.cell.name == design + "_DEF_FILL":
+        fill_cell = instance.cell
+        instance.flatten()
+        fill_cell.delete()
+
+# ------------------------------------------------------------------------------
+# Activ fill
+# ------------------------------------------------------------------------------
+
+# The technology view has no Activ, so its fill is drawn here, in the top
+# cell, over the keep-outs and the die margin only. Tiles keep ACTIV_SPACE
+# from every instance, which covers the kit's spaces from fill to Activ,
+# GatPoly, contacts and NWell, and from the outline. Size and space are those
+# of the kit's own fill script.
+ACTIV_LAYER = (1, 22)
+ACTIV_TILE = 3.4
+ACTIV_PITCH = 5.0
+ACTIV_SPACE = 2.0
+
+dbu = layout.dbu
+space = int(round(ACTIV_SPACE / dbu))
+occupied = db.Region()
+for instance in top.each_inst():
+    if instance.cell.name.startswith("VIA"):
+        continue
+    occupied.insert(instance.bbox().enlarged(space, space))
+occupied.merge()
+free = db.Region(top.bbox().enlarged(-space, -space)) - occupied
+
+tile = int(round(ACTIV_TILE / dbu))
+pitch = int(round(ACTIV_PITCH / dbu))
+activ_cell = layout.create_cell("activ_fill_tile")
+activ_cell.shapes(layout.layer(*ACTIV_LAYER)).insert(db.Box(0, 0, tile, tile))
+top.fill_region(free, activ_cell.cell_index(), db.Box(0, 0, tile, tile),
+                db.Vector(pitch, 0), db.Vector(0, pitch), None, None, db.Vector(), None)
+
+# The tiles become plain shapes of the top cell.
+activ_shapes = top.shapes(layout.layer(*ACTIV_LAYER))
+tiles = 0
+for instance in list(top.each_inst()):
+    if instance.cell.cell_index() != activ_cell.cell_index():
+        continue
+    for trans in instance.cell_inst.each_trans():
+        activ_shapes.insert(db.Box(0, 0, tile, tile).transformed(trans))
+        tiles += 1
+    instance.delete()
+activ_cell.delete()
+if tiles == 0:
+    sys.exit("merge_gds: no Activ fill tile fits")
+print("merge_gds: %d Activ fill tiles, %.0f um2" % (tiles, tiles * ACTIV_TILE * ACTIV_TILE))
+
 layout.write(gds_file)
 print("merge_gds: wrote %s, %d cells" % (gds_file, layout.cells()))

@@ -32,7 +32,7 @@ ECO_OPTION     = $(if $(ECO_SETTINGS),--eco-settings $(ECO_SETTINGS))
 # phony targets, so they stay off the list.
 .PHONY: checks check-floorplan clock-skew scan-enable scan-shift scan-capture scan-capture-negative reset-x
 
-checks: check-floorplan clock-skew scan-enable scan-shift scan-capture reset-x
+checks: check-floorplan check-fill clock-skew scan-enable scan-shift scan-capture reset-x
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -339,25 +339,64 @@ ir-margin: $(POWER_DEF)
 # The kit's extra DRC rules
 # ------------------------------------------------------------------------------
 
-# The extra rules run on one core for over an hour at this size, so the
-# project's configuration leaves them out and this target runs them alone on
-# the finished layout, in a copy of the configuration with them switched on.
+# The extra rules and the density rules run in the fill configuration, on
+# the finished layout, with --only drc. The two sign-off configurations leave
+# the extra rules out, as a release of this size does, and each configuration
+# sets its own, since included files cannot override each other.
+DRC_EXTRA_DIR ?= $(BUILD)/drc_extra
+
 .PHONY: drc-extra
 drc-extra:
-	@dir=$(BUILD)/drc_extra; mkdir -p $$dir; \
-	sed 's/^extra_rules = false/extra_rules = true/' signoff/bayard_bf.toml > $$dir/bayard_bf.toml; \
-	grep -q '^extra_rules = true' $$dir/bayard_bf.toml || { echo "drc-extra: no extra_rules line to switch"; exit 2; }; \
-	$(SIGNOFF) run $$dir/bayard_bf.toml --only drc --out $$dir/signoff > $$dir/signoff.log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL|ERROR|N/A) +drc|SIGNOFF' $$dir/signoff.log; exit $$status
+	@mkdir -p $(DRC_EXTRA_DIR); \
+	grep -q '^extra_rules = true' signoff/bayard_bf_fill.toml || { echo "drc-extra: the fill configuration does not switch the extra rules on"; exit 2; }; \
+	start=$$(date +%s); \
+	$(SIGNOFF) run signoff/bayard_bf_fill.toml --only drc --out $(DRC_EXTRA_DIR)/signoff > $(DRC_EXTRA_DIR)/signoff.log 2>&1; status=$$?; \
+	echo "drc-extra: $$(( $$(date +%s) - start )) s" > $(DRC_EXTRA_DIR)/runtime.txt; \
+	grep -E '^(PASS|FAIL|ERROR|N/A|OPEN) +drc|rule/|SIGNOFF' $(DRC_EXTRA_DIR)/signoff.log; \
+	grep -q '^SIGNOFF ' $(DRC_EXTRA_DIR)/signoff.log || { tail -5 $(DRC_EXTRA_DIR)/signoff.log; echo "drc-extra: no verdict"; exit 2; }; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+# The metal fill of the finished DEF against the specification's spaces to
+# the outline, the rows, the macros and the clock wires, and its tile sizes.
+FILL_DEF  ?= $(BUILD)/finish/bayard_bf.def
+FILL_LEFS  = --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+             --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef \
+             --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+
+.PHONY: check-fill check-fill-negative
+check-fill:
+	@mkdir -p $(CHECK_DIR)/fill
+	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/check_fill.py --def $(FILL_DEF) $(FILL_LEFS) > $(CHECK_DIR)/fill/check.log 2>&1; \
+	status=$$?; cat $(CHECK_DIR)/fill/check.log; exit $$status
+
+# A DEF copy with its first Metal2 tile moved to 0.2 um from the outline must
+# fail the check on Metal2's outline space alone.
+check-fill-negative:
+	@dir=$(CHECK_DIR)/fill/negative; mkdir -p $$dir; \
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    i = text.index("- LAYER Metal2", text.index("\nFILLS ")); \
+	    match = re.compile(r"RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \)").search(text, i); \
+	    x0, y0, x1, y1 = (int(v) for v in match.groups()); \
+	    moved = "RECT ( 200 %d ) ( %d %d )" % (y0, 200 + x1 - x0, y1); \
+	    open(sys.argv[2], "w").write(text[:match.start()] + moved + text[match.end():])' $(FILL_DEF) $$dir/bayard_bf.def \
+	    || { echo "check-fill-negative: FAIL, no copy written"; exit 2; }; \
+	$(PYTHON) scripts/check_fill.py --def $$dir/bayard_bf.def $(FILL_LEFS) > $$dir/check.log 2>&1; status=$$?; \
+	grep -E 'MISS|check_fill:' $$dir/check.log; \
+	if [ $$status -eq 1 ] && [ "$$(grep -c MISS $$dir/check.log)" = 1 ] && grep -qE '^outline_space Metal2 .* MISS$$' $$dir/check.log; then \
+	    echo "check-fill-negative: PASS, the check failed on Metal2's outline space alone"; \
+	else echo "check-fill-negative: FAIL, the check exited $$status without that miss alone"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Density
 # ------------------------------------------------------------------------------
 
-# The block carries no fill, so its sign-off configuration leaves the density
-# rules off. They run here alone on the finished GDS, for the figures that
-# chip integration needs before its own fill. The target fails while any
-# layer is outside its limits.
+# The kit's density deck alone on the finished GDS, for each layer's figure.
+# The fill configuration judges the same rules. The target fails while any
+# layer is outside its limits, TopMetal2 included, which the SoC fills.
 DENSITY_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 
 .PHONY: density
