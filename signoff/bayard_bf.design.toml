@@ -2,8 +2,8 @@
 # bayard_bf.design.toml: macros, scan and crossings of bayard_bf
 # ==============================================================================
 
-# Shared by the 90 MHz and 100 MHz configurations of release 3.0, which sign
-# off one layout with the same macros, scan, crossings and exclusions. The
+# Shared by the 90 MHz, 100 MHz and fill configurations, which judge one
+# layout with the same macros, scan, crossings and exclusions. The
 # modes and the status ports follow the core period, so each configuration
 # has its own modes file.
 
@@ -54,15 +54,6 @@ reason = "scan_mode is held by the tester for a whole test, and by case analysis
 
 # The feed points where the SoC's TopMetal2 straps cross the block's TopMetal1
 # supply pins are generated from the outline into the included power file.
-
-# ------------------------------------------------------------------------------
-# Decks
-# ------------------------------------------------------------------------------
-
-# The extra rules run on one core and take over an hour on a die this size,
-# so they are left out, as at a release of over 10,000 cells.
-[decks]
-extra_rules = false
 
 # ------------------------------------------------------------------------------
 # Coverage exclusions

@@ -19,6 +19,16 @@ def   = "$build/finish/bayard_bf.def"
 gds   = "$build/finish/bayard_bf.gds"
 
 # ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+
+# The extra rules run on one core and take over an hour on a die this size,
+# so they are left out, as at a release of over 10,000 cells. The fill
+# configuration runs them on the same layout.
+[decks]
+extra_rules = false
+
+# ------------------------------------------------------------------------------
 # Planted faults
 # ------------------------------------------------------------------------------
 
