@@ -1,8 +1,8 @@
 # ==============================================================================
-# abstract.mk: hand-off views held to release 2.1's
+# abstract.mk: hand-off views held to release 3.0's
 # ==============================================================================
 
-RELEASE_REFERENCE ?= fb500c7
+RELEASE_REFERENCE ?= c5f1329
 RELEASE_DIR        = $(abspath $(BUILD))/release-reference
 RELEASE_VIEWS      = $(RELEASE_DIR)/views
 RELEASE_SDC        = $(foreach mode,$(HANDOFF_MODES),bayard_bf_$(mode).sdc)
@@ -10,13 +10,11 @@ RELEASE_MODELS     = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_
 RELEASE_FILES      = bayard_bf.lef $(RELEASE_SDC) $(RELEASE_MODELS)
 RELEASE_LEF        = $(RELEASE_VIEWS)/bayard_bf.lef
 
-# Release 2.1 is a metal-only ECO on release 2.0's layout, and its views are
-# those of the ECO stage, written by its own make after the layout flow and
-# that stage. The ECO stage reads its base layout from build/ inside its own
-# tree, so the release is built there, in make's default build folder.
-RELEASE_TARGETS    = metal-eco handoff-eco-views
+# Release 3.0's views are written by its own make after its layout flow, in
+# make's default build folder inside its tree.
+RELEASE_TARGETS    = handoff
 RELEASE_BUILD      = $(RELEASE_DIR)/src/build
-RELEASE_OUT        = $(RELEASE_BUILD)/handoff_eco
+RELEASE_OUT        = $(RELEASE_BUILD)/handoff
 
 # The views of this release, as the SoC receives them
 ABSTRACT_VIEWS    ?= $(BUILD)/handoff
@@ -24,19 +22,19 @@ ABSTRACT_LEF      ?= $(ABSTRACT_VIEWS)/bayard_bf.lef
 ABSTRACT_SDC      ?= $(addprefix $(ABSTRACT_VIEWS)/,$(RELEASE_SDC))
 ABSTRACT_DIR      ?= $(BUILD)/checks/abstract
 
-# Release 3.0 keeps release 2.0's outline, pins and supply pins, so the
+# Release 3.1 keeps release 3.0's outline, pins and supply pins, so the
 # comparison is a drop-in one. ABSTRACT_OUTLINE=--new-outline lets each
 # side's pins shift along a new outline together.
 ABSTRACT_OUTLINE  ?=
 
 # Every constraint of every mode is compared, and those that follow the
-# core period or are new in release 3.0 must differ exactly as listed.
+# layout must differ exactly as listed.
 ABSTRACT_EXPECTED ?= tests/cases/abstract/constraints_expected.txt
 
 ABSTRACT_COMPARE   = $(PYTHON) scripts/compare_abstract.py --reference-lef $(RELEASE_LEF) \
                      --reference-sdc $(addprefix $(RELEASE_VIEWS)/,$(RELEASE_SDC)) --every-command
 
-# The timing models of every mode and corner, held to release 2.1's arcs,
+# The timing models of every mode and corner, held to release 3.0's arcs,
 # with each arc's move listed
 ABSTRACT_MODEL_DIR ?= $(ABSTRACT_VIEWS)
 LIBERTY_COMPARE    = $(PYTHON) scripts/compare_liberty.py --reference-dir $(RELEASE_VIEWS) \
@@ -98,9 +96,9 @@ check-abstract: abstract-reference
 
 # This release's views must pass first, or the faults would prove nothing.
 # Each case then plants one fault in a copy of them and names the report line
-# that it must fail with. The abstract's cases keep release 2.1's constraints
+# that it must fail with. The abstract's cases keep release 3.0's constraints
 # on both sides, so that only the abstract differs: the drop-in cases start
-# from this release's abstract, the new-outline cases from release 2.1's on
+# from this release's abstract, the new-outline cases from release 3.0's on
 # a test outline with each side's pins shifted together in proportion,
 # which must pass on its own first. Each constraint case edits one mode's
 # file with a sed command, and each model case one model, with the exit code
