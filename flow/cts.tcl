@@ -156,6 +156,13 @@ legalize "hold repaired, all modes"
 puts [format "cts: %d sinks moved to nearer leaves" [rehook_sinks $tree_built [concat $core_gate $group_gates]]]
 foreach gate $group_gates { centre_gate $gate }
 legalize_trees [concat $tree_built $group_gates]
+
+# Hold repair and the trees move some registers away from their tie cells.
+source flow/tie_cells.tcl
+if {[reassign_far_ties cts]} {
+    legalize "after the last tie cells"
+    foreach inst $::new_tie_cells { $inst setPlacementStatus FIRM }
+}
 check_placement -verbose
 puts [format "cts: gated flops at most %.0f um from their gate" [gate_reach $group_gates]]
 

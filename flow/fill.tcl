@@ -29,15 +29,17 @@ check_placement -verbose
 # heights, tried largest first, space between tiles, space to other metal and
 # space to the outline. The kit allows 0.42 um from fill to metal, to other
 # fill and to the outline on Metal1 to Metal5, and 3.0 um on TopMetal1, where
-# its own fill script keeps 3.05 um. Tiles down to 1 um square reach between
-# the signal wires of Metal2 to Metal4. Metal5 gets the larger tiles only,
-# since over the macros it has nothing but the grid straps, and the kit's
-# global maximum there is 60%. TopMetal2 is the SoC's and gets none.
+# its own fill script keeps 3.05 um. Metal1 to Metal4 keep 0.45 um, six grid
+# steps above the kit's least space, with tiles down to 1 um square, so that
+# they reach between the pin stubs and wires of the cell rows. Metal5 gets
+# the larger tiles only, since over the macros it has nothing but the grid
+# straps, and the kit's global maximum there is 60%. TopMetal2 is the SoC's
+# and gets none.
 set fill_tiles {
-    Metal1    {8   {5.0 2.0 1.0} {2.0 2.0 1.0} 0.6  0.5  0.5}
-    Metal2    {10  {5.0 2.0 1.0} {2.0 2.0 1.0} 0.6  0.5  0.5}
-    Metal3    {30  {5.0 2.0 1.0} {2.0 2.0 1.0} 0.6  0.5  0.5}
-    Metal4    {50  {5.0 2.0 1.0} {2.0 2.0 1.0} 0.6  0.5  0.5}
+    Metal1    {8   {5.0 2.0 1.0} {2.0 1.0 1.0} 0.5  0.45 0.5}
+    Metal2    {10  {5.0 2.0 1.0} {2.0 1.0 1.0} 0.5  0.45 0.5}
+    Metal3    {30  {5.0 2.0 1.0} {2.0 1.0 1.0} 0.5  0.45 0.5}
+    Metal4    {50  {5.0 2.0 1.0} {2.0 1.0 1.0} 0.5  0.45 0.5}
     Metal5    {67  {2.0}         {5.0}         1.2  1.0  0.5}
     TopMetal1 {126 {5.0}         {5.0}         3.05 3.05 3.05}
 }
@@ -64,8 +66,8 @@ density_fill -rules $rules_file -area [list 0 0 [expr {[$die xMax] / double($dbu
 # ------------------------------------------------------------------------------
 
 # The fill command keeps its spaces to wires, pins and the supply grid, but
-# not to cells, macros and the outline. Metal1 fill is taken off the rows, which cells and
-# filler cells hold from end to end, and Metal1 to Metal4 fill off the
+# not to cells, macros and the outline. Metal1 fill is taken off the rows,
+# which cells and filler cells hold from end to end, and Metal1 to Metal4 fill off the
 # macros, whose views block those layers, each by fill_cell_space. Fill on
 # every layer keeps clock_fill_space from the clock wires of that layer
 # (specification, floorplan section).

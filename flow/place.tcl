@@ -93,6 +93,26 @@ source flow/spares.tcl
 place_spares
 
 legalize "after spares"
+
+# Legalization moves crowded flops by tens of um, so the tie nets are split
+# once more at the legal places, and only the new tie cells move after.
+spread_tie_cells legal
+legalize "after tie cells"
+if {[reassign_far_ties placed]} {
+    legalize "after the last tie cells"
+}
+
+# Later repair would move tie cells toward ports and split their nets, and
+# later legalization would push them aside, so the groups and their tie
+# cells are fixed from here on.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
+        }
+    }
+}
 optimize_mirroring
 check_placement -verbose
 report_spares $build/place/spares.rpt

@@ -23,6 +23,13 @@ read_modes {estimate_parasitics -global_routing}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 legalize "repaired"
+
+# Repair moves some registers away from their tie cells.
+source flow/tie_cells.tcl
+if {[reassign_far_ties route]} {
+    legalize "after the last tie cells"
+    foreach inst $::new_tie_cells { $inst setPlacementStatus FIRM }
+}
 check_placement -verbose
 global_route -congestion_report_file $build/route/congestion.rpt
 

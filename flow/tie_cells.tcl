@@ -27,6 +27,17 @@ proc make_macro_tie {block master pin level when index group y} {
     }
     $cell setLocation [expr {$sx / [llength $group]}] $y
     $cell setPlacementStatus PLACED
+
+    # Repair would give each macro pin its own tie cell again, in the band.
+    $tied setDoNotTouch 1
+}
+
+# A tie net that holds a macro pin belongs to a group along a macro edge.
+proc holds_macro_pin {net} {
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} { return 1 }
+    }
+    return 0
 }
 
 proc spread_tie_cells {when} {
@@ -96,6 +107,7 @@ proc spread_tie_cells {when} {
             lassign $entry tie tie_level
             if {$tie_level ne $level} continue
             set net [[$tie findITerm $pin] getNet]
+            if {$net ne "NULL"} { $net setDoNotTouch 0 }
             odb::dbInst_destroy $tie
             if {$net eq "NULL"} continue
             foreach iterm [$net getITerms] {
@@ -207,4 +219,127 @@ proc spread_tie_cells {when} {
         }
     }
     puts "tie_cells: $when, [llength $ties] tie cells replaced by $created, holding $inputs inputs; $absorbed buffers or inverters behind tie cells removed"
+}
+
+# After the last legalization: an input that its tie cell's move left
+# farther than tie_reach moves to the nearest tie cell of its level that
+# holds fewer than tie_loads inputs and lies within twice tie_reach, so no
+# cell moves again. A tie cell left without inputs is removed.
+proc reassign_far_ties {when} {
+    global tie_loads tie_reach
+    set block [ord::get_db_block]
+    set dbu   [$block getDefUnits]
+    set reach [expr {round($tie_reach * $dbu)}]
+
+    set ties {}
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} continue
+        if {[regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName] -> level]} {
+            lappend ties [list $inst $level]
+        }
+    }
+
+    # Tie cells by level and grid square, with their free inputs
+    set squares {}
+    set free {}
+    foreach entry $ties {
+        lassign $entry tie level
+        set net [[$tie findITerm [expr {$level eq "hi" ? "L_HI" : "L_LO"}]] getNet]
+        set inputs 0
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} { incr inputs }
+            }
+        }
+        lassign [$tie getLocation] x y
+        dict lappend squares "$level [expr {$x / $reach}] [expr {$y / $reach}]" $tie
+        dict set free $tie [expr {$net ne "NULL" && [holds_macro_pin $net] ? 0 : $tie_loads - $inputs}]
+    }
+
+    set moved 0
+    set kept_far 0
+    set far_loads {}
+    foreach entry $ties {
+        lassign $entry tie level
+        set pin [expr {$level eq "hi" ? "L_HI" : "L_LO"}]
+        set net [[$tie findITerm $pin] getNet]
+        if {$net eq "NULL" || [holds_macro_pin $net]} continue
+        lassign [$tie getLocation] tx ty
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {abs($x - $tx) + abs($y - $ty) <= $reach} continue
+            set best ""
+            set best_distance [expr {min(2 * $reach, abs($x - $tx) + abs($y - $ty))}]
+            foreach dx {-2 -1 0 1 2} {
+                foreach dy {-2 -1 0 1 2} {
+                    set key "$level [expr {$x / $reach + $dx}] [expr {$y / $reach + $dy}]"
+                    if {![dict exists $squares $key]} continue
+                    foreach other [dict get $squares $key] {
+                        if {$other eq $tie || [dict get $free $other] <= 0} continue
+                        lassign [$other getLocation] ox oy
+                        set distance [expr {abs($x - $ox) + abs($y - $oy)}]
+                        if {$distance < $best_distance} {
+                            set best $other
+                            set best_distance $distance
+                        }
+                    }
+                }
+            }
+            if {$best eq ""} {
+                incr kept_far
+                lappend far_loads [list $iterm $level]
+                continue
+            }
+            set target [[$best findITerm $pin] getNet]
+            set fixed  [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            $target setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $target
+            $net setDoNotTouch $fixed
+            $target setDoNotTouch $fixed
+            dict incr free $best -1
+            dict incr free $tie
+            incr moved
+        }
+    }
+
+    set removed 0
+    foreach entry $ties {
+        lassign $entry tie level
+        set net [[$tie findITerm [expr {$level eq "hi" ? "L_HI" : "L_LO"}]] getNet]
+        if {$net ne "NULL" && ![holds_macro_pin $net] && [dict get $free $tie] == $tie_loads} {
+            $net setDoNotTouch 0
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $net
+            incr removed
+        }
+    }
+    # An input still farther than tie_reach gets a tie cell of its own at its
+    # cell, which the legalization that follows places beside it.
+    set created 0
+    set ::new_tie_cells {}
+    foreach entry $far_loads {
+        lassign $entry iterm level
+        set pin  [expr {$level eq "hi" ? "L_HI" : "L_LO"}]
+        set name tie_${level}_${when}_near_[incr created]
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tie$level] $name]
+        set tied [odb::dbNet_create $block ${name}_net]
+        [$cell findITerm $pin] connect $tied
+        set old [$iterm getNet]
+        set fixed [$old isDoNotTouch]
+        $old setDoNotTouch 0
+        $iterm disconnect
+        $old setDoNotTouch $fixed
+        $iterm connect $tied
+        $tied setDoNotTouch $fixed
+        $cell setLocation {*}[[$iterm getInst] getLocation]
+        $cell setPlacementStatus PLACED
+        lappend ::new_tie_cells $cell
+    }
+    puts "tie_cells: $moved inputs moved to a nearer tie cell, $kept_far left where no nearer one had room, $created given a tie cell of their own, $removed tie cells removed"
+    return $created
 }
