@@ -142,6 +142,38 @@ check-floorplan-outline-negative: abstract-reference
 	else echo "check-floorplan-outline-negative: FAIL, the check exited $$status without every listed miss"; exit 1; fi
 
 # ------------------------------------------------------------------------------
+# Macro plan: pin edges and tracks across the cuts
+# ------------------------------------------------------------------------------
+
+# Both tables go to the terminal and to plan_tracks.rpt. PLAN_DEF= may name
+# the finished layout instead of the placed one.
+PLAN_DEF ?= $(BUILD)/place/bayard_bf.def
+PLAN_DIR  = $(CHECK_DIR)/plan
+PLAN_RUN  = $(PYTHON) scripts/plan_tracks.py --settings flow/settings.tcl --plan flow/macro_plan.tcl \
+            --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+            --cell-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+            --macro-lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef \
+            --macro-lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+
+.PHONY: plan-tracks plan-tracks-negative
+plan-tracks:
+	@mkdir -p $(PLAN_DIR); rm -f $(PLAN_DIR)/plan_tracks.rpt
+	@timeout $(CHECK_TIMEOUT) $(PLAN_RUN) --def $(PLAN_DEF) --report $(PLAN_DIR)/plan_tracks.rpt
+
+# A DEF copy without its COMPONENTS section must stop the report, with a
+# message that names the section and no report written.
+plan-tracks-negative:
+	@dir=$(PLAN_DIR)/negative; mkdir -p $$dir; rm -f $$dir/bayard_bf.def $$dir/plan_tracks.rpt; \
+	[ -s $(PLAN_DEF) ] || { echo "plan-tracks-negative: FAIL, no $(PLAN_DEF)"; exit 2; }; \
+	sed '/^COMPONENTS [0-9]* ;/,/^END COMPONENTS/d' $(PLAN_DEF) > $$dir/bayard_bf.def; \
+	grep -q '^COMPONENTS ' $$dir/bayard_bf.def && { echo "plan-tracks-negative: FAIL, the copy still has COMPONENTS"; exit 2; }; \
+	timeout $(CHECK_TIMEOUT) $(PLAN_RUN) --def $$dir/bayard_bf.def --report $$dir/plan_tracks.rpt > $$dir/run.log 2>&1; \
+	status=$$?; cat $$dir/run.log; \
+	if [ $$status -eq 2 ] && grep -q 'has no COMPONENTS section' $$dir/run.log && [ ! -e $$dir/plan_tracks.rpt ]; then \
+	    echo "plan-tracks-negative: PASS, the report stopped on the missing COMPONENTS section"; \
+	else echo "plan-tracks-negative: FAIL, the report exited $$status"; exit 1; fi
+
+# ------------------------------------------------------------------------------
 # Clock skew and insertion, one session a corner and mode
 # ------------------------------------------------------------------------------
 
