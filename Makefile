@@ -177,6 +177,7 @@ include scripts/abstract.mk
 include scripts/bench.mk
 include scripts/power.mk
 include scripts/noise.mk
+include scripts/fill_rc.mk
 include tools/equiv.mk
 include tools/equiv_release.mk
 
