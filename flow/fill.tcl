@@ -72,7 +72,7 @@ density_fill -rules $rules_file -area [list 0 0 [expr {[$die xMax] / double($dbu
 # every layer keeps clock_fill_space from the clock wires of that layer
 # (specification, floorplan section).
 set fill_cell_space  1.0
-set clock_fill_space 2.0
+set clock_fill_space 1.5
 set bin              [expr {round(50.0 * $dbu)}]
 
 # Forbidden boxes by layer, in grid squares of bin

@@ -11,7 +11,7 @@ from collections import defaultdict
 # Bounds in um from the specification's floorplan section
 OUTLINE_SPACE = {"Metal1": 0.5, "Metal2": 0.5, "Metal3": 0.5, "Metal4": 0.5, "Metal5": 0.5, "TopMetal1": 3.05}
 WIDEST = {"Metal1": 5.0, "Metal2": 5.0, "Metal3": 5.0, "Metal4": 5.0, "Metal5": 5.0, "TopMetal1": 10.0}
-CLOCK_SPACE = 2.0
+CLOCK_SPACE = 1.5
 CELL_SPACE = 1.0
 MACRO_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4")
 BIN = 50.0
