@@ -474,25 +474,35 @@ buffers against release 1.3's 2,607, so the block is 111,068 cells as placed
 8 Floorplan
 ===========
 
-The macros sit at the edges with their pin edges facing logic channels, and
-the logic runs west to east between them, as listed below. The kit's macros
-have every pin on the bottom edge in R0, so R0 faces south and MX faces
-north.
+The macros sit at the edges with their pin edges facing logic, and the logic
+runs west to east between them, as listed below. The kit's macros have
+every pin on the bottom edge in R0, so R0 faces south and MX faces north.
 
-.. table:: Macro placement
+.. table:: Macro placement (release 3.1)
 
    ============================== =========== ============================================
    Macro                          Orientation Place
    ============================== =========== ============================================
-   u_element_buffer.u_mem_3       R0          north-west corner, facing u_mem_2
-   u_element_buffer.u_mem_2       MX          below u_mem_3, across a channel
-   u_element_buffer.u_mem_1       R0          above u_mem_0, across a channel
-   u_element_buffer.u_mem_0       MX          south-west corner
+   u_element_buffer.u_mem_3       R0          north-west, pins toward the back of u_mem_2
+   u_element_buffer.u_mem_2       R0          below u_mem_3, pins toward the core band
+   u_element_buffer.u_mem_1       MX          above u_mem_0, pins toward the core band
+   u_element_buffer.u_mem_0       MX          south-west, pins toward the back of u_mem_1
    u_core.u_bank_2, u_bank_3      R0          north edge of the east half, facing south
    u_core.u_bank_0, u_bank_1      MX          south edge of the east half, facing north
    u_output_fifo.u_mem_hi         R0          east edge, above the host channel
    u_output_fifo.u_mem_lo         MX          east edge, below the host channel
    ============================== =========== ============================================
+
+Up to release 3.0 element buffers 2 and 1 faced 3 and 0 across their
+channels, so each channel held two pin edges, and the nets of the logic
+placed there passed the macros in the 20 um die margin (run 20: 15 gcell
+edges over capacity). From release 3.1 each channel beside an element buffer
+holds one pin edge, and the element buffers stand 40 um east of the core's
+west edge (eb_cut), so that the cut west of them is 60 um wide with the die
+margin and free of cells. The output FIFO pair keeps its orientation and its
+channel, since its strips toward the outer banks hold those banks' capture
+flops at the 10-row minimum, and stands 40 um west of the core's east edge
+(fifo_cut) for the nets that pass it there.
 
 The fe pins sit on the west edge between the element-buffer pairs at
 mid-height, where the parser is, the host pins on the east edge at the mouth
@@ -570,7 +580,9 @@ Release 3.0 keeps release 2.0's outline, macro plan, pins, supply pins and
 spare grid, so the die is a setting again. The floorplan stage no longer
 derives it and only reports the starting utilization of the netlist on it,
 62.19% for release 3.0's synthesized netlist, and the floorplan check holds
-the die to the setting.
+the die to the setting. Release 3.1 keeps the same die, pins, supply pins,
+banks and spare grid. Its two cuts take 66,063 um2 more of the core, so the
+same netlist starts at 63.84%.
 
 Each signal port but the three functional clocks, which enter their clock
 multiplexers, has one buffer (sg13g2_buf_4) as the only cell on its net. The
@@ -582,17 +594,110 @@ pin, along x plus y.
 
 Each tied input is held by a tie cell of its own group: at most 8 inputs
 whose pins lie within 25 um of the group's first pin, along x plus y, with
-the tie cell at their centre. A macro's tied pin lies behind its keep-out
-and gets a tie cell of its own. The place stage makes the groups after the
-first placement and again after repair, and any buffer or inverter that a
-tie cell drives gives way to a tie cell, so no tie net carries a buffer.
-The floorplan check holds every tie cell within 50 um of the standard-cell
-inputs it holds.
+the tie cell at their centre. Tied macro pins share tie cells in the same
+way along their pin edge, each tie cell 2 um beyond the edge's keep-out, so
+the pin-access band in front of the edge holds no cell. The place stage
+makes the groups after the first placement, after repair and after legal
+placement, and any buffer or inverter that a tie cell drives gives way to a
+tie cell, so no tie net carries a buffer. The tie nets and tie cells are
+then fixed, and an input that legalization, the trees or repair move more
+than 25 um from its tie cell is moved to a nearer tie cell with room, or
+gets one of its own, in the place, tree and route stages. The floorplan
+check holds every tie cell within 50 um of the standard-cell inputs it holds.
 
 Placement spreads the cells with one site of padding on each side in
 global placement only. Legal placement runs without padding, since with it
 the finished layout would ask for about 102% of the rows, and each
 legalization reports the rows' occupancy with and without padding.
+
+8.1 Pin edges and cuts
+---------------------
+
+Each two-port macro has 376 signal pins and each bank 352, all on Metal2
+along the pin edge. The wrapper ties most of them (BIST, masks, the unused
+port's data and enables, constant data bits), as listed below for the
+placed layout of release 3.1 (``make plan-tracks``). Tied pins share one tie
+cell for up to 8 pins within 25 um.
+
+.. table:: Pin edges of the macros
+
+   ======================== ======= ============ ============ ========== ==========
+   Macro                    Pins    Tied pins    Tie cells    Live pins  Faces
+   ======================== ======= ============ ============ ========== ==========
+   element buffers 2 and 1  376     262          45           114        core band
+   element buffers 3 and 0  376     262          45           114        back of 2 or 1
+   banks 2 and 0            352     209          51           143        core band
+   banks 3 and 1            352     209          51           143        FIFO strip
+   output FIFO hi and lo    376     256          44           120        host channel
+   ======================== ======= ============ ============ ========== ==========
+
+The nets of the cells in a channel beside an element buffer reach the core
+band through the cut west of the column or around the macro's east corner.
+The tracks that cross each cut are given below, after the supply grid and
+the macros' obstructions, and after the share that global routing holds
+back on each layer (Metal2 0.55, Metal3 0.40, Metal4 and Metal5 0.15). The
+nets counted are those with pins on both sides of the macro.
+
+.. table:: Tracks across the cuts (placed layout of release 3.1)
+
+   ============================= ======== ================= ================= ========
+   Cut                           Width    Usable, Metal2/3  Usable, Metal4/5  Nets
+   ============================= ======== ================= ================= ========
+   west of element buffer 1      60.1 um  55                105               188
+   west of element buffer 2      60.1 um  55                105               90
+   east of the FIFO pair         60.4 um  55                106               146
+   column at element buffer 1    453.6 um 419               792
+   mouth of channel 1/0          199.8 um 274               297               425
+   mouth of channel 3/2          203.6 um 279               302               248
+   mouth of the FIFO channel     196.0 um 279               330               469
+   ============================= ======== ================= ================= ========
+
+The 188 nets that pass element buffer 1 share the west cut (160 tracks) with
+the column beside the macro's east corner, so neither is sized for all of
+them alone, and the east corner of element buffers 1 and 2 is where global
+routing runs tightest.
+
+8.2 Fill
+--------
+
+The fill stage, after detailed routing, places filler cells and then
+floating metal fill on every layer the block owns, Metal1 to Metal5 and
+TopMetal1, in the database, so the DEF and the GDS hold it. TopMetal2 is the
+SoC's and gets none. Activ has no layer in the technology view, so Activ
+fill is drawn in the GDS merge, in the top cell, outside every instance by
+2 um, which leaves it in the keep-outs and the die margin. The fill rules
+are the project's, from the kit's, and are listed below.
+
+.. table:: Fill rules
+
+   ================= ================= ============ ============ ============ ===========
+   Layer             Tiles (um)        Tile space   To metal     To outline   Where
+   ================= ================= ============ ============ ============ ===========
+   Metal1            5x2, 2x1, 1x1     0.5 um       0.45 um      0.5 um       off the rows
+   Metal2 to Metal4  5x2, 2x1, 1x1     0.5 um       0.45 um      0.5 um       off macros
+   Metal5            2x5               1.2 um       1.0 um       0.5 um       everywhere
+   TopMetal1         5x5               3.05 um      3.05 um      3.05 um      everywhere
+   Activ             3.4x3.4           1.6 um       2 um from instances       keep-outs, margin
+   ================= ================= ============ ============ ============ ===========
+
+The kit's least spaces are 0.42 um from metal fill to metal and between
+fill tiles on Metal1 to Metal5, and 3.0 um on TopMetal1. Every space above
+stays over them by at least six 5 nm grid steps, because a space at the
+minimum itself breaks the rule at random after rounding. The spaces to the
+outline keep the kit's fill-to-metal space from any wire that the SoC brings
+to the block's edge. Metal1 fill stays off the rows, which the cells and
+filler cells hold from end to end, and Metal1 to Metal4 fill stays 1 um off
+the macros, whose views block those layers. Metal5 and TopMetal1 fill covers
+the macros, whose views leave those layers free: over the 800 um windows
+that are mostly bank and FIFO macro, the grid straps alone give Metal5
+about 15% against the kit's window minimum of 25%.
+
+Fill keeps 1.5 um from every clock wire on the same layer, three times its
+space to other metal. The hand-off parasitics and timing models do not see
+fill, so the tree's insertion and skew are judged without it, and the
+wider space keeps the clock wires' added coupling below that of the data
+nets (section 8.3). At 2 um the Metal3 window at (800, 800) um reached 24.80%
+against the 25% minimum.
 
 9 Verification
 ==============
