@@ -89,12 +89,13 @@ signoff-early: $(BUILD)/place/bayard_bf.odb
 	$(SIGNOFF) run signoff/bayard_bf_100.toml --early $(BUILD)/place/bayard_bf.def
 
 # Every stage to GDS, the whole sign-off run of the 100 MHz speed grade and
-# then of the 90 MHz configuration on the same filled layout, with the fill
-# configuration's DRC run (density and extra rules) beside them, then the own
-# checks on the final layout with the speed grade's extraction of each
-# corner, the three equivalence proofs from the RTL to the finished netlist,
-# the hand-off views, the views against release 3.0's and the power
-# breakdown.
+# then of the 90 MHz configuration on the same filled layout, then the fill
+# configuration's DRC run (density and extra rules) beside the own checks on
+# the final layout with the speed grade's extraction of each corner, the
+# three equivalence proofs from the RTL to the finished netlist, the hand-off
+# views, the views against release 3.0's and the power breakdown. The DRC
+# run waits for the two sign-off runs, since together they would need more
+# memory than the machine's 47 GB.
 SIGNOFF_OUT    ?= $(BUILD)/signoff-100
 SIGNOFF_OUT_90 ?= $(BUILD)/signoff-90
 
@@ -105,9 +106,9 @@ SIGNOFF_FLAGS ?=
 
 signoff: $(BUILD)/finish/bayard_bf.gds
 	@rm -rf $(DRC_EXTRA_DIR)
-	$(MAKE) drc-extra > $(BUILD)/drc_extra.log 2>&1 & fill_run=$$!; \
 	$(SIGNOFF) run signoff/bayard_bf_100.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
 	$(SIGNOFF) run signoff/bayard_bf.toml --out $(SIGNOFF_OUT_90) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) drc-extra > $(BUILD)/drc_extra.log 2>&1 & fill_run=$$!; \
 	$(MAKE) checks DEF=$(BUILD)/finish/bayard_bf.def SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) check-fill-negative || status=1; \
 	$(MAKE) equiv EQUIV_DESIGN=$(BUILD)/synth/bayard_bf.v || status=1; \
