@@ -31,31 +31,42 @@ FILL_RC_OPENROAD    = timeout $(FILL_RC_TIMEOUT) openroad -exit -no_splash -thre
 # windowed extraction, and the sign-off extraction's timing as read and
 # scaled, into fill_rc.rpt. Any step that fails or a figure that cannot be
 # read fails the target.
+#
+# No more than FILL_RC_JOBS tools run at once. A job leaves its exit status
+# beside its log, because the shell may reap it before its wait.
 fill-rc:
 	@dir=$(FILL_RC_DIR); start=$$(date +%s); \
 	fail() { echo "fill-rc: FAIL, $$1"; exit 1; }; \
-	rm -rf $$dir; mkdir -p $$dir/timing; \
+	job() { \
+	    log=$$1; shift; \
+	    while [ $$(ls $$dir/jobs | wc -l) -ge $(FILL_RC_JOBS) ]; do sleep 1; done; \
+	    touch $$dir/jobs/$$(basename $$log); \
+	    ( "$$@" > $$log 2>&1; echo $$? > $$log.status; rm -f $$dir/jobs/$$(basename $$log) ) & \
+	}; \
+	passed() { [ "$$(cat $$1.status 2>/dev/null)" = 0 ]; }; \
+	rm -rf $$dir; mkdir -p $$dir/timing $$dir/jobs; \
 	for file in $(FILL_RC_UNFILLED_DEF) $(FILL_RC_FILLED_DEF) $(FILL_RC_TIMING_DEF) $(FILL_RC_UNFILLED_GDS) \
 	        $(FILL_RC_FILLED_GDS) $(FILL_RC_SPEF_SLOW) $(FILL_RC_SPEF_FAST) $(FILL_RC_PATHS); do \
 	    test -s $$file || fail "$$file is missing"; \
 	done; \
 	\
 	echo "fill-rc: sign-off extraction of both DEFs and the choice of nets"; \
-	FILL_RC_DEF=$(FILL_RC_UNFILLED_DEF) FILL_RC_SPEF=$$dir/unfilled.spef \
-	    $(FILL_RC_OPENROAD) scripts/fill_rc_extract.tcl > $$dir/extract_unfilled.log 2>&1 & unfilled=$$!; \
-	FILL_RC_DEF=$(FILL_RC_FILLED_DEF) FILL_RC_SPEF=$$dir/filled.spef \
-	    $(FILL_RC_OPENROAD) scripts/fill_rc_extract.tcl > $$dir/extract_filled.log 2>&1 & filled=$$!; \
-	FILL_RC_DEF=$(FILL_RC_FILLED_DEF) FILL_RC_PATHS="$(strip $(FILL_RC_PATHS))" FILL_RC_NETS=$$dir/nets.tsv \
-	    $(FILL_RC_OPENROAD) scripts/fill_rc_nets.tcl > $$dir/nets.log 2>&1 & nets=$$!; \
-	wait $$unfilled || fail "extraction of the unfilled DEF, see $$dir/extract_unfilled.log"; \
-	wait $$filled || fail "extraction of the filled DEF, see $$dir/extract_filled.log"; \
-	wait $$nets; status=$$?; grep '^fill_rc_nets: ' $$dir/nets.log; \
+	job $$dir/extract_unfilled.log env FILL_RC_DEF=$(FILL_RC_UNFILLED_DEF) FILL_RC_SPEF=$$dir/unfilled.spef \
+	    $(FILL_RC_OPENROAD) scripts/fill_rc_extract.tcl; \
+	job $$dir/extract_filled.log env FILL_RC_DEF=$(FILL_RC_FILLED_DEF) FILL_RC_SPEF=$$dir/filled.spef \
+	    $(FILL_RC_OPENROAD) scripts/fill_rc_extract.tcl; \
+	job $$dir/nets.log env FILL_RC_DEF=$(FILL_RC_FILLED_DEF) FILL_RC_PATHS="$(strip $(FILL_RC_PATHS))" \
+	    FILL_RC_NETS=$$dir/nets.tsv $(FILL_RC_OPENROAD) scripts/fill_rc_nets.tcl; \
+	wait; \
+	passed $$dir/extract_unfilled.log || fail "extraction of the unfilled DEF, see $$dir/extract_unfilled.log"; \
+	passed $$dir/extract_filled.log || fail "extraction of the filled DEF, see $$dir/extract_filled.log"; \
+	grep '^fill_rc_nets: ' $$dir/nets.log; \
 	grep '^fill_rc_extract: ' $$dir/extract_unfilled.log $$dir/extract_filled.log; \
 	grep -q '^fill_rc_extract: 0 fill shapes' $$dir/extract_unfilled.log || fail "the unfilled DEF holds fill"; \
 	if grep -q '^fill_rc_extract: 0 fill shapes' $$dir/extract_filled.log; then \
 	    fail "the filled DEF holds no fill, so there is nothing to compare"; \
 	fi; \
-	[ $$status -eq 0 ] || fail "choice of nets, see $$dir/nets.log"; \
+	passed $$dir/nets.log || fail "choice of nets, see $$dir/nets.log"; \
 	\
 	merge() { \
 	    mkdir -p $$dir/merge/$$1; ln -sf $$(realpath $$2) $$dir/merge/$$1/bayard_bf.def; \
@@ -73,23 +84,23 @@ fill-rc:
 	[ $$status -eq 0 ] || fail "windowed extraction, see $$dir/magic.log"; \
 	scales=$$(python3 scripts/fill_rc_report.py scales --nets $$dir/nets.tsv --unfilled-spef $$dir/unfilled.spef \
 	    --magic $$dir/magic.tsv) || fail "no scale from the windowed extraction"; \
-	set -- $$scales; ratio=$$1; stress=$$2; \
+	set -- $$scales; ratio=$$1; floating=$$2; stress=$$3; \
 	\
-	echo "fill-rc: timing as read and with capacitance scaled by $$ratio and $$stress"; \
+	echo "fill-rc: timing as read and with capacitance scaled by $$ratio, $$floating and $$stress"; \
 	for corner in slow fast; do \
-	    spef=$$([ $$corner = slow ] && echo $(FILL_RC_SPEF_SLOW) || echo $(FILL_RC_SPEF_FAST)); pids=""; \
-	    for scale in 1.0000 $$ratio $$stress; do \
-	        CORE_PERIOD=$(FILL_RC_PERIOD) FILL_RC_DEF=$(FILL_RC_TIMING_DEF) FILL_RC_SPEF=$$spef FILL_RC_CORNER=$$corner \
-	        FILL_RC_SCALE=$$scale FILL_RC_COPY=$$dir/timing/$$corner-$$scale.spef \
-	            $(FILL_RC_OPENROAD) scripts/fill_rc_timing.tcl > $$dir/timing/$$corner-$$scale.log 2>&1 & pids="$$pids $$!"; \
+	    spef=$$([ $$corner = slow ] && echo $(FILL_RC_SPEF_SLOW) || echo $(FILL_RC_SPEF_FAST)); \
+	    for scale in $$(printf '%s\n' 1.0000 $$ratio $$floating $$stress | sort -u); do \
+	        job $$dir/timing/$$corner-$$scale.log env CORE_PERIOD=$(FILL_RC_PERIOD) FILL_RC_DEF=$(FILL_RC_TIMING_DEF) \
+	            FILL_RC_SPEF=$$spef FILL_RC_CORNER=$$corner FILL_RC_SCALE=$$scale \
+	            FILL_RC_COPY=$$dir/timing/$$corner-$$scale.spef $(FILL_RC_OPENROAD) scripts/fill_rc_timing.tcl; \
 	    done; \
-	    for pid in $$pids; do wait $$pid || fail "timing at $$corner, see $$dir/timing"; done; \
-	    rm -f $$dir/timing/*.spef; \
 	done; \
+	wait; rm -f $$dir/timing/*.spef; \
+	for log in $$dir/timing/*.log; do passed $$log || fail "timing, see $$log"; done; \
 	\
 	python3 scripts/fill_rc_report.py report --nets $$dir/nets.tsv --unfilled-spef $$dir/unfilled.spef \
 	    --filled-spef $$dir/filled.spef --magic $$dir/magic.tsv --timing $$dir/timing/*.log \
-	    --ratio $$ratio --stress $$stress --out $$dir/fill_rc.rpt \
+	    --ratio $$ratio --floating $$floating --stress $$stress --out $$dir/fill_rc.rpt \
 	    --unfilled-def $(FILL_RC_UNFILLED_DEF) --filled-def $(FILL_RC_FILLED_DEF) --unfilled-gds $$unfilled_gds \
 	    --filled-gds $$filled_gds --timing-def $(FILL_RC_TIMING_DEF) --spef-dir $(FILL_RC_SIGNOFF)/parasitics \
 	    --paths $(FILL_RC_SIGNOFF)/timing/func || exit 1; \

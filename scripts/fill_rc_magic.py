@@ -24,6 +24,7 @@ CUTS = [19, 29, 49, 66, 125, 133]
 DRAWN = 0
 FILL = 22
 TEXT = 25
+TILE = "fill_"
 
 # Magic couples wires up to its side halo of 8 um apart, so a window keeps
 # everything within that distance of the net.
@@ -58,10 +59,19 @@ def read_nets(path):
 # Windows
 # ------------------------------------------------------------------------------
 
+# A point well inside a Manhattan polygon, at the middle of its largest
+# rectangle.
+def inside(polygon):
+    if not polygon.is_box():
+        pieces = polygon.decompose_trapezoids()
+        polygon = max(pieces, key=lambda piece: piece.area())
+    return polygon.bbox().center()
+
+
 # The kit's Magic rules give fill (datatype 22) no capacitance at all, so
 # fill is written as drawn metal of its layer. Each tile then stays a node
-# of its own, floating, and its coupling to the net counts in full, as if
-# the tile were grounded.
+# of its own, and a label inside it names the node so that the extraction
+# tells tiles apart from other nets' wires.
 def write_windows(gds, nets, folder, label):
     layout = db.Layout()
     layout.read(gds)
@@ -84,11 +94,20 @@ def write_windows(gds, nets, folder, label):
         window.dbu = dbu
         cell = window.create_cell("window")
         count = 0
+        tiles = 0
         for index, layer, datatype in sources:
             clipped = db.Region(top.begin_shapes_rec_touching(index, box)) & region
             cell.shapes(window.layer(layer, DRAWN)).insert(clipped)
-            if datatype == FILL:
-                count += clipped.count()
+            if datatype != FILL:
+                continue
+            count += clipped.count()
+            if layer not in METALS.values():
+                continue
+            labels = cell.shapes(window.layer(layer, TEXT))
+            for polygon in clipped.each():
+                point = inside(polygon)
+                labels.insert(db.Text("%s%d" % (TILE, tiles), db.Trans(point.x, point.y)))
+                tiles += 1
         text = window.layer(METALS[net["layer"]], TEXT)
         cell.shapes(text).insert(db.Text("n%d" % number, db.Trans(round(net["x"] / dbu), round(net["y"] / dbu))))
         path = os.path.join(folder, "n%d" % number)
@@ -118,35 +137,54 @@ def extract(path, timeout):
     return ext
 
 
-# The net's ground capacitance plus every coupling to it, in fF. Values in
-# the file are in aF times the C scale of its scale line.
+# The net's capacitance in fF with fill grounded and with fill floating.
+# Grounded, it is the net's ground capacitance plus every coupling to it. A
+# floating tile instead adds its coupling to the net (C_nt) in series with
+# all else it sees (C_tr: ground, supplies, other nets and other tiles, all
+# taken as AC ground), so C_nt^2 / (C_nt + C_tr) comes off the grounded
+# figure. Values in the file are in aF times the C scale of its scale line.
 def net_capacitance(ext, label):
     scale = None
-    ground = None
-    coupled = 0.0
+    ground = {}
+    couplings = []
     with open(ext) as source:
         for line in source:
             if line.startswith("scale "):
                 scale = float(line.split()[2])
             elif line.startswith("node "):
                 fields = line.split()
-                if fields[1] == '"%s"' % label:
-                    ground = float(fields[3])
+                ground[fields[1].strip('"')] = float(fields[3])
             elif line.startswith("cap "):
                 fields = line.split()
-                if '"%s"' % label in fields[1:3]:
-                    coupled += float(fields[3])
-    if scale is None or ground is None:
+                couplings.append((fields[1].strip('"'), fields[2].strip('"'), float(fields[3])))
+    if scale is None or label not in ground:
         fail("no node %s in %s" % (label, ext))
-    return (ground + coupled) * scale / 1000.0
+
+    total = ground[label]
+    to_net = {}
+    to_rest = {name: value for name, value in ground.items() if name.startswith(TILE)}
+    for first, second, value in couplings:
+        if label in (first, second):
+            total += value
+            other = second if first == label else first
+            if other.startswith(TILE):
+                to_net[other] = to_net.get(other, 0.0) + value
+            continue
+        for name in (first, second):
+            if name.startswith(TILE):
+                to_rest[name] = to_rest.get(name, 0.0) + value
+    removed = sum(near * near / (near + to_rest.get(name, 0.0)) for name, near in to_net.items())
+    unit = scale / 1000.0
+    return {"grounded": total * unit, "floating": (total - removed) * unit, "tiles": len(to_net),
+            "coupled": sum(to_net.values()) * unit}
 
 
 def measure(folder, number, timeout):
     path = os.path.join(folder, "n%d" % number)
     ext = extract(path, timeout)
-    value = net_capacitance(ext, "n%d" % number)
+    values = net_capacitance(ext, "n%d" % number)
     os.remove(ext)
-    return value
+    return values
 
 
 # ------------------------------------------------------------------------------
@@ -192,15 +230,22 @@ def main():
     with open(options.out, "w") as target:
         target.write("# Written by scripts/fill_rc_magic.py from %s and %s\n"
                      % (options.unfilled_gds, options.filled_gds))
-        target.write("net\tgroups\tlayer\tfill_near\tfill_shapes\tunfilled_fF\tfilled_fF\tratio\n")
+        target.write("net\tgroups\tlayer\tfill_near\tfill_shapes\ttiles\tunfilled_fF\tcoupled_fF"
+                     "\tgrounded_fF\tfloating_fF\tgrounded_ratio\tfloating_ratio\n")
         for number, net in enumerate(nets):
             unfilled = values[("unfilled", number)]
             filled = values[("filled", number)]
-            if unfilled <= 0.0:
+            if unfilled["grounded"] <= 0.0:
                 fail("no capacitance on %s without fill" % net["name"])
-            target.write("%s\t%s\t%s\t%d\t%d\t%.3f\t%.3f\t%.4f\n" % (
+            base = unfilled["grounded"]
+            target.write("%s\t%s\t%s\t%d\t%d\t%d\t%.3f\t%.3f\t%.3f\t%.3f\t%.4f\t%.4f\n" % (
                 net["name"], net["groups"], net["layer"], net["near"], net["fill_shapes"]["filled"],
-                unfilled, filled, filled / unfilled))
+                filled["tiles"], base, filled["coupled"], filled["grounded"], filled["floating"],
+                filled["grounded"] / base, filled["floating"] / base))
+    tiles = sum(values[("filled", number)]["tiles"] for number in range(len(nets)))
+    if tiles == 0:
+        fail("no fill tile couples to any net measured")
+    print("fill_rc_magic: %d fill tiles couple to the nets measured" % tiles)
     print("fill_rc_magic: %d nets measured, written to %s" % (len(nets), options.out))
 
 

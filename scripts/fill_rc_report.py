@@ -85,12 +85,14 @@ def read_magic(path, nets):
             if line.startswith("#") or line.startswith("net\t"):
                 continue
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 8:
+            if len(fields) != 12:
                 fail("bad line in %s: %s" % (path, line.strip()))
-            rows[plain(fields[0])] = {"unfilled": number(fields[5], "a capacitance"),
-                                      "filled": number(fields[6], "a capacitance"),
-                                      "ratio": number(fields[7], "a ratio"),
-                                      "shapes": int(fields[4])}
+            rows[plain(fields[0])] = {"shapes": int(fields[4]), "tiles": int(fields[5]),
+                                      "unfilled": number(fields[6], "a capacitance"),
+                                      "filled": number(fields[8], "a capacitance"),
+                                      "floating": number(fields[9], "a capacitance"),
+                                      "ratio": number(fields[10], "a ratio"),
+                                      "floating_ratio": number(fields[11], "a ratio")}
     missing = sorted(set(nets) - set(rows))
     if missing:
         fail("%d nets have no windowed figure, such as %s" % (len(missing), missing[0]))
@@ -111,18 +113,17 @@ def read_timing(path):
 # Figures
 # ------------------------------------------------------------------------------
 
-# The windowed ratio is filled over unfilled. Referred to sign-off, the fill's
-# added capacitance is taken over the sign-off extraction's own value, which
-# leaves out the cells' pin metal that the windows hold.
+# The windowed ratio is filled over unfilled, with fill grounded and with
+# fill floating. Referred to sign-off, the fill's added capacitance is taken
+# over the sign-off extraction's own value, which leaves out the cells' pin
+# metal that the windows hold.
 def windowed(nets, magic, signoff):
     for name, net in nets.items():
         row = magic[name]
-        net["unfilled"] = row["unfilled"]
-        net["filled"] = row["filled"]
-        net["ratio"] = row["ratio"]
-        net["shapes"] = row["shapes"]
+        net.update(row)
         net["signoff"] = signoff[name]
         net["referred"] = 1.0 + (row["filled"] - row["unfilled"]) / signoff[name]
+        net["floating_referred"] = 1.0 + (row["floating"] - row["unfilled"]) / signoff[name]
 
 
 def worst(nets, members, key):
@@ -135,8 +136,9 @@ def scales(nets):
     if not groups:
         fail("no path, trunk or tap nets")
     ratio = worst(nets, groups, "ratio")[1]
+    floating = worst(nets, groups, "floating_ratio")[1]
     stress = max(worst(nets, list(nets), "ratio")[1], worst(nets, list(nets), "referred")[1])
-    return ratio, stress
+    return ratio, floating, stress
 
 
 # ------------------------------------------------------------------------------
@@ -156,17 +158,19 @@ def report(options):
     unfilled = read_spef(options.unfilled_spef, nets)
     filled = read_spef(options.filled_spef, nets)
     windowed(nets, read_magic(options.magic, nets), unfilled)
-    ratio, stress = [round(value, 4) for value in scales(nets)]
-    if (ratio, stress) != (number(options.ratio, "the ratio"), number(options.stress, "the stress scale")):
-        fail("the timing runs were scaled by %s and %s, not by %.4f and %.4f"
-             % (options.ratio, options.stress, ratio, stress))
+    ratio, floating, stress = [round(value, 4) for value in scales(nets)]
+    given = (number(options.ratio, "the ratio"), number(options.floating, "the floating ratio"),
+             number(options.stress, "the stress scale"))
+    if (ratio, floating, stress) != given:
+        fail("the timing runs were scaled by %s, %s and %s, not by %.4f, %.4f and %.4f"
+             % (options.ratio, options.floating, options.stress, ratio, floating, stress))
 
     timing = {}
     for path in options.timing:
         corner, scale, setup, hold = read_timing(path)
         timing[(corner, round(scale, 4))] = (setup, hold)
     for corner in ("slow", "fast"):
-        for scale in (1.0, ratio, stress):
+        for scale in (1.0, ratio, floating, stress):
             if (corner, round(scale, 4)) not in timing:
                 fail("no timing run at %s with scale %.4f" % (corner, scale))
 
@@ -205,43 +209,61 @@ def report(options):
         lines.append("finding: the sign-off extraction sees fill")
 
     # Windowed extraction
-    lines += ["", "2 Windowed extraction with fill as grounded metal", "",
-              "%-13s %5s %8s %8s %9s  %s" % ("group", "nets", "worst", "median", "referred", "worst net")]
+    lines += ["", "2 Windowed extraction with fill grounded and floating", "",
+              "%-13s %5s %-9s %8s %8s %9s  %s" % ("group", "nets", "model", "worst", "median", "referred",
+                                                  "worst net")]
     rows = [(group, [name for name, net in nets.items() if group in net["groups"]])
             for group in GROUPS + LAYERS]
     rows.insert(len(GROUPS), ("overall", [name for name, net in nets.items() if set(net["groups"]) & set(GROUPS)]))
     for group, members in rows:
         if not members:
             fail("no nets in group " + group)
-        name, value = worst(nets, members, "ratio")
         label = group if group in GROUPS + ["overall"] else group + " sample"
-        lines.append("%-13s %5d %8.4f %8.4f %9.4f  %s" % (
-            label, len(members), value, statistics.median(nets[item]["ratio"] for item in members),
-            worst(nets, members, "referred")[1], name))
+        for model, key, referred in (("grounded", "ratio", "referred"),
+                                     ("floating", "floating_ratio", "floating_referred")):
+            name, value = worst(nets, members, key)
+            lines.append("%-13s %5d %-9s %8.4f %8.4f %9.4f  %s" % (
+                label, len(members), model, value, statistics.median(nets[item][key] for item in members),
+                worst(nets, members, referred)[1], name))
+    kept = [(net["floating"] - net["unfilled"]) / (net["filled"] - net["unfilled"])
+            for net in nets.values() if net["filled"] - net["unfilled"] >= 1.0]
+    lines += ["", "Grounded, each fill tile's coupling to the net counts in full. Floating, it counts in series",
+              "with the tile's capacitance to all else, with other tiles, nets and supplies taken as AC ground.",
+              "The other tiles float as well, so the floating figure still overstates the net's capacitance."]
+    if kept:
+        lines += ["", "added capacitance floating over grounded: median %.3f, %.3f to %.3f on %d nets that gain 1 fF"
+                  " or more" % (statistics.median(kept), min(kept), max(kept), len(kept))]
     agreement = [net["unfilled"] / net["signoff"] for net in nets.values()]
     long_nets = [net["unfilled"] / net["signoff"] for net in nets.values() if net["signoff"] >= 20.0]
     lines += ["", "windowed over sign-off capacitance without fill: median %.3f, median %.3f on nets of 20 fF and more"
               % (statistics.median(agreement), statistics.median(long_nets) if long_nets else float("nan"))]
 
     # Timing
+    scaled = (1.0, ratio, floating, stress)
     lines += ["", "3 Timing of func with every net's capacitance scaled", "",
-              "%-6s %-6s %12s %12s %12s" % ("corner", "check", "as read", "x%.4f" % ratio, "x%.4f" % stress)]
+              "%-6s %-6s %12s %12s %12s %12s" % ("corner", "check", "as read", "x%.4f" % ratio, "x%.4f" % floating,
+                                                 "x%.4f" % stress)]
     for corner, check, index in (("slow", "setup", 0), ("slow", "hold", 1), ("fast", "hold", 1), ("fast", "setup", 0)):
-        values = [timing[(corner, round(scale, 4))][index] for scale in (1.0, ratio, stress)]
-        lines.append("%-6s %-6s %12.4f %12.4f %12.4f" % (corner, check, *values))
-    lines += ["", "Worst slacks in ns. x%.4f is the worst windowed ratio overall, x%.4f the worst ratio or"
-              % (ratio, stress), "referred increase of every net measured, the layer samples included."]
+        values = [timing[(corner, round(scale, 4))][index] for scale in scaled]
+        lines.append("%-6s %-6s %12.4f %12.4f %12.4f %12.4f" % (corner, check, *values))
+    lines += ["", "Worst slacks in ns. x%.4f and x%.4f are the worst windowed ratios of the path, trunk and tap"
+              % (ratio, floating),
+              "nets with fill grounded and floating, x%.4f the worst grounded ratio or referred increase of" % stress,
+              "every net measured, the layer samples included."]
 
     # Nets
     lines += ["", "4 Nets", "",
-              "%-10s %-9s %6s %9s %9s %9s %8s %9s  %s" % ("groups", "layer", "fill", "signoff", "unfilled",
-                                                          "filled", "ratio", "referred", "net")]
+              "%-10s %-9s %6s %6s %9s %9s %9s %9s %8s %8s %9s  %s" % (
+                  "groups", "layer", "fill", "tiles", "signoff", "unfilled", "grounded", "floating", "g_ratio",
+                  "f_ratio", "referred", "net")]
     for name, net in sorted(nets.items(), key=lambda item: (item[1]["groups"], -item[1]["ratio"])):
-        lines.append("%-10s %-9s %6d %9.3f %9.3f %9.3f %8.4f %9.4f  %s" % (
-            ",".join(net["groups"]), net["layer"], net["shapes"], net["signoff"], net["unfilled"],
-            net["filled"], net["ratio"], net["referred"], name))
-    lines += ["", "Capacitance in fF. fill counts the fill shapes in the net's window, signoff is the",
-              "sign-off extraction without fill, unfilled and filled are the windowed extraction."]
+        lines.append("%-10s %-9s %6d %6d %9.3f %9.3f %9.3f %9.3f %8.4f %8.4f %9.4f  %s" % (
+            ",".join(net["groups"]), net["layer"], net["shapes"], net["tiles"], net["signoff"], net["unfilled"],
+            net["filled"], net["floating"], net["ratio"], net["floating_ratio"], net["referred"], name))
+    lines += ["", "Capacitance in fF. fill counts the fill shapes in the net's window and tiles those coupled to",
+              "the net, signoff is the sign-off extraction without fill, unfilled, grounded and floating are the",
+              "windowed extraction, g_ratio and f_ratio are grounded and floating over unfilled, and referred",
+              "is the grounded increase over the sign-off capacitance."]
 
     with open(options.out, "w") as target:
         target.write("\n".join(lines) + "\n")
@@ -257,14 +279,14 @@ def main():
     parser.add_argument("--timing", nargs="*", default=[])
     parser.add_argument("--out")
     for name in ("unfilled-def", "filled-def", "unfilled-gds", "filled-gds", "timing-def", "spef-dir", "paths",
-                 "ratio", "stress"):
+                 "ratio", "floating", "stress"):
         parser.add_argument("--" + name, default="")
     options = parser.parse_args()
 
     if options.mode == "scales":
         nets = read_nets(options.nets)
         windowed(nets, read_magic(options.magic, nets), read_spef(options.unfilled_spef, nets))
-        print("%.4f %.4f" % scales(nets))
+        print("%.4f %.4f %.4f" % scales(nets))
         return
     if not options.filled_spef or not options.out:
         fail("a report needs --filled-spef and --out")
