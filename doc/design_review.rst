@@ -631,3 +631,54 @@ tests/cases/header_geometry (``make bench-extra``) passes at 10 ns and
 11.111 ns, at four and eight lanes, and the sequencer decides a
 transmitter-0 ping in one core cycle, so the suspected race does not occur
 (Bayard-BF top testbench, section 4.6).
+
+12 Review of the release 3.1 plan
+=================================
+
+Release 3.1 is release 3.0's netlist on a macro plan whose pin edges each
+face their own channel or the core band, with metal fill in the block and
+the kit's density and extra rules judged on the filled layout. The plan was
+reviewed before the work against the macros' views and layouts, the kit's
+density, fill and extra rule decks, the flow's fill rules and the project's
+scripts at release 3.0. The findings are listed below with the check or run
+that covers each, all on the release 3.1 layout (run record 21).
+
+.. table:: Findings on the release 3.1 plan
+
+   ==== ========== ================================================ ================================================ ======================================= ========
+   No.  Severity   Failing case                                     Fix                                              Test or run                             State
+   ==== ========== ================================================ ================================================ ======================================= ========
+   T1   serious    fill kept off the macros cannot meet Metal5's    Metal1 to Metal4 fill stays off the macros,      the fill configuration's density rules; closed
+                   window minimum, since the windows at the east    Metal5 and TopMetal1 fill covers them; each      window_density.py on the finished GDS
+                   corners are 83 to 84% macro and the grid straps  window's expected Metal5 density is in the
+                   give Metal5 about 15% there                      specification (section 8.3)
+   T2   serious    the fill configuration turns density on, and     it runs as --only drc, not at --release, with    make drc-extra, verdict SIGNOFF         closed
+                   TopMetal2's global minimum (TM2.c) fails on      TM2.c as an open row whose reason gives          PARTIAL
+                   every block, so at --release it fails by         TopMetal2 to the SoC
+                   construction
+   T3   serious    the flow's extraction uses the sign-off's rules, the sign-off extraction is measured with and     make fill-rc                            closed
+                   so it cannot stand in for timing with fill       without fill, and the effect is bounded by a
+                                                                    windowed extraction that reads the filled GDS,
+                                                                    with timing taken again at the worst ratio
+   T4   serious    Activ needs fill for its 35% global minimum but  metal fill goes into the database from the       the density rules (Activ), make         closed
+                   the technology view has no Activ, and the        project's own rules without TopMetal2; Activ     check-fill
+                   flow's fill rules also fill TopMetal2            fill is drawn in the GDS merge in the keep-outs
+                                                                    and the die margin only
+   T5   moderate   make drc-extra switched a key that release 3.0   the fill configuration switches the extra rules  make drc-extra in the release run       closed
+                   had moved into an included file, and stopped;    on and includes no file that sets them; every
+                   TopMetal1 fill at 3.0 um sits on TM1Fil.b        fill space stays above the kit's minimum by at
+                                                                    least six grid steps (TopMetal1 3.05 um)
+   T6   moderate   the output FIFO pair cannot be turned without    the pair keeps its orientation and channel and   check-floorplan (strip rows), make      closed
+                   closing the 10-row strips toward the outer banks moves 40 um west, leaving a 60 um cut            plan-tracks
+   T7   moderate   fill reached the outline, within the SoC's       fill keeps 0.5 um (3.05 um on TopMetal1) from    make check-fill and                     closed
+                   wire spacing of the block's edge                 the outline; the integration notes state it      make check-fill-negative
+   T8   minor      the plan quoted run 15's densities and 220 tied  density run on release 3.0's GDS before fill;    make density on release 3.0, make       closed
+                   pins per two-port macro                          pin counts from the placed netlist (262 tied,    plan-tracks
+                                                                    114 live)
+   ==== ========== ================================================ ================================================ ======================================= ========
+
+Two targets of the plan were missed after three attempts each, and are open
+in tb/pending and the README. Global routing ends with no edge over
+capacity at the release's placer seed and the next, and with one edge one
+track over at a third. Metal2's global density stays under the kit's 35%,
+since the pin stubs of the cell rows leave too few gaps for fill tiles.

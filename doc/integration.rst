@@ -14,6 +14,30 @@ edge. Clocks, resets, status and test ports sit on the north edge. The block
 is routed on Metal1 to Metal5, its supply pins are TopMetal1 straps, and
 TopMetal2 is left to the SoC.
 
+Release 3.1 is release 3.0 made ready for tape-out: the same RTL,
+netlist, constraints, outline, pins and supply pins, on a macro plan whose
+pin edges each face their own channel or the core band, with metal fill
+inside the block on every layer it owns. The SoC takes it in place of
+release 3.0 with no other change. ``make check-abstract`` holds its
+abstract, constraints and timing-model arcs to release 3.0's (section 9),
+and section 14 gives the figures.
+
+.. table:: Release 3.1 against release 3.0
+
+   ============================================ ===================================================
+   Changes                                      Stays as in release 3.0
+   ============================================ ===================================================
+   metal fill on Metal1 to Metal5 and           outline, footprint, pins, supply pins, layers, and
+   TopMetal1, and Activ fill, inside the block  TopMetal2 left empty for the SoC (section 10)
+   (section 10)
+   new placement, trees and routing: the        every constraint and budget, the modes and the
+   timing models' arcs move (section 14) and    values that select them, the 16 chains and the
+   the SDC's mean-arrival reference registers   scan ports
+   are other registers
+   power and clock insertion of the new layout  the multicycle of the bank read, the core period
+                                                and the IR-drop limit
+   ============================================ ===================================================
+
 Release 3.0 is the block's 100 MHz speed grade: core_clk runs at 10.000 ns,
 and release 2.1's function is part of the RTL. It is a new netlist and a new
 layout on release 2.0's outline, pins and supply pins, so the SoC takes it
@@ -767,37 +791,67 @@ scan_out[5] to [9] were its model changes.
 10 Density and fill
 ===================
 
-The block carries no fill. The kit's density rules, run alone on the
-finished GDS (``make density``, run 13), give the global densities listed
-below. TopMetal2 belongs to the SoC and stays empty in the block, so the
-kit's density rules can be met only over the chip, after the SoC's fill.
-The block's sign-off configuration therefore leaves them off.
+From release 3.1 the block carries its own fill on every layer it owns, and
+TopMetal2 stays empty for the SoC. The SoC's fill step must leave the block
+alone; it fills TopMetal2 over the whole chip, the block included, since
+TopMetal2's global minimum of 25% is met only there. Metal fill on Metal1 to
+Metal5 and TopMetal1 is floating, is held in the block's DEF and GDS (GDS
+datatype 22) and keeps these spaces, listed below (specification, section
+8.2).
 
-.. table:: Global density of the block (run 13)
+.. table:: Spaces that the block's fill keeps
 
-   ========== ======= =============== ==================================
-   Layer      Density Kit limits      800 um windows under 25%
-   ========== ======= =============== ==================================
-   Activ      32.27%  35% to 55%      not a window rule
-   GatPoly    16.78%  at least 15%    not a window rule
-   Metal1     31.99%  35% to 60%      none
-   Metal2     23.06%  35% to 60%      22
-   Metal3     27.02%  35% to 60%      17
-   Metal4     24.85%  35% to 60%      18
-   Metal5     16.22%  35% to 60%      35
-   TopMetal1  19.38%  25% to 70%      none
-   TopMetal2  0%      25% to 70%      none
-   ========== ======= =============== ==================================
+   ============================== ============================================
+   From                           Space
+   ============================== ============================================
+   the block's outline            0.5 um on Metal1 to Metal5, 3.05 um on
+                                  TopMetal1; Activ fill 2 um
+   other metal of the same layer  0.45 um on Metal1 to Metal4, 1.0 um on
+                                  Metal5, 3.05 um on TopMetal1
+   clock wires of the same layer  1.5 um
+   other fill tiles               0.5 um (Metal1 to Metal4), 1.2 um (Metal5),
+                                  3.05 um (TopMetal1)
+   ============================== ============================================
 
-On the run 15 layout the global densities are within 1.1 points of these
-(Activ 31.94%, GatPoly 17.35%, Metal1 to Metal5 31.42%, 22.78%, 25.99%,
-24.20% and 15.55%, TopMetal1 19.38%). Every layer but GatPoly needs fill,
-and Activ, Metal1 and TopMetal1 need only a few points. The abstract blocks Metal1 to TopMetal1 over the whole
-die, so a fill step that reads the abstract leaves the block empty, and a
-fill step that reads the merged GDS fills among the block's own wires.
-Fill inside the block adds wire capacitance that sign-off did not time. The
-block leaves +0.826 ns of setup slack at the slow corner and +0.045 ns of
-hold slack at the fast corner (run 11 sign-off) for it.
+The outline spaces keep the kit's fill-to-metal space (0.42 um, 3.0 um on
+TopMetal1) from any SoC wire that the abstract lets come to the block's
+edge. Activ fill lies only in the macros' keep-outs and the die margin. The
+kit's density deck (``make density``) gives the block's densities before and
+after fill below, release 3.0 before and release 3.1 after (run 21).
+
+.. table:: Global density of the block
+
+   ========== ============= ============= =============== =====================================
+   Layer      Release 3.0   Release 3.1   Kit limits      800 um windows under 25%, release 3.1
+   ========== ============= ============= =============== =====================================
+   Activ      32.83%        37.87%        35% to 55%      none
+   GatPoly    16.82%        16.44%        at least 15%    global rule only
+   Metal1     32.90%        40.81%        35% to 60%      none
+   Metal2     23.74%        33.51%        35% to 60%      6, from 21.50%
+   Metal3     27.85%        37.25%        35% to 60%      none
+   Metal4     25.75%        45.49%        35% to 60%      none
+   Metal5     15.14%        40.55%        35% to 60%      none
+   TopMetal1  19.33%        44.09%        25% to 70%      none
+   TopMetal2  0%            0%            25% to 70%      the SoC's
+   ========== ============= ============= =============== =====================================
+
+Metal2 stays under the kit's global minimum and under the window minimum
+in six windows over the cell area, since the cells' pin stubs leave too
+few gaps for fill tiles there. The SoC cannot add Metal2 inside the block,
+so the chip's Metal2 density over these windows depends on the SoC's own
+area around the block, and a waiver or a denser cell area is the SoC's
+decision.
+
+The hand-off SPEF and timing models are without fill: the sign-off
+extraction, which writes them, does not see fill (``make fill-rc``: 147
+nets, every capacitance the same with and without fill). A windowed
+extraction that reads fill bounds its effect at 1.54 times a net's
+capacitance with fill as grounded metal and 1.49 times as floating tiles,
+for the worst of the worst paths', core_clk trunk and window tap nets
+(medians 1.12 and 1.11). With every net scaled by these, the slow corner's
+setup slack is +0.556 and +0.683 ns in place of +0.952 ns, and hold does not
+fall. The SoC may take the floating figure as a derate of the block's
+capacitance when it times the filled chip.
 
 11 Not checked
 ==============
@@ -813,10 +867,10 @@ The following were not checked at hand-off.
 - The SPEF files net by net, beyond their header and C unit.
 - The GDS against the abstract, beyond both coming from the signed-off
   layout.
-- The kit's extra DRC rules inside the sign-off run, whose release bars
-  leave them out above 10,000 cells. ``make drc-extra`` ran them alone on
-  run 17's layout with no violation (4,514 s, run 17 record).
-- Timing with fill inside the block.
+- The kit's extra DRC rules inside the sign-off runs, whose release bars
+  leave them out above 10,000 cells. The fill configuration runs them on the
+  filled layout (``make drc-extra``, run 21).
+- Timing with fill inside the block, other than the bound of section 10.
 - The IR drop at strap pitches other than 100 um and 200 um.
 
 12 Spare cells

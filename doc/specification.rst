@@ -611,7 +611,7 @@ the finished layout would ask for about 102% of the rows, and each
 legalization reports the rows' occupancy with and without padding.
 
 8.1 Pin edges and cuts
----------------------
+----------------------
 
 Each two-port macro has 376 signal pins and each bank 352, all on Metal2
 along the pin edge. The wrapper ties most of them (BIST, masks, the unused
@@ -698,6 +698,47 @@ fill, so the tree's insertion and skew are judged without it, and the
 wider space keeps the clock wires' added coupling below that of the data
 nets (section 8.3). At 2 um the Metal3 window at (800, 800) um reached 24.80%
 against the 25% minimum.
+
+8.3 Density and extraction
+--------------------------
+
+Release 3.0 had no fill, and the kit's density rules failed on every layer
+but GatPoly (Activ 32.83%, Metal1 to Metal5 32.90, 23.74, 27.85, 25.75 and
+15.14%, TopMetal1 19.33%). With fill, release 3.1 meets every global and
+window rule of the kit but Metal2's (33.51%, six windows from 21.50%) and
+TopMetal2's global minimum, which is the SoC's (``make density``, run 21).
+Metal2 is drawn at 39 to 40% over the macros but at about 10% over the cell
+area, where the cells' pin stubs and the Metal2 wires leave few gaps of the
+1.9 um that a 1 um tile and its spaces need.
+
+Each 800 um window's expected Metal5 density, wires, grid and fill, is
+given below for the release layout (``scripts/window_density.py``, windows
+placed as the kit's rules place them, rows from the top). The script counts
+about 2.6 points more Metal5 over the die than the kit's deck (43.18%
+against 40.55%), so the deck's windows may read that much lower; the lowest
+stays over the 25% minimum either way.
+
+.. table:: Metal5 density in each 800 um window, percent
+
+   ========== ======= ======= ======= ======= ======= ======= =======
+   y / x (um) 0       400     800     1200    1600    2000    2148   
+   ========== ======= ======= ======= ======= ======= ======= =======
+   1309       41.2    37.6    38.9    44.1    45.1    45.5    45.1   
+   1200       39.4    36.4    37.5    41.8    43.7    45.1    45.1   
+   800        36.6    35.1    34.4    33.6    36.0    39.6    40.6   
+   400        36.8    35.4    35.1    34.6    36.7    40.1    41.2   
+   0          41.4    38.4    39.1    42.9    44.5    45.8    45.9   
+   ========== ======= ======= ======= ======= ======= ======= =======
+
+The sign-off extraction, and the flow's, which uses the same rules, does
+not see fill: every one of 147 nets sampled on Metal2 to Metal5 kept its
+capacitance with fill (``make fill-rc``). A windowed extraction of the
+filled GDS puts the worst added capacitance of the worst paths', core_clk
+trunk and window tap nets at 1.49 times a net's own with the tiles floating
+(1.54 with fill as grounded metal), and the median at 1.11. The core_clk
+trunk nets reach 1.36 floating, which is why fill keeps 1.5 um from clock
+wires. Timing with every capacitance scaled by these factors is given in
+run record 21.
 
 9 Verification
 ==============
