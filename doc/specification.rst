@@ -670,15 +670,16 @@ are the project's, from the kit's, and are listed below.
 
 .. table:: Fill rules
 
-   ================= ================= ============ ============ ============ ===========
-   Layer             Tiles (um)        Tile space   To metal     To outline   Where
-   ================= ================= ============ ============ ============ ===========
-   Metal1            5x2, 2x1, 1x1     0.5 um       0.45 um      0.5 um       off the rows
-   Metal2 to Metal4  5x2, 2x1, 1x1     0.5 um       0.45 um      0.5 um       off macros
-   Metal5            2x5               1.2 um       1.0 um       0.5 um       everywhere
-   TopMetal1         5x5               3.05 um      3.05 um      3.05 um      everywhere
-   Activ             3.4x3.4           1.6 um       2 um from instances       keep-outs, margin
-   ================= ================= ============ ============ ============ ===========
+   ================= ================= ============ ============= ============ ===================
+   Layer             Tiles (um)        Tile space   To metal      To outline   Where
+   ================= ================= ============ ============= ============ ===================
+   Metal1            5x2, 2x1, 1x1     0.5 um       0.45 um       0.5 um       off the rows
+   Metal2 to Metal4  5x2, 2x1, 1x1     0.5 um       0.45 um       0.5 um       off the macros
+   Metal5            2x5               1.2 um       1.0 um        0.5 um       everywhere
+   TopMetal1         5x5               3.05 um      3.05 um       3.05 um      everywhere
+   Activ             3.4x3.4           1.6 um       2 um from     2 um         keep-outs and the
+                                                    any instance               die margin
+   ================= ================= ============ ============= ============ ===================
 
 The kit's least spaces are 0.42 um from metal fill to metal and between
 fill tiles on Metal1 to Metal5, and 3.0 um on TopMetal1. Every space above
