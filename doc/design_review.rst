@@ -682,3 +682,11 @@ in tb/pending and the README. Global routing ends with no edge over
 capacity at the release's placer seed and the next, and with one edge one
 track over at a third. Metal2's global density stays under the kit's 35%,
 since the pin stubs of the cell rows leave too few gaps for fill tiles.
+
+The release run found two faults that the review had not named. The north
+pin group is centred on the logic column, so the element buffers' move
+shifted it 19.68 um east, and one TopMetal1 strap now ends over a keep-out
+and is trimmed 0.41 um at each end: ``make check-abstract`` fails, and the
+release is not the planned drop-in. The view writer's extraction appears to
+read part of the fill, which the sign-off's does not, and ``make
+check-handoff`` fails on fe_tready's output arc. Both stay open.

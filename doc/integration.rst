@@ -17,19 +17,22 @@ TopMetal2 is left to the SoC.
 Release 3.1 is release 3.0 made ready for tape-out: the same RTL,
 netlist, constraints, outline, pins and supply pins, on a macro plan whose
 pin edges each face their own channel or the core band, with metal fill
-inside the block on every layer it owns. The SoC takes it in place of
-release 3.0 with no other change. ``make check-abstract`` holds its
-abstract, constraints and timing-model arcs to release 3.0's (section 9),
-and section 14 gives the figures.
+inside the block on every layer it owns. It was planned as a drop-in for
+release 3.0, and is not one yet: ``make check-abstract`` finds the north
+pin group moved 19.68 um east and one VSS strap 0.41 um shorter at each
+end (section 14), while every constraint and timing-model arc matches.
 
 .. table:: Release 3.1 against release 3.0
 
    ============================================ ===================================================
    Changes                                      Stays as in release 3.0
    ============================================ ===================================================
-   metal fill on Metal1 to Metal5 and           outline, footprint, pins, supply pins, layers, and
-   TopMetal1, and Activ fill, inside the block  TopMetal2 left empty for the SoC (section 10)
-   (section 10)
+   metal fill on Metal1 to Metal5 and           outline, footprint, the west and east pins, the
+   TopMetal1, and Activ fill, inside the block  supply nets, layers, and TopMetal2 left empty for
+   (section 10)                                 the SoC (section 10)
+   the 43 north pins, 19.68 um east, and one    the north pins' order, gaps and layers
+   VSS strap's ends, 0.41 um shorter (not
+   planned, section 14)
    new placement, trees and routing: the        every constraint and budget, the modes and the
    timing models' arcs move (section 14) and    values that select them, the 16 chains and the
    the SDC's mean-arrival reference registers   scan ports
@@ -842,15 +845,19 @@ so the chip's Metal2 density over these windows depends on the SoC's own
 area around the block, and a waiver or a denser cell area is the SoC's
 decision.
 
-The hand-off SPEF and timing models are without fill: the sign-off
-extraction, which writes them, does not see fill (``make fill-rc``: 147
-nets, every capacitance the same with and without fill). A windowed
-extraction that reads fill bounds its effect at 1.54 times a net's
-capacitance with fill as grounded metal and 1.49 times as floating tiles,
-for the worst of the worst paths', core_clk trunk and window tap nets
-(medians 1.12 and 1.11). With every net scaled by these, the slow corner's
-setup slack is +0.556 and +0.683 ns in place of +0.952 ns, and hold does not
-fall. The SoC may take the floating figure as a derate of the block's
+The sign-off extraction does not see fill (``make fill-rc``: 147 nets,
+every capacitance the same with and without fill). A windowed extraction
+that reads fill bounds its effect at 1.54 times a net's capacitance with
+fill as grounded metal and 1.49 times as floating tiles, for the worst of
+the worst paths', core_clk trunk and window tap nets (medians 1.12 and
+1.11). With every net scaled by these, the slow corner's setup slack is
++0.556 and +0.683 ns in place of +0.952 ns, and hold does not fall. The
+hand-off SPEF is written by the view writer's own extraction from the
+filled layout and holds 8.7% more capacitance in all than the sign-off's
+(2.9% on release 3.0), which suggests that it reads part of the fill; the
+view check finds fe_tready's output arc 0.13 to 0.23 ns off the sign-off
+run at the slow and typical corners for it (section 14).
+The SoC may take the floating figure as a derate of the block's
 capacitance when it times the filled chip.
 
 11 Not checked
@@ -1114,3 +1121,69 @@ range cell; the four lanes take 30.5 mW and the clock trees 35.1 mW. At
 cell area, most of it the tie-net buffers and guard drivers that it no
 longer has. The SoC balances its clock roots to this insertion, not to
 release 2.1's.
+
+14 Release 3.1
+==============
+
+Release 3.1 is release 3.0's netlist and constraints on a new macro plan,
+with fill. Its figures come from the release run of commit 6971227 (run
+record 21).
+
+14.1 Abstract and constraints
+-----------------------------
+
+``make check-abstract`` against release 3.0's views, rebuilt from c5f1329,
+finds every constraint of the three modes equal but the mean-arrival
+reference registers, which name another register on the new tree. It finds
+two differences in the abstract, so release 3.1 is not yet the planned
+drop-in. The 43 north pins (clocks, resets, status, scan_mode, scan_en and
+the scan data groups) stand 19.68 um east of release 3.0's, in the same
+order, gaps and layers, since the pin script centres the group on the
+logic column, which the element buffers' 40 um move to the east narrowed.
+One VSS TopMetal1 strap, at x 740.16 um, runs from 18.68 to 2090.56 um in
+place of 18.27 to 2090.97 um, since its ends now lie over an element
+buffer's keep-out rather than on the rails of the first and last rows. The
+other 28 VSS and all VDD straps keep their shapes.
+
+14.2 Timing models
+------------------
+
+The nine timing models keep release 3.0's pins and arcs, 177 in func and
+188 in shift and capture, and every arc moved with the new layout. The
+largest moves at the slow corner fall on the west stream: fe_clk's minimum
+period arc from 12.491 to 7.716 ns, fe_tdata[13]'s setup arc from 9.257 to
+5.791 ns, as the element buffers' write logic now sits beside the fe pins.
+In shift and capture core_rst_n's setup arc against scan_clk grows from
+1.527 to 4.514 ns, still within its 40 ns period. Pin capacitances change by
+at most 0.002 pF (host_tdata[15]). The report of ``make check-abstract``
+lists every arc's move.
+
+The view check (``make check-handoff``) holds the models to the sign-off
+run and passes on 599 of 605 items. fe_tready's output arc reads 0.134 to
+0.231 ns earlier than the sign-off run at the slow and typical corners in
+every mode, over the check's tolerance of 0.11 to 0.15 ns. The hand-off
+SPEF holds 8.7% more capacitance than the sign-off's (2.9% on release 3.0),
+which suggests that the view writer's extraction reads part of the fill.
+
+14.3 Clocks and power
+---------------------
+
+The clock arrivals of every sink of each domain, on the sign-off extraction,
+are listed below (own check, release run).
+
+.. table:: Clock insertion and skew of release 3.1
+
+   ========= ============== ====== ======================= ======================= =========
+   Clock     Mode           Sinks  Slow, earliest-latest   Fast, earliest-latest   Skew slow
+   ========= ============== ====== ======================= ======================= =========
+   core_clk  func           18,270 1.898 - 2.318 ns        0.818 - 1.057 ns        0.420 ns
+   fe_clk    func           422    1.903 - 2.112 ns        0.806 - 0.919 ns        0.209 ns
+   host_clk  func           428    1.930 - 2.065 ns        0.823 - 0.919 ns        0.135 ns
+   scan_clk  shift, capture 19,120 2.011 - 2.431 ns        0.855 - 1.107 ns        0.420 ns
+   ========= ============== ====== ======================= ======================= =========
+
+The workload takes 91.26 mW at 100 MHz (233.8 nJ a range cell) and
+82.54 mW at 90 MHz (234.9 nJ), 1.1 and 1.0 mW more than release 3.0, most
+of it in the clock network (36.17 against 35.14 mW at 100 MHz). The IR drop
+is 0.277% at 100 MHz and 0.249% at 90 MHz, with TopMetal2 straps every
+100 um.

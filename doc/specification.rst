@@ -731,8 +731,7 @@ stays over the 25% minimum either way.
    0          41.4    38.4    39.1    42.9    44.5    45.8    45.9   
    ========== ======= ======= ======= ======= ======= ======= =======
 
-The sign-off extraction, and the flow's, which uses the same rules, does
-not see fill: every one of 147 nets sampled on Metal2 to Metal5 kept its
+The sign-off extraction does not see fill: every one of 147 nets sampled on Metal2 to Metal5 kept its
 capacitance with fill (``make fill-rc``). A windowed extraction of the
 filled GDS puts the worst added capacitance of the worst paths', core_clk
 trunk and window tap nets at 1.49 times a net's own with the tiles floating
