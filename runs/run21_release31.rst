@@ -181,7 +181,14 @@ buffers' move narrowed by 40 um, and the strap at x 740.16 um now ends over
 an element buffer's keep-out, where pdngen trims it. The view writer's SPEF
 holds 8.7% more capacitance than the sign-off's (2.9% on release 3.0), most
 likely from the fill, which moves fe_tready's output arc beyond the view
-check's tolerance. Neither is fixed in this release. FILL_RUN
+check's tolerance. Neither is fixed in this release.
+
+The fill configuration's DRC run (``make drc-extra``) started after the two
+sign-off runs, beside the own checks. Its density rules failed on exactly
+the open rows M2.j, M2Fil.h (six windows) and TM2.c; the main rules and five
+of the six groups of extra rules left no marker. The sixth group of extra
+rules was still running 40 min after its start when this record was
+written.
 
 The sign-off slack of each mode and corner is listed below, release 3.0
 against release 3.1, in ns, for the speed grade and the 90 MHz
@@ -235,7 +242,7 @@ configuration (the recording runs, same layout).
    cell area                      2,174,235 um2     2,181,159 um2
    wire length                    5,690,704 um      5,600,493 um
    power, 100 / 90 MHz            90.12 / 81.51 mW  91.26 / 82.54 mW
-   sign-off runs, both, release   see README        57 min
+   sign-off runs, both, release   not recorded      57 min
    ============================== ================= =================
 
 The five worst func setup paths at the slow corner are all host port
