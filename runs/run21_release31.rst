@@ -184,11 +184,19 @@ likely from the fill, which moves fe_tready's output arc beyond the view
 check's tolerance. Neither is fixed in this release.
 
 The fill configuration's DRC run (``make drc-extra``) started after the two
-sign-off runs, beside the own checks. Its density rules failed on exactly
-the open rows M2.j, M2Fil.h (six windows) and TM2.c; the main rules and five
-of the six groups of extra rules left no marker. The sixth group of extra
-rules was still running 40 min after its start when this record was
-written.
+sign-off runs, beside the own checks, and took 3,184 s. The main rules and
+every extra rule left no marker, and the density rules failed on exactly
+the open rows, so its verdict is the planned one:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 6 items passed, 3180 s
+           fail rule/M2.j: 1 of '5.17. M2.j: Min. global Metal2 density [%]: 35.00.' [open]
+           fail rule/M2Fil.h: 6 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio ... 25.00' [open]
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' [open]
+   SIGNOFF PARTIAL bayard_bf_fill (not signed off): 0 passed; open: drc
+
+The whole make took 6,477 s and ended with exit 1 on the view checks.
 
 The sign-off slack of each mode and corner is listed below, release 3.0
 against release 3.1, in ns, for the speed grade and the 90 MHz
@@ -242,7 +250,7 @@ configuration (the recording runs, same layout).
    cell area                      2,174,235 um2     2,181,159 um2
    wire length                    5,690,704 um      5,600,493 um
    power, 100 / 90 MHz            90.12 / 81.51 mW  91.26 / 82.54 mW
-   sign-off runs, both, release   not recorded      57 min
+   make signoff --release         4,143 s           6,477 s
    ============================== ================= =================
 
 The five worst func setup paths at the slow corner are all host port
