@@ -68,14 +68,15 @@ that follow are its payload. The packet types are listed below.
 
 .. table:: West packet types
 
-   ============ ======= ======= =====================================================
+   ============ ======= ======= ===========================================================
    Packet       Type    Beats   Payload
-   ============ ======= ======= =====================================================
+   ============ ======= ======= ===========================================================
    null         0x0000  1       none
    ping header  0xB001  3       transmitter index (bits 1:0), frame number (16 bits)
    geometry     0xB002  201     table set, section 2.2
-   sample frame 0xB003  65      I then Q of elements 0 to 31, bits 11:0, two's complement
-   ============ ======= ======= =====================================================
+   sample frame 0xB003  65      I then Q of each element 0 to 31 (beat 2e + 1 is I and
+                                2e + 2 is Q of element e), bits 11:0, two's complement
+   ============ ======= ======= ===========================================================
 
 A packet whose length differs from its type's, or whose first beat is no type
 code of the table, is dropped whole and sets the packets-dropped flag
@@ -106,10 +107,10 @@ numbers count from the first beat after the type code.
 
 Positions are along the array axis in units of 1/16 of the distance that sound
 travels in one sample period. A geometry packet with a count of 0 or above 512
-is dropped. A geometry packet that is complete and legal becomes the shadow
-table set. The shadow set is copied to the active set when the next ping with
-transmitter 0 starts (section 4.1), and a table set thus takes effect whole or
-not at all. A short, long or interrupted geometry packet discards the shadow
+is dropped and discards the shadow set. A geometry packet that is complete and
+legal becomes the shadow table set. The shadow set is copied to the active set
+when the next ping with transmitter 0 starts (section 4.1), and a table set
+thus takes effect whole or not at all. A short, long or interrupted geometry packet discards the shadow
 set, so a previous complete set that was not yet applied is lost too. After a
 core reset there is no active set, and every ping is dropped until a geometry
 packet has been applied.
@@ -122,8 +123,8 @@ frame f of the ping holds the samples taken at sample index ``S - 3 + f``. A
 frame of the ping is any sample frame between its header and the next header.
 The block numbers pings modulo 4 as their headers arrive, so frames that
 arrive without a header, or beyond ``W + 7``, are discarded and flagged as
-long. A ping with fewer frames is completed with zero samples once the next
-ping's frames arrive, and flagged as short.
+long. A ping with fewer frames is completed with zero samples when the next
+ping header arrives, and flagged as short.
 
 2.4 Front-end rules
 -------------------
