@@ -199,11 +199,13 @@ addition. A job is clipped when any of its 32 elements is clipped.
 -----------------------------
 
 A frame is four pings with transmitters 0, 1, 2 and 3 in that order. A ping
-header with transmitter 0 starts a new frame. A header with any other
-transmitter continues the frame only if it is the expected next one; otherwise
-the ping is dropped, its frames are discarded, the out-of-order flag is set,
-and the block waits for transmitter 0. A ping with no active table set is
-dropped without a flag.
+header with transmitter 0 starts a new frame. If a frame waits for
+transmitter 1, 2 or 3 at that header, the waiting frame is dropped and the
+out-of-order flag is set, and the flag is reported with the new frame. A
+header with any other transmitter continues the frame only if it is the
+expected next one. Otherwise the ping is dropped, its frames are discarded,
+the out-of-order flag is set, and the block waits for transmitter 0. A ping
+with no active table set is dropped without a flag.
 
 After a reset, and after a ping that a reset cut, the block waits for a ping
 with transmitter 0 and drops the other pings, with their frames, without a
@@ -254,9 +256,13 @@ is given from release 2.1 on. Header bits 31:27 are 0.
 
 The trailer's flags are listed below. Each is set by an event after the
 previous trailer was written (or after the last core reset) and before this
-trailer is written, so an event between frames is reported with the next frame. A reset clears
-the flags gathered so far, and so does a ping that a reset cuts before the
-frame's trailer is written.
+trailer is written, so an event between frames is reported with the next
+frame. The port's cut trailers (after a host or core reset) carry the cut flag
+alone. The core's cut trailer after an fe or host reset carries the cut flag
+with the flags gathered before the cut, and events from the cut on, the
+dropped flag of a geometry packet that an fe reset discards included, go with
+the next trailer. An fe reset while the core has no frame open (its header
+not yet written) discards the flags gathered so far.
 
 .. table:: Trailer flags
 
