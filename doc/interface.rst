@@ -304,22 +304,23 @@ while the others run. The effect of each reset alone is given below.
    Reset       Effect
    =========== ===========================================================================
    fe_rst_n    parser cleared, element buffer and control FIFO emptied on both sides, a
-               geometry packet in transfer discarded (dropped flag); the core abandons
-               its ping, and a frame already being sent is closed by a trailer with the
-               cut flag after the pixels already written; the core resumes at the next
-               ping with transmitter 0
+               geometry packet that the core has not wholly taken discarded (dropped
+               flag), so the front end sends its tables again after an fe reset; the core
+               abandons its ping, and a frame already being sent is closed by a trailer
+               with the cut flag after the pixels already written; the core resumes at the
+               next ping with transmitter 0
    core_rst_n  core cleared, active and shadow tables cleared, element buffer, control
                FIFO and output FIFO emptied on both sides; the host port completes the
                beat it offers and, if a frame is open, sends a trailer with the cut flag;
-               a west packet cut by the reset is discarded to its last beat, and the
-               next packet after a packet boundary is taken; pings are dropped until a
-               geometry packet is applied
+               a west packet cut by the reset is discarded to its last beat without a
+               flag, and the next packet after a packet boundary is taken; pings are
+               dropped until a geometry packet is applied
    host_rst_n  host port and output FIFO emptied on both sides; the port then sends one
-               trailer with the cut flag and pixel_beats 0 before any header, which
-               closes a frame left open at the receiver; the core writes no further
-               pixels of the frame it is forming and closes it with a trailer with the
-               cut flag; a frame whose trailer the core had already written is closed
-               only by the port's trailer, whose pixel count is then 0
+               trailer with the cut flag and pixel_beats 0 before any header, which closes
+               a frame left open at the receiver; the core writes no further pixels of the
+               frame whose header it has written and closes it with a trailer with the cut
+               flag; a frame whose trailer the core had already written is closed only by
+               the port's trailer, whose pixel count is then 0
    =========== ===========================================================================
 
 No port accepts a transfer while the logic behind it is in reset: fe_tready is
