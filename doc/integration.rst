@@ -339,7 +339,7 @@ the same insertion as their clock tree arcs.
 ---------------
 
 fe_clk may stop at any edge after the edge that takes the last beat of a
-ping, and host_clk may stop at any edge. A reset is latched asynchronously in
+ping (Bayard-BF interface, section 2.4), and host_clk may stop at any edge. A reset is latched asynchronously in
 the other domains, so it is not missed while their clocks are stopped. The
 block gates core_clk at its root itself: the gate opens when a ping header
 arrives, when the control FIFO or the element buffer holds an entry or frame,

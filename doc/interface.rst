@@ -133,8 +133,12 @@ After fe_rst_n is released, the block discards every beat up to and including
 the first beat that carries fe_tlast, because it cannot know where a packet
 starts. A front end therefore sends one null packet before its first real
 packet after any reset of the block's fe domain, including the first. fe_clk
-may stop at any edge after the edge that takes the last beat of a ping: that
-edge commits the beat, with no clock edges needed after it.
+may stop at any edge after the edge that takes the last beat of a ping, and
+that edge commits the beat. A ping header's last beat is the exception, since
+the parser writes the header's second control entry at the next fe_clk edge
+(Bayard-BF specification, section 6). If fe_clk stops after the header of an
+empty ping, the core takes that header only when fe_clk runs again. No data is
+late, because an empty ping ends only at the next header.
 
 fe_tready is low while fe_rst_n or core_rst_n is asserted, until both domains
 have cleared the element buffer and control FIFO after either reset, and
@@ -339,8 +343,8 @@ the restart of those clocks.
 5.3 Clock stops
 ---------------
 
-fe_clk may stop at any edge after the last beat of a ping, and host_clk at any
-edge. core_clk is gated at the root inside the block. The gate opens when a
+fe_clk may stop at any edge after the last beat of a ping (section 2.4), and
+host_clk at any edge. core_clk is gated at the root inside the block. The gate opens when a
 ping header arrives, when the control FIFO or the element buffer holds an
 entry or frame, or when a reset of another domain flushes a crossing, and it
 closes after eight core_clk cycles with none of these and no work in hand.
