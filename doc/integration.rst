@@ -448,10 +448,11 @@ listed below, and the effect of each reset is given in the interface document
    ===================================== ====================================================
    assertion length                      at least 4 cycles of the reset's own clock
    release                               at any time, synchronized inside the block
-   buffers emptied by a reset            within 8 cycles of each of their two clocks after
-                                         the later of the release and the clocks' restart
    fe_tready                             low while fe_rst_n or core_rst_n is asserted, and
                                          until both domains have cleared their buffers
+   fe_tready after a reset               rises again by the 12th fe_clk edge after the later
+                                         of the releases of fe_rst_n and core_rst_n and
+                                         fe_clk's restart
    host_tvalid                           low while host_rst_n is asserted
    shift and capture modes               held high, since each reset pin then drives its
                                          flops directly, timed against scan_clk

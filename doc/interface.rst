@@ -336,9 +336,8 @@ host_rst_n is asserted.
 
 Each reset must stay asserted for at least four cycles of its own clock. A
 reset is latched asynchronously in the other domains, so it is not missed when
-their clocks are stopped; the emptying of a buffer completes within eight
-cycles of each of its two clocks after the later of the reset's release and
-the restart of those clocks.
+their clocks are stopped. fe_tready rises again by the 12th fe_clk edge after
+the later of the releases of fe_rst_n and core_rst_n and fe_clk's restart.
 
 5.3 Clock stops
 ---------------
