@@ -21,9 +21,9 @@ combinational path runs from an input to an output.
 
 .. table:: Ports
 
-   ========== ============== ===== ===== ========= ===========================================
+   ========== ============== ===== ===== ========= ===============================================
    Edge       Port           Dir   Width Clock     Function
-   ========== ============== ===== ===== ========= ===========================================
+   ========== ============== ===== ===== ========= ===============================================
    west       fe_tdata       in    16    fe_clk    packet beats
    west       fe_tvalid      in    1     fe_clk    beat valid
    west       fe_tlast       in    1     fe_clk    last beat of a packet
@@ -35,9 +35,9 @@ combinational path runs from an input to an output.
    east       host_tready    in    1     host_clk  beat accepted when high with host_tvalid
    north      core_clk_on    out   1     core_clk  root clock gate open
    north      core_busy      out   1     core_clk  core holds work
-   north      core_clk       in    1     (clock)   90 MHz core clock
-   north      fe_clk         in    1     (clock)   50 MHz, forwarded with the front-end data
-   north      host_clk       in    1     (clock)   75 MHz fabric clock
+   north      core_clk       in    1     (clock)   core clock, 90 MHz (100 MHz in the speed grade)
+   north      fe_clk         in    1     (clock)   up to 50 MHz, forwarded with the front-end data
+   north      host_clk       in    1     (clock)   fabric clock, up to 75 MHz
    north      scan_clk       in    1     (clock)   25 MHz, scan shift only
    north      core_rst_n     in    1     async     core domain reset, active low
    north      fe_rst_n       in    1     async     front-end domain reset, active low
@@ -46,7 +46,7 @@ combinational path runs from an input to an output.
    north      scan_en        in    1     scan_clk  shift enable
    north      scan_in        in    16    scan_clk  chain inputs
    north      scan_out       out   16    scan_clk  chain outputs
-   ========== ============== ===== ===== ========= ===========================================
+   ========== ============== ===== ===== ========= ===============================================
 
 Both streams follow the AXI4-Stream handshake: a beat moves at a rising edge
 where valid and ready are both high. The block never lowers host_tvalid, nor
