@@ -14,20 +14,24 @@ together near the middle with the three scan clock muxes beside them.
 ========
 
 The clocks are listed below. The functional clocks are asynchronous to each
-other, and fe_clk and host_clk may stop at any time.
+other. host_clk may stop at any time, and fe_clk after the last beat of a ping
+(Bayard-BF interface, section 2.4).
 
 .. table:: Clocks
 
-   ========= ========= ======== ============================================ ===================
-   Clock     Period    Mode     Sinks                                        Insertion limit
-   ========= ========= ======== ============================================ ===================
-   core_clk  11.111 ns func     core flops, bank macros, element-buffer B    3.0 ns
-                                ports, output-FIFO A ports
-   fe_clk    20.0 ns   func     parser, element-buffer A ports, fe sides     2.7 ns
-                                of the control FIFO
-   host_clk  13.333 ns func     host port, output-FIFO B ports               2.7 ns
-   scan_clk  40.0 ns   shift    every flop and macro clock pin               2.7 ns
-   ========= ========= ======== ============================================ ===================
+   ========= ======================= ======== ============================================ ===================
+   Clock     Period                  Mode     Sinks                                        Insertion limit
+   ========= ======================= ======== ============================================ ===================
+   core_clk  11.111 ns (90 MHz),     func     core flops, bank macros, element-buffer B    3.0 ns
+             10.000 ns (speed grade)          ports, output-FIFO A ports
+   fe_clk    20.0 ns                 func     parser, element-buffer A ports, fe sides     2.7 ns
+                                              of the control FIFO
+   host_clk  13.333 ns               func     host port, output-FIFO B ports               2.7 ns
+   scan_clk  40.0 ns                 shift    every flop and macro clock pin               2.7 ns
+   ========= ======================= ======== ============================================ ===================
+
+The hand-off constraints take the speed grade's period as their default and
+give core_clk a setup uncertainty of 0.300 ns.
 
 Each functional clock passes a clock mux (sg13g2_mux2_2) that selects
 scan_clk when scan_mode is high. core_clk then passes one integrated clock
@@ -52,25 +56,23 @@ window at the end of the core_clk tree, through the group gates. The fe_clk
 and host_clk sinks are padded into the same window 0.13 ns lower, so that
 scan_clk, which drives all three trees, keeps its skew and its insertion
 limit. Groups wider than 600 um branch in four, three levels deep, before
-they are reached. The arrivals on the routed layout of run 17 (release 2.0),
-with the sign-off run's extraction of each corner, are listed below
-(earliest to latest register or macro clock pin, from the clock pin).
+they are reached. The arrivals of the released layout, with the sign-off
+extraction of each corner, are listed below (earliest to latest register or
+macro clock pin, from the clock pin).
 
-.. table:: Clock arrivals, run 17
+.. table:: Clock arrivals, run 21
 
    ========= ===== ============== ======== ============== ========
    Clock     Mode  Slow corner    Skew     Fast corner    Skew
    ========= ===== ============== ======== ============== ========
-   core_clk  func  1.913-2.362 ns 0.450 ns 0.832-1.081 ns 0.249 ns
-   fe_clk    func  1.888-2.070 ns 0.182 ns 0.804-0.880 ns 0.076 ns
-   host_clk  func  1.944-2.141 ns 0.197 ns 0.813-0.949 ns 0.136 ns
-   scan_clk  shift 2.000-2.476 ns 0.476 ns 0.854-1.131 ns 0.277 ns
+   core_clk  func  1.898-2.318 ns 0.420 ns 0.818-1.057 ns 0.239 ns
+   fe_clk    func  1.903-2.112 ns 0.209 ns 0.806-0.919 ns 0.113 ns
+   host_clk  func  1.930-2.065 ns 0.135 ns 0.823-0.919 ns 0.096 ns
+   scan_clk  shift 2.011-2.431 ns 0.420 ns 0.855-1.107 ns 0.252 ns
    ========= ===== ============== ======== ============== ========
 
-Skew is held to 0.6 ns over every sink of a clock at both corners. The
-latest core_clk and scan_clk arrivals are 0.10 and 0.15 ns earlier than
-release 1.3's (run 16: 2.460 and 2.629 ns at the slow corner), so an SoC
-takes the new figures with the new block.
+Skew is held to 0.6 ns over every sink of a clock at both corners, and the
+SoC balances its clock roots to these arrivals.
 
 2 Resets
 ========
@@ -94,16 +96,25 @@ nets at the reset pins of registers without a reset. On run 17 the worst
 estimate is 0.23 of the supply on a reset net and 0.12 on a tie net
 (runs/run17_outline.rst, section 3); crosstalk is not part of the sign-off.
 
-3 Crossings
-===========
+3 Crossings and exceptions
+==========================
 
 All crossings are Gray-coded pointers, reset flags and the wake toggle into
-two-flop synchronizers, and FIFO words that those pointers qualify. Each
-pair of functional clocks is bounded in both directions by
-``set_max_delay -ignore_clock_latency`` at 11.111 ns, the shorter period,
-with hold not checked. The reset pins are bounded likewise into their
+two-flop synchronizers, and FIFO words that those pointers qualify. The
+hand-off constraints bound core_clk to fe_clk and to host_clk in both
+directions by ``set_max_delay -ignore_clock_latency`` at 10.000 ns, the core
+period, with hold not checked. The reset pins are bounded likewise into their
 synchronizers. No clock groups or full false paths are used between the
 functional clocks.
+
+Each image bank reads its SRAM macro over two core_clk cycles, because the
+macro's clock-to-output (9.45 ns derated) does not fit in the speed grade's
+cycle. The capture register ``u_stored`` loads at the second edge after the
+read, and the macro is idle at the edge between to hold its output
+(Bayard-BF specification, section 2.4). The hand-off constraints therefore
+set a multicycle of two for setup and one for hold, in functional mode, from
+each bank macro to its capture register, and hold is checked at the
+launching edge. The scan modes time the path in one scan_clk cycle.
 
 4 Test modes
 ============
