@@ -37,13 +37,13 @@ end (section 14), while every constraint and timing-model arc matches.
    timing models' arcs move (section 14) and    values that select them, the 16 chains and the
    the SDC's mean-arrival reference registers   scan ports
    are other registers
-   power and clock insertion of the new layout  the multicycle of the bank read, the core period
-                                                and the IR-drop limit
+   power (section 14.3) and clock insertion     the multicycle of the bank read, the core period
+   (section 3.2) of the new layout              and the IR-drop limit
    ============================================ ===================================================
 
-Release 3.0 is the block's 100 MHz speed grade: core_clk runs at 10.000 ns,
-and release 2.1's function is part of the RTL. It is a new netlist and a new
-layout on release 2.0's outline, pins and supply pins, so the SoC takes it
+Release 3.0 is the block's 100 MHz speed grade, and release 2.1's function
+is part of the RTL. It is a new netlist and a new layout on release 2.0's
+outline, pins and supply pins, so the SoC takes it
 in place of release 2.1 on the same footprint, with new constraints and
 views. What changes for the SoC and what stays is listed below. ``make
 check-abstract`` holds the release 3.0 abstract, constraints and timing
@@ -54,13 +54,12 @@ model arcs to release 2.1's (section 9), and section 13 gives the figures.
    ============================================ ===================================================
    Changes                                      Stays as in release 2.1
    ============================================ ===================================================
-   core_clk period 10.000 ns (11.111), setup    fe_clk, host_clk and scan_clk, with their periods
-   uncertainty 0.300 ns (0.333)                 and uncertainties
+   core_clk period and setup uncertainty        fe_clk, host_clk and scan_clk, with their periods
+   (section 3.1)                                and uncertainties
    the bounds that follow the core period:      every stream port budget, the shift and capture
-   scan_in, scan_out, the reset pins and the    budgets, the derates, drivers and loads
-   four crossings at 10.000 ns (11.111), and
-   core_clk_on and core_busy at 5.000 ns
-   (5.556)
+   scan_in, scan_out, the reset pins, the four  budgets, the derates, drivers and loads
+   crossings, and core_clk_on and core_busy
+   (sections 3.1 and 5)
    a multicycle of two for setup and one for    the modes func, shift and capture, and the values
    hold from each image bank macro to its       that select them
    capture register, in functional mode
@@ -269,19 +268,27 @@ buffers for the scan modes about 0.2 mW of switching.
 --------------------
 
 The block has three functional clocks, asynchronous to each other, and one
-scan clock. They are listed below with the uncertainties that were signed off.
+scan clock. They are listed below as the hand-off constraints give them.
 
 .. table:: Clocks
 
    ========= ========= ======== ===================== ==================== =============
    Clock     Period    Mode     Setup uncertainty     Hold uncertainty     Insertion max
    ========= ========= ======== ===================== ==================== =============
-   core_clk  11.111 ns func     0.333 ns              0.050 ns             3.0 ns
+   core_clk  10.000 ns func     0.300 ns              0.050 ns             3.0 ns
    fe_clk    20.000 ns func     0.600 ns              0.050 ns             2.7 ns
    host_clk  13.333 ns func     0.400 ns              0.050 ns             2.7 ns
    scan_clk  40.000 ns shift,   1.200 ns              0.050 ns             2.7 ns
                        capture
    ========= ========= ======== ===================== ==================== =============
+
+The hand-off SDC of functional mode takes the core period from the
+environment variable CORE_PERIOD where it is set, and the speed grade's
+period otherwise, so the SoC's timer must read it with CORE_PERIOD unset.
+The 90 MHz configuration (11.111 ns, setup uncertainty 0.333 ns) serves the
+block's own second sign-off run and is not handed off. The four crossings,
+core_clk to and from fe_clk and host_clk, are bounded at the core period,
+ignoring clock latency, and hold is not checked across them.
 
 Each functional clock passes a clock mux that selects scan_clk when scan_mode
 is high, so the three trees carry scan_clk in both test modes. core_clk then
@@ -301,38 +308,33 @@ earliest arrivals and the skew over the sinks of each clock are listed below,
 with sign-off's mean arrival over the registers. Skew must stay within 0.6 ns
 at every corner.
 
-.. table:: Clock insertion and skew (run 17)
+.. table:: Clock insertion and skew (run 21)
 
-   ========= ======= ====== ======= =========== ========= ======= =================
-   Clock     Mode    Corner Sinks   Earliest ns Latest ns Skew ns Mean ns, sign-off
-   ========= ======= ====== ======= =========== ========= ======= =================
-   core_clk  func    slow   18,213  1.913       2.362     0.450   2.051
-   core_clk  func    typ    18,213                                1.319
-   core_clk  func    fast   18,213  0.832       1.081     0.249   0.902
-   fe_clk    func    slow   422     1.888       2.070     0.182   1.944
+   ========= ======= ====== ======= =========== ========= ======= ===============
+   Clock     Mode    Corner Sinks   Earliest ns Latest ns Skew ns Mean ns, run 17
+   ========= ======= ====== ======= =========== ========= ======= ===============
+   core_clk  func    slow   18,270  1.898       2.318     0.420   2.051
+   core_clk  func    typ    18,270                                1.319
+   core_clk  func    fast   18,270  0.818       1.057     0.239   0.902
+   fe_clk    func    slow   422     1.903       2.112     0.209   1.944
    fe_clk    func    typ    422                                   1.218
-   fe_clk    func    fast   422     0.804       0.880     0.076   0.825
-   host_clk  func    slow   428     1.944       2.141     0.197   1.930
+   fe_clk    func    fast   422     0.806       0.919     0.113   0.825
+   host_clk  func    slow   428     1.930       2.065     0.135   1.930
    host_clk  func    typ    428                                   1.233
-   host_clk  func    fast   428     0.813       0.949     0.136   0.850
-   scan_clk  shift,  slow   19,063  2.000       2.476     0.476   2.153
+   host_clk  func    fast   428     0.823       0.919     0.096   0.850
+   scan_clk  shift,  slow   19,120  2.011       2.431     0.420   2.153
              capture
-   scan_clk  shift,  typ    19,063                                1.379
+   scan_clk  shift,  typ    19,120                                1.379
              capture
-   scan_clk  shift,  fast   19,063  0.854       1.131     0.277   0.946
+   scan_clk  shift,  fast   19,120  0.855       1.107     0.252   0.946
              capture
-   ========= ======= ====== ======= =========== ========= ======= =================
+   ========= ======= ====== ======= =========== ========= ======= ===============
 
-The mean arrivals at the slow corner are about 0.1 to 0.2 ns earlier than
-release 1.3's (run 16: core_clk 2.147, fe_clk 2.095, host_clk 2.043 and
-scan_clk 2.300 ns). The trees of release 2.0 branch wide groups three levels
-deep, which brought the latest core_clk sink from 2.52 to 2.36 ns, and
-scan_clk's port buffer is stronger. The SoC balances release 2.0 to these
-figures; the port budgets count from the block's clock pins or from its mean
-arrival and are otherwise release 1.3's. The earliest, latest and skew
-columns come from the own clock check on the run 17 layout with the sign-off
-run's extraction of each corner, which does not run at the typical corner;
-the mean is the sign-off run's, over the registers. The timing models carry
+The earliest, latest and skew columns come from the own clock check on the
+release layout with the sign-off run's extraction of each corner, which does
+not run at the typical corner. The mean is the sign-off run's over the
+registers of the run 17 layout. The port budgets count from the block's
+clock pins or from its mean arrival (section 5), and the timing models carry
 the same insertion as their clock tree arcs.
 
 3.3 Clock stops
@@ -379,12 +381,12 @@ outputs are budgeted on core_clk (section 5).
 5 Port budgets
 ==============
 
-Every port budget that was signed off is listed below. The stream ports are
-timed against the edge at the block's clock pin, so the block's insertion
-comes out of its own share of the period. The status outputs and the
-shift-mode ports are timed against the mean arrival of their clock at the
-block's registers (section 9). Every input is driven by sg13g2_buf_4, and
-every output drives 30 fF.
+Every port budget of the hand-off constraints is listed below. The stream
+ports are timed against the edge at the block's clock pin, so the block's
+insertion comes out of its own share of the period. The status outputs and
+the shift-mode ports are timed against the mean arrival of their clock at
+the block's registers (section 9). Every input is driven by sg13g2_buf_4,
+and every output drives 30 fF.
 
 .. table:: Port budgets
 
@@ -396,7 +398,7 @@ every output drives 30 fF.
    host_tready                       func   host_clk  in     0 to 8.700 ns    clock pin
    host_tdata, host_tvalid,          func   host_clk  out    0 to 8.700 ns    clock pin
    host_tlast, host_tuser
-   core_clk_on, core_busy            func   core_clk  out    0 to 5.556 ns    mean register arrival
+   core_clk_on, core_busy            func   core_clk  out    0 to 5.000 ns    mean register arrival
    scan_in, resets, stream inputs    shift  scan_clk  in     0 to 20.000 ns   mean register arrival
    every output                      shift  scan_clk  out    0 to 20.000 ns   mean register arrival
    ================================= ====== ========= ====== ================ =====================
@@ -405,11 +407,12 @@ The delay outside is the time from the SoC's launching edge to the data at
 the block's pin for an input, and the time that the SoC needs after the pin
 before its capturing edge for an output. In functional mode the scan ports
 and the reset pins have no clock. Their paths to and from the chain ends and
-the reset synchronizers are bounded by 11.111 ns, ignoring clock latency for
-the resets, and hold is not checked. scan_mode is static in every mode, and
-scan_en is static in functional mode. In the scan modes every port is
-budgeted 20 ns against the mean scan_clk arrival, and scan_en's own edges
-are timed with the same budget by the scan enable constraints (section 8).
+the reset synchronizers are bounded by the core period (section 3.1),
+ignoring clock latency for the resets, and hold is not checked. scan_mode is
+static in every mode, and scan_en is static in functional mode. In the scan
+modes every port is budgeted 20 ns against the mean scan_clk arrival, and
+scan_en's own edges are timed with the same budget by the scan enable
+constraints (section 8).
 
 6 Derates, corners and uncertainties
 ====================================
@@ -945,33 +948,34 @@ chains and passes the same check.
 13.1 Clocks and constraints
 ---------------------------
 
-The functional constraints set the core period once, 10.000 ns for the
-speed grade, and derive from it the setup uncertainty (3% of the period),
-the status outputs' budget (half the period, rounded up to the picosecond)
-and every bound that follows the period. fe_clk, host_clk and scan_clk, the
+The functional constraints set the core period once and derive from it the
+setup uncertainty (3% of the period), the status outputs' budget (half the
+period, rounded up to the picosecond) and every bound that follows the
+period. fe_clk, host_clk and scan_clk, the
 stream port budgets, the scan modes and the derates stay as in release 2.1.
 The constraints of the hand-off SDC that differ from release 2.1's are
 listed below, and ``make check-abstract`` fails on any other difference.
+Their hand-off values follow from the core period of section 3.1.
 
 .. table:: Constraints changed from release 2.1
 
-   ====================== ========================================== =========== ===========
-   Constraint             Objects                                    Release 2.1 Release 3.0
-   ====================== ========================================== =========== ===========
-   period                 core_clk                                   11.111 ns   10.000 ns
-   setup uncertainty      core_clk                                   0.333 ns    0.300 ns
-   output delay, max      core_clk_on, core_busy                     5.556 ns    5.000 ns
-   maximum delay          from scan_in[15:0]                         11.111 ns   10.000 ns
-   maximum delay          to scan_out[15:0]                          11.111 ns   10.000 ns
-   maximum delay, clock   from core_rst_n, fe_rst_n, host_rst_n      11.111 ns   10.000 ns
+   ====================== ========================================== =========== ============
+   Constraint             Objects                                    Release 2.1 Hand-off
+   ====================== ========================================== =========== ============
+   period                 core_clk                                   11.111 ns   section 3.1
+   setup uncertainty      core_clk                                   0.333 ns    3% of period
+   output delay, max      core_clk_on, core_busy                     5.556 ns    half period
+   maximum delay          from scan_in[15:0]                         11.111 ns   core period
+   maximum delay          to scan_out[15:0]                          11.111 ns   core period
+   maximum delay, clock   from core_rst_n, fe_rst_n, host_rst_n      11.111 ns   core period
    latency ignored
-   maximum delay, clock   fe_clk to core_clk, core_clk to fe_clk,    11.111 ns   10.000 ns
+   maximum delay, clock   fe_clk to core_clk, core_clk to fe_clk,    11.111 ns   core period
    latency ignored        core_clk to host_clk, host_clk to core_clk
    multicycle, setup      u_core.u_bank_*.u_mem.u_macro to           none        2 cycles
    multicycle, hold       u_core.u_bank_*.u_stored.q*                none        1 cycle
    reference register     core_clk, func (section 9)                 see below   see below
    reference register     scan_clk, shift and capture                see below   see below
-   ====================== ========================================== =========== ===========
+   ====================== ========================================== =========== ============
 
 The reference registers of the mean-arrival budgets are those of the new
 layout's trees. In functional mode it is
@@ -982,12 +986,6 @@ extraction. In both scan modes it is
 ``u_core.u_window.g_group[0].g_tap[7].g_bit[21].tap_bits[5]`` (release 2.1:
 ``u_core.g_lane[0].u_lane.u_sum.q[4]``), at 2.142, 1.369 and 0.935 ns. The
 budgets that count from them are unchanged, except the status outputs'.
-
-The hand-off SDC of functional mode takes the core period from the
-environment variable CORE_PERIOD where it is set, and 10.000 ns otherwise,
-so the SoC's timer must read it with CORE_PERIOD unset or at 10.000. The
-90 MHz configuration (11.111 ns) serves the block's own second sign-off run
-and is not handed off.
 
 13.2 Bank read multicycle
 -------------------------
@@ -1081,14 +1079,14 @@ are listed below, from the chain report of the place stage.
 The chains hold 19,042 flops in all (release 2.1: 18,986). A load or
 unload takes 1,303 scan_clk pulses, the length of chain 15.
 
-13.5 Power, IR drop and clock insertion
----------------------------------------
+13.5 Power and IR drop
+----------------------
 
 Release 3.0's figures below are those of run 20 (``make signoff
 SIGNOFF_FLAGS=--record``), whose layout the release run rebuilds. The power
 is the sign-off's at the workload, at the typical corner.
 
-.. table:: Power, IR drop and clock insertion of release 3.0
+.. table:: Power and IR drop of release 3.0
 
    ================================== ================ ================ ================
    Figure                             100 MHz          90 MHz           Release 2.1
@@ -1099,29 +1097,13 @@ is the sign-off's at the workload, at the typical corner.
    IR drop, VDD and VSS worst         0.245%           0.220%           0.239%
    ================================== ================ ================ ================
 
-The clock insertion of the one layout, earliest and latest register or
-macro clock pin by the own clock check on the sign-off extraction, is
-listed below.
-
-.. table:: Clock insertion of release 3.0
-
-   ========== ==================== ====================
-   Clock      Slow corner (ns)     Fast corner (ns)
-   ========== ==================== ====================
-   core_clk   1.884 to 2.337       0.830 to 1.046
-   fe_clk     1.857 to 2.091       0.825 to 0.889
-   host_clk   1.950 to 2.188       0.816 to 0.969
-   scan_clk   1.969 to 2.451       0.865 to 1.096
-   ========== ==================== ====================
-
 The 90 mW bound of the specification holds at 90 MHz, and ``make signoff``
 fails above it (``power-breakdown`` with POWER_LIMIT_MW=90). At 100 MHz the
 block takes 90.12 mW, 7.3 mW more than release 2.1, and 2% less energy per
 range cell; the four lanes take 30.5 mW and the clock trees 35.1 mW. At
 90 MHz the layout takes 1.35 mW less than release 2.1, with 27,000 um2 less
 cell area, most of it the tie-net buffers and guard drivers that it no
-longer has. The SoC balances its clock roots to this insertion, not to
-release 2.1's.
+longer has.
 
 14 Release 3.1
 ==============
@@ -1166,25 +1148,11 @@ every mode, over the check's tolerance of 0.11 to 0.15 ns. The hand-off
 SPEF holds 8.7% more capacitance than the sign-off's (2.9% on release 3.0),
 which suggests that the view writer's extraction reads part of the fill.
 
-14.3 Clocks and power
----------------------
+14.3 Power
+----------
 
-The clock arrivals of every sink of each domain, on the sign-off extraction,
-are listed below (own check, release run).
-
-.. table:: Clock insertion and skew of release 3.1
-
-   ========= ============== ====== ======================= ======================= =========
-   Clock     Mode           Sinks  Slow, earliest-latest   Fast, earliest-latest   Skew slow
-   ========= ============== ====== ======================= ======================= =========
-   core_clk  func           18,270 1.898 - 2.318 ns        0.818 - 1.057 ns        0.420 ns
-   fe_clk    func           422    1.903 - 2.112 ns        0.806 - 0.919 ns        0.209 ns
-   host_clk  func           428    1.930 - 2.065 ns        0.823 - 0.919 ns        0.135 ns
-   scan_clk  shift, capture 19,120 2.011 - 2.431 ns        0.855 - 1.107 ns        0.420 ns
-   ========= ============== ====== ======================= ======================= =========
-
-The workload takes 91.26 mW at 100 MHz (233.8 nJ a range cell) and
-82.54 mW at 90 MHz (234.9 nJ), 1.1 and 1.0 mW more than release 3.0, most
-of it in the clock network (36.17 against 35.14 mW at 100 MHz). The IR drop
-is 0.277% at 100 MHz and 0.249% at 90 MHz, with TopMetal2 straps every
-100 um.
+The clock insertion of the release layout is given in section 3.2. The
+workload takes 91.26 mW at 100 MHz (233.8 nJ a range cell) and 82.54 mW at
+90 MHz (234.9 nJ), 1.1 and 1.0 mW more than release 3.0, most of it in the
+clock network (36.17 against 35.14 mW at 100 MHz). The IR drop is 0.277% at
+100 MHz and 0.249% at 90 MHz, with TopMetal2 straps every 100 um.
