@@ -341,14 +341,14 @@ the same insertion as their clock tree arcs.
 ---------------
 
 fe_clk may stop at any edge after the edge that takes the last beat of a
-ping (Bayard-BF interface, section 2.4), and host_clk may stop at any edge. A reset is latched asynchronously in
-the other domains, so it is not missed while their clocks are stopped. The
-block gates core_clk at its root itself: the gate opens when a ping header
-arrives, when the control FIFO or the element buffer holds an entry or frame,
-or when a reset of another domain flushes a crossing, and it closes after
-eight idle core_clk cycles. The gate control, the core reset synchronizer,
-every synchronizer into the core and the status outputs run on core_clk ahead
-of the gate.
+ping (Bayard-BF interface, section 2.4), and host_clk may stop at any edge.
+A reset is latched asynchronously in the other domains, so it is not missed
+while their clocks are stopped. The block gates core_clk at its root itself:
+the gate opens when a ping header arrives, when the control FIFO or the
+element buffer holds an entry or frame, or when a reset of another domain
+flushes a crossing, and it closes after eight idle core_clk cycles. The gate
+control, the core reset synchronizer, every synchronizer into the core and
+the status outputs run on core_clk ahead of the gate.
 
 4 Status outputs
 ================
