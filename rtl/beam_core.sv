@@ -124,6 +124,7 @@ module beam_core
   logic        banks_active;
   logic        emission_active;
   logic        word_valid;
+  logic        word_discard;
 
   sequencer #(
     .LANES (LANES)
@@ -180,6 +181,7 @@ module beam_core
     .emission_active (emission_active),
     .word_valid      (word_valid),
     .word_written    (of_write),
+    .word_discard    (word_discard),
     .of_free         (of_free),
     .desc_free       (desc_free),
     .desc_write      (desc_write),
@@ -435,7 +437,7 @@ module beam_core
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en        (scan_en),
-    .discard         (host_flush),
+    .discard         (word_discard),
     .first_word_next (bank_result_next[0]),
     .first_emit_next (bank_emit_next[0]),
     .bank_word       (bank_result[1:3]),

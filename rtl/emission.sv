@@ -58,7 +58,8 @@ module emission (
     .q           (of_data)
   );
 
-  // A host flush empties the FIFO, so words offered during it are dropped.
+  // Words of a frame that a host flush cut are dropped (the sequencer's
+  // word_discard).
   assign of_write = word_valid && !discard;
   assign active   = word_valid || (|bank_emit) || bank2_late || (|bank3_late);
 

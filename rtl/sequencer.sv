@@ -75,6 +75,7 @@ module sequencer
   input  logic        emission_active,
   input  logic        word_valid,
   input  logic        word_written,
+  output logic        word_discard,
 
   // Output FIFO and descriptors
   input  logic [9:0]  of_free,
@@ -949,6 +950,14 @@ module sequencer
   logic [15:0] pixel_beats;
   logic [5:0]  trailer_value;
   logic        tables_applied;
+
+  // A host flush empties the output FIFO, so every word of the frame that
+  // it cut is dropped: during the flush, and after it until the abandoned
+  // ping has drained, since sums accepted before the abandon still leave the
+  // banks and the emission register for up to eight cycles. trailer_zero
+  // marks such a frame until the next header, and abandon lasts until the
+  // drain.
+  assign word_discard  = host_flush || (abandon && trailer_zero);
 
   assign pixel_beats   = trailer_zero ? 16'd0 : {1'b0, words_written, 1'b0};
   assign trailer_value = trailer_cut ? trailer_flags : flags;
