@@ -173,6 +173,13 @@ a transmitter-3 ping only with two descriptor entries free. A round's words
 count from the start of the round until they leave the emission register, so
 the count follows the bank's depth without a constant of its own.
 
+A host flush that cuts a frame stops new sums at the end of its first cycle,
+but sums already accepted still leave the emission register up to eight
+cycles after the flush began, which can be after a four-cycle host reset's
+flush has ended. The emission unit therefore drops every word of that frame
+from the flush's first cycle until the cut ping has drained, with the banks
+and the emission register idle.
+
 3 Crossings
 ===========
 
@@ -790,8 +797,11 @@ unit benches' figures are those of ``make unit`` at commit f2d6f32.
    access in the first cycle after it ends         test=core_reset_idle    traffic; the packet after a core reset is taken
    resets at their minimum length, alone and       test=resets, periphery  resets around west and east transfers, all
    together, in each cycle of a transfer, from a   unit benches            three together and in pairs; each side alone
-   random start state                                                      in every cycle of a frame transfer; eight
-                                                                           seeds, each from a random start state
+   random start state                                                      in every cycle of a frame transfer; a host
+                                                                           reset of four host_clk cycles in every core
+                                                                           cycle of a frame's pixel writes, each
+                                                                           followed by a frame that matches the model;
+                                                                           eight seeds, each from a random start state
    each stream port accepts any legal handshake    test=handshake,         random valid and ready, ready low on alternate
                                                    test=stall              cycles and for 1,000 cycles
    sustained throughput                            test=workload           351,341 range cells/s (goal 350,000)
