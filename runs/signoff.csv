@@ -14,7 +14,7 @@ bayard_bf,power_mw,81.5096
 bayard_bf,setup_slack_ns,0.951802
 bayard_bf,synth_cells,87712
 bayard_bf,timed_endpoints,126576
-bayard_bf,wire_length_um,5.6907e+06
+bayard_bf,wire_length_um,5.56912e+06
 bayard_bf_100,bench_cycles,526487
 bayard_bf_100,bench_range_cells_per_s,390370
 bayard_bf_100,cell_area_um2,2.18116e+06
