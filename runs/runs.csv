@@ -48,3 +48,4 @@ run,design,stage,wns_core_ns,wns_fe_ns,wns_host_ns,tns_ns,hold_wns_ns,overflow_e
 20,rtl 88k 3.0 at 100 MHz,signoff,0.569,,,0.000,0.087,15,0,2174235,release 3.0 from a fresh clone of c5f1329: SIGNOFF PASS bayard_bf_100 (31) and bayard_bf (30) with --release in 4143 s; own checks pass; DEF equal to run 20; CI 1266 s at fb099be
 21a,rtl 88k 3.1 plan trials,groute trial,0.089,,,,0.019,0,,,eleven macro plans over three placer seeds at global route; chosen: element buffers 2 and 1 toward the core band and 40 um east; FIFO pair 40 um west; macro ties shared: 0 / 2 / 0 edges (seeds 1/2/3); placed setup +0.833
 21,rtl 88k 3.1 filled,signoff,0.952,,,0.000,0.076,0,0,2181159,release 3.1 from a fresh clone of 6971227: SIGNOFF PASS bayard_bf_100 (31) and bayard_bf (30) with --release; own checks pass; check-abstract fails (north pins 19.68 um east; one VSS strap) and check-handoff fails (fe_tready arc); CI 1569 s at 2491104
+22,rtl 88k 3.2 cut-frame words,signoff,0.894,,,0.000,0.054,1,0,2164117,release 3.2 from a fresh clone of 6d44bfd: emission drops a host-cut frame's words until its ping drains; resets run sweeps 4-cycle host resets over the pixel writes; SIGNOFF PASS bayard_bf_100 (31) with --release; bayard_bf failed only the record's wire length (recorded at db80389) then SIGNOFF PASS bayard_bf (30) with --release; check-handoff passes; check-abstract fails as on 3.1; CI 1810 s
