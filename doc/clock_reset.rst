@@ -56,19 +56,19 @@ window at the end of the core_clk tree, through the group gates. The fe_clk
 and host_clk sinks are padded into the same window 0.13 ns lower, so that
 scan_clk, which drives all three trees, keeps its skew and its insertion
 limit. Groups wider than 600 um branch in four, three levels deep, before
-they are reached. The arrivals of the released layout, with the sign-off
+they are reached. The arrivals of release 3.2's layout, with the sign-off
 extraction of each corner, are listed below (earliest to latest register or
 macro clock pin, from the clock pin).
 
-.. table:: Clock arrivals, run 21
+.. table:: Clock arrivals, run 22
 
    ========= ===== ============== ======== ============== ========
    Clock     Mode  Slow corner    Skew     Fast corner    Skew
    ========= ===== ============== ======== ============== ========
-   core_clk  func  1.898-2.318 ns 0.420 ns 0.818-1.057 ns 0.239 ns
-   fe_clk    func  1.903-2.112 ns 0.209 ns 0.806-0.919 ns 0.113 ns
-   host_clk  func  1.930-2.065 ns 0.135 ns 0.823-0.919 ns 0.096 ns
-   scan_clk  shift 2.011-2.431 ns 0.420 ns 0.855-1.107 ns 0.252 ns
+   core_clk  func  1.999-2.410 ns 0.411 ns 0.860-1.086 ns 0.227 ns
+   fe_clk    func  2.057-2.260 ns 0.203 ns 0.872-0.969 ns 0.097 ns
+   host_clk  func  2.076-2.275 ns 0.199 ns 0.889-1.005 ns 0.116 ns
+   scan_clk  shift 2.112-2.524 ns 0.411 ns 0.910-1.136 ns 0.227 ns
    ========= ===== ============== ======== ============== ========
 
 Skew is held to 0.6 ns over every sink of a clock at both corners, and the

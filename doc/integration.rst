@@ -14,6 +14,12 @@ edge. Clocks, resets, status and test ports sit on the north edge. The block
 is routed on Metal1 to Metal5, its supply pins are TopMetal1 straps, and
 TopMetal2 is left to the SoC.
 
+Release 3.2 is release 3.1 with one change in the RTL: no pixel word of a
+frame that a host reset cuts reaches the east stream after the reset
+(section 15). It was laid out again with release 3.1's flow and macro plan,
+so its abstract, constraints and port budgets are release 3.1's, and its
+netlist, timing models, power and clock insertion are new.
+
 Release 3.1 is release 3.0 made ready for tape-out: the same RTL,
 netlist, constraints, outline, pins and supply pins, on a macro plan whose
 pin edges each face their own channel or the core band, with metal fill
@@ -308,34 +314,34 @@ earliest arrivals and the skew over the sinks of each clock are listed below,
 with sign-off's mean arrival over the registers. Skew must stay within 0.6 ns
 at every corner.
 
-.. table:: Clock insertion and skew (run 21)
+.. table:: Clock insertion and skew (run 22)
 
-   ========= ======= ====== ======= =========== ========= ======= ===============
-   Clock     Mode    Corner Sinks   Earliest ns Latest ns Skew ns Mean ns, run 17
-   ========= ======= ====== ======= =========== ========= ======= ===============
-   core_clk  func    slow   18,270  1.898       2.318     0.420   2.051
-   core_clk  func    typ    18,270                                1.319
-   core_clk  func    fast   18,270  0.818       1.057     0.239   0.902
-   fe_clk    func    slow   422     1.903       2.112     0.209   1.944
-   fe_clk    func    typ    422                                   1.218
-   fe_clk    func    fast   422     0.806       0.919     0.113   0.825
-   host_clk  func    slow   428     1.930       2.065     0.135   1.930
-   host_clk  func    typ    428                                   1.233
-   host_clk  func    fast   428     0.823       0.919     0.096   0.850
-   scan_clk  shift,  slow   19,120  2.011       2.431     0.420   2.153
+   ========= ======= ====== ======= =========== ========= ======= =======
+   Clock     Mode    Corner Sinks   Earliest ns Latest ns Skew ns Mean ns
+   ========= ======= ====== ======= =========== ========= ======= =======
+   core_clk  func    slow   18,270  1.999       2.410     0.411   2.109
+   core_clk  func    typ    18,270                                1.354
+   core_clk  func    fast   18,270  0.860       1.086     0.227   0.925
+   fe_clk    func    slow   422     2.057       2.260     0.203   2.111
+   fe_clk    func    typ    422                                   1.330
+   fe_clk    func    fast   422     0.872       0.969     0.097   0.904
+   host_clk  func    slow   428     2.076       2.275     0.199   2.090
+   host_clk  func    typ    428                                   1.337
+   host_clk  func    fast   428     0.889       1.005     0.116   0.923
+   scan_clk  shift,  slow   19,120  2.112       2.524     0.411   2.215
              capture
-   scan_clk  shift,  typ    19,120                                1.379
+   scan_clk  shift,  typ    19,120                                1.417
              capture
-   scan_clk  shift,  fast   19,120  0.855       1.107     0.252   0.946
+   scan_clk  shift,  fast   19,120  0.910       1.136     0.227   0.971
              capture
-   ========= ======= ====== ======= =========== ========= ======= ===============
+   ========= ======= ====== ======= =========== ========= ======= =======
 
 The earliest, latest and skew columns come from the own clock check on the
 release layout with the sign-off run's extraction of each corner, which does
-not run at the typical corner. The mean is the sign-off run's over the
-registers of the run 17 layout. The port budgets count from the block's
-clock pins or from its mean arrival (section 5), and the timing models carry
-the same insertion as their clock tree arcs.
+not run at the typical corner. The mean is the speed grade's sign-off run's
+over the registers of the same layout. The port budgets count from the
+block's clock pins or from its mean arrival (section 5), and the timing
+models carry the same insertion as their clock tree arcs.
 
 3.3 Clock stops
 ---------------
@@ -1156,3 +1162,38 @@ workload takes 91.26 mW at 100 MHz (233.8 nJ a range cell) and 82.54 mW at
 90 MHz (234.9 nJ), 1.1 and 1.0 mW more than release 3.0, most of it in the
 clock network (36.17 against 35.14 mW at 100 MHz). The IR drop is 0.277% at
 100 MHz and 0.249% at 90 MHz, with TopMetal2 straps every 100 um.
+
+15 Release 3.2
+==============
+
+After a host reset, the first frame whose header follows the cut trailers
+holds none of the cut frame's words (interface, section 5.1). Release 3.1
+could send two or four of them at the head of that frame after a host reset
+of four host_clk cycles that came while the core wrote a transmitter-3
+ping's pixels, with the frame's own last pixels lost, a full pixel count
+and no cut flag, so the host could not tell it. The figures below come from the
+release run of commit 6d44bfd (run record 22).
+
+15.1 Abstract and views
+-----------------------
+
+``make check-abstract`` against release 3.0's views finds the same two
+differences as on release 3.1 (section 14.1), the 43 north pins 19.68 um east
+and the VSS strap at x 740.16 um, and every constraint of the three modes
+equal but the three listed mean-arrival reference registers. The footprint,
+the other pins, the layers and the other supply straps are release 3.1's.
+The timing models keep their pins and arcs, and their values move with the
+new netlist and layout. The view check (``make check-handoff``) passes on
+605 of 605 items: fe_tready's output arc now lies 0.085 ns from the sign-off
+run at the slow corner, within the tolerance of 0.148 ns, and the largest
+difference of any arc is 0.100 ns. The hand-off SPEF of the slow corner still
+holds 8.8% more capacitance than the sign-off extraction's.
+
+15.2 Power
+----------
+
+The workload takes 90.51 mW at 100 MHz (231.8 nJ a range cell) and 81.86 mW
+at 90 MHz (233.0 nJ), 0.8 and 0.7 mW less than release 3.1, of which the
+clock network takes 35.94 mW at 100 MHz. The IR drop is 0.284% at 100 MHz
+and 0.255% at 90 MHz, with TopMetal2 straps every 100 um. The clock
+insertion of the release layout is given in section 3.2.
