@@ -35,8 +35,8 @@ so no other frame's words are dropped. Descriptors needed no change: no
 header is written while the descriptor FIFO is held, and the core's cut
 trailer is written after the flush.
 
-The resets run of the top-level bench ends with a sweep (tb/README.rst,
-section 4.7): the accept case's frames 126 and 127 (W = 1) are sent as a
+The resets run of the top-level bench ends with a sweep (Bayard-BF top
+testbench, section 4.7): the accept case's frames 126 and 127 (W = 1) are sent as a
 pair once for every core cycle of the pixel-write window, the first cut by a
 host reset of exactly four host_clk cycles, the second held until the reset
 has settled and compared bit for bit with the model.
