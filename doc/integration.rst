@@ -44,7 +44,7 @@ end (section 14), while every constraint and timing-model arc matches.
    the SDC's mean-arrival reference registers   scan ports
    are other registers
    power (section 14.3) and clock insertion     the multicycle of the bank read, the core period
-   (section 3.2) of the new layout              and the IR-drop limit
+   (run record 21) of the new layout            and the IR-drop limit
    ============================================ ===================================================
 
 Release 3.0 is the block's 100 MHz speed grade, and release 2.1's function
@@ -1157,8 +1157,8 @@ which suggests that the view writer's extraction reads part of the fill.
 14.3 Power
 ----------
 
-The clock insertion of the release layout is given in section 3.2. The
-workload takes 91.26 mW at 100 MHz (233.8 nJ a range cell) and 82.54 mW at
+Release 3.1's latest clock sinks at the slow corner were 2.318 ns on
+core_clk and 2.431 ns on scan_clk (run record 21). The workload takes 91.26 mW at 100 MHz (233.8 nJ a range cell) and 82.54 mW at
 90 MHz (234.9 nJ), 1.1 and 1.0 mW more than release 3.0, most of it in the
 clock network (36.17 against 35.14 mW at 100 MHz). The IR drop is 0.277% at
 100 MHz and 0.249% at 90 MHz, with TopMetal2 straps every 100 um.
