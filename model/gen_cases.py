@@ -45,10 +45,16 @@ def ping(rng, tx, number, frames):
     return [header_packet(tx, number)] + [frame_packet(random_frame(rng)) for _ in range(frames)]
 
 
-def frame_pings(rng, number, count):
+def frame_pings(rng, number, count, later=None):
+    """Four pings of frame `number`, each with `count` + 7 sample frames.
+
+    `later`, where given, maps a transmitter of 1 to 3 to the frame number
+    that its header carries instead of `number`. The block takes a frame's
+    number from its transmitter-0 header alone.
+    """
     packets = []
     for tx in range(TRANSMITTERS):
-        packets += ping(rng, tx, number, count + 7)
+        packets += ping(rng, tx, number if tx == 0 or later is None else later(tx), count + 7)
     return packets
 
 
@@ -173,7 +179,10 @@ def case_basic():
     packets = [null_packet()]
     for number in range(3):
         packets.append(geometry_packet(random_geometry(rng, 8, out_shift=11)))
-        packets += frame_pings(rng, 10 + number, 8)
+        # The headers of transmitters 1 to 3 carry other frame numbers, each
+        # its own and with bits 15:14 set, which the east headers must not show
+        packets += frame_pings(rng, 10 + number, 8,
+                               later=lambda tx, number=number: (0x4000 * tx) | (0x0111 * (number + 1)) | 0x0020)
     return packets
 
 
