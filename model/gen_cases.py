@@ -174,16 +174,23 @@ def case_workload():
     return packets
 
 
-def case_basic():
+def case_basic(later=None):
     rng = random.Random(2)
     packets = [null_packet()]
     for number in range(3):
         packets.append(geometry_packet(random_geometry(rng, 8, out_shift=11)))
-        # The headers of transmitters 1 to 3 carry other frame numbers, each
-        # its own and with bits 15:14 set, which the east headers must not show
         packets += frame_pings(rng, 10 + number, 8,
-                               later=lambda tx, number=number: (0x4000 * tx) | (0x0111 * (number + 1)) | 0x0020)
+                               later=None if later is None else lambda tx, number=number: later(tx, number))
     return packets
+
+
+def case_frame_number():
+    """The basic case with other frame numbers in the headers of transmitters 1 to 3.
+
+    Each of them carries a number of its own with bits 15:14 set, which the
+    east headers must not show.
+    """
+    return case_basic(later=lambda tx, number: (0x4000 * tx) | (0x0111 * (number + 1)) | 0x0020)
 
 
 def case_edges():
@@ -499,6 +506,7 @@ CASES = [
     ("stall",    case_stall),
     ("degenerate", case_degenerate),
     ("header_geometry", case_header_geometry),
+    ("frame_number", case_frame_number),
 ]
 
 

@@ -23,7 +23,8 @@ BENCH_PERIOD   = $(or $(shell python3 -c 'import json; clocks = json.load(open("
 BENCH_PLUSARGS = python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))'
 
 # Runs beyond the sign-off's list, which its design check holds to twelve
-BENCH_EXTRA = printf '%s\n' '+test=errors +case=header_geometry +seed=13'
+BENCH_EXTRA = printf '%s\n' '+test=errors +case=header_geometry +seed=13' \
+                             '+test=handshake +case=frame_number +seed=2'
 
 # Each run of the list on one bench; the log is named after the test and case
 define bench_runs
